@@ -1,0 +1,666 @@
+Interface of rid
+================
+
+``rid`` looks for remote interference in the uplink of one sector. It captures
+512-sample observation windows from four receive ports, correlates every window
+against eight candidate Gold sequences at 256 lags, and keeps a CUSUM statistic
+for each of the 2,048 hypotheses. When a statistic crosses its threshold, the
+block sends a 64-bit report. You configure it over AHB-Lite, feed it samples on
+one valid/ready port and take reports from another.
+
+The compute and its SRAMs run on VDD_RIM, which the board switches at the
+block's request. The registers, the configuration, the report queue and the
+power sequencer run on VDD_AO, so they keep working while VDD_RIM is off.
+
+The arithmetic and the schedule are specified in the plan (Plan of rid). This
+document covers what you see at the ports and registers.
+
+Ports
+-----
+
+A budget is the delay outside the block, counted from the mean arrival of the
+clock at the block's registers. Input budgets have a minimum of 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 12 14 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - In reset and while VDD_RIM is off
+   * - ``clk_core``
+     - in
+     - 1
+     - 1.176 ns
+     -
+     - must run during ``rst_core_n``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - active low, see Resets
+   * - ``hclk``
+     - in
+     - 1
+     - 2.5 ns
+     -
+     - must run during ``hresetn``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - 1,000 ps input
+     - active low, see Resets
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk_core
+     - 500 ps input
+     - ignored
+   * - ``smp_data``
+     - in
+     - 128
+     - clk_core
+     - 500 ps input
+     - ignored
+   * - ``smp_strobe``
+     - in
+     - 1
+     - clk_core
+     - 500 ps input
+     - ignored
+   * - ``smp_ready``
+     - out
+     - 1
+     - clk_core
+     - 500 ps output
+     - low
+   * - ``rpt_valid``
+     - out
+     - 1
+     - clk_core
+     - 470 ps output
+     - low in core reset, otherwise high while reports are queued
+   * - ``rpt_data``
+     - out
+     - 64
+     - clk_core
+     - 470 ps output
+     - not defined while ``rpt_valid`` is low
+   * - ``rpt_ready``
+     - in
+     - 1
+     - clk_core
+     - 470 ps input
+     - ignored while ``rpt_valid`` is low
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     -
+     - hclk
+     - 1,000 ps input
+     - ignored in hclk reset
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - hclk
+     - 1,000 ps output
+     - high
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - hclk
+     - 1,000 ps output
+     - zero
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - hclk
+     - 1,000 ps output
+     - low (OKAY)
+   * - ``pwr_req``
+     - out
+     - 1
+     - clk_core
+     - 500 ps output
+     - low
+   * - ``pwr_ack``
+     - in
+     - 1
+     - asynchronous
+     -
+     - see Power handshake
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     -
+     - must be 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clocks
+     -
+     - must be 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - shift clocks
+     -
+     - ignored in functional use
+   * - ``scan_out``
+     - out
+     - 8
+     - shift clocks
+     -
+     - not defined in functional use
+
+``clk_core`` runs at 850 MHz and ``hclk`` at 400 MHz. The two are asynchronous.
+The scan chains are described in the integration notes (Integration notes for
+rid, Test mode and scan).
+
+Samples
+-------
+
+A sample is one 128-bit word that holds one complex value for each of the four
+receive ports. Both parts are 16-bit two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits of ``smp_data``
+     - Content
+   * - ``[32p+15:32p]``
+     - I of receive port p (p = 0 to 3)
+   * - ``[32p+31:32p+16]``
+     - Q of receive port p
+
+A transfer takes place on a rising edge of ``clk_core`` at which ``smp_valid``
+and ``smp_ready`` are both high. ``smp_strobe`` is read only on a transfer, and
+marks the sample of that transfer as the first of a slot.
+
+``smp_ready`` rises once VDD_RIM is up and the switched domain has cleared its
+state after power-up, and it then stays high until the next power-down or core
+reset. The block never stalls the stream while it runs. Samples outside a
+capture are accepted and dropped.
+
+The block has two window buffers, numbered 0 and 1. A strobe starts a capture
+when no capture is in progress and a buffer is free. The capture takes the
+lowest-numbered free buffer, and the marked sample becomes sample 0 of the
+window. The next 511 transfers complete the window, and the buffer is then
+full. Full buffers are processed in the order in which they were filled, and a
+buffer becomes free again when the last pass over its window has read it.
+
+A strobe that finds a capture in progress or no free buffer is a missed slot.
+It is counted in MISSED, and a capture in progress carries on. A strobe on the
+last sample of a window (sample 511) is also a missed slot. The earliest
+transfer that can start the next capture is the one after sample 511.
+
+The window buffers take one window every window time (Plan of rid,
+Schedule and throughput), which is 32,896 ``clk_core`` cycles (38.7 us) at 16 columns.
+Slot strobes that arrive more often than that will, after the second buffer
+has filled, find no free buffer.
+
+Reports
+-------
+
+A report is one 64-bit word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits of ``rpt_data``
+     - Content
+   * - ``[63:48]``
+     - window index
+   * - ``[47:43]``
+     - zero
+   * - ``[42:40]``
+     - sequence q (0 to 7)
+   * - ``[39:32]``
+     - lag l (0 to 255)
+   * - ``[31:0]``
+     - CUSUM value S that reached THRESH
+
+The window index counts the windows started since the switched domain was last
+reset, modulo 2^16. The first window after every power-up has index 0. Within
+a window, reports leave in ascending order of pass, then sequence, then lag
+within the pass (the plan gives the pass order).
+
+A transfer takes place on a rising edge of ``clk_core`` at which ``rpt_valid``
+and ``rpt_ready`` are both high. ``rpt_valid`` is high whenever the report
+FIFO holds a report, and ``rpt_data`` then shows the oldest one. It is held
+until the report is taken.
+
+The FIFO holds 8 reports in the always-on domain. A report that finds it full
+is dropped and counted in DROPPED. Queued reports survive a power-down of
+VDD_RIM and an hclk reset. A core reset empties the FIFO.
+
+A report reaches the FIFO 3 ``clk_core`` cycles after the detector makes it.
+It is written only if the sequencer is still in RUN and the synchronized
+``pwr_ack`` is still high at that point. Otherwise the report is discarded and
+not counted, because the clamps may have closed on it part way.
+
+AHB-Lite
+--------
+
+The register slave follows AMBA 3 AHB-Lite with zero wait states. A transfer
+is taken in its address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` are all high, so NONSEQ and SEQ are handled alike. IDLE and BUSY
+get an OKAY response with no wait state. Write data is taken from the data
+phase, and read data is driven in the data phase. A read that follows a write
+to the same register at once returns the new value.
+
+Only word transfers are supported. These get a two-cycle ERROR response and
+change nothing:
+
+* a transfer with ``ahb_hsize`` other than 3'b010 (word);
+* a transfer with ``ahb_haddr[1:0]`` other than 0;
+* a transfer to an offset that is not in the register map;
+* a write to a staging register or to COMMIT while STATUS.COMMIT_BUSY is 1.
+
+In the first cycle of an ERROR response ``ahb_hreadyout`` is low and
+``ahb_hresp`` is high. In the second both are high. Every other transfer
+completes in its first data phase cycle with OKAY.
+
+A write to a read-only register is ignored with OKAY. A read of a write-only
+register returns 0. Unused bits read 0 and ignore writes.
+
+Registers
+---------
+
+Offsets are from the block's base address. Reset values are those after
+``hresetn``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 12 14 15 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5249_4401
+     - [31:0] block identifier
+   * - 0x004
+     - CONFIG
+     - RO
+     - see fields
+     - [7:0] COLUMNS (16 as built), [11:8] sequences (8), [15:12] log2 of
+       the report FIFO depth (3)
+   * - 0x008
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE
+   * - 0x00C
+     - COMMIT
+     - WO
+     - 0
+     - [0] a write of 1 commits the staging registers
+   * - 0x010
+     - CLEAR
+     - WO
+     - 0
+     - [0] a write of 1 clears WINDOWS, MISSED, DROPPED and PWR_ERROR
+   * - 0x014
+     - STATUS
+     - RO
+     - 0
+     - [0] COMMIT_BUSY, [1] CLEAR_BUSY, [2] CORE_RESET, [3] CFG_VALID,
+       [6:4] PWR_STATE, [7] PWR_ERROR, [8] RIM_READY
+   * - 0x018
+     - WINDOWS
+     - RO
+     - 0
+     - [31:0] windows completed
+   * - 0x01C
+     - MISSED
+     - RO
+     - 0
+     - [31:0] missed slots
+   * - 0x020
+     - DROPPED
+     - RO
+     - 0
+     - [31:0] reports dropped at a full FIFO
+   * - 0x024
+     - DRIFT
+     - RW, staging
+     - 0
+     - [31:0] unsigned drift subtracted from every statistic
+   * - 0x028
+     - THRESH
+     - RW, staging
+     - 0
+     - [31:0] unsigned report threshold
+   * - 0x040 + 4q
+     - SEEDq (q = 0 to 7)
+     - RW, staging
+     - 0
+     - [9:0] seed of generator A, [25:16] seed of generator B
+   * - 0x080
+     - W00
+     - RW, staging
+     - 0
+     - [15:0] w00
+   * - 0x084
+     - W11
+     - RW, staging
+     - 0
+     - [15:0] w11
+   * - 0x088
+     - W22
+     - RW, staging
+     - 0
+     - [15:0] w22
+   * - 0x08C
+     - W33
+     - RW, staging
+     - 0
+     - [15:0] w33
+   * - 0x090
+     - W01
+     - RW, staging
+     - 0
+     - [15:0] real part, [31:16] imaginary part of w01
+   * - 0x094
+     - W02
+     - RW, staging
+     - 0
+     - as W01, for w02
+   * - 0x098
+     - W03
+     - RW, staging
+     - 0
+     - as W01, for w03
+   * - 0x09C
+     - W12
+     - RW, staging
+     - 0
+     - as W01, for w12
+   * - 0x0A0
+     - W13
+     - RW, staging
+     - 0
+     - as W01, for w13
+   * - 0x0A4
+     - W23
+     - RW, staging
+     - 0
+     - as W01, for w23
+
+Every offset from 0x000 to 0xFFC that the table does not list is unmapped.
+The W entries are 16-bit two's complement, and the plan defines how they form
+the matrix. A seed of all zeros locks its generator at zero, so you should
+write non-zero seeds for both generators of every candidate.
+
+STATUS.COMMIT_BUSY, CLEAR_BUSY and CORE_RESET are live hclk views. CORE_RESET
+is 1 while the core side is in reset. The other STATUS fields and the three
+counters come from the status snapshot described below. The counters are 32-bit
+and saturate at 2^32 - 1. A core reset and CLEAR set them to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - STATUS field
+     - Meaning
+   * - CFG_VALID
+     - the core holds a completed commit (see Configuration)
+   * - PWR_STATE
+     - the sequencer's state, coded as in the power states table
+   * - PWR_ERROR
+     - sticky, set when ``pwr_ack`` fell while the domain was in use
+   * - RIM_READY
+     - the switched domain runs and has cleared its state, so ``smp_ready``
+       is high
+
+Configuration
+-------------
+
+The configuration of a window is its eight seeds, W, DRIFT and THRESH. You
+write these staging registers and then write 1 to COMMIT. The COMMIT starts a
+handshake to the ``clk_core`` side, which copies all staging registers into
+its shadow in one cycle, sets CFG_VALID and acknowledges. STATUS.COMMIT_BUSY
+is 1 from the COMMIT write until the handshake has completed. While it is 1,
+a write to a staging register or to COMMIT gets an ERROR response and changes
+nothing. Poll COMMIT_BUSY before you write the next configuration. The copy
+does not wait for a window.
+
+Reading a staging register returns what you wrote, not what the core uses.
+CFG_VALID tells you whether the core holds a committed copy.
+
+Each window keeps its own copy. When the correlator starts the first pass of a
+window, the shadow is copied into that window's seeds, W, DRIFT and THRESH,
+and the window uses that copy to its end. A window therefore uses the
+configuration whose copy completed before its first pass started. A COMMIT
+during a window takes effect at the next window. After several COMMITs during
+one window, the next window uses the last one that completed before it
+started. While the domain is off or idle, a COMMIT takes effect at once,
+because the next window takes the shadow when it starts.
+
+CFG_VALID is set by a completed copy and cleared by a core reset and by an
+hclk reset. The domain is not powered up while CFG_VALID is 0, so after either
+reset you must write COMMIT again before the domain starts, even if the
+staging registers still read correctly. After an hclk reset, CFG_VALID stays 0
+until a COMMIT written after that reset has completed.
+
+Power states
+------------
+
+The power sequencer runs on ``clk_core`` in the always-on domain. CTRL.ENABLE
+and ``pwr_ack`` reach it through two-flop synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 9 12 57
+
+   * - State
+     - Code
+     - pwr_req
+     - Clamps
+     - Switched domain
+   * - OFF
+     - 0
+     - 0
+     - closed
+     - in reset, clock stopped
+   * - WAIT_ON
+     - 1
+     - 1
+     - closed
+     - in reset, clock stopped
+   * - RESET
+     - 2
+     - 1
+     - open after 8 cycles
+     - in reset for 16 cycles, clock running
+   * - RUN
+     - 3
+     - 1
+     - open
+     - running
+   * - WAIT_OFF
+     - 4
+     - 0
+     - closed
+     - in reset, clock stopped after 4 cycles
+
+The transitions are:
+
+* OFF to WAIT_ON when ENABLE is 1, CFG_VALID is 1, the synchronized
+  ``pwr_ack`` is low and the holdoff has expired.
+* WAIT_ON to RESET when the synchronized ``pwr_ack`` rises.
+* RESET to RUN after 16 cycles. The clamps open after 8 of them, while the
+  reset is still asserted.
+* WAIT_ON, RESET or RUN to WAIT_OFF when ENABLE falls, or when the
+  synchronized ``pwr_ack`` falls. A fall of ``pwr_ack`` in RESET or RUN also
+  sets PWR_ERROR.
+* WAIT_OFF to OFF when the synchronized ``pwr_ack`` is low.
+
+On entry to WAIT_OFF the clamps close at once, the switched domain's reset is
+asserted and ``pwr_req`` falls. The window in flight is abandoned, and its
+partial results are lost with the CUSUM states. Reports already queued stay in
+the FIFO.
+
+After each power-up the switched domain zeroes all CUSUM states and marks both
+buffers free before ``smp_ready`` rises. The plan gives the number of cycles.
+
+Power handshake
+---------------
+
+``pwr_req`` and ``pwr_ack`` form a four-phase handshake with the board.
+``pwr_req`` asks for VDD_RIM, and ``pwr_ack`` reports that the rail is within
+its specified range. The board must keep to these rules:
+
+* raise ``pwr_ack`` only while ``pwr_req`` is high, once VDD_RIM is good;
+* keep VDD_RIM good and ``pwr_ack`` high until ``pwr_req`` falls, unless the
+  rail is dropped as below;
+* lower ``pwr_ack`` after ``pwr_req`` falls, and only then switch the rail off;
+* to drop the rail on its own, lower ``pwr_ack`` first, while the rail is still
+  good.
+
+After every fall of ``pwr_req``, including one caused by a core reset,
+``pwr_req`` stays low for at least 1,024 ``clk_core`` cycles (1.2 us) and
+until the synchronized ``pwr_ack`` is low. The board must notice a fall within
+that time. The holdoff also runs from the end of every core reset.
+
+A request can be withdrawn before it is acknowledged, when ENABLE is cleared
+in WAIT_ON. ``pwr_req`` then falls after as little as two ``clk_core`` cycles.
+If the board acknowledges it late, the sequencer waits for ``pwr_ack`` to fall
+again before it makes a new request.
+
+A low ``pwr_ack`` closes the clamps through one gate, without waiting for its
+synchronizer, so a rail that the board drops without warning is isolated at
+once. The sequencer then follows through WAIT_OFF as above and sets PWR_ERROR.
+
+Resets
+------
+
+Both resets are active low. Either can be asserted alone while the other
+domain keeps running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - Assertion and release are both synchronized to ``clk_core``. The
+       sequencer goes to OFF at once, so ``pwr_req`` falls and the clamps
+       close. The report FIFO is emptied, the shadow, the window copies and
+       CFG_VALID are cleared, and the counters and PWR_ERROR are set to 0.
+       The hclk side sees STATUS.CORE_RESET rise and clears CTRL.ENABLE. The
+       AHB-Lite slave keeps working.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - Released synchronously to ``hclk`` by the bus system. Every hclk
+       register takes its reset value (CTRL, the staging registers and the
+       snapshot copies). The core side sees ENABLE fall, so a running
+       domain powers down, and CFG_VALID is cleared. Queued reports, the
+       counters and the shadow stay as they are.
+
+The lengths cover the synchronizers, the registered copies of each reset and
+the indication to the other clock. Sixteen ``clk_core`` cycles are 18.8 ns,
+which lets the hclk side see the core reset through its two-flop synchronizer.
+Four ``hclk`` cycles are 10 ns, about eight ``clk_core`` cycles, which lets the
+core side do the same for ``hresetn``.
+
+A handshake broken by a reset can repeat a commit but never invents one. A
+COMMIT that is pending when the core side is reset completes after the reset
+ends, and COMMIT_BUSY stays 1 until then.
+
+Status snapshot and CLEAR
+-------------------------
+
+The hclk side requests status snapshots continuously, one handshake after the
+other. The core side captures WINDOWS, MISSED, DROPPED, PWR_STATE, CFG_VALID,
+PWR_ERROR and RIM_READY together, and the hclk side copies them in one cycle.
+A read returns the last complete snapshot, never a mix of two. An event shows
+in a read once the next snapshot after it has completed.
+
+A write of 1 to CLEAR starts its own handshake, shown by STATUS.CLEAR_BUSY.
+The core side clears WINDOWS, MISSED, DROPPED and PWR_ERROR in one cycle.
+CLEAR does not touch CUSUM states, windows in flight or the report FIFO.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Situation
+     - Outcome
+   * - COMMIT during a window
+     - The window keeps its copy. The new configuration applies from the next
+       window.
+   * - Second COMMIT while COMMIT_BUSY is 1
+     - ERROR response. The pending commit goes on unchanged.
+   * - Staging write while COMMIT_BUSY is 1
+     - ERROR response. The register keeps its value.
+   * - COMMIT completing as a window starts
+     - The window uses the copy that completed at least one ``clk_core``
+       cycle before its first pass. Because the handshake crosses clocks,
+       software cannot tell which side of a window start it lands on. Commit
+       while the domain is off if you need a definite first window.
+   * - COMMIT while the domain is off, or before ENABLE
+     - Takes effect at once. The first window after power-up uses it.
+   * - COMMIT during a core reset
+     - Completes after the reset ends.
+   * - CLEAR during a window
+     - The counters clear at once. The window goes on, and its completion
+       counts in WINDOWS afterwards.
+   * - CLEAR in the cycle in which a counter increments
+     - The order is free. The counter reads 0 or 1 afterwards.
+   * - CLEAR while CLEAR_BUSY is 1
+     - Ignored, with OKAY.
+   * - Read of STATUS or a counter during a snapshot
+     - Returns the previous complete snapshot.
+   * - Strobe during a capture
+     - Missed slot, counted. The capture carries on.
+   * - Strobe with no free buffer
+     - Missed slot, counted. The sample is dropped.
+   * - Strobe in the cycle in which a buffer becomes free
+     - The order is free. The strobe starts a capture or counts as missed.
+   * - Report with the FIFO full
+     - Dropped and counted in DROPPED. Queued reports are kept.
+   * - Report pushed and taken in the same cycle with the FIFO full
+     - The order is free. The new report is queued or dropped and counted.
+   * - ``pwr_ack`` falls while the domain is in use
+     - Clamps close at once, the window in flight is abandoned, PWR_ERROR is
+       set and the domain powers down. Queued reports are kept.
+   * - Report in flight when ``pwr_ack`` falls
+     - Discarded and not counted. No corrupted report reaches the FIFO.
+   * - ENABLE cleared and set in consecutive writes
+     - The sequencer sees the low, so the domain powers down in full. It
+       powers up again after the holdoff and after ``pwr_ack`` has fallen.
+   * - ENABLE set and cleared in consecutive writes
+     - The request may be raised and withdrawn before the acknowledge. The
+       domain stays off, and the holdoff runs from the fall of ``pwr_req``.
+   * - ENABLE set while CFG_VALID is 0
+     - The domain stays in OFF until a COMMIT completes, then powers up.
+   * - Access in the first cycle after ``hresetn`` rises
+     - Accepted and completed as in any other cycle.
+   * - Access in the first cycle after ``rst_core_n`` rises
+     - The AHB-Lite slave was not reset, so it is served as usual. CTRL.ENABLE
+       is cleared while STATUS.CORE_RESET is 1, so set it after CORE_RESET
+       reads 0.
+   * - Sample or report in the first cycle after ``rst_core_n`` rises
+     - No transfer. ``smp_ready`` stays low until the domain has powered up,
+       and the FIFO is empty.

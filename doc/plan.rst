@@ -1,0 +1,697 @@
+Plan of rid
+===========
+
+``rid`` is a blind remote-interference detector for one sector of a 5G TDD
+base-station baseband. It captures a 512-sample observation window from four
+receive ports, correlates it against eight candidate Gold sequences at 256
+lags, forms a GLRT statistic for each of the 2,048 hypotheses and runs a CUSUM
+on each statistic from window to window. A hypothesis whose CUSUM reaches its
+threshold is reported.
+
+The block is one flat ASAP7 layout of about 50,000 placed standard cells and
+eight SRAM macros, with ``clk_core`` at 850 MHz and an AHB-Lite register port
+on ``hclk`` at 400 MHz. Its compute and all eight SRAMs are in a switched
+supply domain (VDD_RIM), and its registers, configuration, report port and
+power sequencer are in an always-on domain (VDD_AO). The top module and the
+block are named ``rid`` throughout the flow and sign-off.
+
+This document is the specification of the function, the schedule, the clocks
+and the physical plan. What you see at the ports and registers is specified in
+the interface document (Interface of rid), and the hand-off in the integration
+notes (Integration notes for rid).
+
+Function
+--------
+
+Every figure in this section is bit exact. The reference model and the
+testbench are checked against it.
+
+Samples
+~~~~~~~
+
+Sample n of a window holds one complex value x_p[n] = xi + j xq for each
+receive port p = 0 to 3, with xi and xq 16-bit two's complement. A window has
+samples 0 to 511.
+
+Gold sequences
+~~~~~~~~~~~~~~
+
+Each candidate q = 0 to 7 has two 10-stage Fibonacci shift registers, A and B,
+with state bits r[1] to r[10]. At each step the output is r[10], every bit
+moves up one place (r[k] takes the old r[k-1]) and r[1] takes the feedback.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Register
+     - Polynomial
+     - Feedback into r[1]
+   * - A
+     - 1 + x^3 + x^10
+     - r[3] xor r[10]
+   * - B
+     - 1 + x^2 + x^3 + x^6 + x^8 + x^9 + x^10
+     - r[2] xor r[3] xor r[6] xor r[8] xor r[9] xor r[10]
+
+The two polynomials are a preferred pair, so their sum is a Gold sequence.
+SEEDq bits [9:0] load A and bits [25:16] load B, with seed bit k-1 going to
+r[k]. Gold bit g_m is the xor of the outputs of A and B at step m, and g_0 is
+the output of the loaded state. Chip n (n = 0 to 255) takes two Gold bits::
+
+    a_n = 1 - 2 g_(2n)        (I sign: bit 0 gives +1, bit 1 gives -1)
+    b_n = 1 - 2 g_(2n+1)      (Q sign)
+    s_q[n] = a_n + j b_n
+
+Each generator therefore advances two steps a cycle. The generators restart
+from their seeds at the start of every pass. A seed of all zeros holds its
+register at zero.
+
+Correlation
+~~~~~~~~~~~
+
+Hypothesis (q, l), with lag l = 0 to 255, has one complex correlation for each
+port, c[p] = sum over n = 0 to 255 of x_p[l + n] conj(s_q[n]). Since the chips
+are plus or minus one in each part, this takes only additions::
+
+    acc_re = sum over n of ( a_n xi_p[l+n] + b_n xq_p[l+n] )
+    acc_im = sum over n of ( a_n xq_p[l+n] - b_n xi_p[l+n] )
+
+Lag 255 reaches sample 510, which is why the window holds 512 samples. Each
+term is at most 2^16 in magnitude, so the sum of 256 terms fits a 26-bit signed
+accumulator and never overflows.
+
+Each part is rounded into a 16-bit signed result with an arithmetic shift
+(floor)::
+
+    c = (acc + 512) >>> 10
+
+The result lies in [-16384, 16384].
+
+Quadratic form
+~~~~~~~~~~~~~~
+
+W is a 4 x 4 Hermitian matrix. Its diagonal entries w00, w11, w22 and w33 are
+real, and its upper entries w01, w02, w03, w12, w13 and w23 are complex, all
+16-bit signed in each part. W_ii = w_ii + j0, and W_ij for i > j is conj(W_ji).
+The statistic of a hypothesis is::
+
+    y_i  = sum over j = 0..3 of W_ij c_j        exact, at most 34-bit signed per part
+    ys_i = (y_i + 2^14) >>> 15                  per part, 19-bit signed
+    z_i  = re(c_i) re(ys_i) + im(c_i) im(ys_i)  that is Re(conj(c_i) ys_i)
+    T    = z_0 + z_1 + z_2 + z_3                exact, 36-bit signed
+
+Lane 0 of the engine forms y_0, y_1, z_0 and z_1, and lane 1 forms y_2, y_3,
+z_2 and z_3. T is the sum of both lanes.
+
+CUSUM
+~~~~~
+
+Each hypothesis keeps an unsigned 32-bit state S, which is 0 after power-up.
+For each window::
+
+    D     = S + T - DRIFT                      exact and signed (38 bits suffice)
+    S_new = 0           if D < 0
+            2^32 - 1    if D > 2^32 - 1
+            D           otherwise
+
+DRIFT and THRESH are unsigned 32-bit. If S_new >= THRESH, a report is made
+with S = S_new and the stored state becomes 0. Otherwise S_new is stored. The
+report carries S_new, q, l and the window index in the format given in the
+interface document (Reports). The window index counts the windows started
+since the switched domain's last reset, modulo 2^16.
+
+Units and hierarchy
+-------------------
+
+The hierarchy is kept through synthesis down to the units below, because the
+floorplan places cells by module into their power domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 11 13 40
+
+   * - Instance
+     - Module
+     - Domain
+     - Clock
+     - Contents
+   * - ``u_ao``
+     - ``rid_ao``
+     - VDD_AO
+     - hclk, clk_core
+     - AHB-Lite slave, registers, configuration shadow and window copies,
+       status and CLEAR handshakes, power sequencer, report FIFO, core reset
+       synchronizer
+   * - ``u_iso``
+     - ``rid_iso``
+     - VDD_AO
+     - none
+     - the clamp control gate and one clamp on every output of ``u_rim``
+   * - ``u_rim``
+     - ``rid_rim``
+     - VDD_RIM
+     - clk_core
+     - the domain's own clock gate ``u_cg`` and the five units below
+   * - ``u_rim.u_ingest``
+     - ``rid_ingest``
+     - VDD_RIM
+     - clk_core
+     - sample port, window buffers, four ``rid_sram_256x128``
+   * - ``u_rim.u_seqgen``
+     - ``rid_seqgen``
+     - VDD_RIM
+     - clk_core
+     - eight Gold generators
+   * - ``u_rim.u_corr``
+     - ``rid_corr_bank``
+     - VDD_RIM
+     - clk_core
+     - replay control, sample broadcast, ``COLUMNS`` instances of
+       ``rid_corr_column``
+   * - ``u_rim.u_qf``
+     - ``rid_qf_engine``
+     - VDD_RIM
+     - clk_core
+     - two ``rid_qf_lane`` instances and their schedule
+   * - ``u_rim.u_det``
+     - ``rid_detector``
+     - VDD_RIM
+     - clk_core
+     - CUSUM pipeline, report formation, power-up sweep, four
+       ``rid_sram_256x64``
+
+SRAMs, clock gates, synchronizers and clamps sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Wrapper
+     - Contents
+   * - ``rid_sram_256x128``
+     - one ``fakeram_256x128`` (256 words of 128 bits)
+   * - ``rid_sram_256x64``
+     - one ``fakeram_256x64`` (256 words of 64 bits)
+   * - ``rid_clock_gate``
+     - one ``ICGx1_ASAP7_75t_R``, with SE driven by ``test_mode``
+   * - ``rid_sync``
+     - a two-flop synchronizer with no logic between the stages
+   * - ``rid_reset_sync``
+     - the synchronizer of ``rst_core_n``
+   * - ``rid_clamp``
+     - one ``AND2x2_ASAP7_75t_R``, clamping to 0
+   * - ``rid_clamp_ctrl``
+     - one ``AO21x1_ASAP7_75t_R`` that forms the clamp control
+
+Each clamp is a single kit cell inside its own wrapper so that synthesis cannot
+merge it into the logic on either side.
+
+The PDK's behavioural SRAM models OR each write into the stored word. The
+project therefore has its own model of each macro (``tb/models``), with the
+same pins and read timing, plain overwrite and an unknown array at power-up.
+Every simulation uses these models, and synthesis never reads them.
+
+The SRAMs have a typical-corner timing view only. Their clock-to-output of
+about 220 ps is an estimate, and sign-off derates them by 10%. Every SRAM read
+is registered in the cycle after the read.
+
+Data flow
+---------
+
+The ingest writes sample n of a window into buffer b at SRAM 2b + n/256,
+address n mod 256. Buffer 0 is SRAMs 0 and 1, buffer 1 is SRAMs 2 and 3.
+
+``COLUMNS`` (C) is 8, 16 or 24, and L = C/8 is the number of lags of each
+sequence in one pass. Column k (k = 0 to C-1) computes sequence q = k / L at
+lag l0 + b, with b = k mod L. A pass with base lag l0 reads samples l0 to
+l0 + 255 + L - 1, capped at 511, and broadcasts each one to every column.
+Sequence q's chips pass through an L-stage delay line, so column (q, b) sees
+chip n when sample l0 + b + n is broadcast. A column holds eight 26-bit
+accumulators (four ports, real and imaginary) and only adds or subtracts. The
+broadcast carries u = xi + xq and v = xi - xq for each port, because each
+accumulator update is plus or minus one of them.
+
+The broadcast is registered at its source and again once for every group of
+four columns. At the end of a pass each column rounds its accumulators into a
+result register. The result registers shift towards the quadratic-form engine,
+one vector every 10 cycles, in column order k = 0 to C-1.
+
+At C = 24 the last pass has l0 = 255, so its columns with b = 1 and 2 would
+compute lags 256 and 257. These columns are masked and send no vector, and the
+replay stops at sample 511.
+
+Each lane of the engine performs one complex multiply-accumulate a cycle. A
+hypothesis takes 8 MACs per lane for its two y_i and 2 for its two z_i, so 10
+cycles. The second phase of one hypothesis is interleaved with the first phase
+of the next. The multipliers are pipelined, and every accumulator closes in one
+cycle.
+
+The detector updates the state of hypothesis (q, l) in SRAM q/2 at address
+(q mod 2) x 128 + l/2. Bits [31:0] of the word hold even lags and bits [63:32]
+odd lags. Each statistic is one read-modify-write of its word, with at most 6
+cycles from the read to the write-back. Statistics arrive at most one every 10
+cycles, so a word is never in the pipeline twice and no bypass is needed.
+
+Schedule and throughput
+-----------------------
+
+Passes run lag-major (l0 = 0, L, 2L and so on), with all eight sequences in
+every pass. A pass takes 256 + L - 1 broadcast cycles and a window takes
+ceil(256/L) passes, back to back. The engine and the detector finish a window
+while the correlator starts the next one, so windows follow one another
+without a gap as long as a full buffer is waiting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 14 18 16 14
+
+   * - Columns
+     - L
+     - Passes
+     - Pass cycles
+     - Window cycles
+     - Window at 850 MHz
+     - Lanes busy
+   * - 8
+     - 1
+     - 256
+     - 256
+     - 65,536
+     - 77.1 us
+     - 80 of 256
+   * - 16
+     - 2
+     - 128
+     - 257
+     - 32,896
+     - 38.7 us
+     - 160 of 257
+   * - 24
+     - 3
+     - 86
+     - 258
+     - 22,188
+     - 26.1 us
+     - 240 of 258
+
+The engine needs 10 cycles per vector, C x 10 cycles a pass, which fits in the
+pass at every allowed C. ``COLUMNS`` is 16 as built. Sign-off checks the
+throughput as window cycles x C / 2048, which must stay at 264 or below (257 at
+16 columns).
+
+The sustained run of the testbench (``test=sustained``) feeds back-to-back
+windows of random full-scale samples. It prints ``FIGURE window_cycles`` (cycles
+per window in steady state), ``FIGURE columns`` (from CONFIG) and the bounds of
+the peak-power interval as ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``.
+
+The peak interval is the part of a steady-state pass p (p of 1 or more) in which
+every column accumulates and both lanes work on the vectors of pass p - 1. It
+lasts C x 10 cycles, 160 cycles at 16 columns, and starts a fixed number of
+cycles after the first broadcast cycle of pass p. The offsets will be filled
+from the schedule of the first complete RTL. Sign-off takes its power and IR
+activity from this interval.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 23
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Uncertainty (setup, hold)
+   * - ``clk_core``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - 35 ps, 8 ps
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 ps, 8 ps
+
+The two clocks are asynchronous. The configuration crosses from ``hclk`` to
+``clk_core`` by a four-phase request and acknowledge. The status snapshot and
+CLEAR cross by handshakes of the same kind, and their data words are held
+stable while the request is high. Every single-bit crossing (ENABLE,
+``pwr_ack``, and each side's reset indication) goes through ``rid_sync``. Each
+path between the clocks is bounded by one ``clk_core`` period with a maximum
+delay that ignores clock latency, and its hold check is removed. No clock group
+or full false path is used.
+
+No flop in the design has an asynchronous reset, because no ASAP7 scan flop
+has one. ``rst_core_n`` is synchronized on assertion and on release by
+``rid_reset_sync``, whose output is an ordinary synchronous reset of every
+always-on ``clk_core`` flop and is timed as a ``clk_core`` path. ``hresetn`` is
+released synchronously by the bus system, so the ``hclk`` flops use it directly
+and the slave can take a transfer in the first cycle after reset. The switched
+domain has no reset port. The sequencer holds it in a synchronous reset
+(``rim_rst``) with its clock running. The minimum reset lengths and what each reset does alone
+are given in the interface document (Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Case analysis and clocks
+   * - ``func``
+     - both rails on, both clocks at speed, ``test_mode`` and ``scan_en`` at 0
+   * - ``rim_off``
+     - as ``func``, with the output of the clamp control cell in ``u_iso`` at
+       0, so every clamp output is a constant 0
+   * - ``shift``
+     - both clocks at 10 ns, ``test_mode`` and ``scan_en`` at 1
+
+``test_mode`` holds the clamps open, the switched domain's clock gate on,
+``pwr_req`` high and every SRAM enable low. Shifting the sequencer's own flops
+then cannot close the clamps, stop the clock or drop the rail.
+
+Power intent
+------------
+
+The UPF has two domains at 0.7 V with a common VSS. PD_AO is the top on VDD_AO,
+and PD_RIM is ``u_rim`` on VDD_RIM. The rail is switched on the board, so the
+block holds no power switch. Isolation is the RTL's own clamps in ``u_iso``,
+and the UPF describes them as the isolation of PD_RIM's outputs.
+
+Every output of ``u_rim`` passes through a ``rid_clamp`` that forces it to 0.
+The outputs are ``smp_ready``, the report push and word, the window start
+pulse and its tag, the tag of the window in the engine, the window done pulse,
+the missed-slot pulse and the six switched scan outputs. The clamp control is
+one gate::
+
+    clamp_open = test_mode | (iso_open & pwr_ack)
+
+``iso_open`` is a sequencer flop, and ``pwr_ack`` is the raw port, so a rail
+that the board drops without warning is isolated at once. Data and valid
+outputs clamp to 0, so no port reports or accepts a transfer while the domain
+is off. The inputs of ``u_rim`` need no isolation, because the always-on side
+drives them.
+
+The sequencer raises ``pwr_req`` when ENABLE and CFG_VALID are set, waits for
+the synchronized ``pwr_ack``, runs the switched clock with the reset asserted
+for 16 cycles, opens the clamps after 8 of them and then releases the reset.
+The switched domain then zeroes the 256 words of each CUSUM SRAM and marks both
+buffers free before ``smp_ready`` rises. Power-down closes the clamps, asserts
+the reset, stops the clock after 4 cycles and lowers ``pwr_req``. The states,
+the holdoff and the board's rules are given in the interface document (Power
+states, Power handshake).
+
+A report is held in an always-on register for 3 cycles, longer than the
+``pwr_ack`` synchronizer, before it enters the FIFO. A report that the clamps
+may have cut part way is therefore discarded.
+
+Floorplan
+---------
+
+The outline follows from the areas. The planned cell area is 7,000 um2, about
+50,000 cells at an average of 0.14 um2, and will be replaced by the placed area
+of the first placement run. The SRAMs are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Each
+     - Total
+   * - four ``fakeram_256x128``, 16.72 x 84 um
+     - 1,404.5 um2
+     - 5,617.9 um2
+   * - four ``fakeram_256x64``, 16.72 x 42 um
+     - 702.2 um2
+     - 2,809.0 um2
+   * - standard cells (planned)
+     -
+     - 7,000 um2
+   * - sum
+     -
+     - 15,426.9 um2
+   * - core at 54% utilization
+     -
+     - 28,568 um2
+
+A 1.4:1 rectangle of 28,568 um2 has a width of sqrt(1.4 x 28,568) = 200 um and
+a height of 142.8 um. The planned core is therefore 200 um wide and 143 um
+tall, rounded to the row and track grid by the floorplan script. Utilization
+counts cells and SRAMs over the core, without halos.
+
+Regions
+~~~~~~~
+
+The always-on region is an L. A south strip 16 um high runs the full width and
+holds the AHB-Lite slave, registers, shadow, bridges and sequencer. An east
+strip 10 um wide runs from the south strip to the north edge, with the report
+port near its south end and the ``smp_ready`` clamp at its north end. The L
+covers 200 x 16 + 10 x 127 = 4,470 um2. The always-on logic holds about 2,700
+registers (staging and shadow of 480 bits each, 160 bits of window seeds, two
+banks of W, DRIFT and THRESH, the 8 x 64-bit FIFO, counters, snapshot and
+synchronizers), roughly 1,000 um2 as scan flops and about twice that with its
+logic. That fills about 45% of the L. The synthesis count per unit replaces
+this estimate.
+
+The switched region is the remaining rectangle, 190 x 127 um, touching the
+north and west edges. It holds every cell of ``u_rim`` and all eight SRAMs.
+
+Macros and data flow
+~~~~~~~~~~~~~~~~~~~~
+
+Data flows from the north edge to the south-east. The SRAM pins lie on one
+long edge, on M4.
+
+The four sample SRAMs stand upright in a row under the middle of the north
+edge, about x 50 to 137 um and y 59 to 143 um. Each buffer's pair faces a
+channel of about 10 um with its pin edges, and the two pairs stand back to
+back (4 x 16.72 um of macros and two channels make the 87 um). The channels
+hold the ingest's write path and the replay's read path.
+
+The four CUSUM SRAMs form a 2 x 2 block in the east of the switched region,
+about x 150 to 184 um and y 20 to 104 um, with the pin edges towards the
+detector and beside the report port. The correlator columns fill the west and
+south-west as an array with the broadcast trunk through its centre. The engine
+sits in the south between the array and the detector, next to the W copies in
+the south strip.
+
+The sample row (y 59 to 143 um) and the CUSUM block (y 20 to 104 um) overlap in
+height, which is why they stand side by side. The floorplan is drawn to scale
+with halos before the first placement.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Ports
+     - Edge
+     - Position
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - at the south-west corner
+   * - AHB-Lite, ``hclk``, ``hresetn``
+     - south
+     - along the south strip
+   * - ``pwr_req``, ``pwr_ack``
+     - south
+     - along the south strip
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - along the south strip
+   * - ``smp_valid``, ``smp_data``, ``smp_strobe``
+     - north
+     - over the sample SRAM row
+   * - ``smp_ready``
+     - north
+     - above the east strip
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
+     - east
+     - near the south end of the east strip
+
+The north edge takes 131 pins, the south edge 110 and the east edge 66. At the
+M5 pitch of 0.048 um the north edge needs only a few microns, so the sample
+pins are spread over the row to ease the routing into the ingest.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+Each region has its own grid: rails on M1 and M2, straps on M5 to M7 and a mesh
+on M8 and M9. Signals route on M1 to M7 only.
+
+Power bumps lie on a 50 um grid whose first row falls in the south strip. VSS
+takes alternate sites. The other sites feed VDD_AO in the south strip and
+VDD_RIM over the switched region. On a 200 x 143 um core that is three rows of
+four sites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Row
+     - VDD_AO
+     - VDD_RIM
+     - VSS
+     - Sites
+   * - first row, in the south strip
+     - 2
+     - 0
+     - 2
+     - 4
+   * - second and third rows, over the switched region
+     - 0
+     - 4
+     - 4
+     - 8
+   * - total
+     - 2
+     - 4
+     - 6
+     - 12
+
+The floorplan script writes the bump list (layer, x, y and net) that the IR
+analysis and the abstract use.
+
+Clock tree
+----------
+
+``clk_core`` enters at the south-west corner. An always-on root buffer drives
+two branches. The first is a trunk of large buffers on M6 and M7, powered from
+VDD_RIM, to the switched domain's own clock gate ``u_rim.u_cg`` at the centre
+of the switched region. Below the gate the tree reaches four quadrant taps, and
+the tree builder builds the rest below the taps. The second branch feeds the
+always-on sinks through a matched delay of the same cells, so that both trees
+can be built to one latency with a skew bound. Every register on a port path
+is then close to the mean clock arrival, as the port budgets assume.
+
+The root lies at (0, 0) and the gate at about (95, 80) um, 175 um away along
+the routing. The farthest switched sink is about 158 um beyond the gate. The
+budgets below are allocations at SS, which the project's clock report checks
+over every ``clk_core`` sink after the clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Segment of the switched branch
+     - Allocation
+   * - port to the output of the root buffer
+     - 25 ps
+   * - trunk to the clock gate, 175 um
+     - 125 ps
+   * - clock gate
+     - 35 ps
+   * - gate to the four quadrant taps, about 80 um
+     - 60 ps
+   * - tree below the taps, about 80 um
+     - 75 ps
+   * - insertion delay
+     - 320 ps
+   * - limit
+     - 350 ps
+
+The always-on branch gets about 160 ps of matched delay ahead of its own tree,
+equal to the trunk and the gate, and its own tree is built to the depth of the
+switched tree below the gate. The skew limit of 80 ps is
+allocated as 40 ps within each tree, which bounds the tree builder, and 30 ps
+between the mean latencies of the two branches. That leaves 10 ps.
+
+``hclk`` drives the always-on domain only, in the south strip, and is built as
+an ordinary tree.
+
+Budgets
+-------
+
+The port budgets are given in the interface document (Ports). At 1,176 ps and
+2,500 ps they leave the following for the logic inside the block, before the
+5% derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 15 35
+
+   * - Ports
+     - Budget
+     - Uncertainty
+     - Left inside
+   * - ``smp_valid``, ``smp_data``, ``smp_strobe``
+     - 500 ps
+     - 35 ps
+     - 641 ps to the first register
+   * - ``smp_ready``
+     - 500 ps
+     - 35 ps
+     - 641 ps from the clock
+   * - ``rpt_valid``, ``rpt_data``
+     - 470 ps
+     - 35 ps
+     - 671 ps from the clock
+   * - ``rpt_ready``
+     - 470 ps
+     - 35 ps
+     - 671 ps to the first register
+   * - ``pwr_req``
+     - 500 ps
+     - 35 ps
+     - 641 ps from the clock
+   * - AHB-Lite, ``hresetn``
+     - 1,000 ps
+     - 75 ps
+     - 1,425 ps on ``hclk``
+
+``pwr_req`` comes straight from a flop, and ``rpt_valid`` and ``rpt_data`` come from flops or the FIFO read port.
+
+The static IR limit is 3% of each rail at 1.25 times the power of the peak
+workload. Static drop is proportional to current, so the limit is 3% / 1.25 =
+2.4% at the peak interval's own power, 16.8 mV on a 0.7 V rail. Sign-off
+measures each rail against 2.4% with the activity of the peak interval. The
+SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
+``fakeram_256x64``, 6.8 mW on VDD_RIM in all. These powers are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Target
+     - Measured by
+   * - placed standard cells
+     - about 50,000 at 16 columns (planned)
+     - cell count at placement
+   * - window
+     - ceil(256/L) passes of 256 + L - 1 cycles
+     - ``FIGURE window_cycles`` of the sustained run
+   * - ``clk_core`` insertion delay
+     - 350 ps at most, at SS
+     - the project's clock report
+   * - ``clk_core`` skew
+     - 80 ps at most, at SS and FF
+     - the project's clock report
+   * - SLVT cells
+     - 25% of cells at most
+     - the project's count on the final netlist
+   * - utilization
+     - 54% of the core
+     - the floorplan check at placement
+   * - static IR drop
+     - 2.4% of each rail at the peak interval
+     - sign-off, for each rail
+   * - placed timing at SS
+     - within 5% of the period, with scan, clock gates, OCV and uncertainty
+     - the placement report
+
+The first synthesis counts the cells of each unit. ``COLUMNS`` is then set to
+the allowed value nearest the planned size, within the accepted range of 8 to
+24 columns.
+
+Verification
+------------
+
+The specification and a bit-exact Python model (``model/``) define the
+expected behaviour. The model writes the test cases into ``tests/cases``, and the
+self-checking testbench reads them and checks every report word for word. The
+testbench is written from this specification and the interface document, not
+from the RTL. The design review (Design review of rid) lists the failing cases
+found in the plan and the test or run that covers each one.

@@ -1,0 +1,170 @@
+Design review of rid
+====================
+
+The plan was reviewed twice against the requirements, by reviewers who had
+only the requirements and the plan. Each fault
+below was shown with a worked case, and the plan was corrected as the table
+says. Rows R1 to R10 come from the first review and S1 to S5 from the second.
+High marks a fault that gives wrong results, a hang or a missed limit in normal
+use, and medium one that shows only in a particular case or corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``pwr_req`` had the AHB-Lite budget of 1,000 ps. At 1,176 ps with 35 ps
+       uncertainty that leaves 141 ps, against about 130 ps of cells alone at
+       SS.
+     - high
+     - ``pwr_req`` has a 500 ps output budget and comes from a flop, which
+       leaves 641 ps.
+     - sign-off slack on ``pwr_req`` in ``func`` and ``rim_off``
+   * - R2
+     - At 24 columns the last pass (l0 = 255) computed lags 256 and 257. It
+       read sample 512 from a macro that does not exist, and wrote over the
+       lag 0 and 1 states of all eight sequences in every window.
+     - high at 24 columns
+     - Columns above lag 255 are masked and send no vector, and the replay
+       stops at sample 511.
+     - model test that every hypothesis is updated once per window at 8, 16
+       and 24 columns, and the testbench on the RTL built at 24 and 8
+       columns
+   * - R3
+     - The IR limit was scaled from the sustained run's average. The lanes
+       work 160 of 257 cycles, so 2.4% at the average lets about 3.3% through
+       at 1.25 times the peak.
+     - medium
+     - Power and IR are taken over the peak interval, in which every column
+       accumulates and both lanes work, printed by the sustained run.
+     - sign-off power and ir on ``test=sustained``, for each rail
+   * - R4
+     - The PDK's SRAM models OR each write into the stored word. The zeroing
+       sweep stores 0 OR X = X, so the first report goes unknown. In two-state
+       runs a state never falls, and a buffer's third window is ORed over its
+       first.
+     - high
+     - The project has its own model of each macro with plain overwrite, and
+       every simulation uses it.
+     - testbench ``test=falling`` (states fall, each buffer reused twice) and
+       the four-state power-sequencing simulation
+   * - R5
+     - The shadow was copied when the engine started a window, 257 cycles
+       after pass 0 had loaded the seeds. Sixteen hypotheses were correlated
+       with old seeds and scored with new W, DRIFT and THRESH. A commit
+       before ENABLE stayed pending through power-up.
+     - medium
+     - A window uses the configuration committed before its first pass. A
+       tag travels with its vectors and selects its copy of W, DRIFT and
+       THRESH. A commit while the domain is off or idle applies at once.
+     - testbench ``test=commit`` (commit during a window and before ENABLE),
+       checked against the model
+   * - R6
+     - In scan shift the sequencer's flops took random values. The clamps
+       closed on the switched chains in about half the cycles, and
+       ``pwr_req`` toggled at up to 50 MHz.
+     - high
+     - ``test_mode`` holds the clamps open, the switched clock gate on,
+       ``pwr_req`` high and the SRAM enables low. The ``shift`` constraints
+       set the same by case analysis.
+     - scan shift simulation through every chain on the final netlist, and
+       sign-off timing in ``shift``
+   * - R7
+     - The clamps waited for the synchronized ``pwr_ack``, so they stayed open
+       for 2 to 3 edges after an unannounced drop, and an unknown push could
+       corrupt the FIFO pointers. ENABLE cleared and set in back-to-back writes
+       raised ``pwr_req`` before the synchronized ``pwr_ack`` had fallen.
+     - high
+     - A low ``pwr_ack`` closes the clamps through one gate. ``pwr_req`` rises
+       again only after the synchronized ``pwr_ack`` has fallen.
+     - testbench ``test=power`` (drop during a window, ENABLE toggled in
+       consecutive writes) and the four-state power-sequencing simulation
+       with the drop
+   * - R8
+     - A reset synchronizer held the AHB-Lite slave for two edges after
+       ``hresetn`` rose. A write in the first cycle was dropped with OKAY.
+     - medium
+     - ``hresetn`` is released synchronously by the bus system and used
+       directly as the synchronous reset of the hclk flops.
+     - testbench ``test=resets`` (write and read in the first cycle after
+       ``hresetn`` and after ``rst_core_n``)
+   * - R9
+     - The always-on sinks saw only the root buffer, the switched sinks also
+       the trunk and the gate. The always-on sinks arrived 120 to 200 ps early,
+       beyond the 80 ps skew limit, and paths from the W copies into the
+       engine failed hold at FF.
+     - medium
+     - The clock gate sits in the switched domain at its centre, the
+       always-on branch gets a matched delay of the same cells, and both trees
+       are built to one latency with a skew bound.
+     - the project's clock report over every ``clk_core`` sink at SS and FF,
+       and sign-off hold at FF
+   * - R10
+     - The switched region is 128 um tall. The upright row of four 84 um
+       sample SRAMs and the 84 um tall CUSUM block could not both stand in its
+       east part.
+     - medium
+     - The sample row moved to the middle of the north edge and the CUSUM
+       block stays in the east. The floorplan is drawn to scale with halos.
+     - floorplan check in CI, sign-off placement and macros
+   * - S1
+     - A commit waited for the next window, up to 32,896 cycles, with nothing
+       holding the staging registers. Writes of the next matrix made the core
+       copy a mix of two matrices that nobody committed.
+     - high
+     - The core copies staging as soon as it sees the request. Until the
+       handshake completes, STATUS.COMMIT_BUSY is 1 and writes to staging and
+       to COMMIT get an ERROR response and change nothing.
+     - testbench ``test=commit`` (staging writes and a second COMMIT while
+       busy)
+   * - S2
+     - ``rst_core_n`` was passed on asynchronously into flops with synchronous
+       resets. An edge within the reset's spread could clear some
+       ``rpt_data`` bits while ``rpt_valid`` stayed high, so the receiver took
+       a report that was never made.
+     - high
+     - Assertion is synchronized as well as release. The reset net is timed
+       from the last synchronizer flop as a ``clk_core`` path, and the
+       minimum reset length of 16 cycles includes the synchronizer.
+     - testbench ``test=resets`` (core reset in mid-traffic at its minimum
+       length), sign-off slack and crossings
+   * - S3
+     - After an unannounced drop, ``pwr_req`` fell and rose again about one
+       cycle later while ENABLE stayed set. The board missed the pulse and the
+       handshake hung. A late acknowledge of a withdrawn request could start
+       the domain as the rail went off.
+     - high
+     - After every fall of ``pwr_req``, also by reset, it stays low for at
+       least 1,024 ``clk_core`` cycles and until the synchronized ``pwr_ack``
+       is low.
+     - testbench ``test=power``, whose board model checks the holdoff
+   * - S4
+     - A core reset alone cleared the shadow while the staging registers still
+       read correctly. Nothing repeated the commit, so the detector ran on
+       reset values, and with THRESH at 0 every hypothesis reported in every
+       window.
+     - high
+     - CFG_VALID is set only by a completed commit and cleared by either
+       reset. Power-up waits for it, and STATUS shows it.
+     - testbench ``test=resets`` (each reset alone, then ENABLE without a new
+       COMMIT)
+   * - S5
+     - ``pwr_ack`` fell as a report was pushed and closed the clamps without
+       synchronization. Some data bits were cut before the valid, and the FIFO
+       kept a corrupt report that was later delivered as genuine.
+     - high
+     - A pushed report waits 3 cycles in an always-on register and enters the
+       FIFO only if the sequencer is still in RUN and the synchronized
+       ``pwr_ack`` is still high.
+     - testbench ``test=power`` (drop during a push, every delivered report
+       checked against the model)
+
+The skew between the clamp outputs in S5 and between the reset flops in S2 is
+not visible in a zero-delay simulation. The tests show that the discard and the
+synchronized reset work as specified, and sign-off's crossings check confirms
+the synchronizer structure on the netlist.

@@ -90,7 +90,7 @@ clock at the block's registers. Input budgets have a minimum of 0 ps.
      - 64
      - clk_core
      - 470 ps output
-     - not defined while ``rpt_valid`` is low
+     - zero while ``rpt_valid`` is low
    * - ``rpt_ready``
      - in
      - 1
@@ -236,8 +236,8 @@ within the pass (the plan gives the pass order).
 
 A transfer takes place on a rising edge of ``clk_core`` at which ``rpt_valid``
 and ``rpt_ready`` are both high. ``rpt_valid`` is high whenever the report
-FIFO holds a report, and ``rpt_data`` then shows the oldest one. It is held
-until the report is taken.
+FIFO holds a report, and ``rpt_data`` then shows the oldest one until it is
+taken. ``rpt_data`` is zero while ``rpt_valid`` is low.
 
 The FIFO holds 8 reports in the always-on domain. A report that finds it full
 is dropped and counted in DROPPED. Queued reports survive a power-down of
@@ -408,7 +408,8 @@ write non-zero seeds for both generators of every candidate.
 
 STATUS.COMMIT_BUSY, CLEAR_BUSY and CORE_RESET are live hclk views. CORE_RESET
 is 1 while the core side is in reset. The other STATUS fields and the three
-counters come from the status snapshot described below. The counters are 32-bit
+counters come from the status snapshot described below, and read 0 while
+CORE_RESET is 1. The counters are 32-bit
 and saturate at 2^32 - 1. A core reset and CLEAR set them to 0.
 
 .. list-table::
@@ -422,7 +423,8 @@ and saturate at 2^32 - 1. A core reset and CLEAR set them to 0.
    * - PWR_STATE
      - the sequencer's state, coded as in the power states table
    * - PWR_ERROR
-     - sticky, set when ``pwr_ack`` fell while the domain was in use
+     - sticky, set when ``pwr_ack`` fell in RESET or RUN, cleared by CLEAR
+       and by a core reset (a new error in the cycle of a clear wins)
    * - RIM_READY
      - the switched domain runs and has cleared its state, so ``smp_ready``
        is high
@@ -508,7 +510,8 @@ The transitions are:
 * WAIT_ON, RESET or RUN to WAIT_OFF when ENABLE falls, or when the
   synchronized ``pwr_ack`` falls. A fall of ``pwr_ack`` in RESET or RUN also
   sets PWR_ERROR.
-* WAIT_OFF to OFF when the synchronized ``pwr_ack`` is low.
+* WAIT_OFF to OFF when the synchronized ``pwr_ack`` is low and the switched
+  clock has stopped.
 
 On entry to WAIT_OFF the clamps close at once, the switched domain's reset is
 asserted and ``pwr_req`` falls. The window in flight is abandoned, and its
@@ -550,7 +553,9 @@ Resets
 ------
 
 Both resets are active low. Either can be asserted alone while the other
-domain keeps running.
+domain keeps running. The core side enters reset 3 ``clk_core`` edges after
+``rst_core_n`` falls and leaves it 3 edges after it rises, so the ports work
+as usual in those cycles.
 
 .. list-table::
    :header-rows: 1
@@ -598,6 +603,10 @@ A write of 1 to CLEAR starts its own handshake, shown by STATUS.CLEAR_BUSY.
 The core side clears WINDOWS, MISSED, DROPPED and PWR_ERROR in one cycle.
 CLEAR does not touch CUSUM states, windows in flight or the report FIFO.
 
+COMMIT_BUSY and CLEAR_BUSY fall only when a snapshot taken after the core has
+acted has reached the hclk side. A read after the busy bit has fallen therefore
+shows CFG_VALID set or the counters cleared.
+
 Requests that meet
 ------------------
 
@@ -627,7 +636,7 @@ Requests that meet
      - The counters clear at once. The window goes on, and its completion
        counts in WINDOWS afterwards.
    * - CLEAR in the cycle in which a counter increments
-     - The order is free. The counter reads 0 or 1 afterwards.
+     - The clear wins, and that event is not counted.
    * - CLEAR while CLEAR_BUSY is 1
      - Ignored, with OKAY.
    * - Read of STATUS or a counter during a snapshot
@@ -640,8 +649,8 @@ Requests that meet
      - The order is free. The strobe starts a capture or counts as missed.
    * - Report with the FIFO full
      - Dropped and counted in DROPPED. Queued reports are kept.
-   * - Report pushed and taken in the same cycle with the FIFO full
-     - The order is free. The new report is queued or dropped and counted.
+   * - Report reaching a full FIFO in the cycle in which one is taken
+     - Dropped and counted, because the FIFO was full at that edge.
    * - ``pwr_ack`` falls while the domain is in use
      - Clamps close at once, the window in flight is abandoned, PWR_ERROR is
        set and the domain powers down. Queued reports are kept.

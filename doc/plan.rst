@@ -436,14 +436,21 @@ of the first placement run. The SRAMs are fixed.
 
 A 1.4:1 rectangle of 28,568 um2 has a width of sqrt(1.4 x 28,568) = 200 um and
 a height of 142.8 um. The planned core is therefore 200 um wide and 143 um
-tall, rounded to the row and track grid by the floorplan script. Utilization
-counts cells and SRAMs over the core, without halos.
+tall. Utilization counts cells and SRAMs over the core, without halos.
+
+The floorplan script (``flow/floorplan.py``) repeats this derivation on the
+synthesized netlist and prints it. It adds the extra area of the scan flops,
+5% of the logic for repair and 2% for the clock tree, and the tap cells, then
+solves for a 1.4:1 die with a margin of 20 sites and 4 rows around the core
+and rounds to the row grid. The final outline will be filled in from its first
+run on the full netlist.
 
 Regions
 ~~~~~~~
 
-The always-on region is an L. A south strip 16 um high runs the full width and
-holds the AHB-Lite slave, registers, shadow, bridges and sequencer. An east
+The always-on region is an L. A south strip at least 16 um high runs the full
+width and holds the AHB-Lite slave, registers, shadow, bridges and sequencer.
+The script makes it taller if the always-on cells need more room. An east
 strip 10 um wide runs from the south strip to the north edge, with the report
 port near its south end and the ``smp_ready`` clamp at its north end. The L
 covers 200 x 16 + 10 x 127 = 4,470 um2. The always-on logic holds about 2,700
@@ -453,8 +460,10 @@ synchronizers), roughly 1,000 um2 as scan flops and about twice that with its
 logic. That fills about 45% of the L. The synthesis count per unit replaces
 this estimate.
 
-The switched region is the remaining rectangle, 190 x 127 um, touching the
-north and west edges. It holds every cell of ``u_rim`` and all eight SRAMs.
+The switched region is the remaining rectangle, about 190 x 127 um, touching
+the north and west edges. It holds every cell of ``u_rim`` and all eight SRAMs.
+A gap of 20 sites and 4 rows without cell rows separates it from the L, so that
+no cell on one rail abuts a cell on the other.
 
 Macros and data flow
 ~~~~~~~~~~~~~~~~~~~~
@@ -462,20 +471,25 @@ Macros and data flow
 Data flows from the north edge to the south-east. The SRAM pins lie on one
 long edge, on M4.
 
-The four sample SRAMs stand upright in a row under the middle of the north
-edge, about x 50 to 137 um and y 59 to 143 um. Each buffer's pair faces a
-channel of about 10 um with its pin edges, and the two pairs stand back to
-back (4 x 16.72 um of macros and two channels make the 87 um). The channels
-hold the ingest's write path and the replay's read path.
+The four CUSUM SRAMs form a 2 x 2 block in the south-east corner of the
+switched region, about x 146 to 189 um and y 18 to 102 um, beside the report
+port. All four stand with their pins facing west, and a channel between the
+two columns carries the east column's pins.
 
-The four CUSUM SRAMs form a 2 x 2 block in the east of the switched region,
-about x 150 to 184 um and y 20 to 104 um, with the pin edges towards the
-detector and beside the report port. The correlator columns fill the west and
+The four sample SRAMs stand upright in a row under the north edge, west of the
+CUSUM block's channel, at about x 50 to 137 um and y 59 to 143 um. Each
+buffer's pair (SRAMs 0 and 1, SRAMs 2 and 3) faces one channel with its pin
+edges, and the two pairs stand back to back. The channels hold the ingest's
+write path and the replay's read path.
+
+The script sizes each channel for the macro's pins, which need about half of
+the M3 and M5 tracks, and for the hold buffers on the SRAM inputs, with a halo
+of 2 um around every macro. The exact places are those of its output. The correlator columns fill the west and
 south-west as an array with the broadcast trunk through its centre. The engine
 sits in the south between the array and the detector, next to the W copies in
 the south strip.
 
-The sample row (y 59 to 143 um) and the CUSUM block (y 20 to 104 um) overlap in
+The sample row (y 59 to 143 um) and the CUSUM block (y 18 to 102 um) overlap in
 height, which is why they stand side by side. The floorplan is drawn to scale
 with halos before the first placement.
 
@@ -551,8 +565,8 @@ four sites:
      - 6
      - 12
 
-The floorplan script writes the bump list (layer, x, y and net) that the IR
-analysis and the abstract use.
+The columns of sites are centred on the die. The floorplan script writes the
+bump list (net, x, y) that the IR analysis and the abstract use.
 
 Clock tree
 ----------

@@ -90,7 +90,7 @@ module rid_pwr_seq (
         step <= step + 4'd1;
       end
       request <= request_next;
-      iso_open <= (state_next == STATE_RUN) || ((state_next == STATE_RESET) && (step >= 4'd7));
+      iso_open <= (state_next == STATE_RUN) || ((state == STATE_RESET) && (state_next == STATE_RESET) && (step >= 4'd7));
       rim_rst <= (state_next != STATE_RUN);
       rim_clk_en <= (state_next == STATE_RESET) || (state_next == STATE_RUN) || ((state_next == STATE_WAIT_OFF) && rim_clk_en && !((state == STATE_WAIT_OFF) && (step == 4'd3)));
     end

@@ -24,9 +24,10 @@ module rid_rpt_port (
   logic        full;
   logic [3:0]  count;
   logic [3:0]  count_next;
-  logic [2:0]  wr_ptr;
-  logic [2:0]  rd_ptr;
-  logic [63:0] mem [8];
+  logic [63:0] entry [8];
+  logic [63:0] shifted [8];
+  logic [63:0] kept [8];
+  logic [63:0] popped [8];
 
   // A pushed report waits three cycles, longer than the pwr_ack synchronizer,
   // and is kept only if the rail is still good then. A rail drop closes the
@@ -57,34 +58,42 @@ module rid_rpt_port (
   assign dropped = release_report && running && ack_sync && full;
   assign pop = rpt_valid && rpt_ready;
 
-  // FIFO store and pointers
-  always_ff @(posedge clk) begin
-    if (write) begin
-      mem[wr_ptr] <= hold_word;
-    end
-  end
-
+  // The FIFO shifts towards entry 0, which drives rpt_data directly to meet
+  // the output budget. Entries above the count are kept at zero, so the
+  // port reads zero while it is empty. rpt_ready selects only in the last
+  // mux of each entry, because it arrives late.
   assign count_next = count + {3'd0, write} - {3'd0, pop};
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    if (i < 7) begin : g_inner
+      assign shifted[i] = entry[i+1];
+    end else begin : g_last
+      assign shifted[i] = 64'd0;
+    end
+    assign kept[i] = (write && (count == 4'(i))) ? hold_word : entry[i];
+    assign popped[i] = (write && (count == 4'(i + 1))) ? hold_word : shifted[i];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_ptr <= 3'd0;
-      rd_ptr <= 3'd0;
+      entry <= '{default: '0};
+    end else if (pop) begin
+      entry <= popped;
+    end else begin
+      entry <= kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       count <= 4'd0;
       rpt_valid <= 1'b0;
     end else begin
-      if (write) begin
-        wr_ptr <= wr_ptr + 3'd1;
-      end
-      if (pop) begin
-        rd_ptr <= rd_ptr + 3'd1;
-      end
       count <= count_next;
       rpt_valid <= (count_next != 4'd0);
     end
   end
 
-  // The store has no reset, so the read port is masked while it is empty.
-  assign rpt_data = mem[rd_ptr] & {64{rpt_valid}};
+  assign rpt_data = entry[0];
 
 endmodule

@@ -22,6 +22,9 @@ module rid_status_bridge (
 
   logic        snap_req_sync;
   logic        clear_req_sync;
+  logic        win_done_q;
+  logic        slot_missed_q;
+  logic        report_dropped_q;
   logic [31:0] windows;
   logic [31:0] missed;
   logic [31:0] dropped;
@@ -46,6 +49,19 @@ module rid_status_bridge (
     end
   end
 
+  // register the events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      win_done_q <= 1'b0;
+      slot_missed_q <= 1'b0;
+      report_dropped_q <= 1'b0;
+    end else begin
+      win_done_q <= win_done;
+      slot_missed_q <= slot_missed;
+      report_dropped_q <= report_dropped;
+    end
+  end
+
   // saturating event counters
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -53,13 +69,13 @@ module rid_status_bridge (
       missed <= '0;
       dropped <= '0;
     end else begin
-      if (win_done && !(&windows)) begin
+      if (win_done_q && !(&windows)) begin
         windows <= windows + 32'd1;
       end
-      if (slot_missed && !(&missed)) begin
+      if (slot_missed_q && !(&missed)) begin
         missed <= missed + 32'd1;
       end
-      if (report_dropped && !(&dropped)) begin
+      if (report_dropped_q && !(&dropped)) begin
         dropped <= dropped + 32'd1;
       end
     end

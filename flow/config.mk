@@ -1,0 +1,48 @@
+# Layout flow settings of rid
+
+# Design
+export DESIGN_NAME = rid
+export PLATFORM = asap7
+export RID_FLOW_DIR = $(abspath $(dir $(DESIGN_CONFIG)))
+export RID_BUILD_DIR ?= $(abspath $(RID_FLOW_DIR)/../build)
+export RID_FLOORPLAN_DIR = $(RID_BUILD_DIR)/floorplan
+export SDC_FILE ?= $(abspath $(RID_FLOW_DIR)/../constraints/rid.sdc)
+
+# Libraries
+# LVT comes first, so flops and clock buffers are LVT. Timing runs at SS (slow) and FF (fast), and
+# the SRAMs, which have a typical view only, join both lists.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns its own list after this file is read, so override keeps DFFHQx4 (no scan
+# twin) out of repair.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+include $(RID_FLOORPLAN_DIR)/outline.mk
+export POST_FLOORPLAN_TCL = $(RID_FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(RID_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(RID_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(RID_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(RID_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(RID_FLOW_DIR)/grid.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+# Ports get no buffers, so the always-on and switched logic behind them drive the pins directly.
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(RID_FLOW_DIR)/global_place.tcl
+export POST_RESIZE_TCL = $(RID_FLOW_DIR)/rejoin.tcl
+export PRE_DETAIL_PLACE_TCL = $(RID_FLOW_DIR)/rejoin.tcl
+export POST_DETAIL_PLACE_TCL = $(RID_FLOW_DIR)/detail_place.tcl

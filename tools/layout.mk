@@ -1,0 +1,59 @@
+# Layout flow of rid: floorplan, power grid and placement with laypnr in OpenROAD-flow-scripts
+
+LAYOUT_THREADS ?= 8
+LAYOUT_BUILD ?= $(abspath build)
+LAYOUT_WORK := $(LAYOUT_BUILD)/flow
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/rid/base
+LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/rid.v
+LAYOUT_SDC ?= $(abspath constraints/rid.sdc)
+LAYOUT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_SOURCES := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl)) flow/config.mk
+
+# OpenROAD-flow-scripts on laypnr. The netlist comes from synthesis, so the flow's own synthesis
+# targets are marked as made (-o).
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) RID_BUILD_DIR=$(LAYOUT_BUILD) \
+	SDC_FILE=$(LAYOUT_SDC) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(LAYOUT_THREADS) \
+	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place place-ci layout-picture check-floorplan
+
+# Derive the floorplan from the netlist
+$(LAYOUT_BUILD)/floorplan/floorplan.tcl: $(LAYOUT_NETLIST) flow/floorplan.py
+	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) --out $(LAYOUT_BUILD)/floorplan \
+		--lef $(LAYOUT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LAYOUT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(LAYOUT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LAYOUT_LEF)/fakeram_256x128.lef \
+		$(LAYOUT_LEF)/fakeram_256x64.lef
+
+floorplan: $(LAYOUT_BUILD)/floorplan/floorplan.tcl
+
+# Hand the netlist and constraints to the flow, touching them only when their content changes
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_BUILD)/floorplan/floorplan.tcl $(LAYOUT_SOURCES) $(LAYOUT_SDC)
+	mkdir -p $(LAYOUT_RESULTS)
+	cmp -s $(LAYOUT_NETLIST) $@ || cp $(LAYOUT_NETLIST) $@
+	cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) clean_floorplan clean_place
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc
+	touch $@
+
+# Through global placement, for CI
+$(LAYOUT_RESULTS)/3_3_place_gp.def: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/3_3_place_gp.odb
+
+place-ci: $(LAYOUT_RESULTS)/3_3_place_gp.def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --lef $(LAYOUT_LEF)
+
+# Through detailed placement
+$(LAYOUT_RESULTS)/3_5_place_dp.def: $(LAYOUT_RESULTS)/3_3_place_gp.def
+	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/3_place.odb
+
+place: $(LAYOUT_RESULTS)/3_5_place_dp.def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --lef $(LAYOUT_LEF)
+
+# Draw the placed layout with OpenROAD, since laypnr draws no pictures
+layout-picture: $(LAYOUT_RESULTS)/3_5_place_dp.def
+	QT_QPA_PLATFORM=offscreen RID_PICTURE_DEF=$< RID_PICTURE_PNG=$(LAYOUT_BUILD)/placed.png \
+		openroad -no_init -threads $(LAYOUT_THREADS) -gui flow/picture.tcl
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_5_place_dp.def --config flow/config.mk --lef $(LAYOUT_LEF)

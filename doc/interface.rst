@@ -151,17 +151,19 @@ clock at the block's registers. Input budgets have a minimum of 0 ps.
      - in
      - 8
      - shift clocks
-     -
+     - 2,500 ps input in shift
      - ignored in functional use
    * - ``scan_out``
      - out
      - 8
      - shift clocks
-     -
+     - 2,500 ps output in shift
      - not defined in functional use
 
 ``clk_core`` runs at 850 MHz and ``hclk`` at 400 MHz. The two are asynchronous.
-The scan chains are described in the integration notes (Integration notes for
+Bits 0 to 6 of the scan ports shift on ``clk_core`` and bit 7 on ``hclk``, so
+their budgets count from that clock. The scan chains are described in the
+integration notes (Integration notes for
 rid, Test mode and scan).
 
 Samples
@@ -439,7 +441,8 @@ its shadow in one cycle, sets CFG_VALID and acknowledges. STATUS.COMMIT_BUSY
 is 1 from the COMMIT write until the handshake has completed. While it is 1,
 a write to a staging register or to COMMIT gets an ERROR response and changes
 nothing. Poll COMMIT_BUSY before you write the next configuration. The copy
-does not wait for a window.
+does not wait for a window, and COMMIT_BUSY is normally 1 for 16 to 19 ``hclk``
+cycles, longer while the core side is in reset.
 
 Reading a staging register returns what you wrote, not what the core uses.
 CFG_VALID tells you whether the core holds a committed copy.
@@ -553,9 +556,10 @@ Resets
 ------
 
 Both resets are active low. Either can be asserted alone while the other
-domain keeps running. The core side enters reset 3 ``clk_core`` edges after
-``rst_core_n`` falls and leaves it 3 edges after it rises, so the ports work
-as usual in those cycles.
+domain keeps running. The core side's registers take their reset values at the
+fourth ``clk_core`` edge after ``rst_core_n`` falls, and leave reset at the
+fourth edge after it rises, so the ports work as usual in the cycles between.
+The hclk side sees the core reset 2 to 3 ``hclk`` edges later.
 
 .. list-table::
    :header-rows: 1
@@ -645,15 +649,17 @@ Requests that meet
      - Missed slot, counted. The capture carries on.
    * - Strobe with no free buffer
      - Missed slot, counted. The sample is dropped.
-   * - Strobe in the cycle in which a buffer becomes free
-     - The order is free. The strobe starts a capture or counts as missed.
+   * - Strobe as a buffer becomes free
+     - A buffer is free from the cycle after the last pass has read it. A
+       strobe that meets the release is a missed slot.
    * - Report with the FIFO full
      - Dropped and counted in DROPPED. Queued reports are kept.
    * - Report reaching a full FIFO in the cycle in which one is taken
      - Dropped and counted, because the FIFO was full at that edge.
    * - ``pwr_ack`` falls while the domain is in use
      - Clamps close at once, the window in flight is abandoned, PWR_ERROR is
-       set and the domain powers down. Queued reports are kept.
+       set and the domain powers down. Queued reports are kept. WINDOWS or
+       MISSED can be off by one if the fall meets one of their events.
    * - Report in flight when ``pwr_ack`` falls
      - Discarded and not counted. No corrupted report reaches the FIFO.
    * - ENABLE cleared and set in consecutive writes

@@ -52,7 +52,7 @@ use, and medium one that shows only in a particular case or corner.
      - The project has its own model of each macro with plain overwrite, and
        every simulation uses it.
      - testbench ``test=falling`` (states fall, each buffer reused twice) and
-       the four-state power-sequencing simulation
+       the four-state power-sequencing simulation (``make power-seq``)
    * - R5
      - The shadow was copied when the engine started a window, 257 cycles
        after pass 0 had loaded the seeds. Sixteen hypotheses were correlated
@@ -72,8 +72,8 @@ use, and medium one that shows only in a particular case or corner.
      - ``test_mode`` holds the clamps open, the switched clock gate on,
        ``pwr_req`` high and the SRAM enables low. The ``shift`` constraints
        set the same by case analysis.
-     - scan shift simulation through every chain on the final netlist, and
-       sign-off timing in ``shift``
+     - scan shift simulation through every chain on the final netlist
+       (``make scan-shift``), and sign-off timing in ``shift``
    * - R7
      - The clamps waited for the synchronized ``pwr_ack``, so they stayed open
        for 2 to 3 edges after an unannounced drop, and an unknown push could
@@ -84,15 +84,15 @@ use, and medium one that shows only in a particular case or corner.
        again only after the synchronized ``pwr_ack`` has fallen.
      - testbench ``test=power`` (drop during a window, ENABLE toggled in
        consecutive writes) and the four-state power-sequencing simulation
-       with the drop
+       with the drop (``make power-seq``)
    * - R8
      - A reset synchronizer held the AHB-Lite slave for two edges after
        ``hresetn`` rose. A write in the first cycle was dropped with OKAY.
      - medium
      - ``hresetn`` is released synchronously by the bus system and used
        directly as the synchronous reset of the hclk flops.
-     - testbench ``test=resets`` (write and read in the first cycle after
-       ``hresetn`` and after ``rst_core_n``)
+     - testbench ``test=regs`` and ``test=resets`` (write and read in the
+       first cycle after ``hresetn`` and after ``rst_core_n``)
    * - R9
      - The always-on sinks saw only the root buffer, the switched sinks also
        the trunk and the gate. The always-on sinks arrived 120 to 200 ps early,
@@ -102,8 +102,8 @@ use, and medium one that shows only in a particular case or corner.
      - The clock gate sits in the switched domain at its centre, the
        always-on branch gets a matched delay of the same cells, and both trees
        are built to one latency with a skew bound.
-     - the project's clock report over every ``clk_core`` sink at SS and FF,
-       and sign-off hold at FF
+     - the project's clock report over every ``clk_core`` sink at SS and FF
+       (``make clock-report``), and sign-off hold at FF
    * - R10
      - The switched region is 128 um tall. The upright row of four 84 um
        sample SRAMs and the 84 um tall CUSUM block could not both stand in its
@@ -152,7 +152,7 @@ use, and medium one that shows only in a particular case or corner.
      - CFG_VALID is set only by a completed commit and cleared by either
        reset. Power-up waits for it, and STATUS shows it.
      - testbench ``test=resets`` (each reset alone, then ENABLE without a new
-       COMMIT)
+       COMMIT) and ``test=handshakes`` (resets across a commit)
    * - S5
      - ``pwr_ack`` fell as a report was pushed and closed the clamps without
        synchronization. Some data bits were cut before the valid, and the FIFO

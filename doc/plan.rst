@@ -679,13 +679,13 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
      - ``FIGURE window_cycles`` of the sustained run
    * - ``clk_core`` insertion delay
      - 350 ps at most, at SS
-     - the project's clock report
+     - the project's clock report (``make clock-report``)
    * - ``clk_core`` skew
      - 80 ps at most, at SS and FF
-     - the project's clock report
+     - the project's clock report (``make clock-report``)
    * - SLVT cells
      - 25% of cells at most
-     - the project's count on the final netlist
+     - the project's count on the final netlist (``make vt-share``)
    * - utilization
      - 54% of the core
      - the floorplan check at placement

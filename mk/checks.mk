@@ -1,0 +1,42 @@
+# Own gate-level checks of rid
+
+CHECKS_BUILD ?= $(abspath build/checks)
+CHECKS_FLOW ?= $(abspath build/flow)
+CHECKS_RESULTS ?= $(CHECKS_FLOW)/results/asap7/rid/base
+CHECKS_REPORTS ?= $(CHECKS_FLOW)/reports/asap7/rid/base
+FINAL_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+FINAL_DEF ?= $(CHECKS_RESULTS)/6_final.def
+FINAL_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
+SCAN_CHAINS ?= $(CHECKS_REPORTS)/scan_chains.txt
+CHECKS_THREADS ?= 4
+
+# The simulator and the timer come from the tool includes as SIMULATE and OPENROAD_EXE.
+export SIMULATE
+
+.PHONY: checks scan-shift power-seq clock-report vt-share
+
+checks: scan-shift power-seq clock-report vt-share
+
+# Shift a pattern through every chain
+scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	python3 tests/scan/run_scan.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_BUILD)/scan
+
+# Power the switched domain off, on and off with its outputs unknown
+power-seq: $(FINAL_NETLIST)
+	python3 tests/power_seq/run_power_seq.py --netlist $(FINAL_NETLIST) --work $(CHECKS_BUILD)/power_seq
+
+# Measure clk_core insertion delay and skew at both corners
+clock-report: $(FINAL_DEF) $(FINAL_SPEF)
+	@test -n "$(OPENROAD_EXE)" || { echo "clock: OPENROAD_EXE names no timer"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/clock
+	status=0; \
+	for corner in SS FF; do \
+		CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_SDC=$(abspath constraints/func.sdc) \
+		CLOCK_TABLE=$(CHECKS_BUILD)/clock/$$corner.tsv \
+		$(OPENROAD_EXE) -threads $(CHECKS_THREADS) -exit scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Count the SLVT share
+vt-share: $(FINAL_NETLIST)
+	python3 scripts/vt_share.py $(FINAL_NETLIST)

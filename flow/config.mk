@@ -25,6 +25,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
 include $(RID_FLOORPLAN_DIR)/outline.mk
+export PRE_FLOORPLAN_TCL = $(RID_FLOW_DIR)/keep.tcl
 export POST_FLOORPLAN_TCL = $(RID_FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(RID_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RID_FLOW_DIR)/macros.tcl
@@ -37,12 +38,14 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
+# The scan chains are stitched by location once the first global placement and the pins stand.
 # Ports get no buffers, so the always-on and switched logic behind them drive the pins directly.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(RID_FLOW_DIR)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(RID_FLOW_DIR)/global_place.tcl
-export POST_RESIZE_TCL = $(RID_FLOW_DIR)/rejoin.tcl
+export POST_RESIZE_TCL = $(RID_FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(RID_FLOW_DIR)/rejoin.tcl
 export POST_DETAIL_PLACE_TCL = $(RID_FLOW_DIR)/detail_place.tcl

@@ -24,6 +24,23 @@ proc rid_supply_nets {} {
   }
 }
 
+# Keep the clamps, the clamp control and the clock gates from repair
+# Repair may otherwise rebuild a clamp into the always-on logic behind it, which lets an output of
+# the switched domain reach that logic unclamped.
+proc rid_keep_cells {keep} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_iso/} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch $keep
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "rid: no clamp or clock gate found"
+  }
+  return $count
+}
+
 # Tell a logic cell from a physical-only one
 proc rid_is_logic {inst} {
   foreach iterm [$inst getITerms] {
@@ -132,6 +149,8 @@ proc rid_connect_supplies {} {
     set domain [rid_domain $inst $group $rim_box]
     set has_power 0
     set has_ground 0
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {$type eq "POWER"} {
@@ -142,6 +161,7 @@ proc rid_connect_supplies {} {
         set has_ground 1
       }
     }
+    $inst setDoNotTouch $kept
     if {$has_power && $has_ground} {
       dict incr count $domain
     } else {

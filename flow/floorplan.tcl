@@ -37,6 +37,9 @@ foreach row [$block getRows] {
 }
 puts "rid: $count row segments"
 
+# Swap in the scan flops before the fence, which takes them by name
+source $::env(RID_FLOW_DIR)/scan_swap.tcl
+
 # Fence the switched domain
 set region [odb::dbRegion_create $block RIM]
 odb::dbBox_create $region $rim_x0 $rim_y0 $rim_x1 $rim_y1

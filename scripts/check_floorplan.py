@@ -416,6 +416,9 @@ def main():
                f"{counts['VDD_AO']} cells on VDD_AO, {counts['VDD_RIM']} on VDD_RIM, all on VSS")
 
     # Outputs of the switched domain reach always-on logic only through clamps
+    def switched(name):
+        return bool(SWITCHED.match(name)) or name in group
+
     pin_direction = {}
     for name, (master, *_rest) in components.items():
         for pin, (direction, _use, _layers) in macros[master]["pins"].items():
@@ -426,12 +429,12 @@ def main():
         if net in supplies:
             continue
         drivers = [t for t in terminals if pin_direction.get(t) == "OUTPUT"]
-        if not drivers or not inside(centre(drivers[0][0]), rim):
+        if not drivers or not switched(drivers[0][0]):
             continue
         for inst, pin in terminals:
             if inst == "PIN":
                 problems.append(f"{net} leaves the block unclamped")
-            elif (inst, pin) != drivers[0] and not inside(centre(inst), rim):
+            elif (inst, pin) != drivers[0] and not switched(inst):
                 if CLAMP.match(inst):
                     crossings += 1
                 else:

@@ -36,18 +36,15 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_BUILD)/floorplan/floor
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc
 	touch $@
 
-# Through global placement, for CI
+# Through global placement, whose DEF the early sign-off reads
 $(LAYOUT_RESULTS)/3_3_place_gp.def: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/3_3_place_gp.odb
 
-place-ci: $(LAYOUT_RESULTS)/3_3_place_gp.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --lef $(LAYOUT_LEF)
-
-# Through detailed placement
+# Through detailed placement, whose legal DEF the floorplan check reads
 $(LAYOUT_RESULTS)/3_5_place_dp.def: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/3_place.odb
 
-place: $(LAYOUT_RESULTS)/3_5_place_dp.def
+place place-ci: $(LAYOUT_RESULTS)/3_5_place_dp.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --lef $(LAYOUT_LEF)
 
 # Draw the placed layout with OpenROAD, since laypnr draws no pictures

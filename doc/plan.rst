@@ -8,8 +8,8 @@ lags, forms a GLRT statistic for each of the 2,048 hypotheses and runs a CUSUM
 on each statistic from window to window. A hypothesis whose CUSUM reaches its
 threshold is reported.
 
-The block is one flat ASAP7 layout of about 50,000 placed standard cells and
-eight SRAM macros, with ``clk_core`` at 850 MHz and an AHB-Lite register port
+The block is one flat ASAP7 layout of about 50,000 placed standard cells
+(planned) and eight SRAM macros, with ``clk_core`` at 850 MHz and an AHB-Lite register port
 on ``hclk`` at 400 MHz. Its compute and all eight SRAMs are in a switched
 supply domain (VDD_RIM), and its registers, configuration, report port and
 power sequencer are in an always-on domain (VDD_AO). The top module and the
@@ -407,9 +407,8 @@ may have cut part way is therefore discarded.
 Floorplan
 ---------
 
-The outline follows from the areas. The planned cell area is 7,000 um2, about
-50,000 cells at an average of 0.14 um2, and will be replaced by the placed area
-of the first placement run. The SRAMs are fixed.
+The outline follows from the areas. The plan started from 7,000 um2 of cells
+(about 50,000 cells at an average of 0.14 um2) and the fixed SRAM area.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +423,7 @@ of the first placement run. The SRAMs are fixed.
    * - four ``fakeram_256x64``, 16.72 x 42 um
      - 702.2 um2
      - 2,809.0 um2
-   * - standard cells (planned)
+   * - standard cells, planned
      -
      - 7,000 um2
    * - sum
@@ -434,36 +433,78 @@ of the first placement run. The SRAMs are fixed.
      -
      - 28,568 um2
 
-A 1.4:1 rectangle of 28,568 um2 has a width of sqrt(1.4 x 28,568) = 200 um and
-a height of 142.8 um. The planned core is therefore 200 um wide and 143 um
-tall. Utilization counts cells and SRAMs over the core, without halos.
+A 1.4:1 rectangle of 28,568 um2 is sqrt(1.4 x 28,568) = 200 um wide and 142.8
+um tall, which was the planned core. Utilization counts cells and SRAMs over
+the core, without halos.
 
 The floorplan script (``flow/floorplan.py``) repeats this derivation on the
 synthesized netlist and prints it. It adds the extra area of the scan flops,
 5% of the logic for repair and 2% for the clock tree, and the tap cells, then
 solves for a 1.4:1 die with a margin of 20 sites and 4 rows around the core
-and rounds to the row grid. The final outline will be filled in from its first
-run on the full netlist.
+and rounds to the row grid. The first synthesis at 16 columns gave more cells
+than planned, so the outline grew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Planned
+     - First synthesis
+   * - standard cells
+     - 50,000
+     - 60,853
+   * - cell area
+     - 7,000 um2
+     - 8,963 um2
+   * - cell area with scan, repair, tree and taps
+     -
+     - 10,816 um2
+   * - core at 54%
+     - 28,568 um2
+     - 35,634 um2
+   * - core
+     - 200 x 142.8 um
+     - 223.9 x 159.3 um
+   * - die
+     -
+     - 226.0 x 161.5 um
+
+The correlator bank holds 36,198 of the synthesized cells, about 2,260 for each
+column, and the engine 11,272. The always-on domain has 9,130 cells with 2,749
+flops. The figures of the rest of this section are those of the first
+synthesis. They will move with the placed cell count.
 
 Regions
 ~~~~~~~
 
-The always-on region is an L. A south strip at least 16 um high runs the full
-width and holds the AHB-Lite slave, registers, shadow, bridges and sequencer.
-The script makes it taller if the always-on cells need more room. An east
-strip 10 um wide runs from the south strip to the north edge, with the report
-port near its south end and the ``smp_ready`` clamp at its north end. The L
-covers 200 x 16 + 10 x 127 = 4,470 um2. The always-on logic holds about 2,700
-registers (staging and shadow of 480 bits each, 160 bits of window seeds, two
-banks of W, DRIFT and THRESH, the 8 x 64-bit FIFO, counters, snapshot and
-synchronizers), roughly 1,000 um2 as scan flops and about twice that with its
-logic. That fills about 45% of the L. The synthesis count per unit replaces
-this estimate.
+The always-on region is an L. A south strip runs the full width and holds the
+AHB-Lite slave, registers, shadow, bridges and sequencer. It is at least 16 um
+high, and the script makes it taller if the always-on cells need more room. An
+east strip 10 um wide runs from the south strip to the north edge, with the
+report port near its south end and the ``smp_ready`` clamp at its north end.
 
-The switched region is the remaining rectangle, about 190 x 127 um, touching
-the north and west edges. It holds every cell of ``u_rim`` and all eight SRAMs.
-A gap of 20 sites and 4 rows without cell rows separates it from the L, so that
-no cell on one rail abuts a cell on the other.
+The switched region is the remaining rectangle, touching the north and west
+edges. It holds every cell of ``u_rim`` and all eight SRAMs. A gap of 20 sites
+and 4 rows without cell rows separates it from the L, so that no cell on one
+rail abuts a cell on the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 15 15
+
+   * - Region
+     - Size
+     - Area
+     - Filled
+   * - always-on L
+     - south strip 16.2 um high, east strip 10.0 um wide
+     - 5,064 um2
+     - 35%
+   * - switched rectangle
+     - x 1.1 to 213.8 um, y 18.4 to 160.4 um
+     - 30,216 um2
+     - 57% with the SRAMs
 
 Macros and data flow
 ~~~~~~~~~~~~~~~~~~~~
@@ -472,26 +513,26 @@ Data flows from the north edge to the south-east. The SRAM pins lie on one
 long edge, on M4.
 
 The four CUSUM SRAMs form a 2 x 2 block in the south-east corner of the
-switched region, about x 146 to 189 um and y 18 to 102 um, beside the report
-port. All four stand with their pins facing west, and a channel between the
-two columns carries the east column's pins.
+switched region, at x 174.2 to 213.8 um and y 18.4 to 102.4 um, beside the
+report port. All four stand with their pins facing west, and a 6.2 um channel
+between the two columns carries the east column's pins.
 
 The four sample SRAMs stand upright in a row under the north edge, west of the
-CUSUM block's channel, at about x 50 to 137 um and y 59 to 143 um. Each
-buffer's pair (SRAMs 0 and 1, SRAMs 2 and 3) faces one channel with its pin
-edges, and the two pairs stand back to back. The channels hold the ingest's
-write path and the replay's read path.
+CUSUM block's channel, at x 79.1 to 168.0 um and y 76.4 to 160.4 um. Each
+buffer's pair (SRAMs 0 and 1, SRAMs 2 and 3) faces one 11.0 um channel with its
+pin edges, and the two pairs stand back to back. The channels hold the
+ingest's write path and the replay's read path. The correlator array fills the
+79 um to the west of the row and the area below it.
 
 The script sizes each channel for the macro's pins, which need about half of
 the M3 and M5 tracks, and for the hold buffers on the SRAM inputs, with a halo
-of 2 um around every macro. The exact places are those of its output. The correlator columns fill the west and
-south-west as an array with the broadcast trunk through its centre. The engine
-sits in the south between the array and the detector, next to the W copies in
-the south strip.
+of 2 um around every macro. The sample row (y 76.4 to 160.4 um) and the CUSUM
+block (y 18.4 to 102.4 um) overlap in height, which is why they stand side by
+side.
 
-The sample row (y 59 to 143 um) and the CUSUM block (y 18 to 102 um) overlap in
-height, which is why they stand side by side. The floorplan is drawn to scale
-with halos before the first placement.
+The correlator columns fill the west and south-west as an array with the
+broadcast trunk through its centre. The engine sits in the south between the
+array and the detector, next to the W copies in the south strip.
 
 Pins
 ~~~~
@@ -505,16 +546,11 @@ Pins
      - Position
    * - ``clk_core``, ``rst_core_n``
      - south
-     - at the south-west corner
-   * - AHB-Lite, ``hclk``, ``hresetn``
+     - within 8 um of the south-west corner
+   * - AHB-Lite, ``hclk``, ``hresetn``, ``pwr_req``, ``pwr_ack``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - along the south strip
-   * - ``pwr_req``, ``pwr_ack``
-     - south
-     - along the south strip
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - south
-     - along the south strip
+     - along the south strip, west of the east strip
    * - ``smp_valid``, ``smp_data``, ``smp_strobe``
      - north
      - over the sample SRAM row
@@ -523,11 +559,11 @@ Pins
      - above the east strip
    * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
      - east
-     - near the south end of the east strip
+     - the 30 um above the south strip
 
 The north edge takes 131 pins, the south edge 110 and the east edge 66. At the
-M5 pitch of 0.048 um the north edge needs only a few microns, so the sample
-pins are spread over the row to ease the routing into the ingest.
+M5 pitch of 0.048 um the 131 north pins need only 6.3 um, so they are spread
+over the row to ease the routing into the ingest.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -535,10 +571,10 @@ Power grid and bumps
 Each region has its own grid: rails on M1 and M2, straps on M5 to M7 and a mesh
 on M8 and M9. Signals route on M1 to M7 only.
 
-Power bumps lie on a 50 um grid whose first row falls in the south strip. VSS
-takes alternate sites. The other sites feed VDD_AO in the south strip and
-VDD_RIM over the switched region. On a 200 x 143 um core that is three rows of
-four sites:
+Power bumps lie on a 50 um grid whose first row falls in the south strip, and
+the columns of sites are centred on the die. VSS takes alternate sites. The
+other sites feed VDD_AO over the always-on region and VDD_RIM over the switched
+region. On the 226.0 x 161.5 um die that is three rows of five sites.
 
 .. list-table::
    :header-rows: 1
@@ -550,23 +586,23 @@ four sites:
      - VSS
      - Sites
    * - first row, in the south strip
-     - 2
+     - 3
      - 0
      - 2
-     - 4
+     - 5
    * - second and third rows, over the switched region
      - 0
-     - 4
-     - 4
-     - 8
+     - 5
+     - 5
+     - 10
    * - total
-     - 2
-     - 4
-     - 6
-     - 12
+     - 3
+     - 5
+     - 7
+     - 15
 
-The columns of sites are centred on the die. The floorplan script writes the
-bump list (net, x, y) that the IR analysis and the abstract use.
+The floorplan script writes the bump list (net, x, y), and the block's supply
+pins on M9 stand at these sites. The IR analysis feeds each rail there.
 
 Clock tree
 ----------
@@ -580,40 +616,51 @@ always-on sinks through a matched delay of the same cells, so that both trees
 can be built to one latency with a skew bound. Every register on a port path
 is then close to the mean clock arrival, as the port budgets assume.
 
-The root lies at (0, 0) and the gate at about (95, 80) um, 175 um away along
-the routing. The farthest switched sink is about 158 um beyond the gate. The
-budgets below are allocations at SS, which the project's clock report checks
-over every ``clk_core`` sink after the clock tree is built.
+The gate lies at about (107, 89) um, 197 um from the clock pin along the
+routing. The farthest switched sinks are about 177 um beyond the gate, 374 um
+from the pin in all. After the root buffer and the gate, 290 ps of the 350 ps
+limit remain for that distance, which allows 0.78 ps per um of buffered wire at
+SS. The allocations below follow from it. The project's clock report checks
+them over every ``clk_core`` sink once the tree is built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 45 20 20
 
    * - Segment of the switched branch
+     - Length
      - Allocation
-   * - port to the output of the root buffer
+   * - pin to the output of the root buffer
+     -
      - 25 ps
-   * - trunk to the clock gate, 175 um
-     - 125 ps
+   * - trunk to the clock gate
+     - 197 um
+     - 150 ps
    * - clock gate
+     -
      - 35 ps
-   * - gate to the four quadrant taps, about 80 um
-     - 60 ps
-   * - tree below the taps, about 80 um
-     - 75 ps
+   * - gate to the four quadrant taps
+     - 89 um
+     - 65 ps
+   * - tree below the taps
+     - 89 um
+     - 65 ps
    * - insertion delay
-     - 320 ps
+     -
+     - 340 ps
    * - limit
+     -
      - 350 ps
 
-The always-on branch gets about 160 ps of matched delay ahead of its own tree,
-equal to the trunk and the gate, and its own tree is built to the depth of the
-switched tree below the gate. The skew limit of 80 ps is
-allocated as 40 ps within each tree, which bounds the tree builder, and 30 ps
-between the mean latencies of the two branches. That leaves 10 ps.
+The margin of 10 ps is thin, so the trunk must use the largest buffers on M6
+and M7, and the taps must sit at the quadrant centres. The skew limit of 80 ps
+is allocated as 40 ps within each branch, which bounds the tree builder, and 30
+ps between the mean latencies of the two branches. That leaves 10 ps. The
+matched delay copies the trunk and the gate, about 185 ps, and the always-on
+tree below it spreads over the south strip and the east strip under the same
+skew bound.
 
-``hclk`` drives the always-on domain only, in the south strip, and is built as
-an ordinary tree.
+``hclk`` drives the always-on domain only and is built as an ordinary tree.
 
 Budgets
 -------
@@ -672,7 +719,7 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
      - Target
      - Measured by
    * - placed standard cells
-     - about 50,000 at 16 columns (planned)
+     - about 50,000 at 16 columns (60,853 at the first synthesis)
      - cell count at placement
    * - window
      - ceil(256/L) passes of 256 + L - 1 cycles
@@ -696,9 +743,8 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
      - within 5% of the period, with scan, clock gates, OCV and uncertainty
      - the placement report
 
-The first synthesis counts the cells of each unit. ``COLUMNS`` is then set to
-the allowed value nearest the planned size, within the accepted range of 8 to
-24 columns.
+The column count moves the size most, and 8 to 24 columns are accepted. At 8
+columns the first synthesis would shrink by about 18,000 cells to about 42,700.
 
 Verification
 ------------

@@ -1,7 +1,7 @@
 // Always-on domain
 
 module rid_ao #(
-  parameter int COLUMNS = 16
+  parameter int COLUMNS = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -11,7 +11,6 @@ module power_seq_tb;
   localparam real DROP_DELAY_NS = 2.0;
   localparam int STATE_OFF = 0;
   localparam int STATE_RUN = 3;
-  localparam int STATE_WAIT_OFF = 4;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h008;

@@ -1,0 +1,4 @@
+# Belfort-RID constraints, functional mode, both rails on
+
+set ::rid_mode func
+source [file join [file dirname [info script]] rid.sdc]

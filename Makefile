@@ -1,0 +1,85 @@
+# Belfort-RID build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+BUILD := $(abspath build)
+STAMPS := $(BUILD)/stamps
+PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL = $(sort $(wildcard rtl/*.sv))
+BENCH = $(sort $(wildcard tb/*.sv tb/models/*.sv))
+MODEL = $(sort $(wildcard model/*.py))
+CASES = $(sort $(wildcard tests/cases/*/*))
+SIGNOFF_CONFIG := signoff/rid.toml
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a stage runs again
+# when its inputs change in content, not in date. The third argument names what must be built first.
+define content_stamp
+$(STAMPS)/$(1).sha: $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum /dev/null $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: all model cases bench signoff ci ci-bench early FORCE
+FORCE:
+
+# The layout flow starts from the synthesized netlist and names the placed database and its netlist
+LAYOUT_NETLIST := $(BUILD)/synth/rid.v
+PLACED_DEF = $(LAYOUT_RESULTS)/3_3_place_gp.def
+PLACED_NETLIST = $(LAYOUT_RESULTS)/3_3_place_gp.v
+
+include $(sort $(wildcard tools/*.mk mk/*.mk))
+
+all: model cases bench synth equiv place
+
+# Reference model and its tests
+$(eval $(call content_stamp,model,$(MODEL)))
+
+$(BUILD)/model/pass: $(STAMPS)/model.sha
+	mkdir -p $(@D)
+	$(PYTHON) -m pytest -q model
+	touch $@
+
+model: $(BUILD)/model/pass
+
+# Test cases, written by the model into tests/cases
+$(BUILD)/model/cases: $(STAMPS)/model.sha
+	mkdir -p $(@D)
+	$(PYTHON) -m model.make_cases
+	touch $@
+
+cases: $(BUILD)/model/cases
+
+# Testbench on the RTL, by sign-off
+$(eval $(call content_stamp,bench,$(RTL) $(BENCH) $(CASES) design.json $(wildcard signoff/*.toml),$(BUILD)/model/cases))
+
+$(BUILD)/bench/pass: $(STAMPS)/bench.sha
+	mkdir -p $(@D)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	touch $@
+
+bench: $(BUILD)/bench/pass
+
+# Continuous integration: the bench, the flow through global placement, its equivalence and its constraints
+CI_CHECKS ?= lock,design,bench
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+early: place-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ci: ci-bench place-ci equiv-placed early
+
+# Every level, then sign-off and the own checks, which run even when sign-off fails
+signoff: all
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -24,8 +24,10 @@ puts $listing [join $libraries \n]
 close $listing
 
 # Cells
-# DFFHQx4 has no scan twin, and the fractional sizes crowd the pins. Scan flops come in later by swap.
+# DFFHQx4 has no scan twin, and the fractional sizes crowd the pins. Scan flops come in later by swap. Flops
+# are LVT alone, so that every register has the same clock-to-output and the fast scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF*}
+set_dont_use {DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
 
 # Design
 read_rtl -top rid [lsort [glob rtl/*.sv]]

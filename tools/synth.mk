@@ -26,6 +26,12 @@ $(BUILD)/equiv/synth.pass: $(STAMPS)/equiv.sha
 
 equiv: $(BUILD)/equiv/synth.pass
 
+# Write the netlist of the globally placed design
+$(PLACED_NETLIST): $(PLACED_DEF)
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(basename $<).odb $@ > $(basename $@).tcl
+	laypnr -exit $(basename $@).tcl
+
 # Prove the placed netlist, with its stitched scan outputs taken off both sides
 $(eval $(call content_stamp,equiv-placed,$(PLACED_NETLIST) $(RTL) tools/equiv.sh tools/equiv.yaml,$(PLACED_NETLIST) $(SYNTH_NETLIST)))
 

@@ -29,10 +29,10 @@ endef
 .PHONY: all model cases bench signoff ci ci-bench early FORCE
 FORCE:
 
-# The layout flow starts from the synthesized netlist and names the placed database and its netlist
+# The layout flow starts from the synthesized netlist, and CI checks its globally placed design
 LAYOUT_NETLIST := $(BUILD)/synth/rid.v
 PLACED_DEF = $(LAYOUT_RESULTS)/3_3_place_gp.def
-PLACED_NETLIST = $(LAYOUT_RESULTS)/3_3_place_gp.v
+PLACED_NETLIST := $(BUILD)/equiv/3_3_place_gp.v
 
 include $(sort $(wildcard tools/*.mk mk/*.mk))
 

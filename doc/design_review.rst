@@ -37,7 +37,7 @@ use, and medium one that shows only in a particular case or corner.
        columns
    * - R3
      - The IR limit was scaled from the sustained run's average. The lanes
-       work 160 of 257 cycles, so 2.4% at the average lets about 3.3% through
+       work 160 of 257 cycles at 16 columns, so 2.4% at the average lets about 3.3% through
        at 1.25 times the peak.
      - medium
      - Power and IR are taken over the peak interval, in which every column
@@ -113,7 +113,8 @@ use, and medium one that shows only in a particular case or corner.
        block stays in the east. The floorplan is drawn to scale with halos.
      - floorplan check in CI, sign-off placement and macros
    * - S1
-     - A commit waited for the next window, up to 32,896 cycles, with nothing
+     - A commit waited for the next window, up to 32,896 cycles at 16 columns,
+       with nothing
        holding the staging registers. Writes of the next matrix made the core
        copy a mix of two matrices that nobody committed.
      - high

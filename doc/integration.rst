@@ -69,9 +69,9 @@ Both rails run at the same voltage, so no level shifters are needed. The block
 contains no power switch.
 
 Power bumps lie on a 50 um grid with VSS at alternate sites. On the
-226.0 x 161.5 um die of the first synthesis there are 15 sites: 3 VDD_AO and
-2 VSS in the row over the south strip, and 5 VDD_RIM and 5 VSS in the two rows
-over the switched region. The block's supply pins stand on M9 at these sites,
+208.7 x 149.0 um die derived from the synthesis there are 12 sites: 2 VDD_AO
+and 2 VSS in the row over the south strip, and 4 VDD_RIM and 4 VSS in the two
+rows over the switched region. The block's supply pins stand on M9 at these sites,
 and the LEF abstract gives each pin's net and place. Each region has its own
 grid, and the two VDD grids never touch.
 

@@ -205,9 +205,9 @@ last sample of a window (sample 511) is also a missed slot. The earliest
 transfer that can start the next capture is the one after sample 511.
 
 The window buffers take one window every window time (Plan of rid,
-Schedule and throughput), which is 32,896 ``clk_core`` cycles (38.7 us) at 16 columns.
-Slot strobes that arrive more often than that will, after the second buffer
-has filled, find no free buffer.
+Schedule and throughput), which is 65,536 ``clk_core`` cycles (77.1 us) at the
+8 columns built. Slot strobes that arrive more often than that will, after the
+second buffer has filled, find no free buffer.
 
 Reports
 -------
@@ -298,8 +298,8 @@ Offsets are from the block's base address. Reset values are those after
    * - 0x004
      - CONFIG
      - RO
-     - see fields
-     - [7:0] COLUMNS (16 as built), [11:8] sequences (8), [15:12] log2 of
+     - 0x0000_3808
+     - [7:0] COLUMNS (8 as built), [11:8] sequences (8), [15:12] log2 of
        the report FIFO depth (3)
    * - 0x008
      - CTRL

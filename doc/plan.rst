@@ -296,9 +296,9 @@ without a gap as long as a full buffer is waiting.
      - 240 of 258
 
 The engine needs 10 cycles per vector, C x 10 cycles a pass, which fits in the
-pass at every allowed C. ``COLUMNS`` is 16 as built. Sign-off checks the
-throughput as window cycles x C / 2048, which must stay at 264 or below (257 at
-16 columns).
+pass at every allowed C. ``COLUMNS`` is 8 as built (see Floorplan for the
+reason). Sign-off checks the throughput as window cycles x C / 2048, which must
+stay at 264 or below (256 at 8 columns).
 
 The sustained run of the testbench (``test=sustained``) feeds back-to-back
 windows of random full-scale samples. It prints ``FIGURE window_cycles`` (cycles
@@ -307,7 +307,7 @@ the peak-power interval as ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``.
 
 The peak interval is the part of a steady-state pass p (p of 1 or more) in which
 every column accumulates and both lanes work on the vectors of pass p - 1. It
-lasts C x 10 cycles, 160 cycles at 16 columns, and starts a fixed number of
+lasts C x 10 cycles, 80 cycles at 8 columns, and starts a fixed number of
 cycles after the first broadcast cycle of pass p. The offsets will be filled
 from the schedule of the first complete RTL. Sign-off takes its power and IR
 activity from this interval.
@@ -441,8 +441,12 @@ The floorplan script (``flow/floorplan.py``) repeats this derivation on the
 synthesized netlist and prints it. It adds the extra area of the scan flops,
 5% of the logic for repair and 2% for the clock tree, and the tap cells, then
 solves for a 1.4:1 die with a margin of 20 sites and 4 rows around the core
-and rounds to the row grid. The first synthesis at 16 columns gave more cells
-than planned, so the outline grew.
+and rounds to the row grid.
+
+The first synthesis at 16 columns gave 60,853 cells, 22% above the plan. The
+correlator bank held 36,198 of them, about 2,260 for each column. At 8 columns
+the count is 43,238, which is nearer the planned 50,000, so ``COLUMNS`` is 8.
+The outline below is derived from that netlist.
 
 .. list-table::
    :header-rows: 1
@@ -450,30 +454,29 @@ than planned, so the outline grew.
 
    * - Item
      - Planned
-     - First synthesis
+     - Synthesis at 8 columns
    * - standard cells
      - 50,000
-     - 60,853
+     - 43,238
    * - cell area
      - 7,000 um2
-     - 8,963 um2
+     - 6,499 um2
    * - cell area with scan, repair, tree and taps
      -
-     - 10,816 um2
+     - 7,898 um2
    * - core at 54%
      - 28,568 um2
-     - 35,634 um2
+     - 30,231 um2
    * - core
      - 200 x 142.8 um
-     - 223.9 x 159.3 um
+     - 206.5 x 146.9 um
    * - die
      -
-     - 226.0 x 161.5 um
+     - 208.7 x 149.0 um
 
-The correlator bank holds 36,198 of the synthesized cells, about 2,260 for each
-column, and the engine 11,272. The always-on domain has 9,130 cells with 2,749
-flops. The figures of the rest of this section are those of the first
-synthesis. They will move with the placed cell count.
+Of the synthesized cells, the correlator bank holds 18,830, the engine 11,043
+and the always-on domain 9,115 with 2,749 flops. The figures in the rest of
+this section will move with the placed cell count.
 
 Regions
 ~~~~~~~
@@ -499,11 +502,11 @@ rail abuts a cell on the other.
      - Filled
    * - always-on L
      - south strip 16.2 um high, east strip 10.0 um wide
-     - 5,064 um2
-     - 35%
+     - 4,658 um2
+     - 38%
    * - switched rectangle
-     - x 1.1 to 213.8 um, y 18.4 to 160.4 um
-     - 30,216 um2
+     - x 1.1 to 196.5 um, y 18.4 to 148.0 um
+     - 25,320 um2
      - 57% with the SRAMs
 
 Macros and data flow
@@ -513,20 +516,20 @@ Data flows from the north edge to the south-east. The SRAM pins lie on one
 long edge, on M4.
 
 The four CUSUM SRAMs form a 2 x 2 block in the south-east corner of the
-switched region, at x 174.2 to 213.8 um and y 18.4 to 102.4 um, beside the
+switched region, at x 156.8 to 196.5 um and y 18.4 to 102.4 um, beside the
 report port. All four stand with their pins facing west, and a 6.2 um channel
 between the two columns carries the east column's pins.
 
 The four sample SRAMs stand upright in a row under the north edge, west of the
-CUSUM block's channel, at x 79.1 to 168.0 um and y 76.4 to 160.4 um. Each
+CUSUM block's channel, at x 56.9 to 145.8 um and y 61.2 to 148.0 um. Each
 buffer's pair (SRAMs 0 and 1, SRAMs 2 and 3) faces one 11.0 um channel with its
 pin edges, and the two pairs stand back to back. The channels hold the
 ingest's write path and the replay's read path. The correlator array fills the
-79 um to the west of the row and the area below it.
+57 um to the west of the row and the area below it.
 
 The script sizes each channel for the macro's pins, which need about half of
 the M3 and M5 tracks, and for the hold buffers on the SRAM inputs, with a halo
-of 2 um around every macro. The sample row (y 76.4 to 160.4 um) and the CUSUM
+of 2 um around every macro. The sample row (y 61.2 to 148.0 um) and the CUSUM
 block (y 18.4 to 102.4 um) overlap in height, which is why they stand side by
 side.
 
@@ -574,7 +577,7 @@ on M8 and M9. Signals route on M1 to M7 only.
 Power bumps lie on a 50 um grid whose first row falls in the south strip, and
 the columns of sites are centred on the die. VSS takes alternate sites. The
 other sites feed VDD_AO over the always-on region and VDD_RIM over the switched
-region. On the 226.0 x 161.5 um die that is three rows of five sites.
+region. On the 208.7 x 149.0 um die that is three rows of four sites.
 
 .. list-table::
    :header-rows: 1
@@ -586,20 +589,20 @@ region. On the 226.0 x 161.5 um die that is three rows of five sites.
      - VSS
      - Sites
    * - first row, in the south strip
-     - 3
+     - 2
      - 0
      - 2
-     - 5
+     - 4
    * - second and third rows, over the switched region
      - 0
-     - 5
-     - 5
-     - 10
+     - 4
+     - 4
+     - 8
    * - total
-     - 3
-     - 5
-     - 7
-     - 15
+     - 2
+     - 4
+     - 6
+     - 12
 
 The floorplan script writes the bump list (net, x, y), and the block's supply
 pins on M9 stand at these sites. The IR analysis feeds each rail there.
@@ -616,11 +619,11 @@ always-on sinks through a matched delay of the same cells, so that both trees
 can be built to one latency with a skew bound. Every register on a port path
 is then close to the mean clock arrival, as the port budgets assume.
 
-The gate lies at about (107, 89) um, 197 um from the clock pin along the
-routing. The farthest switched sinks are about 177 um beyond the gate, 374 um
+The gate lies at about (99, 83) um, 182 um from the clock pin along the
+routing. The farthest switched sinks are about 162 um beyond the gate, 344 um
 from the pin in all. After the root buffer and the gate, 290 ps of the 350 ps
-limit remain for that distance, which allows 0.78 ps per um of buffered wire at
-SS. The allocations below follow from it. The project's clock report checks
+limit remain for that distance, which allows 0.84 ps per um of buffered wire at
+SS. The allocations below keep a margin under that rate. The project's clock report checks
 them over every ``clk_core`` sink once the tree is built.
 
 .. list-table::
@@ -634,29 +637,29 @@ them over every ``clk_core`` sink once the tree is built.
      -
      - 25 ps
    * - trunk to the clock gate
-     - 197 um
-     - 150 ps
+     - 182 um
+     - 140 ps
    * - clock gate
      -
      - 35 ps
    * - gate to the four quadrant taps
-     - 89 um
-     - 65 ps
+     - 81 um
+     - 60 ps
    * - tree below the taps
-     - 89 um
-     - 65 ps
+     - 81 um
+     - 60 ps
    * - insertion delay
      -
-     - 340 ps
+     - 320 ps
    * - limit
      -
      - 350 ps
 
-The margin of 10 ps is thin, so the trunk must use the largest buffers on M6
-and M7, and the taps must sit at the quadrant centres. The skew limit of 80 ps
-is allocated as 40 ps within each branch, which bounds the tree builder, and 30
-ps between the mean latencies of the two branches. That leaves 10 ps. The
-matched delay copies the trunk and the gate, about 185 ps, and the always-on
+The margin of 30 ps is small, so the trunk uses the largest buffers on M6 and
+M7, and the taps sit at the quadrant centres. The skew limit of 80 ps is
+allocated as 40 ps within each branch, which bounds the tree builder, and 30 ps
+between the mean latencies of the two branches. That leaves 10 ps. The matched
+delay copies the trunk and the gate, about 175 ps, and the always-on
 tree below it spreads over the south strip and the east strip under the same
 skew bound.
 
@@ -719,7 +722,7 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
      - Target
      - Measured by
    * - placed standard cells
-     - about 50,000 at 16 columns (60,853 at the first synthesis)
+     - about 50,000 (43,238 synthesized at 8 columns)
      - cell count at placement
    * - window
      - ceil(256/L) passes of 256 + L - 1 cycles
@@ -743,8 +746,8 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
      - within 5% of the period, with scan, clock gates, OCV and uncertainty
      - the placement report
 
-The column count moves the size most, and 8 to 24 columns are accepted. At 8
-columns the first synthesis would shrink by about 18,000 cells to about 42,700.
+The column count moves the size most, and 8 to 24 columns are accepted. The
+synthesized counts at 8 and 16 columns are given under Floorplan.
 
 Verification
 ------------

@@ -114,9 +114,8 @@ use, and medium one that shows only in a particular case or corner.
      - floorplan check in CI, sign-off placement and macros
    * - S1
      - A commit waited for the next window, up to 32,896 cycles at 16 columns,
-       with nothing
-       holding the staging registers. Writes of the next matrix made the core
-       copy a mix of two matrices that nobody committed.
+       with nothing holding the staging registers. Writes of the next matrix
+       made the core copy a mix of two matrices that nobody committed.
      - high
      - The core copies staging as soon as it sees the request. Until the
        handshake completes, STATUS.COMMIT_BUSY is 1 and writes to staging and

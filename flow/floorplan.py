@@ -38,6 +38,7 @@ REGION_GAP_ROWS = 4
 
 # Macros
 HALO = 2.0
+SAMPLE_TOP_ROWS = 10
 HOLD_BUFFERS_PER_INPUT = 5
 HOLD_BUFFER = "BUFx2"
 CHANNEL_DENSITY = 0.6
@@ -283,10 +284,12 @@ def main():
         slots.append((cusum, index, round(x, 4), on_pin_tracks(masters, cusum, y, True), "R0"))
 
     # Sample row, flush with the north edge, west of the CUSUM block's pin channel
+    # That channel also carries the detector's nets to the north-east corner, so it gets the
+    # width of a sample channel.
     row_width = 4 * sample_w + 2 * sample_channel
-    row_east = round(west_x - cusum_channel, 4)
+    row_east = round(west_x - sample_channel, 4)
     row_west = snap(row_east - row_width, SITE_WIDTH)
-    sample_y = on_pin_tracks(masters, sample, core[3] - sample_h, False)
+    sample_y = on_pin_tracks(masters, sample, core[3] - SAMPLE_TOP_ROWS * ROW_HEIGHT - sample_h, False)
     x = row_west
     for index, orient in enumerate(["MY", "R0", "MY", "R0"]):
         slots.append((sample, index, round(x, 4), sample_y, orient))

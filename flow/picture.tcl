@@ -22,12 +22,12 @@ foreach unit {u_corr u_qf u_det u_ingest u_seqgen} {
 }
 gui::clear_selections
 
-# Save the die at 1000 pixels across
+# Save the die at 800 pixels across
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set width [expr {[$die dx] / $dbu}]
-save_image -area [list 0 0 $width [expr {[$die dy] / $dbu}]] -resolution [expr {$width / 1000}] \
+save_image -area [list 0 0 $width [expr {[$die dy] / $dbu}]] -resolution [expr {$width / 800}] \
   $::env(RID_PICTURE_PNG)
 puts "rid: picture in $::env(RID_PICTURE_PNG)"
 exit

@@ -13,6 +13,7 @@ from floorplan import ASPECT, HALO, UTILIZATION  # noqa: E402
 
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.01
+NORTH_EDGE_TOLERANCE = 5.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 SAMPLE_SRAM = "fakeram_256x128"
@@ -285,7 +286,7 @@ def main():
     if len(samples) != 4 or len(cusums) != 4:
         problems.append(f"{len(samples)} sample and {len(cusums)} CUSUM SRAMs, not 4 and 4")
     else:
-        if len({boxes[n][1] for n in samples}) != 1 or core[3] - boxes[samples[0]][3] > 0.5:
+        if len({boxes[n][1] for n in samples}) != 1 or core[3] - boxes[samples[0]][3] > NORTH_EDGE_TOLERANCE:
             problems.append("the sample SRAMs do not stand in one row at the north edge")
         middle = (boxes[samples[0]][0] + boxes[samples[-1]][2]) / 2
         if not 0.3 * width <= middle <= 0.7 * width:

@@ -7,7 +7,9 @@ LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/rid/base
 LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/rid.v
 LAYOUT_SDC ?= $(abspath constraints/rid.sdc)
 LAYOUT_LEF := $(FLOW_HOME)/platforms/asap7/lef
-LAYOUT_SOURCES := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl)) flow/config.mk
+LAYOUT_REPORTS := flow/picture.tcl flow/timing.tcl flow/constraints.tcl
+LAYOUT_SOURCES := $(filter-out $(LAYOUT_REPORTS),$(wildcard flow/*.tcl)) flow/config.mk
+LAYOUT_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --lef $(LAYOUT_LEF) --def
 
 # OpenROAD-flow-scripts on laypnr. The netlist comes from synthesis, so the flow's own synthesis
 # targets are marked as made (-o).
@@ -16,7 +18,11 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(LAYOUT_SDC) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(LAYOUT_THREADS) \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-ci layout-picture check-floorplan
+# laypnr without guesses stops at a constraint that matches nothing. The Liberty messages that it
+# lets pass come from reading the typical SRAM views at both corners.
+LAYOUT_NO_GUESS = --no-guess --allow STA-1140 --allow STA-1122 --allow STA-9719
+
+.PHONY: floorplan place place-ci layout-picture layout-timing layout-constraints check-floorplan
 
 # Derive the floorplan from the netlist
 $(LAYOUT_BUILD)/floorplan/floorplan.tcl: $(LAYOUT_NETLIST) flow/floorplan.py
@@ -44,13 +50,31 @@ $(LAYOUT_RESULTS)/3_3_place_gp.def: $(LAYOUT_RESULTS)/1_2_yosys.v
 $(LAYOUT_RESULTS)/3_5_place_dp.def: $(LAYOUT_RESULTS)/3_3_place_gp.def
 	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/3_place.odb
 
-place place-ci: $(LAYOUT_RESULTS)/3_5_place_dp.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --lef $(LAYOUT_LEF)
+place: $(LAYOUT_RESULTS)/3_5_place_dp.def
+	$(LAYOUT_CHECK) $<
 
-# Draw the placed layout with OpenROAD, since laypnr draws no pictures
-layout-picture: $(LAYOUT_RESULTS)/3_5_place_dp.def
-	QT_QPA_PLATFORM=offscreen RID_PICTURE_DEF=$< RID_PICTURE_PNG=$(LAYOUT_BUILD)/placed.png \
-		openroad -no_init -threads $(LAYOUT_THREADS) -gui flow/picture.tcl
+# For CI: the placed design against the floorplan and scan targets, and every mode's constraints
+place-ci: place layout-constraints
 
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_5_place_dp.def --config flow/config.mk --lef $(LAYOUT_LEF)
+	$(LAYOUT_CHECK) $(LAYOUT_RESULTS)/3_5_place_dp.def
+
+# Refuse a constraint that matches nothing, in every mode
+layout-constraints: $(LAYOUT_RESULTS)/3_5_place_dp.def
+	for mode in func rim_off shift; do \
+		$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/constraints.tcl) RUN_LOG_NAME_STEM=3_constraints_$$mode \
+			RID_MODE_SDC=$(abspath constraints)/$$mode.sdc OR_ARGS="$(LAYOUT_NO_GUESS)" || exit 1; \
+	done
+
+# Report placed timing in the functional modes
+layout-timing: $(LAYOUT_RESULTS)/3_5_place_dp.def
+	for mode in func rim_off; do \
+		$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing.tcl) RUN_LOG_NAME_STEM=3_timing_$$mode \
+			RID_MODE_SDC=$(abspath constraints)/$$mode.sdc || exit 1; \
+	done
+
+# Draw the placed layout with OpenROAD, since laypnr draws no pictures, and keep the file small
+layout-picture: $(LAYOUT_RESULTS)/3_5_place_dp.def
+	QT_QPA_PLATFORM=offscreen RID_PICTURE_DEF=$< RID_PICTURE_PNG=$(LAYOUT_BUILD)/placed_full.png \
+		openroad -no_init -threads $(LAYOUT_THREADS) -gui flow/picture.tcl
+	convert $(LAYOUT_BUILD)/placed_full.png -colors 32 PNG8:$(LAYOUT_BUILD)/placed.png

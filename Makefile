@@ -66,8 +66,9 @@ $(BUILD)/bench/pass: $(STAMPS)/bench.sha
 
 bench: $(BUILD)/bench/pass
 
-# Continuous integration: the bench, the flow through global placement, its equivalence and its constraints
-CI_CHECKS ?= lock,design,bench
+# Continuous integration: the bench and its mutants, the flow through global placement, its equivalence and
+# its constraints
+CI_CHECKS ?= lock,design,bench,mutants
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci

@@ -764,7 +764,11 @@ module rid_tb;
     held_data = rpt_data;
   end
 
+  longint report_cycle [0:MAX_REPORTS];
+
   function automatic void take_report(logic [63:0] word);
+    if (expect_index < MAX_REPORTS)
+      report_cycle[expect_index] = core_cycles;
     reports_taken++;
     if (report_stop_cycle >= 0 && core_cycles > report_stop_cycle)
       fail($sformatf("report 0x%016h delivered %0d cycles after the rail dropped", word, core_cycles - report_stop_cycle + 6));
@@ -1003,8 +1007,9 @@ module rid_tb;
     rst_core_n = 1'b1;
   endtask
 
-  // Pulses hresetn and writes and reads DRIFT in the first cycles after it
-  task automatic pulse_hclk_reset(logic [31:0] drift);
+  // Pulses hresetn and writes and reads DRIFT in the first cycles after it; with zero_status, the snapshot
+  // registers must also read their reset value at once, which needs a core side whose status is all zero.
+  task automatic pulse_hclk_reset(logic [31:0] drift, bit zero_status = 1'b0);
     ahb_acquire();
     @(negedge hclk);
     hresetn = 1'b0;
@@ -1014,10 +1019,19 @@ module rid_tb;
     op_count = 0;
     ahb_add(1'b1, ADDR_DRIFT, drift);
     ahb_add(1'b0, ADDR_DRIFT);
+    if (zero_status) begin
+      ahb_add(1'b0, ADDR_STATUS);
+      ahb_add(1'b0, ADDR_WINDOWS);
+      ahb_add(1'b0, ADDR_MISSED);
+      ahb_add(1'b0, ADDR_DROPPED);
+    end
     hresetn = 1'b1;
     ahb_run(1'b1);
     if (op_error[0] || op_error[1] || op_rdata[1] !== drift)
       fail($sformatf("first access after hresetn: DRIFT reads 0x%08h, expected 0x%08h", op_rdata[1], drift));
+    for (int index = 2; index < op_count; index++)
+      if (op_error[index] || op_rdata[index] !== 32'h0)
+        fail($sformatf("register 0x%03h reads 0x%08h right after hresetn", op_addr[index], op_rdata[index]));
     ahb_release();
     for (int index = 0; index < CONFIG_WORDS; index++)
       staging_model[index] = 32'h0;
@@ -1063,6 +1077,9 @@ module rid_tb;
     for (int index = 0; index < CONFIG_WORDS; index++)
       staging_model[index] = 32'h0;
     staging_expect("reset");
+
+    $display("regs: hresetn with the core status at zero");
+    pulse_hclk_reset(32'h0, 1'b1);
 
     $display("regs: staging read and write");
     for (int index = 0; index < CONFIG_WORDS; index++) begin
@@ -1565,8 +1582,9 @@ module rid_tb;
     reg_write(ADDR_CTRL, 32'h1);
     wait (pwr_ack === 1'b1);
     core_wait(8);
-    ack_dropped = 1'b1;
-    wait_low("pwr_req", 32, "pwr_req after the rail dropped in RESET");
+    #(core_period * 0.2);
+    drop_ack("drop in RESET");
+    report_stop_cycle = -1;
     wait (board_ack === 1'b0);
     core_wait(20);
     ack_dropped = 1'b0;
@@ -1609,6 +1627,21 @@ module rid_tb;
     run_epoch(1, "power");
   endtask
 
+  // Drops the rail now; pwr_req must fall at the third clk_core edge, after the two synchronizer flops and the
+  // sequencer's entry into WAIT_OFF.
+  task automatic drop_ack(string what);
+    ack_dropped = 1'b1;
+    report_stop_cycle = core_cycles + 6;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    @(negedge clk_core);
+    if (!pwr_req)
+      fail($sformatf("%s: pwr_req fell before the third clk_core edge after pwr_ack", what));
+    @(negedge clk_core);
+    if (pwr_req)
+      fail($sformatf("%s: pwr_req still high after the third clk_core edge after pwr_ack", what));
+  endtask
+
   task automatic toggle_enable();
     ahb_acquire();
     ahb_add(1'b1, ADDR_CTRL, 32'h0);
@@ -1629,9 +1662,8 @@ module rid_tb;
           core_wait(1);
         core_wait(delay);
         #(core_period * $urandom_range(99) / 100.0);
-        ack_dropped = 1'b1;
-        report_stop_cycle = core_cycles + 6;
         $display("[%0t ps] power: rail dropped after %0d reports", $time, expect_index);
+        drop_ack("drop during a window");
         stop_feed();
       end
     join
@@ -1746,8 +1778,43 @@ module rid_tb;
   endtask
 
   // Peak workload
+  // Window time from two reports of the same pass in different windows, taken with rpt_ready high, so each
+  // left the detector a fixed time before it was taken and vectors of one pass are 10 cycles apart.
+  function automatic longint window_from_reports();
+    longint found;
+    int     span;
+    found = 0;
+    span = 0;
+    for (int first = 0; first < case_reports; first++) begin
+      for (int second = first + 1; second < case_reports; second++) begin
+        logic [63:0] a;
+        logic [63:0] b;
+        int          windows;
+        int          columns_apart;
+        longint      value;
+        a = expect_words[1 + first];
+        b = expect_words[1 + second];
+        windows = int'(b[63:48]) - int'(a[63:48]);
+        if (windows <= 0 || int'(a[39:32]) / lags != int'(b[39:32]) / lags)
+          continue;
+        columns_apart = (int'(b[42:40]) * lags + int'(b[39:32]) % lags) - (int'(a[42:40]) * lags + int'(a[39:32]) % lags);
+        value = (report_cycle[second] - report_cycle[first] - 10 * columns_apart) / windows;
+        if ((report_cycle[second] - report_cycle[first] - 10 * columns_apart) % windows != 0 || (found > 0 && value != found))
+          fail($sformatf("sustained: reports %0d and %0d do not fit one window time", first, second));
+        if (windows > span) begin
+          span = windows;
+          found = value;
+        end
+      end
+    end
+    if (found > 0)
+      $display("sustained: %0d cycles a window from reports %0d windows apart", found, span);
+    return found;
+  endfunction
+
   task automatic test_sustained();
     realtime window_span;
+    longint  exact;
     longint  measured;
     realtime peak_from;
     realtime peak_to;
@@ -1757,6 +1824,7 @@ module rid_tb;
     arm_watchdog(4 * HOLDOFF_CYCLES + (case_windows + 2) * window_cycles);
     poll_on = 1'b1;
     gap_percent = 0;
+    ready_mode = READY_ALWAYS;
     commit_config(plan_of(0));
     power_up("sustained");
     $display("sustained: %0d windows back to back on full-scale samples", case_windows);
@@ -1767,6 +1835,10 @@ module rid_tb;
     // measure steady-state windows between the first and the last completion
     window_span = window_time[windows_base + case_windows] - window_time[windows_base + 1];
     measured = longint'(window_span / core_period / (case_windows - 1) + 0.5);
+    $display("sustained: %0d cycles a window from the WINDOWS register", measured);
+    exact = window_from_reports();
+    if (exact > 0)
+      measured = exact;
     $display("FIGURE window_cycles %0d", measured);
     $display("FIGURE columns %0d", columns);
     if (measured > window_cycles + 64 || measured < window_cycles - 64)

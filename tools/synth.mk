@@ -26,7 +26,7 @@ $(BUILD)/equiv/synth.pass: $(STAMPS)/equiv.sha
 
 equiv: $(BUILD)/equiv/synth.pass
 
-# Write the netlist of the globally placed design
+# Write the netlist of the placed design
 $(PLACED_NETLIST): $(PLACED_DEF)
 	mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $(basename $<).odb $@ > $(basename $@).tcl

@@ -29,10 +29,10 @@ endef
 .PHONY: all model cases bench signoff ci ci-bench early FORCE
 FORCE:
 
-# The layout flow starts from the synthesized netlist, and CI checks its globally placed design
+# The layout flow starts from the synthesized netlist, and CI checks the last design that its placement gives
 LAYOUT_NETLIST := $(BUILD)/synth/rid.v
-PLACED_DEF = $(LAYOUT_RESULTS)/3_3_place_gp.def
-PLACED_NETLIST := $(BUILD)/equiv/3_3_place_gp.v
+PLACED_DEF = $(LAYOUT_RESULTS)/3_5_place_dp.def
+PLACED_NETLIST := $(BUILD)/equiv/placed.v
 
 include $(sort $(wildcard tools/*.mk mk/*.mk))
 
@@ -66,8 +66,8 @@ $(BUILD)/bench/pass: $(STAMPS)/bench.sha
 
 bench: $(BUILD)/bench/pass
 
-# Continuous integration: the bench and its mutants, the flow through global placement, its equivalence and
-# its constraints
+# Continuous integration: the bench and its mutants, the flow through placement, its equivalence and its
+# constraints
 CI_CHECKS ?= lock,design,bench,mutants
 
 ci-bench:

@@ -26,7 +26,7 @@ $(STAMPS)/$(1).sha: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all model cases bench signoff ci ci-bench early FORCE
+.PHONY: all model cases cases-unchanged bench signoff ci ci-bench early FORCE
 FORCE:
 
 # The layout flow starts from the synthesized netlist, and CI checks the last design that its placement gives
@@ -76,7 +76,15 @@ ci-bench:
 early: place-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-ci: ci-bench place-ci equiv-placed early
+CI_STEPS := model cases-unchanged ci-bench place-ci check-floorplan equiv-placed early
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+# The committed cases must be what the model writes
+cases-unchanged:
+	$(PYTHON) -m model.make_cases
+	git diff --exit-code --stat -- tests/cases
 
 # Every level, then sign-off and the own checks, which run even when sign-off fails
 signoff: all

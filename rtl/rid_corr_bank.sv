@@ -163,8 +163,8 @@ module rid_corr_bank #(
   logic       issue_first;
   logic       issue_active;
   logic       issue_end;
-  logic [3:0] first_pipe;
-  logic [3:0] active_pipe;
+  logic [2:0] first_pipe;
+  logic [2:0] active_pipe;
   logic [5:0] end_pipe;
 
   assign issue_first = (state == PASS) && (cycle == '0);
@@ -177,8 +177,8 @@ module rid_corr_bank #(
       active_pipe <= '0;
       end_pipe <= '0;
     end else begin
-      first_pipe <= {first_pipe[2:0], issue_first};
-      active_pipe <= {active_pipe[2:0], issue_active};
+      first_pipe <= {first_pipe[1:0], issue_first};
+      active_pipe <= {active_pipe[1:0], issue_active};
       end_pipe <= {end_pipe[4:0], issue_end};
     end
   end
@@ -212,25 +212,21 @@ module rid_corr_bank #(
     for (int q = 0; q < 8; q++) begin
       line_a[q][0] <= chip_a[q];
       line_b[q][0] <= chip_b[q];
-    end
-  end
-
-  assign line_active[0] = active_pipe[3];
-  assign line_first[0] = first_pipe[3];
-
-  for (genvar b = 1; b < LAGS; b++) begin : g_line
-    always_ff @(posedge clk) begin
-      for (int q = 0; q < 8; q++) begin
+      for (int b = 1; b < LAGS; b++) begin
         line_a[q][b] <= line_a[q][b-1];
         line_b[q][b] <= line_b[q][b-1];
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        line_active[b] <= 1'b0;
-        line_first[b] <= 1'b0;
-      end else begin
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_active <= '0;
+      line_first <= '0;
+    end else begin
+      line_active[0] <= active_pipe[2];
+      line_first[0] <= first_pipe[2];
+      for (int b = 1; b < LAGS; b++) begin
         line_active[b] <= line_active[b-1];
         line_first[b] <= line_first[b-1];
       end
@@ -251,7 +247,7 @@ module rid_corr_bank #(
   logic                              emit;
   logic [COLUMNS-1:0][3:0][1:0][16:0] chain;
 
-  assign capture_source = end_pipe[4];
+  assign capture_source = end_pipe[3];
   assign drain_lag = 9'(drain_base) + 9'(drain_offset);
   assign emit = drain_active && (drain_slot == '0);
 
@@ -345,26 +341,7 @@ module rid_corr_bank #(
       localparam int Q = K / LAGS;
       localparam int B = K % LAGS;
 
-      logic column_a;
-      logic column_b;
-      logic column_active;
-      logic column_first;
       logic [3:0][1:0][16:0] next_result;
-
-      always_ff @(posedge clk) begin
-        column_a <= line_a[Q][B];
-        column_b <= line_b[Q][B];
-      end
-
-      always_ff @(posedge clk) begin
-        if (reset) begin
-          column_active <= 1'b0;
-          column_first <= 1'b0;
-        end else begin
-          column_active <= line_active[B];
-          column_first <= line_first[B];
-        end
-      end
 
       if (K == COLUMNS - 1) begin : g_tail
         assign next_result = '0;
@@ -374,12 +351,13 @@ module rid_corr_bank #(
 
       rid_corr_column u_column (
         .clk      (clk),
+        .reset    (reset),
         .sum_in   (group_sum),
         .diff_in  (group_diff),
-        .chip_a   (column_a),
-        .chip_b   (column_b),
-        .active   (column_active),
-        .first    (column_first),
+        .chip_a   (line_a[Q][B]),
+        .chip_b   (line_b[Q][B]),
+        .active   (line_active[B]),
+        .first    (line_first[B]),
         .capture  (group_capture),
         .shift    (group_shift),
         .shift_in (next_result),

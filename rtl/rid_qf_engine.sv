@@ -21,14 +21,14 @@ module rid_qf_engine (
 );
 
   // Slot tokens, one bit per cycle of a hypothesis from its arrival
-  logic [25:0] token;
-  logic [25:1] token_q;
+  logic [26:0] token;
+  logic [26:1] token_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       token_q <= '0;
     end else begin
-      token_q <= token[24:0];
+      token_q <= token[25:0];
     end
   end
 
@@ -86,12 +86,12 @@ module rid_qf_engine (
     if (reset) begin
       stat_valid <= 1'b0;
     end else begin
-      stat_valid <= token[25];
+      stat_valid <= token[26];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (token[25]) begin
+    if (token[26]) begin
       stat_value <= z_rows_01 + z_rows_23;
       {stat_final, stat_window, stat_seq, stat_lag} <= meta_last;
     end

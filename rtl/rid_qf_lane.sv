@@ -3,7 +3,7 @@ module rid_qf_lane #(
   parameter int LANE = 0
 ) (
   input  logic                  clk,
-  input  logic [25:0]           token,
+  input  logic [26:0]           token,
   input  logic [3:0][1:0][15:0] vec_now,
   input  logic [3:0][1:0][15:0] vec_prev,
   input  logic [255:0]          cfg_w,
@@ -66,7 +66,6 @@ module rid_qf_lane #(
   logic [1:0][15:0] column;
   logic        phase_one;
   logic [1:0][18:0] ys_a;
-  logic [1:0][18:0] ys_a_hold;
   logic [1:0][18:0] ys_b;
 
   assign w_re_ext = {w_re[15], w_re};
@@ -105,9 +104,9 @@ module rid_qf_lane #(
       op_b[3] <= 19'(signed'(column[0]));
     end else if (token[19]) begin
       op_a[0] <= 17'(signed'(vec_prev[ROW_A][0]));
-      op_b[0] <= ys_a_hold[0];
+      op_b[0] <= ys_a[0];
       op_a[1] <= 17'(signed'(vec_prev[ROW_A][1]));
-      op_b[1] <= ys_a_hold[1];
+      op_b[1] <= ys_a[1];
       op_a[2] <= '0;
       op_b[2] <= '0;
       op_a[3] <= '0;
@@ -127,30 +126,41 @@ module rid_qf_lane #(
     end
   end
 
-  // Partial products of the low and high parts of each B operand
-  logic [3:0][27:0] part_low;
-  logic [3:0][25:0] part_high;
+  // Partial products of three parts of each B operand
+  logic [3:0][24:0] part_low;
+  logic [3:0][23:0] part_mid;
+  logic [3:0][22:0] part_high;
   logic             part_first;
 
   always_ff @(posedge clk) begin
     part_first <= op_first;
     for (int i = 0; i < 4; i++) begin
-      part_low[i] <= 28'($signed(op_a[i]) * $signed({1'b0, op_b[i][9:0]}));
-      part_high[i] <= 26'($signed(op_a[i]) * $signed(op_b[i][18:10]));
+      part_low[i] <= 25'($signed(op_a[i]) * $signed({1'b0, op_b[i][6:0]}));
+      part_mid[i] <= 24'($signed(op_a[i]) * $signed({1'b0, op_b[i][12:7]}));
+      part_high[i] <= 23'($signed(op_a[i]) * $signed(op_b[i][18:13]));
+    end
+  end
+
+  // Whole products
+  logic [3:0][35:0] product;
+  logic             product_first;
+
+  always_ff @(posedge clk) begin
+    product_first <= part_first;
+    for (int i = 0; i < 4; i++) begin
+      product[i] <= 36'($signed(part_low[i])) + 36'($signed({part_mid[i], 7'd0})) + 36'($signed({part_high[i], 13'd0}));
     end
   end
 
   // Sum the products that feed each accumulator
   logic [35:0] sum_re;
-  logic [35:0] sum_im;
+  logic [33:0] sum_im;
   logic        sum_first;
 
   always_ff @(posedge clk) begin
-    sum_first <= part_first;
-    sum_re <= 36'($signed({part_high[0], 10'd0})) + 36'($signed(part_low[0]))
-            + 36'($signed({part_high[1], 10'd0})) + 36'($signed(part_low[1]));
-    sum_im <= 36'($signed({part_high[2], 10'd0})) + 36'($signed(part_low[2]))
-            + 36'($signed({part_high[3], 10'd0})) + 36'($signed(part_low[3]));
+    sum_first <= product_first;
+    sum_re <= product[0] + product[1];
+    sum_im <= product[2][33:0] + product[3][33:0];
   end
 
   // Accumulators, closed in one cycle
@@ -159,7 +169,7 @@ module rid_qf_lane #(
 
   always_ff @(posedge clk) begin
     acc_re <= sum_first ? sum_re : acc_re + sum_re;
-    acc_im <= sum_first ? sum_im[33:0] : acc_im + sum_im[33:0];
+    acc_im <= sum_first ? sum_im : acc_im + sum_im;
   end
 
   // Scale the finished row sums for the second phase
@@ -169,16 +179,13 @@ module rid_qf_lane #(
   assign ys_next[1] = acc_im[33:15] + 19'(acc_im[14]);
 
   always_ff @(posedge clk) begin
-    if (token[8]) begin
+    if (token[9]) begin
       ys_a <= ys_next;
     end
-    if (token[12]) begin
+    if (token[13]) begin
       ys_b <= ys_next;
     end
-    if (token[18]) begin
-      ys_a_hold <= ys_a;
-    end
-    if (token[24]) begin
+    if (token[25]) begin
       z <= acc_re;
     end
   end

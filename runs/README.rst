@@ -1,0 +1,90 @@
+Layout runs of rid
+==================
+
+Each row is one run of the layout flow on the full netlist, at 8 threads. Setup is read at the slow
+corner and hold at the fast one, both with the 5% derates and the clock uncertainties of the
+constraints, and with ideal clocks, since no run has reached the clock tree yet. Overflow is that of
+a global route of the placed design on M2 to M7. No run was routed in detail, so no DRC count
+exists yet. Area is that of the standard cells and taps, without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+   * - `01 <01-first-placement.rst>`_
+     - 16 columns, no scan
+     - detailed placement
+     - +58.1
+     - 0
+     - -15.8
+     - 0
+     - not routed
+     - 9,303
+   * - `02 <02-placed-checks.rst>`_
+     - 16 columns, scan
+     - global placement, floorplan check failed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - `03 <03-clamps-kept.rst>`_
+     - 16 columns, scan
+     - detailed placement, isolation check failed
+     - -53.4
+     - -636.2
+     - -9.6
+     - not read
+     - not routed
+     - 10,429
+   * - `03 <03-clamps-kept.rst>`_
+     - 16 columns, scan
+     - detailed placement
+     - +46.6
+     - 0
+     - -8.9
+     - 3
+     - not routed
+     - 10,416
+   * - `04 <04-north-edge.rst>`_
+     - 16 columns, scan
+     - detailed placement
+     - +65.1
+     - 0
+     - not read
+     - 40
+     - not routed
+     - 10,439
+   * - `04 <04-north-edge.rst>`_
+     - 16 columns, scan
+     - detailed placement
+     - +49.6
+     - 0
+     - not read
+     - 7
+     - not routed
+     - 10,394
+   * - `05 <05-eight-columns.rst>`_
+     - 8 columns, scan
+     - detailed placement
+     - +51.3
+     - 0
+     - -9.8
+     - 0
+     - not routed
+     - 7,618
+
+The picture shows run 05 after detailed placement. The always-on cells are green, the correlator
+bank yellow, the QF engine cyan, the detector magenta, the ingest red and the Gold generators dark
+green.
+
+.. image:: placed.png

@@ -49,3 +49,9 @@ export POST_GLOBAL_PLACE_TCL = $(RID_FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(RID_FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(RID_FLOW_DIR)/rejoin.tcl
 export POST_DETAIL_PLACE_TCL = $(RID_FLOW_DIR)/detail_place.tcl
+
+# Final report
+# Each rail is analysed on its own, at the supply of the timing corner.
+export PRE_FINAL_REPORT_TCL = $(RID_FLOW_DIR)/final_report.tcl
+export PWR_NETS_VOLTAGES = VDD_AO $(VOLTAGE) VDD_RIM $(VOLTAGE)
+export GND_NETS_VOLTAGES = VSS 0.0

@@ -1,0 +1,7 @@
+# Final report settings of rid
+
+# Give M8 and M9 the resistance of the extraction rules
+# The platform leaves both at zero, and the drop analysis of the final report refuses a grid with
+# straps on such layers.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

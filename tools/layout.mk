@@ -22,7 +22,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # lets pass come from reading the typical SRAM views at both corners.
 LAYOUT_NO_GUESS = --no-guess --allow STA-1140 --allow STA-1122 --allow STA-9719
 
-.PHONY: floorplan place place-ci layout-picture layout-timing layout-constraints check-floorplan
+.PHONY: floorplan place place-ci layout-picture layout-timing layout-constraints check-floorplan FORCE
 
 # Derive the floorplan from the netlist
 $(LAYOUT_BUILD)/floorplan/floorplan.tcl: $(LAYOUT_NETLIST) flow/floorplan.py
@@ -33,14 +33,18 @@ $(LAYOUT_BUILD)/floorplan/floorplan.tcl: $(LAYOUT_NETLIST) flow/floorplan.py
 
 floorplan: $(LAYOUT_BUILD)/floorplan/floorplan.tcl
 
-# Hand the netlist and constraints to the flow, touching them only when their content changes
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_BUILD)/floorplan/floorplan.tcl $(LAYOUT_SOURCES) $(LAYOUT_SDC)
+# Hash the flow's inputs, rewriting the stamp only when their content changes
+$(LAYOUT_RESULTS)/inputs.sha: $(LAYOUT_BUILD)/floorplan/floorplan.tcl FORCE
 	mkdir -p $(LAYOUT_RESULTS)
-	cmp -s $(LAYOUT_NETLIST) $@ || cp $(LAYOUT_NETLIST) $@
-	cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	sha256sum $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_BUILD)/floorplan/floorplan.tcl $(LAYOUT_SOURCES) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Hand the netlist and constraints to the flow and start it over
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_RESULTS)/inputs.sha
+	cp $(LAYOUT_NETLIST) $@
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) clean_floorplan clean_place
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc
-	touch $@
 
 # Through global placement, whose DEF the early sign-off reads
 $(LAYOUT_RESULTS)/3_3_place_gp.def: $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -78,3 +82,5 @@ layout-picture: $(LAYOUT_RESULTS)/3_5_place_dp.def
 	QT_QPA_PLATFORM=offscreen RID_PICTURE_DEF=$< RID_PICTURE_PNG=$(LAYOUT_BUILD)/placed_full.png \
 		openroad -no_init -threads $(LAYOUT_THREADS) -gui flow/picture.tcl
 	convert $(LAYOUT_BUILD)/placed_full.png -colors 32 PNG8:$(LAYOUT_BUILD)/placed.png
+
+FORCE:

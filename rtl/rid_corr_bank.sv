@@ -119,9 +119,7 @@ module rid_corr_bank #(
           end
           if (!pass_end) begin
             cycle <= cycle + 9'd1;
-            if (read_index != 9'd511) begin
-              read_index <= read_index + 9'd1;
-            end
+            read_index <= read_index + 9'(read_index != 9'd511);
           end else if (!last_pass) begin
             cycle <= '0;
             base <= base + 8'(LAGS);

@@ -49,7 +49,6 @@ module rid_ingest (
   logic [8:0] fill_count;
   logic [1:0] full;
   logic [1:0] taken;
-  logic       order;
   logic [1:0] free;
   logic [1:0] queued;
   logic       start;
@@ -59,7 +58,6 @@ module rid_ingest (
   logic       write_buffer;
   logic [8:0] write_index;
   logic       complete;
-  logic       other_queued;
 
   assign free[0] = !full[0] && !(capturing && !fill_buffer);
   assign free[1] = !full[1] && !(capturing && fill_buffer);
@@ -71,7 +69,6 @@ module rid_ingest (
   assign write_buffer = capturing ? fill_buffer : start_buffer;
   assign write_index = capturing ? fill_count : 9'd0;
   assign complete = in_valid && capturing && (fill_count == 9'd511);
-  assign other_queued = queued[!fill_buffer] && !(window_take && (order != fill_buffer));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -80,7 +77,6 @@ module rid_ingest (
       fill_count <= '0;
       full <= '0;
       taken <= '0;
-      order <= 1'b0;
       slot_missed <= 1'b0;
     end else begin
       slot_missed <= missed;
@@ -104,20 +100,20 @@ module rid_ingest (
       end
 
       if (window_take) begin
-        taken[order] <= 1'b1;
-      end
-
-      // Point at the oldest queued buffer
-      if (complete && !other_queued) begin
-        order <= fill_buffer;
-      end else if (window_take) begin
-        order <= !order;
+        taken[window_buffer] <= 1'b1;
       end
     end
   end
 
-  assign window_ready = queued[order];
-  assign window_buffer = order;
+  // The replay claims a queued buffer before it releases the other one, so at most one waits.
+  assign window_ready = queued != 2'b00;
+  assign window_buffer = queued[1];
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (queued != 2'b11);
+    end
+  end
 
   // Macro port registers, written from the capture and read by the replay
   logic [1:0]      write_ram;
@@ -131,6 +127,12 @@ module rid_ingest (
 
   assign write_ram = {write_buffer, write_index[8]};
   assign read_ram = {read_buffer, read_index[8]};
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(write && read_valid && (write_ram == read_ram)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

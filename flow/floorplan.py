@@ -3,7 +3,6 @@
 
 import argparse
 import math
-import os
 import re
 import sys
 from pathlib import Path
@@ -31,6 +30,8 @@ TAP_PITCH = 25.0
 TAP_CELL = "TAPCELL"
 
 # Regions
+# The south strip is never lower than a bump pad, so that its first bump row stands whole on the
+# always-on grid.
 EAST_STRIP_WIDTH = 10.0
 SOUTH_STRIP_MIN = 16.0
 REGION_GAP_SITES = 20

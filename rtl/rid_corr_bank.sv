@@ -1,6 +1,6 @@
 // Correlator bank
 module rid_corr_bank #(
-  parameter int COLUMNS = 16
+  parameter int COLUMNS = 8
 ) (
   input  logic                  clk,
   input  logic                  reset,

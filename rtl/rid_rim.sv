@@ -1,6 +1,6 @@
 // Switched compute domain
 module rid_rim #(
-  parameter int COLUMNS = 16
+  parameter int COLUMNS = 8
 ) (
   input  logic         clk_core,
   input  logic         rim_clk_en,

@@ -305,12 +305,47 @@ windows of random full-scale samples. It prints ``FIGURE window_cycles`` (cycles
 per window in steady state), ``FIGURE columns`` (from CONFIG) and the bounds of
 the peak-power interval as ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``.
 
+The latencies below are counted in ``clk_core`` edges on the RTL. B_p is the
+edge at which the columns of lag offset 0 accumulate the first sample of pass
+p, and a column of offset b starts b edges later. Column k's slot in the drain
+is used even when the column is masked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - From
+     - To
+     - Edges
+   * - transfer of sample 511, correlator idle
+     - the window's configuration is copied (``win_start`` taken)
+     - 3
+   * - transfer of sample 511, correlator idle
+     - B_0
+     - 9
+   * - B_p
+     - B_(p+1), also across back-to-back windows
+     - 256 + L - 1
+   * - B_(p+1)
+     - the vector of column k of pass p leaves the correlator
+     - 3 + 10k
+   * - a vector leaves
+     - its statistic is written back and its report pushed
+     - 32
+   * - release of the switched domain's reset (entry to RUN)
+     - ``smp_ready`` high
+     - 258
+
+A window's last push and its ``win_done`` pulse come with the statistic of its
+last unmasked column. The report then reaches the FIFO 3 cycles later, as the
+interface document gives.
+
 The peak interval is the part of a steady-state pass p (p of 1 or more) in which
-every column accumulates and both lanes work on the vectors of pass p - 1. It
-lasts C x 10 cycles, 80 cycles at 8 columns, and starts a fixed number of
-cycles after the first broadcast cycle of pass p. The offsets will be filled
-from the schedule of the first complete RTL. Sign-off takes its power and IR
-activity from this interval.
+every column accumulates and both lanes load a multiply-accumulate in every
+cycle for the vectors of pass p - 1. It runs from edge B_p + 14 to edge
+B_p + 10C + 3, which is (C - 1) x 10 cycles, 70 cycles at 8 columns. The
+sustained run places it in the middle pass of its second window, and sign-off
+takes its power and IR activity from it.
 
 Clocks, resets and modes
 ------------------------

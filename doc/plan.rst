@@ -9,8 +9,8 @@ on each statistic from window to window. A hypothesis whose CUSUM reaches its
 threshold is reported.
 
 The block is one flat ASAP7 layout of about 50,000 placed standard cells
-(planned) and eight SRAM macros, with ``clk_core`` at 850 MHz and an AHB-Lite register port
-on ``hclk`` at 400 MHz. Its compute and all eight SRAMs are in a switched
+(planned) and eight SRAM macros, with ``clk_core`` at 850 MHz and an AHB-Lite
+register port on ``hclk`` at 400 MHz. Its compute and all eight SRAMs are in a switched
 supply domain (VDD_RIM), and its registers, configuration, report port and
 power sequencer are in an always-on domain (VDD_AO). The top module and the
 block are named ``rid`` throughout the flow and sign-off.
@@ -54,7 +54,8 @@ moves up one place (r[k] takes the old r[k-1]) and r[1] takes the feedback.
      - 1 + x^2 + x^3 + x^6 + x^8 + x^9 + x^10
      - r[2] xor r[3] xor r[6] xor r[8] xor r[9] xor r[10]
 
-The two polynomials are a preferred pair, so their sum is a Gold sequence.
+The two polynomials are a preferred pair, so the xor of their outputs is a
+Gold sequence.
 SEEDq bits [9:0] load A and bits [25:16] load B, with seed bit k-1 going to
 r[k]. Gold bit g_m is the xor of the outputs of A and B at step m, and g_0 is
 the output of the loaded state. Chip n (n = 0 to 255) takes two Gold bits::
@@ -307,8 +308,8 @@ the peak-power interval as ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``.
 
 The latencies below are counted in ``clk_core`` edges on the RTL. B_p is the
 edge at which the columns of lag offset 0 accumulate the first sample of pass
-p, and a column of offset b starts b edges later. Column k's slot in the drain
-is used even when the column is masked.
+p, and a column of offset b starts b edges later. A masked column keeps its
+slot in the drain, which then stays empty.
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +374,10 @@ CLEAR cross by handshakes of the same kind, and their data words are held
 stable while the request is high. Every single-bit crossing (ENABLE,
 ``pwr_ack``, and each side's reset indication) goes through ``rid_sync``. Each
 path between the clocks is bounded by one ``clk_core`` period with a maximum
-delay that ignores clock latency, and its hold check is removed. No clock group
-or full false path is used.
+delay that ignores clock latency, and its hold check is removed. The
+asynchronous inputs ``pwr_ack`` and ``rst_core_n`` are bounded the same way
+from their pins, so that the direct clamp closes within one cycle. No clock
+group or full false path is used.
 
 No flop in the design has an asynchronous reset, because no ASAP7 scan flop
 has one. ``rst_core_n`` is synchronized on assertion and on release by
@@ -383,8 +386,8 @@ always-on ``clk_core`` flop and is timed as a ``clk_core`` path. ``hresetn`` is
 released synchronously by the bus system, so the ``hclk`` flops use it directly
 and the slave can take a transfer in the first cycle after reset. The switched
 domain has no reset port. The sequencer holds it in a synchronous reset
-(``rim_rst``) with its clock running. The minimum reset lengths and what each reset does alone
-are given in the interface document (Resets).
+(``rim_rst``) with its clock running. The minimum reset lengths and what each
+reset does alone are given in the interface document (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +398,8 @@ are given in the interface document (Resets).
    * - ``func``
      - both rails on, both clocks at speed, ``test_mode`` and ``scan_en`` at 0
    * - ``rim_off``
-     - as ``func``, with the output of the clamp control cell in ``u_iso`` at
-       0, so every clamp output is a constant 0
+     - as ``func``, with the output of the clamp control cell
+       (``u_iso.u_ctrl.u_cell``) at 0, so every clamp output is a constant 0
    * - ``shift``
      - both clocks at 10 ns, ``test_mode`` and ``scan_en`` at 1
 
@@ -431,7 +434,8 @@ the synchronized ``pwr_ack``, runs the switched clock with the reset asserted
 for 16 cycles, opens the clamps after 8 of them and then releases the reset.
 The switched domain then zeroes the 256 words of each CUSUM SRAM and marks both
 buffers free before ``smp_ready`` rises. Power-down closes the clamps, asserts
-the reset, stops the clock after 4 cycles and lowers ``pwr_req``. The states,
+the reset and lowers ``pwr_req`` in one cycle, and stops the clock 4 cycles
+later. The states,
 the holdoff and the board's rules are given in the interface document (Power
 states, Power handshake).
 
@@ -740,7 +744,9 @@ The port budgets are given in the interface document (Ports). At 1,176 ps and
      - 75 ps
      - 1,425 ps on ``hclk``
 
-``pwr_req`` comes straight from a flop, and ``rpt_valid`` and ``rpt_data`` come from flops or the FIFO read port.
+``pwr_req`` comes from a flop through one OR gate with ``test_mode``, and
+``rpt_valid`` and ``rpt_data`` come straight from flops (the FIFO shifts
+towards its head entry).
 
 The static IR limit is 3% of each rail at 1.25 times the power of the peak
 workload. Static drop is proportional to current, so the limit is 3% / 1.25 =
@@ -781,15 +787,12 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
      - within 5% of the period, with scan, clock gates, OCV and uncertainty
      - the placement report
 
-The column count moves the size most, and 8 to 24 columns are accepted. The
-synthesized counts at 8 and 16 columns are given under Floorplan.
-
 Verification
 ------------
 
 The specification and a bit-exact Python model (``model/``) define the
-expected behaviour. The model writes the test cases into ``tests/cases``, and the
-self-checking testbench reads them and checks every report word for word. The
+expected behaviour. The model writes the test cases into ``tests/cases``, and
+the self-checking testbench reads them and checks every report word for word. The
 testbench is written from this specification and the interface document, not
 from the RTL. The design review (Design review of rid) lists the failing cases
 found in the plan and the test or run that covers each one.

@@ -201,34 +201,53 @@ module rid_corr_bank #(
   end
 
   // Chip and flag delay lines, one stage per lag offset
-  logic [7:0][LAGS-1:0] line_a;
-  logic [7:0][LAGS-1:0] line_b;
+  logic [LAGS-1:0][7:0] line_a;
+  logic [LAGS-1:0][7:0] line_b;
   logic [LAGS-1:0]      line_active;
   logic [LAGS-1:0]      line_first;
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 8; q++) begin
-      line_a[q][0] <= chip_a[q];
-      line_b[q][0] <= chip_b[q];
-      for (int b = 1; b < LAGS; b++) begin
-        line_a[q][b] <= line_a[q][b-1];
-        line_b[q][b] <= line_b[q][b-1];
-      end
-    end
-  end
+  for (genvar b = 0; b < LAGS; b++) begin : g_line
+    logic [7:0] stage_a;
+    logic [7:0] stage_b;
+    logic       stage_active;
+    logic       stage_first;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      line_active <= '0;
-      line_first <= '0;
-    end else begin
-      line_active[0] <= active_pipe[2];
-      line_first[0] <= first_pipe[2];
-      for (int b = 1; b < LAGS; b++) begin
-        line_active[b] <= line_active[b-1];
-        line_first[b] <= line_first[b-1];
+    if (b == 0) begin : g_head
+      always_ff @(posedge clk) begin
+        stage_a <= chip_a;
+        stage_b <= chip_b;
+      end
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          stage_active <= 1'b0;
+          stage_first <= 1'b0;
+        end else begin
+          stage_active <= active_pipe[2];
+          stage_first <= first_pipe[2];
+        end
+      end
+    end else begin : g_next
+      always_ff @(posedge clk) begin
+        stage_a <= line_a[b-1];
+        stage_b <= line_b[b-1];
+      end
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          stage_active <= 1'b0;
+          stage_first <= 1'b0;
+        end else begin
+          stage_active <= line_active[b-1];
+          stage_first <= line_first[b-1];
+        end
       end
     end
+
+    assign line_a[b] = stage_a;
+    assign line_b[b] = stage_b;
+    assign line_active[b] = stage_active;
+    assign line_first[b] = stage_first;
   end
 
   // Drain of the result chain
@@ -246,6 +265,8 @@ module rid_corr_bank #(
   logic [COLUMNS-1:0][3:0][1:0][16:0] chain;
 
   assign capture_source = end_pipe[3];
+  assign drain_seq = 3'(drain_column / 5'(LAGS));
+  assign drain_offset = 2'(drain_column % 5'(LAGS));
   assign drain_lag = 9'(drain_base) + 9'(drain_offset);
   assign emit = drain_active && (drain_slot == '0);
 
@@ -254,8 +275,6 @@ module rid_corr_bank #(
       drain_active <= 1'b0;
       drain_slot <= '0;
       drain_column <= '0;
-      drain_seq <= '0;
-      drain_offset <= '0;
       drain_base <= '0;
       drain_window <= '0;
       shift_source <= 1'b0;
@@ -265,8 +284,6 @@ module rid_corr_bank #(
         drain_active <= 1'b1;
         drain_slot <= '0;
         drain_column <= '0;
-        drain_seq <= '0;
-        drain_offset <= '0;
         drain_base <= done_base;
         drain_window <= done_window;
       end else if (drain_active) begin
@@ -275,12 +292,6 @@ module rid_corr_bank #(
           drain_column <= drain_column + 5'd1;
           if (drain_column == 5'(COLUMNS - 1)) begin
             drain_active <= 1'b0;
-          end
-          if (drain_offset == 2'(LAGS - 1)) begin
-            drain_offset <= '0;
-            drain_seq <= drain_seq + 3'd1;
-          end else begin
-            drain_offset <= drain_offset + 2'd1;
           end
         end
       end
@@ -352,8 +363,8 @@ module rid_corr_bank #(
         .reset    (reset),
         .sum_in   (group_sum),
         .diff_in  (group_diff),
-        .chip_a   (line_a[Q][B]),
-        .chip_b   (line_b[Q][B]),
+        .chip_a   (line_a[B][Q]),
+        .chip_b   (line_b[B][Q]),
         .active   (line_active[B]),
         .first    (line_first[B]),
         .capture  (group_capture),

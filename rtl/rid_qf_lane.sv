@@ -14,16 +14,12 @@ module rid_qf_lane #(
   localparam int ROW_B = 2 * LANE + 1;
 
   // Field of the real part of W(i, j) in the packed matrix
-  function automatic int field_re(int i, int j);
-    int low;
-    int high;
-    low = (i < j) ? i : j;
-    high = (i < j) ? j : i;
-    if (i == j) begin
-      return i;
-    end
-    return 4 + 2 * (low * 3 - (low * (low - 1)) / 2 + (high - low - 1));
-  endfunction
+  localparam int FIELD [4][4] = '{
+    '{0, 4, 6, 8},
+    '{4, 1, 10, 12},
+    '{6, 10, 2, 14},
+    '{8, 12, 14, 3}
+  };
 
   // Select the W entry one cycle ahead of its multiply
   logic [15:0] pick_re;
@@ -37,8 +33,8 @@ module rid_qf_lane #(
     pick_conj = 1'b0;
     pick_diag = 1'b0;
     for (int k = 0; k < 8; k++) begin
-      pick_re = pick_re | ({16{token[k]}} & cfg_w[16 * field_re(k < 4 ? ROW_A : ROW_B, k % 4) +: 16]);
-      pick_im = pick_im | ({16{token[k]}} & cfg_w[16 * field_re(k < 4 ? ROW_A : ROW_B, k % 4) + 16 +: 16]);
+      pick_re = pick_re | ({16{token[k]}} & cfg_w[16 * FIELD[k < 4 ? ROW_A : ROW_B][k % 4] +: 16]);
+      pick_im = pick_im | ({16{token[k]}} & cfg_w[16 * FIELD[k < 4 ? ROW_A : ROW_B][k % 4] + 16 +: 16]);
       pick_conj = pick_conj | (token[k] && ((k < 4 ? ROW_A : ROW_B) > (k % 4)));
       pick_diag = pick_diag | (token[k] && ((k < 4 ? ROW_A : ROW_B) == (k % 4)));
     end

@@ -22,7 +22,7 @@ come from the same routed database.
    * - View
      - Contents
    * - GDS
-     - the full layout, with the kit's cells and the SRAM macros merged
+     - the full layout, with the kit's cells merged
    * - LEF abstract
      - outline, signal pins and obstructions, with the VDD_AO, VDD_RIM and VSS
        pins on M9 at their bump sites
@@ -37,9 +37,12 @@ come from the same routed database.
    * - UPF
      - the two power domains, their supplies and the clamp-based isolation
 
-The SRAMs have a typical-corner timing view only. Figures in the Liberty views
-that depend on an SRAM path are estimates, derated by 10% at the slow and fast
-corners.
+The SRAMs are the PDK's abstract macros (``fakeram_256x128`` and
+``fakeram_256x64``). They have no layout, so their cells stand empty in the
+GDS, and they have a typical-corner timing view only. Figures in the Liberty
+views that depend on an SRAM path are estimates, derated by 10% at the slow
+and fast corners. Before tape-out the memories must be replaced by real ones of
+the same outline and pins.
 
 Supplies and bumps
 ------------------
@@ -71,8 +74,8 @@ contains no power switch.
 Power bumps lie on a 50 um grid with VSS at alternate sites. On the
 208.7 x 149.0 um die derived from the synthesis there are 12 sites: 2 VDD_AO
 and 2 VSS in the row over the south strip, and 4 VDD_RIM and 4 VSS in the two
-rows over the switched region. The block's supply pins stand on M9 at these sites,
-and the LEF abstract gives each pin's net and place. Each region has its own
+rows over the switched region. The block's supply pins stand on M9 at these
+sites, and the LEF abstract gives each pin's net and place. Each region has its own
 grid, and the two VDD grids never touch.
 
 The static IR drop is signed off at 2.4% of each rail at the power of the peak
@@ -118,8 +121,8 @@ Resets
 
 Either reset can be asserted alone. After either one, software must COMMIT
 again before the switched domain powers up, and after ``hresetn`` it must
-first rewrite the staging registers. The
-interface document (Resets) lists what each reset does.
+first rewrite the staging registers. The interface document (Resets) lists
+what each reset does.
 
 Power handshake with the board
 ------------------------------

@@ -510,8 +510,8 @@ The transitions are:
 * WAIT_ON to RESET when the synchronized ``pwr_ack`` rises.
 * RESET to RUN after 16 cycles. The clamps open after 8 of them, while the
   reset is still asserted.
-* WAIT_ON, RESET or RUN to WAIT_OFF when ENABLE falls, or when the
-  synchronized ``pwr_ack`` falls. A fall of ``pwr_ack`` in RESET or RUN also
+* WAIT_ON, RESET or RUN to WAIT_OFF when ENABLE falls.
+* RESET or RUN to WAIT_OFF when the synchronized ``pwr_ack`` falls, which also
   sets PWR_ERROR.
 * WAIT_OFF to OFF when the synchronized ``pwr_ack`` is low and the switched
   clock has stopped.
@@ -544,7 +544,7 @@ until the synchronized ``pwr_ack`` is low. The board must notice a fall within
 that time. The holdoff also runs from the end of every core reset.
 
 A request can be withdrawn before it is acknowledged, when ENABLE is cleared
-in WAIT_ON. ``pwr_req`` then falls after as little as two ``clk_core`` cycles.
+in WAIT_ON. ``pwr_req`` can then fall after a single ``clk_core`` cycle.
 If the board acknowledges it late, the sequencer waits for ``pwr_ack`` to fall
 again before it makes a new request.
 

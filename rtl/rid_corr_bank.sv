@@ -64,7 +64,7 @@ module rid_corr_bank #(
   assign last_pass = base == 8'(LAST_BASE);
   assign pass_end = cycle == 9'(PASS_CYCLES - 1);
 
-  // Claim the next window two cycles before its first read, from idle or late in the last pass
+  // Claim a waiting window from idle, or three cycles before the last pass ends so that the passes run back to back.
   assign claim = window_ready & ((state == IDLE) | ((state == PASS) & last_pass & (cycle == 9'(CLAIM_CYCLE))));
 
   always_ff @(posedge clk) begin
@@ -300,11 +300,12 @@ module rid_corr_bank #(
 
   assign qf_tag = drain_window[0];
 
-  // Round the head of the chain into the vector register; lags above 255 send nothing
+  // Round the head of the chain into the vector register
   always_ff @(posedge clk) begin
     if (reset) begin
       vec_valid <= 1'b0;
     end else begin
+      // Send nothing for the masked lags above 255.
       vec_valid <= emit && !drain_lag[8];
     end
   end

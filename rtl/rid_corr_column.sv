@@ -14,7 +14,7 @@ module rid_corr_column (
   output logic [3:0][1:0][16:0] result
 );
 
-  // Register the controls, which arrive one cycle early, as one copy per port to keep the fan-out low
+  // Register one copy of each control per port, to keep the fan-out of the selects low. The controls arrive one cycle ahead of the broadcast.
   logic [3:0] swap;
   logic [3:0] negate_re;
   logic [3:0] negate_im;

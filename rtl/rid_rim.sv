@@ -49,7 +49,7 @@ module rid_rim #(
     reset_det <= rim_rst;
   end
 
-  // Chains are stitched by the flow.
+  // Tie the scan outputs low until the flow stitches the chains
   assign scan_out = '0;
 
   // Sample ingest

@@ -263,10 +263,10 @@ to the same register at once returns the new value.
 Only word transfers are supported. These get a two-cycle ERROR response and
 change nothing:
 
-* a transfer with ``ahb_hsize`` other than 3'b010 (word);
-* a transfer with ``ahb_haddr[1:0]`` other than 0;
-* a transfer to an offset that is not in the register map;
-* a write to a staging register or to COMMIT while STATUS.COMMIT_BUSY is 1.
+* a transfer with ``ahb_hsize`` other than 3'b010 (word)
+* a transfer with ``ahb_haddr[1:0]`` other than 0
+* a transfer to an offset that is not in the register map
+* a write to a staging register or to COMMIT while STATUS.COMMIT_BUSY is 1
 
 In the first cycle of an ERROR response ``ahb_hreadyout`` is low and
 ``ahb_hresp`` is high. In the second both are high. Every other transfer
@@ -531,12 +531,12 @@ Power handshake
 ``pwr_req`` asks for VDD_RIM, and ``pwr_ack`` reports that the rail is within
 its specified range. The board must keep to these rules:
 
-* raise ``pwr_ack`` only while ``pwr_req`` is high, once VDD_RIM is good;
-* keep VDD_RIM good and ``pwr_ack`` high until ``pwr_req`` falls, unless the
-  rail is dropped as below;
-* lower ``pwr_ack`` after ``pwr_req`` falls, and only then switch the rail off;
-* to drop the rail on its own, lower ``pwr_ack`` first, while the rail is still
-  good.
+* Raise ``pwr_ack`` only while ``pwr_req`` is high, once VDD_RIM is good.
+* Keep VDD_RIM good and ``pwr_ack`` high until ``pwr_req`` falls, unless the
+  rail is dropped as below.
+* Lower ``pwr_ack`` after ``pwr_req`` falls, and only then switch the rail off.
+* To drop the rail without a request, lower ``pwr_ack`` first, while the rail
+  is still good.
 
 After every fall of ``pwr_req``, including one caused by a core reset,
 ``pwr_req`` stays low for at least 1,024 ``clk_core`` cycles (1.2 us) and

@@ -650,8 +650,9 @@ Requests that meet
    * - Strobe with no free buffer
      - Missed slot, counted. The sample is dropped.
    * - Strobe as a buffer becomes free
-     - A buffer is free from the cycle after the last pass has read it. A
-       strobe that meets the release is a missed slot.
+     - The buffer of a finishing window is free for a strobe transferred 3
+       cycles before the window's last broadcast cycle or later (Plan of rid,
+       Schedule and throughput). An earlier strobe finds it taken.
    * - Report with the FIFO full
      - Dropped and counted in DROPPED. Queued reports are kept.
    * - Report reaching a full FIFO in the cycle in which one is taken

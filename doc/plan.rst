@@ -306,10 +306,12 @@ windows of random full-scale samples. It prints ``FIGURE window_cycles`` (cycles
 per window in steady state), ``FIGURE columns`` (from CONFIG) and the bounds of
 the peak-power interval as ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``.
 
-The latencies below are counted in ``clk_core`` edges on the RTL. B_p is the
-edge at which the columns of lag offset 0 accumulate the first sample of pass
-p, and a column of offset b starts b edges later. A masked column keeps its
-slot in the drain, which then stays empty.
+The latencies below are counted in ``clk_core`` cycles on the RTL, at 8, 16
+and 24 columns. Cycle n is the period between edges n and n + 1, and a signal
+in cycle n is sampled at edge n + 1. The broadcast cycle of a sample is the
+cycle in which the broadcast source register holds it, and B_p is the first
+broadcast cycle of pass p. A column of lag offset b sees each sample b cycles
+later than a column of offset 0.
 
 .. list-table::
    :header-rows: 1
@@ -317,34 +319,44 @@ slot in the drain, which then stays empty.
 
    * - From
      - To
-     - Edges
+     - Cycles
    * - transfer of sample 511, correlator idle
-     - the window's configuration is copied (``win_start`` taken)
+     - ``win_start``, on which the window's configuration is copied
      - 3
-   * - transfer of sample 511, correlator idle
+   * - ``win_start``
      - B_0
-     - 9
+     - 6
    * - B_p
      - B_(p+1), also across back-to-back windows
      - 256 + L - 1
    * - B_(p+1)
-     - the vector of column k of pass p leaves the correlator
+     - vector of column k of pass p enters the engine
      - 3 + 10k
-   * - a vector leaves
-     - its statistic is written back and its report pushed
-     - 32
-   * - release of the switched domain's reset (entry to RUN)
+   * - B_(p+1)
+     - statistic of column k of pass p written back and its report pushed
+     - 35 + 10k
+   * - the switched domain's reset released (entry to RUN)
      - ``smp_ready`` high
      - 258
 
-A window's last push and its ``win_done`` pulse come with the statistic of its
-last unmasked column. The report then reaches the FIFO 3 cycles later, as the
-interface document gives.
+A masked column keeps its 10-cycle slot and sends nothing. A window's
+``win_done`` comes in the cycle of its last statistic, which is hypothesis
+(7, 255). If B is the last broadcast cycle of a window, that is B + 106 at 8
+columns, B + 186 at 16 and B + 246 at 24. A report reaches the FIFO 3 cycles
+after its push, as the interface document gives.
+
+The next window follows without a gap when its sample 511 is transferred in
+cycle B - 8 or earlier. Its ``win_start`` is then in cycle B - 5 and its
+first broadcast cycle is B + 1. A later sample 511 in cycle X gives
+``win_start`` in cycle max(X + 3, B - 2). The buffer of the finishing window
+is free for a strobe transferred in cycle B - 3 or later.
 
 The peak interval is the part of a steady-state pass p (p of 1 or more) in which
 every column accumulates and both lanes load a multiply-accumulate in every
-cycle for the vectors of pass p - 1. It runs from edge B_p + 14 to edge
-B_p + 10C + 3, which is (C - 1) x 10 cycles, 70 cycles at 8 columns. The
+cycle for the vectors of pass p - 1. It runs from cycle B_p + 14 to cycle
+B_p + 10C + 3, which is (C - 1) x 10 cycles, 70 cycles at 8 columns. In a
+steady run B_p of window w lies in cycle 6 + p x (256 + L - 1) after that
+window's ``win_start``. The
 sustained run places it in the middle pass of its second window, and sign-off
 takes its power and IR activity from it.
 

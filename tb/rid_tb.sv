@@ -52,10 +52,13 @@ module rid_tb;
   localparam int MAX_ERRORS     = 5;
   localparam int START_MARGIN   = 1000;
 
-  // Schedule of the switched domain in clk_core cycles (placeholders until the latencies are documented)
-  localparam int LAST_SAMPLE_TO_START = 8;
-  localparam int START_TO_BROADCAST   = 4;
-  localparam int PEAK_FIRST_OFFSET    = 16;
+  // Schedule of the switched domain in clk_core cycles; offsets count from the first broadcast cycle of a pass
+  localparam int LAST_SAMPLE_TO_START = 3;
+  localparam int START_TO_BROADCAST   = 6;
+  localparam int PEAK_FIRST_OFFSET    = 14;
+  localparam int PEAK_LAST_OFFSET     = 3;
+  localparam int PUSH_OFFSET          = 35;
+  localparam int PUSH_TO_VALID        = 4;
 
   // Clocks
   real core_period = 1.176;
@@ -210,7 +213,6 @@ module rid_tb;
 
   // Port rules of the power handshake and resets
   longint req_fall_cycle = -100000;
-  longint req_rise_cycle = -100000;
   longint core_release_cycle = -100000;
   longint ack_rise_cycle = -100000;
   int     ack_low_cycles = 0;
@@ -235,7 +237,6 @@ module rid_tb;
           fail($sformatf("pwr_req rose %0d cycles after rst_core_n was released", core_cycles - core_release_cycle));
         if (ack_low_cycles < 2)
           fail("pwr_req rose before pwr_ack had been low for two cycles");
-        req_rise_cycle = core_cycles;
       end
       if (!pwr_req && last_req)
         req_fall_cycle = core_cycles;
@@ -318,7 +319,6 @@ module rid_tb;
   int          op_count = 0;
   bit          ahb_lock = 1'b0;
   bit          ahb_aborted = 1'b0;
-  bit          ahb_in_data = 1'b0;
   realtime     ahb_end_time = 0.0;
 
   task automatic ahb_acquire();
@@ -378,7 +378,6 @@ module rid_tb;
       end
       if (data_index >= 0)
         ahb_hwdata = op_write[data_index] ? op_wdata[data_index] : $urandom;
-      ahb_in_data = data_index >= 0 && op_sel[data_index] && op_trans[data_index][1];
 
       // sample the response
       #0.05;
@@ -397,9 +396,9 @@ module rid_tb;
             fail($sformatf("first ERROR cycle on 0x%03h repeated", op_addr[data_index]));
           error_first = 1'b1;
         end
-      end
-      else if (!ready || ahb_hresp)
+      end else if (!ready || ahb_hresp) begin
         fail("hreadyout low or hresp high with no transfer in its data phase");
+      end
       if (ready) begin
         data_index = address_index < op_count ? address_index : -1;
         if (address_index < op_count)
@@ -409,7 +408,6 @@ module rid_tb;
     end
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
-    ahb_in_data = 1'b0;
     ahb_end_time = $realtime;
   endtask
 
@@ -529,7 +527,6 @@ module rid_tb;
   bit      poll_on = 1'b0;
   int      windows_seen = 0;
   int      windows_base = 0;
-  logic [31:0] status_seen = 32'h0;
   realtime window_time [0:63];
 
   initial begin
@@ -543,7 +540,6 @@ module rid_tb;
         if (!ahb_aborted) begin
           if (op_error[0] || op_error[1])
             fail("status poll got ERROR");
-          status_seen = op_rdata[0];
           if (int'(op_rdata[1]) > windows_seen) begin
             for (int count = windows_seen + 1; count <= int'(op_rdata[1]) && count < 64; count++)
               window_time[count] = $realtime;
@@ -626,15 +622,6 @@ module rid_tb;
 
   function automatic int plan_of(int window);
     return int'(plan_words[1 + window]);
-  endfunction
-
-  function automatic int reports_of_window(int window);
-    int count;
-    count = 0;
-    for (int index = 0; index < case_reports; index++)
-      if (int'(expect_words[1 + index][63:48]) == window)
-        count++;
-    return count;
   endfunction
 
   // Configuration
@@ -742,7 +729,6 @@ module rid_tb;
 
   int          ready_mode = READY_RANDOM;
   int          expect_index = 0;
-  int          reports_taken = 0;
   longint      report_stop_cycle = -1;
   logic        held_valid = 1'b0;
   logic [63:0] held_data = '0;
@@ -769,7 +755,6 @@ module rid_tb;
   function automatic void take_report(logic [63:0] word);
     if (expect_index < MAX_REPORTS)
       report_cycle[expect_index] = core_cycles;
-    reports_taken++;
     if (report_stop_cycle >= 0 && core_cycles > report_stop_cycle)
       fail($sformatf("report 0x%016h delivered %0d cycles after the rail dropped", word, core_cycles - report_stop_cycle + 6));
     if (expect_index >= case_reports)
@@ -815,7 +800,9 @@ module rid_tb;
   int      samples_sent = 0;
   realtime capture_time [0:MAX_WINDOWS];
   longint  capture_cycle [0:MAX_WINDOWS];
+  longint  last_sample_cycle [0:MAX_WINDOWS];
   realtime slot_end_time = 0.0;
+  longint  slot_end_cycle = 0;
 
   task automatic idle_sample();
     smp_valid = 1'b0;
@@ -850,6 +837,7 @@ module rid_tb;
       end
     end
     slot_end_time = $realtime + core_period / 2.0;
+    slot_end_cycle = core_cycles;
     if (idle_after) begin
       @(negedge clk_core);
       idle_sample();
@@ -895,6 +883,7 @@ module rid_tb;
         break;
       capture_time[window] = slot_end_time;
       capture_cycle[window] = core_cycles;
+      last_sample_cycle[window] = slot_end_cycle;
       windows_fed = window + 1;
       $display("[%0t ps] window %0d captured", $time, window);
       if (window == stray_after) begin
@@ -1812,6 +1801,32 @@ module rid_tb;
     return found;
   endfunction
 
+  // Each report of back-to-back windows is taken a fixed time after the first broadcast cycle of the pass that
+  // follows its own, 10 cycles later for each column.
+  function automatic void check_schedule();
+    int late;
+    late = 0;
+    for (int index = 0; index < case_reports; index++) begin
+      logic [63:0] word;
+      int          pass;
+      int          column;
+      longint      predicted;
+      word = expect_words[1 + index];
+      pass = int'(word[39:32]) / lags;
+      column = int'(word[42:40]) * lags + int'(word[39:32]) % lags;
+      predicted = last_sample_cycle[0] + LAST_SAMPLE_TO_START + START_TO_BROADCAST + longint'(word[63:48]) * window_cycles
+                  + (pass + 1) * pass_cycles + PUSH_OFFSET + 10 * column + PUSH_TO_VALID;
+      if (report_cycle[index] != predicted) begin
+        late++;
+        if (late == 1)
+          fail($sformatf("sustained: report %0d taken in cycle %0d, the schedule gives %0d", index,
+                         report_cycle[index] - last_sample_cycle[0], predicted - last_sample_cycle[0]));
+      end
+    end
+    if (late == 0)
+      $display("sustained: all %0d reports taken in the cycle that the schedule gives", case_reports);
+  endfunction
+
   task automatic test_sustained();
     realtime window_span;
     longint  exact;
@@ -1844,11 +1859,16 @@ module rid_tb;
     if (measured > window_cycles + 64 || measured < window_cycles - 64)
       fail($sformatf("sustained: %0d cycles a window, the specification gives %0d", measured, window_cycles));
 
-    // place the peak interval in the middle pass of window 1
+    // hold every report to the schedule on which the peak interval rests
+    check_schedule();
+
+    // place the peak interval in the middle pass of window 1; the edge that ends the last transfer of window 0
+    // opens cycle 1 of this count
     peak_pass = passes / 2;
     peak_from = capture_time[0] + core_period * (LAST_SAMPLE_TO_START + START_TO_BROADCAST
-                + window_cycles + peak_pass * pass_cycles + PEAK_FIRST_OFFSET);
-    peak_to = peak_from + core_period * (columns * 10 - 10);
+                + window_cycles + peak_pass * pass_cycles + PEAK_FIRST_OFFSET - 1);
+    peak_to = capture_time[0] + core_period * (LAST_SAMPLE_TO_START + START_TO_BROADCAST
+                + window_cycles + peak_pass * pass_cycles + 10 * columns + PEAK_LAST_OFFSET);
     $display("FIGURE peak_from_ns %0.3f", peak_from);
     $display("FIGURE peak_to_ns %0.3f", peak_to);
   endtask

@@ -43,15 +43,16 @@ for columns in $columns_list; do
     continue
   fi
 
-  # Build the bench as sign-off does
+  # Build the bench
   echo "columns $columns: building the bench"
-  if ! verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
-      -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
-      --output-groups "$jobs" --build-jobs "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-      --Mdir "$work/obj" --top-module "$bench_top" -o bench \
+  if ! verilator --cc --main --exe --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
+      --output-groups "$jobs" --output-split-cfuncs 1000 --prefix Vbench -o bench \
+      --Mdir "$work/obj" --top-module "$bench_top" \
       "${copies[@]}" "${models[@]}" \
       "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
-      "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "${bench_files[@]}" > "$work/build.log" 2>&1; then
+      "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "${bench_files[@]}" > "$work/build.log" 2>&1 \
+    || ! make -s -C "$work/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$work/build.log" 2>&1; then
     echo "columns $columns: FAIL, the bench does not build (see $work/build.log)"
     failed=1
     continue

@@ -39,8 +39,9 @@ export IO_PLACER_V = M5
 
 # Placement
 # The scan chains are stitched by location once the first global placement and the pins stand.
-# Ports get no buffers, so the always-on and switched logic behind them drive the pins directly.
-export DONT_BUFFER_PORTS = 1
+# Every port that switches gets a buffer, which sign-off asks for. The buffers join the domain of their
+# logic after global placement like any other added cell.
+export DONT_BUFFER_PORTS = 0
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -49,6 +50,27 @@ export POST_GLOBAL_PLACE_TCL = $(RID_FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(RID_FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(RID_FLOW_DIR)/rejoin.tcl
 export POST_DETAIL_PLACE_TCL = $(RID_FLOW_DIR)/detail_place.tcl
+
+# Clock tree
+# The hook builds the trunk, places the switched clock gate and its taps, and runs the tree builder below
+# the taps, so the flow's own call keeps that tree. Repair follows in the hook after the tree, which reads
+# the constraints again with the tree built.
+export PRE_CTS_TCL = $(RID_FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -keep_tree
+# Clock cells are SLVT, which takes about 30 ps off the insertion delay at SS for a share of a few
+# hundred cells.
+export RID_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export RID_CLOCK_CELLS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export RID_CLOCK_SKEW = 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RID_FLOW_DIR)/clock_repair.tcl
+export RID_SDC_FILE := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# The stock repair at global route adds cells outside their power domains, so repair ends after the tree.
+export PRE_GLOBAL_ROUTE_TCL = $(RID_FLOW_DIR)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 # Each rail is analysed on its own, at the supply of the timing corner.

@@ -5,3 +5,8 @@
 # straps on such layers.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Connect the filler cells to the rail of their region
+source $::env(RID_FLOORPLAN_DIR)/floorplan.tcl
+source $::env(RID_FLOW_DIR)/domains.tcl
+rid_connect_supplies

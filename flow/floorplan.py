@@ -39,6 +39,9 @@ REGION_GAP_ROWS = 4
 
 # Macros
 HALO = 2.0
+# Stacked SRAMs stand apart, because the upper one's lowest pin on M4 lies 48 nm above its edge and the
+# router cannot reach it beside the lower one's obstruction.
+STACK_GAP = 1.0
 SAMPLE_TOP_ROWS = 10
 HOLD_BUFFERS_PER_INPUT = 5
 HOLD_BUFFER = "BUFx2"
@@ -280,8 +283,8 @@ def main():
     east_x = snap(rim[2] - cusum_w - SITE_WIDTH / 2, SITE_WIDTH)
     west_x = snap(east_x - cusum_channel - cusum_w - SITE_WIDTH / 2, SITE_WIDTH)
     bottom = on_pin_tracks(masters, cusum, rim[1], True)
-    for index, (x, y) in enumerate([(west_x, bottom), (west_x, bottom + cusum_h),
-                                    (east_x, bottom), (east_x, bottom + cusum_h)]):
+    upper = bottom + cusum_h + STACK_GAP
+    for index, (x, y) in enumerate([(west_x, bottom), (west_x, upper), (east_x, bottom), (east_x, upper)]):
         slots.append((cusum, index, round(x, 4), on_pin_tracks(masters, cusum, y, True), "R0"))
 
     # Sample row, flush with the north edge, west of the CUSUM block's pin channel
@@ -297,10 +300,10 @@ def main():
         x += sample_w + (sample_channel if index in (0, 2) else 0)
     say()
     say(f"Sample row x {row_west:.1f} to {row_east:.1f}, y {sample_y:.1f} to {core[3]}; "
-        f"CUSUM block x {west_x:.1f} to {rim[2]:.1f}, y {rim[1]:.1f} to {rim[1] + 2 * cusum_h:.1f}")
+        f"CUSUM block x {west_x:.1f} to {rim[2]:.1f}, y {rim[1]:.1f} to {rim[1] + 2 * cusum_h + STACK_GAP:.1f}")
     if row_west < rim[0] + 20:
         sys.exit("floorplan: the sample row leaves no room for the correlator array in the west")
-    if rim[1] + 2 * cusum_h > core[3]:
+    if rim[1] + 2 * cusum_h + STACK_GAP > core[3]:
         sys.exit("floorplan: the CUSUM block does not fit the switched region")
 
     # Pin sides, in microns along the edge

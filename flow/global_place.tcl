@@ -1,5 +1,33 @@
 # Checks after global placement of rid
 
+# Buffer the ports that the flow's own port buffering left out
+# It passes over a port whose net reaches a kept clamp or the clamp control (pwr_ack, smp_ready and the
+# switched scan outputs), so these get their buffer here with the mark lifted. The clock ports get the
+# root buffers of their trees instead.
+source $::env(RID_FLOW_DIR)/domains.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+rid_keep_cells 0
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core hclk} || $net eq "NULL"} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  set name [regsub -all {[][]} [$bterm getName] _]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+    -buffer_name port_buffer_$name -net_name port_$name
+  incr buffered
+}
+rid_keep_cells 1
+puts "rid: $buffered ports buffered beside the flow's port buffering"
+
 # Take the buffers of timing-driven placement into their domains
 source $::env(RID_FLOW_DIR)/rejoin.tcl
 

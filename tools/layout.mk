@@ -1,4 +1,4 @@
-# Layout flow of rid: floorplan, power grid and placement with laypnr in OpenROAD-flow-scripts
+# Layout flow of rid with laypnr in OpenROAD-flow-scripts, from the floorplan to GDS
 
 LAYOUT_THREADS ?= 8
 LAYOUT_BUILD ?= $(abspath build)
@@ -8,7 +8,11 @@ LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/rid.v
 LAYOUT_SDC ?= $(abspath constraints/rid.sdc)
 LAYOUT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_REPORTS := flow/picture.tcl flow/timing.tcl flow/constraints.tcl
-LAYOUT_SOURCES := $(filter-out $(LAYOUT_REPORTS),$(wildcard flow/*.tcl)) flow/config.mk
+LAYOUT_CTS_SOURCES := flow/clock_tree.tcl flow/clock_repair.tcl
+LAYOUT_ROUTE_SOURCES := flow/route_layers.tcl
+LAYOUT_FINAL_SOURCES := flow/final_report.tcl
+LAYOUT_SOURCES := $(filter-out $(LAYOUT_REPORTS) $(LAYOUT_CTS_SOURCES) $(LAYOUT_ROUTE_SOURCES) \
+	$(LAYOUT_FINAL_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk
 LAYOUT_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --lef $(LAYOUT_LEF) --def
 
 # OpenROAD-flow-scripts on laypnr. The netlist comes from synthesis, so the flow's own synthesis
@@ -22,7 +26,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # lets pass come from reading the typical SRAM views at both corners.
 LAYOUT_NO_GUESS = --no-guess --allow STA-1140 --allow STA-1122 --allow STA-9719
 
-.PHONY: floorplan place place-ci layout-picture layout-timing layout-constraints check-floorplan FORCE
+.PHONY: floorplan place place-ci cts route layout final layout-picture layout-timing layout-constraints \
+	check-floorplan FORCE
 
 # Derive the floorplan from the netlist
 $(LAYOUT_BUILD)/floorplan/floorplan.tcl: $(LAYOUT_NETLIST) flow/floorplan.py
@@ -56,6 +61,41 @@ $(LAYOUT_RESULTS)/3_5_place_dp.def: $(LAYOUT_RESULTS)/3_3_place_gp.def
 
 place: $(LAYOUT_RESULTS)/3_5_place_dp.def
 	$(LAYOUT_CHECK) $<
+
+# Hash the hooks of each later stage, so that a change restarts the flow from that stage
+define layout_stamp
+$(LAYOUT_RESULTS)/$(1).sha: FORCE
+	mkdir -p $(LAYOUT_RESULTS)
+	sha256sum $(2) > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call layout_stamp,cts,$(LAYOUT_CTS_SOURCES)))
+$(eval $(call layout_stamp,route,$(LAYOUT_ROUTE_SOURCES)))
+$(eval $(call layout_stamp,final,$(LAYOUT_FINAL_SOURCES)))
+
+# Clock tree and the repair that follows it
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_5_place_dp.def $(LAYOUT_RESULTS)/cts.sha
+	$(LAYOUT_FLOW) do-cts
+
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+# Global and detailed routing, with the filler cells
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/route.sha
+	$(LAYOUT_FLOW) do-route
+
+route: $(LAYOUT_RESULTS)/5_route.odb
+
+# Final database, DEF, netlist, parasitics and the merged GDS
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/final.sha
+	$(LAYOUT_FLOW) do-finish
+	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/6_final.gds
+
+$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.spef: $(LAYOUT_RESULTS)/6_final.gds
+
+layout final: $(LAYOUT_RESULTS)/6_final.gds
+
+# The scan stitch lists the chains at global placement
+$(LAYOUT_WORK)/reports/asap7/rid/base/scan_chains.txt: $(LAYOUT_RESULTS)/3_3_place_gp.def
 
 # For CI: the placed design against the floorplan and scan targets, and every mode's constraints
 place-ci: place layout-constraints

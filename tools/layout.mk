@@ -1,6 +1,7 @@
 # Layout flow of rid with laypnr in OpenROAD-flow-scripts, from the floorplan to GDS
 
 LAYOUT_THREADS ?= 8
+OPENROAD_EXE ?= /usr/local/bin/laypnr
 LAYOUT_BUILD ?= $(abspath build)
 LAYOUT_WORK := $(LAYOUT_BUILD)/flow
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/rid/base
@@ -19,7 +20,7 @@ LAYOUT_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --lef 
 # targets are marked as made (-o).
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) RID_BUILD_DIR=$(LAYOUT_BUILD) \
-	SDC_FILE=$(LAYOUT_SDC) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(LAYOUT_THREADS) \
+	SDC_FILE=$(LAYOUT_SDC) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(LAYOUT_THREADS) \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # laypnr without guesses stops at a constraint that matches nothing. The Liberty messages that it
@@ -75,7 +76,7 @@ $(eval $(call layout_stamp,final,$(LAYOUT_FINAL_SOURCES)))
 
 # Clock tree and the repair that follows it
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_5_place_dp.def $(LAYOUT_RESULTS)/cts.sha
-	$(LAYOUT_FLOW) do-cts
+	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/3_place.sdc do-cts
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 

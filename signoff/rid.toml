@@ -104,3 +104,46 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# Crossings between clk_core and hclk, and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ao.u_regs.enable", "u_ao.u_regs.u_commit.req", "u_ao.u_regs.u_clear.req", "u_ao.u_regs.snap_req",
+        "u_ao.u_cfg.commit_ack", "u_ao.u_status.clear_ack", "u_ao.u_status.snap_ack"]
+reason = "CTRL.ENABLE and the request and acknowledge lines of the commit, clear and snapshot handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_ack"]
+to = ["u_ao.u_core_sync.stage"]
+reason = "the board's power-good input, synchronized for the power sequencer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_ao.u_core_reset.u_sync.stage"]
+modes = ["func", "rim_off"]
+reason = "the core reset is asserted and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ao.u_core_reset.rst", "u_ao.u_regs.hclk_rst"]
+reason = "each clock's reset indicator reaches the other clock only through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ao.u_regs.seed_a", "u_ao.u_regs.seed_b", "u_ao.u_regs.drift", "u_ao.u_regs.thresh",
+        "u_ao.u_regs.w_cross", "u_ao.u_regs.w_diag"]
+to = ["u_ao.u_cfg.shadow_seed", "u_ao.u_cfg.shadow_wdt"]
+reason = "staging is held while the commit request is up, and the shadow copies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ao.u_status.snap_hold"]
+to = ["u_ao.u_regs.snapshot", "u_ao.u_regs.ahb_hrdata"]
+reason = "the snapshot is held while its acknowledge is up, and the hclk side copies it, or forwards it to a read, on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["pwr_ack"]
+reason = "the raw pwr_ack closes the clamps through the clamp control at once; a report pushed while it falls is discarded after 3 cycles, and the sequencer then powers the domain down"

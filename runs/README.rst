@@ -2,10 +2,10 @@ Layout runs of rid
 ==================
 
 Each row is one run of the layout flow on the full netlist, at 8 threads. Setup is read at the slow
-corner and hold at the fast one, both with the 5% derates and the clock uncertainties of the
-constraints, and with ideal clocks, since no run has reached the clock tree yet. Overflow is that of
-a global route of the placed design on M2 to M7. No run was routed in detail, so no DRC count
-exists yet. Area is that of the standard cells and taps, without the SRAMs.
+corner and hold at the fast one, both with the 5% derates and the clock uncertainties of the constraints.
+Up to run 05 the clocks are ideal and the figures are those of the placement. From run 06 on they are
+sign-off's, on the routed layout with extracted parasitics. Overflow is that of global routing on M2 to M7,
+and DRC counts the router's own markers. Area is that of the standard cells and taps, without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,33 @@ exists yet. Area is that of the standard cells and taps, without the SRAMs.
      - 0
      - not routed
      - 7,618
+   * - `06 <06-clock-tree-and-route.rst>`_
+     - 8 columns, scan
+     - GDS, CUSUM SRAMs abutting
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4
+     - 7,733
+   * - `06 <06-clock-tree-and-route.rst>`_
+     - 8 columns, scan
+     - GDS
+     - +54.7
+     - 0
+     - -14.7
+     - 0
+     - 0
+     - 7,733
+   * - `07 <07-first-signoff.rst>`_
+     - 8 columns, scan
+     - GDS, whole sign-off
+     - +56.7
+     - 0
+     - -10.6
+     - 0
+     - 0
+     - 8,391
 
 The picture shows run 05 after detailed placement. The always-on cells are green, the correlator
 bank yellow, the QF engine cyan, the detector magenta, the ingest red and the Gold generators dark

@@ -98,6 +98,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Inputs that the function does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ transfers alike, so only htrans[1] tells a transfer from IDLE and BUSY"
+
 # Scan is swapped in after the floorplan and stitched after global placement
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,131 @@
+# Hand-off views of rid, written by laypnr from the routed database
+
+HANDOFF_THREADS ?= 4
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff-logs
+HANDOFF_RUN = laypnr -threads $(HANDOFF_THREADS) -exit
+
+# The routed database of the layout flow, and the floorplan that placed its bumps
+HANDOFF_RESULTS := $(BUILD)/flow/results/asap7/rid/base
+HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_DEF := $(HANDOFF_RESULTS)/6_final.def
+HANDOFF_GDS := $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SPEF := $(HANDOFF_RESULTS)/6_final.spef
+HANDOFF_FLOORPLAN := $(BUILD)/floorplan/floorplan.tcl
+
+# Liberty of each corner, for the threshold voltages that the layout flow uses
+# The SRAMs have one typical view, which serves every corner.
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_VT := $(shell sed -n 's/^export ASAP7_USE_VT = //p' flow/config.mk)
+handoff_libs = $(foreach vt,$(HANDOFF_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+	$(wildcard $(HANDOFF_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) \
+	$(HANDOFF_LIB_DIR)/fakeram_256x128.lib $(HANDOFF_LIB_DIR)/fakeram_256x64.lib
+HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+
+# Views
+HANDOFF_MODES := func rim_off shift
+HANDOFF_RAILS := VDD_AO VDD_RIM VSS
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rid_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rid_$(mode).sdc)
+HANDOFF_ABSTRACT := $(HANDOFF_DIR)/rid.lef $(HANDOFF_DIR)/rid.v $(HANDOFF_DIR)/rid.pg.v
+HANDOFF_VIEWS := $(HANDOFF_DIR)/rid.gds $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/rid.spef $(HANDOFF_LIBERTY) \
+	$(HANDOFF_SDC) $(HANDOFF_DIR)/rid.upf
+HANDOFF_MAPS := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_DIR)/rid_ir_$(rail).png)
+
+# The IR maps come from the last whole sign-off run, which must have read this routed DEF
+HANDOFF_SIGNOFF := $(BUILD)/signoff/rid
+HANDOFF_IR := $(HANDOFF_SIGNOFF)/ir
+
+.PHONY: handoff handoff-views handoff-ir handoff-check
+
+handoff: handoff-views handoff-ir handoff-check $(HANDOFF_DIR)/SHA256SUMS
+handoff-views: $(HANDOFF_VIEWS)
+handoff-ir: $(HANDOFF_MAPS)
+handoff-check: $(STAMPS)/handoff-check.pass
+
+# Hash the routed database once, so each view's stamp hashes only this small file
+HANDOFF_LAYOUT := $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_SPEF)
+$(eval $(call content_stamp,handoff-layout,$(HANDOFF_LAYOUT),$(HANDOFF_GDS) $(HANDOFF_SPEF)))
+
+# Copy the layout and its parasitics
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+$(HANDOFF_DIR)/rid.gds: $(STAMPS)/handoff-layout.sha
+	mkdir -p $(@D)
+	cp $(HANDOFF_GDS) $@
+
+$(HANDOFF_DIR)/rid.spef: $(STAMPS)/handoff-layout.sha
+	mkdir -p $(@D)
+	cp $(HANDOFF_SPEF) $@
+
+# Copy the power intent
+$(eval $(call content_stamp,handoff-upf,upf/rid.upf))
+
+$(HANDOFF_DIR)/rid.upf: $(STAMPS)/handoff-upf.sha
+	mkdir -p $(@D)
+	cp upf/rid.upf $@
+
+# Write the abstract and the netlists
+$(eval $(call content_stamp,handoff-abstract,$(STAMPS)/handoff-layout.sha flow/handoff/abstract.tcl, \
+	$(STAMPS)/handoff-layout.sha))
+
+$(HANDOFF_ABSTRACT) &: $(STAMPS)/handoff-abstract.sha
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$(HANDOFF_DIR)/rid.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/rid.v \
+		HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/rid.pg.v \
+		$(HANDOFF_RUN) flow/handoff/abstract.tcl 2>&1 | tee $(HANDOFF_LOGS)/abstract.log
+
+# Write one timing view a session, each with its own corner alone
+define handoff_liberty
+$(call content_stamp,handoff-liberty-$(1),$(STAMPS)/handoff-layout.sha flow/handoff/timing_model.tcl \
+	$(wildcard constraints/*.sdc) $(HANDOFF_SDC_HELPER) $(call handoff_libs,$(1)),$(STAMPS)/handoff-layout.sha)
+
+$(HANDOFF_DIR)/rid_$(1).lib: $(STAMPS)/handoff-liberty-$(1).sha
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" HANDOFF_ODB=$(HANDOFF_ODB) \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(abspath constraints/func.sdc) HANDOFF_LIBERTY=$$@ \
+		$(HANDOFF_RUN) flow/handoff/timing_model.tcl 2>&1 | tee $(HANDOFF_LOGS)/liberty_$(1).log
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
+
+# Write each mode's constraints flat, with every corner loaded
+HANDOFF_ALL_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner)))
+HANDOFF_CORNER_LIBS := $(foreach corner,$(HANDOFF_CORNERS), \
+	HANDOFF_LIBS_$(corner)="$(strip $(call handoff_libs,$(corner)))")
+
+define handoff_constraints
+$(call content_stamp,handoff-sdc-$(1),$(STAMPS)/handoff-layout.sha flow/handoff/constraints.tcl \
+	$(wildcard constraints/*.sdc) $(HANDOFF_SDC_HELPER) $(HANDOFF_ALL_LIBS),$(STAMPS)/handoff-layout.sha)
+
+$(HANDOFF_DIR)/rid_$(1).sdc: $(STAMPS)/handoff-sdc-$(1).sha
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	HANDOFF_MODE=$(1) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_CORNER_LIBS) HANDOFF_ODB=$(HANDOFF_ODB) \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(abspath constraints/$(1).sdc) HANDOFF_OUT=$$@ \
+		$(HANDOFF_RUN) flow/handoff/constraints.tcl 2>&1 | tee $(HANDOFF_LOGS)/sdc_$(1).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(mode))))
+
+# Draw the static drop of each rail
+HANDOFF_IR_INPUTS := scripts/ir_map.py $(HANDOFF_DEF) $(HANDOFF_FLOORPLAN) upf/rid.upf signoff/rid.limits.toml
+$(eval $(call content_stamp,handoff-ir,$(HANDOFF_IR_INPUTS) $(wildcard $(HANDOFF_SIGNOFF)/report.json \
+	$(HANDOFF_IR)/*.voltage.csv),$(HANDOFF_DEF) $(HANDOFF_FLOORPLAN)))
+
+$(HANDOFF_MAPS) &: $(STAMPS)/handoff-ir.sha
+	mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_MAPS)
+	python3 scripts/ir_map.py --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF) --floorplan $(HANDOFF_FLOORPLAN) \
+		--upf upf/rid.upf --limits signoff/rid.limits.toml --out $(HANDOFF_DIR) $(HANDOFF_RAILS)
+
+# Hold the abstract, the netlist and the timing views to each other and to the bump sites
+HANDOFF_CHECKED := $(HANDOFF_DIR)/rid.lef $(HANDOFF_DIR)/rid.v $(HANDOFF_LIBERTY) $(HANDOFF_FLOORPLAN)
+$(eval $(call content_stamp,handoff-check,flow/handoff/check_views.tcl $(HANDOFF_CHECKED),$(HANDOFF_CHECKED)))
+
+$(STAMPS)/handoff-check.pass: $(STAMPS)/handoff-check.sha
+	tclsh flow/handoff/check_views.tcl $(HANDOFF_FLOORPLAN) $(HANDOFF_DIR)/rid.lef $(HANDOFF_DIR)/rid.v \
+		$(HANDOFF_LIBERTY)
+	touch $@
+
+# List the views with their checksums
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS) $(HANDOFF_MAPS) $(STAMPS)/handoff-check.pass
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS) $(HANDOFF_MAPS)) > $(@F)
+	@echo "handoff: $(words $(HANDOFF_VIEWS) $(HANDOFF_MAPS)) views in $(HANDOFF_DIR)"

@@ -353,10 +353,13 @@ def main():
         fail(f"{args.upf} gives no voltage for {', '.join(missing)}")
     supply = max(supplies[net] for net in supplies if net not in GROUND_NETS)
 
+    # Read every rail before drawing any, so that a missing rail leaves no partial set
+    rails = {net: read_drops(os.path.join(args.signoff, "ir", f"{net}.voltage.csv"), net, supplies[net], die)
+             for net in args.nets}
+
     # Draw each rail
     os.makedirs(args.out, exist_ok=True)
-    for net in args.nets:
-        bins, worst = read_drops(os.path.join(args.signoff, "ir", f"{net}.voltage.csv"), net, supplies[net], die)
+    for net, (bins, worst) in rails.items():
         draw(net, fill_gaps(bins), worst, supply, limit_pct, die, floorplan,
              os.path.join(args.out, f"rid_ir_{net}.png"))
     print(f"ir_map: {len(args.nets)} maps written")

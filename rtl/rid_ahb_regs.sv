@@ -195,6 +195,7 @@ module rid_ahb_regs #(
     .ack(commit_ack),
     .snap_start(snap_start),
     .snap_copy(snap_copy),
+    .confirmed(snapshot[96]),
     .req(commit_req),
     .busy_next(commit_busy_next)
   );
@@ -206,6 +207,7 @@ module rid_ahb_regs #(
     .ack(clear_ack),
     .snap_start(snap_start),
     .snap_copy(snap_copy),
+    .confirmed(1'b1),
     .req(clear_req),
     .busy_next(clear_busy_next)
   );

@@ -7,15 +7,17 @@ module rid_req_source (
   input  logic ack,
   input  logic snap_start,
   input  logic snap_copy,
+  input  logic confirmed,
   output logic req,
   output logic busy_next
 );
 
-  typedef enum logic [1:0] {
-    IDLE    = 2'd0,
-    REQUEST = 2'd1,
-    RELEASE = 2'd2,
-    REFRESH = 2'd3
+  typedef enum logic [2:0] {
+    IDLE    = 3'd0,
+    REQUEST = 3'd1,
+    RELEASE = 3'd2,
+    REFRESH = 3'd3,
+    CONFIRM = 3'd4
   } state_t;
 
   state_t state;
@@ -34,6 +36,8 @@ module rid_req_source (
 
   // The handshake stays busy until a status snapshot taken after the core's
   // action has arrived, so that a read after busy falls shows its effect.
+  // A snapshot that does not confirm the action means that a reset of the
+  // core undid it after the acknowledge, so the request is made again.
   always_comb begin
     state_next = state;
     case (state)
@@ -54,7 +58,14 @@ module rid_req_source (
       end
       REFRESH: begin
         if (marked && snap_copy) begin
+          state_next = CONFIRM;
+        end
+      end
+      default: begin
+        if (confirmed) begin
           state_next = IDLE;
+        end else begin
+          state_next = REQUEST;
         end
       end
     endcase

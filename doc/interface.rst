@@ -635,7 +635,10 @@ Requests that meet
    * - COMMIT while the domain is off, or before ENABLE
      - Takes effect at once. The first window after power-up uses it.
    * - COMMIT during a core reset
-     - Completes after the reset ends.
+     - Completes after the reset ends. This includes a COMMIT that the core
+       copied just before its reset took effect: the snapshot after the
+       acknowledge then shows CFG_VALID cleared, and the request is made
+       again, so COMMIT_BUSY falls only with CFG_VALID set.
    * - CLEAR during a window
      - The counters clear at once. The window goes on, and its completion
        counts in WINDOWS afterwards.

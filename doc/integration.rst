@@ -12,37 +12,85 @@ ports, registers and behaviour are specified in the interface document
 Hand-off views
 --------------
 
-Every view is rebuilt by the Makefile from a clean checkout, and all of them
-come from the same routed database.
+You build the hand-off views with ``make handoff`` once a whole sign-off run
+(``make signoff``) has been made on the same routed layout. Every view is
+written into ``build/handoff/`` from the routed database, and a view is
+written again only when the content of its inputs changes. ``make
+handoff-views`` builds all views but the IR maps, which come from the sign-off
+run, and ``make handoff-check`` repeats the agreement check on its own.
+``SHA256SUMS`` gives the checksum of each file of a complete set.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``rid.gds``
      - the full layout, with the kit's cells merged
-   * - LEF abstract
-     - outline, signal pins and obstructions, with the VDD_AO, VDD_RIM and VSS
-       pins on M9 at their bump sites
-   * - Liberty
-     - timing views of the block at the slow and fast corners
-   * - netlist
-     - the final Verilog netlist after scan insertion, clock tree and repair
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - ``func``, ``rim_off`` and ``shift`` constraints, in ps and fF
-   * - UPF
-     - the two power domains, their supplies and the clamp-based isolation
+   * - ``rid.lef``
+     - outline, signal pins on M4 and M5, every layer from M1 to M9 blocked
+       over the die, and the supply pins VDD_AO, VDD_RIM and VSS on M9 at
+       their bump sites
+   * - ``rid_SS.lib``, ``rid_TT.lib``, ``rid_FF.lib``
+     - timing views of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C)
+   * - ``rid.v``
+     - the final netlist
+   * - ``rid.pg.v``
+     - the final netlist with the supply connections of every cell
+   * - ``rid.spef``
+     - parasitics extracted from the final layout, for all three corners
+   * - ``rid_func.sdc``, ``rid_rim_off.sdc``, ``rid_shift.sdc``
+     - the constraints of each mode, in ps and fF
+   * - ``rid.upf``
+     - the two power domains, their supplies and power states, and the clamp
+       isolation
+   * - ``rid_ir_VDD_AO.png``, ``rid_ir_VDD_RIM.png``, ``rid_ir_VSS.png``
+     - the static drop of each rail at the power of the peak workload, as
+       sign-off analysed it
+
+Each timing view is written in a session that holds its own corner alone,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output. The arcs include the clock insertion delay and the block's
+own on-chip variation (5% on cells and nets), so you must not derate the cell
+again at chip level. The early arcs are the groups that carry an
+``sdf_cond``. Port drivers are left out of the views, because the model would
+count a driver into every arc from its port and your top adds its own. The
+SRAMs have a typical view only, so every arc through them is an estimate,
+taken from that view with a 10% derate. ``pwr_ack`` reaches ``smp_ready`` and
+``scan_out[5:0]`` through the clamps without a register, and the views carry
+these arcs. Only the ``func`` mode has timing views. To time the ``rim_off``
+or ``shift`` mode at chip level, read the block flat from ``rid.v``,
+``rid.spef`` and that mode's SDC.
+
+The kit has one set of extraction rules, so one SPEF serves every corner.
+
+The SDC files are the committed constraints as read on the routed layout,
+written out flat. Each port budget counts from the clock pin of one register
+(``-reference_pin``), chosen so that its arrival stays nearest the mean at all
+three corners. The files therefore fit this netlist only. The reason for each
+exception and each case analysis is given in the committed constraints.
+
+The UPF describes the RTL hierarchy, with ``u_rim`` in PD_RIM. The layout is
+flat, so in the netlists ``u_rim/`` is only a prefix of the instance names,
+and ``rid.pg.v`` gives the rail of every cell.
+
+``make handoff-check`` fails unless the views agree in these points:
+
+* Every bump site has an M9 shape of its own net in the abstract, and no
+  supply shape lies outside a bump site of its net.
+* The abstract's signal pins, the netlist's ports and the pins of each timing
+  view are the same 307 ports.
+* Every clocked output is slower at SS than at TT, and slower at TT than at FF.
+
+The IR maps are drawn only from a sign-off run whose report gives the
+checksum of the current routed DEF, and the step fails for any other run.
 
 The SRAMs are the PDK's abstract macros (``fakeram_256x128`` and
 ``fakeram_256x64``). They have no layout, so their cells stand empty in the
-GDS, and they have a typical-corner timing view only. Figures in the Liberty
-views that depend on an SRAM path are estimates, derated by 10% at the slow
-and fast corners. Before tape-out the memories must be replaced by real ones of
-the same outline and pins.
+GDS. Before tape-out the memories must be replaced by real ones of the same
+outline and pins.
 
 Supplies and bumps
 ------------------

@@ -36,7 +36,7 @@ PLACED_NETLIST := $(BUILD)/equiv/placed.v
 
 include $(sort $(wildcard tools/*.mk mk/*.mk))
 
-all: model cases bench synth equiv place
+all: model cases bench synth equiv final
 
 # Reference model and its tests
 $(eval $(call content_stamp,model,$(MODEL)))
@@ -91,4 +91,5 @@ signoff: all
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

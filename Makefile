@@ -86,7 +86,7 @@ cases-unchanged:
 	$(PYTHON) -m model.make_cases
 	git diff --exit-code --stat -- tests/cases
 
-# Every level, then sign-off and the own checks, which run even when sign-off fails
+# Every level, then sign-off, the own checks and the hand-off views, each run even when one before fails
 signoff: all
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \

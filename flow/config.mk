@@ -65,9 +65,9 @@ export RID_CLOCK_SKEW = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RID_FLOW_DIR)/clock_repair.tcl
 export RID_SDC_FILE := $(SDC_FILE)
-# Hold is repaired with 25 ps in hand, because routing and extraction took up to 25 ps from the placed
-# estimates at the SRAM inputs and the sample and scan inputs.
-export HOLD_SLACK_MARGIN = 25
+# Hold is repaired with 10 ps in hand. The repair hook asks 15 ps more at the SRAMs and the port
+# registers, where routing took up to 25 ps; 25 ps everywhere cost 9,500 hold buffers.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 # The stock repair at global route adds cells outside their power domains, so repair ends after the tree.

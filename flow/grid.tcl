@@ -8,35 +8,40 @@ set half [expr {$::rid_bump_pad / 2.0}]
 
 # Join the two VSS grids across the gap between the regions
 # Each region has a grid of its own, so without these M9 joints VSS would be two nets on the die,
-# joined only in the package. Both grids start their vertical straps from the same x, so the
-# south strip's VSS straps line up with the switched region's.
+# joined only in the package. Both grids start their vertical straps from the same x, and the always-on
+# pitch is half the switched one, so each switched VSS strap overlaps one in the south strip, and the
+# joint takes the width that both share.
 set vss [$block findNet VSS]
 set m9 [[ord::get_db] getTech]
 set m9 [$m9 findLayer M9]
 set south_top [expr {round([lindex $::rid_ao 0 3] * $dbu)}]
 set rim_bottom [expr {round([lindex $::rid_rim 1] * $dbu)}]
-set below [dict create]
-set above [dict create]
+set below {}
+set above {}
 foreach swire [$vss getSWires] {
   foreach wire [$swire getWires] {
     if {[$wire isVia] || [$wire getTechLayer] ne $m9} {
       continue
     }
-    set span [list [$wire xMin] [$wire xMax]]
     if {[$wire yMax] <= $south_top} {
-      dict set below $span [$wire yMax]
+      lappend below [list [$wire xMin] [$wire xMax] [$wire yMax]]
     } elseif {[$wire yMin] >= $rim_bottom} {
-      dict set above $span [$wire yMin]
+      lappend above [list [$wire xMin] [$wire xMax] [$wire yMin]]
     }
   }
 }
 set joint [odb::dbSWire_create $vss ROUTED]
 set joints 0
-dict for {span top} $below {
-  if {[dict exists $above $span]} {
-    lassign $span x0 x1
-    odb::dbSBox_create $joint $m9 $x0 $top $x1 [dict get $above $span] STRIPE
-    incr joints
+foreach lower $below {
+  lassign $lower low_x0 low_x1 top
+  foreach upper $above {
+    lassign $upper up_x0 up_x1 bottom
+    set x0 [expr {max($low_x0, $up_x0)}]
+    set x1 [expr {min($low_x1, $up_x1)}]
+    if {$x1 > $x0} {
+      odb::dbSBox_create $joint $m9 $x0 $top $x1 $bottom STRIPE
+      incr joints
+    }
   }
 }
 puts "rid: $joints M9 joints between the VSS grids"

@@ -14,6 +14,12 @@ set_voltage_domain -name RIM -region RIM -power VDD_RIM -ground VSS
 # Grids, one a domain
 # Vias between M6 and M7 and between M8 and M9 get wider cut pitches than pdngen picks, because
 # its default arrays break the kit's cut spacing there.
+# The always-on mesh has twice the straps on M8 and M9, because the east strip draws its current from the
+# south strip's bumps over about 130 um of M9, which dropped 3.4% at the peak workload with the switched
+# region's mesh.
+set mesh [dict create \
+  ao_grid {-width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0} \
+  rim_grid {-width 1.6 -spacing 1.6 -pitch 10.8 -offset 1.0}]
 foreach {grid domain} {ao_grid CORE rim_grid RIM} {
   define_pdn_grid -name $grid -voltage_domains $domain
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -followpins
@@ -21,8 +27,8 @@ foreach {grid domain} {ao_grid CORE rim_grid RIM} {
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.64 -pitch 5.4 -offset 1.0
-  add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 1.0
-  add_pdn_stripe -grid $grid -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 1.0
+  add_pdn_stripe -grid $grid -layer M8 {*}[dict get $mesh $grid]
+  add_pdn_stripe -grid $grid -layer M9 {*}[dict get $mesh $grid]
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}

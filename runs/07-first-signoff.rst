@@ -38,8 +38,10 @@ at the 1,289 registers behind input ports, which took 2,273 hold buffers in a tr
 the seven taps by adding a buffer at a time ahead of the earliest one was dropped: each buffer moved its tap
 by 17 ps, more than the 12 ps spread that the placed estimate showed, while the routed spread was 36 ps.
 
-The rtl check ran on a layout older than the RTL, whose chip delay line changed after that synthesis, so it
-is taken again on the next build. The unread htrans[0] is now allowed with its reason. The failing bench
+The rtl check pairs the registers of the Gold generators wrongly: state_a and state_b are declared with bits
+10 down to 1, which the netlist keeps, while the check numbers the RTL's bits from 0, so every register of
+u_rim.u_seqgen and the chip outputs behind them compare against a neighbour. The layout does not change
+that. The unread htrans[0] is now allowed with its reason. The failing bench
 run and the mutant score belong to the function and are not changed by the layout. No row of
 runs/signoff.csv exists yet, since the run was not recorded.
 

@@ -109,6 +109,15 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 0
      - 8,391
+   * - `08 <08-always-on-mesh.rst>`_
+     - 8 columns, scan
+     - GDS, sign-off slack, power and ir
+     - +56.5
+     - 0
+     - -2.8
+     - 0
+     - 0
+     - 7,875
 
 The picture shows run 05 after detailed placement. The always-on cells are green, the correlator
 bank yellow, the QF engine cyan, the detector magenta, the ingest red and the Gold generators dark

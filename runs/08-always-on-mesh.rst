@@ -54,6 +54,27 @@ routed database.
      - 52.1 mW
      - 51.4 mW
 
+The project's own checks on the final netlist and layout all passed (``make checks``, 2 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift
+     - all 8 chains shift intact, pwr_req never low
+   * - Power sequencing
+     - 25,430 checks, 978 register reads, 7 reports, 0 unknown
+   * - Clock report, SS
+     - insertion 288.7 ps, skew 54.7 ps
+   * - Clock report, FF
+     - insertion 195.1 ps, skew 41.1 ps
+   * - SLVT share
+     - 7.6%
+
+The two simulations needed the simulator named on make's command line, since the checks include is read
+before the tool include that sets it.
+
 The skew grew because the quadrant that holds the QF lanes now arrives latest, and it is still inside the
 80 ps limit. The other checks were not run on this layout. Its netlist predates the RTL change to COMMIT
 after a core reset, so the whole sign-off is to be repeated on the next build.

@@ -726,6 +726,7 @@ module rid_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_NEVER  = 2;
+  localparam int READY_PLANNED = 3;
 
   int          ready_mode = READY_RANDOM;
   int          expect_index = 0;
@@ -737,6 +738,7 @@ module rid_tb;
     case (ready_mode)
       READY_ALWAYS: rpt_ready = 1'b1;
       READY_NEVER:  rpt_ready = 1'b0;
+      READY_PLANNED: rpt_ready = next_planned_ready();
       default:      rpt_ready = $urandom_range(3) != 0;
     endcase
     if (checks_on) begin
@@ -751,6 +753,73 @@ module rid_tb;
   end
 
   longint report_cycle [0:MAX_REPORTS];
+
+  // Report writes of a window that starts from idle, planned from the schedule
+  longint planned_edge [0:MAX_REPORTS];
+  int     planned_position [0:MAX_REPORTS];
+  int     planned_depth [0:MAX_REPORTS];
+  int     planned_next = 0;
+  bit     plan_built = 1'b0;
+
+  // Edge at which report index is written into the queue; with rpt_ready high it is taken in that cycle
+  function automatic longint report_edge(int index);
+    logic [63:0] word;
+    int          pass;
+    int          column;
+    word = expect_words[1 + index];
+    pass = int'(word[39:32]) / lags;
+    column = int'(word[42:40]) * lags + int'(word[39:32]) % lags;
+    return last_sample_cycle[0] + LAST_SAMPLE_TO_START + START_TO_BROADCAST + longint'(word[63:48]) * window_cycles
+           + (pass + 1) * pass_cycles + PUSH_OFFSET + 10 * column + PUSH_TO_VALID;
+  endfunction
+
+  // Groups the reports by pass; each group queues the next of the depths 1 to 7 that it holds, before a write
+  // meets a pop
+  function automatic void build_plan();
+    int first;
+    int target;
+    int depth;
+    target = 1;
+    first = 0;
+    for (int index = 0; index <= case_reports; index++) begin
+      if (index == case_reports || (index > first
+          && (expect_words[1 + index][63:48] != expect_words[1 + first][63:48]
+              || int'(expect_words[1 + index][39:32]) / lags != int'(expect_words[1 + first][39:32]) / lags))) begin
+        depth = index - first - 1;
+        if (depth >= target) begin
+          depth = target;
+          target = target % (FIFO_DEPTH - 1) + 1;
+        end
+        for (int member = first; member < index; member++) begin
+          planned_position[member] = member - first;
+          planned_depth[member] = depth;
+        end
+        first = index;
+      end
+      if (index < case_reports)
+        planned_edge[index] = report_edge(index);
+    end
+    planned_next = 0;
+    plan_built = 1'b1;
+  endfunction
+
+  function automatic logic next_planned_ready();
+    longint next_edge;
+    next_edge = core_cycles + 1;
+    if (!plan_built)
+      return 1'b1;
+    while (planned_next < case_reports && planned_edge[planned_next] < next_edge)
+      planned_next++;
+
+    // drain ahead of each group, queue its first writes, then meet the planned write with a pop
+    if (planned_next >= case_reports || planned_position[planned_next] == 0)
+      return 1'b1;
+    if (planned_position[planned_next] < planned_depth[planned_next])
+      return 1'b0;
+    if (planned_position[planned_next] == planned_depth[planned_next])
+      return planned_edge[planned_next] == next_edge;
+    return 1'b1;
+  endfunction
 
   function automatic void take_report(logic [63:0] word);
     if (expect_index < MAX_REPORTS)
@@ -868,12 +937,15 @@ module rid_tb;
   endtask
 
   // Feeds the windows of the case, each as soon as a buffer is free; windows 0 and 1 follow without a gap.
-  task automatic feed_windows(int count, int stray_after = -1, int strobe_100_window = -1, int strobe_511_window = -1);
+  task automatic feed_windows(int count, int stray_after = -1, int strobe_100_window = -1, int strobe_511_window = -1,
+                              int idle_window = -1);
     int extra;
     feed_running = 1'b1;
     windows_fed = 0;
     for (int window = 0; window < count && !feed_abort; window++) begin
-      if (window >= 2)
+      if (window == idle_window)
+        wait_windows(window, 3 * window_cycles, "feed");
+      else if (window >= 2)
         wait_windows(window - 1, 3 * window_cycles, "feed");
       if (feed_abort)
         break;
@@ -884,6 +956,8 @@ module rid_tb;
       capture_time[window] = slot_end_time;
       capture_cycle[window] = core_cycles;
       last_sample_cycle[window] = slot_end_cycle;
+      if (window == 0 && ready_mode == READY_PLANNED)
+        build_plan();
       windows_fed = window + 1;
       $display("[%0t ps] window %0d captured", $time, window);
       if (window == stray_after) begin
@@ -1308,7 +1382,7 @@ module rid_tb;
     int next;
     set_geometry();
     load_case("commit");
-    arm_watchdog(8 * HOLDOFF_CYCLES + (case_windows + 2) * window_cycles);
+    arm_watchdog(8 * HOLDOFF_CYCLES + (case_windows + 3) * window_cycles);
     poll_on = 1'b1;
     next = plan_of(1);
 
@@ -1320,11 +1394,11 @@ module rid_tb;
     commit_config(plan_of(0));
     power_up("commit");
 
-    $display("commit: decoy and real commits during window 0");
+    $display("commit: decoy and real commits during window 0, the last window from idle");
     expect_index = 0;
     rebase_windows();
     fork
-      feed_windows(case_windows);
+      feed_windows(case_windows, -1, -1, -1, case_windows - 1);
       begin
         while (windows_fed < 1)
           core_wait(16);
@@ -1334,6 +1408,8 @@ module rid_tb;
       end
     join
     wait_windows(case_windows - 1, 3 * window_cycles, "commit");
+    while (windows_fed < case_windows)
+      core_wait(16);
     $display("[%0t ps] commit: CLEAR during the last window", $time);
     clear_counters("commit");
     windows_base = 0;
@@ -1382,7 +1458,7 @@ module rid_tb;
     int kept;
     set_geometry();
     load_case("overflow");
-    arm_watchdog(4 * HOLDOFF_CYCLES + (case_windows + 2) * window_cycles);
+    arm_watchdog(8 * HOLDOFF_CYCLES + (case_windows + 3) * window_cycles);
     poll_on = 1'b1;
     if (case_reports <= FIFO_DEPTH)
       fail($sformatf("overflow: the case has %0d reports, too few to overflow", case_reports));
@@ -1414,6 +1490,13 @@ module rid_tb;
     if (value != 32'(case_reports - kept))
       fail($sformatf("overflow: DROPPED reads %0d after the power-down", value));
     clear_counters("overflow");
+
+    $display("overflow: window 0 again, with writes that meet a pop at every queue depth");
+    plan_built = 1'b0;
+    ready_mode = READY_PLANNED;
+    power_up("overflow bursts");
+    run_epoch(1, "overflow bursts");
+    reg_expect(ADDR_DROPPED, 32'h0);
   endtask
 
   // Resets alone and together in mid-traffic

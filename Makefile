@@ -34,7 +34,7 @@ LAYOUT_NETLIST := $(BUILD)/synth/rid.v
 PLACED_DEF = $(LAYOUT_RESULTS)/3_5_place_dp.def
 PLACED_NETLIST := $(BUILD)/equiv/placed.v
 
-include $(sort $(wildcard tools/*.mk mk/*.mk))
+include $(sort $(wildcard tools/*.mk)) $(sort $(wildcard mk/*.mk))
 
 all: model cases bench synth equiv final
 

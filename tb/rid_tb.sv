@@ -34,7 +34,7 @@ module rid_tb;
   localparam int STATE_RUN      = 3;
   localparam int STATE_WAIT_OFF = 4;
 
-  // Figures of the specification
+  // Interface figures
   localparam int CORE_RESET_CYCLES = 16;
   localparam int HCLK_RESET_CYCLES = 4;
   localparam int HOLDOFF_CYCLES    = 1024;
@@ -52,7 +52,7 @@ module rid_tb;
   localparam int MAX_ERRORS     = 5;
   localparam int START_MARGIN   = 1000;
 
-  // Schedule of the switched domain in clk_core cycles; offsets count from the first broadcast cycle of a pass
+  // Switched-domain schedule in clk_core cycles, with offsets from the first broadcast cycle of a pass
   localparam int LAST_SAMPLE_TO_START = 3;
   localparam int START_TO_BROADCAST   = 6;
   localparam int PEAK_FIRST_OFFSET    = 14;
@@ -345,7 +345,7 @@ module rid_tb;
     op_count++;
   endfunction
 
-  // Runs the queued transfers back to back; with now set, the first address phase starts at the current falling edge.
+  // Runs the queued transfers back to back. With now set, the first address phase starts at this falling edge.
   task automatic ahb_run(bit now = 1'b0);
     int  address_index;
     int  data_index;
@@ -754,14 +754,14 @@ module rid_tb;
 
   longint report_cycle [0:MAX_REPORTS];
 
-  // Report writes of a window that starts from idle, planned from the schedule
+  // Planned report writes of a window that starts from idle
   longint planned_edge [0:MAX_REPORTS];
   int     planned_position [0:MAX_REPORTS];
   int     planned_depth [0:MAX_REPORTS];
   int     planned_next = 0;
   bit     plan_built = 1'b0;
 
-  // Edge at which report index is written into the queue; with rpt_ready high it is taken in that cycle
+  // Edge at which a report enters the queue. With rpt_ready high it is taken in that cycle.
   function automatic longint report_edge(int index);
     logic [63:0] word;
     int          pass;
@@ -773,8 +773,8 @@ module rid_tb;
            + (pass + 1) * pass_cycles + PUSH_OFFSET + 10 * column + PUSH_TO_VALID;
   endfunction
 
-  // Groups the reports by pass; each group queues the next of the depths 1 to 7 that it holds, before a write
-  // meets a pop
+  // Groups the reports by pass. Each group queues the next of the depths 1 to 7 that it can hold before a write
+  // meets a pop.
   function automatic void build_plan();
     int first;
     int target;
@@ -879,7 +879,7 @@ module rid_tb;
     smp_strobe = 1'($urandom);
   endtask
 
-  // Sends one slot of 512 samples; window below 0 sends random words.
+  // Sends one slot of 512 samples, random words for a negative window
   task automatic send_slot(int window, int extra_strobe = -1, bit idle_after = 1'b1);
     int sample;
     sample = 0;
@@ -936,7 +936,7 @@ module rid_tb;
     smp_strobe = 1'b0;
   endtask
 
-  // Feeds the windows of the case, each as soon as a buffer is free; windows 0 and 1 follow without a gap.
+  // Feeds the case's windows, each as soon as a buffer is free. Windows 0 and 1 follow without a gap.
   task automatic feed_windows(int count, int stray_after = -1, int strobe_100_window = -1, int strobe_511_window = -1,
                               int idle_window = -1);
     int extra;
@@ -1070,8 +1070,8 @@ module rid_tb;
     rst_core_n = 1'b1;
   endtask
 
-  // Pulses hresetn and writes and reads DRIFT in the first cycles after it; with zero_status, the snapshot
-  // registers must also read their reset value at once, which needs a core side whose status is all zero.
+  // Pulses hresetn, then writes and reads DRIFT in the first cycles after it. With zero_status the snapshot
+  // registers must also read their reset value at once, which holds only while the core's status is all zero.
   task automatic pulse_hclk_reset(logic [31:0] drift, bit zero_status = 1'b0);
     ahb_acquire();
     @(negedge hclk);
@@ -1699,7 +1699,7 @@ module rid_tb;
     run_epoch(1, "power");
   endtask
 
-  // Drops the rail now; pwr_req must fall at the third clk_core edge, after the two synchronizer flops and the
+  // Drops the rail now. pwr_req must fall at the third clk_core edge, after the two synchronizer flops and the
   // sequencer's entry into WAIT_OFF.
   task automatic drop_ack(string what);
     ack_dropped = 1'b1;
@@ -1808,7 +1808,7 @@ module rid_tb;
     end
   endtask
 
-  // Starts a reset offset ns after the COMMIT write is issued; returns 1 when the commit completed after the reset
+  // Starts a reset offset ns after the COMMIT write is issued. Returns 1 when the commit completed after the reset.
   task automatic reset_in_commit(int kind, real offset, output int repeated);
     logic [31:0] status;
     realtime     commit_edge;
@@ -1930,7 +1930,7 @@ module rid_tb;
     settle();
     reg_expect(ADDR_MISSED, 32'h0);
 
-    // measure steady-state windows between the first and the last completion
+    // measure the steady-state window
     window_span = window_time[windows_base + case_windows] - window_time[windows_base + 1];
     measured = longint'(window_span / core_period / (case_windows - 1) + 0.5);
     $display("sustained: %0d cycles a window from the WINDOWS register", measured);
@@ -1940,13 +1940,13 @@ module rid_tb;
     $display("FIGURE window_cycles %0d", measured);
     $display("FIGURE columns %0d", columns);
     if (measured > window_cycles + 64 || measured < window_cycles - 64)
-      fail($sformatf("sustained: %0d cycles a window, the specification gives %0d", measured, window_cycles));
+      fail($sformatf("sustained: %0d cycles a window, expected %0d", measured, window_cycles));
 
     // hold every report to the schedule on which the peak interval rests
     check_schedule();
 
-    // place the peak interval in the middle pass of window 1; the edge that ends the last transfer of window 0
-    // opens cycle 1 of this count
+    // Place the peak interval in the middle pass of window 1. The edge that ends the last transfer of window 0
+    // opens cycle 1 of this count.
     peak_pass = passes / 2;
     peak_from = capture_time[0] + core_period * (LAST_SAMPLE_TO_START + START_TO_BROADCAST
                 + window_cycles + peak_pass * pass_cycles + PEAK_FIRST_OFFSET - 1);

@@ -8,9 +8,9 @@ lags, forms a GLRT statistic for each of the 2,048 hypotheses and runs a CUSUM
 on each statistic from window to window. A hypothesis whose CUSUM reaches its
 threshold is reported.
 
-The block is one flat ASAP7 layout of about 50,000 placed standard cells
-(planned) and eight SRAM macros, with ``clk_core`` at 850 MHz and an AHB-Lite
-register port on ``hclk`` at 400 MHz. Its compute and all eight SRAMs are in a switched
+The block is one flat ASAP7 layout of about 48,000 standard cells (run 08)
+and eight SRAM macros, with ``clk_core`` at 850 MHz and an AHB-Lite register
+port on ``hclk`` at 400 MHz. Its compute and all eight SRAMs are in a switched
 supply domain (VDD_RIM), and its registers, configuration, report port and
 power sequencer are in an always-on domain (VDD_AO). The top module and the
 block are named ``rid`` throughout the flow and sign-off.
@@ -66,7 +66,8 @@ the output of the loaded state. Chip n (n = 0 to 255) takes two Gold bits::
 
 Each generator therefore advances two steps a cycle. The generators restart
 from their seeds at the start of every pass. A seed of all zeros holds its
-register at zero.
+register at zero. The RTL numbers the stages from 0, so r[k] is bit k - 1 of
+its register.
 
 Correlation
 ~~~~~~~~~~~
@@ -458,8 +459,9 @@ may have cut part way is therefore discarded.
 Floorplan
 ---------
 
-The outline follows from the areas. The plan started from 7,000 um2 of cells
-(about 50,000 cells at an average of 0.14 um2) and the fixed SRAM area.
+The outline follows from the areas at 54% utilization in a 1.4:1 rectangle.
+The plan started from 7,000 um2 of cells (about 50,000 cells at an average of
+0.14 um2) and the fixed SRAM area.
 
 .. list-table::
    :header-rows: 1
@@ -492,42 +494,55 @@ The floorplan script (``flow/floorplan.py``) repeats this derivation on the
 synthesized netlist and prints it. It adds the extra area of the scan flops,
 5% of the logic for repair and 2% for the clock tree, and the tap cells, then
 solves for a 1.4:1 die with a margin of 20 sites and 4 rows around the core
-and rounds to the row grid.
+and rounds to the row grid. The outline as built, 208.7 x 149.0 um, is derived
+in this way from the frozen netlist (see RTL freeze), and every figure below
+is that of this die.
+
+Cell counts
+~~~~~~~~~~~
 
 The first synthesis at 16 columns gave 60,853 cells, 22% above the plan. The
 correlator bank held 36,198 of them, about 2,260 for each column. At 8 columns
-the count is 43,238, which is nearer the planned 50,000, so ``COLUMNS`` is 8.
-The outline below is derived from that netlist.
+the count fell to 43,238, which is nearer the planned 50,000, so ``COLUMNS``
+is 8. Each figure below comes from the run named in its row. The placed
+counts leave out the 5,800 tap and end cells (169 um2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
-   * - Item
-     - Planned
-     - Synthesis at 8 columns
-   * - standard cells
-     - 50,000
+   * - Netlist
+     - Cells
+     - Cell area
+     - Run
+   * - first synthesis, 16 columns
+     - 60,853
+     - 8,963 um2
+     - run 01
+   * - synthesis, 8 columns
      - 43,238
-   * - cell area
-     - 7,000 um2
      - 6,499 um2
-   * - cell area with scan, repair, tree and taps
-     -
-     - 7,898 um2
-   * - core at 54%
-     - 28,568 um2
-     - 30,231 um2
-   * - core
-     - 200 x 142.8 um
-     - 206.5 x 146.9 um
-   * - die
-     -
-     - 208.7 x 149.0 um
+     - run 05
+   * - synthesis, 8 columns, latest layout
+     - 43,333
+     - 6,498 um2
+     - run 08
+   * - after detailed placement
+     - 45,577
+     - 7,445 um2
+     - run 08
+   * - after routing
+     - 48,432
+     - 7,706 um2
+     - run 08
+   * - synthesis of the frozen RTL
+     - 43,570
+     - 6,512 um2
+     - not yet placed
 
-Of the synthesized cells, the correlator bank holds 18,830, the engine 11,043
-and the always-on domain 9,115 with 2,749 flops. The figures in the rest of
-this section will move with the placed cell count.
+The routed cells of run 08 include 2,178 hold buffers and 295 clock buffers.
+Of the frozen netlist's cells, the correlator bank holds 18,999, the
+engine 11,101 and the always-on domain 9,305 with 2,751 flops.
 
 Regions
 ~~~~~~~
@@ -567,12 +582,17 @@ Data flows from the north edge to the south-east. The SRAM pins lie on one
 long edge, on M4.
 
 The four CUSUM SRAMs form a 2 x 2 block in the south-east corner of the
-switched region, at x 156.8 to 196.5 um and y 18.4 to 102.4 um, beside the
+switched region, at x 156.8 to 196.5 um and y 18.4 to 103.4 um, beside the
 report port. All four stand with their pins facing west, and a 6.2 um channel
-between the two columns carries the east column's pins.
+between the two columns carries the east column's pins. The two SRAMs of each
+column stand 1 um apart. The upper SRAM's lowest pin on M4 lies 48 nm above
+its edge, and with the two abutting, the router could not reach that pin
+beside the lower SRAM's obstruction and left a short to VSS (run 06).
 
 The four sample SRAMs stand upright in a row under the north edge, west of the
-CUSUM block's channel, at x 56.9 to 145.8 um and y 61.2 to 148.0 um. Each
+CUSUM block's channel, at x 56.9 to 145.8 um and y 61.2 to 145.2 um. The row
+stands ten rows (2.7 um) below the edge, so that the sample nets have room to
+run along it to the ingest's input registers (run 04). Each
 buffer's pair (SRAMs 0 and 1, SRAMs 2 and 3) faces one 11.0 um channel with its
 pin edges, and the two pairs stand back to back. The channels hold the
 ingest's write path and the replay's read path. The correlator array fills the
@@ -580,8 +600,8 @@ ingest's write path and the replay's read path. The correlator array fills the
 
 The script sizes each channel for the macro's pins, which need about half of
 the M3 and M5 tracks, and for the hold buffers on the SRAM inputs, with a halo
-of 2 um around every macro. The sample row (y 61.2 to 148.0 um) and the CUSUM
-block (y 18.4 to 102.4 um) overlap in height, which is why they stand side by
+of 2 um around every macro. The sample row (y 61.2 to 145.2 um) and the CUSUM
+block (y 18.4 to 103.4 um) overlap in height, which is why they stand side by
 side.
 
 The correlator columns fill the west and south-west as an array with the
@@ -622,8 +642,62 @@ over the row to ease the routing into the ingest.
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-Each region has its own grid: rails on M1 and M2, straps on M5 to M7 and a mesh
-on M8 and M9. Signals route on M1 to M7 only.
+Each region has its own grid, and the two VDD grids never touch. Signals
+route on M1 to M7 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layers
+     - Always-on grid (VDD_AO, VSS)
+     - Switched grid (VDD_RIM, VSS)
+   * - M1, M2
+     - rails on every row, 0.018 um wide
+     - the same
+   * - M5
+     - straps 0.12 um wide, pitch 5.4 um
+     - the same
+   * - M6
+     - straps 0.288 um wide, pitch 5.4 um
+     - the same
+   * - M7
+     - straps 0.544 um wide, pitch 5.4 um
+     - the same
+   * - M8, M9
+     - mesh 1.7 um wide, pitch 5.4 um
+     - mesh 1.6 um wide, pitch 10.8 um
+
+The SRAMs' supply pins run across each macro on M4 under the switched grid's
+M5 straps, so the macros are joined to the grid by vias alone. The two VSS
+grids are joined on M9 across the gap between the regions, over the width
+that each pair of facing straps shares, so VSS is one net on the die.
+
+The always-on mesh has twice the straps of the switched one, because no bump
+site falls over the east strip. Its current comes from the south strip's
+bumps over about 130 um of M9. With the switched region's mesh on both grids,
+the first whole sign-off (run 07) measured 3.37% drop on VDD_AO, above the
+2.4% limit, at the north end of the east strip, where the report port's
+registers and their clock leaves stand. The denser mesh took it to 2.20% in run 08. Sign-off measures
+each rail at the peak interval's power, and that power counts the SRAMs at
+their estimated figures, so the VDD_RIM and VSS drops are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Static drop
+     - Run 07
+     - Run 08
+   * - VDD_AO
+     - 3.37%
+     - 2.20%
+   * - VDD_RIM
+     - 1.83%
+     - 1.77%
+   * - VSS
+     - 2.17%
+     - 1.46%
 
 Power bumps lie on a 50 um grid whose first row falls in the south strip, and
 the columns of sites are centred on the die. VSS takes alternate sites. The
@@ -661,58 +735,74 @@ pins on M9 stand at these sites. The IR analysis feeds each rail there.
 Clock tree
 ----------
 
-``clk_core`` enters at the south-west corner. An always-on root buffer drives
-two branches. The first is a trunk of large buffers on M6 and M7, powered from
-VDD_RIM, to the switched domain's own clock gate ``u_rim.u_cg`` at the centre
-of the switched region. Below the gate the tree reaches four quadrant taps, and
-the tree builder builds the rest below the taps. The second branch feeds the
-always-on sinks through a matched delay of the same cells, so that both trees
-can be built to one latency with a skew bound. Every register on a port path
-is then close to the mean clock arrival, as the port budgets assume.
+``clk_core`` enters at the south-west corner. The clock hook
+(``flow/clock_tree.tcl``) builds the upper levels of its tree, and the tree
+builder builds the rest below seven taps. Both branches are brought to one
+mean latency, so every register on a port path is close to the mean clock
+arrival, as the port budgets assume. The hook works in this order:
 
-The gate lies at about (99, 83) um, 182 um from the clock pin along the
-routing. The farthest switched sinks are about 162 um beyond the gate, 344 um
-from the pin in all. After the root buffer and the gate, 290 ps of the 350 ps
-limit remain for that distance, which allows 0.84 ps per um of buffered wire at
-SS. The allocations below keep a margin under that rate. The project's clock report checks
-them over every ``clk_core`` sink once the tree is built.
+#. The switched domain's own clock gate ``u_rim.u_cg`` is placed at the
+   centre of its 7,272 sinks. That point falls inside sample SRAM 1, as the
+   planned centre of the switched region did, so the gate stands at the
+   nearest point outside the SRAM's halo, about (82.1, 81.8) um (run 06).
+#. The switched sinks are split into quadrants around the gate, with a tap
+   at the centre of each. The kit's clock gate has the smallest drive, so it
+   drives one buffer beside it, and that buffer drives the four taps.
+#. The always-on sinks are split into the two halves of the south strip and
+   the east strip, with a tap at the centre of each, and one buffer in the
+   south strip drives the three taps.
+#. A trunk of two ``BUFx16f`` buffers runs from the edge of the switched
+   region above the clock pin to the gate, 138 um in run 08. The trunk cells
+   stand in the switched region and are powered from VDD_RIM. Each drives up
+   to 80 um of M6 and M7, because the trunk's wires are short for their load.
+   With a buffer every 45 um the switched sinks came out at 418 ps (run 06).
+#. The always-on branch runs along the south strip to its tap buffer through
+   a delay chain of the same cells, with one buffer more than the trunk to
+   stand for the clock gate.
+#. A root buffer (``clk_core_root``) is placed beside the clock pin in the
+   south strip and drives both branches.
+#. The tree builder builds below the seven taps, with a skew bound of 30 ps,
+   and builds the tree of ``hclk``.
+#. The earlier branch takes as many extra buffers as whole stages fit into the
+   difference of the two mean arrivals. In run 08 the always-on branch took
+   four, which left the means 6.1 ps apart in the placement estimate.
+
+Every net that the hook makes is routed at double width and spacing. The
+clock cells are SLVT (``BUFx4`` to ``BUFx16f``), which takes about 30 ps off
+the insertion delay at SS for a few hundred cells.
+
+The project's clock report (``make clock-report``) measures the tree on the
+routed layout over every ``clk_core`` sink, flops and SRAMs. The SRAMs have a
+typical view only, so the figures at their clock pins are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 20 20
+   :widths: 20 20 20 20 20
 
-   * - Segment of the switched branch
-     - Length
-     - Allocation
-   * - pin to the output of the root buffer
-     -
-     - 25 ps
-   * - trunk to the clock gate
-     - 182 um
-     - 140 ps
-   * - clock gate
-     -
-     - 35 ps
-   * - gate to the four quadrant taps
-     - 81 um
-     - 60 ps
-   * - tree below the taps
-     - 81 um
-     - 60 ps
-   * - insertion delay
-     -
-     - 320 ps
-   * - limit
-     -
-     - 350 ps
+   * - Run
+     - Insertion, SS
+     - Skew, SS
+     - Insertion, FF
+     - Skew, FF
+   * - run 06
+     - 270.7 ps
+     - 37.8 ps
+     - 184.7 ps
+     - 30.5 ps
+   * - run 07
+     - 271.5 ps
+     - 37.7 ps
+     - not read
+     - not read
+   * - run 08
+     - 288.7 ps
+     - 54.7 ps
+     - 195.1 ps
+     - 41.1 ps
 
-The margin of 30 ps is small, so the trunk uses the largest buffers on M6 and
-M7, and the taps sit at the quadrant centres. The skew limit of 80 ps is
-allocated as 40 ps within each branch, which bounds the tree builder, and 30 ps
-between the mean latencies of the two branches. That leaves 10 ps. The matched
-delay copies the trunk and the gate, about 175 ps, and the always-on
-tree below it spreads over the south strip and the east strip under the same
-skew bound.
+The skew grew in run 08 because the quadrant that holds the QF lanes now
+arrives latest. Run 08 leaves 61 ps of the insertion limit and 25 ps of the
+skew limit.
 
 ``hclk`` drives the always-on domain only and is built as an ordinary tree.
 
@@ -775,7 +865,7 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
      - Target
      - Measured by
    * - placed standard cells
-     - about 50,000 (43,238 synthesized at 8 columns)
+     - about 50,000 (48,432 after routing in run 08)
      - cell count at placement
    * - window
      - ceil(256/L) passes of 256 + L - 1 cycles
@@ -798,6 +888,46 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
    * - placed timing at SS
      - within 5% of the period, with scan, clock gates, OCV and uncertainty
      - the placement report
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1d5a565, which numbers the Gold generators'
+stages from 0 and leaves their function unchanged. The frozen design has 8
+columns and makes a COMMIT again when a core reset has undone it (e049d52).
+After freeze, an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason.
+
+The outline at freeze follows from the synthesized netlist of the frozen RTL
+at 54% utilization, with the growth terms of the floorplan script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Item
+     - Area
+   * - standard cells, synthesized (43,570 cells, 10,015 flops)
+     - 6,512.4 um2
+   * - scan flops, 0.0729 um2 more for each flop
+     - 730.1 um2
+   * - repair (5%) and clock tree (2%) of the cells with scan
+     - 507.0 um2
+   * - tap and end cells, estimated
+     - 162.5 um2
+   * - eight SRAMs
+     - 8,426.9 um2
+   * - sum
+     - 16,338.9 um2
+   * - core at 54% (sum / 0.54)
+     - 30,257 um2
+
+The die is 1.4 times as wide as it is tall, with a margin of 1.08 um (20
+sites, 4 rows) on every side, and the core is rounded up to the row and site
+grid. That gives a core of 206.5 x 146.9 um (30,330 um2) in a die of
+208.7 x 149.0 um. This is the outline of run 08, whose netlist of 43,333 cells
+gave the same die and which reached 53.7% utilization after routing. The SRAM
+area comes from the PDK's abstract macros and is an estimate.
 
 Verification
 ------------

@@ -2,11 +2,13 @@ Design review of rid
 ====================
 
 The plan was reviewed twice against the requirements, by reviewers who had
-only the requirements and the plan. Each fault
-below was shown with a worked case, and the plan was corrected as the table
-says. Rows R1 to R10 come from the first review and S1 to S5 from the second.
-High marks a fault that gives wrong results, a hang or a missed limit in normal
-use, and medium one that shows only in a particular case or corner.
+only the requirements and the plan. Each fault below was shown with a worked
+case, and the plan was corrected as the table says. Rows R1 to R10 come from
+the first review and S1 to S5 from the second. Rows L1 to L3 were found later,
+on the built design, by sign-off and by runs from a random start state. High
+marks a fault that gives wrong results, a hang or a missed limit in normal
+use, medium one that shows only in a particular case or corner, and low one
+that no result of the block can show.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,8 @@ use, and medium one that shows only in a particular case or corner.
      - high
      - ``pwr_req`` has a 500 ps output budget and comes from a flop, which
        leaves 641 ps.
-     - sign-off slack on ``pwr_req`` in ``func`` and ``rim_off``
+     - sign-off's slack check, ``output_setup`` and ``output_hold`` on
+       ``pwr_req`` in ``func`` and ``rim_off``
    * - R2
      - At 24 columns the last pass (l0 = 255) computed lags 256 and 257. It
        read sample 512 from a macro that does not exist, and wrote over the
@@ -32,9 +35,9 @@ use, and medium one that shows only in a particular case or corner.
      - high at 24 columns
      - Columns above lag 255 are masked and send no vector, and the replay
        stops at sample 511.
-     - model test that every hypothesis is updated once per window at 8, 16
-       and 24 columns, and the testbench on the RTL built at 24 and 8
-       columns
+     - model tests ``test_every_hypothesis_updated_once_per_window`` (8, 16
+       and 24 columns) and ``test_last_pass_at_24_columns``, every testbench
+       run at 16 and 24 columns (``tests/run_columns.sh``) and at the 8 built
    * - R3
      - The IR limit was scaled from the sustained run's average. The lanes
        work 160 of 257 cycles at 16 columns, so 2.4% at the average lets about 3.3% through
@@ -42,7 +45,9 @@ use, and medium one that shows only in a particular case or corner.
      - medium
      - Power and IR are taken over the peak interval, in which every column
        accumulates and both lanes work, printed by the sustained run.
-     - sign-off power and ir on ``test=sustained``, for each rail
+     - sign-off's power check and its ir check for each rail, on
+       testbench run ``test=sustained`` between ``FIGURE peak_from_ns`` and
+       ``FIGURE peak_to_ns``
    * - R4
      - The PDK's SRAM models OR each write into the stored word. The zeroing
        sweep stores 0 OR X = X, so the first report goes unknown. In two-state
@@ -51,8 +56,8 @@ use, and medium one that shows only in a particular case or corner.
      - high
      - The project has its own model of each macro with plain overwrite, and
        every simulation uses it.
-     - testbench ``test=falling`` (states fall, each buffer reused twice) and
-       the four-state power-sequencing simulation (``make power-seq``)
+     - testbench run ``test=falling`` (states fall, each buffer reused
+       twice) and ``make power-seq`` (four states, final netlist)
    * - R5
      - The shadow was copied when the engine started a window, 257 cycles
        after pass 0 had loaded the seeds. Sixteen hypotheses were correlated
@@ -62,8 +67,9 @@ use, and medium one that shows only in a particular case or corner.
      - A window uses the configuration committed before its first pass. A
        tag travels with its vectors and selects its copy of W, DRIFT and
        THRESH. A commit while the domain is off or idle applies at once.
-     - testbench ``test=commit`` (commit during a window and before ENABLE),
-       checked against the model
+     - testbench run ``test=commit`` (commit during a window and before
+       ENABLE), checked against the model's case, and model test
+       ``test_plan_selects_each_window_configuration``
    * - R6
      - In scan shift the sequencer's flops took random values. The clamps
        closed on the switched chains in about half the cycles, and
@@ -72,8 +78,8 @@ use, and medium one that shows only in a particular case or corner.
      - ``test_mode`` holds the clamps open, the switched clock gate on,
        ``pwr_req`` high and the SRAM enables low. The ``shift`` constraints
        set the same by case analysis.
-     - scan shift simulation through every chain on the final netlist
-       (``make scan-shift``), and sign-off timing in ``shift``
+     - ``make scan-shift`` (every chain of the final netlist) and sign-off's
+       slack check in ``shift``
    * - R7
      - The clamps waited for the synchronized ``pwr_ack``, so they stayed open
        for 2 to 3 edges after an unannounced drop, and an unknown push could
@@ -82,17 +88,17 @@ use, and medium one that shows only in a particular case or corner.
      - high
      - A low ``pwr_ack`` closes the clamps through one gate. ``pwr_req`` rises
        again only after the synchronized ``pwr_ack`` has fallen.
-     - testbench ``test=power`` (drop during a window, ENABLE toggled in
-       consecutive writes) and the four-state power-sequencing simulation
-       with the drop (``make power-seq``)
+     - testbench run ``test=power`` (drop during a window, ENABLE toggled in
+       consecutive writes) and ``make power-seq`` (a drop without warning on
+       the final netlist)
    * - R8
      - A reset synchronizer held the AHB-Lite slave for two edges after
        ``hresetn`` rose. A write in the first cycle was dropped with OKAY.
      - medium
      - ``hresetn`` is released synchronously by the bus system and used
        directly as the synchronous reset of the hclk flops.
-     - testbench ``test=regs`` and ``test=resets`` (write and read in the
-       first cycle after ``hresetn`` and after ``rst_core_n``)
+     - testbench runs ``test=regs`` (write and read in the first cycle after
+       ``hresetn``) and ``test=resets`` (the same after ``rst_core_n``)
    * - R9
      - The always-on sinks saw only the root buffer, the switched sinks also
        the trunk and the gate. The always-on sinks arrived 120 to 200 ps early,
@@ -102,8 +108,8 @@ use, and medium one that shows only in a particular case or corner.
      - The clock gate sits in the switched domain at its centre, the
        always-on branch gets a matched delay of the same cells, and both trees
        are built to one latency with a skew bound.
-     - the project's clock report over every ``clk_core`` sink at SS and FF
-       (``make clock-report``), and sign-off hold at FF
+     - ``make clock-report`` (every ``clk_core`` sink at SS and FF) and
+       sign-off's slack check, ``hold`` at FF in every mode
    * - R10
      - The switched region is 128 um tall. The upright row of four 84 um
        sample SRAMs and the 84 um tall CUSUM block could not both stand in its
@@ -111,7 +117,8 @@ use, and medium one that shows only in a particular case or corner.
      - medium
      - The sample row moved to the middle of the north edge and the CUSUM
        block stays in the east. The floorplan is drawn to scale with halos.
-     - floorplan check in CI, sign-off placement and macros
+     - ``make check-floorplan`` in CI and sign-off's placement and macros
+       checks
    * - S1
      - A commit waited for the next window, up to 32,896 cycles at 16 columns,
        with nothing holding the staging registers. Writes of the next matrix
@@ -120,8 +127,8 @@ use, and medium one that shows only in a particular case or corner.
      - The core copies staging as soon as it sees the request. Until the
        handshake completes, STATUS.COMMIT_BUSY is 1 and writes to staging and
        to COMMIT get an ERROR response and change nothing.
-     - testbench ``test=commit`` (staging writes and a second COMMIT while
-       busy)
+     - testbench runs ``test=commit`` (a staging write and a second COMMIT
+       while busy) and ``test=regs`` (every staging register while busy)
    * - S2
      - ``rst_core_n`` was passed on asynchronously into flops with synchronous
        resets. An edge within the reset's spread could clear some
@@ -131,8 +138,9 @@ use, and medium one that shows only in a particular case or corner.
      - Assertion is synchronized as well as release. The reset net is timed
        from the last synchronizer flop as a ``clk_core`` path, and the
        minimum reset length of 16 cycles includes the synchronizer.
-     - testbench ``test=resets`` (core reset in mid-traffic at its minimum
-       length), sign-off slack and crossings
+     - testbench run ``test=resets`` (core reset in mid-traffic at its
+       minimum length), sign-off's slack check and its crossings check
+       (``reset/rst_core_n``)
    * - S3
      - After an unannounced drop, ``pwr_req`` fell and rose again about one
        cycle later while ENABLE stayed set. The board missed the pulse and the
@@ -142,7 +150,7 @@ use, and medium one that shows only in a particular case or corner.
      - After every fall of ``pwr_req``, also by reset, it stays low for at
        least 1,024 ``clk_core`` cycles and until the synchronized ``pwr_ack``
        is low.
-     - testbench ``test=power``, whose board model checks the holdoff
+     - testbench run ``test=power``, whose board model checks the holdoff
    * - S4
      - A core reset alone cleared the shadow while the staging registers still
        read correctly. Nothing repeated the commit, so the detector ran on
@@ -151,8 +159,8 @@ use, and medium one that shows only in a particular case or corner.
      - high
      - CFG_VALID is set only by a completed commit and cleared by either
        reset. Power-up waits for it, and STATUS shows it.
-     - testbench ``test=resets`` (each reset alone, then ENABLE without a new
-       COMMIT) and ``test=handshakes`` (resets across a commit)
+     - testbench runs ``test=resets`` (each reset alone, then ENABLE without
+       a new COMMIT) and ``test=handshakes`` (resets across a commit)
    * - S5
      - ``pwr_ack`` fell as a report was pushed and closed the clamps without
        synchronization. Some data bits were cut before the valid, and the FIFO
@@ -161,8 +169,42 @@ use, and medium one that shows only in a particular case or corner.
      - A pushed report waits 3 cycles in an always-on register and enters the
        FIFO only if the sequencer is still in RUN and the synchronized
        ``pwr_ack`` is still high.
-     - testbench ``test=power`` (drop during a push, every delivered report
-       checked against the model)
+     - testbench run ``test=power`` (drop during a push, every delivered
+       report checked against the model)
+   * - L1
+     - A COMMIT written just after ``rst_core_n`` fell was copied and
+       acknowledged before the synchronized core reset cleared CFG_VALID. The
+       commit was lost, and COMMIT_BUSY fell with CFG_VALID at 0. Sign-off's
+       gate-level run ``test=handshakes`` found it from a random start (seed
+       3) on both netlists.
+     - medium
+     - The request side reads the snapshot after the acknowledge and makes
+       the request again when it shows CFG_VALID cleared (e049d52). The copy
+       is idempotent, so the repeat is safe.
+     - testbench run ``test=handshakes`` on the RTL, and sign-off's gatesim
+       check ``synth/test=handshakes`` and ``final/test=handshakes``
+   * - L2
+     - No bump site falls over the east strip, so its VDD_AO current came
+       from the south strip's bumps over about 130 um of one M9 strap. The
+       first whole sign-off (run 07) measured 3.37% drop on VDD_AO against
+       2.4%.
+     - high
+     - The always-on mesh has 1.7 um straps at half the pitch on M8 and M9.
+       Run 08 measured 2.20%.
+     - sign-off's ir check for each rail (``drop/VDD_AO``, ``drop/VDD_RIM``,
+       ``drop/VSS``)
+   * - L3
+     - From a random start state, the switched domain's assertions in
+       ``rid_ingest`` can fire in the few cycles before the core reset
+       reaches the sequencer, because the domain's reset comes from the
+       sequencer. Seen on ``test=handshakes`` with ``+verilator+rand+reset+2``
+       and ``+verilator+seed+1``.
+     - low
+     - Listed, not fixed. No gate-level run carries the assertions, and the
+       state that they check is cleared by the domain's own reset before
+       ``smp_ready`` rises.
+     - testbench run ``test=resets`` with ``+verilator+rand+reset+2`` and
+       ``+verilator+seed+7``, which passes
 
 The skew between the clamp outputs in S5 and between the reset flops in S2 is
 not visible in a zero-delay simulation. The tests show that the discard and the

@@ -441,8 +441,8 @@ its shadow in one cycle, sets CFG_VALID and acknowledges. STATUS.COMMIT_BUSY
 is 1 from the COMMIT write until the handshake has completed. While it is 1,
 a write to a staging register or to COMMIT gets an ERROR response and changes
 nothing. Poll COMMIT_BUSY before you write the next configuration. The copy
-does not wait for a window, and COMMIT_BUSY is normally 1 for 16 to 19 ``hclk``
-cycles, longer while the core side is in reset.
+does not wait for a window. In the testbench COMMIT_BUSY stays 1 for 13 to 21
+``hclk`` cycles, and longer while the core side is in reset.
 
 Reading a staging register returns what you wrote, not what the core uses.
 CFG_VALID tells you whether the core holds a committed copy.

@@ -45,7 +45,7 @@ for columns in $columns_list; do
 
   # Build the bench
   echo "columns $columns: building the bench"
-  if ! verilator --cc --main --exe --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  if ! verilator --cc --main --exe --timing --assert --timescale 1ns/1ps --x-initial unique --x-assign unique \
       -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
       --output-groups "$jobs" --output-split-cfuncs 1000 --prefix Vbench -o bench \
       --Mdir "$work/obj" --top-module "$bench_top" \

@@ -257,8 +257,9 @@ The register slave follows AMBA 3 AHB-Lite with zero wait states. A transfer
 is taken in its address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are all high, so NONSEQ and SEQ are handled alike. IDLE and BUSY
 get an OKAY response with no wait state. Write data is taken from the data
-phase, and read data is driven in the data phase. A read that follows a write
-to the same register at once returns the new value.
+phase, and read data is driven in the data phase. ``ahb_hrdata`` is 0 in
+every other cycle. A read that follows a write to the same register at once
+returns the new value.
 
 Only word transfers are supported. These get a two-cycle ERROR response and
 change nothing:
@@ -517,7 +518,9 @@ The transitions are:
   clock has stopped.
 
 On entry to WAIT_OFF the clamps close at once, the switched domain's reset is
-asserted and ``pwr_req`` falls. The window in flight is abandoned, and its
+asserted and ``pwr_req`` falls. After a fall of ``pwr_ack`` in RESET or RUN,
+``pwr_req`` falls at the third ``clk_core`` edge, two for the synchronizer and
+one for the entry to WAIT_OFF. The window in flight is abandoned, and its
 partial results are lost with the CUSUM states. Reports already queued stay in
 the FIFO.
 

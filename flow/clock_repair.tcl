@@ -18,25 +18,14 @@ set_case_analysis 0 [get_ports test_mode]
 # Routing took up to 25 ps of hold from the placed estimate at the SRAM inputs and at the registers behind
 # the input ports, and under 10 ps elsewhere, so these endpoints get 15 ps of extra hold uncertainty in the
 # flow alone.
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ni {scan_en test_mode rst_core_n pwr_ack}} {
-    lappend inputs $port
-  }
-}
-set clock_pins {}
-foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
-  set cell [get_cells -of_objects [get_property $path endpoint]]
-  lappend clock_pins {*}[get_pins -of_objects $cell -filter "is_clock"]
-}
-set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-set_clock_uncertainty -hold [expr {8 + 15}] [concat $clock_pins $sram_pins]
-puts "rid: [llength $clock_pins] port register and [llength $sram_pins] SRAM clock pins get 15 ps more hold"
+source $::env(RID_FLOW_DIR)/hold_pins.tcl
+set hold_pins [rid_hold_pins]
+set_clock_uncertainty -hold [expr {8 + 15}] $hold_pins
 
 # Repair setup and hold at both corners, then drop the extra hold so that the stage's constraints are
 # the project's own again
 repair_timing_helper
-unset_clock_uncertainty -hold [concat $clock_pins $sram_pins]
+unset_clock_uncertainty -hold $hold_pins
 
 # Take the new cells into their domains and legalize
 source $::env(RID_FLOW_DIR)/rejoin.tcl

@@ -70,9 +70,11 @@ export RID_SDC_FILE := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
-# The stock repair at global route adds cells outside their power domains, so repair ends after the tree.
+# The stock repair at global route adds cells outside their power domains, so it is skipped. The hook after
+# global routing repairs hold alone on the routed layers and takes its buffers into their domains.
 export PRE_GLOBAL_ROUTE_TCL = $(RID_FLOW_DIR)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(RID_FLOW_DIR)/route_repair.tcl
 
 # Final report
 # Each rail is analysed on its own, at the supply of the timing corner.

@@ -9,8 +9,8 @@ LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/rid.v
 LAYOUT_SDC ?= $(abspath constraints/rid.sdc)
 LAYOUT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_REPORTS := flow/picture.tcl flow/timing.tcl flow/constraints.tcl
-LAYOUT_CTS_SOURCES := flow/clock_tree.tcl flow/clock_repair.tcl
-LAYOUT_ROUTE_SOURCES := flow/route_layers.tcl
+LAYOUT_CTS_SOURCES := flow/clock_tree.tcl flow/clock_repair.tcl flow/hold_pins.tcl
+LAYOUT_ROUTE_SOURCES := flow/route_layers.tcl flow/route_repair.tcl
 LAYOUT_FINAL_SOURCES := flow/final_report.tcl
 LAYOUT_SOURCES := $(filter-out $(LAYOUT_REPORTS) $(LAYOUT_CTS_SOURCES) $(LAYOUT_ROUTE_SOURCES) \
 	$(LAYOUT_FINAL_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk

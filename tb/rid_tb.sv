@@ -384,6 +384,8 @@ module rid_tb;
       ready = ahb_hreadyout;
       if (data_index >= 0) begin
         if (ready) begin
+          if (op_write[data_index] && ahb_hrdata !== 32'h0)
+            fail($sformatf("hrdata is 0x%08h in the data phase of a write to 0x%03h", ahb_hrdata, op_addr[data_index]));
           op_rdata[data_index] = ahb_hrdata;
           op_error[data_index] = ahb_hresp;
           if (ahb_hresp && !error_first)
@@ -398,6 +400,8 @@ module rid_tb;
         end
       end else if (!ready || ahb_hresp) begin
         fail("hreadyout low or hresp high with no transfer in its data phase");
+      end else if (ahb_hrdata !== 32'h0) begin
+        fail($sformatf("hrdata is 0x%08h with no transfer in its data phase", ahb_hrdata));
       end
       if (ready) begin
         data_index = address_index < op_count ? address_index : -1;

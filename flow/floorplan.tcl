@@ -41,8 +41,12 @@ puts "rid: $count row segments"
 source $::env(RID_FLOW_DIR)/scan_swap.tcl
 
 # Fence the switched domain
+# The fence reaches one row below the switched rows. The grid of a region that ends exactly on its bottom
+# rail drops every via from that rail to M5 (PDN-0195), which left the lowest switched row fed from the
+# rail's ends alone.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set region [odb::dbRegion_create $block RIM]
-odb::dbBox_create $region $rim_x0 $rim_y0 $rim_x1 $rim_y1
+odb::dbBox_create $region $rim_x0 [expr {$rim_y0 - $row_height}] $rim_x1 $rim_y1
 $region setRegionType EXCLUSIVE
 set group [odb::dbGroup_create $region RIM]
 set members 0

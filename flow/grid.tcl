@@ -15,7 +15,7 @@ set vss [$block findNet VSS]
 set m9 [[ord::get_db] getTech]
 set m9 [$m9 findLayer M9]
 set south_top [expr {round([lindex $::rid_ao 0 3] * $dbu)}]
-set rim_bottom [expr {round([lindex $::rid_rim 1] * $dbu)}]
+set rim_bottom [[lindex [[$block findRegion RIM] getBoundaries] 0] yMin]
 set below {}
 set above {}
 foreach swire [$vss getSWires] {

@@ -11,6 +11,11 @@ read_def $::env(RID_PICTURE_DEF)
 
 # Colour the units
 gui::set_display_controls "Layers/*" visible false
+if {[info exists ::env(RID_PICTURE_LAYERS)]} {
+  foreach layer $::env(RID_PICTURE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 set colour 0
 foreach unit {u_ao u_iso} {

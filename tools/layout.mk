@@ -28,7 +28,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_NO_GUESS = --no-guess --allow STA-1140 --allow STA-1122 --allow STA-9719
 
 .PHONY: floorplan place place-ci cts route layout final layout-picture layout-timing layout-constraints \
-	check-floorplan FORCE
+	check-floorplan routed-picture FORCE
 
 # Derive the floorplan from the netlist
 $(LAYOUT_BUILD)/floorplan/floorplan.tcl: $(LAYOUT_NETLIST) flow/floorplan.py
@@ -123,5 +123,11 @@ layout-picture: $(LAYOUT_RESULTS)/3_5_place_dp.def
 	QT_QPA_PLATFORM=offscreen RID_PICTURE_DEF=$< RID_PICTURE_PNG=$(LAYOUT_BUILD)/placed_full.png \
 		openroad -no_init -threads $(LAYOUT_THREADS) -gui flow/picture.tcl
 	convert $(LAYOUT_BUILD)/placed_full.png -colors 32 PNG8:$(LAYOUT_BUILD)/placed.png
+
+# Draw the routed layout with the two supply meshes
+routed-picture: $(LAYOUT_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen RID_PICTURE_DEF=$< RID_PICTURE_LAYERS="M8 M9" RID_PICTURE_PNG=$(LAYOUT_BUILD)/layout_full.png \
+		openroad -no_init -threads $(LAYOUT_THREADS) -gui flow/picture.tcl
+	convert $(LAYOUT_BUILD)/layout_full.png -colors 32 PNG8:$(LAYOUT_BUILD)/layout.png
 
 FORCE:

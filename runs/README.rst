@@ -118,9 +118,36 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 0
      - 7,875
+   * - `09 <09-hold-at-global-route.rst>`_
+     - 8 columns, scan
+     - GDS, sign-off slack, clocks and electrical
+     - +60.7
+     - 0
+     - -5.4
+     - not read
+     - 0
+     - 7,935
+   * - `09 <09-hold-at-global-route.rst>`_
+     - 8 columns, scan
+     - GDS, whole sign-off, drop on VSS failed
+     - +60.3
+     - 0
+     - +8.1
+     - 1
+     - 0
+     - 7,936
+   * - `10 <10-lowest-switched-rail.rst>`_
+     - 8 columns, scan
+     - GDS, whole sign-off passed
+     - +41.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 7,967
 
-The picture shows run 05 after detailed placement. The always-on cells are green, the correlator
-bank yellow, the QF engine cyan, the detector magenta, the ingest red and the Gold generators dark
-green.
+The picture shows run 10 after routing. The always-on cells are green, the correlator bank yellow, the QF
+engine cyan, the detector magenta, the ingest red and the Gold generators dark green. The straps are the M8
+and M9 meshes of the two grids, the always-on one at half the pitch of the switched one.
 
-.. image:: placed.png
+.. image:: layout.png

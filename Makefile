@@ -66,9 +66,9 @@ $(BUILD)/bench/pass: $(STAMPS)/bench.sha
 
 bench: $(BUILD)/bench/pass
 
-# Continuous integration: the bench and its mutants, the flow through placement, its equivalence and its
-# constraints
-CI_CHECKS ?= lock,design,bench,mutants
+# Continuous integration: the bench, its coverage and its mutants, the flow through placement, its equivalence
+# and its constraints
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci

@@ -8,8 +8,8 @@ lags, forms a GLRT statistic for each of the 2,048 hypotheses and runs a CUSUM
 on each statistic from window to window. A hypothesis whose CUSUM reaches its
 threshold is reported.
 
-The block is one flat ASAP7 layout of about 48,000 standard cells (run 08)
-and eight SRAM macros, with ``clk_core`` at 850 MHz and an AHB-Lite register
+The block is one flat ASAP7 layout of 49,538 standard cells (run 10) and
+eight SRAM macros, with ``clk_core`` at 850 MHz and an AHB-Lite register
 port on ``hclk`` at 400 MHz. Its compute and all eight SRAMs are in a switched
 supply domain (VDD_RIM), and its registers, configuration, report port and
 power sequencer are in an always-on domain (VDD_AO). The top module and the
@@ -523,26 +523,23 @@ counts leave out the 5,800 tap and end cells (169 um2).
      - 43,238
      - 6,499 um2
      - run 05
-   * - synthesis, 8 columns, latest layout
-     - 43,333
-     - 6,498 um2
-     - run 08
-   * - after detailed placement
-     - 45,577
-     - 7,445 um2
-     - run 08
-   * - after routing
-     - 48,432
-     - 7,706 um2
-     - run 08
    * - synthesis of the frozen RTL
      - 43,570
      - 6,512 um2
-     - not yet placed
+     - run 10
+   * - after detailed placement
+     - 46,084
+     - 7,466 um2
+     - run 10
+   * - after routing
+     - 49,538
+     - 7,798 um2
+     - run 10
 
-The routed cells of run 08 include 2,178 hold buffers and 295 clock buffers.
-Of the frozen netlist's cells, the correlator bank holds 18,999, the
-engine 11,101 and the always-on domain 9,305 with 2,751 flops.
+The routed cells of run 10 include 2,799 hold buffers and 361 clock buffers
+(335 on ``clk_core`` and 26 on ``hclk``). Of the frozen netlist's cells, the
+correlator bank holds 18,999, the engine 11,101 and the always-on domain 9,305
+with 2,751 flops.
 
 Regions
 ~~~~~~~
@@ -673,31 +670,43 @@ M5 straps, so the macros are joined to the grid by vias alone. The two VSS
 grids are joined on M9 across the gap between the regions, over the width
 that each pair of facing straps shares, so VSS is one net on the die.
 
+The switched grid is drawn over the region's fence, and the fence begins one
+row (0.27 um) below the lowest switched row, in the gap between the regions
+where no row stands. Rows and placement are the same as with a fence on the
+rows. A grid that ends exactly on its lowest rail drops every via stack from
+that rail to M5, because its M5 straps then end too short to enclose a via.
+In run 09 this left the lowest switched VSS rail fed from its ends alone, and
+it read 2.92% drop.
+
 The always-on mesh has twice the straps of the switched one, because no bump
 site falls over the east strip. Its current comes from the south strip's
 bumps over about 130 um of M9. With the switched region's mesh on both grids,
 the first whole sign-off (run 07) measured 3.37% drop on VDD_AO, above the
 2.4% limit, at the north end of the east strip, where the report port's
-registers and their clock leaves stand. The denser mesh took it to 2.20% in run 08. Sign-off measures
-each rail at the peak interval's power, and that power counts the SRAMs at
-their estimated figures, so the VDD_RIM and VSS drops are estimates.
+registers and their clock leaves stand. The denser mesh took it to 2.20% in
+run 08.
+
+Sign-off measures each rail at the power of the peak interval, which is
+51.57 mW in run 10. The eight SRAMs take 26.2 mW of it, counted from their
+abstract Liberty views and the specification's estimates, so the total and
+the drops on VDD_RIM and VSS are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 16 24 60
 
-   * - Static drop
-     - Run 07
-     - Run 08
+   * - Rail
+     - Static drop, run 10
+     - Worst point
    * - VDD_AO
-     - 3.37%
-     - 2.20%
+     - 2.18% (15.3 mV)
+     - a report FIFO register in the east strip, at (203.2, 111.0) um
    * - VDD_RIM
-     - 1.83%
-     - 1.77%
+     - 1.74% (12.2 mV)
+     - a clock leaf buffer of the south-west quadrant, at (26.3, 44.0) um
    * - VSS
-     - 2.17%
-     - 1.46%
+     - 1.39% (9.7 mV)
+     - CUSUM SRAM 2 (``u_rim/u_det/u_ram2``), at (188.1, 39.2) um
 
 Power bumps lie on a 50 um grid whose first row falls in the south strip, and
 the columns of sites are centred on the die. VSS takes alternate sites. The
@@ -744,7 +753,7 @@ arrival, as the port budgets assume. The hook works in this order:
 #. The switched domain's own clock gate ``u_rim.u_cg`` is placed at the
    centre of its 7,272 sinks. That point falls inside sample SRAM 1, as the
    planned centre of the switched region did, so the gate stands at the
-   nearest point outside the SRAM's halo, about (82.1, 81.8) um (run 06).
+   nearest point outside the SRAM's halo, about (82.1, 81.5) um in run 10.
 #. The switched sinks are split into quadrants around the gate, with a tap
    at the centre of each. The kit's clock gate has the smallest drive, so it
    drives one buffer beside it, and that buffer drives the four taps.
@@ -752,7 +761,7 @@ arrival, as the port budgets assume. The hook works in this order:
    the east strip, with a tap at the centre of each, and one buffer in the
    south strip drives the three taps.
 #. A trunk of two ``BUFx16f`` buffers runs from the edge of the switched
-   region above the clock pin to the gate, 138 um in run 08. The trunk cells
+   region above the clock pin to the gate, 137 um in run 10. The trunk cells
    stand in the switched region and are powered from VDD_RIM. Each drives up
    to 80 um of M6 and M7, because the trunk's wires are short for their load.
    With a buffer every 45 um the switched sinks came out at 418 ps (run 06).
@@ -764,8 +773,9 @@ arrival, as the port budgets assume. The hook works in this order:
 #. The tree builder builds below the seven taps, with a skew bound of 30 ps,
    and builds the tree of ``hclk``.
 #. The earlier branch takes as many extra buffers as whole stages fit into the
-   difference of the two mean arrivals. In run 08 the always-on branch took
-   four, which left the means 6.1 ps apart in the placement estimate.
+   difference of the two mean arrivals. In run 10 the always-on branch took
+   four, which left the means 1.2 ps apart in the placement estimate
+   (297.0 ps switched, 298.2 ps always-on).
 
 Every net that the hook makes is routed at double width and spacing. The
 clock cells are SLVT (``BUFx4`` to ``BUFx16f``), which takes about 30 ps off
@@ -777,34 +787,45 @@ typical view only, so the figures at their clock pins are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 30 35 35
 
-   * - Run
-     - Insertion, SS
-     - Skew, SS
-     - Insertion, FF
-     - Skew, FF
-   * - run 06
-     - 270.7 ps
-     - 37.8 ps
-     - 184.7 ps
-     - 30.5 ps
-   * - run 07
-     - 271.5 ps
-     - 37.7 ps
-     - not read
-     - not read
-   * - run 08
-     - 288.7 ps
-     - 54.7 ps
-     - 195.1 ps
-     - 41.1 ps
+   * - Corner
+     - Insertion, run 10
+     - Skew, run 10
+   * - SS
+     - 277.2 ps
+     - 43.8 ps
+   * - FF
+     - 190.9 ps
+     - 36.6 ps
 
-The skew grew in run 08 because the quadrant that holds the QF lanes now
-arrives latest. Run 08 leaves 61 ps of the insertion limit and 25 ps of the
-skew limit.
+The latest sinks are the report FIFO's registers in the east strip, and the
+earliest are the Gold generators and the correlator bank. At SS the
+tree leaves 72.8 ps of the insertion limit and 36.2 ps of the skew limit.
 
 ``hclk`` drives the always-on domain only and is built as an ordinary tree.
+
+Hold repair
+-----------
+
+Hold is repaired twice, at both corners. The first repair follows the clock
+tree (``flow/clock_repair.tcl``) and works on the placement estimate. It keeps
+10 ps of hold in hand, and 15 ps more at the 1,291 registers behind the input
+ports and at the eight SRAM clock pins, because routing takes most from the
+estimate at these endpoints. The extra margin is taken off again before the
+stage writes its constraints. A margin of 25 ps at every endpoint cost about
+9,500 hold buffers (run 07).
+
+The second repair follows global routing (``flow/route_repair.tcl``) and
+works on the routed layers. The placement estimate times every signal wire at
+32 ohm per um, while the router takes the long nets from the input ports and
+to the SRAMs onto M4 to M7 at 12 to 20 ohm per um. Those nets came out up to
+30 ps faster than estimated, so after the first repair alone the worst hold
+in sign-off was -5.4 ps at FF (run 09). The second repair uses the same
+margins, takes its buffers into their power domains, legalizes them and
+routes what moved. In run 09 it added 492 buffers and took the worst hold at
+FF to +8.1 ps. The flow's own repair at this stage is not used, because it
+leaves new cells outside their power domains.
 
 Budgets
 -------
@@ -865,7 +886,7 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
      - Target
      - Measured by
    * - placed standard cells
-     - about 50,000 (48,432 after routing in run 08)
+     - about 50,000 (49,538 after routing in run 10)
      - cell count at placement
    * - window
      - ceil(256/L) passes of 256 + L - 1 cycles
@@ -925,8 +946,8 @@ at 54% utilization, with the growth terms of the floorplan script.
 The die is 1.4 times as wide as it is tall, with a margin of 1.08 um (20
 sites, 4 rows) on every side, and the core is rounded up to the row and site
 grid. That gives a core of 206.5 x 146.9 um (30,330 um2) in a die of
-208.7 x 149.0 um. This is the outline of run 08, whose netlist of 43,333 cells
-gave the same die and which reached 53.7% utilization after routing. The SRAM
+208.7 x 149.0 um (208.656 x 149.04 um). Run 10 was built on this outline from
+the frozen netlist and reached 54.05% utilization after routing. The SRAM
 area comes from the PDK's abstract macros and is an estimate.
 
 Verification

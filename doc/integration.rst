@@ -241,6 +241,152 @@ a comment.
 Sign-off status
 ---------------
 
-No complete sign-off run of the block has been made yet. This section will
-list the result of the first full run at each mode and rail, and every open
-item with its best figure and cause. Until then the block is not signed off.
+The block passes sign-off. The whole sign-off run on the routed layout of
+run 10 (Layout runs of rid) ended with ``SIGNOFF PASS rid: 28 passed``. It ran
+with ``--record`` on the sources of commit dc1ff62. The checks of frozen
+designs, antennas, rebuilt views, hierarchy levels, listed faults and the
+record comparison do not apply to this block, and the kit has no antenna
+rules. The run was started by hand on the layout that ``make`` had built, and
+a ``make signoff`` from a clean checkout has not been run on these sources.
+
+Every mode passes setup and hold at every corner, on the extracted parasitics
+with 5% OCV. The table gives the worst slack of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +41.8 ps
+     - +25.9 ps
+   * - ``func``
+     - TT
+     - +263.2 ps
+     - +15.0 ps
+   * - ``func``
+     - FF
+     - +362.6 ps
+     - +8.6 ps
+   * - ``rim_off``
+     - SS
+     - +41.8 ps
+     - +25.9 ps
+   * - ``rim_off``
+     - TT
+     - +263.2 ps
+     - +15.0 ps
+   * - ``rim_off``
+     - FF
+     - +362.6 ps
+     - +8.6 ps
+   * - ``shift``
+     - SS
+     - +873.3 ps
+     - +25.9 ps
+   * - ``shift``
+     - TT
+     - +972.0 ps
+     - +15.0 ps
+   * - ``shift``
+     - FF
+     - +1,024.3 ps
+     - +8.6 ps
+
+The worst setup path runs from an operand register of QF lane 1 into its
+partial product. The worst hold at FF is a scan path between two shadow
+registers of the always-on domain. Clock trees, port skew, slew and
+capacitance pass in every mode.
+
+The static drop of each rail is measured at the power of the peak interval,
+51.57 mW, against the limit given above. That power counts the SRAMs from
+their abstract Liberty views and the specification's estimates, so the total
+and the drops on VDD_RIM and VSS are estimates. The activity comes from a
+simulation without cell delays, which leaves glitch power out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rail
+     - Static drop
+     - At
+   * - VDD_AO
+     - 2.18% (15.3 mV)
+     - a report FIFO register in the east strip
+   * - VDD_RIM
+     - 1.74% (12.2 mV)
+     - a clock buffer of the south-west quadrant
+   * - VSS
+     - 1.39% (9.7 mV)
+     - CUSUM SRAM 2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Sign-off figure
+     - Result
+   * - die
+     - 208.656 x 149.04 um
+   * - utilization
+     - 54.05%
+   * - standard cells
+     - 43,570 synthesized, 49,538 placed
+   * - router violations
+     - 0
+   * - DRC
+     - 0 markers outside the rules that stock blocks also break
+   * - window of the sustained run
+     - 65,536 cycles at 8 columns, 256 cycles a pass
+   * - testbench coverage
+     - 100% of lines and branches
+   * - mutants caught
+     - 86.7% (26 of 30), and 95% in the control logic
+
+The project's own checks (``make checks``) pass on the same netlist and
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - scan shift
+     - all 8 chains shift intact, and ``pwr_req`` is never low
+   * - power sequencing
+     - 25,430 checks, 0 unknown
+   * - clock report, SS
+     - 277.2 ps insertion delay, 43.8 ps skew
+   * - clock report, FF
+     - 190.9 ps insertion delay, 36.6 ps skew
+   * - SLVT share
+     - 6.7% of cells
+   * - hand-off views (``make handoff``)
+     - 15 views written, and they agree
+
+Sign-off does not cover these points:
+
+* The SRAMs are abstract macros with typical-only views and no layout. Every
+  figure through them is an estimate, among them the timing of their paths,
+  their power and the drops on VDD_RIM and VSS. DRC and LVS take them as
+  their LEF pins.
+* The UPF and the behaviour with a domain off are judged only by the
+  project's own power-sequencing run. The direct path from ``pwr_ack`` to the
+  clamps is listed in the crossing check with its reason and is not verified
+  there.
+* The locked limits give a planned size of 100,000 cells, twice the 50,000
+  cells that the requirements name. This stands as an open item of the
+  project's own in ``signoff/pending``.
+* The kit has no LVS deck, so LVS traces the metal and vias to the cells'
+  pins and extracts no devices. The DRC deck runs on 63 of the die's 315
+  windows.
+* The proof of the final netlist against the RTL rests on random simulation
+  for 522 of its 31,003 compare points, which lie in the QF lanes' partial
+  products. It holds ``scan_en`` at 0 and leaves ``scan_out`` out, which the
+  scan shift run covers.

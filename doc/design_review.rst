@@ -4,7 +4,7 @@ Design review of rid
 The plan was reviewed twice against the requirements, by reviewers who had
 only the requirements and the plan. Each fault below was shown with a worked
 case, and the plan was corrected as the table says. Rows R1 to R10 come from
-the first review and S1 to S5 from the second. Rows L1 to L3 were found later,
+the first review and S1 to S5 from the second. Rows L1 to L4 were found later,
 on the built design, by sign-off and by runs from a random start state. High
 marks a fault that gives wrong results, a hang or a missed limit in normal
 use, medium one that shows only in a particular case or corner, and low one
@@ -205,6 +205,15 @@ that no result of the block can show.
        ``smp_ready`` rises.
      - testbench run ``test=resets`` with ``+verilator+rand+reset+2`` and
        ``+verilator+seed+7``, which passes
+   * - L4
+     - The switched region's box ended exactly on its lowest VSS rail, so the
+       grid generator dropped all 29 via stacks from that rail to M5. The
+       rail was fed from its ends alone, and the whole sign-off of run 09
+       measured 2.92% drop on VSS against 2.4%.
+     - high
+     - The fence, and with it the switched grid, begins one row below the
+       switched rows, in the gap where no row stands. Run 10 measured 1.39%.
+     - sign-off's ir check for each rail (``drop/VSS``)
 
 The skew between the clamp outputs in S5 and between the reset flops in S2 is
 not visible in a zero-delay simulation. The tests show that the discard and the

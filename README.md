@@ -53,8 +53,7 @@ in a fresh clone in about 8 minutes.
 The RTL is frozen at commit 1d5a565, with 8 columns (the first synthesis gave
 60,853 cells at 16 columns and 44,303 at 8, so 8 comes nearest the planned
 50,000 placed cells). The outline that 54% utilization gives the frozen
-netlist is 208.656 x 149.04 um. The derivation is in
-[doc/plan.rst](doc/plan.rst) (RTL freeze).
+netlist is 208.656 x 149.04 um, as the section RTL freeze of the plan of rid derives it.
 
 These points are open or rest on estimates:
 
@@ -65,14 +64,17 @@ These points are open or rest on estimates:
   size of 100,000 cells is twice the requirements' 50,000.
 - The switched domain's RTL assertions in `rid_ingest` can fire from a random
   start state in the few cycles before the core reset has acted. The
-  testbench's own random-start run passes; the finding is row L3 of
-  [doc/design_review.rst](doc/design_review.rst).
+  testbench's own random-start run passes. The design review of rid lists it as
+  row L3.
 - `make signoff` has not yet been run from a clean checkout in one go. The
   signed-off layout was built by `make` and signed off by hand on the same
   files.
 - The sign-off command does not judge the UPF, which supply a cell is on, or
   behaviour with a domain off. The floorplan check (`make check-floorplan`)
   and the power-sequencing run cover these.
+- Sign-off counts the SRAMs' power from their abstract Liberty views and adds
+  the specification's estimates of 1.0 and 0.7 mW each on top (26.2 mW for the
+  eight), so the drop figures are on the safe side.
 
 ## Build and test
 
@@ -86,7 +88,7 @@ the first run if you want results to survive a new clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, sign-off's lock, design, bench and mutants checks, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist, and the early sign-off of the placed design |
+| `make ci` | the test command: model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist, and the early sign-off of the placed design |
 | `make` | every result from the committed files: model, cases, bench, synthesis, equivalence and the layout to GDS |
 | `make signoff` | `make`, then the whole sign-off, the project's own checks (`make checks`) and the hand-off views (`make handoff`) |
 | `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, and the SLVT share |

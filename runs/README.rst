@@ -145,6 +145,15 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 0
      - 7,967
+   * - `11 <11-clean-signoff.rst>`_
+     - 8 columns, scan
+     - clean checkout, make signoff passed
+     - +41.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 7,967
 
 The picture shows run 10 after routing. The always-on cells are green, the correlator bank yellow, the QF
 engine cyan, the detector magenta, the ingest red and the Gold generators dark green. The straps are the M8

@@ -47,8 +47,10 @@ Every target is the specification's.
 
 The block is signed off: the whole `signoff run signoff/rid.toml` passes
 every check in the modes `func`, `rim_off` and `shift` at the SS, TT and FF
-corners, and the project's own checks pass. The CI command (`make ci`) passes
-in a fresh clone in about 8 minutes.
+corners, and the project's own checks pass. `make signoff` from a clean
+checkout of commit 109c6dc rebuilt everything and gave the same verdict and
+figures (run 11, about 22 minutes). The CI command (`make ci`) passes in a
+fresh clone in about 8 minutes.
 
 The RTL is frozen at commit 1d5a565, with 8 columns (the first synthesis gave
 60,853 cells at 16 columns and 44,303 at 8, so 8 comes nearest the planned
@@ -66,9 +68,10 @@ These points are open or rest on estimates:
   start state in the few cycles before the core reset has acted. The
   testbench's own random-start run passes. The design review of rid lists it as
   row L3.
-- `make signoff` has not yet been run from a clean checkout in one go. The
-  signed-off layout was built by `make` and signed off by hand on the same
-  files.
+- Five mutants survive above the bar (the snapshot's reset value, a clamp
+  enable stuck open, the clock gate's test enable, a column's move bit and a
+  state bit of the CLEAR handshake). Each changes nothing that a functional
+  run can see; they are listed, not answered by a test.
 - The sign-off command does not judge the UPF, which supply a cell is on, or
   behaviour with a domain off. The floorplan check (`make check-floorplan`)
   and the power-sequencing run cover these.

@@ -243,11 +243,12 @@ Sign-off status
 
 The block passes sign-off. The whole sign-off run on the routed layout of
 run 10 (Layout runs of rid) ended with ``SIGNOFF PASS rid: 28 passed``. It ran
-with ``--record`` on the sources of commit dc1ff62. The checks of frozen
-designs, antennas, rebuilt views, hierarchy levels, listed faults and the
-record comparison do not apply to this block, and the kit has no antenna
-rules. The run was started by hand on the layout that ``make`` had built, and
-a ``make signoff`` from a clean checkout has not been run on these sources.
+with ``--record`` on the sources of commit dc1ff62. A ``make signoff`` from a
+clean checkout of commit 109c6dc then rebuilt every result and ended with
+``SIGNOFF PASS rid: 29 passed``, the lock and the record comparison included,
+with the same figures (run 11). The checks of frozen designs, antennas,
+rebuilt views, hierarchy levels and listed faults do not apply to this block,
+and the kit has no antenna rules.
 
 Every mode passes setup and hold at every corner, on the extracted parasitics
 with 5% OCV. The table gives the worst slack of each.

@@ -70,8 +70,8 @@ These points are open or rest on estimates:
   row L3.
 - Five mutants survive above the bar (the snapshot's reset value, a clamp
   enable stuck open, the clock gate's test enable, a column's move bit and a
-  state bit of the CLEAR handshake). Each changes nothing that a functional
-  run can see; they are listed, not answered by a test.
+  state bit of the CLEAR handshake). No short functional run reaches what
+  they change, and they are listed, not answered by a test yet.
 - The sign-off command does not judge the UPF, which supply a cell is on, or
   behaviour with a domain off. The floorplan check (`make check-floorplan`)
   and the power-sequencing run cover these.

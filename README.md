@@ -50,7 +50,7 @@ every check in the modes `func`, `rim_off` and `shift` at the SS, TT and FF
 corners, and the project's own checks pass. `make signoff` from a clean
 checkout of commit 109c6dc rebuilt everything and gave the same verdict and
 figures (run 11, about 22 minutes). The CI command (`make ci`) passes in a
-fresh clone in about 8 minutes.
+fresh clone in about 5 minutes.
 
 The RTL is frozen at commit 1d5a565, with 8 columns (the first synthesis gave
 60,853 cells at 16 columns and 44,303 at 8, so 8 comes nearest the planned

@@ -38,7 +38,7 @@ Every target is the specification's.
 | Static IR drop, each rail | 3% at 1.25 times peak power, so 2.4% at peak | VDD_AO 2.18%, VDD_RIM 1.74%, VSS 1.39% at 51.6 mW (estimate: SRAMs at 1.0 and 0.7 mW) | sign-off ir |
 | Throughput | at most 264 cycles a pass | 256 cycles a pass, 65,536 cycles a window at 8 columns | sign-off goals, `test=sustained` |
 | Size | about 50,000 placed cells | 49,538 placed, 43,570 synthesized | sign-off placement and size |
-| DRC, LVS, antennas | clean | clean, 0 router violations | sign-off drc, lvs, routing |
+| DRC and LVS | clean | clean, 0 router violations (the kit has no antenna rules) | sign-off drc, lvs, routing |
 | Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 86.7% and 95% | sign-off coverage, mutants |
 | Scan shift | every chain, in one domain and clock | 8 chains intact, `pwr_req` high throughout | `make scan-shift` |
 | Power sequencing | no always-on output or AHB-Lite read unknown | 0 unknown in 25,430 checks | `make power-seq` |

@@ -65,3 +65,9 @@ output_ns = [0.0, 1.0]
 figure = "pass_cycles"
 value = "bench_window_cycles * bench_columns / 2048.0"
 max = 264
+
+# Outline at RTL freeze: 208.656 x 149.04 um, 1.4:1, from 54% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 31000
+max = 31100

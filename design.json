@@ -71,6 +71,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=power",
       "+test=handshakes",
+      "+test=handshakes +verilator+rand+reset+2 +verilator+seed+1",
       "+test=sustained"
     ]
   },

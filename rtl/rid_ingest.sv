@@ -109,8 +109,19 @@ module rid_ingest (
   assign window_ready = queued != 2'b00;
   assign window_buffer = queued[1];
 
+  // Arm the checks at the first reset
+  // From a random start the capture state means nothing until the unit has been reset once, so the checks below
+  // wait for that. Only assertions read the flag, and synthesis removes it.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked && !reset) begin
       assert (queued != 2'b11);
     end
   end
@@ -129,7 +140,7 @@ module rid_ingest (
   assign read_ram = {read_buffer, read_index[8]};
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checked && !reset) begin
       assert (!(write && read_valid && (write_ram == read_ram)));
     end
   end

@@ -32,6 +32,9 @@ module rid_pwr_seq (
   logic        request;
   logic        request_next;
   logic        rail_lost;
+  logic        iso_open_q;
+  logic        rim_rst_q;
+  logic        rim_clk_en_q;
 
   assign rail_lost = !ack_sync && ((state == STATE_RESET) || (state == STATE_RUN));
 
@@ -64,7 +67,7 @@ module rid_pwr_seq (
         end
       end
       default: begin
-        if (!ack_sync && !rim_clk_en) begin
+        if (!ack_sync && !rim_clk_en_q) begin
           state_next = STATE_OFF;
         end
       end
@@ -79,9 +82,9 @@ module rid_pwr_seq (
       state <= STATE_OFF;
       step <= 4'd0;
       request <= 1'b0;
-      iso_open <= 1'b0;
-      rim_rst <= 1'b1;
-      rim_clk_en <= 1'b0;
+      iso_open_q <= 1'b0;
+      rim_rst_q <= 1'b1;
+      rim_clk_en_q <= 1'b0;
     end else begin
       state <= state_next;
       if (state_next != state) begin
@@ -90,9 +93,9 @@ module rid_pwr_seq (
         step <= step + 4'd1;
       end
       request <= request_next;
-      iso_open <= (state_next == STATE_RUN) || ((state == STATE_RESET) && (state_next == STATE_RESET) && (step >= 4'd7));
-      rim_rst <= (state_next != STATE_RUN);
-      rim_clk_en <= (state_next == STATE_RESET) || (state_next == STATE_RUN) || ((state_next == STATE_WAIT_OFF) && rim_clk_en && !((state == STATE_WAIT_OFF) && (step == 4'd3)));
+      iso_open_q <= (state_next == STATE_RUN) || ((state == STATE_RESET) && (state_next == STATE_RESET) && (step >= 4'd7));
+      rim_rst_q <= (state_next != STATE_RUN);
+      rim_clk_en_q <= (state_next == STATE_RESET) || (state_next == STATE_RUN) || ((state_next == STATE_WAIT_OFF) && rim_clk_en_q && !((state == STATE_WAIT_OFF) && (step == 4'd3)));
     end
   end
 
@@ -118,6 +121,13 @@ module rid_pwr_seq (
       pwr_error <= 1'b0;
     end
   end
+
+  // Pass a core reset to the switched domain in its first cycle
+  // The clamps close at once, and the domain is clocked while the core reset lasts, so that its own reset
+  // registers take the reset instead of holding whatever state they had when the clock stopped.
+  assign iso_open = iso_open_q && !rst;
+  assign rim_rst = rim_rst_q || rst;
+  assign rim_clk_en = rim_clk_en_q || rst;
 
   // Scan shift holds the request high so that shifting these flops cannot
   // drop the rail.

@@ -559,10 +559,37 @@ Resets
 ------
 
 Both resets are active low. Either can be asserted alone while the other
-domain keeps running. The core side's registers take their reset values at the
-fourth ``clk_core`` edge after ``rst_core_n`` falls, and leave reset at the
-fourth edge after it rises, so the ports work as usual in the cycles between.
-The hclk side sees the core reset 2 to 3 ``hclk`` edges later.
+domain keeps running. Count the ``clk_core`` rising edges at which
+``rst_core_n`` is low, the first being the first edge after the fall (a fall
+inside the synchronizer's setup window can add one edge). The synchronized
+core reset rises after the third such edge. From that cycle on, the clamps are
+closed and the switched domain's reset is asserted, with its clock running for
+as long as the core reset lasts. The core side's registers take their reset
+values at the fourth edge, and leave reset at the fourth edge after
+``rst_core_n`` rises. The hclk side sees the core reset 2 to 3 ``hclk`` edges
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Port
+     - In a core reset
+   * - ``smp_ready``
+     - low from just after the third edge, so no sample is taken at the fourth
+       edge or later. It stays low after the reset until the switched domain
+       runs again.
+   * - ``rpt_valid``
+     - low from just after the fourth edge, until a report is queued after
+       the reset
+   * - ``pwr_req``
+     - low from just after the fourth edge while ``test_mode`` is 0, then for
+       the holdoff below
+   * - AHB-Lite
+     - keeps working, with STATUS.CORE_RESET at 1
+
+These cycles hold from any start state, so they also hold for the first core
+reset after power-on.
 
 .. list-table::
    :header-rows: 1

@@ -399,7 +399,11 @@ always-on ``clk_core`` flop and is timed as a ``clk_core`` path. ``hresetn`` is
 released synchronously by the bus system, so the ``hclk`` flops use it directly
 and the slave can take a transfer in the first cycle after reset. The switched
 domain has no reset port. The sequencer holds it in a synchronous reset
-(``rim_rst``) with its clock running. The minimum reset lengths and what each
+(``rim_rst``) with its clock running. A core reset reaches the switched domain
+in its first cycle: ``rim_rst`` and the switched clock enable are each ORed
+with the synchronized core reset, so that the domain's own reset registers take
+the reset rather than keep the state they had when the clock stopped, and the
+clamps close in the same cycle. The minimum reset lengths and what each
 reset does alone are given in the interface document (Resets).
 
 .. list-table::
@@ -436,8 +440,9 @@ one gate::
 
     clamp_open = test_mode | (iso_open & pwr_ack)
 
-``iso_open`` is a sequencer flop, and ``pwr_ack`` is the raw port, so a rail
-that the board drops without warning is isolated at once. Data and valid
+``iso_open`` is a sequencer flop gated by the synchronized core reset, and
+``pwr_ack`` is the raw port, so a rail that the board drops without warning is
+isolated at once. Data and valid
 outputs clamp to 0, so no port reports or accepts a transfer while the domain
 is off. The inputs of ``u_rim`` need no isolation, because the always-on side
 drives them.
@@ -506,6 +511,12 @@ correlator bank held 36,198 of them, about 2,260 for each column. At 8 columns
 the count fell to 43,238, which is nearer the planned 50,000, so ``COLUMNS``
 is 8. Each figure below comes from the run named in its row. The placed
 counts leave out the 5,800 tap and end cells (169 um2).
+
+The plan is about 50,000 placed cells. The frozen netlist has 43,570 cells
+after synthesis and 49,538 after routing (run 10). The size check of sign-off
+allows at most 1.5 times the planned size of the specification's limits, which
+is 100,000 cells. That figure is set at twice the estimate on purpose, because
+synthesis settings alone move the count by about half.
 
 .. list-table::
    :header-rows: 1
@@ -946,8 +957,10 @@ at 54% utilization, with the growth terms of the floorplan script.
 The die is 1.4 times as wide as it is tall, with a margin of 1.08 um (20
 sites, 4 rows) on every side, and the core is rounded up to the row and site
 grid. That gives a core of 206.5 x 146.9 um (30,330 um2) in a die of
-208.7 x 149.0 um (208.656 x 149.04 um). Run 10 was built on this outline from
-the frozen netlist and reached 54.05% utilization after routing. The SRAM
+208.7 x 149.0 um (208.656 x 149.04 um, 31,098.1 um2). Run 10 was built on this
+outline from the frozen netlist and reached 54.05% utilization after routing.
+The outline is now a goal of the specification's limits: the die area must lie
+between 31,000 and 31,100 um2, which sign-off judges on every run. The SRAM
 area comes from the PDK's abstract macros and is an estimate.
 
 Verification

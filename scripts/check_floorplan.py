@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -14,6 +15,7 @@ from floorplan import ASPECT, HALO, UTILIZATION  # noqa: E402
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.01
 NORTH_EDGE_TOLERANCE = 5.0
+LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "rid.limits.toml"
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 SAMPLE_SRAM = "fakeram_256x128"
@@ -230,6 +232,14 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
     check.item("aspect", width > height and abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                f"die {width:.3f} x {height:.3f} um, {width / height:.3f}:1 (target {ASPECT}:1)")
+
+    # Cite the outline goal, which sign-off judges
+    goals = [g for g in tomllib.loads(LIMITS.read_text()).get("goal", []) if g.get("figure") == "die_area_um2"]
+    if len(goals) != 1:
+        check.item("outline goal", False, f"{LIMITS.name} holds {len(goals)} goals on die_area_um2")
+    else:
+        print(f"  note  die area {width * height:.1f} um2, against the specification's goal on die_area_um2 of "
+              f"{goals[0]['min']:,} to {goals[0]['max']:,} um2 at RTL freeze")
 
     # Utilization
     print("Utilization")

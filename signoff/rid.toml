@@ -153,3 +153,12 @@ reason = "the snapshot is held while its acknowledge is up, and the hclk side co
 scheme = "other"
 from = ["pwr_ack"]
 reason = "the raw pwr_ack closes the clamps through the clamp control at once; a report pushed while it falls is discarded after 3 cycles, and the sequencer then powers the domain down"
+
+# Faults of the own checks
+[[fault]]
+name = "scan_flop_cut_out"
+build = "python3 tests/faults/cut_scan_flop.py build/flow/results/asap7/rid/base/6_final.v --chain 7"
+command = "make scan-shift CHECKS_FLOW=build/flow"
+says = "scan: chain 7 cycle"
+needs = ["build/flow/results/asap7/rid/base/6_final.v"]
+

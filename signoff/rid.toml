@@ -162,3 +162,11 @@ command = "make scan-shift CHECKS_FLOW=build/flow"
 says = "scan: chain 7 cycle"
 needs = ["build/flow/results/asap7/rid/base/6_final.v"]
 
+[[fault]]
+name = "smp_ready_unclamped"
+build = "python3 tests/faults/drop_clamp.py build/flow/results/asap7/rid/base/6_final.v --clamp u_clamp_smp_ready"
+command = "make power-seq CHECKS_FLOW=build/flow"
+says = "smp_ready is unknown"
+needs = ["build/flow/results/asap7/rid/base/6_final.v"]
+release = true
+

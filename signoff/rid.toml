@@ -170,3 +170,10 @@ says = "smp_ready is unknown"
 needs = ["build/flow/results/asap7/rid/base/6_final.v"]
 release = true
 
+[[fault]]
+name = "clock_leaf_stretched"
+build = "python3 tests/faults/stretch_clock_leaf.py build/flow/results/asap7/rid/base/6_final.spef --factor 12"
+command = "make clock-report CHECKS_FLOW=build/flow"
+says = "CLOCK FAIL"
+needs = ["build/flow/results/asap7/rid/base/6_final.def", "build/flow/results/asap7/rid/base/6_final.spef"]
+

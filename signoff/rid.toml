@@ -177,3 +177,10 @@ command = "make clock-report CHECKS_FLOW=build/flow"
 says = "CLOCK FAIL"
 needs = ["build/flow/results/asap7/rid/base/6_final.def", "build/flow/results/asap7/rid/base/6_final.spef"]
 
+[[fault]]
+name = "lanes_on_slvt"
+build = "python3 tests/faults/swap_to_slvt.py build/flow/results/asap7/rid/base/6_final.v --unit u_rim/u_qf/"
+command = "make vt-share CHECKS_FLOW=build/flow"
+says = "VT FAIL"
+needs = ["build/flow/results/asap7/rid/base/6_final.v"]
+

@@ -184,3 +184,10 @@ command = "make vt-share CHECKS_FLOW=build/flow"
 says = "VT FAIL"
 needs = ["build/flow/results/asap7/rid/base/6_final.v"]
 
+[[fault]]
+name = "sample_sram_mirrored"
+build = "python3 tests/faults/mirror_sram.py build/flow/results/asap7/rid/base/3_5_place_dp.def --instance u_rim/u_ingest/u_ram1/u_macro"
+command = "make check-floorplan"
+says = "not two channels"
+needs = ["build/flow/results/asap7/rid/base/3_5_place_dp.def"]
+

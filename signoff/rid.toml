@@ -191,3 +191,9 @@ command = "make check-floorplan"
 says = "not two channels"
 needs = ["build/flow/results/asap7/rid/base/3_5_place_dp.def"]
 
+[[fault]]
+name = "rim_supply_pin_off_bump"
+build = "python3 tests/faults/shift_supply_pin.py build/handoff/rid.lef --pin VDD_RIM --dx -50"
+command = "tclsh flow/handoff/check_views.tcl build/floorplan/floorplan.tcl build/handoff/rid.lef build/handoff/rid.v build/handoff/rid_SS.lib build/handoff/rid_TT.lib build/handoff/rid_FF.lib"
+says = "which is under no VDD_RIM bump"
+needs = ["build/handoff/rid.v"]

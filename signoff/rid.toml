@@ -153,3 +153,47 @@ reason = "the snapshot is held while its acknowledge is up, and the hclk side co
 scheme = "other"
 from = ["pwr_ack"]
 reason = "the raw pwr_ack closes the clamps through the clamp control at once; a report pushed while it falls is discarded after 3 cycles, and the sequencer then powers the domain down"
+
+# Faults of the own checks
+[[fault]]
+name = "scan_flop_cut_out"
+build = "python3 tests/faults/cut_scan_flop.py build/flow/results/asap7/rid/base/6_final.v --chain 7"
+command = "make scan-shift CHECKS_FLOW=build/flow"
+says = "scan: chain 7 cycle"
+needs = ["build/flow/results/asap7/rid/base/6_final.v"]
+
+[[fault]]
+name = "smp_ready_unclamped"
+build = "python3 tests/faults/drop_clamp.py build/flow/results/asap7/rid/base/6_final.v --clamp u_clamp_smp_ready"
+command = "make power-seq CHECKS_FLOW=build/flow"
+says = "smp_ready is unknown"
+needs = ["build/flow/results/asap7/rid/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "clock_leaf_stretched"
+build = "python3 tests/faults/stretch_clock_leaf.py build/flow/results/asap7/rid/base/6_final.spef --factor 12"
+command = "make clock-report CHECKS_FLOW=build/flow"
+says = "CLOCK FAIL"
+needs = ["build/flow/results/asap7/rid/base/6_final.def", "build/flow/results/asap7/rid/base/6_final.spef"]
+
+[[fault]]
+name = "lanes_on_slvt"
+build = "python3 tests/faults/swap_to_slvt.py build/flow/results/asap7/rid/base/6_final.v --unit u_rim/u_qf/"
+command = "make vt-share CHECKS_FLOW=build/flow"
+says = "VT FAIL"
+needs = ["build/flow/results/asap7/rid/base/6_final.v"]
+
+[[fault]]
+name = "sample_sram_mirrored"
+build = "python3 tests/faults/mirror_sram.py build/flow/results/asap7/rid/base/3_5_place_dp.def --instance u_rim/u_ingest/u_ram1/u_macro"
+command = "make check-floorplan"
+says = "not two channels"
+needs = ["build/flow/results/asap7/rid/base/3_5_place_dp.def"]
+
+[[fault]]
+name = "rim_supply_pin_off_bump"
+build = "python3 tests/faults/shift_supply_pin.py build/handoff/rid.lef --pin VDD_RIM --dx -50"
+command = "tclsh flow/handoff/check_views.tcl build/floorplan/floorplan.tcl build/handoff/rid.lef build/handoff/rid.v build/handoff/rid_SS.lib build/handoff/rid_TT.lib build/handoff/rid_FF.lib"
+says = "which is under no VDD_RIM bump"
+needs = ["build/handoff/rid.v"]

@@ -86,10 +86,13 @@ cases-unchanged:
 	$(PYTHON) -m model.make_cases
 	git diff --exit-code --stat -- tests/cases
 
-# Every level, then sign-off, the own checks and the hand-off views, each run even when one before fails
-signoff: all
+# Every level and the hand-off views, then sign-off under the release bars, the own checks and the IR maps, each
+# run even when one before fails. The views come first because a fault of sign-off damages a copy of them.
+SIGNOFF_FLAGS ?= --release
+
+signoff: all handoff-views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -154,6 +154,15 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 0
      - 7,967
+   * - `12 <12-core-reset-into-rim.rst>`_
+     - 8 columns, scan
+     - GDS, whole sign-off passed
+     - +35.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 7,932
 
 The picture shows run 10 after routing. The always-on cells are green, the correlator bank yellow, the QF
 engine cyan, the detector magenta, the ingest red and the Gold generators dark green. The straps are the M8

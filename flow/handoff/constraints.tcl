@@ -22,10 +22,32 @@ read_sdc $::env(HANDOFF_SDC)
 set sdc $::env(HANDOFF_OUT)
 write_sdc $sdc
 
-# Add the header note
+# Drop the slow library from the port drivers
+# With every corner loaded, each set_driving_cell names the library read first (SS), and a session that times TT or
+# FF alone stops at that name (STA-0115). Without -library each corner takes its own BUFx4. Each SRAM derate also
+# comes once for each corner's copy of the SRAM's library, so repeated lines are dropped.
 set file [open $sdc r]
-set text [read $file]
+set lines [split [read $file] "\n"]
 close $file
+set freed 0
+set seen [dict create]
+set kept {}
+foreach line $lines {
+  if {[regsub {^(set_driving_cell) -library \S+ } $line {\1 } line]} {
+    incr freed
+  }
+  if {[string match "set_timing_derate *" $line]} {
+    if {[dict exists $seen $line]} {
+      continue
+    }
+    dict set seen $line 1
+  }
+  lappend kept $line
+}
+puts "handoff: $freed set_driving_cell lines no longer name a library"
+set text [join $kept "\n"]
+
+# Add the header note
 set first [string first "\n" $text]
 set note "# rid constraints of the $mode mode, written on the routed layout from constraints/$mode.sdc.
 # The reason for each exception and each case analysis is given in that file."

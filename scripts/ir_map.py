@@ -253,38 +253,40 @@ def fill_gaps(bins, passes=2):
     return bins
 
 
-def draw(net, bins, worst, supply, limit_pct, die, floorplan, out_path):
+def draw(net, bins, worst, supply, limit_pct, die, floorplan, out_path, pixels_per_um=PIXELS_PER_UM):
     x0, y0, x1, y1 = die
     rows, columns = len(bins), len(bins[0])
-    map_width = round((x1 - x0) * PIXELS_PER_UM)
-    map_height = round((y1 - y0) * PIXELS_PER_UM)
+    map_width = round((x1 - x0) * pixels_per_um)
+    map_height = round((y1 - y0) * pixels_per_um)
+    share = 100 * worst[0] / supply
+    title = [f"{net} STATIC DROP",
+             f"WORST {worst[0] * 1e3:.2f} MV ({share:.2f} %), LIMIT {limit_pct:g} % OF {supply:.2f} V"]
     title_height = 7 * TEXT_SCALE * 2 + 12
-    width = MARGIN * 3 + map_width + BAR_WIDTH + 6 * TEXT_SCALE * 9
+    width = max(MARGIN * 3 + map_width + BAR_WIDTH + 6 * TEXT_SCALE * 9,
+                MARGIN * 2 + max(len(line) for line in title) * 6 * TEXT_SCALE)
     height = MARGIN * 2 + title_height + map_height + 7 * TEXT_SCALE + 8
     canvas = Canvas(width, height)
     top = MARGIN + title_height
     scale = worst[0] if worst[0] > 0 else 1.0
 
     # Title
-    share = 100 * worst[0] / supply
-    canvas.text(MARGIN, MARGIN, f"{net} STATIC DROP")
-    canvas.text(MARGIN, MARGIN + 7 * TEXT_SCALE + 6,
-                f"WORST {worst[0] * 1e3:.2f} MV ({share:.2f} %), LIMIT {limit_pct:g} % OF {supply:.2f} V")
+    canvas.text(MARGIN, MARGIN, title[0])
+    canvas.text(MARGIN, MARGIN + 7 * TEXT_SCALE + 6, title[1])
 
     # Map
     for py in range(map_height):
-        y = y1 - (py + 0.5) / PIXELS_PER_UM
+        y = y1 - (py + 0.5) / pixels_per_um
         row = min(int((y - y0) / BIN_UM), rows - 1)
         line = canvas.rows[top + py]
         for px in range(map_width):
-            column = min(int((px + 0.5) / PIXELS_PER_UM / BIN_UM), columns - 1)
+            column = min(int((px + 0.5) / pixels_per_um / BIN_UM), columns - 1)
             value = bins[row][column]
             rgb = EMPTY if value is None else colour(value / scale)
             x = MARGIN + px
             line[3 * x:3 * x + 3] = bytes(rgb)
 
     def to_pixel(x, y):
-        return MARGIN + round((x - x0) * PIXELS_PER_UM), top + round((y1 - y) * PIXELS_PER_UM)
+        return MARGIN + round((x - x0) * pixels_per_um), top + round((y1 - y) * pixels_per_um)
 
     # Regions and this rail's bumps
     if floorplan:
@@ -333,6 +335,7 @@ def main():
     parser.add_argument("--limits", default="signoff/rid.limits.toml", help="specification's limits")
     parser.add_argument("--upf", default="upf/rid.upf", help="power intent, which gives each rail's voltage")
     parser.add_argument("--out", required=True, help="folder of the maps")
+    parser.add_argument("--pixels-per-um", type=float, default=PIXELS_PER_UM, help="scale of the map")
     parser.add_argument("nets", nargs="+")
     args = parser.parse_args()
 
@@ -361,7 +364,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     for net, (bins, worst) in rails.items():
         draw(net, fill_gaps(bins), worst, supply, limit_pct, die, floorplan,
-             os.path.join(args.out, f"rid_ir_{net}.png"))
+             os.path.join(args.out, f"rid_ir_{net}.png"), args.pixels_per_um)
     print(f"ir_map: {len(args.nets)} maps written")
 
 

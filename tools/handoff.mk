@@ -14,12 +14,13 @@ HANDOFF_SPEF := $(HANDOFF_RESULTS)/6_final.spef
 HANDOFF_FLOORPLAN := $(BUILD)/floorplan/floorplan.tcl
 
 # Liberty of each corner, for the threshold voltages that the layout flow uses
-# The SRAMs have one typical view, which serves every corner.
+# The SRAMs have one typical view, which serves every corner. The kit gives the FF file of the RVT simple cells
+# under two names (one a link to the other), so only the first name of each group is read, as the layout flow does.
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_VT := $(shell sed -n 's/^export ASAP7_USE_VT = //p' flow/config.mk)
 handoff_libs = $(foreach vt,$(HANDOFF_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
-	$(wildcard $(HANDOFF_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) \
+	$(firstword $(wildcard $(HANDOFF_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) \
 	$(HANDOFF_LIB_DIR)/fakeram_256x128.lib $(HANDOFF_LIB_DIR)/fakeram_256x64.lib
 HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
@@ -34,15 +35,16 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/rid.gds $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/rid.s
 HANDOFF_MAPS := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_DIR)/rid_ir_$(rail).png)
 
 # The IR maps come from the last whole sign-off run, which must have read this routed DEF
-HANDOFF_SIGNOFF := $(BUILD)/signoff/rid
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/rid
 HANDOFF_IR := $(HANDOFF_SIGNOFF)/ir
 
-.PHONY: handoff handoff-views handoff-ir handoff-check
+.PHONY: handoff handoff-views handoff-ir handoff-check handoff-power ir-pictures bump-table
 
-handoff: handoff-views handoff-ir handoff-check $(HANDOFF_DIR)/SHA256SUMS
+handoff: handoff-views handoff-ir handoff-check handoff-power $(HANDOFF_DIR)/SHA256SUMS
 handoff-views: $(HANDOFF_VIEWS)
 handoff-ir: $(HANDOFF_MAPS)
 handoff-check: $(STAMPS)/handoff-check.pass
+handoff-power: $(STAMPS)/handoff-power.pass
 
 # Hash the routed database once, so each view's stamp hashes only this small file
 HANDOFF_LAYOUT := $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_SPEF)
@@ -64,6 +66,24 @@ $(eval $(call content_stamp,handoff-upf,upf/rid.upf))
 $(HANDOFF_DIR)/rid.upf: $(STAMPS)/handoff-upf.sha
 	mkdir -p $(@D)
 	cp upf/rid.upf $@
+
+# Derive the domains and isolation that the layout reads
+HANDOFF_LAYOUT_UPF := $(BUILD)/upf/rid_layout.upf
+$(eval $(call content_stamp,handoff-layout-upf,upf/rid.upf scripts/upf_layout.py))
+
+$(HANDOFF_LAYOUT_UPF): $(STAMPS)/handoff-layout-upf.sha
+	mkdir -p $(@D)
+	$(PYTHON) scripts/upf_layout.py upf/rid.upf $@
+
+# Hold the routed layout to the power intent
+$(eval $(call content_stamp,handoff-power,$(STAMPS)/handoff-layout.sha $(STAMPS)/handoff-layout-upf.sha \
+	flow/handoff/power_intent.tcl,$(STAMPS)/handoff-layout.sha $(HANDOFF_LAYOUT_UPF)))
+
+$(STAMPS)/handoff-power.pass: $(STAMPS)/handoff-power.sha
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_UPF=upf/rid.upf HANDOFF_LAYOUT_UPF=$(HANDOFF_LAYOUT_UPF) \
+		$(HANDOFF_RUN) flow/handoff/power_intent.tcl 2>&1 | tee $(HANDOFF_LOGS)/power_intent.log
+	touch $@
 
 # Write the abstract and the netlists
 $(eval $(call content_stamp,handoff-abstract,$(STAMPS)/handoff-layout.sha flow/handoff/abstract.tcl, \
@@ -115,6 +135,22 @@ $(HANDOFF_MAPS) &: $(STAMPS)/handoff-ir.sha
 	rm -f $(HANDOFF_MAPS)
 	python3 scripts/ir_map.py --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF) --floorplan $(HANDOFF_FLOORPLAN) \
 		--upf upf/rid.upf --limits signoff/rid.limits.toml --out $(HANDOFF_DIR) $(HANDOFF_RAILS)
+
+# Draw small IR maps for the run records
+# Rerun after each whole sign-off run, or point HANDOFF_SIGNOFF at another run's folder.
+IR_PICTURES := $(foreach rail,$(HANDOFF_RAILS),runs/ir_$(rail).png)
+
+ir-pictures: $(STAMPS)/handoff-ir.sha
+	mkdir -p $(BUILD)/ir-pictures
+	python3 scripts/ir_map.py --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF) --floorplan $(HANDOFF_FLOORPLAN) \
+		--upf upf/rid.upf --limits signoff/rid.limits.toml --out $(BUILD)/ir-pictures --pixels-per-um 2 \
+		$(HANDOFF_RAILS)
+	$(foreach rail,$(HANDOFF_RAILS),cp $(BUILD)/ir-pictures/rid_ir_$(rail).png runs/ir_$(rail).png;)
+	@echo "ir-pictures: $(IR_PICTURES) from $(HANDOFF_SIGNOFF)"
+
+# Print the bump assignment for the integration notes
+bump-table: $(HANDOFF_FLOORPLAN)
+	$(PYTHON) scripts/bump_table.py $(HANDOFF_FLOORPLAN)
 
 # Hold the abstract, the netlist and the timing views to each other and to the bump sites
 HANDOFF_CHECKED := $(HANDOFF_DIR)/rid.lef $(HANDOFF_DIR)/rid.v $(HANDOFF_LIBERTY) $(HANDOFF_FLOORPLAN)

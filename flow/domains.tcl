@@ -72,7 +72,9 @@ proc rid_domain {inst group rim_box} {
 # Put new cells into the domain of their nets
 # A cell that repair, tie insertion or the clock tree adds belongs to no group. It joins the
 # switched group if its driver is switched, or if every load it reaches is switched. Cells outside
-# that rule stay always-on.
+# that rule stay always-on. Repair names a buffer after its load's module, so a buffer in front of a
+# clamp is called u_iso/... although a switched cell drives it: only the clamps themselves stay out
+# of the driver rule, and the load rule leaves out every always-on module.
 proc rid_join_domains {} {
   set block [ord::get_db_block]
   set group [rid_rim_group]
@@ -82,7 +84,7 @@ proc rid_join_domains {} {
     set name [$inst getName]
     if {[$inst getGroup] ne "NULL"} {
       dict set switched $name 1
-    } elseif {[rid_is_logic $inst] && ![regexp {^u_(ao|iso)/} $name] && ![[$inst getMaster] isBlock]} {
+    } elseif {[rid_is_logic $inst] && ![regexp {^u_iso/.*u_cell$} $name] && ![[$inst getMaster] isBlock]} {
       lappend loose $inst
     }
   }
@@ -121,7 +123,8 @@ proc rid_join_domains {} {
           incr loads [llength [$net getBTerms]]
         }
       }
-      if {$driven_by_rim || ($loads > 0 && $loads == $rim_loads)} {
+      set always_on [regexp {^u_(ao|iso)/} [$inst getName]]
+      if {$driven_by_rim || (!$always_on && $loads > 0 && $loads == $rim_loads)} {
         $group addInst $inst
         dict set switched [$inst getName] 1
         incr joined

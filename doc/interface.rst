@@ -442,8 +442,7 @@ its shadow in one cycle, sets CFG_VALID and acknowledges. STATUS.COMMIT_BUSY
 is 1 from the COMMIT write until the handshake has completed. While it is 1,
 a write to a staging register or to COMMIT gets an ERROR response and changes
 nothing. Poll COMMIT_BUSY before you write the next configuration. The copy
-does not wait for a window. In the testbench COMMIT_BUSY stays 1 for 13 to 21
-``hclk`` cycles, and longer while the core side is in reset.
+does not wait for a window.
 
 Reading a staging register returns what you wrote, not what the core uses.
 CFG_VALID tells you whether the core holds a committed copy.
@@ -639,7 +638,10 @@ CLEAR does not touch CUSUM states, windows in flight or the report FIFO.
 
 COMMIT_BUSY and CLEAR_BUSY fall only when a snapshot taken after the core has
 acted has reached the hclk side. A read after the busy bit has fallen therefore
-shows CFG_VALID set or the counters cleared.
+shows CFG_VALID set or the counters cleared. At the nominal clocks each busy
+bit stays 1 for 13 to 21 ``hclk`` cycles, and longer while the core side is in
+reset. A cycle counts when a read of STATUS whose address phase falls in it
+returns the bit at 1, starting with the data phase of the write.
 
 Requests that meet
 ------------------

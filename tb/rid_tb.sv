@@ -254,15 +254,26 @@ module rid_tb;
     ack_low_cycles = pwr_ack ? 0 : ack_low_cycles + 1;
   end
 
-  // Ports closed during a core reset
+  // Ports closed in a core reset
+  // Counting the clk_core edges with rst_core_n low, smp_ready is low from just after the third and stays low until
+  // the switched domain next powers up. rpt_valid and pwr_req are low from just after the fourth.
+  bit ready_barred = 1'b0;
+
   always @(negedge clk_core) begin
+    if (core_reset_edges == 3) begin
+      $display("[%0t ps] core reset: smp_ready checked from edge 3", $time);
+      ready_barred = 1'b1;
+    end
+    if (ready_barred && rst_core_n && pwr_req === 1'b1 && pwr_ack === 1'b1)
+      ready_barred = 1'b0;
+    if (ready_barred && smp_ready !== 1'b0)
+      fail($sformatf("smp_ready is %b after edge %0d of a core reset, before the domain powered up again", smp_ready,
+                     core_reset_edges));
     if (core_reset_edges >= 4) begin
       if (rpt_valid !== 1'b0)
-        fail("rpt_valid is not low during a core reset");
-      if (smp_ready !== 1'b0)
-        fail("smp_ready is not low during a core reset");
+        fail($sformatf("rpt_valid is %b after edge %0d of a core reset", rpt_valid, core_reset_edges));
       if (pwr_req !== 1'b0)
-        fail("pwr_req is not low during a core reset");
+        fail($sformatf("pwr_req is %b after edge %0d of a core reset", pwr_req, core_reset_edges));
     end
   end
 

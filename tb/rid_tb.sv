@@ -1085,8 +1085,9 @@ module rid_tb;
     rst_core_n = 1'b1;
   endtask
 
-  // Pulses hresetn, then writes and reads DRIFT in the first cycles after it. With zero_status the snapshot
-  // registers must also read their reset value at once, which holds only while the core's status is all zero.
+  // Pulses hresetn, then writes and reads DRIFT in the first cycles after it. With zero_status the counters and
+  // STATUS are read first, from the first cycle, and must show the reset value of the snapshot copies. That holds
+  // at any time only while the core's status is all zero.
   task automatic pulse_hclk_reset(logic [31:0] drift, bit zero_status = 1'b0);
     ahb_acquire();
     @(negedge hclk);
@@ -1095,19 +1096,19 @@ module rid_tb;
       @(posedge hclk);
     @(negedge hclk);
     op_count = 0;
+    if (zero_status) begin
+      ahb_add(1'b0, ADDR_MISSED);
+      ahb_add(1'b0, ADDR_WINDOWS);
+      ahb_add(1'b0, ADDR_DROPPED);
+      ahb_add(1'b0, ADDR_STATUS);
+    end
     ahb_add(1'b1, ADDR_DRIFT, drift);
     ahb_add(1'b0, ADDR_DRIFT);
-    if (zero_status) begin
-      ahb_add(1'b0, ADDR_STATUS);
-      ahb_add(1'b0, ADDR_WINDOWS);
-      ahb_add(1'b0, ADDR_MISSED);
-      ahb_add(1'b0, ADDR_DROPPED);
-    end
     hresetn = 1'b1;
     ahb_run(1'b1);
-    if (op_error[0] || op_error[1] || op_rdata[1] !== drift)
-      fail($sformatf("first access after hresetn: DRIFT reads 0x%08h, expected 0x%08h", op_rdata[1], drift));
-    for (int index = 2; index < op_count; index++)
+    if (op_error[op_count - 2] || op_error[op_count - 1] || op_rdata[op_count - 1] !== drift)
+      fail($sformatf("first accesses after hresetn: DRIFT reads 0x%08h, expected 0x%08h", op_rdata[op_count - 1], drift));
+    for (int index = 0; index < op_count - 2; index++)
       if (op_error[index] || op_rdata[index] !== 32'h0)
         fail($sformatf("register 0x%03h reads 0x%08h right after hresetn", op_addr[index], op_rdata[index]));
     ahb_release();

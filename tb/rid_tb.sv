@@ -1249,6 +1249,55 @@ module rid_tb;
 
     $display("regs: sequencer states");
     test_states();
+
+    $display("regs: COMMIT_BUSY and CLEAR_BUSY times");
+    test_busy_times(24);
+  endtask
+
+  // Busy times of COMMIT and CLEAR
+  localparam int BUSY_MIN_HCLK = 13;
+  localparam int BUSY_MAX_HCLK = 21;
+  localparam int BUSY_READS    = 40;
+
+  // Writes 1 to COMMIT or CLEAR with a STATUS read in every cycle behind it, and counts the cycles from the data
+  // phase of the write in which the busy bit still reads 1
+  task automatic busy_time(logic [11:0] addr, int index, output int cycles);
+    ahb_acquire();
+    ahb_add(1'b1, addr, 32'h1);
+    for (int read = 0; read < BUSY_READS; read++)
+      ahb_add(1'b0, ADDR_STATUS);
+    ahb_run();
+    if (op_error[0])
+      fail($sformatf("write to 0x%03h got ERROR", addr));
+    cycles = BUSY_READS;
+    for (int read = BUSY_READS; read >= 1; read--)
+      if (!op_rdata[read][index])
+        cycles = read - 1;
+    ahb_release();
+  endtask
+
+  // Starts each handshake at several phases of the snapshot loop
+  task automatic test_busy_times(int trials);
+    int    cycles;
+    int    shortest [2];
+    int    longest [2];
+    string names [2];
+    names = '{"COMMIT_BUSY", "CLEAR_BUSY"};
+    shortest = '{BUSY_READS, BUSY_READS};
+    longest = '{0, 0};
+    for (int trial = 0; trial < trials; trial++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        hclk_wait(1 + trial % (kind == 0 ? 9 : 7));
+        busy_time(kind == 0 ? ADDR_COMMIT : ADDR_CLEAR, kind == 0 ? COMMIT_BUSY : CLEAR_BUSY, cycles);
+        if (cycles < BUSY_MIN_HCLK || cycles > BUSY_MAX_HCLK)
+          fail($sformatf("%s stayed 1 for %0d hclk cycles, outside %0d to %0d", names[kind], cycles,
+                         BUSY_MIN_HCLK, BUSY_MAX_HCLK));
+        shortest[kind] = cycles < shortest[kind] ? cycles : shortest[kind];
+        longest[kind] = cycles > longest[kind] ? cycles : longest[kind];
+      end
+    end
+    $display("regs: COMMIT_BUSY for %0d to %0d and CLEAR_BUSY for %0d to %0d hclk cycles in %0d trials",
+             shortest[0], longest[0], shortest[1], longest[1], trials);
   endtask
 
   task automatic test_errors();

@@ -254,15 +254,26 @@ module rid_tb;
     ack_low_cycles = pwr_ack ? 0 : ack_low_cycles + 1;
   end
 
-  // Ports closed during a core reset
+  // Ports closed in a core reset
+  // Counting the clk_core edges with rst_core_n low, smp_ready is low from just after the third and stays low until
+  // the switched domain next powers up. rpt_valid and pwr_req are low from just after the fourth.
+  bit ready_barred = 1'b0;
+
   always @(negedge clk_core) begin
+    if (core_reset_edges == 3) begin
+      $display("[%0t ps] core reset: smp_ready checked from edge 3", $time);
+      ready_barred = 1'b1;
+    end
+    if (ready_barred && rst_core_n && pwr_req === 1'b1 && pwr_ack === 1'b1)
+      ready_barred = 1'b0;
+    if (ready_barred && smp_ready !== 1'b0)
+      fail($sformatf("smp_ready is %b after edge %0d of a core reset, before the domain powered up again", smp_ready,
+                     core_reset_edges));
     if (core_reset_edges >= 4) begin
       if (rpt_valid !== 1'b0)
-        fail("rpt_valid is not low during a core reset");
-      if (smp_ready !== 1'b0)
-        fail("smp_ready is not low during a core reset");
+        fail($sformatf("rpt_valid is %b after edge %0d of a core reset", rpt_valid, core_reset_edges));
       if (pwr_req !== 1'b0)
-        fail("pwr_req is not low during a core reset");
+        fail($sformatf("pwr_req is %b after edge %0d of a core reset", pwr_req, core_reset_edges));
     end
   end
 
@@ -1074,8 +1085,9 @@ module rid_tb;
     rst_core_n = 1'b1;
   endtask
 
-  // Pulses hresetn, then writes and reads DRIFT in the first cycles after it. With zero_status the snapshot
-  // registers must also read their reset value at once, which holds only while the core's status is all zero.
+  // Pulses hresetn, then writes and reads DRIFT in the first cycles after it. With zero_status the counters and
+  // STATUS are read first, from the first cycle, and must show the reset value of the snapshot copies. That holds
+  // at any time only while the core's status is all zero.
   task automatic pulse_hclk_reset(logic [31:0] drift, bit zero_status = 1'b0);
     ahb_acquire();
     @(negedge hclk);
@@ -1084,19 +1096,19 @@ module rid_tb;
       @(posedge hclk);
     @(negedge hclk);
     op_count = 0;
+    if (zero_status) begin
+      ahb_add(1'b0, ADDR_MISSED);
+      ahb_add(1'b0, ADDR_WINDOWS);
+      ahb_add(1'b0, ADDR_DROPPED);
+      ahb_add(1'b0, ADDR_STATUS);
+    end
     ahb_add(1'b1, ADDR_DRIFT, drift);
     ahb_add(1'b0, ADDR_DRIFT);
-    if (zero_status) begin
-      ahb_add(1'b0, ADDR_STATUS);
-      ahb_add(1'b0, ADDR_WINDOWS);
-      ahb_add(1'b0, ADDR_MISSED);
-      ahb_add(1'b0, ADDR_DROPPED);
-    end
     hresetn = 1'b1;
     ahb_run(1'b1);
-    if (op_error[0] || op_error[1] || op_rdata[1] !== drift)
-      fail($sformatf("first access after hresetn: DRIFT reads 0x%08h, expected 0x%08h", op_rdata[1], drift));
-    for (int index = 2; index < op_count; index++)
+    if (op_error[op_count - 2] || op_error[op_count - 1] || op_rdata[op_count - 1] !== drift)
+      fail($sformatf("first accesses after hresetn: DRIFT reads 0x%08h, expected 0x%08h", op_rdata[op_count - 1], drift));
+    for (int index = 0; index < op_count - 2; index++)
       if (op_error[index] || op_rdata[index] !== 32'h0)
         fail($sformatf("register 0x%03h reads 0x%08h right after hresetn", op_addr[index], op_rdata[index]));
     ahb_release();
@@ -1237,6 +1249,55 @@ module rid_tb;
 
     $display("regs: sequencer states");
     test_states();
+
+    $display("regs: COMMIT_BUSY and CLEAR_BUSY times");
+    test_busy_times(24);
+  endtask
+
+  // Busy times of COMMIT and CLEAR
+  localparam int BUSY_MIN_HCLK = 13;
+  localparam int BUSY_MAX_HCLK = 21;
+  localparam int BUSY_READS    = 40;
+
+  // Writes 1 to COMMIT or CLEAR with a STATUS read in every cycle behind it, and counts the cycles from the data
+  // phase of the write in which the busy bit still reads 1
+  task automatic busy_time(logic [11:0] addr, int index, output int cycles);
+    ahb_acquire();
+    ahb_add(1'b1, addr, 32'h1);
+    for (int read = 0; read < BUSY_READS; read++)
+      ahb_add(1'b0, ADDR_STATUS);
+    ahb_run();
+    if (op_error[0])
+      fail($sformatf("write to 0x%03h got ERROR", addr));
+    cycles = BUSY_READS;
+    for (int read = BUSY_READS; read >= 1; read--)
+      if (!op_rdata[read][index])
+        cycles = read - 1;
+    ahb_release();
+  endtask
+
+  // Starts each handshake at several phases of the snapshot loop
+  task automatic test_busy_times(int trials);
+    int    cycles;
+    int    shortest [2];
+    int    longest [2];
+    string names [2];
+    names = '{"COMMIT_BUSY", "CLEAR_BUSY"};
+    shortest = '{BUSY_READS, BUSY_READS};
+    longest = '{0, 0};
+    for (int trial = 0; trial < trials; trial++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        hclk_wait(1 + trial % (kind == 0 ? 9 : 7));
+        busy_time(kind == 0 ? ADDR_COMMIT : ADDR_CLEAR, kind == 0 ? COMMIT_BUSY : CLEAR_BUSY, cycles);
+        if (cycles < BUSY_MIN_HCLK || cycles > BUSY_MAX_HCLK)
+          fail($sformatf("%s stayed 1 for %0d hclk cycles, outside %0d to %0d", names[kind], cycles,
+                         BUSY_MIN_HCLK, BUSY_MAX_HCLK));
+        shortest[kind] = cycles < shortest[kind] ? cycles : shortest[kind];
+        longest[kind] = cycles > longest[kind] ? cycles : longest[kind];
+      end
+    end
+    $display("regs: COMMIT_BUSY for %0d to %0d and CLEAR_BUSY for %0d to %0d hclk cycles in %0d trials",
+             shortest[0], longest[0], shortest[1], longest[1], trials);
   endtask
 
   task automatic test_errors();

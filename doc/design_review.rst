@@ -4,8 +4,9 @@ Design review of rid
 The plan was reviewed twice against the requirements, by reviewers who had
 only the requirements and the plan. Each fault below was shown with a worked
 case, and the plan was corrected as the table says. Rows R1 to R10 come from
-the first review and S1 to S5 from the second. Rows L1 to L4 were found later,
-on the built design, by sign-off and by runs from a random start state. High
+the first review and S1 to S5 from the second. Rows L1 to L5 were found later,
+on the built design, by sign-off, by runs from a random start state and by the
+power-intent check of the hand-off. High
 marks a fault that gives wrong results, a hang or a missed limit in normal
 use, medium one that shows only in a particular case or corner, and low one
 that no result of the block can show.
@@ -194,17 +195,23 @@ that no result of the block can show.
      - sign-off's ir check for each rail (``drop/VDD_AO``, ``drop/VDD_RIM``,
        ``drop/VSS``)
    * - L3
-     - From a random start state, the switched domain's assertions in
-       ``rid_ingest`` can fire in the few cycles before the core reset
-       reaches the sequencer, because the domain's reset comes from the
-       sequencer. Seen on ``test=handshakes`` with ``+verilator+rand+reset+2``
-       and ``+verilator+seed+1``.
+     - From a random start state, an assertion in ``rid_ingest`` fired at the
+       first ``clk_core`` edge, on capture state that no reset had defined.
+       Beside it, a core reset stopped the switched clock in the same cycle
+       that it asserted ``rim_rst``, so the domain kept its old state out of
+       reset while the always-on side was in reset. Seen on
+       ``test=handshakes`` with ``+verilator+rand+reset+2`` and
+       ``+verilator+seed+1``.
      - low
-     - Listed, not fixed. No gate-level run carries the assertions, and the
-       state that they check is cleared by the domain's own reset before
-       ``smp_ready`` rises.
-     - testbench run ``test=resets`` with ``+verilator+rand+reset+2`` and
-       ``+verilator+seed+7``, which passes
+     - The assertions wait for the unit's first reset, because state from
+       before it means nothing. The synchronized core reset is ORed into
+       ``rim_rst`` and the switched clock enable and gates ``iso_open``, so
+       the domain is reset and clamped from the first cycle of a core reset
+       (6573db3). The interface document (Resets) gives the cycle from which
+       each port is quiet.
+     - testbench run ``test=handshakes`` with ``+verilator+rand+reset+2`` and
+       ``+verilator+seed+1``, which failed before the fix and now passes; the
+       bench's core-reset port check in every run
    * - L4
      - The switched region's box ended exactly on its lowest VSS rail, so the
        grid generator dropped all 29 via stacks from that rail to M5. The
@@ -214,6 +221,19 @@ that no result of the block can show.
      - The fence, and with it the switched grid, begins one row below the
        switched rows, in the gap where no row stands. Run 10 measured 1.39%.
      - sign-off's ir check for each rail (``drop/VSS``)
+   * - L5
+     - Hold repair put a buffer on VDD_AO between a switched driver and the
+       clamp of ``rpt_word[63]``. Repair had named it after the clamp's
+       module (``u_iso/``), and the rule that takes added cells into their
+       domain left every such name always-on. With VDD_RIM off, that
+       always-on buffer's input floats, and it draws current. Found by the
+       power-intent check of the hand-off on run 12's layout.
+     - medium
+     - An added cell that a switched cell drives joins the switched domain
+       whatever its name, and only the clamps stay out of that rule
+       (``flow/domains.tcl``).
+     - ``make handoff-power``, which holds every cell to its domain's rails
+       and requires every net that leaves PD_RIM to end at a clamp
 
 The skew between the clamp outputs in S5 and between the reset flops in S2 is
 not visible in a zero-delay simulation. The tests show that the discard and the

@@ -164,7 +164,17 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 7,932
 
-The picture shows run 10 after routing. The always-on cells are green, the correlator bank yellow, the QF
+   * - `13 <13-domain-of-added-buffers.rst>`_
+     - 8 columns, scan
+     - GDS, whole sign-off with record passed
+     - +35.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 7,932
+
+The picture shows run 13 after routing. The always-on cells are green, the correlator bank yellow, the QF
 engine cyan, the detector magenta, the ingest red and the Gold generators dark green. The straps are the M8
 and M9 meshes of the two grids, the always-on one at half the pitch of the switched one.
 

@@ -1,96 +1,23 @@
 Integration notes for rid
 =========================
 
-``rid`` is a hard block for one sector of the baseband, so the chip holds
-three instances of it. Each is a flat ASAP7 layout with two supplies at 0.7 V:
-VDD_AO for the registers, configuration, report port and power sequencer, and
-VDD_RIM for the compute and its eight SRAMs. VDD_RIM is switched on the board
-at the block's request, and the block isolates itself with its own clamps. The
-ports, registers and behaviour are specified in the interface document
-(Interface of rid), and the function and floorplan in the plan (Plan of rid).
+``rid`` watches the uplink of one sector for remote interference. The baseband
+holds three instances, one for each sector. Each instance takes the samples of
+its own sector's four receive ports on its sample port, gets its own
+configuration over AHB-Lite, and sends its reports on its own report port. The
+covariance W of each instance is the inverse noise-plus-interference
+covariance of its sector, which that sector's DSP computes and writes into the
+instance's W registers. The instances share nothing, so each one is
+integrated, powered and reset on its own.
 
-Hand-off views
---------------
-
-You build the hand-off views with ``make handoff`` once a whole sign-off run
-(``make signoff``) has been made on the same routed layout. Every view is
-written into ``build/handoff/`` from the routed database, and a view is
-written again only when the content of its inputs changes. ``make
-handoff-views`` builds all views but the IR maps, which come from the sign-off
-run, and ``make handoff-check`` repeats the agreement check on its own.
-``SHA256SUMS`` gives the checksum of each file of a complete set.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - File
-     - Contents
-   * - ``rid.gds``
-     - the full layout, with the kit's cells merged
-   * - ``rid.lef``
-     - outline, signal pins on M4 and M5, every layer from M1 to M9 blocked
-       over the die, and the supply pins VDD_AO, VDD_RIM and VSS on M9 at
-       their bump sites
-   * - ``rid_SS.lib``, ``rid_TT.lib``, ``rid_FF.lib``
-     - timing views of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V,
-       25 C) and FF (0.77 V, 0 C)
-   * - ``rid.v``
-     - the final netlist
-   * - ``rid.pg.v``
-     - the final netlist with the supply connections of every cell
-   * - ``rid.spef``
-     - parasitics extracted from the final layout, for all three corners
-   * - ``rid_func.sdc``, ``rid_rim_off.sdc``, ``rid_shift.sdc``
-     - the constraints of each mode, in ps and fF
-   * - ``rid.upf``
-     - the two power domains, their supplies and power states, and the clamp
-       isolation
-   * - ``rid_ir_VDD_AO.png``, ``rid_ir_VDD_RIM.png``, ``rid_ir_VSS.png``
-     - the static drop of each rail at the power of the peak workload, as
-       sign-off analysed it
-
-Each timing view is written in a session that holds its own corner alone,
-because with several corners loaded the fast view takes the slow corner's
-clock-to-output. The arcs include the clock insertion delay and the block's
-own on-chip variation (5% on cells and nets), so you must not derate the cell
-again at chip level. The early arcs are the groups that carry an
-``sdf_cond``. Port drivers are left out of the views, because the model would
-count a driver into every arc from its port and your top adds its own. The
-SRAMs have a typical view only, so every arc through them is an estimate,
-taken from that view with a 10% derate. ``pwr_ack`` reaches ``smp_ready`` and
-``scan_out[5:0]`` through the clamps without a register, and the views carry
-these arcs. Only the ``func`` mode has timing views. To time the ``rim_off``
-or ``shift`` mode at chip level, read the block flat from ``rid.v``,
-``rid.spef`` and that mode's SDC.
-
-The kit has one set of extraction rules, so one SPEF serves every corner.
-
-The SDC files are the committed constraints as read on the routed layout,
-written out flat. Each port budget counts from the clock pin of one register
-(``-reference_pin``), chosen so that its arrival stays nearest the mean at all
-three corners. The files therefore fit this netlist only. The reason for each
-exception and each case analysis is given in the committed constraints.
-
-The UPF describes the RTL hierarchy, with ``u_rim`` in PD_RIM. The layout is
-flat, so in the netlists ``u_rim/`` is only a prefix of the instance names,
-and ``rid.pg.v`` gives the rail of every cell.
-
-``make handoff-check`` fails unless the views agree in these points:
-
-* Every bump site has an M9 shape of its own net in the abstract, and no
-  supply shape lies outside a bump site of its net.
-* The abstract's signal pins, the netlist's ports and the pins of each timing
-  view are the same 307 ports.
-* Every clocked output is slower at SS than at TT, and slower at TT than at FF.
-
-The IR maps are drawn only from a sign-off run whose report gives the
-checksum of the current routed DEF, and the step fails for any other run.
-
-The SRAMs are the PDK's abstract macros (``fakeram_256x128`` and
-``fakeram_256x64``). They have no layout, so their cells stand empty in the
-GDS. Before tape-out the memories must be replaced by real ones of the same
-outline and pins.
+Each instance is a flat ASAP7 layout of 208.656 x 149.04 um with two supplies
+at 0.7 V. VDD_AO feeds the registers, the configuration, the report port and
+the power sequencer, and VDD_RIM feeds the compute and its eight SRAMs. The
+board switches VDD_RIM at the block's request, and the block isolates itself
+with its own clamps. The ports, registers and behaviour are specified in the
+interface document (Interface of rid), and the function, floorplan and clock
+tree in the plan (Plan of rid). The figures below come from the release run
+named in the release notes (Release notes of rid).
 
 Supplies and bumps
 ------------------
@@ -105,7 +32,8 @@ Supplies and bumps
      - Switching
    * - VDD_AO
      - 0.7 V
-     - ``u_ao`` and ``u_iso``, the L-shaped always-on region
+     - ``u_ao`` and ``u_iso``, the L-shaped always-on region along the south
+       and east edges
      - must be on whenever the block is in use
    * - VDD_RIM
      - 0.7 V
@@ -116,85 +44,244 @@ Supplies and bumps
      - both regions
      - common
 
-Both rails run at the same voltage, so no level shifters are needed. The block
-contains no power switch.
+Both rails run at the same voltage, so no level shifters are needed, and the
+block contains no power switch. Each region has its own grid up to M9, and the
+two VDD grids never touch. The two VSS grids are joined on M9, so VSS is one
+net.
 
-Power bumps lie on a 50 um grid with VSS at alternate sites. On the
-208.7 x 149.0 um die derived from the synthesis there are 12 sites: 2 VDD_AO
-and 2 VSS in the row over the south strip, and 4 VDD_RIM and 4 VSS in the two
-rows over the switched region. The block's supply pins stand on M9 at these
-sites, and the LEF abstract gives each pin's net and place. Each region has its own
-grid, and the two VDD grids never touch.
+The power bumps lie on a 50 um grid over the block, with VSS at alternate
+sites. Each site over a region feeds that region's rail. The block's supply
+pins stand on M9 at these sites, and the LEF abstract gives each pin's net and
+place. The table lists every site, with its centre in the block's coordinates
+(origin at the south-west corner of the die). Rows of sites are lettered from
+the south and numbered from the west, and each pad is 16 um wide. The two
+VDD_AO sites lie over the south strip of the always-on region, and the eight
+sites above it over the switched region. ``make bump-table`` prints this table
+from the floorplan.
+
+.. list-table:: Bump sites of rid
+   :header-rows: 1
+
+   * - Site
+     - Net
+     - Centre (um)
+     - Region
+   * - A1
+     - VDD_AO
+     - (29.328, 9.180)
+     - always-on (VDD_AO)
+   * - A2
+     - VSS
+     - (79.328, 9.180)
+     - always-on (VDD_AO)
+   * - A3
+     - VDD_AO
+     - (129.328, 9.180)
+     - always-on (VDD_AO)
+   * - A4
+     - VSS
+     - (179.328, 9.180)
+     - always-on (VDD_AO)
+   * - B1
+     - VSS
+     - (29.328, 59.180)
+     - switched (VDD_RIM)
+   * - B2
+     - VDD_RIM
+     - (79.328, 59.180)
+     - switched (VDD_RIM)
+   * - B3
+     - VSS
+     - (129.328, 59.180)
+     - switched (VDD_RIM)
+   * - B4
+     - VDD_RIM
+     - (179.328, 59.180)
+     - switched (VDD_RIM)
+   * - C1
+     - VDD_RIM
+     - (29.328, 109.180)
+     - switched (VDD_RIM)
+   * - C2
+     - VSS
+     - (79.328, 109.180)
+     - switched (VDD_RIM)
+   * - C3
+     - VDD_RIM
+     - (129.328, 109.180)
+     - switched (VDD_RIM)
+   * - C4
+     - VSS
+     - (179.328, 109.180)
+     - switched (VDD_RIM)
 
 The static IR drop is signed off at 2.4% of each rail at the power of the peak
-workload, which is 3% at 1.25 times that power. It is measured from the
-block's own bumps. Drop in the package and the chip's distribution above the
-bumps is not included, and the chip must budget it separately.
+workload, which is the specification's 3% at 1.25 times that power. It is
+measured from the block's own bumps, so the drop in the package and in the
+chip's distribution above the bumps is not included, and you must budget it
+separately.
 
-Clocks
-------
+Power-up and power-down
+-----------------------
 
-``clk_core`` (850 MHz) enters on the south edge at the south-west corner, where
-the baseband's clock root is expected. Inside the block its insertion delay is
-at most 350 ps to every ``clk_core`` sink at SS, with at most 80 ps of skew,
-so that you can balance the block with the baseband's other blocks. The
-Liberty views carry the measured latency.
+The block asks for VDD_RIM with ``pwr_req``, and the board answers with
+``pwr_ack`` once the rail is good. The two form a four-phase handshake, whose
+rules the interface document gives (Power handshake). The sequence below
+counts ``clk_core`` cycles of 1.176 ns.
 
-``hclk`` (400 MHz) is the fabric clock and is asynchronous to ``clk_core``.
-It enters on the south edge. All crossings between the two clocks are inside
-the block, and you need no constraint between them at chip level.
+#. With both resets released, write the configuration and COMMIT it. STATUS
+   shows CFG_VALID when the core side has taken the copy.
+#. Set CTRL.ENABLE. The sequencer raises ``pwr_req`` 3 to 4 cycles later,
+   unless the holdoff of 1,024 cycles after the last fall of ``pwr_req`` or
+   the last core reset is still running.
+#. The board switches VDD_RIM on and raises ``pwr_ack`` when the rail is
+   within its range. The block imposes no time limit on this.
+#. Two to three cycles after ``pwr_ack`` rises, the sequencer runs the
+   switched clock with the switched reset asserted for 16 cycles and opens the
+   clamps after 8 of them.
+#. The switched domain then zeroes all 256 words of each CUSUM SRAM, which
+   takes 256 cycles, and raises ``smp_ready``. From then on it takes
+   samples.
 
-The port budgets in the interface document are counted from the mean clock
-arrival at the block's registers, so chip timing must use the block's clock
-latency, not an ideal clock.
+To power the domain down, clear CTRL.ENABLE. Three to four cycles later the
+clamps close, the switched reset is asserted and ``pwr_req`` falls in the same
+cycle, and the switched clock stops 4 cycles after that. The board must then
+lower ``pwr_ack`` and only after that switch the rail off. Reports already
+queued stay in the report FIFO. ``pwr_req`` stays low for at least 1,024
+cycles (1.2 us) and until the block has seen ``pwr_ack`` low, and the board
+must notice a low ``pwr_req`` of that length.
+
+The board may also drop the rail without a request, for instance when the
+operator disables interference detection. It must then lower ``pwr_ack``
+first, while the rail is still good. A low ``pwr_ack`` closes the clamps
+through one gate, without a synchronizer, so ``pwr_ack`` must be glitch-free.
+The block then powers down as above and sets STATUS.PWR_ERROR.
+
+The board's controller must keep to these rules:
+
+* Raise ``pwr_ack`` only while ``pwr_req`` is high and the rail is good.
+* Keep the rail good and ``pwr_ack`` high until ``pwr_req`` falls, unless the
+  rail is dropped as above.
+* Lower ``pwr_ack`` before the rail leaves its range.
+* Notice every low ``pwr_req`` of 1,024 ``clk_core`` cycles.
 
 Resets
 ------
 
+Both resets are active low, and either can be asserted alone while the other
+domain keeps running.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 18 66
 
    * - Reset
      - Minimum length
-     - What the chip must provide
+     - What it does alone
    * - ``rst_core_n``
-     - 16 ``clk_core`` cycles
-     - Asserted and released at any time, with ``clk_core`` running. The
-       block synchronizes both edges.
+     - 16 ``clk_core`` cycles, with ``clk_core`` running
+     - Asserted and released at any time. The block synchronizes both edges.
+       The clamps close and the switched domain is held in reset from the
+       third ``clk_core`` edge at which the reset is low, and ``pwr_req`` and
+       ``rpt_valid`` fall at the fourth. The report FIFO is emptied, and the
+       committed configuration, CFG_VALID, the counters and PWR_ERROR are
+       cleared. The AHB-Lite slave keeps working, shows STATUS.CORE_RESET and
+       clears CTRL.ENABLE.
    * - ``hresetn``
-     - 4 ``hclk`` cycles
-     - Released synchronously to ``hclk``, as the AHB-Lite system does, with
-       ``hclk`` running.
+     - 4 ``hclk`` cycles, with ``hclk`` running
+     - Released synchronously to ``hclk``, as an AHB-Lite system does. Every
+       hclk register takes its reset value, so CTRL, the staging registers and
+       the snapshot copies are cleared. The core side sees ENABLE fall, so a
+       running domain powers down, and CFG_VALID is cleared. Queued reports and
+       the counters stay.
 
-Either reset can be asserted alone. After either one, software must COMMIT
-again before the switched domain powers up, and after ``hresetn`` it must
-first rewrite the staging registers. The interface document (Resets) lists
-what each reset does.
+After either reset you must COMMIT again before the switched domain powers
+up, and after ``hresetn`` you must first write the staging registers again.
+The interface document (Resets) gives the cycle from which each port is quiet
+and what happens to a COMMIT, CLEAR or snapshot that a reset interrupts.
 
-Power handshake with the board
-------------------------------
+Clocks
+------
 
-``pwr_req`` asks the board for VDD_RIM and ``pwr_ack`` reports that the rail is
-good. They form a four-phase handshake, and the board controller must follow
-the rules in the interface document (Power handshake). In short, ``pwr_ack``
-follows ``pwr_req`` and falls before the rail is removed, and the board must
-notice a low ``pwr_req`` of the holdoff's length. ``pwr_ack`` is asynchronous,
-and it acts on the clamps without synchronization, so it must be glitch-free.
+``clk_core`` (850 MHz) enters on the south edge near the south-west corner,
+where the baseband's clock root is expected. ``hclk`` (400 MHz) is the fabric
+clock and is asynchronous to ``clk_core``. It enters on the south edge and
+feeds the always-on domain only. All crossings between the two clocks lie
+inside the block, so you need no constraint between them at chip level.
 
-The board may drop VDD_RIM without a request, for instance when the operator
-disables interference detection. It must then lower ``pwr_ack`` first, while
-the rail is still good. The block sets STATUS.PWR_ERROR in that case.
+Balance the block's ``clk_core`` latency with the baseband's other blocks. The
+insertion delay runs from the ``clk_core`` pin of the block to the clock pins
+of its registers and SRAMs. It is measured by the project's clock report
+(``make clock-report``) on the routed layout with extracted parasitics, with
+the OCV derates taken off and with a ``BUFx4`` driving the pin, as the
+constraints assume.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Corner
+     - Reference
+     - Insertion delay, mean of the latest sinks
+     - Skew over every sink
+   * - SS (0.63 V, 100 C)
+     - ``clk_core`` pin
+     - 276.7 ps
+     - 43.2 ps
+   * - FF (0.77 V, 0 C)
+     - ``clk_core`` pin
+     - 186.6 ps
+     - 32.8 ps
+
+The specification allows at most 350 ps of insertion delay at SS and 80 ps of
+skew. The latest sinks are the report FIFO's registers in the east strip and
+the earliest the correlator bank. The SRAMs have a typical view only, so the
+figures at their clock pins are estimates.
+
+The Liberty views carry the same latency in their arcs, so a chip-level timing
+run that reads them needs no extra clock latency for the block.
+
+Port timing
+-----------
+
+Every port budget is the delay outside the block, counted from the mean
+arrival of the clock at the block's port registers, as the interface document
+gives it (Ports). The constraints count it from the clock pin of one register
+whose arrival is nearest that mean at all three corners (``-reference_pin``),
+so chip timing must use the block's clock latency, not an ideal clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Port timing
+   * - ``func``
+     - Both rails on, both clocks at speed. Samples and strobe 500 ps input,
+       ``smp_ready`` and ``pwr_req`` 500 ps output, reports 470 ps output and
+       ``rpt_ready`` 470 ps input, AHB-Lite 1,000 ps each way, all with a
+       minimum of 0 ps. ``test_mode`` and ``scan_en`` are 0.
+   * - ``rim_off``
+     - VDD_RIM off with the clamps closed, both clocks at speed. The budgets of
+       ``func`` apply to the always-on ports. Every output of the switched
+       domain is a constant 0 at the clamps, so ``smp_ready`` is 0 and no
+       report comes from the switched domain.
+   * - ``shift``
+     - Scan shift at 100 MHz on both clocks, with ``test_mode`` and
+       ``scan_en`` at 1. The scan ports take a quarter of their chain's clock
+       period each way, and the other ports keep their functional budgets.
+
+Every port is driven by a ``BUFx4`` and sees 4 fF outside in the sign-off
+constraints. ``pwr_ack`` and ``rst_core_n`` are asynchronous inputs, and
+``pwr_ack`` reaches ``smp_ready`` and the switched scan outputs through the
+clamps without a register.
 
 Test mode and scan
 ------------------
 
 ``test_mode`` is static and must be 0 in functional use. When it is 1, the
 clamps are open, the switched clock gate is on, the SRAMs are disabled and
-``pwr_req`` is held high. VDD_RIM must therefore be on throughout a scan test.
-
-Scan shift runs at 100 MHz (10 ns) on both clocks with ``test_mode`` and
-``scan_en`` at 1. No chain mixes power domains or clocks.
+``pwr_req`` is held high, so VDD_RIM must be on throughout a scan test.
 
 .. list-table::
    :header-rows: 1
@@ -204,110 +291,192 @@ Scan shift runs at 100 MHz (10 ns) on both clocks with ``test_mode`` and
      - Flops
      - Output path
    * - 0 to 5
-     - switched domain, ``clk_core``
+     - switched domain, ``clk_core``, 1,210 or 1,211 flops each
      - through a clamp in ``u_iso``
    * - 6
-     - always-on domain, ``clk_core``
+     - always-on domain, ``clk_core``, 2,107 flops
      - direct
    * - 7
-     - always-on domain, ``hclk``
+     - always-on domain, ``hclk``, 644 flops
      - direct
 
-``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. The ASAP7 scan flop
-has only an inverted output, so a bit is inverted at every flop it passes.
-Chain lengths are balanced within each group, and the final netlist gives the
-length and order of each chain.
+``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it, and ``scan_en``
+selects shift. No chain mixes power domains or clocks, and no chain ends on a
+synchronizer's first stage. The ASAP7 scan flop has only an inverted output,
+so a bit is inverted at every flop it passes. The final netlist gives the
+order of each chain, and the layout flow writes it to
+``scan_chains.txt`` among its reports.
 
-Timing modes
-------------
+Hand-off views
+--------------
+
+``make handoff`` writes the hand-off views into ``build/handoff/`` from the
+routed database, once a whole sign-off run has been made on the same layout
+(``make signoff`` runs both). A view is written again only when the content of
+its inputs changes, and ``SHA256SUMS`` gives the checksum of each file of a
+complete set.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 34 66
 
-   * - Mode
-     - Use
-   * - ``func``
-     - both rails on, both clocks at speed
-   * - ``rim_off``
-     - VDD_RIM off with the clamps closed, both clocks at speed
-   * - ``shift``
-     - scan shift at 10 ns on both clocks
+   * - File
+     - Contents
+   * - ``rid.gds``
+     - the full layout, with the kit's cells merged and the SRAM cells empty
+   * - ``rid.lef``
+     - outline, signal pins on M4 and M5, every layer from M1 to M9 blocked
+       over the die, and the supply pins VDD_AO, VDD_RIM and VSS on M9 at
+       their bump sites
+   * - ``rid.v``
+     - the final netlist, without supply connections
+   * - ``rid.pg.v``
+     - the final netlist with the supply connections of every cell, which
+       give the rail of each cell
+   * - ``rid.spef``
+     - parasitics extracted from the final layout, for all three corners
+   * - ``rid_SS.lib``, ``rid_TT.lib``, ``rid_FF.lib``
+     - timing views of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C)
+   * - ``rid_func.sdc``, ``rid_rim_off.sdc``, ``rid_shift.sdc``
+     - the constraints of each mode, in ps and fF
+   * - ``rid.upf``
+     - the power intent: supplies, domains, power states and isolation
+   * - ``rid_ir_VDD_AO.png``, ``rid_ir_VDD_RIM.png``, ``rid_ir_VSS.png``
+     - the static drop of each rail at the power of the peak workload, as
+       sign-off analysed it
 
-Every mode is signed off at the slow and fast corners with extracted
-parasitics and 5% OCV. Each timing exception in the SDC carries its reason in
-a comment.
+Each timing view is written in a session of its own, with its corner alone,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output and hides hold misses at the top. The arcs include the clock
+insertion delay and the block's own on-chip variation (5% on cells and nets),
+so you must not derate the cell again. Port drivers are left out of the views,
+because the model would count a driver into every arc from its port and your
+top adds its own. Only ``func`` has timing views. To time ``rim_off`` or
+``shift`` at chip level, read the block flat from the netlist, the SPEF and
+that mode's SDC. The kit has one set of extraction rules, so one SPEF serves
+every corner.
+
+The SDC files are the committed constraints as read on the routed layout,
+written out flat in ps and fF. Their reference pins fit this netlist only. The
+reason for each exception and each case analysis is given in the committed
+constraints (``constraints/``).
+
+``rid.upf`` is plain UPF 2.0 that any reader takes whole. It has three
+supply ports and nets (VDD_AO, VDD_RIM, VSS) and two power domains: PD_AO,
+the top scope on VDD_AO, and PD_RIM, the instance ``u_rim`` on VDD_RIM, both
+with VSS as ground. Its power state table has two states, ``both_on`` and
+``rim_off`` (VDD_AO and VSS always on, VDD_RIM on at 0.7 V or off). The
+isolation strategy ``iso_rim`` covers every output of PD_RIM, clamps it to 0
+while the clamp control (the output of ``u_iso/u_ctrl/u_cell``) is low and
+sits in the parent domain. It is mapped to the block's own 77 ``AND2x2``
+clamps in ``u_iso``, so no tool inserts a second clamp.
+
+The UPF names the RTL hierarchy. The layout is flat, so in the netlists
+``u_rim/`` is only a prefix of the instance names, and ``rid.pg.v`` gives the
+rail of every cell. The layout tool's reader takes domains and isolation but
+no supply commands, so ``make handoff`` derives that part from ``rid.upf``
+into ``build/upf/rid_layout.upf``, and the power-intent check
+(``make handoff-power``) reads both on the routed database. It holds every
+cell of PD_RIM inside the switched region, every cell on its domain's rails,
+and a clamp of the strategy's cell on every output of PD_RIM. The layout
+scripts build the switched region from the floorplan script and read no UPF.
+
+``make handoff-check`` fails unless the views agree in these points:
+
+* Every bump site has an M9 shape of its own net in the abstract, and no
+  supply shape lies outside a bump site of its net.
+* The abstract's signal pins, the netlist's ports and the pins of each timing
+  view are the same 307 ports.
+* Every clocked output is slower at SS than at TT, and slower at TT than at FF.
+
+The IR maps are drawn only from a sign-off run whose report gives the
+checksum of the current routed DEF, and the step fails for any other run.
+
+The SRAMs are the PDK's abstract macros (``fakeram_256x128`` and
+``fakeram_256x64``). They have no layout, so their cells stand empty in the
+GDS. Before tape-out you must replace them by real memories of the same
+outline, pins and pin layers, and run the block's sign-off again.
 
 Sign-off status
 ---------------
 
-The block passes sign-off. The whole sign-off run on the routed layout of
-run 10 (Layout runs of rid) ended with ``SIGNOFF PASS rid: 28 passed``. It ran
-with ``--record`` on the sources of commit dc1ff62. A ``make signoff`` from a
-clean checkout of commit 109c6dc then rebuilt every result and ended with
-``SIGNOFF PASS rid: 29 passed``, the lock and the record comparison included,
-with the same figures (run 11). The checks of frozen designs, antennas,
-rebuilt views, hierarchy levels and listed faults do not apply to this block,
-and the kit has no antenna rules.
+The block passes sign-off. The whole sign-off run on the layout of run 13
+(Layout runs of rid) ended with ``SIGNOFF PASS rid: 29 passed`` and renewed
+the record of figures, and the release run repeated it from a clean checkout
+under the release bars, as the release notes state. ``signoff/pending`` is
+empty. The checks of frozen designs, antennas, rebuilt views and hierarchy
+levels do not apply to this block, and the kit has no antenna rules.
 
 Every mode passes setup and hold at every corner, on the extracted parasitics
-with 5% OCV. The table gives the worst slack of each.
+with 5% OCV. The table gives the worst slack of each clock in each mode at SS
+and FF, and of the paths between the clocks and from the asynchronous inputs,
+which are bounded by a maximum delay of one ``clk_core`` period and have no
+hold check. ``scripts/clock_slack.py`` prints it from the sign-off run's
+timing reports. The TT corner also passes, at +16.7 ps of hold.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
 
    * - Mode
      - Corner
-     - Setup
-     - Hold
-   * - ``func``
+     - clk_core setup
+     - clk_core hold
+     - hclk setup
+     - hclk hold
+     - Between clocks, max delay
+   * - func
      - SS
-     - +41.8 ps
-     - +25.9 ps
-   * - ``func``
-     - TT
-     - +263.2 ps
-     - +15.0 ps
-   * - ``func``
+     - +35.4 ps
+     - +30.0 ps
+     - +501.5 ps
+     - +37.1 ps
+     - +384.3 ps
+   * - func
      - FF
-     - +362.6 ps
-     - +8.6 ps
-   * - ``rim_off``
+     - +359.1 ps
+     - +8.9 ps
+     - +970.5 ps
+     - +13.0 ps
+     - +517.7 ps
+   * - rim_off
      - SS
-     - +41.8 ps
-     - +25.9 ps
-   * - ``rim_off``
-     - TT
-     - +263.2 ps
-     - +15.0 ps
-   * - ``rim_off``
+     - +35.4 ps
+     - +30.0 ps
+     - +501.5 ps
+     - +37.1 ps
+     - +856.5 ps
+   * - rim_off
      - FF
-     - +362.6 ps
-     - +8.6 ps
-   * - ``shift``
+     - +359.1 ps
+     - +8.9 ps
+     - +970.5 ps
+     - +13.0 ps
+     - +1017.2 ps
+   * - shift
      - SS
-     - +873.3 ps
-     - +25.9 ps
-   * - ``shift``
-     - TT
-     - +972.0 ps
-     - +15.0 ps
-   * - ``shift``
+     - +7070.4 ps
+     - +30.0 ps
+     - +7258.1 ps
+     - +37.1 ps
+     - +856.5 ps
+   * - shift
      - FF
-     - +1,024.3 ps
-     - +8.6 ps
+     - +7258.8 ps
+     - +8.9 ps
+     - +7340.8 ps
+     - +13.0 ps
+     - +1017.2 ps
 
-The worst setup path runs from an operand register of QF lane 1 into its
-partial product. The worst hold at FF is a scan path between two shadow
-registers of the always-on domain. Clock trees, port skew, slew and
-capacitance pass in every mode.
+The worst setup path runs through the correlator bank into a column's
+accumulator, and the worst hold at FF is a scan path of the switched domain.
+Clock trees, port skew, slew and capacitance pass in every mode.
 
 The static drop of each rail is measured at the power of the peak interval,
-51.57 mW, against the limit given above. That power counts the SRAMs from
-their abstract Liberty views and the specification's estimates, so the total
-and the drops on VDD_RIM and VSS are estimates. The activity comes from a
-simulation without cell delays, which leaves glitch power out.
+51.62 mW. That power counts the SRAMs from their abstract Liberty views and
+the specification's estimates, so the total and the drops on VDD_RIM and VSS
+are estimates. The activity comes from a simulation without cell delays, which
+leaves glitch power out.
 
 .. list-table::
    :header-rows: 1
@@ -315,13 +484,13 @@ simulation without cell delays, which leaves glitch power out.
 
    * - Rail
      - Static drop
-     - At
+     - Worst at
    * - VDD_AO
-     - 2.18% (15.3 mV)
-     - a report FIFO register in the east strip
+     - 2.24% (15.7 mV)
+     - a clock tap buffer of the east strip
    * - VDD_RIM
-     - 1.74% (12.2 mV)
-     - a clock buffer of the south-west quadrant
+     - 1.78% (12.5 mV)
+     - a clock leaf buffer of the south-west quadrant
    * - VSS
      - 1.39% (9.7 mV)
      - CUSUM SRAM 2
@@ -333,11 +502,12 @@ simulation without cell delays, which leaves glitch power out.
    * - Sign-off figure
      - Result
    * - die
-     - 208.656 x 149.04 um
+     - 208.656 x 149.04 um (31,098 um2, within the outline goal of 31,000 to
+       31,100 um2)
    * - utilization
-     - 54.05%
+     - 53.94%
    * - standard cells
-     - 43,570 synthesized, 49,538 placed
+     - 44,266 synthesized, 49,600 placed
    * - router violations
      - 0
    * - DRC
@@ -347,10 +517,22 @@ simulation without cell delays, which leaves glitch power out.
    * - testbench coverage
      - 100% of lines and branches
    * - mutants caught
-     - 86.7% (26 of 30), and 95% in the control logic
+     - 90% (27 of 30), and 100% (20 of 20) in the control logic
+   * - faults of the project's own checks
+     - all caught (5 in every run, 1 more at a release)
 
-The project's own checks (``make checks``) pass on the same netlist and
-layout.
+Three mutants of the draw survive, and the testbench cannot catch them,
+because none changes a port once a reset has acted. A clamp of the window
+start pulse stuck open can pass a start only while the domain is going into
+reset, and the window copy that it loads is loaded again before it is read.
+The switched clock gate's test enable stuck at 0 matters only with the
+functional enable low, when every register of the domain already holds its
+reset value, so only a scan shift of the netlist shows it, and the scan shift
+run covers that. The last column's move bit stuck at 0 changes the column
+only after the eighth shift of a drain, after its last vector has left.
+Sign-off could not prove them equivalent, so they stay listed.
+
+The project's own checks pass on the same netlist and layout.
 
 .. list-table::
    :header-rows: 1
@@ -358,36 +540,42 @@ layout.
 
    * - Check
      - Result
-   * - scan shift
+   * - scan shift (``make scan-shift``)
      - all 8 chains shift intact, and ``pwr_req`` is never low
-   * - power sequencing
+   * - power sequencing (``make power-seq``)
      - 25,430 checks, 0 unknown
-   * - clock report, SS
-     - 277.2 ps insertion delay, 43.8 ps skew
-   * - clock report, FF
-     - 190.9 ps insertion delay, 36.6 ps skew
-   * - SLVT share
-     - 6.7% of cells
+   * - clock report (``make clock-report``)
+     - 276.7 ps insertion and 43.2 ps skew at SS, 186.6 ps and 32.8 ps at FF
+   * - SLVT share (``make vt-share``)
+     - 6.4% of cells
+   * - floorplan check (``make check-floorplan``)
+     - every item passes
    * - hand-off views (``make handoff``)
-     - 15 views written, and they agree
+     - 15 views written, they agree, and the layout agrees with the power
+       intent
 
-Sign-off does not cover these points:
+What sign-off leaves uncovered
+------------------------------
 
 * The SRAMs are abstract macros with typical-only views and no layout. Every
-  figure through them is an estimate, among them the timing of their paths,
-  their power and the drops on VDD_RIM and VSS. DRC and LVS take them as
-  their LEF pins.
-* The UPF and the behaviour with a domain off are judged only by the
-  project's own power-sequencing run. The direct path from ``pwr_ack`` to the
-  clamps is listed in the crossing check with its reason and is not verified
-  there.
-* The locked limits give a planned size of 100,000 cells, twice the 50,000
-  cells that the requirements name. This stands as an open item of the
-  project's own in ``signoff/pending``.
-* The kit has no LVS deck, so LVS traces the metal and vias to the cells'
-  pins and extracts no devices. The DRC deck runs on 63 of the die's 315
-  windows.
+  figure through them is an estimate: the timing of their paths (taken from
+  the typical view with a 10% derate), their power (the specification's 1.0
+  and 0.7 mW each on top of their Liberty power) and the drops on VDD_RIM and
+  VSS. DRC and LVS take them as their LEF pins. The real memories must keep
+  the outline, pins and pin layers, and the whole sign-off must be run again
+  with their views.
+* The DRC deck runs on 63 of the die's 315 windows in each run, and another
+  seed draws other windows. The markers that stock blocks also show (12 rules)
+  are not judged.
+* The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the
+  cells' pins and extracts no devices.
 * The proof of the final netlist against the RTL rests on random simulation
-  for 522 of its 31,003 compare points, which lie in the QF lanes' partial
-  products. It holds ``scan_en`` at 0 and leaves ``scan_out`` out, which the
-  scan shift run covers.
+  for 521 of its 31,003 compare points, which lie in the QF lanes' partial
+  products. It holds ``scan_en`` at 0 and leaves the scan outputs out, which
+  the scan shift run covers.
+* Sign-off does not judge the UPF, which supply a cell is on, or behaviour
+  with a domain off. The floorplan check and the power-sequencing run cover
+  these. The direct path from ``pwr_ack`` to the clamps is listed in the
+  crossing check with its reason and is not verified there.
+* The activity for power comes from a simulation without cell delays, so
+  glitch power is left out.

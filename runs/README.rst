@@ -174,6 +174,16 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 7,932
 
+   * - `14 <14-release.rst>`_
+     - 8 columns, scan
+     - clean checkout, make signoff under the release bars passed
+     - +35.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 7,932
+
 The picture shows run 13 after routing. The always-on cells are green, the correlator bank yellow, the QF
 engine cyan, the detector magenta, the ingest red and the Gold generators dark green. The straps are the M8
 and M9 meshes of the two grids, the always-on one at half the pitch of the switched one.

@@ -18,10 +18,12 @@ edges (VDD_AO).
 
 ## Targets and results
 
-The figures come from the whole sign-off run that ended SIGNOFF PASS on the
-sources of commit ba6cf58 and renewed `runs/signoff.csv` (run 13 in
-[runs/](runs/README.rst)), and from `make checks` and `make handoff` on the
-same layout. Every target is the specification's.
+Release 1.0 (commit 4c2b717, tag `v1.0`) is signed off. The figures come from
+its release run, a `make signoff` from a clean checkout of that commit that
+ended SIGNOFF PASS under the release bars (run 14 in
+[runs/](runs/README.rst)), with the project's own checks and the hand-off
+views on the same layout. They equal those of run 13, which renewed
+`runs/signoff.csv`. Every target is the specification's.
 
 | Target | Required | Measured | Measured by |
 |---|---|---|---|
@@ -51,12 +53,14 @@ integration notes (Integration notes for rid, Sign-off status).
 
 ## Status
 
-The whole `signoff run signoff/rid.toml` passes every check in the modes
-`func`, `rim_off` and `shift` at the SS, TT and FF corners, with
-`signoff/pending` empty, and the project's own checks and the hand-off
-views pass on the same layout (run 13). The CI command (`make ci`) passes in
-a fresh clone in about 5 minutes. `make signoff` runs sign-off under the
-release bars, so a clean checkout gives the release verdict in one command.
+Release 1.0 is signed off. A clean checkout of commit 4c2b717 ran
+`make signoff` in about 22 minutes, and `signoff run signoff/rid.toml
+--release` passed every check in the modes `func`, `rim_off` and `shift` at
+the SS, TT and FF corners, with `signoff/pending` empty and the faults of the
+project's own checks caught. The own checks, the hand-off view check and the
+power-intent check passed on the same layout. The release notes
+(doc/release.rst) name what the release contains. The CI command (`make ci`)
+passes in a fresh clone in about 5 minutes.
 
 The RTL was frozen at commit 1d5a565, with 8 columns (the first synthesis gave
 60,853 cells at 16 columns and 44,303 at 8, so 8 comes nearest the planned
@@ -108,13 +112,13 @@ the first run if you want results to survive a new clone.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the ports and registers (`interface.rst`), the review findings (`design_review.rst`) and the integration notes (`integration.rst`) |
+| `doc/` | the specification (`plan.rst`), the ports and registers (`interface.rst`), the review findings (`design_review.rst`), the integration notes (`integration.rst`) and the release notes (`release.rst`) |
 | `rtl/` | the SystemVerilog RTL, one module a file |
 | `model/` | the bit-exact reference model, which writes `tests/cases/` |
 | `tb/` | the self-checking testbench and the project's own SRAM models |
 | `constraints/`, `upf/` | the SDC of the modes `func`, `rim_off` and `shift`, and the power intent |
 | `flow/` | the floorplan generator, the layout hooks and the hand-off scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `runs/` | the table and records of the layout and sign-off runs |
+| `runs/` | the table and records of the layout and sign-off runs, the layout picture and the IR map of each rail |
 | `tests/`, `scripts/`, `mk/` | the project's own checks and their make targets |
 | `tools/` | everything that names the team's four tools |

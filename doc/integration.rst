@@ -381,6 +381,8 @@ into ``build/upf/rid_layout.upf``, and the power-intent check
 cell of PD_RIM inside the switched region, every cell on its domain's rails,
 and a clamp of the strategy's cell on every output of PD_RIM. The layout
 scripts build the switched region from the floorplan script and read no UPF.
+The IR map script takes each rail's voltage from ``rid.upf``, and sign-off
+reads no UPF.
 
 ``make handoff-check`` fails unless the views agree in these points:
 

@@ -513,7 +513,8 @@ is 8. Each figure below comes from the run named in its row. The placed
 counts leave out the 5,800 tap and end cells (169 um2).
 
 The plan is about 50,000 placed cells. The frozen netlist has 43,570 cells
-after synthesis and 49,538 after routing (run 10). The size check of sign-off
+after synthesis and 49,538 after routing (run 10). After the change for design
+review row L3, release 1.0 has 44,266 and 49,600 (run 14). The size check of sign-off
 allows at most 1.5 times the planned size of the specification's limits, which
 is 100,000 cells. That figure is set at twice the estimate on purpose, because
 synthesis settings alone move the count by about half.
@@ -897,7 +898,7 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
      - Target
      - Measured by
    * - placed standard cells
-     - about 50,000 (49,538 after routing in run 10)
+     - about 50,000 (49,600 after routing in run 14)
      - cell count at placement
    * - window
      - ceil(256/L) passes of 256 + L - 1 cycles

@@ -3,10 +3,11 @@
 
 set -euo pipefail
 
-synth_dir=$1
-netlist=$2
-work=$(realpath -m "$3")
-shift 3
+top=$1
+synth_dir=$2
+netlist=$3
+work=$(realpath -m "$4")
+shift 4
 dropped=("$@")
 
 # Inputs lie one folder below the real working folder, since eqcheck refuses links and inputs beside its job.
@@ -22,18 +23,18 @@ done
 for port in "${dropped[@]}"; do
     ref_flags+=(--remove-port "$port")
 done
-gatesyn ref --top rid "${ref_flags[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" rtl/*.sv
+gatesyn ref --top "$top" "${ref_flags[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" rtl/*.sv
 
 # Ports that the RTL ties off and the layout rewires, such as scan_out, become plain wires of the netlist.
 echo "equiv: copying $netlist"
-python3 - "$netlist" "$work/in/netlist.v" "${dropped[@]}" <<'PYTHON'
+python3 - "$top" "$netlist" "$work/in/netlist.v" "${dropped[@]}" <<'PYTHON'
 import re
 import sys
 
-source, target, *ports = sys.argv[1:]
+top, source, target, *ports = sys.argv[1:]
 text = open(source).read()
 for port in ports:
-    head = re.search(r"module\s+rid\s*\((.*?)\);", text, re.S)
+    head = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
     names = [name.strip() for name in head.group(1).split(",") if name.strip() != port]
     text = text[:head.start(1)] + ", ".join(names) + text[head.end(1):]
     text, count = re.subn(r"\boutput(\s+\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;", r"wire\1 " + port + ";", text, 1)
@@ -44,7 +45,7 @@ PYTHON
 cp -r "$synth_dir/stages" "$work/in/stages"
 
 listed=$(printf "'%s', " "${libraries[@]}")
-sed "s|@LIBERTY@|${listed%, }|" tools/equiv.yaml > "$work/job.yaml"
+sed -e "s|@LIBERTY@|${listed%, }|" -e "s|@TOP@|$top|" tools/equiv.yaml > "$work/job.yaml"
 
 echo "equiv: proving the netlist against the reference"
 status=0

@@ -1,4 +1,4 @@
-# Hand-off views of rid, written by laypnr from the routed database
+# Hand-off views of the design that DESIGN names, written by laypnr from the routed database
 
 HANDOFF_THREADS ?= 4
 HANDOFF_DIR := $(BUILD)/handoff
@@ -6,7 +6,7 @@ HANDOFF_LOGS := $(BUILD)/handoff-logs
 HANDOFF_RUN = laypnr -threads $(HANDOFF_THREADS) -exit
 
 # The routed database of the layout flow, and the floorplan that placed its bumps
-HANDOFF_RESULTS := $(BUILD)/flow/results/asap7/rid/base
+HANDOFF_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/base
 HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DEF := $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_GDS := $(HANDOFF_RESULTS)/6_final.gds
@@ -27,15 +27,15 @@ HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 # Views
 HANDOFF_MODES := func rim_off shift
 HANDOFF_RAILS := VDD_AO VDD_RIM VSS
-HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rid_$(corner).lib)
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rid_$(mode).sdc)
-HANDOFF_ABSTRACT := $(HANDOFF_DIR)/rid.lef $(HANDOFF_DIR)/rid.v $(HANDOFF_DIR)/rid.pg.v
-HANDOFF_VIEWS := $(HANDOFF_DIR)/rid.gds $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/rid.spef $(HANDOFF_LIBERTY) \
-	$(HANDOFF_SDC) $(HANDOFF_DIR)/rid.upf
-HANDOFF_MAPS := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_DIR)/rid_ir_$(rail).png)
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_ABSTRACT := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pg.v
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_LIBERTY) \
+	$(HANDOFF_SDC) $(HANDOFF_DIR)/$(DESIGN).upf
+HANDOFF_MAPS := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_DIR)/$(DESIGN)_ir_$(rail).png)
 
 # The IR maps come from the last whole sign-off run, which must have read this routed DEF
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/rid
+HANDOFF_SIGNOFF ?= $(abspath $(SIGNOFF_OUT))
 HANDOFF_IR := $(HANDOFF_SIGNOFF)/ir
 
 .PHONY: handoff handoff-views handoff-ir handoff-check handoff-power ir-pictures bump-table
@@ -52,18 +52,18 @@ $(eval $(call content_stamp,handoff-layout,$(HANDOFF_LAYOUT),$(HANDOFF_GDS) $(HA
 
 # Copy the layout and its parasitics
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-$(HANDOFF_DIR)/rid.gds: $(STAMPS)/handoff-layout.sha
+$(HANDOFF_DIR)/$(DESIGN).gds: $(STAMPS)/handoff-layout.sha
 	mkdir -p $(@D)
 	cp $(HANDOFF_GDS) $@
 
-$(HANDOFF_DIR)/rid.spef: $(STAMPS)/handoff-layout.sha
+$(HANDOFF_DIR)/$(DESIGN).spef: $(STAMPS)/handoff-layout.sha
 	mkdir -p $(@D)
 	cp $(HANDOFF_SPEF) $@
 
 # Copy the power intent
 $(eval $(call content_stamp,handoff-upf,upf/rid.upf))
 
-$(HANDOFF_DIR)/rid.upf: $(STAMPS)/handoff-upf.sha
+$(HANDOFF_DIR)/$(DESIGN).upf: $(STAMPS)/handoff-upf.sha
 	mkdir -p $(@D)
 	cp upf/rid.upf $@
 
@@ -91,8 +91,8 @@ $(eval $(call content_stamp,handoff-abstract,$(STAMPS)/handoff-layout.sha flow/h
 
 $(HANDOFF_ABSTRACT) &: $(STAMPS)/handoff-abstract.sha
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$(HANDOFF_DIR)/rid.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/rid.v \
-		HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/rid.pg.v \
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+		HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/$(DESIGN).pg.v \
 		$(HANDOFF_RUN) flow/handoff/abstract.tcl 2>&1 | tee $(HANDOFF_LOGS)/abstract.log
 
 # Write one timing view a session, each with its own corner alone
@@ -100,7 +100,7 @@ define handoff_liberty
 $(call content_stamp,handoff-liberty-$(1),$(STAMPS)/handoff-layout.sha flow/handoff/timing_model.tcl \
 	$(wildcard constraints/*.sdc) $(HANDOFF_SDC_HELPER) $(call handoff_libs,$(1)),$(STAMPS)/handoff-layout.sha)
 
-$(HANDOFF_DIR)/rid_$(1).lib: $(STAMPS)/handoff-liberty-$(1).sha
+$(HANDOFF_DIR)/$(DESIGN)_$(1).lib: $(STAMPS)/handoff-liberty-$(1).sha
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" HANDOFF_ODB=$(HANDOFF_ODB) \
 		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(abspath constraints/func.sdc) HANDOFF_LIBERTY=$$@ \
@@ -117,7 +117,7 @@ define handoff_constraints
 $(call content_stamp,handoff-sdc-$(1),$(STAMPS)/handoff-layout.sha flow/handoff/constraints.tcl \
 	$(wildcard constraints/*.sdc) $(HANDOFF_SDC_HELPER) $(HANDOFF_ALL_LIBS),$(STAMPS)/handoff-layout.sha)
 
-$(HANDOFF_DIR)/rid_$(1).sdc: $(STAMPS)/handoff-sdc-$(1).sha
+$(HANDOFF_DIR)/$(DESIGN)_$(1).sdc: $(STAMPS)/handoff-sdc-$(1).sha
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	HANDOFF_MODE=$(1) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_CORNER_LIBS) HANDOFF_ODB=$(HANDOFF_ODB) \
 		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(abspath constraints/$(1).sdc) HANDOFF_OUT=$$@ \
@@ -126,7 +126,7 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(mode))))
 
 # Draw the static drop of each rail
-HANDOFF_IR_INPUTS := scripts/ir_map.py $(HANDOFF_DEF) $(HANDOFF_FLOORPLAN) upf/rid.upf signoff/rid.limits.toml
+HANDOFF_IR_INPUTS := scripts/ir_map.py $(HANDOFF_DEF) $(HANDOFF_FLOORPLAN) upf/rid.upf signoff/$(DESIGN).limits.toml
 $(eval $(call content_stamp,handoff-ir,$(HANDOFF_IR_INPUTS) $(wildcard $(HANDOFF_SIGNOFF)/report.json \
 	$(HANDOFF_IR)/*.voltage.csv),$(HANDOFF_DEF) $(HANDOFF_FLOORPLAN)))
 
@@ -134,30 +134,30 @@ $(HANDOFF_MAPS) &: $(STAMPS)/handoff-ir.sha
 	mkdir -p $(HANDOFF_DIR)
 	rm -f $(HANDOFF_MAPS)
 	python3 scripts/ir_map.py --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF) --floorplan $(HANDOFF_FLOORPLAN) \
-		--upf upf/rid.upf --limits signoff/rid.limits.toml --out $(HANDOFF_DIR) $(HANDOFF_RAILS)
+		--upf upf/rid.upf --limits signoff/$(DESIGN).limits.toml --name $(DESIGN) --out $(HANDOFF_DIR) $(HANDOFF_RAILS)
 
 # Draw small IR maps for the run records
 # Rerun after each whole sign-off run, or point HANDOFF_SIGNOFF at another run's folder.
-IR_PICTURES := $(foreach rail,$(HANDOFF_RAILS),runs/ir_$(rail).png)
+IR_PICTURES := $(foreach rail,$(HANDOFF_RAILS),runs/$(RUNS_PREFIX)ir_$(rail).png)
 
 ir-pictures: $(STAMPS)/handoff-ir.sha
 	mkdir -p $(BUILD)/ir-pictures
 	python3 scripts/ir_map.py --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF) --floorplan $(HANDOFF_FLOORPLAN) \
-		--upf upf/rid.upf --limits signoff/rid.limits.toml --out $(BUILD)/ir-pictures --pixels-per-um 2 \
+		--upf upf/rid.upf --limits signoff/$(DESIGN).limits.toml --name $(DESIGN) --out $(BUILD)/ir-pictures --pixels-per-um 2 \
 		$(HANDOFF_RAILS)
-	$(foreach rail,$(HANDOFF_RAILS),cp $(BUILD)/ir-pictures/rid_ir_$(rail).png runs/ir_$(rail).png;)
+	$(foreach rail,$(HANDOFF_RAILS),cp $(BUILD)/ir-pictures/$(DESIGN)_ir_$(rail).png runs/$(RUNS_PREFIX)ir_$(rail).png;)
 	@echo "ir-pictures: $(IR_PICTURES) from $(HANDOFF_SIGNOFF)"
 
 # Print the bump assignment for the integration notes
 bump-table: $(HANDOFF_FLOORPLAN)
-	$(PYTHON) scripts/bump_table.py $(HANDOFF_FLOORPLAN)
+	$(PYTHON) scripts/bump_table.py --name $(DESIGN) $(HANDOFF_FLOORPLAN)
 
 # Hold the abstract, the netlist and the timing views to each other and to the bump sites
-HANDOFF_CHECKED := $(HANDOFF_DIR)/rid.lef $(HANDOFF_DIR)/rid.v $(HANDOFF_LIBERTY) $(HANDOFF_FLOORPLAN)
+HANDOFF_CHECKED := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_LIBERTY) $(HANDOFF_FLOORPLAN)
 $(eval $(call content_stamp,handoff-check,flow/handoff/check_views.tcl $(HANDOFF_CHECKED),$(HANDOFF_CHECKED)))
 
 $(STAMPS)/handoff-check.pass: $(STAMPS)/handoff-check.sha
-	tclsh flow/handoff/check_views.tcl $(HANDOFF_FLOORPLAN) $(HANDOFF_DIR)/rid.lef $(HANDOFF_DIR)/rid.v \
+	tclsh flow/handoff/check_views.tcl $(HANDOFF_FLOORPLAN) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
 		$(HANDOFF_LIBERTY)
 	touch $@
 

@@ -1,11 +1,11 @@
-# Layout flow of rid with laypnr in OpenROAD-flow-scripts, from the floorplan to GDS
+# Layout flow of the design that DESIGN names, with laypnr in OpenROAD-flow-scripts, from the floorplan to GDS
 
 LAYOUT_THREADS ?= 8
 OPENROAD_EXE ?= /usr/local/bin/laypnr
-LAYOUT_BUILD ?= $(abspath build)
+LAYOUT_BUILD ?= $(BUILD)
 LAYOUT_WORK := $(LAYOUT_BUILD)/flow
-LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/rid/base
-LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/rid.v
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(DESIGN)/base
+LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/$(DESIGN).v
 LAYOUT_SDC ?= $(abspath constraints/rid.sdc)
 LAYOUT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_REPORTS := flow/picture.tcl flow/timing.tcl flow/constraints.tcl
@@ -14,12 +14,13 @@ LAYOUT_ROUTE_SOURCES := flow/route_layers.tcl flow/route_repair.tcl
 LAYOUT_FINAL_SOURCES := flow/final_report.tcl
 LAYOUT_SOURCES := $(filter-out $(LAYOUT_REPORTS) $(LAYOUT_CTS_SOURCES) $(LAYOUT_ROUTE_SOURCES) \
 	$(LAYOUT_FINAL_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk
-LAYOUT_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --lef $(LAYOUT_LEF) --def
+LAYOUT_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --limits signoff/$(DESIGN).limits.toml \
+	--lef $(LAYOUT_LEF) --def
 
 # OpenROAD-flow-scripts on laypnr. The netlist comes from synthesis, so the flow's own synthesis
 # targets are marked as made (-o).
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) RID_BUILD_DIR=$(LAYOUT_BUILD) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) RID_BUILD_DIR=$(LAYOUT_BUILD) RID_DESIGN=$(DESIGN) \
 	SDC_FILE=$(LAYOUT_SDC) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(LAYOUT_THREADS) \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -31,8 +32,8 @@ LAYOUT_NO_GUESS = --no-guess --allow STA-1140 --allow STA-1122 --allow STA-9719
 	check-floorplan routed-picture FORCE
 
 # Derive the floorplan from the netlist
-$(LAYOUT_BUILD)/floorplan/floorplan.tcl: $(LAYOUT_NETLIST) flow/floorplan.py
-	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) --out $(LAYOUT_BUILD)/floorplan \
+$(LAYOUT_BUILD)/floorplan/floorplan.tcl: $(LAYOUT_NETLIST) flow/floorplan.py mk/designs.mk
+	python3 flow/floorplan.py --top $(DESIGN) $(FLOORPLAN_ARGS) --netlist $(LAYOUT_NETLIST) --out $(LAYOUT_BUILD)/floorplan \
 		--lef $(LAYOUT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LAYOUT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 		$(LAYOUT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LAYOUT_LEF)/fakeram_256x128.lef \
 		$(LAYOUT_LEF)/fakeram_256x64.lef
@@ -96,7 +97,7 @@ $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_fi
 layout final: $(LAYOUT_RESULTS)/6_final.gds
 
 # The scan stitch lists the chains at global placement
-$(LAYOUT_WORK)/reports/asap7/rid/base/scan_chains.txt: $(LAYOUT_RESULTS)/3_3_place_gp.def
+$(LAYOUT_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.txt: $(LAYOUT_RESULTS)/3_3_place_gp.def
 
 # For CI: the placed design against the floorplan and scan targets, and every mode's constraints
 place-ci: place layout-constraints

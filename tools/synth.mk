@@ -1,8 +1,8 @@
-# Synthesis with gatesyn, equivalence with eqcheck
+# Synthesis with gatesyn, equivalence with eqcheck, for the design that DESIGN names
 
 SYNTH_THREADS ?= 6
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/rid.v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 .PHONY: synth equiv equiv-placed
 
@@ -12,8 +12,8 @@ $(eval $(call content_stamp,synth,$(RTL) $(wildcard constraints/*.sdc) tools/syn
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	$(PYTHON) scripts/count_cells.py $@ | tee $(SYNTH_DIR)/cells.txt
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(DESIGN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(PYTHON) scripts/count_cells.py $@ --top $(DESIGN) | tee $(SYNTH_DIR)/cells.txt
 
 synth: $(SYNTH_NETLIST)
 
@@ -21,7 +21,7 @@ synth: $(SYNTH_NETLIST)
 $(eval $(call content_stamp,equiv,$(SYNTH_NETLIST) $(RTL) tools/equiv.sh tools/equiv.yaml,$(SYNTH_NETLIST)))
 
 $(BUILD)/equiv/synth.pass: $(STAMPS)/equiv.sha
-	tools/equiv.sh $(SYNTH_DIR) $(SYNTH_NETLIST) $(BUILD)/equiv/synth
+	tools/equiv.sh $(DESIGN) $(SYNTH_DIR) $(SYNTH_NETLIST) $(BUILD)/equiv/synth
 	touch $@
 
 equiv: $(BUILD)/equiv/synth.pass
@@ -36,7 +36,7 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 $(eval $(call content_stamp,equiv-placed,$(PLACED_NETLIST) $(RTL) tools/equiv.sh tools/equiv.yaml,$(PLACED_NETLIST) $(SYNTH_NETLIST)))
 
 $(BUILD)/equiv/placed.pass: $(STAMPS)/equiv-placed.sha
-	tools/equiv.sh $(SYNTH_DIR) $(PLACED_NETLIST) $(BUILD)/equiv/placed scan_out
+	tools/equiv.sh $(DESIGN) $(SYNTH_DIR) $(PLACED_NETLIST) $(BUILD)/equiv/placed scan_out
 	touch $@
 
 equiv-placed: $(BUILD)/equiv/placed.pass

@@ -1,7 +1,11 @@
-# Synthesis of rid
+# Synthesis of rid and its derivatives
 
 set out [lindex $argv 0]
 set threads [lindex $argv 1]
+set top [lindex $argv 2]
+if {$top eq ""} {
+    error "synth: no top named"
+}
 file mkdir $out
 
 # Libraries
@@ -30,7 +34,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* S
 set_dont_use {DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
 
 # Design
-read_rtl -top rid [lsort [glob rtl/*.sv]]
+read_rtl -top $top [lsort [glob rtl/*.sv]]
 
 # Keep the units, because the floorplan places cells in power domains by module, and the wrappers, so that their
 # kit cells and synchronizer stages keep plain names.
@@ -67,4 +71,4 @@ report_cell_usage > $out/cell_usage.txt
 report_checks -path_count 20 > $out/paths.txt
 report_self_check > $out/self_check.txt
 write_register_record $out/registers.tsv
-write_netlist $out/rid.v
+write_netlist $out/$top.v

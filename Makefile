@@ -5,7 +5,19 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
-BUILD := $(abspath build)
+# Design
+# rid is the released block with 8 columns; rid16 is its derivative with the planned 16, whose top is rid's
+# with another column count (scripts/derive_top.py). One flow and one set of scripts serve both, chosen by
+# DESIGN, and each design builds in a folder of its own.
+DESIGNS := rid rid16
+DESIGN ?= rid
+ifeq ($(filter $(DESIGN),$(DESIGNS)),)
+$(error DESIGN is $(DESIGN), not one of $(DESIGNS))
+endif
+export RID_DESIGN := $(DESIGN)
+DESIGN_JSON := $(if $(filter rid,$(DESIGN)),design.json,designs/$(DESIGN).json)
+
+BUILD := $(abspath build)/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
@@ -14,7 +26,8 @@ RTL = $(sort $(wildcard rtl/*.sv))
 BENCH = $(sort $(wildcard tb/*.sv tb/models/*.sv))
 MODEL = $(sort $(wildcard model/*.py))
 CASES = $(sort $(wildcard tests/cases/*/*))
-SIGNOFF_CONFIG := signoff/rid.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff/$(DESIGN)
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a stage runs again
@@ -26,11 +39,11 @@ $(STAMPS)/$(1).sha: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all model cases cases-unchanged bench signoff ci ci-bench early FORCE
+.PHONY: all model cases cases-unchanged bench signoff ci ci-bench early derived-top derived-unchanged FORCE
 FORCE:
 
 # The layout flow starts from the synthesized netlist, and CI checks the last design that its placement gives
-LAYOUT_NETLIST := $(BUILD)/synth/rid.v
+LAYOUT_NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(LAYOUT_RESULTS)/3_5_place_dp.def
 PLACED_NETLIST := $(BUILD)/equiv/placed.v
 
@@ -57,7 +70,7 @@ $(BUILD)/model/cases: $(STAMPS)/model.sha
 cases: $(BUILD)/model/cases
 
 # Testbench on the RTL, by sign-off
-$(eval $(call content_stamp,bench,$(RTL) $(BENCH) $(CASES) design.json $(wildcard signoff/*.toml),$(BUILD)/model/cases))
+$(eval $(call content_stamp,bench,$(RTL) $(BENCH) $(CASES) $(DESIGN_JSON) $(wildcard signoff/*.toml),$(BUILD)/model/cases))
 
 $(BUILD)/bench/pass: $(STAMPS)/bench.sha
 	mkdir -p $(@D)
@@ -68,7 +81,7 @@ bench: $(BUILD)/bench/pass
 
 # Continuous integration: the bench, its coverage and its mutants, the flow through placement, its equivalence
 # and its constraints
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS ?= $(CI_CHECKS.$(DESIGN))
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
@@ -76,10 +89,22 @@ ci-bench:
 early: place-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-CI_STEPS := model cases-unchanged ci-bench place-ci check-floorplan equiv-placed early
+CI_STEPS := model cases-unchanged ci-bench place-ci check-floorplan equiv-placed early \
+	derived-unchanged rid16-ci-bench rid16-place-ci rid16-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
+
+# A derivative's goal, such as rid16-place, with DESIGN set to it
+rid16-%:
+	$(MAKE) --no-print-directory DESIGN=rid16 $*
+
+# The derivative's top, written from rid's
+derived-top:
+	$(PYTHON) scripts/derive_top.py --name rid16 --columns 16 --out rtl/rid16.sv
+
+derived-unchanged:
+	$(PYTHON) scripts/derive_top.py --name rid16 --columns 16 --out rtl/rid16.sv --check
 
 # The committed cases must be what the model writes
 cases-unchanged:

@@ -1,7 +1,10 @@
-# Layout flow settings of rid
+# Layout flow settings of rid and its derivatives
 
 # Design
-export DESIGN_NAME = rid
+# RID_DESIGN names the design (rid or rid16); its outline and regions come from the floorplan that the
+# design's own netlist gives.
+RID_DESIGN ?= rid
+export DESIGN_NAME = $(RID_DESIGN)
 export PLATFORM = asap7
 export RID_FLOW_DIR = $(abspath $(dir $(DESIGN_CONFIG)))
 export RID_BUILD_DIR ?= $(abspath $(RID_FLOW_DIR)/../build)

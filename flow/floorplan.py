@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of rid"""
+"""Floorplan of rid and its derivatives, derived from the design's synthesized netlist"""
 
 import argparse
 import math
@@ -83,7 +83,7 @@ def read_lef(paths):
     return {key: tuple(value) for key, value in macros.items()}
 
 
-def read_netlist(path, masters):
+def read_netlist(path, masters, top):
     """Return a list of (instance path, master) for every leaf cell under the top module."""
     text = Path(path).read_text()
     text = re.sub(r"//[^\n]*", "", text)
@@ -103,9 +103,8 @@ def read_netlist(path, masters):
         modules[match.group(1).lstrip("\\")] = cells
     if not modules:
         sys.exit(f"floorplan: no module in {path}")
-    used = {child for cells in modules.values() for child, _ in cells}
-    tops = [name for name in modules if name not in used]
-    top = "rid" if "rid" in modules else tops[0]
+    if top not in modules:
+        sys.exit(f"floorplan: no module {top} in {path}")
 
     leaves = []
 
@@ -154,14 +153,17 @@ def kit_name(masters, stem):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Derive the outline, regions, macro places, pins and bumps of rid.")
+    parser = argparse.ArgumentParser(description="Derive the outline, regions, macro places, pins and bumps.")
+    parser.add_argument("--top", required=True, help="the design's top module, rid or rid16")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--east-bump-column", action="store_true",
+                        help="align the bump grid so that its last column stands over the always-on east strip")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
-    leaves = read_netlist(args.netlist, masters)
+    leaves = read_netlist(args.netlist, masters, args.top)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     lines = []
@@ -317,8 +319,19 @@ def main():
     ]
 
     # Bump sites, first row in the south strip
+    # The grid is centred on the die, unless the east strip asks for a column of its own: its VDD_AO then
+    # comes from sites over the strip, and not only over the south strip's M9. The last column then stands
+    # on the strip's centre, or as near it as keeps the pad on the die, which covers every strap of the strip.
     columns = int((die_width - BUMP_PAD) // BUMP_PITCH) + 1
     first_x = die_width / 2 - BUMP_PITCH * (columns - 1) / 2
+    if args.east_bump_column:
+        last_x = min((east_left + core[2]) / 2, die_width - BUMP_PAD / 2)
+        first_x = last_x - BUMP_PITCH * (columns - 1)
+        if first_x < BUMP_PAD / 2:
+            columns -= 1
+            first_x += BUMP_PITCH
+        if not east_left - BUMP_PAD / 2 < last_x:
+            sys.exit("floorplan: the east column of bumps misses the east strip")
     first_y = core[1] + south_height / 2
     bumps = []
     row = 0
@@ -326,7 +339,7 @@ def main():
         y = first_y + row * BUMP_PITCH
         for column in range(columns):
             x = first_x + column * BUMP_PITCH
-            in_ao = y <= south_top or x >= east_left
+            in_ao = y <= south_top or x >= east_left or (args.east_bump_column and column == columns - 1)
             net = "VSS" if (row + column) % 2 else ("VDD_AO" if in_ao else "VDD_RIM")
             bumps.append((net, round(x, 3), round(y, 3)))
         row += 1
@@ -334,12 +347,16 @@ def main():
     say()
     say(f"Bumps on a {BUMP_PITCH:.0f} um grid from ({first_x:.1f}, {first_y:.1f}): "
         + ", ".join(f"{count} {net}" for net, count in counts.items()))
+    east_sites = [bump for bump in bumps if bump[0] == "VDD_AO" and bump[1] >= east_left - BUMP_PAD / 2
+                  and bump[2] > south_top]
+    say(f"  {len(east_sites)} VDD_AO sites over the east strip"
+        + (": " + ", ".join(f"({x:.1f}, {y:.1f})" for _, x, y in east_sites) if east_sites else ""))
     if counts["VDD_AO"] < 1:
         sys.exit("floorplan: no bump site falls on the always-on region")
 
     # Write the Tcl for the hooks
     tcl = [
-        "# Floorplan of rid, derived by flow/floorplan.py",
+        f"# Floorplan of {args.top}, derived by flow/floorplan.py from {Path(args.netlist).name}",
         f"set ::rid_die {{0 0 {die_width} {die_height}}}",
         f"set ::rid_core {{{' '.join(str(v) for v in core)}}}",
         f"set ::rid_rim {{{' '.join(str(v) for v in rim)}}}",

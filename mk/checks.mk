@@ -1,9 +1,9 @@
-# Own gate-level checks of rid
+# Own gate-level checks of the design that DESIGN names
 
-CHECKS_BUILD ?= $(abspath build/checks)
-CHECKS_FLOW ?= $(abspath build/flow)
-CHECKS_RESULTS ?= $(CHECKS_FLOW)/results/asap7/rid/base
-CHECKS_REPORTS ?= $(CHECKS_FLOW)/reports/asap7/rid/base
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECKS_FLOW ?= $(BUILD)/flow
+CHECKS_RESULTS ?= $(CHECKS_FLOW)/results/asap7/$(DESIGN)/base
+CHECKS_REPORTS ?= $(CHECKS_FLOW)/reports/asap7/$(DESIGN)/base
 FINAL_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 FINAL_DEF ?= $(CHECKS_RESULTS)/6_final.def
 FINAL_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
@@ -19,11 +19,11 @@ checks: scan-shift power-seq clock-report vt-share
 
 # Shift a pattern through every chain
 scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
-	python3 tests/scan/run_scan.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_BUILD)/scan
+	python3 tests/scan/run_scan.py --top $(DESIGN) --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_BUILD)/scan
 
 # Power the switched domain off, on and off with its outputs unknown
 power-seq: $(FINAL_NETLIST)
-	python3 tests/power_seq/run_power_seq.py --netlist $(FINAL_NETLIST) --work $(CHECKS_BUILD)/power_seq
+	python3 tests/power_seq/run_power_seq.py --top $(DESIGN) --netlist $(FINAL_NETLIST) --work $(CHECKS_BUILD)/power_seq
 
 # Measure clk_core insertion delay and skew at both corners
 clock-report: $(FINAL_DEF) $(FINAL_SPEF)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Bump assignment of rid
+# Bump assignment of rid or a derivative
 
 import argparse
 import re
@@ -45,6 +45,7 @@ def region_of(regions, x, y):
 def main():
     parser = argparse.ArgumentParser(description="Print the bump assignment as a reStructuredText list-table.")
     parser.add_argument("floorplan", help="derived floorplan (floorplan.tcl)")
+    parser.add_argument("--name", default="rid", help="the design's name")
     args = parser.parse_args()
     regions, sites = read_floorplan(args.floorplan)
 
@@ -59,7 +60,7 @@ def main():
         site = f"{chr(ord('A') + rows.index(y))}{columns.index(x) + 1}"
         table.append((site, net, f"({x:.3f}, {y:.3f})", region))
 
-    print(".. list-table:: Bump sites of rid")
+    print(f".. list-table:: Bump sites of {args.name}")
     print("   :header-rows: 1")
     print()
     for row in [("Site", "Net", "Centre (um)", "Region")] + table:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan check of rid"""
+"""Floorplan check of rid and its derivatives"""
 
 import argparse
 import fnmatch
@@ -15,7 +15,6 @@ from floorplan import ASPECT, HALO, UTILIZATION  # noqa: E402
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.01
 NORTH_EDGE_TOLERANCE = 5.0
-LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "rid.limits.toml"
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 SAMPLE_SRAM = "fakeram_256x128"
@@ -186,10 +185,11 @@ def inside(point, box, margin=0.0):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed rid to its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed design to its floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True, help="folder with the kit's technology, cell and SRAM LEFs")
     parser.add_argument("--config", required=True, help="the layout flow's config.mk")
+    parser.add_argument("--limits", required=True, type=Path, help="the design's locked limits")
     args = parser.parse_args()
 
     lef_dir = Path(args.lef)
@@ -234,9 +234,12 @@ def main():
                f"die {width:.3f} x {height:.3f} um, {width / height:.3f}:1 (target {ASPECT}:1)")
 
     # Cite the outline goal, which sign-off judges
-    goals = [g for g in tomllib.loads(LIMITS.read_text()).get("goal", []) if g.get("figure") == "die_area_um2"]
-    if len(goals) != 1:
-        check.item("outline goal", False, f"{LIMITS.name} holds {len(goals)} goals on die_area_um2")
+    # A derivative gets its goal once its outline is derived and released, so until then there is none to cite.
+    goals = [g for g in tomllib.loads(args.limits.read_text()).get("goal", []) if g.get("figure") == "die_area_um2"]
+    if len(goals) > 1:
+        check.item("outline goal", False, f"{args.limits.name} holds {len(goals)} goals on die_area_um2")
+    elif not goals:
+        print(f"  note  die area {width * height:.1f} um2; {args.limits.name} holds no goal on die_area_um2 yet")
     else:
         print(f"  note  die area {width * height:.1f} um2, against the specification's goal on die_area_um2 of "
               f"{goals[0]['min']:,} to {goals[0]['max']:,} um2 at RTL freeze")

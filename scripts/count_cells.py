@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Cells per unit of rid
+# Cells per unit of rid or a derivative
 
 import argparse
 import glob
@@ -92,7 +92,7 @@ def figures(cells, areas):
 
 def main():
     parser = argparse.ArgumentParser(description="Count the cells of each unit in the synthesized netlist.")
-    parser.add_argument("netlist", nargs="?", default="build/synth/rid.v")
+    parser.add_argument("netlist", nargs="?", default="build/rid/synth/rid.v")
     parser.add_argument("--top", default="rid")
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lib/NLDM/*SS*.lib*"))
@@ -114,7 +114,7 @@ def main():
     every = figures(leaf_cells(modules, args.top), areas)
     counted = sum(row["cells"] for _, row in rows)
     rest = {key: every[key] - sum(row[key] for _, row in rows) for key in every}
-    rows.append(("rest of rid and u_rim", rest))
+    rows.append((f"rest of {args.top} and u_rim", rest))
     rows.append(("total", every))
     if every["cells"] == 0 or counted == 0:
         raise SystemExit("count_cells: the netlist holds no standard cells")

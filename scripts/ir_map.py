@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Static IR-drop maps of rid
+# Static IR-drop maps of rid or a derivative
 
 import argparse
 import csv
@@ -329,7 +329,8 @@ def draw(net, bins, worst, supply, limit_pct, die, floorplan, out_path, pixels_p
 
 def main():
     parser = argparse.ArgumentParser(description="Draw the static IR drop of each rail from a sign-off run.")
-    parser.add_argument("--signoff", required=True, help="folder of the whole sign-off run of rid")
+    parser.add_argument("--signoff", required=True, help="folder of the whole sign-off run of the design")
+    parser.add_argument("--name", default="rid", help="the design's name, which starts each file's name")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF that the run read")
     parser.add_argument("--floorplan", default="build/floorplan/floorplan.tcl", help="derived floorplan")
     parser.add_argument("--limits", default="signoff/rid.limits.toml", help="specification's limits")
@@ -364,7 +365,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     for net, (bins, worst) in rails.items():
         draw(net, fill_gaps(bins), worst, supply, limit_pct, die, floorplan,
-             os.path.join(args.out, f"rid_ir_{net}.png"), args.pixels_per_um)
+             os.path.join(args.out, f"{args.name}_ir_{net}.png"), args.pixels_per_um)
     print(f"ir_map: {len(args.nets)} maps written")
 
 

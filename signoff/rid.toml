@@ -3,9 +3,9 @@ design = "design.json"
 
 # Layout
 [files]
-synth = "build/synth/rid.v"
-def = "build/flow/results/asap7/rid/base/6_final.def"
-gds = "build/flow/results/asap7/rid/base/6_final.gds"
+synth = "build/rid/synth/rid.v"
+def = "build/rid/flow/results/asap7/rid/base/6_final.def"
+gds = "build/rid/flow/results/asap7/rid/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -157,43 +157,43 @@ reason = "the raw pwr_ack closes the clamps through the clamp control at once; a
 # Faults of the own checks
 [[fault]]
 name = "scan_flop_cut_out"
-build = "python3 tests/faults/cut_scan_flop.py build/flow/results/asap7/rid/base/6_final.v --chain 7"
-command = "make scan-shift CHECKS_FLOW=build/flow"
+build = "python3 tests/faults/cut_scan_flop.py build/rid/flow/results/asap7/rid/base/6_final.v --chain 7"
+command = "make scan-shift CHECKS_FLOW=build/rid/flow"
 says = "scan: chain 7 cycle"
-needs = ["build/flow/results/asap7/rid/base/6_final.v"]
+needs = ["build/rid/flow/results/asap7/rid/base/6_final.v"]
 
 [[fault]]
 name = "smp_ready_unclamped"
-build = "python3 tests/faults/drop_clamp.py build/flow/results/asap7/rid/base/6_final.v --clamp u_clamp_smp_ready"
-command = "make power-seq CHECKS_FLOW=build/flow"
+build = "python3 tests/faults/drop_clamp.py build/rid/flow/results/asap7/rid/base/6_final.v --clamp u_clamp_smp_ready"
+command = "make power-seq CHECKS_FLOW=build/rid/flow"
 says = "smp_ready is unknown"
-needs = ["build/flow/results/asap7/rid/base/6_final.v"]
+needs = ["build/rid/flow/results/asap7/rid/base/6_final.v"]
 release = true
 
 [[fault]]
 name = "clock_leaf_stretched"
-build = "python3 tests/faults/stretch_clock_leaf.py build/flow/results/asap7/rid/base/6_final.spef --factor 12"
-command = "make clock-report CHECKS_FLOW=build/flow"
+build = "python3 tests/faults/stretch_clock_leaf.py build/rid/flow/results/asap7/rid/base/6_final.spef --factor 12"
+command = "make clock-report CHECKS_FLOW=build/rid/flow"
 says = "CLOCK FAIL"
-needs = ["build/flow/results/asap7/rid/base/6_final.def", "build/flow/results/asap7/rid/base/6_final.spef"]
+needs = ["build/rid/flow/results/asap7/rid/base/6_final.def", "build/rid/flow/results/asap7/rid/base/6_final.spef"]
 
 [[fault]]
 name = "lanes_on_slvt"
-build = "python3 tests/faults/swap_to_slvt.py build/flow/results/asap7/rid/base/6_final.v --unit u_rim/u_qf/"
-command = "make vt-share CHECKS_FLOW=build/flow"
+build = "python3 tests/faults/swap_to_slvt.py build/rid/flow/results/asap7/rid/base/6_final.v --unit u_rim/u_qf/"
+command = "make vt-share CHECKS_FLOW=build/rid/flow"
 says = "VT FAIL"
-needs = ["build/flow/results/asap7/rid/base/6_final.v"]
+needs = ["build/rid/flow/results/asap7/rid/base/6_final.v"]
 
 [[fault]]
 name = "sample_sram_mirrored"
-build = "python3 tests/faults/mirror_sram.py build/flow/results/asap7/rid/base/3_5_place_dp.def --instance u_rim/u_ingest/u_ram1/u_macro"
+build = "python3 tests/faults/mirror_sram.py build/rid/flow/results/asap7/rid/base/3_5_place_dp.def --instance u_rim/u_ingest/u_ram1/u_macro"
 command = "make check-floorplan"
 says = "not two channels"
-needs = ["build/flow/results/asap7/rid/base/3_5_place_dp.def"]
+needs = ["build/rid/flow/results/asap7/rid/base/3_5_place_dp.def"]
 
 [[fault]]
 name = "rim_supply_pin_off_bump"
-build = "python3 tests/faults/shift_supply_pin.py build/handoff/rid.lef --pin VDD_RIM --dx -50"
-command = "tclsh flow/handoff/check_views.tcl build/floorplan/floorplan.tcl build/handoff/rid.lef build/handoff/rid.v build/handoff/rid_SS.lib build/handoff/rid_TT.lib build/handoff/rid_FF.lib"
+build = "python3 tests/faults/shift_supply_pin.py build/rid/handoff/rid.lef --pin VDD_RIM --dx -50"
+command = "tclsh flow/handoff/check_views.tcl build/rid/floorplan/floorplan.tcl build/rid/handoff/rid.lef build/rid/handoff/rid.v build/rid/handoff/rid_SS.lib build/rid/handoff/rid_TT.lib build/rid/handoff/rid_FF.lib"
 says = "which is under no VDD_RIM bump"
-needs = ["build/handoff/rid.v"]
+needs = ["build/rid/handoff/rid.v"]

@@ -1,5 +1,11 @@
 // Belfort-RID top-level testbench
 
+// The design under test: rid, or a derivative such as rid16, which its design file names by a define.
+// The bench reads the column count from the CONFIG register, so one bench serves every derivative.
+`ifndef RID_TOP
+`define RID_TOP rid
+`endif
+
 `timescale 1ns/1ps
 
 module rid_tb;
@@ -106,7 +112,7 @@ module rid_tb;
   logic         pwr_ack;
   logic [7:0]   scan_out;
 
-  rid dut (
+  `RID_TOP dut (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .hclk          (hclk),

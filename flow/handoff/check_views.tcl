@@ -1,4 +1,5 @@
-# Agreement of the hand-off views of rid
+# Agreement of the hand-off views of rid or a derivative
+# The design's name is that of the abstract's file, such as rid16 for rid16.lef.
 
 if {[llength $argv] < 4} {
   puts stderr "usage: tclsh check_views.tcl FLOORPLAN.tcl ABSTRACT.lef NETLIST.v LIBERTY..."
@@ -6,6 +7,7 @@ if {[llength $argv] < 4} {
 }
 lassign $argv floorplan abstract netlist
 set libraries [lrange $argv 3 end]
+set design [file rootname [file tail $abstract]]
 set faults 0
 
 proc fault {text} {
@@ -36,6 +38,11 @@ set pin_shapes [dict create]
 foreach line [split [slurp $abstract] "\n"] {
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
+    MACRO {
+      if {[lindex $words 1] ne $design} {
+        fault "abstract $abstract holds the macro [lindex $words 1], not $design"
+      }
+    }
     SIZE {
       set size [list [lindex $words 1] [lindex $words 3]]
     }
@@ -150,15 +157,15 @@ if {$signal_pins ne $ports} {
 set delays [dict create]
 foreach library $libraries {
   set text [slurp $library]
-  if {![regexp {library \(rid_(\w+)\)} $text -> corner]} {
-    fault "$library names no rid corner library"
+  if {![regexp "library \\(${design}_(\\w+)\\)" $text -> corner]} {
+    fault "$library names no $design corner library"
     continue
   }
   if {![string match "*SRAM macros*estimate*" [string range $text 0 2000]]} {
     fault "$library has no note on the SRAM estimates in its header"
   }
-  if {![regexp {cell \("rid"\)} $text]} {
-    fault "$library has no cell rid"
+  if {![regexp "cell \\(\"$design\"\\)" $text]} {
+    fault "$library has no cell $design"
   }
 
   # Collect the pins and the least clock-to-output delay of each output

@@ -1,4 +1,4 @@
-# Constraints of rid for one mode, as timed on the routed layout
+# Constraints of rid or a derivative for one mode, as timed on the routed layout
 
 set mode $::env(HANDOFF_MODE)
 
@@ -7,6 +7,7 @@ set mode $::env(HANDOFF_MODE)
 # so the reference pin that the written file names holds for each of them.
 define_corners {*}$::env(HANDOFF_CORNERS)
 read_db $::env(HANDOFF_ODB)
+set design [[ord::get_db_block] getName]
 foreach corner $::env(HANDOFF_CORNERS) {
   foreach library $::env(HANDOFF_LIBS_$corner) {
     read_liberty -corner $corner $library
@@ -49,7 +50,7 @@ set text [join $kept "\n"]
 
 # Add the header note
 set first [string first "\n" $text]
-set note "# rid constraints of the $mode mode, written on the routed layout from constraints/$mode.sdc.
+set note "# $design constraints of the $mode mode, written on the routed layout from constraints/$mode.sdc.
 # The reason for each exception and each case analysis is given in that file."
 set file [open $sdc w]
 puts -nonewline $file "[string range $text 0 $first]$note\n[string range $text [expr {$first + 1}] end]"

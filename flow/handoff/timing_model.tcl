@@ -1,4 +1,4 @@
-# Timing view of rid at one corner
+# Timing view of rid or a derivative at one corner, named after the routed block
 
 set corner $::env(HANDOFF_CORNER)
 
@@ -6,6 +6,7 @@ set corner $::env(HANDOFF_CORNER)
 # With several corners loaded, the fast view takes the slow corner's clock-to-output, which hides hold misses at
 # the top.
 read_db $::env(HANDOFF_ODB)
+set design [[ord::get_db_block] getName]
 foreach library $::env(HANDOFF_LIBS) {
   read_liberty $library
 }
@@ -68,7 +69,7 @@ foreach side {early late} {
 
 # Write the model
 set liberty $::env(HANDOFF_LIBERTY)
-write_timing_model -library_name rid_$corner -cell_name rid $liberty
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
 
 # Scale the delay arcs
 # Early times stand in the groups with an sdf_cond, and in the shortest clock tree path.
@@ -113,7 +114,7 @@ puts "handoff: $scaled delay tables scaled by [dict get $factor early] early and
 # Add the header note
 set text [join $result "\n"]
 set first [string first "\n" $text]
-set note "/* rid at the $corner corner in the func mode, from the routed layout and its extracted parasitics.
+set note "/* $design at the $corner corner in the func mode, from the routed layout and its extracted parasitics.
    The arcs carry the block's own on-chip variation (5% on cells and nets), so do not derate this cell again.
    The SRAM macros (fakeram_256x128, fakeram_256x64) have a typical view only, so every arc through them is an
    estimate, taken from that view with a 10% derate. Port drivers are left out. */"

@@ -1,5 +1,10 @@
 // Power sequencing testbench
 
+// The design under test: rid, or a derivative such as rid16 (-D RID_TOP=rid16)
+`ifndef RID_TOP
+`define RID_TOP rid
+`endif
+
 `timescale 1ns/1ps
 
 module power_seq_tb;
@@ -52,7 +57,7 @@ module power_seq_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  rid dut (.*);
+  `RID_TOP dut (.*);
   rim_supply supply ();
 
   // The block is the only slave on its bus

@@ -62,6 +62,7 @@ def switched_nets(netlist, outputs):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="rid", help="the design's top module, rid or rid16")
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/power_seq")
     args = parser.parse_args()
@@ -105,7 +106,7 @@ def main():
     print(f"power_seq: simulating {len(sources)} files in {args.work}")
     log = args.work / "power_seq.log"
     with open(log, "w") as record:
-        process = subprocess.Popen([*simulate, "power_seq_tb", str(file_list)],
+        process = subprocess.Popen([*simulate, "power_seq_tb", str(file_list), "-D", f"RID_TOP={args.top}"],
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=args.work)
         output = []
         for line in process.stdout:

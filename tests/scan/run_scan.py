@@ -48,6 +48,7 @@ def kit_models():
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="rid", help="the design's top module, rid or rid16")
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--chains", type=Path, required=True)
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/scan")
@@ -86,7 +87,7 @@ def main():
     print(f"scan: simulating {len(sources)} files in {args.work}")
     log = args.work / "scan_shift.log"
     with open(log, "w") as record:
-        process = subprocess.Popen([*simulate, "scan_shift_tb", str(file_list), *plusargs],
+        process = subprocess.Popen([*simulate, "scan_shift_tb", str(file_list), "-D", f"RID_TOP={args.top}", *plusargs],
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=args.work)
         output = []
         for line in process.stdout:

@@ -1,5 +1,10 @@
 // Scan shift testbench
 
+// The design under test: rid, or a derivative such as rid16 (-D RID_TOP=rid16)
+`ifndef RID_TOP
+`define RID_TOP rid
+`endif
+
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -36,7 +41,7 @@ module scan_shift_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  rid dut (.*);
+  `RID_TOP dut (.*);
 
   // Both shift clocks run in phase at 100 MHz
   always #(HALF_PERIOD_NS) clk_core = !clk_core;

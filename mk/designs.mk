@@ -1,0 +1,19 @@
+# Settings that differ between the designs
+
+# Floorplan
+# rid keeps the floorplan of its release, whose bump grid is centred on the die. rid16 has a longer east strip,
+# whose always-on cells would draw their current over M9 from the south strip's sites alone, so its bump grid
+# puts a column over that strip (the plan, Derivative rid16).
+FLOORPLAN_ARGS.rid :=
+FLOORPLAN_ARGS.rid16 := --east-bump-column
+FLOORPLAN_ARGS := $(FLOORPLAN_ARGS.$(DESIGN))
+
+# Pictures in runs/: rid's keep their names, a derivative's start with its own
+RUNS_PREFIX.rid :=
+RUNS_PREFIX.rid16 := rid16_
+RUNS_PREFIX := $(RUNS_PREFIX.$(DESIGN))
+
+# Sign-off checks in CI: every function check of rid, and the design and bench checks of rid16, whose coverage
+# and mutants run in its whole sign-off
+CI_CHECKS.rid := lock,design,bench,coverage,mutants
+CI_CHECKS.rid16 := lock,design,bench

@@ -138,7 +138,7 @@ $(HANDOFF_MAPS) &: $(STAMPS)/handoff-ir.sha
 
 # Draw small IR maps for the run records
 # Rerun after each whole sign-off run, or point HANDOFF_SIGNOFF at another run's folder.
-IR_PICTURES := $(foreach rail,$(HANDOFF_RAILS),runs/$(RUNS_PREFIX)ir_$(rail).png)
+IR_PICTURES = $(foreach rail,$(HANDOFF_RAILS),runs/$(RUNS_PREFIX)ir_$(rail).png)
 
 ir-pictures: $(STAMPS)/handoff-ir.sha
 	mkdir -p $(BUILD)/ir-pictures

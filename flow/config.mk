@@ -35,6 +35,12 @@ export MACRO_PLACEMENT_TCL = $(RID_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(RID_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(RID_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(RID_FLOW_DIR)/grid.tcl
+# The switched mesh on M8 and M9. rid keeps the mesh of its release. rid16's switched region is 19% larger
+# and draws 61.6 mW against 51.6, and its north-east logic stands about 90 um from the nearest VDD_RIM
+# site: with rid's mesh it dropped 2.73% there (run 15), so it has the always-on mesh, twice the straps.
+RID_RIM_MESH.rid = -width 1.6 -spacing 1.6 -pitch 10.8 -offset 1.0
+RID_RIM_MESH.rid16 = -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0
+export RID_RIM_MESH = $(RID_RIM_MESH.$(RID_DESIGN))
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4

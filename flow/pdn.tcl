@@ -16,10 +16,10 @@ set_voltage_domain -name RIM -region RIM -power VDD_RIM -ground VSS
 # its default arrays break the kit's cut spacing there.
 # The always-on mesh has twice the straps on M8 and M9, because the east strip draws its current from the
 # south strip's bumps over about 130 um of M9, which dropped 3.4% at the peak workload with the switched
-# region's mesh.
+# region's mesh. The switched mesh is the design's setting (RID_RIM_MESH in config.mk).
 set mesh [dict create \
   ao_grid {-width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0} \
-  rim_grid {-width 1.6 -spacing 1.6 -pitch 10.8 -offset 1.0}]
+  rim_grid $::env(RID_RIM_MESH)]
 foreach {grid domain} {ao_grid CORE rim_grid RIM} {
   define_pdn_grid -name $grid -voltage_domains $domain
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -followpins

@@ -178,8 +178,8 @@ says = "CLOCK FAIL"
 needs = ["build/rid16/flow/results/asap7/rid16/base/6_final.def", "build/rid16/flow/results/asap7/rid16/base/6_final.spef"]
 
 [[fault]]
-name = "lanes_on_slvt"
-build = "python3 tests/faults/swap_to_slvt.py build/rid16/flow/results/asap7/rid16/base/6_final.v --unit u_rim/u_qf/"
+name = "columns_on_slvt"
+build = "python3 tests/faults/swap_to_slvt.py build/rid16/flow/results/asap7/rid16/base/6_final.v --unit u_rim/u_corr/"
 command = "make vt-share DESIGN=rid16 CHECKS_FLOW=build/rid16/flow"
 says = "VT FAIL"
 needs = ["build/rid16/flow/results/asap7/rid16/base/6_final.v"]

@@ -310,7 +310,7 @@ order of each chain, and the layout flow writes it to
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off views into ``build/handoff/`` from the
+``make handoff`` writes the hand-off views into ``build/rid/handoff/`` from the
 routed database, once a whole sign-off run has been made on the same layout
 (``make signoff`` runs both). A view is written again only when the content of
 its inputs changes, and ``SHA256SUMS`` gives the checksum of each file of a
@@ -376,7 +376,7 @@ The UPF names the RTL hierarchy. The layout is flat, so in the netlists
 ``u_rim/`` is only a prefix of the instance names, and ``rid.pg.v`` gives the
 rail of every cell. The layout tool's reader takes domains and isolation but
 no supply commands, so ``make handoff`` derives that part from ``rid.upf``
-into ``build/upf/rid_layout.upf``, and the power-intent check
+into ``build/rid/upf/rid_layout.upf``, and the power-intent check
 (``make handoff-power``) reads both on the routed database. It holds every
 cell of PD_RIM inside the switched region, every cell on its domain's rails,
 and a clamp of the strategy's cell on every output of PD_RIM. The layout

@@ -332,7 +332,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of the whole sign-off run of the design")
     parser.add_argument("--name", default="rid", help="the design's name, which starts each file's name")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF that the run read")
-    parser.add_argument("--floorplan", default="build/floorplan/floorplan.tcl", help="derived floorplan")
+    parser.add_argument("--floorplan", default="build/rid/floorplan/floorplan.tcl", help="derived floorplan")
     parser.add_argument("--limits", default="signoff/rid.limits.toml", help="specification's limits")
     parser.add_argument("--upf", default="upf/rid.upf", help="power intent, which gives each rail's voltage")
     parser.add_argument("--out", required=True, help="folder of the maps")

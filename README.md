@@ -104,7 +104,7 @@ the first run if you want results to survive a new clone.
 | `make` | every result from the committed files: model, cases, bench, synthesis, equivalence and the layout to GDS |
 | `make signoff` | `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`) |
 | `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, and the SLVT share |
-| `make handoff` | GDS, LEF abstract with both rails' bumps, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, UPF and an IR map per rail, in `build/handoff/`, with the view agreement and power-intent checks |
+| `make handoff` | GDS, LEF abstract with both rails' bumps, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, UPF and an IR map per rail, in `build/rid/handoff/`, with the view agreement and power-intent checks |
 | `make ir-pictures`, `make bump-table` | the small IR maps in `runs/` from the last sign-off run, and the bump table of the integration notes |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |
 

@@ -17,3 +17,22 @@ rid,setup_slack_ns,0.035396
 rid,synth_cells,44266
 rid,timed_endpoints,62948
 rid,wire_length_um,329136
+rid16,bench_columns,16
+rid16,bench_peak_from_ns,60626.9
+rid16,bench_peak_to_ns,60803.3
+rid16,bench_window_cycles,32896
+rid16,cell_area_um2,10714.9
+rid16,columns,16
+rid16,core_area_um2,35664.7
+rid16,die_area_um2,36497.1
+rid16,excepted_endpoints,5892
+rid16,exceptions,13
+rid16,hold_slack_ns,0.007791
+rid16,max_delays_ns,1.176
+rid16,pass_cycles,257
+rid16,period_ns,1.176
+rid16,power_mw,61.5786
+rid16,setup_slack_ns,0.028648
+rid16,synth_cells,60493
+rid16,timed_endpoints,82568
+rid16,wire_length_um,402111

@@ -556,6 +556,197 @@ The project's own checks pass on the same netlist and layout.
      - 15 views written, they agree, and the layout agrees with the power
        intent
 
+Derivative rid16
+----------------
+
+``rid16`` is the same block with 16 columns: a window of 512 samples takes
+32,896 ``clk_core`` cycles (38.7 us at 850 MHz), against 65,536 in ``rid``.
+Its ports, registers, reset rules, power sequence, clocks, constraints and
+power intent are those of ``rid``, and everything above holds for it, except
+what this section gives. The CONFIG register reads 16 in its column field, so
+software can tell the two apart. The layout cell and every view are named
+``rid16`` (``rid16.gds``, ``rid16.lef``, ``rid16.v``, ``rid16.pg.v``,
+``rid16.spef``, ``rid16_SS.lib``, ``rid16_TT.lib``, ``rid16_FF.lib``,
+``rid16_func.sdc``, ``rid16_rim_off.sdc``, ``rid16_shift.sdc``, ``rid16.upf``
+and an IR map per rail), so both blocks can stand in one library. ``make
+handoff DESIGN=rid16`` writes them into ``build/rid16/handoff/``. The instance
+names inside are those of ``rid``, so the UPF's ``u_rim`` and the
+constraints' pin names apply unchanged.
+
+The die is 226.044 x 161.46 um (36,497 um2). The regions have the shape of
+``rid``'s: the south strip is 16.2 um high, the east strip 10.044 um wide, and
+the switched rectangle runs from (1.08, 18.36) to (213.84, 160.38) um. The pins
+stand on the same edges: ``clk_core`` and ``rst_core_n`` in the first 8 um of
+the south edge, the rest of the south pins from 10 to 212.9 um, the samples on
+the north edge from 74.3 to 163.2 um, ``smp_ready`` over the east strip, and
+the report port on the east edge from 17.3 to 47.3 um. The LEF gives the exact
+places.
+
+The bump grid of ``rid16`` is not centred: its last column stands over the
+east strip, so that the strip has a VDD_AO site of its own (C5). Fifteen sites
+stand in three rows of five. ``make bump-table DESIGN=rid16`` prints this
+table from the floorplan.
+
+.. list-table:: Bump sites of rid16
+   :header-rows: 1
+
+   * - Site
+     - Net
+     - Centre (um)
+     - Region
+   * - A1
+     - VDD_AO
+     - (18.044, 9.180)
+     - always-on (VDD_AO)
+   * - A2
+     - VSS
+     - (68.044, 9.180)
+     - always-on (VDD_AO)
+   * - A3
+     - VDD_AO
+     - (118.044, 9.180)
+     - always-on (VDD_AO)
+   * - A4
+     - VSS
+     - (168.044, 9.180)
+     - always-on (VDD_AO)
+   * - A5
+     - VDD_AO
+     - (218.044, 9.180)
+     - always-on (VDD_AO)
+   * - B1
+     - VSS
+     - (18.044, 59.180)
+     - switched (VDD_RIM)
+   * - B2
+     - VDD_RIM
+     - (68.044, 59.180)
+     - switched (VDD_RIM)
+   * - B3
+     - VSS
+     - (118.044, 59.180)
+     - switched (VDD_RIM)
+   * - B4
+     - VDD_RIM
+     - (168.044, 59.180)
+     - switched (VDD_RIM)
+   * - B5
+     - VSS
+     - (218.044, 59.180)
+     - always-on (VDD_AO)
+   * - C1
+     - VDD_RIM
+     - (18.044, 109.180)
+     - switched (VDD_RIM)
+   * - C2
+     - VSS
+     - (68.044, 109.180)
+     - switched (VDD_RIM)
+   * - C3
+     - VDD_RIM
+     - (118.044, 109.180)
+     - switched (VDD_RIM)
+   * - C4
+     - VSS
+     - (168.044, 109.180)
+     - switched (VDD_RIM)
+   * - C5
+     - VDD_AO
+     - (218.044, 109.180)
+     - always-on (VDD_AO)
+
+The ``clk_core`` insertion delay of ``rid16``, measured as for ``rid``, is
+285.9 ps with 40.3 ps of skew at SS and 192.1 ps with 28.1 ps at FF (run 16),
+within the specification's 350 ps and 80 ps. A baseband that takes both blocks
+balances each to its own figure.
+
+``rid16`` passes sign-off (run 16, ``SIGNOFF PASS rid16: 29 passed``). The
+table gives the worst slack of each clock in each mode at SS and FF, printed
+by ``scripts/clock_slack.py --timing build/signoff/rid16/timing``. The TT
+corner also passes, at +15.4 ps of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - clk_core setup
+     - clk_core hold
+     - hclk setup
+     - hclk hold
+     - Between clocks, max delay
+   * - func
+     - SS
+     - +28.6 ps
+     - +28.1 ps
+     - +487.2 ps
+     - +34.7 ps
+     - +396.9 ps
+   * - func
+     - FF
+     - +351.0 ps
+     - +7.8 ps
+     - +983.9 ps
+     - +12.5 ps
+     - +526.3 ps
+   * - rim_off
+     - SS
+     - +28.6 ps
+     - +28.1 ps
+     - +487.2 ps
+     - +34.7 ps
+     - +776.5 ps
+   * - rim_off
+     - FF
+     - +351.0 ps
+     - +7.8 ps
+     - +983.9 ps
+     - +12.5 ps
+     - +983.8 ps
+   * - shift
+     - SS
+     - +7040.8 ps
+     - +28.1 ps
+     - +7261.8 ps
+     - +34.7 ps
+     - +776.5 ps
+   * - shift
+     - FF
+     - +7243.9 ps
+     - +7.8 ps
+     - +7345.5 ps
+     - +12.5 ps
+     - +983.8 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure of run 16
+     - Result
+   * - standard cells
+     - 60,493 synthesized and 69,291 placed, against the planned 70,000
+   * - utilization
+     - 54.17%
+   * - static drop at 61.58 mW
+     - VDD_AO 0.41%, VDD_RIM 1.36%, VSS 1.20% (estimates, as for ``rid``)
+   * - window of the sustained run
+     - 32,896 cycles, 257 cycles a pass
+   * - SLVT share
+     - 6.1% of cells
+   * - mutants caught
+     - 90% (27 of 30), and 100% (20 of 20) in the control logic
+   * - own checks and views
+     - scan shift, power sequencing (25,430 checks, 0 unknown), clock report,
+       SLVT share, floorplan check, view agreement and power intent pass
+
+Open for ``rid16``: everything listed for ``rid`` below applies to it too
+(its DRC draw is 79 of 391 windows, and 520 of 40,813 compare points of its
+netlist proof rest on random cycles). The specification's limits hold no goal
+on its die area yet. One mutant of its draw, a bit of the port-2 term of
+correlator column 12, survives; it is observable at the ports, and no run of
+the testbench catches it yet.
+
 What sign-off leaves uncovered
 ------------------------------
 

@@ -964,6 +964,194 @@ The outline is now a goal of the specification's limits: the die area must lie
 between 31,000 and 31,100 um2, which sign-off judges on every run. The SRAM
 area comes from the PDK's abstract macros and is an estimate.
 
+Derivative rid16
+----------------
+
+``rid16`` is the design with the planned 16 columns. Release 1.0 of ``rid``
+has 8 columns, because the first synthesis at 8 came nearest the planned
+50,000 placed cells (see Cell counts). At 16 columns a window takes 128 passes
+of 257 cycles, 32,896 cycles, half of the 65,536 of ``rid``, for about 70,000
+placed cells. Both blocks can stand in one library, and every sector of the
+baseband can take either.
+
+The RTL is that of ``rid``, frozen as the section RTL freeze says, with
+``COLUMNS`` at 16. The top ``rid16`` (``rtl/rid16.sv``) is ``rid.sv`` with
+another module name and another default for ``COLUMNS``, written by
+``scripts/derive_top.py``; CI fails when the committed copy differs from what
+the script writes. Every unit below the top is the same file, and every
+instance keeps the name that it has in ``rid``, so the constraints, the power
+intent and the layout hooks serve both designs unchanged. The testbench takes
+the top by the define ``RID_TOP`` from the design file
+(``designs/rid16.json``) and reads the column count from the CONFIG register,
+so it overrides no parameter. A change of the RTL needs a reason from a
+report, a review or a failing test, and then both designs are built again on
+it.
+
+One flow serves both designs, chosen by ``DESIGN`` (``make DESIGN=rid16
+...``), and each builds in a folder of its own (``build/rid``,
+``build/rid16``). The settings that differ are few, and each names its reason
+where it stands: the bump grid (``mk/designs.mk``) and the switched mesh
+(``flow/config.mk``).
+
+Outline
+~~~~~~~
+
+The outline follows from the first synthesis of ``rid16`` by the method of
+the section RTL freeze: the synthesized cells, the extra area of the scan
+flops, 5% of the logic for repair and 2% for the clock tree, the tap cells
+and the SRAMs, at 54% utilization, in a 1.4:1 die with a margin of 20 sites
+and 4 rows, rounded up to the row and site grid. ``flow/floorplan.py`` takes
+every figure from the design's netlist and prints this derivation into
+``build/rid16/floorplan/derivation.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Item
+     - Area
+   * - standard cells, synthesized (60,493 cells, 13,285 flops)
+     - 8,970.7 um2
+   * - scan flops, 0.0729 um2 more for each flop
+     - 968.5 um2
+   * - repair (5%) and clock tree (2%) of the cells with scan
+     - 695.8 um2
+   * - tap and end cells, estimated
+     - 188.5 um2
+   * - eight SRAMs
+     - 8,426.9 um2
+   * - sum
+     - 19,250.4 um2
+   * - core at 54% (sum / 0.54)
+     - 35,648.8 um2
+
+That gives a core of 223.884 x 159.3 um (35,664.7 um2) in a die of
+226.044 x 161.46 um (36,497.1 um2), 1.400:1. The regions follow from the same
+figures: the south strip is 16.2 um high (a bump pad; the always-on cells
+alone need 7.9 um), the east strip 10.044 um wide, and the switched rectangle
+runs from (1.08, 18.36) to (213.84, 160.38) um, at 57.2% with the SRAMs. The
+sample row stands under the north edge at x 74.2 to 163.2 um and the CUSUM
+block in the east of the switched region at x 174.2 to 213.8 um, each with
+the channels of ``rid``. The pins stand on the edges of ``rid``.
+
+Bumps and grids
+~~~~~~~~~~~~~~~
+
+In ``rid`` the worst VDD_AO drop, 2.24% against 2.4%, lies at the north end of
+the east strip, whose cells draw their current over M9 from the south strip's
+sites alone (see Power grid and bumps). The east strip of ``rid16`` is 12 um
+longer, and a bump grid centred on its die would put the last column at
+x = 213.0 um, 1.9 um west of the strip, so the strip would again have no site.
+The bump grid of ``rid16`` is therefore set so that its last column stands
+over the east strip, as far east as keeps the pad on the die (x = 218.044 um,
+the pad's east edge on the die's). The pad covers every always-on M9 strap of
+the strip. That gives three rows of five sites on the 50 um pitch, with VSS at
+alternate sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Row
+     - VDD_AO
+     - VDD_RIM
+     - VSS
+     - Sites
+   * - A, in the south strip
+     - 3
+     - 0
+     - 2
+     - 5
+   * - B, over the switched region and the east strip
+     - 0
+     - 2
+     - 3
+     - 5
+   * - C, over the switched region and the east strip
+     - 1 (site C5, over the east strip)
+     - 2
+     - 2
+     - 5
+   * - total
+     - 4
+     - 4
+     - 7
+     - 15
+
+``make DESIGN=rid16 bump-table`` prints the sites with their centres. The shift
+of the grid gives the site at (213, 109) um, which a centred grid gives to
+VDD_RIM, to VDD_AO as C5. With the switched mesh of ``rid`` (M8 and M9 straps
+1.6 um wide at 10.8 um pitch), the logic of the QF engine and the detector
+above the CUSUM block, about 90 um from the nearest VDD_RIM sites (B4 and C3),
+dropped 2.73% (run 15). The switched mesh of ``rid16`` is therefore the
+always-on one, 1.7 um straps at 5.4 um pitch on M8 and M9. M8 and M9 carry no
+signal, so the denser mesh takes no routing track. The grids are otherwise
+those of ``rid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Rail
+     - Static drop, run 16
+     - Worst point
+   * - VDD_AO
+     - 0.41% (2.86 mV)
+     - a clock leaf buffer of the south strip, at (160.1, 12.2) um
+   * - VDD_RIM
+     - 1.36% (9.55 mV)
+     - a clock leaf buffer of the north-east logic, at (166.2, 150.9) um
+   * - VSS
+     - 1.20% (8.37 mV)
+     - an ingest input register under the north edge, at (138.2, 157.1) um
+
+The drops are at the power of the peak interval of ``test=sustained`` with
+all 16 columns and both lanes busy, 61.58 mW, of which the eight SRAMs take
+26.2 mW from their abstract views and the specification's estimates, so the
+figures are estimates. The IR maps are in ``runs/`` (``rid16_ir_*.png``).
+
+Cell counts and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The planned size at 16 columns is about 70,000 placed cells. The specification's
+limits of ``rid16`` give 140,000, twice it, for the reason given for ``rid``
+in Cell counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Netlist
+     - Cells
+     - Cell area
+     - Run
+   * - synthesis, 16 columns, frozen RTL
+     - 60,493
+     - 8,971 um2
+     - run 15
+   * - after routing, taps and end cells aside
+     - 69,291
+     - 10,715 um2
+     - run 16
+
+The correlator bank holds 35,855 of the synthesized cells, the engine 11,181
+and the always-on domain 9,220 with 2,751 flops. Placement reaches 54.17%
+utilization after routing.
+
+At 16 columns L = 2, so a pass takes 256 + L - 1 = 257 broadcast cycles and a
+window 128 passes, 32,896 cycles (38.7 us at 850 MHz), as Schedule and
+throughput gives. ``test=sustained`` measures 32,896 cycles a window, 257
+cycles a pass against the limit of 264.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock hooks are those of ``rid``. The switched domain has 10,542
+``clk_core`` sinks under its four taps, against 7,272 in ``rid``. At SS the
+insertion delay is 285.9 ps with 40.3 ps skew over flops and SRAMs, and at FF
+192.1 ps and 28.1 ps (run 16). Setup passes with +28.6 ps at SS and hold with
++7.8 ps at FF, in every mode.
+
 Verification
 ------------
 

@@ -1,5 +1,11 @@
-Layout runs of rid
-==================
+Layout runs of rid and rid16
+============================
+
+Runs 01 to 14 are of ``rid`` (release 1.0 is run 14), and runs from 15 on of the derivative ``rid16``, in
+tables of their own.
+
+rid
+---
 
 Each row is one run of the layout flow on the full netlist, at 8 threads. Setup is read at the slow
 corner and hold at the fast one, both with the 5% derates and the clock uncertainties of the constraints.
@@ -189,3 +195,45 @@ engine cyan, the detector magenta, the ingest red and the Gold generators dark g
 and M9 meshes of the two grids, the always-on one at half the pitch of the switched one.
 
 .. image:: layout.png
+
+rid16
+-----
+
+The same flow on the 16-column derivative, at 8 threads, with the figures as for ``rid`` from run 06 on.
+Area is that of the standard cells and taps, without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+   * - `15 <15-rid16-first-signoff.rst>`_
+     - 16 columns, scan
+     - GDS, whole sign-off, drop on VDD_RIM and one fault failed
+     - +29.6
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 10,694
+   * - `16 <16-rid16-switched-mesh.rst>`_
+     - 16 columns, scan
+     - GDS, whole sign-off with record passed
+     - +28.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,715
+
+The picture shows run 16 after routing, in the colours of the picture of ``rid``. The switched mesh on M8
+and M9 has the always-on pitch.
+
+.. image:: rid16_layout.png

@@ -88,6 +88,65 @@ These points are open or rest on estimates:
   the specification's estimates of 1.0 and 0.7 mW each on top (26.3 mW for the
   eight), so the drop figures are on the safe side.
 
+## Derivative rid16
+
+`rid16` is the same RTL with the planned 16 columns, on an outline of its
+own: a window takes 128 passes, 32,896 cycles, half the 65,536 of `rid`. Its
+top (`rtl/rid16.sv`) is `rid.sv` with another module name and `COLUMNS` = 16,
+written by `scripts/derive_top.py`, so every instance keeps its name in `rid`
+and one flow, one set of constraints and one UPF serve both. Its layout cell
+and views are named `rid16`. `make signoff DESIGN=rid16` builds it in
+`build/rid16/` and signs it off against `signoff/rid16.toml`; the plan's
+section Derivative rid16 derives its outline and explains what differs.
+
+![Routed layout of rid16](runs/rid16_layout.png)
+
+The figures come from run 16 (`make DESIGN=rid16 signoff SIGNOFF_FLAGS=--record`
+on the sources of commit 563f241), which ended SIGNOFF PASS rid16 and wrote the
+rows of `rid16` into `runs/signoff.csv`, with the own checks and the hand-off
+views on the same layout. Every target is the specification's, as for `rid`.
+
+| Target | Required | Measured | Measured by |
+|---|---|---|---|
+| clk_core setup at SS | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +28.6 ps in `func` and `rim_off`, +7,041 ps in `shift` | sign-off slack |
+| clk_core hold at FF | 8 ps uncertainty | +7.8 ps in every mode (+28.1 ps at SS, +15.4 ps at TT) | sign-off slack |
+| hclk setup at SS | 2.5 ns (400 MHz), 75 ps uncertainty | +487.2 ps in `func` and `rim_off`, +7,262 ps in `shift` | sign-off slack |
+| hclk hold at FF | 8 ps uncertainty | +12.5 ps in every mode (+34.7 ps at SS) | sign-off slack |
+| Paths between the clocks | one clk_core period | +396.9 ps at SS in `func`, +776.5 ps in `rim_off` and `shift` | sign-off slack |
+| Port budgets | those of `rid` | held by the constraints, port skew 14.1 ps | sign-off sdc and clocks |
+| clk_core insertion delay | at most 350 ps | 285.9 ps at SS, 192.1 ps at FF | `make clock-report DESIGN=rid16` |
+| clk_core skew | at most 80 ps | 40.3 ps at SS, 28.1 ps at FF | `make clock-report DESIGN=rid16` |
+| SLVT cells | at most 25% | 6.1% | `make vt-share DESIGN=rid16` |
+| Utilization | 54% | 54.17% | sign-off placement |
+| Outline | 1.4:1 rectangle, derived from the first synthesis | 226.044 x 161.46 um (1.400), 36,497 um2 | floorplan check |
+| Routing layers | signals on M1 to M7, M8 and M9 for power | no signal wire above M7 | sign-off routing |
+| Static IR drop, each rail | 2.4% at peak | VDD_AO 0.41%, VDD_RIM 1.36%, VSS 1.20% at 61.6 mW (estimate: SRAMs at 1.0 and 0.7 mW) | sign-off ir |
+| Throughput | at most 264 cycles a pass, 16 columns | 257 cycles a pass, 32,896 cycles a window | sign-off goals, `test=sustained` |
+| Size | about 70,000 placed cells | 69,291 placed, 60,493 synthesized | sign-off placement and size |
+| DRC and LVS | clean | clean, 0 router violations | sign-off drc, lvs, routing |
+| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 90% and 100% | sign-off coverage, mutants |
+| Scan shift | every chain | 8 chains intact | `make scan-shift DESIGN=rid16` |
+| Power sequencing | no always-on output or AHB-Lite read unknown | 0 unknown in 25,430 checks | `make power-seq DESIGN=rid16` |
+| Power intent | every switched output clamped in the always-on region | 77 outputs clamped, every cell on its domain's rails | `make handoff-power DESIGN=rid16` |
+
+A pass takes 257 cycles at 16 columns, not 256: a pass of L lags takes
+256 + L - 1 broadcast cycles (the plan, Schedule and throughput), which the
+limit of 264 allows. The per-clock slack in each mode is tabled in the
+integration notes (Derivative rid16).
+
+Open for `rid16`:
+
+- The outline is derived and signed off; the specification's limits hold no
+  goal on its die area yet.
+- Survivors of the mutant draw: the same clamp and clock-gate test-enable
+  mutants as in `rid`, and one that exists only at 16 columns, a bit of one
+  correlator column's port-2 term (survivor 28). The bars are met, and that
+  survivor is observable at the ports, so it stays listed until a test
+  catches it.
+- The estimates of `rid` apply the same way: abstract SRAMs, DRC on a draw of
+  windows (79 of 391), LVS without devices, and 520 of 40,813 compare points of
+  the netlist proof on random cycles.
+
 ## Build and test
 
 You need the installed tools of this machine: the `signoff` command, which is
@@ -100,12 +159,14 @@ the first run if you want results to survive a new clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist, and the early sign-off of the placed design |
+| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, its flow through placement with the constraint and floorplan checks, and its early sign-off (about 6 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff` |
 | `make` | every result from the committed files: model, cases, bench, synthesis, equivalence and the layout to GDS |
 | `make signoff` | `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`) |
 | `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, and the SLVT share |
 | `make handoff` | GDS, LEF abstract with both rails' bumps, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, UPF and an IR map per rail, in `build/rid/handoff/`, with the view agreement and power-intent checks |
 | `make ir-pictures`, `make bump-table` | the small IR maps in `runs/` from the last sign-off run, and the bump table of the integration notes |
+| `make ... DESIGN=rid16` | any of these for the derivative `rid16`, in `build/rid16/` (for example `make signoff DESIGN=rid16`) |
+| `make derived-top` | writes `rtl/rid16.sv` from `rtl/rid.sv`; CI checks that the committed copy is current |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |
 
 ## Where things are
@@ -118,7 +179,7 @@ the first run if you want results to survive a new clone.
 | `tb/` | the self-checking testbench and the project's own SRAM models |
 | `constraints/`, `upf/` | the SDC of the modes `func`, `rim_off` and `shift`, and the power intent |
 | `flow/` | the floorplan generator, the layout hooks and the hand-off scripts |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/`, `designs/` | the sign-off configurations of `rid` and `rid16`, the locked limits, the open items, and the design file of `rid16` (that of `rid` is `design.json`) |
 | `runs/` | the table and records of the layout and sign-off runs, the layout picture and the IR map of each rail |
 | `tests/`, `scripts/`, `mk/` | the project's own checks and their make targets |
 | `tools/` | everything that names the team's four tools |

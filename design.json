@@ -68,6 +68,7 @@
       "+test=falling",
       "+test=commit",
       "+test=overflow",
+      "+test=rounding",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=power",
       "+test=handshakes",

@@ -9,11 +9,11 @@ from pathlib import Path
 
 import numpy as np
 
-from model import schedule
-from model.arith import PORTS, STATE_MAX, WINDOW_SAMPLES
+from model import arith, schedule
+from model.arith import LAGS, PORTS, STATE_MAX, WINDOW_SAMPLES
 from model.config import Config
 from model.gold import chips
-from model.reference import run, window_statistics
+from model.reference import run, sequence_chips, window_statistics
 
 OUTPUT = Path("tests/cases")
 GENERATOR = "python3 -m model.make_cases"
@@ -82,6 +82,39 @@ class Stream:
 
     def samples(self):
         return np.clip(self.real, -32768, 32767), np.clip(self.imag, -32768, 32767)
+
+
+# Real-part accumulation of one hypothesis on one port: a_n xi + b_n xq, which is a_n u with u = xi + xq wherever
+# a_n = b_n, and a_n v with v = xi - xq elsewhere (Plan of rid, Correlation and Data flow)
+def real_accumulator(sample_i, sample_q, seed, lag, port):
+    chip_i, chip_q = chips(seed)
+    span = slice(lag, lag + len(chip_i))
+    return int((chip_i * sample_i[span, port] + chip_q * sample_q[span, port]).sum())
+
+
+def place_at_rounding_step(sample_i, sample_q, seed, lag, port, direction):
+    # Set bit 1 of u on the samples that take u, so that it reads 0 where a_n = direction and 1 where a_n = -direction.
+    # Adding 2 to xi toggles bit 1 of u, and a wrong bit 1 of u then moves the accumulator by 2 direction at
+    # every such chip, always the same way.
+    chip_i, chip_q = chips(seed)
+    same = np.flatnonzero(chip_i == chip_q)
+    for n in same:
+        sample = lag + n
+        u = int(sample_i[sample, port]) + int(sample_q[sample, port])
+        wanted = 0 if chip_i[n] == direction else 1
+        if (u >> 1) & 1 != wanted:
+            sample_i[sample, port] += -2 if sample_i[sample, port] > 0 else 2
+
+    # Move the accumulator in steps of 4 on samples that take u, which keeps bit 1 of u, so that
+    # acc + 512 lies half that shift below a multiple of 1024 (direction 1) or above one (direction -1)
+    shift = 2 * len(same)
+    residue = (real_accumulator(sample_i, sample_q, seed, lag, port) + 512) % 1024
+    target = 1024 - shift // 2 if direction > 0 else shift // 2
+    steps = ((target - residue + 512) % 1024 - 512) // 4
+    for index, n in enumerate(same[:16]):
+        part = steps // 16 + (1 if index < steps % 16 else 0)
+        sample_i[lag + n, port] += 4 * part * chip_i[n]
+    return shift
 
 
 def basic():
@@ -219,8 +252,82 @@ def check_overflow(case, expected, detector):
     require(1 <= count <= 4, f"window 1 makes {count} reports")
 
 
+ROUNDING_SEQUENCE = 6
+ROUNDING_PORT = 2
+ROUNDING_LAG = 40
+
+
+def rounding():
+    config = Config(SEEDS, (16000, 15000, 17000, 16500),
+                    ((-1200, 600), (900, -700), (500, 400), (-800, -500), (1100, 300), (-400, 900)),
+                    drift=400_000, thresh=600_000)
+    stream = Stream(2, 606)
+    stream.add_noise(2000)
+    stream.add_sequence(range(2), SEEDS[ROUNDING_SEQUENCE], ROUNDING_LAG,
+                        ((1800, -600), (-900, 1500), (2100, 700), (600, -1900)))
+    sample_i, sample_q = stream.samples()
+    for window, direction in ((0, 1), (1, -1)):
+        place_at_rounding_step(sample_i[window], sample_q[window], SEEDS[ROUNDING_SEQUENCE], ROUNDING_LAG,
+                               ROUNDING_PORT, direction)
+    require(np.abs(sample_i).max() <= 32767 and np.abs(sample_q).max() <= 32767, "rounding samples out of range")
+    return Case("rounding", f"Two windows in which the real accumulator of sequence {ROUNDING_SEQUENCE} at lag "
+                f"{ROUNDING_LAG} on port {ROUNDING_PORT} lies just below a rounding step (window 0) and just above "
+                "one (window 1), with bit 1 of u = xi + xq set in step with the chips that take u, so that a wrong "
+                "bit 1 of u in that sum changes the reported CUSUM value.",
+                [config], [0, 0], sample_i, sample_q)
+
+
+def flipped_u_bit_statistics(case, sequence, port, bit, lag_parity):
+    # Statistics with bit `bit` of u inverted wherever the real accumulation of the sequence on the port takes u,
+    # at the lags of the given parity
+    config = case.configs[0]
+    chip_i, chip_q = chips(config.seeds[sequence])
+    same = chip_i == chip_q
+    result = []
+    for window in range(len(case.plan)):
+        sample_i, sample_q = case.sample_i[window], case.sample_q[window]
+        every_i, every_q = sequence_chips(tuple(config.seeds))
+        acc_re, acc_im = arith.correlate(sample_i, sample_q, every_i, every_q)
+        u = sample_i[:, port] + sample_q[:, port]
+        error = (u ^ (1 << bit)) - u
+        for lag in range(lag_parity, LAGS, 2):
+            acc_re[sequence, lag, port] += int((chip_i * same * error[lag:lag + len(chip_i)]).sum())
+        w_re, w_im = config.matrix()
+        result.append(arith.quadratic_form(arith.round_vector(acc_re), arith.round_vector(acc_im), w_re, w_im))
+    return result
+
+
+def check_rounding(case, expected, detector):
+    reports = expected[16]
+    config = case.configs[0]
+    target = (ROUNDING_SEQUENCE, ROUNDING_LAG)
+    for window in range(2):
+        require(target in [hypothesis(word) for word in reports[window]], f"window {window} does not report {target}")
+    require(all(word & STATE_MAX < STATE_MAX for window in reports for word in window), "a report is saturated")
+    count = sum(len(window) for window in reports)
+    require(count <= 40, f"rounding makes {count} reports")
+
+    # Check that the accumulator sits half the shift of a wrong bit 1 of u from its rounding step
+    chip_i, chip_q = chips(config.seeds[ROUNDING_SEQUENCE])
+    shift = 2 * int((chip_i == chip_q).sum())
+    for window, direction in ((0, 1), (1, -1)):
+        acc = real_accumulator(case.sample_i[window], case.sample_q[window], config.seeds[ROUNDING_SEQUENCE],
+                               ROUNDING_LAG, ROUNDING_PORT)
+        residue = (acc + 512) % 1024
+        distance = 1024 - residue if direction > 0 else residue + 1
+        require(abs(distance - shift // 2) <= 4, f"window {window}: acc + 512 is {residue} modulo 1024")
+
+    # Check that a wrong bit 1 of u changes the reported value of the target in both windows
+    changed, _ = run(case.sample_i, case.sample_q, case.configs, case.plan, 16,
+                     flipped_u_bit_statistics(case, ROUNDING_SEQUENCE, ROUNDING_PORT, 1, ROUNDING_LAG % 2))
+    for window in range(2):
+        mine = {hypothesis(word): word for word in reports[window]}
+        theirs = {hypothesis(word): word for word in changed[window]}
+        require(mine[target] != theirs.get(target), f"window {window}: bit 1 of u does not change report {target}")
+
+
 BUILDERS = [(basic, check_basic), (falling, check_falling), (commit, check_commit),
-            (sustained, check_sustained), (overflow, check_overflow)]
+            (sustained, check_sustained), (overflow, check_overflow), (rounding, check_rounding)]
 
 
 def pack_samples(sample_i, sample_q):

@@ -9,7 +9,7 @@ import pytest
 from model import make_cases
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-NAMES = ["basic", "falling", "commit", "sustained", "overflow"]
+NAMES = ["basic", "falling", "commit", "sustained", "overflow", "rounding"]
 
 
 def read_hex(path, digits):
@@ -81,6 +81,9 @@ def test_checks_reject_cases_that_miss_their_purpose():
     case = make_cases.overflow()
     case.configs = [replace(case.configs[0], thresh=10_000_000)]
     broken.append((case, make_cases.check_overflow))
+    case = make_cases.rounding()
+    case.sample_i[0, make_cases.ROUNDING_LAG, make_cases.ROUNDING_PORT] += 300
+    broken.append((case, make_cases.check_rounding))
     for case, checker in broken:
         with pytest.raises(make_cases.CaseError):
             make_cases.evaluate(case, checker)

@@ -1409,6 +1409,23 @@ module rid_tb;
     board_delays(8, 300, 8, 300);
   endtask
 
+  // Accumulators at a rounding step. The case puts one real accumulation of sequence 6 on port 2 just below a step of
+  // the rounding into the correlation vector in window 0 and just above one in window 1, so its reported CUSUM values
+  // depend on every bit of u = xi + xq that the correlator adds.
+  task automatic test_rounding();
+    set_geometry();
+    load_case("rounding");
+    arm_watchdog(4 * HOLDOFF_CYCLES + (case_windows + 2) * window_cycles);
+    poll_on = 1'b1;
+    commit_config(plan_of(0));
+    power_up("rounding");
+    $display("rounding: %0d windows, the accumulator below and then above a rounding step", case_windows);
+    run_epoch(case_windows, "rounding");
+    settle();
+    reg_expect(ADDR_MISSED, 32'h0);
+    reg_expect(ADDR_DROPPED, 32'h0);
+  endtask
+
   // Basic detection
   task automatic test_basic();
     set_geometry();
@@ -2042,6 +2059,7 @@ module rid_tb;
       "falling":    test_falling();
       "commit":     test_commit();
       "overflow":   test_overflow();
+      "rounding":   test_rounding();
       "resets":     test_resets();
       "power":      test_power();
       "handshakes": test_handshakes();

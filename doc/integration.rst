@@ -660,7 +660,9 @@ The ``clk_core`` insertion delay of ``rid16``, measured as for ``rid``, is
 within the specification's 350 ps and 80 ps. A baseband that takes both blocks
 balances each to its own figure.
 
-``rid16`` passes sign-off (run 16, ``SIGNOFF PASS rid16: 29 passed``). The
+``rid16`` passes sign-off: a clean checkout ran ``make signoff
+DESIGN=rid16`` under the release bars and ended ``SIGNOFF PASS rid16: 30
+passed`` (run 17), with the figures of run 16, which renewed the record. The
 table gives the worst slack of each clock in each mode at SS and FF, printed
 by ``scripts/clock_slack.py --timing build/signoff/rid16/timing``. The TT
 corner also passes, at +15.4 ps of hold.
@@ -722,7 +724,7 @@ corner also passes, at +15.4 ps of hold.
    :header-rows: 1
    :widths: 40 60
 
-   * - Figure of run 16
+   * - Figure of run 17
      - Result
    * - standard cells
      - 60,493 synthesized and 69,291 placed, against the planned 70,000
@@ -735,7 +737,7 @@ corner also passes, at +15.4 ps of hold.
    * - SLVT share
      - 6.1% of cells
    * - mutants caught
-     - 90% (27 of 30), and 100% (20 of 20) in the control logic
+     - 93% (28 of 30), and 100% (20 of 20) in the control logic
    * - own checks and views
      - scan shift, power sequencing (25,430 checks, 0 unknown), clock report,
        SLVT share, floorplan check, view agreement and power intent pass
@@ -743,9 +745,10 @@ corner also passes, at +15.4 ps of hold.
 Open for ``rid16``: everything listed for ``rid`` below applies to it too
 (its DRC draw is 79 of 391 windows, and 520 of 40,813 compare points of its
 netlist proof rest on random cycles). The specification's limits hold no goal
-on its die area yet. One mutant of its draw, a bit of the port-2 term of
-correlator column 12, survives; it is observable at the ports, and no run of
-the testbench catches it yet.
+on its die area yet. The two mutants of its draw that survive are the clamp
+and clock-gate mutants that survive in ``rid``, for the reasons given under
+Sign-off status. A third, a bit of the port-2 term of correlator column 12,
+survived run 16 and is caught by the testbench run ``test=rounding`` since.
 
 What sign-off leaves uncovered
 ------------------------------

@@ -232,6 +232,15 @@ Area is that of the standard cells and taps, without the SRAMs.
      - 0
      - 0
      - 10,715
+   * - `17 <17-rid16-clean-release.rst>`_
+     - 16 columns, scan
+     - clean checkout, make signoff under the release bars passed
+     - +28.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,715
 
 The picture shows run 16 after routing, in the colours of the picture of ``rid``. The switched mesh on M8
 and M9 has the always-on pitch.

@@ -1,8 +1,8 @@
 Layout runs of rid and rid16
 ============================
 
-Runs 01 to 14 are of ``rid`` (release 1.0 is run 14), and runs from 15 on of the derivative ``rid16``, in
-tables of their own.
+Runs 01 to 14 and 18 are of ``rid`` (release 1.0 is run 14), and runs 15 to 17 of the derivative ``rid16``,
+in tables of their own.
 
 rid
 ---
@@ -183,6 +183,15 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
    * - `14 <14-release.rst>`_
      - 8 columns, scan
      - clean checkout, make signoff under the release bars passed
+     - +35.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 7,932
+   * - `18 <18-rid-after-derivative.rst>`_
+     - 8 columns, scan
+     - make signoff under the release bars passed, after the flow was made to serve both designs
      - +35.4
      - 0
      - +8.9

@@ -60,8 +60,11 @@ Release 1.0 is signed off. A clean checkout of commit 4c2b717 ran
 the SS, TT and FF corners, with `signoff/pending` empty and the faults of the
 project's own checks caught. The own checks, the hand-off view check and the
 power-intent check passed on the same layout. The release notes
-(doc/release.rst) name what the release contains. The CI command (`make ci`)
-passes in a fresh clone in about 5 minutes.
+(doc/release.rst) name what the release contains. After the flow was made to
+serve both designs, `make signoff` of `rid` on the sources of commit f17a147
+passed again with the same figures, the same routed layout and the same views
+(run 18). The CI command (`make ci`), which now also checks `rid16`, passes in
+a fresh clone in about 6 minutes.
 
 The RTL was frozen at commit 1d5a565, with 8 columns (the first synthesis gave
 60,853 cells at 16 columns and 44,303 at 8, so 8 comes nearest the planned

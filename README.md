@@ -64,7 +64,7 @@ power-intent check passed on the same layout. The release notes
 serve both designs, `make signoff` of `rid` on the sources of commit f17a147
 passed again with the same figures, the same routed layout and the same views
 (run 18). The CI command (`make ci`), which now also checks `rid16`, passes in
-a fresh clone in about 6 minutes.
+a fresh clone in about 7 minutes (413 s for commit 6d947bf).
 
 The RTL was frozen at commit 1d5a565, with 8 columns (the first synthesis gave
 60,853 cells at 16 columns and 44,303 at 8, so 8 comes nearest the planned
@@ -167,7 +167,7 @@ the first run if you want results to survive a new clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, its flow through placement with the constraint and floorplan checks, and its early sign-off (about 6 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff` |
+| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, its flow through placement with the constraint and floorplan checks, and its early sign-off (about 7 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff` |
 | `make` | every result from the committed files: model, cases, bench, synthesis, equivalence and the layout to GDS |
 | `make signoff` | `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`) |
 | `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, and the SLVT share |

@@ -73,3 +73,9 @@ figure = "columns"
 value = "bench_columns"
 min = 16
 max = 16
+
+# Outline of the derivative, from 54% utilization of its first synthesis: 226.044 x 161.46 um, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+min = 36400
+max = 36550

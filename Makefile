@@ -47,7 +47,8 @@ LAYOUT_NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(LAYOUT_RESULTS)/3_5_place_dp.def
 PLACED_NETLIST := $(BUILD)/equiv/placed.v
 
-include $(sort $(wildcard tools/*.mk)) $(sort $(wildcard mk/*.mk))
+# The settings that differ between the designs come first, since the rules' prerequisites name them
+include mk/designs.mk $(sort $(wildcard tools/*.mk)) $(filter-out mk/designs.mk,$(sort $(wildcard mk/*.mk)))
 
 all: model cases bench synth equiv final
 
@@ -113,10 +114,11 @@ cases-unchanged:
 	git diff --exit-code --stat -- tests/cases
 
 # Every level and the hand-off views, then sign-off under the release bars, the own checks and the IR maps, each
-# run even when one before fails. The views come first because a fault of sign-off damages a copy of them.
+# run even when one before fails. The views come first because a fault of sign-off damages a copy of them; a
+# design whose views stand in one library with another's (LIBRARY_WITH) builds the other's views first too.
 SIGNOFF_FLAGS ?= --release
 
-signoff: all handoff-views
+signoff: all handoff-views library-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \

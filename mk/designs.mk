@@ -17,3 +17,14 @@ RUNS_PREFIX := $(RUNS_PREFIX.$(DESIGN))
 # and mutants run in its whole sign-off
 CI_CHECKS.rid := lock,design,bench,coverage,mutants
 CI_CHECKS.rid16 := lock,design,bench
+
+# One library
+# rid16's hand-off views stand beside rid's in one library, and its own check reads both (make handoff-library).
+# The layout flow writes every GDS file with the library name LIB, so rid16's view takes its own name; rid's
+# released view keeps LIB.
+LIBRARY_WITH.rid :=
+LIBRARY_WITH.rid16 := rid
+LIBRARY_WITH := $(LIBRARY_WITH.$(DESIGN))
+GDS_LIBNAME.rid :=
+GDS_LIBNAME.rid16 := rid16
+GDS_LIBNAME := $(GDS_LIBNAME.$(DESIGN))

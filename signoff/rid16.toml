@@ -197,3 +197,50 @@ build = "python3 tests/faults/shift_supply_pin.py build/rid16/handoff/rid16.lef 
 command = "tclsh flow/handoff/check_views.tcl build/rid16/floorplan/floorplan.tcl build/rid16/handoff/rid16.lef build/rid16/handoff/rid16.v build/rid16/handoff/rid16_SS.lib build/rid16/handoff/rid16_TT.lib build/rid16/handoff/rid16_FF.lib"
 says = "which is under no VDD_RIM bump"
 needs = ["build/rid16/handoff/rid16.v"]
+
+# Faults of the one-library check: a structure of one name that differs, a library name taken twice, and a view
+# that names the other block
+[[fault]]
+name = "gds_structure_clash"
+build = "python3 tests/faults/clash_gds_structure.py build/rid16/handoff/rid16.gds --structure VIA_VIA12"
+command = "python3 scripts/check_library.py rid16=build/rid16/handoff rid=build/rid/handoff"
+says = "GDS structure VIA_VIA12 of rid16 and rid has one name and differs"
+needs = ["build/rid16/handoff/rid16.gds", "build/rid16/handoff/rid16.lef", "build/rid16/handoff/rid16.v",
+         "build/rid16/handoff/rid16.pg.v", "build/rid16/handoff/rid16.spef", "build/rid16/handoff/rid16.upf",
+         "build/rid16/handoff/rid16_SS.lib", "build/rid16/handoff/rid16_TT.lib", "build/rid16/handoff/rid16_FF.lib",
+         "build/rid16/handoff/rid16_func.sdc", "build/rid16/handoff/rid16_rim_off.sdc",
+         "build/rid16/handoff/rid16_shift.sdc", "build/rid/handoff/rid.gds", "build/rid/handoff/rid.lef",
+         "build/rid/handoff/rid.v", "build/rid/handoff/rid.pg.v", "build/rid/handoff/rid.spef",
+         "build/rid/handoff/rid.upf", "build/rid/handoff/rid_SS.lib", "build/rid/handoff/rid_TT.lib",
+         "build/rid/handoff/rid_FF.lib", "build/rid/handoff/rid_func.sdc", "build/rid/handoff/rid_rim_off.sdc",
+         "build/rid/handoff/rid_shift.sdc"]
+
+[[fault]]
+name = "liberty_library_clash"
+build = "python3 tests/faults/clash_liberty_library.py build/rid16/handoff/rid16_TT.lib --name rid_TT"
+command = "python3 scripts/check_library.py rid16=build/rid16/handoff rid=build/rid/handoff"
+says = "Liberty library rid_TT of rid16 and rid has one name and differs"
+needs = ["build/rid16/handoff/rid16.gds", "build/rid16/handoff/rid16.lef", "build/rid16/handoff/rid16.v",
+         "build/rid16/handoff/rid16.pg.v", "build/rid16/handoff/rid16.spef", "build/rid16/handoff/rid16.upf",
+         "build/rid16/handoff/rid16_SS.lib", "build/rid16/handoff/rid16_TT.lib", "build/rid16/handoff/rid16_FF.lib",
+         "build/rid16/handoff/rid16_func.sdc", "build/rid16/handoff/rid16_rim_off.sdc",
+         "build/rid16/handoff/rid16_shift.sdc", "build/rid/handoff/rid.gds", "build/rid/handoff/rid.lef",
+         "build/rid/handoff/rid.v", "build/rid/handoff/rid.pg.v", "build/rid/handoff/rid.spef",
+         "build/rid/handoff/rid.upf", "build/rid/handoff/rid_SS.lib", "build/rid/handoff/rid_TT.lib",
+         "build/rid/handoff/rid_FF.lib", "build/rid/handoff/rid_func.sdc", "build/rid/handoff/rid_rim_off.sdc",
+         "build/rid/handoff/rid_shift.sdc"]
+
+[[fault]]
+name = "parasitics_name_rid"
+build = "python3 tests/faults/name_other_design.py build/rid16/handoff/rid16.spef --design rid"
+command = "python3 scripts/check_library.py rid16=build/rid16/handoff rid=build/rid/handoff"
+says = "rid16.spef names rid"
+needs = ["build/rid16/handoff/rid16.gds", "build/rid16/handoff/rid16.lef", "build/rid16/handoff/rid16.v",
+         "build/rid16/handoff/rid16.pg.v", "build/rid16/handoff/rid16.spef", "build/rid16/handoff/rid16.upf",
+         "build/rid16/handoff/rid16_SS.lib", "build/rid16/handoff/rid16_TT.lib", "build/rid16/handoff/rid16_FF.lib",
+         "build/rid16/handoff/rid16_func.sdc", "build/rid16/handoff/rid16_rim_off.sdc",
+         "build/rid16/handoff/rid16_shift.sdc", "build/rid/handoff/rid.gds", "build/rid/handoff/rid.lef",
+         "build/rid/handoff/rid.v", "build/rid/handoff/rid.pg.v", "build/rid/handoff/rid.spef",
+         "build/rid/handoff/rid.upf", "build/rid/handoff/rid_SS.lib", "build/rid/handoff/rid_TT.lib",
+         "build/rid/handoff/rid_FF.lib", "build/rid/handoff/rid_func.sdc", "build/rid/handoff/rid_rim_off.sdc",
+         "build/rid/handoff/rid_shift.sdc"]

@@ -38,9 +38,10 @@ HANDOFF_MAPS := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_DIR)/$(DESIGN)_ir_$(ra
 HANDOFF_SIGNOFF ?= $(abspath $(SIGNOFF_OUT))
 HANDOFF_IR := $(HANDOFF_SIGNOFF)/ir
 
-.PHONY: handoff handoff-views handoff-ir handoff-check handoff-power ir-pictures bump-table
+.PHONY: handoff handoff-views handoff-ir handoff-check handoff-power handoff-library library-views ir-pictures \
+	bump-table
 
-handoff: handoff-views handoff-ir handoff-check handoff-power $(HANDOFF_DIR)/SHA256SUMS
+handoff: handoff-views handoff-ir handoff-check handoff-power handoff-library $(HANDOFF_DIR)/SHA256SUMS
 handoff-views: $(HANDOFF_VIEWS)
 handoff-ir: $(HANDOFF_MAPS)
 handoff-check: $(STAMPS)/handoff-check.pass
@@ -51,10 +52,14 @@ HANDOFF_LAYOUT := $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_SPEF)
 $(eval $(call content_stamp,handoff-layout,$(HANDOFF_LAYOUT),$(HANDOFF_GDS) $(HANDOFF_SPEF)))
 
 # Copy the layout and its parasitics
-# The kit has one set of extraction rules, so one SPEF serves every corner.
-$(HANDOFF_DIR)/$(DESIGN).gds: $(STAMPS)/handoff-layout.sha
+# A design with its own GDS library name (GDS_LIBNAME in mk/designs.mk) takes it here; every other record is
+# copied as the layout flow wrote it. The kit has one set of extraction rules, so one SPEF serves every corner.
+$(eval $(call content_stamp,handoff-gds,$(STAMPS)/handoff-layout.sha scripts/gds_libname.py mk/designs.mk, \
+	$(STAMPS)/handoff-layout.sha))
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(STAMPS)/handoff-gds.sha
 	mkdir -p $(@D)
-	cp $(HANDOFF_GDS) $@
+	$(if $(GDS_LIBNAME),$(PYTHON) scripts/gds_libname.py $(HANDOFF_GDS) $@ --name $(GDS_LIBNAME),cp $(HANDOFF_GDS) $@)
 
 $(HANDOFF_DIR)/$(DESIGN).spef: $(STAMPS)/handoff-layout.sha
 	mkdir -p $(@D)
@@ -165,3 +170,42 @@ $(STAMPS)/handoff-check.pass: $(STAMPS)/handoff-check.sha
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS) $(HANDOFF_MAPS) $(STAMPS)/handoff-check.pass
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS) $(HANDOFF_MAPS)) > $(@F)
 	@echo "handoff: $(words $(HANDOFF_VIEWS) $(HANDOFF_MAPS)) views in $(HANDOFF_DIR)"
+
+# One library: this design's views beside those of the designs that LIBRARY_WITH names (mk/designs.mk)
+# The other designs' views come from their own builds. The names check reads every view of each, the timing run
+# of each corner reads both abstracts and both designs' timing views of that corner, once together and once each
+# alone, and the layout step reads both GDS files into one layout.
+LIBRARY_DESIGNS := $(DESIGN) $(LIBRARY_WITH)
+LIBRARY_DIR := $(BUILD)/library
+LIBRARY_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+library_folder = $(abspath build)/$(1)/handoff
+library_views = $(foreach suffix,.gds .lef .v .pg.v .spef .upf _SS.lib _TT.lib _FF.lib _func.sdc _rim_off.sdc \
+	_shift.sdc,$(call library_folder,$(1))/$(1)$(suffix))
+LIBRARY_BLOCKS := $(foreach design,$(LIBRARY_DESIGNS),$(design)=$(call library_folder,$(design)))
+LIBRARY_CHECK = $(PYTHON) scripts/check_library.py $(LIBRARY_BLOCKS)
+LIBRARY_LOGS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach kind,joint $(LIBRARY_DESIGNS), \
+	$(corner):$(kind):$(LIBRARY_DIR)/timing_$(corner)_$(kind).log))
+
+# The other designs' views, made by their own builds
+library-views:
+	$(foreach design,$(LIBRARY_WITH),$(MAKE) --no-print-directory DESIGN=$(design) handoff-views &&) true
+
+handoff-library: $(if $(LIBRARY_WITH),$(STAMPS)/handoff-library.pass)
+
+$(eval $(call content_stamp,handoff-library,scripts/check_library.py flow/handoff/library.tcl $(LIBRARY_TECH_LEF) \
+	$(foreach design,$(LIBRARY_DESIGNS),$(call library_views,$(design))),$(HANDOFF_VIEWS) library-views))
+
+# A timing run of one corner: KIND is joint, or a design's name for that design alone
+library_run = LIBRARY_CORNER=$(1) LIBRARY_DESIGNS="$(if $(filter joint,$(2)),$(LIBRARY_DESIGNS),$(2))" \
+	LIBRARY_TECH_LEF=$(LIBRARY_TECH_LEF) \
+	LIBRARY_LEFS="$(foreach design,$(if $(filter joint,$(2)),$(LIBRARY_DESIGNS),$(2)),$(call library_folder,$(design))/$(design).lef)" \
+	LIBRARY_LIBS="$(foreach design,$(if $(filter joint,$(2)),$(LIBRARY_DESIGNS),$(2)),$(call library_folder,$(design))/$(design)_$(1).lib)" \
+	LIBRARY_NETLIST=$(LIBRARY_DIR)/sector/$(2).v $(HANDOFF_RUN) flow/handoff/library.tcl > $(LIBRARY_DIR)/timing_$(1)_$(2).log 2>&1
+
+$(STAMPS)/handoff-library.pass: $(STAMPS)/handoff-library.sha
+	rm -rf $(LIBRARY_DIR)
+	mkdir -p $(LIBRARY_DIR)
+	$(LIBRARY_CHECK) --sector $(LIBRARY_DIR)/sector
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach kind,joint $(LIBRARY_DESIGNS),$(call library_run,$(corner),$(kind)) && )) true
+	$(LIBRARY_CHECK) --layout $(LIBRARY_DIR)/library.gds --timing $(LIBRARY_LOGS) 2>&1 | tee $(LIBRARY_DIR)/check.log
+	touch $@

@@ -568,10 +568,12 @@ software can tell the two apart. The layout cell and every view are named
 ``rid16`` (``rid16.gds``, ``rid16.lef``, ``rid16.v``, ``rid16.pg.v``,
 ``rid16.spef``, ``rid16_SS.lib``, ``rid16_TT.lib``, ``rid16_FF.lib``,
 ``rid16_func.sdc``, ``rid16_rim_off.sdc``, ``rid16_shift.sdc``, ``rid16.upf``
-and an IR map per rail), so both blocks can stand in one library. ``make
-handoff DESIGN=rid16`` writes them into ``build/rid16/handoff/``. The instance
-names inside are those of ``rid``, so the UPF's ``u_rim`` and the
-constraints' pin names apply unchanged.
+and an IR map per rail), so both blocks can stand in one library, as the
+section One library below shows. ``make handoff DESIGN=rid16`` writes them
+into ``build/rid16/handoff/``. The instance names inside are those of
+``rid``, so the UPF's ``u_rim`` and the constraints' pin names apply
+unchanged. The GDS library name of ``rid16.gds`` is ``rid16``; that of
+``rid.gds`` is ``LIB``, as the layout flow writes it.
 
 The die is 226.044 x 161.46 um (36,497 um2). The regions have the shape of
 ``rid``'s: the south strip is 16.2 um high, the east strip 10.044 um wide, and
@@ -744,11 +746,138 @@ corner also passes, at +15.4 ps of hold.
 
 Open for ``rid16``: everything listed for ``rid`` below applies to it too
 (its DRC draw is 79 of 391 windows, and 520 of 40,813 compare points of its
-netlist proof rest on random cycles). The specification's limits hold no goal
-on its die area yet. The two mutants of its draw that survive are the clamp
+netlist proof rest on random cycles). The specification's limits now hold its
+outline as a goal on the die area, 36,400 to 36,550 um2, which the die of
+36,497.1 um2 meets. The two mutants of its draw that survive are the clamp
 and clock-gate mutants that survive in ``rid``, for the reasons given under
 Sign-off status. A third, a bit of the port-2 term of correlator column 12,
 survived run 16 and is caught by the testbench run ``test=rounding`` since.
+
+One library
+-----------
+
+An integrator who takes ``rid`` for one sector and ``rid16`` for another
+reads both blocks' views together. ``make handoff-library DESIGN=rid16``,
+which ``make handoff DESIGN=rid16`` and ``make signoff DESIGN=rid16`` run,
+shows that this works on the views as built. It builds ``rid``'s views by
+``rid``'s own make first, and then:
+
+* reads every view of both blocks (``scripts/check_library.py``) and fails
+  when a Liberty library or cell, a LEF macro, site, via, layer or rule, a
+  Verilog module, a GDS library name or a GDS structure has the same name in
+  both blocks but differs, when the GDS database units or a corner's
+  conditions (process, voltage, temperature, rail voltages) differ, or when a
+  view of one block names the other;
+* runs one timing session a corner that reads both abstracts and both
+  blocks' timing views of that corner, links a sector netlist with one
+  instance of each, and compares each clock's worst setup and hold slack and
+  its count of constrained endpoints with a session of each block alone
+  (``flow/handoff/library.tcl``): they must be equal, and each instance must
+  bind to its own cell in its own library;
+* reads both GDS files into one layout under a top cell that places the
+  blocks side by side, checks that every structure there equals the one in
+  its block's own file, and writes it to ``build/rid16/library/library.gds``.
+
+The two designs' libraries are ``rid_SS``, ``rid_TT`` and ``rid_FF`` and
+``rid16_SS``, ``rid16_TT`` and ``rid16_FF``, each with one cell of the
+block's name, and the abstracts and netlists define only the macro and
+module of that name. The two layouts share 211 GDS structures by name, the
+kit's cells that both use and the vias that the router made, and every one
+of them is equal in both. The only clash found was the GDS library name:
+the layout flow writes ``LIB`` into every GDS file, so ``rid16.gds`` takes the
+name ``rid16`` at the hand-off step (``scripts/gds_libname.py``, which
+changes that record alone), and ``rid``'s released view keeps ``LIB``. The
+sign-off of ``rid16`` plants three faults in this check, a grown box in the
+via ``VIA_VIA12`` of ``rid16.gds``, ``rid16``'s TT library renamed
+``rid_TT``, and a SPEF whose design is ``rid``, and the check catches each
+(runs 19 and 20 in Layout runs of rid).
+
+Choosing between rid and rid16
+------------------------------
+
+Both blocks have the same ports, registers, reset rules, power sequence,
+clocks, constraints and power intent. The table sets them against each other
+for a sector's integrator. ``rid``'s figures are those of its release run
+(run 14) and of run 18, which repeated them; ``rid16``'s are those of its
+release run (run 20), which equal those of its record run (run 19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - 
+     - ``rid``
+     - ``rid16``
+   * - Columns
+     - 8 (CONFIG reads 8)
+     - 16 (CONFIG reads 16)
+   * - Outline
+     - 208.656 x 149.04 um, 31,098 um2
+     - 226.044 x 161.46 um, 36,497 um2
+   * - Pin edges
+     - south: ``clk_core`` and ``rst_core_n`` at 7.9 um, the other south
+       pins from 10.1 to 195.2 um (``hclk`` at 159.2 um); north: samples
+       from 75.5 to 145.7 um, ``smp_ready`` at 197.6 um over the east
+       strip; east: the report port from 41.0 to 47.2 um
+     - the same edges and order: ``clk_core`` and ``rst_core_n`` at 7.9 um,
+       the other south pins from 10.1 to 212.8 um (``hclk`` at 54.4 um);
+       samples from 93.1 to 163.1 um, ``smp_ready`` at 215.0 um; the report
+       port from 41.0 to 47.2 um
+   * - Bump sites
+     - 12 on a centred 50 um grid, first column at x = 29.328 um: VDD_AO 2,
+       VDD_RIM 4, VSS 6
+     - 15 on a 50 um grid whose last column stands over the east strip, first
+       column at x = 18.044 um: VDD_AO 4, VDD_RIM 4, VSS 7
+   * - Window of 512 samples
+     - 65,536 ``clk_core`` cycles, 77.1 us at 850 MHz
+     - 32,896 cycles, 38.7 us
+   * - Peak power of the sustained run (estimate: SRAMs from their abstract
+       views and the specification's 1.0 and 0.7 mW each)
+     - VDD_AO 3.87 mW, VDD_RIM 47.75 mW, 51.62 mW returned on VSS
+     - VDD_AO 3.93 mW, VDD_RIM 57.65 mW, 61.58 mW returned on VSS
+   * - Static drop at that power
+     - VDD_AO 2.24%, VDD_RIM 1.78%, VSS 1.39% (at most 2.4%)
+     - VDD_AO 0.41%, VDD_RIM 1.36%, VSS 1.20%
+   * - ``clk_core`` insertion delay and skew
+     - 276.7 ps and 43.2 ps at SS, 186.6 ps and 32.8 ps at FF
+     - 285.9 ps and 40.3 ps at SS, 192.1 ps and 28.1 ps at FF
+   * - Port timing
+     - the budgets of Port timing above in every mode, met at SS, TT and FF;
+       port skew 13.6 ps
+     - the same budgets, met at SS, TT and FF; port skew 14.1 ps
+   * - Worst internal slack
+     - setup +35.4 ps at SS, hold +8.9 ps at FF
+     - setup +28.6 ps at SS, hold +7.8 ps at FF
+   * - Cells and SRAMs
+     - 49,600 placed cells, 8 SRAMs, SLVT 6.4%
+     - 69,291 placed cells, the same 8 SRAMs, SLVT 6.1%
+   * - Scan chains
+     - 8; the six switched chains hold 1,210 or 1,211 flops, the always-on
+       chains 2,107 (``clk_core``) and 644 (``hclk``)
+     - 8; the switched chains hold 1,755 or 1,756 flops, the always-on
+       chains are the same, so the longest chain, and the shift time, is the
+       same
+   * - Views
+     - ``rid.*``, libraries ``rid_SS``, ``rid_TT``, ``rid_FF``, GDS library
+       ``LIB``
+     - ``rid16.*``, libraries ``rid16_SS``, ``rid16_TT``, ``rid16_FF``, GDS
+       library ``rid16``
+
+What differs in bring-up:
+
+* Software tells the blocks apart by CONFIG's column field and needs nothing
+  else of its own: the registers, the power handshake, the resets and the
+  report format are the same.
+* ``rid16`` takes a window in half the time, so at the same sample rate it
+  holds ``smp_ready`` high for longer and reports come twice as often when
+  windows follow without a gap.
+* ``rid16``'s VDD_RIM draws about 1.2 times ``rid``'s at the peak of
+  the sustained run, so the board's switched supply must be sized for it; the
+  VDD_AO figures differ little.
+* The bump grids differ, so the package or the chip's distribution must
+  follow each block's own table (Bump sites of rid, Bump sites of rid16).
+* Each block's ``clk_core`` latency is its own, so a baseband that takes both
+  balances each to its own figure.
 
 What sign-off leaves uncovered
 ------------------------------

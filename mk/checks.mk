@@ -40,3 +40,9 @@ clock-report: $(FINAL_DEF) $(FINAL_SPEF)
 # Count the SLVT share
 vt-share: $(FINAL_NETLIST)
 	python3 scripts/vt_share.py $(FINAL_NETLIST)
+
+# Power of each rail over the peak interval of the last whole sign-off run, for the integration notes
+.PHONY: rail-power
+rail-power:
+	$(PYTHON) scripts/rail_power.py --signoff $(SIGNOFF_OUT) --netlist $(BUILD)/handoff/$(DESIGN).pg.v \
+		--limits signoff/$(DESIGN).limits.toml

@@ -250,6 +250,15 @@ Area is that of the standard cells and taps, without the SRAMs.
      - 0
      - 0
      - 10,715
+   * - `19 <19-rid16-record-one-library.rst>`_
+     - 16 columns, scan
+     - die-area goal and one-library check, whole sign-off with record passed
+     - +28.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,715
 
 The picture shows run 16 after routing, in the colours of the picture of ``rid``. The switched mesh on M8
 and M9 has the always-on pitch.

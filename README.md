@@ -105,14 +105,24 @@ section Derivative rid16 derives its outline and explains what differs.
 
 ![Routed layout of rid16](runs/rid16_layout.png)
 
-`rid16` is signed off. The figures come from run 17, a `make signoff
-DESIGN=rid16` from a clean checkout of commit f17a147 with an empty build
-folder, which ended `SIGNOFF PASS rid16: 30 passed` under the release bars,
-with `signoff/pending` empty and the own checks and hand-off views passing on
-the same layout. They equal those of run 16 (`--record`, commit 563f241),
-which wrote the rows of `rid16` into `runs/signoff.csv`. Every target is the specification's, as for `rid`. The record
-(`runs/signoff.csv`) holds the figures of both designs, a row for each name
-and figure, and each design's `--record` run renews only its own rows.
+`rid16` is signed off. Its figures come from run 19, a `make signoff
+DESIGN=rid16 SIGNOFF_FLAGS=--record` on the sources of commit 30f849f that
+ended `SIGNOFF PASS rid16: 29 passed` with the die-area goal and the three
+faults of the one-library check, and renewed the rows of `rid16` in
+`runs/signoff.csv` with the same values. They equal those of run 17, a
+`make signoff DESIGN=rid16` from a clean checkout of commit f17a147 under the
+release bars (`SIGNOFF PASS rid16: 30 passed`). Every target is the
+specification's, as for `rid`. The record (`runs/signoff.csv`) holds the
+figures of both designs, a row for each name and figure, and each design's
+`--record` run renews only its own rows.
+
+Both blocks' views stand in one library: `make handoff-library DESIGN=rid16`
+(part of `make handoff DESIGN=rid16`) reads every view of both, times both
+blocks' abstracts and timing views of each corner in one run against each
+alone, and reads both GDS files into one layout, and it fails on a name that
+means two things or a view that names the other block. The integration notes
+(Integration notes for rid, One library and Choosing between rid and rid16)
+give what it checks and set the two blocks against each other.
 
 | Target | Required | Measured | Measured by |
 |---|---|---|---|
@@ -126,7 +136,7 @@ and figure, and each design's `--record` run renews only its own rows.
 | clk_core skew | at most 80 ps | 40.3 ps at SS, 28.1 ps at FF | `make clock-report DESIGN=rid16` |
 | SLVT cells | at most 25% | 6.1% | `make vt-share DESIGN=rid16` |
 | Utilization | 54% | 54.17% | sign-off placement |
-| Outline | 1.4:1 rectangle, derived from the first synthesis | 226.044 x 161.46 um (1.400), 36,497 um2 | floorplan check |
+| Outline | 1.4:1 rectangle, die area 36,400 to 36,550 um2 | 226.044 x 161.46 um (1.400), 36,497 um2 | sign-off goals, floorplan check |
 | Routing layers | signals on M1 to M7, M8 and M9 for power | no signal wire above M7 | sign-off routing |
 | Static IR drop, each rail | 2.4% at peak | VDD_AO 0.41%, VDD_RIM 1.36%, VSS 1.20% at 61.6 mW (estimate: SRAMs at 1.0 and 0.7 mW) | sign-off ir |
 | Throughput | at most 264 cycles a pass, 16 columns | 257 cycles a pass, 32,896 cycles a window | sign-off goals, `test=sustained` |
@@ -144,8 +154,6 @@ integration notes (Derivative rid16).
 
 Open for `rid16`:
 
-- The outline is derived and signed off; the specification's limits hold no
-  goal on its die area yet.
 - Two mutants of the draw survive, the clamp of the window start pulse stuck
   open and the clock gate's test enable stuck at 0, as in `rid`, for the
   reasons given there. A third, a bit of one correlator column's port-2 term
@@ -154,6 +162,9 @@ Open for `rid16`:
 - The estimates of `rid` apply the same way: abstract SRAMs, DRC on a draw of
   windows (79 of 391), LVS without devices, and 520 of 40,813 compare points of
   the netlist proof on random cycles.
+- The one-library check shows that the two blocks' views load and time
+  together as they do alone; it judges no chip-level timing, power or
+  layout rule, which the chip's own sign-off must do with both blocks placed.
 
 ## Build and test
 
@@ -172,7 +183,8 @@ the first run if you want results to survive a new clone.
 | `make signoff` | `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`) |
 | `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, and the SLVT share |
 | `make handoff` | GDS, LEF abstract with both rails' bumps, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, UPF and an IR map per rail, in `build/rid/handoff/`, with the view agreement and power-intent checks |
-| `make ir-pictures`, `make bump-table` | the small IR maps in `runs/` from the last sign-off run, and the bump table of the integration notes |
+| `make ir-pictures`, `make bump-table`, `make rail-power` | the small IR maps in `runs/` from the last sign-off run, the bump table of the integration notes, and the power of each rail over the peak interval of the last sign-off run |
+| `make handoff-library DESIGN=rid16` | the one-library check of `rid16`'s and `rid`'s views (built first by `rid`'s own make): names, a timing run of each corner with both and with each alone, and both GDS files in one layout |
 | `make ... DESIGN=rid16` | any of these for the derivative `rid16`, in `build/rid16/` (for example `make signoff DESIGN=rid16`) |
 | `make derived-top` | writes `rtl/rid16.sv` from `rtl/rid.sv`; CI checks that the committed copy is current |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |

@@ -664,7 +664,10 @@ balances each to its own figure.
 
 ``rid16`` passes sign-off: a clean checkout ran ``make signoff
 DESIGN=rid16`` under the release bars and ended ``SIGNOFF PASS rid16: 30
-passed`` (run 17), with the figures of run 16, which renewed the record. The
+passed`` (run 17), with the figures of run 16, which renewed the record.
+Release 1.0 of ``rid16`` repeated it from a clean checkout of its release
+commit, with the die-area goal and the one-library check (run 20, Release
+notes of rid16), with the same figures and the same layout. The
 table gives the worst slack of each clock in each mode at SS and FF, printed
 by ``scripts/clock_slack.py --timing build/signoff/rid16/timing``. The TT
 corner also passes, at +15.4 ps of hold.

@@ -198,6 +198,15 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 0
      - 7,932
+   * - `21 <21-rid-beside-rid16-release.rst>`_
+     - 8 columns, scan
+     - make signoff under the release bars passed on the release commit of rid16
+     - +35.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 7,932
 
 The picture shows run 13 after routing. The always-on cells are green, the correlator bank yellow, the QF
 engine cyan, the detector magenta, the ingest red and the Gold generators dark green. The straps are the M8
@@ -253,6 +262,15 @@ Area is that of the standard cells and taps, without the SRAMs.
    * - `19 <19-rid16-record-one-library.rst>`_
      - 16 columns, scan
      - die-area goal and one-library check, whole sign-off with record passed
+     - +28.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,715
+   * - `20 <20-rid16-release.rst>`_
+     - 16 columns, scan
+     - release 1.0: clean checkout, make signoff under the release bars passed, one library with rid
      - +28.6
      - 0
      - +7.8

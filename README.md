@@ -53,18 +53,28 @@ integration notes (Integration notes for rid, Sign-off status).
 
 ## Status
 
-This section is that of `rid`; the derivative `rid16` has its own below.
+| Design | Release | Closed | Open | Figures from |
+|---|---|---|---|---|
+| `rid` (8 columns) | 1.0, commit 4c2b717, tag `v1.0` | SIGNOFF PASS rid under the release bars, own checks, view, power-intent checks; repeated on 644787d | the estimates and the three survivors listed below | run 14 (commit 4c2b717), equal in runs 18 and 21 (commit 644787d) |
+| `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks | the estimates and the two survivors listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f) |
+
+`signoff/pending` is empty for both designs. The rest of this section is that
+of `rid`; the derivative `rid16` has its own below.
 Release 1.0 is signed off. A clean checkout of commit 4c2b717 ran
 `make signoff` in about 22 minutes, and `signoff run signoff/rid.toml
 --release` passed every check in the modes `func`, `rim_off` and `shift` at
 the SS, TT and FF corners, with `signoff/pending` empty and the faults of the
 project's own checks caught. The own checks, the hand-off view check and the
 power-intent check passed on the same layout. The release notes
-(doc/release.rst) name what the release contains. After the flow was made to
+(Release notes of rid) name what the release contains. After the flow was made to
 serve both designs, `make signoff` of `rid` on the sources of commit f17a147
 passed again with the same figures, the same routed layout and the same views
-(run 18). The CI command (`make ci`), which now also checks `rid16`, passes in
-a fresh clone in about 7 minutes (413 s for commit 6d947bf).
+(run 18), and again on commit 644787d, the release commit of `rid16`
+(run 21). Release 1.0 of `rid` is unchanged by `rid16`'s release: its views
+built from that commit equal release 1.0's but for the GDS time stamps, and
+`rid.gds` keeps the GDS library name `LIB`. The CI command (`make ci`), which
+also checks `rid16`, passes in a fresh clone in about 6 minutes (354 s for
+commit 644787d, with no home folder).
 
 The RTL was frozen at commit 1d5a565, with 8 columns (the first synthesis gave
 60,853 cells at 16 columns and 44,303 at 8, so 8 comes nearest the planned
@@ -105,16 +115,19 @@ section Derivative rid16 derives its outline and explains what differs.
 
 ![Routed layout of rid16](runs/rid16_layout.png)
 
-`rid16` is signed off. Its figures come from run 19, a `make signoff
-DESIGN=rid16 SIGNOFF_FLAGS=--record` on the sources of commit 30f849f that
-ended `SIGNOFF PASS rid16: 29 passed` with the die-area goal and the three
-faults of the one-library check, and renewed the rows of `rid16` in
-`runs/signoff.csv` with the same values. They equal those of run 17, a
-`make signoff DESIGN=rid16` from a clean checkout of commit f17a147 under the
-release bars (`SIGNOFF PASS rid16: 30 passed`). Every target is the
-specification's, as for `rid`. The record (`runs/signoff.csv`) holds the
-figures of both designs, a row for each name and figure, and each design's
-`--record` run renews only its own rows.
+Release 1.0 of `rid16` (commit 644787d, tag `rid16-v1.0`) is signed off.
+Its figures come from its release run, a `make signoff DESIGN=rid16` from a
+clean checkout of that commit with an empty build folder (run 20, 29
+minutes), which ended `SIGNOFF PASS rid16: 30 passed` under the release bars
+with the die-area goal, `signoff/pending` empty, all 9 faults caught, and the
+own checks, the view check, the power-intent check and the one-library check
+passing on the same layout. They equal those of run 19 (`--record`, sources
+of commit 30f849f), which renewed the rows of `rid16` in `runs/signoff.csv`
+with the same values, and of run 17. The release notes (Release notes of
+rid16) say what the release holds and how to
+rebuild it. Every target is the specification's, as for `rid`. The record
+(`runs/signoff.csv`) holds the figures of both designs, a row for each name
+and figure, and each design's `--record` run renews only its own rows.
 
 Both blocks' views stand in one library: `make handoff-library DESIGN=rid16`
 (part of `make handoff DESIGN=rid16`) reads every view of both, times both
@@ -193,7 +206,7 @@ the first run if you want results to survive a new clone.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the ports and registers (`interface.rst`), the review findings (`design_review.rst`), the integration notes (`integration.rst`) and the release notes (`release.rst`) |
+| `doc/` | the specification (`plan.rst`), the ports and registers (`interface.rst`), the review findings (`design_review.rst`), the integration notes (`integration.rst`) and the release notes of each design (`release.rst`, `release_rid16.rst`) |
 | `rtl/` | the SystemVerilog RTL, one module a file |
 | `model/` | the bit-exact reference model, which writes `tests/cases/` |
 | `tb/` | the self-checking testbench and the project's own SRAM models |

@@ -523,16 +523,48 @@ leaves glitch power out.
    * - faults of the project's own checks
      - all caught (5 in every run, 1 more at a release)
 
-Three mutants of the draw survive, and the testbench cannot catch them,
-because none changes a port once a reset has acted. A clamp of the window
-start pulse stuck open can pass a start only while the domain is going into
-reset, and the window copy that it loads is loaded again before it is read.
-The switched clock gate's test enable stuck at 0 matters only with the
-functional enable low, when every register of the domain already holds its
-reset value, so only a scan shift of the netlist shows it, and the scan shift
-run covers that. The last column's move bit stuck at 0 changes the column
-only after the eighth shift of a drain, after its last vector has left.
-Sign-off could not prove them equivalent, so they stay listed.
+Three mutants of the draw survive in sign-off's own count, because none of
+them changes a port in any run, and sign-off could not prove them equivalent.
+Sign-off simulates the netlist of the RTL without assertions and judges only
+what the testbench sees at the ports, and the testbench may not reach inside
+the design. No run was found that shows them at a port. A copy of the survivor
+testbench that also powers the domain up again after test mode and takes
+reports from a window was run with and without each mutant (mutant 14 also
+with the random switched outputs), and every port had the same value in each
+of its 11,267 ``clk_core`` cycles. The testbench is therefore unchanged, and
+the mutant figures in the table above stay as they are. ``make survivors``
+catches all three on the RTL, by the properties named in Interface of rid,
+Properties inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Mutant
+     - Why no port shows it
+     - What catches it
+   * - 14, the clamp of the window start pulse stuck open
+     - It passes a start only while the domain goes into reset or is off, and
+       the window copy that it loads is loaded again before it is read. This
+       holds even with random switched outputs while VDD_RIM is off.
+     - The survivor testbench drives every switched output with a new random
+       value each cycle while ``pwr_ack`` is low, and a closed clamp must
+       pass 0 (fault ``window_start_clamp_open``).
+   * - 18, the switched clock gate's test enable stuck at 0
+     - It matters only with the functional enable low, when every register of
+       the domain holds its reset value, and the RTL has no scan chain.
+     - The survivor testbench counts the switched clock's edges in test mode
+       with the sequencer in OFF (fault ``rim_clock_gate_test_enable_low``).
+       On the final netlist the scan shift run also shows it.
+   * - 27, the last column's move bit stuck at 0
+     - It changes the chain only after the last vector of a drain has left,
+       and the next pass captures over it.
+     - The survivor testbench checks after every drain that the result chain
+       holds 0 (fault ``last_column_move_stuck``).
+
+The faults check of sign-off plants each mutant into a copy of the project
+(``tests/faults/plant_survivor.py``) and sees ``make survivors`` fail with
+its message. The survivor testbench runs in under a second for either design.
 
 The project's own checks pass on the same netlist and layout.
 
@@ -751,10 +783,12 @@ Open for ``rid16``: everything listed for ``rid`` below applies to it too
 (its DRC draw is 79 of 391 windows, and 520 of 40,813 compare points of its
 netlist proof rest on random cycles). The specification's limits now hold its
 outline as a goal on the die area, 36,400 to 36,550 um2, which the die of
-36,497.1 um2 meets. The two mutants of its draw that survive are the clamp
-and clock-gate mutants that survive in ``rid``, for the reasons given under
-Sign-off status. A third, a bit of the port-2 term of correlator column 12,
-survived run 16 and is caught by the testbench run ``test=rounding`` since.
+36,497.1 um2 meets. The two mutants of its draw that survive in sign-off's
+count are the clamp and clock-gate mutants of ``rid``. No port shows them, for
+the reasons given under Sign-off status, and ``make survivors DESIGN=rid16``
+catches both, as the two faults of its sign-off configuration show. A third, a
+bit of the port-2 term of correlator column 12, survived run 16 and is caught
+by the testbench run ``test=rounding`` since.
 
 One library
 -----------

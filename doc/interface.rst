@@ -715,3 +715,32 @@ Requests that meet
    * - Sample or report in the first cycle after ``rst_core_n`` rises
      - No transfer. ``smp_ready`` stays low until the domain has powered up,
        and the FIFO is empty.
+
+Properties inside the block
+---------------------------
+
+Three properties of the block cannot be seen at its ports in functional use,
+but they hold inside it and can be checked there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Property
+     - Statement
+   * - Closed clamps pass 0
+     - While the clamps are closed and ``test_mode`` is 0, every output of the
+       switched domain reaches the always-on domain as 0, whatever the
+       switched domain drives. These are the sample ready, the report push and
+       word, the window start, its tag, the engine's window tag, the window
+       done and missed slot events, and scan outputs 0 to 5. The clamps are
+       closed whenever ``pwr_ack`` is low, during a core reset, and in the
+       power states in which the table of Power states shows them closed.
+   * - Switched clock in test mode
+     - While ``test_mode`` is 1, the switched domain's clock follows every
+       ``clk_core`` edge in every power state, also when the sequencer has
+       stopped it.
+   * - Empty result chain
+     - Once the last vector of a pass has left the correlator's result chain,
+       every column of the chain holds 0 until the next pass captures its
+       results, because the last column takes 0 at every shift.

@@ -197,3 +197,22 @@ build = "python3 tests/faults/shift_supply_pin.py build/rid/handoff/rid.lef --pi
 command = "tclsh flow/handoff/check_views.tcl build/rid/floorplan/floorplan.tcl build/rid/handoff/rid.lef build/rid/handoff/rid.v build/rid/handoff/rid_SS.lib build/rid/handoff/rid_TT.lib build/rid/handoff/rid_FF.lib"
 says = "which is under no VDD_RIM bump"
 needs = ["build/rid/handoff/rid.v"]
+
+# Surviving mutants of the draw, planted in the survivor testbench
+[[fault]]
+name = "window_start_clamp_open"
+build = "python3 tests/faults/plant_survivor.py 14"
+command = "make survivors"
+says = "clamp: win_start is"
+
+[[fault]]
+name = "rim_clock_gate_test_enable_low"
+build = "python3 tests/faults/plant_survivor.py 18"
+command = "make survivors"
+says = "clock: the switched clock gave"
+
+[[fault]]
+name = "last_column_move_stuck"
+build = "python3 tests/faults/plant_survivor.py 27"
+command = "make survivors"
+says = "chain: column"

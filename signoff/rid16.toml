@@ -244,3 +244,16 @@ needs = ["build/rid16/handoff/rid16.gds", "build/rid16/handoff/rid16.lef", "buil
          "build/rid/handoff/rid.upf", "build/rid/handoff/rid_SS.lib", "build/rid/handoff/rid_TT.lib",
          "build/rid/handoff/rid_FF.lib", "build/rid/handoff/rid_func.sdc", "build/rid/handoff/rid_rim_off.sdc",
          "build/rid/handoff/rid_shift.sdc"]
+
+# Surviving mutants of the draw, planted in the survivor testbench
+[[fault]]
+name = "window_start_clamp_open"
+build = "python3 tests/faults/plant_survivor.py 14 --top rid16"
+command = "make survivors DESIGN=rid16"
+says = "clamp: win_start is"
+
+[[fault]]
+name = "rim_clock_gate_test_enable_low"
+build = "python3 tests/faults/plant_survivor.py 18 --top rid16"
+command = "make survivors DESIGN=rid16"
+says = "clock: the switched clock gave"

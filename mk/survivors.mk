@@ -1,0 +1,7 @@
+# Survivor checks on the RTL
+
+.PHONY: survivors
+
+# Randomize the switched outputs while VDD_RIM is off, and check clamps, test-mode clock and result chain
+survivors:
+	SIMULATE="$(SIMULATE)" $(PYTHON) tests/survivors/run_survivors.py --top $(DESIGN) --work $(BUILD)/checks/survivors

@@ -35,12 +35,10 @@ export MACRO_PLACEMENT_TCL = $(RID_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(RID_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(RID_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(RID_FLOW_DIR)/grid.tcl
-# The switched mesh on M8 and M9. rid keeps the mesh of its release. rid16's switched region is 19% larger
-# and draws 61.6 mW against 51.6, and its north-east logic stands about 90 um from the nearest VDD_RIM
-# site: with rid's mesh it dropped 2.73% there (run 15), so it has the always-on mesh, twice the straps.
-RID_RIM_MESH.rid = -width 1.6 -spacing 1.6 -pitch 10.8 -offset 1.0
-RID_RIM_MESH.rid16 = -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0
-export RID_RIM_MESH = $(RID_RIM_MESH.$(RID_DESIGN))
+# The switched mesh on M8 and M9 is the always-on one, twice the straps of rid's first mesh. rid16's
+# north-east logic stands about 90 um from the nearest VDD_RIM site and dropped 2.73% with the sparser mesh
+# (run 15), and rid's bump grid of release 1.1 has three VDD_RIM sites instead of four.
+export RID_RIM_MESH = -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
@@ -56,6 +54,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(RID_FLOW_DIR)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(RID_FLOW_DIR)/global_place.tcl
+# Spare cells for metal-only changes join after global placement, in groups on a grid of each region that
+# leaves no cell more than RID_SPARE_REACH um from a group (the plan, Spare cells). rid16 keeps the layout of
+# its release, which has none.
+RID_SPARES.rid = 1
+RID_SPARES.rid16 = 0
+export RID_SPARES = $(RID_SPARES.$(RID_DESIGN))
+export RID_SPARE_REACH = 20
+export RID_SPARE_CELLS = INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+	NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R XOR2x2_ASAP7_75t_R \
+	AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_L
+export RID_SPARE_TIE = TIELOx1_ASAP7_75t_R
 export POST_RESIZE_TCL = $(RID_FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(RID_FLOW_DIR)/rejoin.tcl
 export POST_DETAIL_PLACE_TCL = $(RID_FLOW_DIR)/detail_place.tcl

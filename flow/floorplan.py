@@ -322,6 +322,8 @@ def main():
     # The grid is centred on the die, unless the east strip asks for a column of its own: its VDD_AO then
     # comes from sites over the strip, and not only over the south strip's M9. The last column then stands
     # on the strip's centre, or as near it as keeps the pad on the die, which covers every strap of the strip.
+    # VSS takes alternate sites counted from that column, so the strip's south site and every second one above
+    # it feed VDD_AO, whatever the number of columns.
     columns = int((die_width - BUMP_PAD) // BUMP_PITCH) + 1
     first_x = die_width / 2 - BUMP_PITCH * (columns - 1) / 2
     if args.east_bump_column:
@@ -340,7 +342,8 @@ def main():
         for column in range(columns):
             x = first_x + column * BUMP_PITCH
             in_ao = y <= south_top or x >= east_left or (args.east_bump_column and column == columns - 1)
-            net = "VSS" if (row + column) % 2 else ("VDD_AO" if in_ao else "VDD_RIM")
+            parity = row + (columns - 1 - column if args.east_bump_column else column)
+            net = "VSS" if parity % 2 else ("VDD_AO" if in_ao else "VDD_RIM")
             bumps.append((net, round(x, 3), round(y, 3)))
         row += 1
     counts = {net: sum(1 for bump in bumps if bump[0] == net) for net in ("VDD_AO", "VDD_RIM", "VSS")}

@@ -28,6 +28,11 @@ foreach bterm [$block getBTerms] {
 rid_keep_cells 1
 puts "rid: $buffered ports buffered beside the flow's port buffering"
 
+# Add the spare cells of a design that has them
+if {$::env(RID_SPARES)} {
+  source $::env(RID_FLOW_DIR)/spares.tcl
+}
+
 # Take the buffers of timing-driven placement into their domains
 source $::env(RID_FLOW_DIR)/rejoin.tcl
 

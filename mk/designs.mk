@@ -1,10 +1,10 @@
 # Settings that differ between the designs
 
 # Floorplan
-# rid keeps the floorplan of its release, whose bump grid is centred on the die. rid16 has a longer east strip,
-# whose always-on cells would draw their current over M9 from the south strip's sites alone, so its bump grid
-# puts a column over that strip (the plan, Derivative rid16).
-FLOORPLAN_ARGS.rid :=
+# The bump grid of both designs puts its last column over the always-on east strip, whose cells would otherwise
+# draw their current over M9 from the south strip's sites alone. rid16 has had it since its release, and rid since
+# release 1.1, where it took the VDD_AO drop from 2.24% to a third of that (the plan, Power grid and bumps).
+FLOORPLAN_ARGS.rid := --east-bump-column
 FLOORPLAN_ARGS.rid16 := --east-bump-column
 FLOORPLAN_ARGS := $(FLOORPLAN_ARGS.$(DESIGN))
 

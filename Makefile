@@ -91,8 +91,8 @@ early: place-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # The two designs' steps run side by side, each in order.
-CI_STEPS := rid: model cases-unchanged ci-bench place-ci check-floorplan equiv-placed early \
-	-- rid16: derived-unchanged rid16-ci-bench rid16-place-ci rid16-early
+CI_STEPS := rid: model cases-unchanged ci-bench survivors place-ci check-floorplan equiv-placed early \
+	-- rid16: derived-unchanged rid16-ci-bench rid16-survivors rid16-place-ci rid16-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

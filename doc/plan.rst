@@ -839,6 +839,98 @@ routes what moved. In run 09 it added 492 buffers and took the worst hold at
 FF to +8.1 ps. The flow's own repair at this stage is not used, because it
 leaves new cells outside their power domains.
 
+Spare cells
+-----------
+
+From release 1.1, ``rid`` carries spare cells, so that a later logic change
+can be made in the metal layers alone. They are added after global placement
+(``flow/spares.tcl``) in groups, each group on one region's rail and fence,
+and a change uses the nearest group of the region that holds its logic. The
+integration notes list every group (Spare cells of rid).
+
+A group must stand within about 20 um of every register and gate of its
+region, so that the wires of a change stay short. The script chooses, for each
+region, the grid with the fewest points whose farthest corner point lies within
+that reach, which is half the diagonal of a grid cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - Region
+     - Area
+     - Grid
+     - Pitch
+     - Farthest point
+   * - switched rectangle
+     - 195.4 x 129.6 um
+     - 5 rows, 7 columns
+     - 27.9 x 25.9 um
+     - 19.0 um
+   * - always-on south strip (row 0)
+     - 206.5 x 16.2 um
+     - 6 columns
+     - 34.4 um
+     - 19.0 um
+   * - always-on east strip (column 6)
+     - 10.0 x 130.7 um
+     - 4 rows
+     - 32.7 um
+     - 17.1 um
+
+Grid points that fall on an SRAM are moved to the nearest edge of its keep-out
+that lies on free rows, which is a channel of the sample row or of the CUSUM
+block. Three such points would land within 10 um of a group already in that
+channel and are dropped, so ``rid`` has 32 groups in the switched region and
+10 in the always-on L. The legalizer then settles each group on the rows
+around its point.
+
+A group holds the cells that a small fix needs, in the flavours that the
+logic already uses: RVT gates and the LVT scan flop of every register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cells
+     - Use
+   * - ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4`` (RVT)
+     - invert or buffer a signal; ``BUFx4`` drives a longer wire
+   * - ``NAND2x1``, ``NOR2x1`` (RVT)
+     - gate an enable or a condition
+   * - ``AO21x1``, ``OA21x2`` (RVT)
+     - an AND-OR or OR-AND term in one cell
+   * - ``XOR2x2`` (RVT)
+     - a compare or parity bit
+   * - ``AO22x1`` (RVT)
+     - with the inverter, a 2-input mux, which the kit lacks as a cell
+   * - ``SDFHx1`` (LVT)
+     - one register, with ``SE`` and ``SI`` tied low
+   * - ``TIELOx1`` (RVT)
+     - ties every input of the group
+
+The 42 groups of 12 cells add 504 cells, 0.99% of the 51,128 placed cells of
+release 1.1 (fill, decap and tap cells not counted) and about 50 um2 of cell
+area. Every input is tied to the group's own tie cell, every output is open,
+and no spare joins a scan chain, since the chains are stitched before the
+spares are added. The gates and tie cells are marked dont_touch, so repair,
+filler insertion and the clock tree leave them alone. The flops are not,
+because the clock tree builder stops at a dont_touch flop. A flop that no net
+loads is not changed by repair either, and ``make spare-check`` confirms that
+every group still holds its flop in the routed layout.
+
+The spare flop's clock pin is tied low, not joined to the clock tree. It then
+loads no clock net and costs no skew or clock power. A change that uses the
+flop cuts its clock pin from the tie net and joins it to the nearest leaf net
+of its region's ``clk_core`` tree. That adds about 0.5 fF of pin and the wire
+to that leaf, so the change must time the leaf again.
+
+Utilization counts the standard cells, taps and SRAMs over the core area,
+without fill and decap cells and without halos. The floorplan check holds a
+placed layout to 54% within 2 points, because the tree and the hold buffers
+come later, and the routed layout to 54% within half a point
+(``make routed-floorplan``).
+
 Budgets
 -------
 

@@ -13,9 +13,9 @@ CHECKS_THREADS ?= 4
 # The simulator and the timer come from the tool includes as SIMULATE and OPENROAD_EXE.
 export SIMULATE
 
-.PHONY: checks scan-shift power-seq clock-report vt-share
+.PHONY: checks scan-shift power-seq clock-report vt-share routed-floorplan
 
-checks: scan-shift power-seq clock-report vt-share
+checks: scan-shift power-seq clock-report vt-share routed-floorplan spare-check survivors
 
 # Shift a pattern through every chain
 scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
@@ -37,6 +37,11 @@ clock-report: $(FINAL_DEF) $(FINAL_SPEF)
 	done; \
 	exit $$status
 
+# Hold the routed layout to the floorplan targets, utilization within half a point
+routed-floorplan: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --config flow/config.mk --limits signoff/$(DESIGN).limits.toml \
+		--lef $(FLOW_HOME)/platforms/asap7/lef --routed --def $(FINAL_DEF)
+
 # Count the SLVT share
 vt-share: $(FINAL_NETLIST)
 	python3 scripts/vt_share.py $(FINAL_NETLIST)
@@ -46,3 +51,23 @@ vt-share: $(FINAL_NETLIST)
 rail-power:
 	$(PYTHON) scripts/rail_power.py --signoff $(SIGNOFF_OUT) --netlist $(BUILD)/handoff/$(DESIGN).pg.v \
 		--limits signoff/$(DESIGN).limits.toml
+
+# Spare cells of the routed layout
+# The table and the check read the flow's settings for the design, so a design without spares (rid16) passes the
+# check only when its layout holds none.
+SPARE_RUN ?=
+SPARE_FLOORPLAN ?= $(BUILD)/floorplan/floorplan.tcl
+SPARE_LEF ?= $(FLOW_HOME)/platforms/asap7/lef
+SPARE_ARGS = --def $(FINAL_DEF) --lef $(SPARE_LEF) --floorplan $(SPARE_FLOORPLAN) --config flow/config.mk \
+	--design $(DESIGN)
+
+.PHONY: spare-table spare-check
+
+# Write the table of the spare groups
+spare-table: $(FINAL_DEF)
+	@test -n "$(SPARE_RUN)" || { echo "spares: name the run of the layout with SPARE_RUN"; exit 1; }
+	$(PYTHON) scripts/spare_table.py $(SPARE_ARGS) --run "$(SPARE_RUN)" --out doc/spares.rst
+
+# Check the spare groups
+spare-check: $(FINAL_DEF)
+	$(PYTHON) scripts/spare_table.py $(SPARE_ARGS) --check

@@ -12,7 +12,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 from floorplan import ASPECT, HALO, UTILIZATION  # noqa: E402
 
-UTILIZATION_TOLERANCE = 0.02
+# Placement leaves room for the tree and the hold buffers, so a placed layout is held to 2 points and a routed one
+# to half a point.
+PLACED_TOLERANCE = 0.02
+ROUTED_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.01
 NORTH_EDGE_TOLERANCE = 5.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -22,6 +25,7 @@ CUSUM_SRAM = "fakeram_256x64"
 SWITCHED = re.compile(r"^u_rim/")
 ALWAYS_ON = re.compile(r"^u_(ao|iso)/")
 CLAMP = re.compile(r"^u_iso/")
+SPARE = re.compile(r"^spare_")
 CHAINS = {k: ("RIM", "clk_core") for k in range(6)}
 CHAINS.update({6: ("AO", "clk_core"), 7: ("AO", "hclk")})
 PASS_THROUGH = {"A": "Y", "CLK": "GCLK"}
@@ -190,6 +194,7 @@ def main():
     parser.add_argument("--lef", required=True, help="folder with the kit's technology, cell and SRAM LEFs")
     parser.add_argument("--config", required=True, help="the layout flow's config.mk")
     parser.add_argument("--limits", required=True, type=Path, help="the design's locked limits")
+    parser.add_argument("--routed", action="store_true", help="hold utilization to the routed layout's tolerance")
     args = parser.parse_args()
 
     lef_dir = Path(args.lef)
@@ -245,6 +250,7 @@ def main():
               f"{goals[0]['min']:,} to {goals[0]['max']:,} um2 at RTL freeze")
 
     # Utilization
+    # The standard cells, taps and SRAMs over the core area, without fill and decap and without the halos.
     print("Utilization")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
@@ -254,9 +260,10 @@ def main():
                                         and not master.startswith(("FILLER", "DECAP"))):
             used += macros[master]["size"][0] * macros[master]["size"][1]
     share = used / core_area
-    check.item("utilization", abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,
-               f"{used:.0f} of {core_area:.0f} um2, {share:.1%} (target {UTILIZATION:.0%} "
-               f"+-{UTILIZATION_TOLERANCE:.0%})")
+    tolerance = ROUTED_TOLERANCE if args.routed else PLACED_TOLERANCE
+    check.item("utilization", abs(share - UTILIZATION) <= tolerance,
+               f"{used:.0f} of {core_area:.0f} um2, {share:.2%} (target {UTILIZATION:.0%} "
+               f"+-{tolerance:.1%})")
 
     # Macros
     print("Macros")
@@ -509,6 +516,7 @@ def check_chains(check, design, components, macros, pin_direction, rim, centre):
     if not scan_flops:
         check.item("chains", False, f"no scan flop in the design ({len(plain_flops)} plain flops)")
         return
+    spares = {n for n in scan_flops if SPARE.match(n)}
     lengths = {}
     problems = []
     seen = set()
@@ -531,19 +539,24 @@ def check_chains(check, design, components, macros, pin_direction, rim, centre):
                 break
             seen.add(flop)
             length += 1
+            if flop in spares:
+                problems.append(f"spare flop {flop} is on chain {index}")
             flop_domain = "RIM" if inside(centre(flop), rim) else "AO"
             if flop_domain != domain or clock_of(flop) != clock:
                 problems.append(f"chain {index} holds {flop} ({flop_domain}, {clock_of(flop)})")
             net = net_of.get((flop, "QN"))
         lengths[index] = length
-    unchained = scan_flops - seen
+    # Set the spare flops apart, which stay off the chains
+    unchained = scan_flops - spares - seen
     if unchained or plain_flops:
         problems.append(f"{len(unchained)} scan flops on no chain, {len(plain_flops)} plain flops")
     switched = [lengths[k] for k in range(6)]
     if switched and max(switched) - min(switched) > max(1, 0.1 * max(switched)):
         problems.append(f"switched chains unbalanced ({min(switched)} to {max(switched)})")
+    print(f"  note  {len(spares)} spare flops set apart, {len(spares & seen)} of them on a chain")
     check.item("chains", not problems, "; ".join(problems[:3]) or
-               "lengths " + ", ".join(f"{k}: {v}" for k, v in lengths.items()))
+               "lengths " + ", ".join(f"{k}: {v}" for k, v in lengths.items()) +
+               f", {len(spares)} spare flops on none")
 
 
 if __name__ == "__main__":

@@ -216,3 +216,18 @@ name = "last_column_move_stuck"
 build = "python3 tests/faults/plant_survivor.py 27"
 command = "make survivors"
 says = "chain: column"
+
+# Spares on the other region's rail
+[[fault]]
+name = "always_on_spare_on_rim_rail"
+build = "make handoff-power-spare-fault POWER_ODB=build/rid/flow/results/asap7/rid/base/6_final.odb"
+command = "make handoff-power-odb POWER_ODB=build/rid/flow/results/asap7/rid/base/6_final.odb"
+says = "of PD_AO is on 'VDD_RIM'"
+needs = ["build/rid/flow/results/asap7/rid/base/6_final.odb"]
+
+[[fault]]
+name = "always_on_spare_on_rim_rail_def"
+build = "python3 tests/faults/spare_other_rail.py build/rid/flow/results/asap7/rid/base/6_final.def"
+command = "make spare-check CHECKS_FLOW=build/rid/flow"
+says = "of the always-on L is on VDD_RIM"
+needs = ["build/rid/flow/results/asap7/rid/base/6_final.def", "build/rid/floorplan/floorplan.tcl"]

@@ -111,7 +111,18 @@ foreach region [$block getRegions] {
     }
   }
 }
+
+# Name the domains of the spares' regions
+# A spare is named spare_<region>_<row>_<column>_<kind>: ao is the scope domain, rim the switched domain of u_rim.
+set spare_domains [dict create ao $scope]
+dict for {name elements} $switched {
+  if {"u_rim" in $elements} {
+    dict set spare_domains rim $name
+  }
+}
+
 set counts [dict create]
+set spares [dict create]
 set added 0
 foreach inst [$block getInsts] {
   set domain $scope
@@ -126,16 +137,19 @@ foreach inst [$block getInsts] {
       fault "[$inst getName] of [dict get $domain_of [$inst getName]] lies outside its fence"
       continue
     }
-  } else {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach region $regions {
-      lassign $region name x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        set domain $name
-      }
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set stands $scope
+  foreach region $regions {
+    lassign $region name x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set stands $name
     }
+  }
+  if {![is_logic $inst]} {
+    set domain $stands
   }
   lassign [dict get $rails $domain] power ground
   set have_power [supply_of $inst POWER]
@@ -144,10 +158,44 @@ foreach inst [$block getInsts] {
     fault "[$inst getName] of $domain is on '$have_power' and '$have_ground', not $power and $ground"
   }
   dict incr counts $domain
+
+  # Hold each spare to the region in its name
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    if {![regexp {^spare_(ao|rim)_\d+_\d+_([a-z0-9]+)$} $name -> region kind]} {
+      fault "$name is not named spare_<ao|rim>_<row>_<column>_<kind>"
+      continue
+    }
+    if {![dict exists $spare_domains $region]} {
+      fault "$name is named for $region, which no domain of the power intent holds"
+      continue
+    }
+    set wanted [dict get $spare_domains $region]
+    if {$domain ne $wanted} {
+      fault "$name is named for $region ($wanted) but is held to $domain"
+    }
+    if {$stands ne $wanted} {
+      fault "$name is named for $region ($wanted) but stands in the region of $stands"
+    }
+    set kind [expr {[string match TIE* [[$inst getMaster] getName]] ? "ties" : "cells"}]
+    if {![dict exists $spares "$domain on $have_power"]} {
+      dict set spares "$domain on $have_power" [dict create cells 0 ties 0]
+    }
+    dict with spares "$domain on $have_power" {
+      incr $kind
+    }
+  }
 }
 dict for {domain count} $counts {
   puts "power: $domain has $count cells on [join [dict get $rails $domain] { and }]"
 }
+
+# Count the spares by domain and rail
+set line {}
+foreach key [lsort [dict keys $spares]] {
+  lappend line "$key [dict get $spares $key cells] cells and [dict get $spares $key ties] ties"
+}
+puts "power: spares by domain and rail: [expr {[llength $line] ? [join $line {, }] : {none}}]"
 puts "power: $added cells that the layout added joined a switched domain"
 
 # Find the net of an isolation signal, named as a net or as a cell's pin

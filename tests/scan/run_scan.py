@@ -7,10 +7,14 @@ import re
 import shlex
 import subprocess
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 CHAINS = 8
+SPARE = re.compile(r"^spare_")
+INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.DOTALL | re.MULTILINE)
+PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 
 
 def fail(message):
@@ -21,21 +25,50 @@ def fail(message):
 
 def read_chains(path):
     lengths = {}
+    ends = {}
     for line in path.read_text().splitlines():
         words = line.split()
         if len(words) >= 2 and words[0].isdigit():
             lengths[int(words[0])] = int(words[1])
+            ends[int(words[0])] = [word.replace("\\", "") for word in words[2:4]]
     missing = [k for k in range(CHAINS) if k not in lengths]
     if missing:
         fail(f"{path} lists no chain {missing}")
-    return lengths
+    return lengths, ends
 
 
 def count_flops(netlist):
-    masters = re.findall(r"^\s*([A-Za-z0-9_]+)\s+\\?\S+\s*\(", netlist, re.MULTILINE)
-    scan = sum(1 for name in masters if re.match(r"SDF[HL]x", name))
-    plain = sorted({name for name in masters if re.match(r"(DFF|DHL|DLL)", name)})
-    return scan, plain
+    scan = []
+    plain = set()
+    for master, name in re.findall(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|\S+)\s*\(", netlist, re.MULTILINE):
+        if re.match(r"SDF[HL]x", master):
+            scan.append(name.lstrip("\\"))
+        elif re.match(r"(DFF|DHL|DLL)", master):
+            plain.add(master)
+    return scan, sorted(plain)
+
+
+def chained_spares(netlist, spares):
+    """Spare flops whose scan input or output is wired to anything but their group's tie net."""
+    uses = defaultdict(int)
+    found = {}
+    for match in INSTANCE.finditer(netlist):
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        for net in pins.values():
+            uses[net] += 1
+        if match.group(2) in spares:
+            found[match.group(2)] = pins
+    wired = []
+    for name, pins in sorted(found.items()):
+        tie = re.sub(r"_[a-z0-9]+$", "_tie", name)
+        if pins.get("SI") != tie or pins.get("SE") != tie:
+            wired.append(f"{name} (SI on {pins.get('SI') or 'nothing'})")
+        for output in ("Q", "QN"):
+            if pins.get(output) and uses[pins[output]] > 1:
+                wired.append(f"{name} ({output} drives {pins[output]})")
+    if len(found) != len(spares):
+        fail(f"{len(spares) - len(found)} spare flops of the netlist could not be read")
+    return wired
 
 
 def kit_models():
@@ -61,16 +94,26 @@ def main():
         if not path.is_file():
             fail(f"{path} does not exist")
 
-    # Check that every flop is on a chain
-    lengths = read_chains(args.chains)
+    # Check that every flop but the spares is on a chain
+    lengths, ends = read_chains(args.chains)
     print(f"scan: chains from {args.chains}: " + ", ".join(f"{k}:{lengths[k]}" for k in range(CHAINS)))
     netlist = args.netlist.read_text()
     scan_flops, plain = count_flops(netlist)
-    print(f"scan: {args.netlist} holds {scan_flops} scan flops")
+    spares = {name for name in scan_flops if SPARE.match(name)}
+    print(f"scan: {args.netlist} holds {len(scan_flops)} scan flops, {len(spares)} of them spares set apart")
     if plain:
         fail(f"flops without scan remain: {', '.join(plain)}")
-    if scan_flops != sum(lengths.values()):
-        fail(f"the chains hold {sum(lengths.values())} flops, the netlist {scan_flops}")
+    listed = [f"{name} at an end of chain {k}" for k in range(CHAINS) for name in ends[k] if SPARE.match(name)]
+    if listed:
+        fail(f"spare flop {listed[0]} in {args.chains}")
+    wired = chained_spares(netlist, spares)
+    if wired:
+        fail(f"spare flop {wired[0]} is on a chain in {args.netlist}" +
+             (f", and {len(wired) - 1} more" if len(wired) > 1 else ""))
+    if len(scan_flops) - len(spares) != sum(lengths.values()):
+        fail(f"the chains hold {sum(lengths.values())} flops, the netlist {len(scan_flops) - len(spares)} "
+             "beside the spares")
+    print(f"scan: {len(spares)} spare flops on no chain, their scan pins on their groups' tie nets")
 
     # Map every threshold voltage onto the kit's RVT models
     # The kit ships behavioural models for RVT only, and the flavours differ in timing alone.

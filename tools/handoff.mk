@@ -90,6 +90,26 @@ $(STAMPS)/handoff-power.pass: $(STAMPS)/handoff-power.sha
 		$(HANDOFF_RUN) flow/handoff/power_intent.tcl 2>&1 | tee $(HANDOFF_LOGS)/power_intent.log
 	touch $@
 
+# Hold a given database to the power intent, with no prerequisites
+# The faults of sign-off run this in a copy of the project that holds only the database and the UPF, so make must
+# not try to rebuild the layout. The layout part of the UPF is derived into a folder of its own.
+POWER_ODB ?=
+POWER_WORK ?= build/$(DESIGN)/power-odb
+
+.PHONY: handoff-power-odb handoff-power-spare-fault
+
+handoff-power-odb:
+	@test -f "$(POWER_ODB)" || { echo "power: FAIL POWER_ODB names no database ('$(POWER_ODB)')"; exit 1; }
+	mkdir -p $(POWER_WORK)
+	$(PYTHON) scripts/upf_layout.py upf/rid.upf $(POWER_WORK)/rid_layout.upf
+	HANDOFF_ODB=$(POWER_ODB) HANDOFF_UPF=upf/rid.upf HANDOFF_LAYOUT_UPF=$(POWER_WORK)/rid_layout.upf \
+		$(HANDOFF_RUN) flow/handoff/power_intent.tcl 2>&1 | tee $(POWER_WORK)/power_intent.log
+
+# Plant an always-on spare on VDD_RIM into a given database, which is written back
+handoff-power-spare-fault:
+	@test -f "$(POWER_ODB)" || { echo "spare fault: POWER_ODB names no database ('$(POWER_ODB)')"; exit 1; }
+	SPARE_FAULT_ODB=$(POWER_ODB) SPARE_FAULT_NAME=$(SPARE_FAULT_NAME) $(HANDOFF_RUN) tests/faults/spare_other_rail.tcl
+
 # Write the abstract and the netlists
 $(eval $(call content_stamp,handoff-abstract,$(STAMPS)/handoff-layout.sha flow/handoff/abstract.tcl, \
 	$(STAMPS)/handoff-layout.sha))

@@ -19,10 +19,10 @@ CI_CHECKS.rid := lock,design,bench,coverage,mutants
 CI_CHECKS.rid16 := lock,design,bench
 
 # One library
-# rid16's hand-off views stand beside rid's in one library, and its own check reads both (make handoff-library).
-# The layout flow writes every GDS file with the library name LIB, so rid16's view takes its own name; rid's
-# released view keeps LIB.
-LIBRARY_WITH.rid :=
+# rid16's hand-off views stand beside rid's in one library, and each design's check reads both
+# (make handoff-library). The layout flow writes every GDS file with the library name LIB, so rid16's view takes
+# its own name; rid's view keeps LIB, as in its release 1.0.
+LIBRARY_WITH.rid := rid16
 LIBRARY_WITH.rid16 := rid
 LIBRARY_WITH := $(LIBRARY_WITH.$(DESIGN))
 GDS_LIBNAME.rid :=

@@ -54,10 +54,12 @@ sites. Each site over a region feeds that region's rail. The block's supply
 pins stand on M9 at these sites, and the LEF abstract gives each pin's net and
 place. The table lists every site, with its centre in the block's coordinates
 (origin at the south-west corner of the die). Rows of sites are lettered from
-the south and numbered from the west, and each pad is 16 um wide. The two
-VDD_AO sites lie over the south strip of the always-on region, and the eight
-sites above it over the switched region. ``make bump-table`` prints this table
-from the floorplan.
+the south and numbered from the west, and each pad is 16 um wide. The last
+column stands over the always-on east strip, as far east as keeps the pad on
+the die, and VSS takes alternate sites counted from that column. Row A lies
+over the south strip of the always-on region, sites A4 and C4 feed the east
+strip, and the other sites of rows B and C lie over the switched region.
+``make bump-table`` prints this table from the floorplan.
 
 .. list-table:: Bump sites of rid
    :header-rows: 1
@@ -67,53 +69,60 @@ from the floorplan.
      - Centre (um)
      - Region
    * - A1
-     - VDD_AO
-     - (29.328, 9.180)
+     - VSS
+     - (50.656, 9.180)
      - always-on (VDD_AO)
    * - A2
-     - VSS
-     - (79.328, 9.180)
+     - VDD_AO
+     - (100.656, 9.180)
      - always-on (VDD_AO)
    * - A3
-     - VDD_AO
-     - (129.328, 9.180)
+     - VSS
+     - (150.656, 9.180)
      - always-on (VDD_AO)
    * - A4
-     - VSS
-     - (179.328, 9.180)
+     - VDD_AO
+     - (200.656, 9.180)
      - always-on (VDD_AO)
    * - B1
-     - VSS
-     - (29.328, 59.180)
+     - VDD_RIM
+     - (50.656, 59.180)
      - switched (VDD_RIM)
    * - B2
-     - VDD_RIM
-     - (79.328, 59.180)
+     - VSS
+     - (100.656, 59.180)
      - switched (VDD_RIM)
    * - B3
-     - VSS
-     - (129.328, 59.180)
+     - VDD_RIM
+     - (150.656, 59.180)
      - switched (VDD_RIM)
    * - B4
-     - VDD_RIM
-     - (179.328, 59.180)
-     - switched (VDD_RIM)
+     - VSS
+     - (200.656, 59.180)
+     - always-on (VDD_AO)
    * - C1
-     - VDD_RIM
-     - (29.328, 109.180)
+     - VSS
+     - (50.656, 109.180)
      - switched (VDD_RIM)
    * - C2
-     - VSS
-     - (79.328, 109.180)
+     - VDD_RIM
+     - (100.656, 109.180)
      - switched (VDD_RIM)
    * - C3
-     - VDD_RIM
-     - (129.328, 109.180)
+     - VSS
+     - (150.656, 109.180)
      - switched (VDD_RIM)
    * - C4
-     - VSS
-     - (179.328, 109.180)
-     - switched (VDD_RIM)
+     - VDD_AO
+     - (200.656, 109.180)
+     - always-on (VDD_AO)
+
+Release 1.1 moved the grid 21.3 um east to put that column over the east
+strip. Release 1.0 centred the grid on the die, which left the east strip
+without a site and gave VDD_AO 2.24% of drop there. A package or board
+designed for release 1.0 must follow the new table; the release notes set the
+two against each other (Release notes of rid, Bump sites against release
+1.0).
 
 The static IR drop is signed off at 2.4% of each rail at the power of the peak
 workload, which is the specification's 3% at 1.25 times that power. It is
@@ -226,12 +235,12 @@ constraints assume.
      - Skew over every sink
    * - SS (0.63 V, 100 C)
      - ``clk_core`` pin
-     - 276.7 ps
-     - 43.2 ps
+     - 271.0 ps
+     - 35.6 ps
    * - FF (0.77 V, 0 C)
      - ``clk_core`` pin
-     - 186.6 ps
-     - 32.8 ps
+     - 187.7 ps
+     - 32.5 ps
 
 The specification allows at most 350 ps of insertion delay at SS and 80 ps of
 skew. The latest sinks are the report FIFO's registers in the east strip and
@@ -400,22 +409,34 @@ The SRAMs are the PDK's abstract macros (``fakeram_256x128`` and
 GDS. Before tape-out you must replace them by real memories of the same
 outline, pins and pin layers, and run the block's sign-off again.
 
+Spare cells
+-----------
+
+From release 1.1, ``rid`` holds 42 groups of spare cells, 32 in the switched
+region and 10 in the always-on L, for a logic change in the metal layers
+alone. The plan derives their grid and mix (Plan of rid, Spare cells). The
+rest of this section is written by ``make spare-table`` from the routed
+layout, and ``make spare-check`` holds the layout to it.
+
+.. include:: spare_groups.inc
+
 Sign-off status
 ---------------
 
-The block passes sign-off. The whole sign-off run on the layout of run 13
-(Layout runs of rid) ended with ``SIGNOFF PASS rid: 29 passed`` and renewed
-the record of figures, and the release run repeated it from a clean checkout
-under the release bars, as the release notes state. ``signoff/pending`` is
-empty. The checks of frozen designs, antennas, rebuilt views and hierarchy
-levels do not apply to this block, and the kit has no antenna rules.
+The block passes sign-off. The whole sign-off run on the layout of release
+1.1 (run 24 in Layout runs of rid) ended with ``SIGNOFF PASS rid: 29 passed``
+and renewed the record of figures, and the release run repeated it from a
+clean checkout under the release bars, as the release notes state.
+``signoff/pending`` is empty. The checks of frozen designs, antennas, rebuilt
+views and hierarchy levels do not apply to this block, and the kit has no
+antenna rules.
 
 Every mode passes setup and hold at every corner, on the extracted parasitics
 with 5% OCV. The table gives the worst slack of each clock in each mode at SS
 and FF, and of the paths between the clocks and from the asynchronous inputs,
 which are bounded by a maximum delay of one ``clk_core`` period and have no
 hold check. ``scripts/clock_slack.py`` prints it from the sign-off run's
-timing reports. The TT corner also passes, at +16.7 ps of hold.
+timing reports. The TT corner also passes, at +15.6 ps of hold.
 
 .. list-table::
    :header-rows: 1
@@ -429,73 +450,60 @@ timing reports. The TT corner also passes, at +16.7 ps of hold.
      - Between clocks, max delay
    * - func
      - SS
-     - +35.4 ps
-     - +30.0 ps
-     - +501.5 ps
-     - +37.1 ps
-     - +384.3 ps
+     - +42.6 ps
+     - +28.5 ps
+     - +491.8 ps
+     - +39.3 ps
+     - +406.9 ps
    * - func
      - FF
-     - +359.1 ps
-     - +8.9 ps
-     - +970.5 ps
-     - +13.0 ps
-     - +517.7 ps
+     - +382.6 ps
+     - +7.8 ps
+     - +969.9 ps
+     - +14.3 ps
+     - +529.7 ps
    * - rim_off
      - SS
-     - +35.4 ps
-     - +30.0 ps
-     - +501.5 ps
-     - +37.1 ps
-     - +856.5 ps
+     - +42.6 ps
+     - +28.5 ps
+     - +491.8 ps
+     - +39.3 ps
+     - +886.0 ps
    * - rim_off
      - FF
-     - +359.1 ps
-     - +8.9 ps
-     - +970.5 ps
-     - +13.0 ps
-     - +1017.2 ps
+     - +382.6 ps
+     - +7.8 ps
+     - +969.9 ps
+     - +14.3 ps
+     - +1029.6 ps
    * - shift
      - SS
-     - +7070.4 ps
-     - +30.0 ps
-     - +7258.1 ps
-     - +37.1 ps
-     - +856.5 ps
+     - +7072.9 ps
+     - +28.5 ps
+     - +7248.5 ps
+     - +39.3 ps
+     - +886.0 ps
    * - shift
      - FF
-     - +7258.8 ps
-     - +8.9 ps
-     - +7340.8 ps
-     - +13.0 ps
-     - +1017.2 ps
+     - +7266.7 ps
+     - +7.8 ps
+     - +7339.3 ps
+     - +14.3 ps
+     - +1029.6 ps
 
-The worst setup path runs through the correlator bank into a column's
-accumulator, and the worst hold at FF is a scan path of the switched domain.
-Clock trees, port skew, slew and capacitance pass in every mode.
+The worst setup path runs in the first lane of the quadratic-form engine,
+from an operand register into a partial product, and the worst hold at FF is
+the capture of an accumulator into the result register of the last
+correlator column. Clock trees, port skew, slew and capacitance pass in every
+mode.
 
-The static drop of each rail is measured at the power of the peak interval,
-51.62 mW. That power counts the SRAMs from their abstract Liberty views and
-the specification's estimates, so the total and the drops on VDD_RIM and VSS
-are estimates. The activity comes from a simulation without cell delays, which
-leaves glitch power out.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Rail
-     - Static drop
-     - Worst at
-   * - VDD_AO
-     - 2.24% (15.7 mV)
-     - a clock tap buffer of the east strip
-   * - VDD_RIM
-     - 1.78% (12.5 mV)
-     - a clock leaf buffer of the south-west quadrant
-   * - VSS
-     - 1.39% (9.7 mV)
-     - CUSUM SRAM 2
+The static IR drop of each rail, at 51.59 mW, the power of the peak interval
+of the sustained run, is 0.76% on VDD_AO, 1.20% on VDD_RIM and 1.14% on VSS,
+against the specification's 2.4% at that power. The eight SRAMs draw 26.3 mW
+of it, from their abstract views and the specification's estimates, so the
+drops on VDD_RIM and VSS are estimates. The activity comes from a simulation
+without cell delays, which leaves glitch power out. The IR map of each rail is a hand-off
+view, and ``runs/`` holds small copies.
 
 .. list-table::
    :header-rows: 1
@@ -507,13 +515,14 @@ leaves glitch power out.
      - 208.656 x 149.04 um (31,098 um2, within the outline goal of 31,000 to
        31,100 um2)
    * - utilization
-     - 53.94%
+     - 54.43% (cells, taps and SRAMs over the core)
    * - standard cells
-     - 44,266 synthesized, 49,600 placed
+     - 44,266 synthesized, 51,238 placed, of which 504 are spares
    * - router violations
      - 0
    * - DRC
-     - 0 markers outside the rules that stock blocks also break
+     - 0 markers outside the rules that stock blocks also break, on the 63 of
+       315 windows that the deck ran on
    * - window of the sustained run
      - 65,536 cycles at 8 columns, 256 cycles a pass
    * - testbench coverage
@@ -521,7 +530,7 @@ leaves glitch power out.
    * - mutants caught
      - 90% (27 of 30), and 100% (20 of 20) in the control logic
    * - faults of the project's own checks
-     - all caught (5 in every run, 1 more at a release)
+     - all 10 caught
 
 Three mutants of the draw survive in sign-off's own count, because none of
 them changes a port in any run, and sign-off could not prove them equivalent.
@@ -579,14 +588,20 @@ The project's own checks pass on the same netlist and layout.
    * - power sequencing (``make power-seq``)
      - 25,430 checks, 0 unknown
    * - clock report (``make clock-report``)
-     - 276.7 ps insertion and 43.2 ps skew at SS, 186.6 ps and 32.8 ps at FF
+     - 271.0 ps insertion and 35.6 ps skew at SS, 187.7 ps and 32.5 ps at FF
    * - SLVT share (``make vt-share``)
-     - 6.4% of cells
-   * - floorplan check (``make check-floorplan``)
-     - every item passes
+     - 7.0% of cells
+   * - floorplan check of the routed layout (``make routed-floorplan``)
+     - every item passes, utilization 54.43% within half a point of 54%
+   * - spare check (``make spare-check``)
+     - 42 groups of all 12 cells on their own rails and ties, every logic
+       cell within 19.0 um of a group of its region
+   * - survivor testbench (``make survivors``)
+     - passes, 0 errors
    * - hand-off views (``make handoff``)
-     - 15 views written, they agree, and the layout agrees with the power
-       intent
+     - 15 views written, they agree, the layout agrees with the power intent
+       (spares counted), and the views stand in one library with those of
+       ``rid16``
 
 Derivative rid16
 ----------------
@@ -834,8 +849,8 @@ Choosing between rid and rid16
 
 Both blocks have the same ports, registers, reset rules, power sequence,
 clocks, constraints and power intent. The table sets them against each other
-for a sector's integrator. ``rid``'s figures are those of its release run
-(run 14) and of run 18, which repeated them; ``rid16``'s are those of its
+for a sector's integrator. ``rid``'s figures are those of its release 1.1
+(record run 24, repeated by the release run); ``rid16``'s are those of its
 release run (run 20), which equal those of its record run (run 19).
 
 .. list-table::
@@ -861,8 +876,8 @@ release run (run 20), which equal those of its record run (run 19).
        samples from 93.1 to 163.1 um, ``smp_ready`` at 215.0 um; the report
        port from 41.0 to 47.2 um
    * - Bump sites
-     - 12 on a centred 50 um grid, first column at x = 29.328 um: VDD_AO 2,
-       VDD_RIM 4, VSS 6
+     - 12 on a 50 um grid whose last column stands over the east strip, first
+       column at x = 50.656 um: VDD_AO 3, VDD_RIM 3, VSS 6
      - 15 on a 50 um grid whose last column stands over the east strip, first
        column at x = 18.044 um: VDD_AO 4, VDD_RIM 4, VSS 7
    * - Window of 512 samples
@@ -870,23 +885,23 @@ release run (run 20), which equal those of its record run (run 19).
      - 32,896 cycles, 38.7 us
    * - Peak power of the sustained run (estimate: SRAMs from their abstract
        views and the specification's 1.0 and 0.7 mW each)
-     - VDD_AO 3.87 mW, VDD_RIM 47.75 mW, 51.62 mW returned on VSS
+     - VDD_AO 3.86 mW, VDD_RIM 47.73 mW, 51.59 mW returned on VSS
      - VDD_AO 3.93 mW, VDD_RIM 57.65 mW, 61.58 mW returned on VSS
    * - Static drop at that power
-     - VDD_AO 2.24%, VDD_RIM 1.78%, VSS 1.39% (at most 2.4%)
+     - VDD_AO 0.76%, VDD_RIM 1.20%, VSS 1.14% (at most 2.4%)
      - VDD_AO 0.41%, VDD_RIM 1.36%, VSS 1.20%
    * - ``clk_core`` insertion delay and skew
-     - 276.7 ps and 43.2 ps at SS, 186.6 ps and 32.8 ps at FF
+     - 271.0 ps and 35.6 ps at SS, 187.7 ps and 32.5 ps at FF
      - 285.9 ps and 40.3 ps at SS, 192.1 ps and 28.1 ps at FF
    * - Port timing
      - the budgets of Port timing above in every mode, met at SS, TT and FF;
-       port skew 13.6 ps
+       port skew at most 16.3 ps
      - the same budgets, met at SS, TT and FF; port skew 14.1 ps
    * - Worst internal slack
-     - setup +35.4 ps at SS, hold +8.9 ps at FF
+     - setup +42.6 ps at SS, hold +7.8 ps at FF
      - setup +28.6 ps at SS, hold +7.8 ps at FF
    * - Cells and SRAMs
-     - 49,600 placed cells, 8 SRAMs, SLVT 6.4%
+     - 51,238 placed cells, of which 504 are spares, 8 SRAMs, SLVT 7.0%
      - 69,291 placed cells, the same 8 SRAMs, SLVT 6.1%
    * - Scan chains
      - 8; the six switched chains hold 1,210 or 1,211 flops, the always-on
@@ -911,8 +926,11 @@ What differs in bring-up:
 * ``rid16``'s VDD_RIM draws about 1.2 times ``rid``'s at the peak of
   the sustained run, so the board's switched supply must be sized for it; the
   VDD_AO figures differ little.
-* The bump grids differ, so the package or the chip's distribution must
-  follow each block's own table (Bump sites of rid, Bump sites of rid16).
+* The bump grids follow one rule but differ in size, so the package or the
+  chip's distribution must follow each block's own table (Bump sites of rid,
+  Bump sites of rid16).
+* ``rid`` from release 1.1 holds spare cells for a metal-only change, and
+  ``rid16`` holds none.
 * Each block's ``clk_core`` latency is its own, so a baseband that takes both
   balances each to its own figure.
 

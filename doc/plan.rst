@@ -675,7 +675,7 @@ route on M1 to M7 only.
      - the same
    * - M8, M9
      - mesh 1.7 um wide, pitch 5.4 um
-     - mesh 1.6 um wide, pitch 10.8 um
+     - the same (1.6 um wide at 10.8 um pitch up to release 1.0)
 
 The SRAMs' supply pins run across each macro on M4 under the switched grid's
 M5 straps, so the macros are joined to the grid by vias alone. The two VSS
@@ -690,40 +690,20 @@ that rail to M5, because its M5 straps then end too short to enclose a via.
 In run 09 this left the lowest switched VSS rail fed from its ends alone, and
 it read 2.92% drop.
 
-The always-on mesh has twice the straps of the switched one, because no bump
-site falls over the east strip. Its current comes from the south strip's
-bumps over about 130 um of M9. With the switched region's mesh on both grids,
-the first whole sign-off (run 07) measured 3.37% drop on VDD_AO, above the
-2.4% limit, at the north end of the east strip, where the report port's
-registers and their clock leaves stand. The denser mesh took it to 2.20% in
-run 08.
+Up to release 1.0 the switched mesh had half the straps of the always-on one,
+and the bump grid was centred on the die, so no site fell over the east strip.
+The always-on mesh got its density because the strip's current came from the
+south strip's bumps over about 130 um of M9: with the switched mesh on both
+grids, the first whole sign-off (run 07) measured 3.37% drop on VDD_AO at the
+north end of the east strip, and the denser mesh took it to 2.20% in run 08.
+Release 1.0 signed off at 2.24% there, close to the 2.4% bar.
 
-Sign-off measures each rail at the power of the peak interval, which is
-51.57 mW in run 10. The eight SRAMs take 26.2 mW of it, counted from their
-abstract Liberty views and the specification's estimates, so the total and
-the drops on VDD_RIM and VSS are estimates.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 24 60
-
-   * - Rail
-     - Static drop, run 10
-     - Worst point
-   * - VDD_AO
-     - 2.18% (15.3 mV)
-     - a report FIFO register in the east strip, at (203.2, 111.0) um
-   * - VDD_RIM
-     - 1.74% (12.2 mV)
-     - a clock leaf buffer of the south-west quadrant, at (26.3, 44.0) um
-   * - VSS
-     - 1.39% (9.7 mV)
-     - CUSUM SRAM 2 (``u_rim/u_det/u_ram2``), at (188.1, 39.2) um
-
-Power bumps lie on a 50 um grid whose first row falls in the south strip, and
-the columns of sites are centred on the die. VSS takes alternate sites. The
-other sites feed VDD_AO over the always-on region and VDD_RIM over the switched
-region. On the 208.7 x 149.0 um die that is three rows of four sites.
+From release 1.1 the bump grid of ``rid`` is laid as that of ``rid16``. Its
+last column stands over the east strip, as far east as keeps the pad on the
+die, and VSS takes alternate sites counted from that column, so the strip's
+south site and every second site above it feed VDD_AO. The other sites over
+each region feed that region's rail. On the 208.7 x 149.0 um die that is three
+rows of four sites, 21.3 um east of the centred grid.
 
 .. list-table::
    :header-rows: 1
@@ -734,24 +714,64 @@ region. On the 208.7 x 149.0 um die that is three rows of four sites.
      - VDD_RIM
      - VSS
      - Sites
-   * - first row, in the south strip
+   * - A, in the south strip
      - 2
      - 0
      - 2
      - 4
-   * - second and third rows, over the switched region
+   * - B, over the switched region and the east strip
      - 0
+     - 2
+     - 2
      - 4
+   * - C, over the switched region and the east strip
+     - 1 (site C4, over the east strip)
+     - 1
+     - 2
      - 4
-     - 8
    * - total
-     - 2
-     - 4
+     - 3
+     - 3
      - 6
      - 12
 
+The shift gives VDD_RIM three sites instead of four. With the sparse switched
+mesh, VDD_RIM then dropped 3.04% at the CUSUM SRAMs (run 22), so the switched
+mesh now has the always-on pitch, which takes no signal track. Counting the
+alternate sites from the east column rather than the west put a VDD_RIM site
+beside the CUSUM block and took the worst rail from 1.65% to 1.20% (run 23).
+
+Sign-off measures each rail at the power of the peak interval, 51.59 mW in the
+release 1.1 layout. The eight SRAMs take 26.2 mW of it, counted from their
+abstract Liberty views and the specification's estimates, so the total and
+the drops on VDD_RIM and VSS are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Rail
+     - Release 1.0 (run 14)
+     - Release 1.1 (run 24)
+     - Worst point in release 1.1
+   * - VDD_AO
+     - 2.24%
+     - 0.76% (5.29 mV)
+     - an always-on clock cell at the west end of the south strip, at
+       (8.6, 9.5) um
+   * - VDD_RIM
+     - 1.78%
+     - 1.20% (8.40 mV)
+     - a switched clock leaf buffer, at (54.1, 118.5) um
+   * - VSS
+     - 1.39%
+     - 1.14% (7.95 mV)
+     - CUSUM SRAM 2 (``u_rim/u_det/u_ram2``), at (188.1, 39.2) um
+
 The floorplan script writes the bump list (net, x, y), and the block's supply
-pins on M9 stand at these sites. The IR analysis feeds each rail there.
+pins on M9 stand at these sites. The IR analysis feeds each rail there. The
+integration notes list every site (Integration notes for rid, Supplies and
+bumps).
 
 Clock tree
 ----------
@@ -846,7 +866,7 @@ From release 1.1, ``rid`` carries spare cells, so that a later logic change
 can be made in the metal layers alone. They are added after global placement
 (``flow/spares.tcl``) in groups, each group on one region's rail and fence,
 and a change uses the nearest group of the region that holds its logic. The
-integration notes list every group (Spare cells of rid).
+integration notes list every group (Integration notes for rid, Spare cells).
 
 A group must stand within about 20 um of every register and gate of its
 region, so that the wires of a change stay short. The script chooses, for each
@@ -909,9 +929,9 @@ logic already uses: RVT gates and the LVT scan flop of every register.
    * - ``TIELOx1`` (RVT)
      - ties every input of the group
 
-The 42 groups of 12 cells add 504 cells, 0.99% of the 51,128 placed cells of
-release 1.1 (fill, decap and tap cells not counted) and about 50 um2 of cell
-area. Every input is tied to the group's own tie cell, every output is open,
+The 42 groups of 12 cells add 504 cells, 0.98% of the 51,246 placed cells of
+release 1.1 (run 24, counting the SRAMs but no fill, decap or tap cell), and
+about 50 um2 of cell area. Every input is tied to the group's own tie cell, every output is open,
 and no spare joins a scan chain, since the chains are stitched before the
 spares are added. The gates and tie cells are marked dont_touch, so repair,
 filler insertion and the clock tree leave them alone. The flops are not,
@@ -1129,8 +1149,8 @@ the channels of ``rid``. The pins stand on the edges of ``rid``.
 Bumps and grids
 ~~~~~~~~~~~~~~~
 
-In ``rid`` the worst VDD_AO drop, 2.24% against 2.4%, lies at the north end of
-the east strip, whose cells draw their current over M9 from the south strip's
+In release 1.0 of ``rid`` the worst VDD_AO drop, 2.24% against 2.4%, lies at
+the north end of the east strip, whose cells draw their current over M9 from the south strip's
 sites alone (see Power grid and bumps). The east strip of ``rid16`` is 12 um
 longer, and a bump grid centred on its die would put the last column at
 x = 213.0 um, 1.9 um west of the strip, so the strip would again have no site.
@@ -1178,7 +1198,8 @@ above the CUSUM block, about 90 um from the nearest VDD_RIM sites (B4 and C3),
 dropped 2.73% (run 15). The switched mesh of ``rid16`` is therefore the
 always-on one, 1.7 um straps at 5.4 um pitch on M8 and M9. M8 and M9 carry no
 signal, so the denser mesh takes no routing track. The grids are otherwise
-those of ``rid``.
+those of ``rid``, and release 1.1 of ``rid`` took over both the bump grid and
+the denser mesh (see Power grid and bumps).
 
 .. list-table::
    :header-rows: 1

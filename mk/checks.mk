@@ -66,7 +66,7 @@ SPARE_ARGS = --def $(FINAL_DEF) --lef $(SPARE_LEF) --floorplan $(SPARE_FLOORPLAN
 # Write the table of the spare groups
 spare-table: $(FINAL_DEF)
 	@test -n "$(SPARE_RUN)" || { echo "spares: name the run of the layout with SPARE_RUN"; exit 1; }
-	$(PYTHON) scripts/spare_table.py $(SPARE_ARGS) --run "$(SPARE_RUN)" --out doc/spares.rst
+	$(PYTHON) scripts/spare_table.py $(SPARE_ARGS) --run "$(SPARE_RUN)" --out doc/spare_groups.inc
 
 # Check the spare groups
 spare-check: $(FINAL_DEF)

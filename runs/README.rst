@@ -1,8 +1,8 @@
 Layout runs of rid and rid16
 ============================
 
-Runs 01 to 14 and 18 are of ``rid`` (release 1.0 is run 14), and runs 15 to 17 of the derivative ``rid16``,
-in tables of their own.
+Runs 01 to 14, 18, 21 and from 22 on are of ``rid`` (release 1.0 is run 14), and runs 15 to 17, 19 and 20 of the
+derivative ``rid16``, in tables of their own.
 
 rid
 ---
@@ -207,10 +207,38 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 0
      - 7,932
+   * - `22 <22-rid-spares-first-signoff.rst>`_
+     - 8 columns, scan, 504 spares
+     - GDS, whole sign-off, drop on VDD_RIM failed
+     - +32.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 8,085
+   * - `23 <23-rid-bump-parity.rst>`_
+     - 8 columns, scan, 504 spares
+     - GDS, power and IR of two bump grids with the denser switched mesh, both passed
+     - +42.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,081
+   * - `24 <24-rid-record-release-1.1.rst>`_
+     - 8 columns, scan, 504 spares
+     - GDS, whole sign-off with record passed, own checks and one library passed
+     - +42.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,081
 
-The picture shows run 13 after routing. The always-on cells are green, the correlator bank yellow, the QF
+The picture shows run 24 after routing. The always-on cells are green, the correlator bank yellow, the QF
 engine cyan, the detector magenta, the ingest red and the Gold generators dark green. The straps are the M8
-and M9 meshes of the two grids, the always-on one at half the pitch of the switched one.
+and M9 meshes of the two grids, at one pitch since release 1.1. The spare groups are too small to show at
+this size.
 
 .. image:: layout.png
 

@@ -6,7 +6,9 @@ only the requirements and the plan. Each fault below was shown with a worked
 case, and the plan was corrected as the table says. Rows R1 to R10 come from
 the first review and S1 to S5 from the second. Rows L1 to L5 were found later,
 on the built design, by sign-off, by runs from a random start state and by the
-power-intent check of the hand-off. High
+power-intent check of the hand-off. Rows M1 to M8 come from a review of the
+plan's sections Power grid and bumps and Spare cells as changed for release
+1.1, by a reviewer who had only the requirements and the plan. High
 marks a fault that gives wrong results, a hang or a missed limit in normal
 use, medium one that shows only in a particular case or corner, and low one
 that no result of the block can show.
@@ -234,6 +236,86 @@ that no result of the block can show.
        (``flow/domains.tcl``).
      - ``make handoff-power``, which holds every cell to its domain's rails
        and requires every net that leaves PD_RIM to end at a clamp
+
+   * - M1
+     - The plan counted the eight SRAMs at 26.2 mW in the IR analysis, while
+       the specification estimates them at 6.8 mW. The extra 19.4 mW is drawn
+       from VDD_RIM and VSS, so the drops reported on those rails are not
+       those of the specified workload.
+     - low
+     - No change. Sign-off counts the internal power of the SRAMs' abstract
+       Liberty views and adds the specification's estimates on top, which
+       overstates the current, so every drop is an upper estimate and the
+       limit holds with margin. The plan now says so.
+     - sign-off's power check (``macro_power_mw``) and ir check for each rail
+   * - M2
+     - The plan joined a used spare flop to a leaf of ``clk_core`` only. A
+       fix to the always-on register file, which runs on ``hclk``, would then
+       put its new register on the other, asynchronous clock.
+     - medium
+     - A spare flop joins a leaf of the clock of the logic that it changes,
+       ``clk_core`` or ``hclk`` in the always-on L. The spare table names the
+       nearest leaf buffer of each clock for every group.
+     - ``make spare-table``, which fails when a region has no leaf of a clock
+   * - M3
+     - The 42 spare flops have their clock and data pins tied low. The plan
+       gave them no timing treatment, so they could show up as unclocked
+       registers or unconstrained endpoints.
+     - low
+     - No change. Timing takes each tie net as the constant 0, so the flops
+       are neither clocked nor endpoints, and no exception is needed. The
+       plan now says so.
+     - the unconstrained-endpoint check after global placement in CI, and
+       sign-off's constrained, clocks and exceptions checks on run 24
+   * - M4
+     - The plan moved a grid point on an SRAM to the nearest keep-out edge on
+       free rows. For the point on the second sample SRAM at (98.8, 135.0) um
+       that edge is the top one, which would leave the point near the north
+       edge, give 33 switched groups and leave cells of the north rows out
+       of reach.
+     - low
+     - No change to the layout. The rule takes only edges that lie at least
+       1 um inside the region, and the sample row's keep-outs reach within
+       1 um of the north edge, so the point goes to the channel and is
+       dropped there. The plan now states the rule exactly, and the measured
+       reach of every cell.
+     - ``make spare-check`` (farthest cell 19.0 um in run 24, including the
+       rows above the sample SRAMs)
+   * - M5
+     - The reach of 20 um is measured in a straight line, while wires run
+       along both axes. The routed wire to the corner of a switched grid
+       cell can be (27.9 + 25.9) / 2 = 26.9 um.
+     - low
+     - The plan states the reach as a straight-line distance and gives the
+       longest routed wire, which a change must time. Holding the routed
+       length to 20 um would take about twice the groups.
+     - ``make spare-check``, which measures the straight-line reach
+   * - M6
+     - The placed cells of release 1.1 (51,246 with the SRAMs) did not
+       reconcile with release 1.0's 49,600: about 1,134 cells were
+       unexplained, and the plan gave no routed utilization for release 1.1.
+     - low
+     - The plan states the counting basis of each figure (sign-off's 51,238
+       without SRAMs), explains the 1,134 cells as buffers of the repair
+       after the clock tree, and gives 54.43% routed utilization.
+     - sign-off's placement check and ``make routed-floorplan`` on run 24
+   * - M7
+     - The plan left the spare flops free because a dont_touch spare flop
+       stops the clock tree builder, but with the clock pin tied low the
+       tree builder never reaches them.
+     - low
+     - The plan now says that the stop was reported in the sign-off
+       command's notes on closing and was not tried here with the clock pin
+       tied. The spare check confirms that every flop survives the flow.
+     - ``make spare-check``
+   * - M8
+     - The requirements say that every cell serves the function, and the 504
+       spares serve none until a change joins them.
+     - low
+     - No change. The spares are kept for a later metal-only change on these
+       base layers, which needs them placed before the base layers are
+       final. They are the block's only such cells, and the plan says so.
+     - ``make spare-check`` (the share of spares, 0.5% to 1.5%)
 
 The skew between the clamp outputs in S5 and between the reset flops in S2 is
 not visible in a zero-delay simulation. The tests show that the discard and the

@@ -742,9 +742,12 @@ alternate sites from the east column rather than the west put a VDD_RIM site
 beside the CUSUM block and took the worst rail from 1.65% to 1.20% (run 23).
 
 Sign-off measures each rail at the power of the peak interval, 51.59 mW in the
-release 1.1 layout. The eight SRAMs take 26.2 mW of it, counted from their
-abstract Liberty views and the specification's estimates, so the total and
-the drops on VDD_RIM and VSS are estimates.
+release 1.1 layout. The eight SRAMs take 26.3 mW of it: the internal power of
+their abstract Liberty views, with the specification's estimates of 1.0 and
+0.7 mW each added on top. Counting both is on the safe side, since the
+specification's 6.8 mW for the eight alone would draw less current through
+VDD_RIM and VSS, so the total and the drops on those rails are upper
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -869,9 +872,14 @@ and a change uses the nearest group of the region that holds its logic. The
 integration notes list every group (Integration notes for rid, Spare cells).
 
 A group must stand within about 20 um of every register and gate of its
-region, so that the wires of a change stay short. The script chooses, for each
-region, the grid with the fewest points whose farthest corner point lies within
-that reach, which is half the diagonal of a grid cell.
+region, so that the wires of a change stay short. The reach is measured in a
+straight line, from a cell's centre to the centre of the group. The script
+chooses, for each region, the grid with the fewest points whose farthest
+corner point lies within that reach, which is half the diagonal of a grid
+cell. A routed wire to that corner runs along both sides, up to half the sum
+of the two pitches (26.9 um in the switched rectangle), and a change must be
+timed with its real wires. Holding the routed length to 20 um would take about
+twice the groups.
 
 .. list-table::
    :header-rows: 1
@@ -899,11 +907,15 @@ that reach, which is half the diagonal of a grid cell.
      - 17.1 um
 
 Grid points that fall on an SRAM are moved to the nearest edge of its keep-out
-that lies on free rows, which is a channel of the sample row or of the CUSUM
-block. Three such points would land within 10 um of a group already in that
-channel and are dropped, so ``rid`` has 32 groups in the switched region and
-10 in the always-on L. The legalizer then settles each group on the rows
-around its point.
+(the SRAM with its halo and 1 um more) that lies at least 1 um inside the
+region and on no other SRAM. In ``rid`` that is always a channel of the sample
+row or of the CUSUM block, because the keep-outs of the sample row reach to
+within 1 um of the north edge. Three such points would land within 10 um of a
+group already in that channel and are dropped, so ``rid`` has 32 groups in the
+switched region and 10 in the always-on L. The legalizer then settles each
+group on the rows around its point. Measured on the routed layout of run 24,
+no register or gate is farther than 19.0 um from a group of its region,
+including the two rows above the sample SRAMs.
 
 A group holds the cells that a small fix needs, in the flavours that the
 logic already uses: RVT gates and the LVT scan flop of every register.
@@ -929,21 +941,33 @@ logic already uses: RVT gates and the LVT scan flop of every register.
    * - ``TIELOx1`` (RVT)
      - ties every input of the group
 
-The 42 groups of 12 cells add 504 cells, 0.98% of the 51,246 placed cells of
-release 1.1 (run 24, counting the SRAMs but no fill, decap or tap cell), and
-about 50 um2 of cell area. Every input is tied to the group's own tie cell, every output is open,
+The 42 groups of 12 cells add 504 cells and about 50 um2 of cell area. Of the
+51,238 placed cells that sign-off counts in release 1.1 (run 24, without fill,
+decap, tap cells and SRAMs), 504 are spares and 1,134 more than in release
+1.0 are buffers of the repair after the clock tree, which started from a
+different placement (Release notes of rid, Release 1.1). With the SRAMs
+counted, as the spare check counts, the spares are 0.98% of 51,246. The spares
+serve no function until a change joins them, and they are the block's only
+such cells: a later metal-only change needs them on the base layers. Every input is tied to the group's own tie cell, every output is open,
 and no spare joins a scan chain, since the chains are stitched before the
-spares are added. The gates and tie cells are marked dont_touch, so repair,
-filler insertion and the clock tree leave them alone. The flops are not,
-because the clock tree builder stops at a dont_touch flop. A flop that no net
-loads is not changed by repair either, and ``make spare-check`` confirms that
-every group still holds its flop in the routed layout.
+spares are added. Timing takes each tie net as the constant 0, so a spare
+flop is neither clocked nor an endpoint, and no exception names the spares.
+The gates and tie cells are marked dont_touch, so repair, filler insertion and
+the clock tree leave them alone. The flops are left free, because the
+sign-off command's notes on closing report that a dont_touch spare flop
+stopped the clock tree builder. With the clock pin tied that was not tried
+here. A flop that no net loads is not changed by repair either, and
+``make spare-check`` confirms that every group still holds its flop in the
+routed layout.
 
 The spare flop's clock pin is tied low, not joined to the clock tree. It then
 loads no clock net and costs no skew or clock power. A change that uses the
-flop cuts its clock pin from the tie net and joins it to the nearest leaf net
-of its region's ``clk_core`` tree. That adds about 0.5 fF of pin and the wire
-to that leaf, so the change must time the leaf again.
+flop cuts its clock pin from the tie net and joins it to a leaf net of the
+clock of the logic that it changes: ``clk_core`` below the switched clock gate
+in the switched region, and ``clk_core`` or ``hclk`` in the always-on L,
+whose register file runs on ``hclk``. The spare table names the nearest leaf
+buffer of each clock for every group. The leaf then drives about 0.5 fF of pin
+and the wire more, so the change must time it again.
 
 Utilization counts the standard cells, taps and SRAMs over the core area,
 without fill and decap cells and without halos. The floorplan check holds a
@@ -1010,7 +1034,8 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
      - Target
      - Measured by
    * - placed standard cells
-     - about 50,000 (49,600 after routing in run 14)
+     - about 50,000 (49,600 after routing in run 14, and 51,238 with 504
+       spares in release 1.1, run 24)
      - cell count at placement
    * - window
      - ceil(256/L) passes of 256 + L - 1 cycles
@@ -1025,8 +1050,14 @@ SRAMs are counted at 1.0 mW for each ``fakeram_256x128`` and 0.7 mW for each
      - 25% of cells at most
      - the project's count on the final netlist (``make vt-share``)
    * - utilization
-     - 54% of the core
-     - the floorplan check at placement
+     - 54% of the core, within 2 points at placement and half a point after
+       routing
+     - the floorplan check at placement and on the routed layout
+       (``make routed-floorplan``)
+   * - spare cells (release 1.1)
+     - a group within about 20 um of every register and gate of its region,
+       about 1% of the cells
+     - the spare check on the routed layout (``make spare-check``)
    * - static IR drop
      - 2.4% of each rail at the peak interval
      - sign-off, for each rail

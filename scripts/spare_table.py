@@ -10,6 +10,7 @@ from collections import defaultdict
 from pathlib import Path
 
 SPARE = re.compile(r"^spare_(ao|rim)_(\d+)_(\d+)_([a-z0-9]+)$")
+LEAF = re.compile(r"^clkbuf_leaf_\d+_(.+)$")
 REGION_NAMES = {"rim": "switched rectangle", "ao": "always-on L"}
 RAILS = {"rim": "VDD_RIM", "ao": "VDD_AO"}
 GROUND = "VSS"
@@ -506,6 +507,40 @@ def check_none(def_path, design):
     print("SPARES PASS")
 
 
+# Leaf buffers of the clock trees, by region and clock
+# The tree builder names each leaf buffer clkbuf_leaf_<n>_<net>, after the net it was built on: a tap net of
+# u_rim or u_ao for clk_core, or hclk.
+def clock_leaves(layout):
+    leaves = defaultdict(list)
+    for name in layout.design["components"]:
+        match = LEAF.match(name)
+        if not match:
+            continue
+        net = match.group(1)
+        if net == "hclk":
+            key = ("ao", "hclk")
+        elif net.startswith("u_rim_"):
+            key = ("rim", "clk_core")
+        elif net.startswith("u_ao_"):
+            key = ("ao", "clk_core")
+        else:
+            fail(f"the leaf buffer {name} is on none of the known clock nets")
+        leaves[key].append((name, layout.centre(name)))
+    for key in (("rim", "clk_core"), ("ao", "clk_core"), ("ao", "hclk")):
+        if not leaves[key]:
+            fail(f"the layout has no {key[1]} leaf buffer in the {REGION_NAMES[key[0]]}")
+    return leaves
+
+
+def nearest_leaves(leaves, region, x, y):
+    clocks = ["clk_core"] + (["hclk"] if region == "ao" else [])
+    text = []
+    for clock in clocks:
+        name, (lx, ly) = min(leaves[(region, clock)], key=lambda leaf: math.hypot(leaf[1][0] - x, leaf[1][1] - y))
+        text.append(f"{clock}: ``{name}``, {math.hypot(lx - x, ly - y):.1f} um")
+    return "; ".join(text)
+
+
 # Table mode
 def table(layout, settings, run, command, def_path):
     groups = find_groups(layout, [])
@@ -549,10 +584,12 @@ def table(layout, settings, run, command, def_path):
         "#. Cut each input that you use from the tie net and join it to its new driver. Inputs that you leave",
         "   unused stay on the tie net.",
         "#. Join the output to its loads.",
-        "#. For the flop, also cut ``CLK`` from the tie net and join it to the nearest leaf net of the",
-        "   ``clk_core`` tree of the same region (in the switched rectangle, a net below the clock gate",
-        "   ``u_rim.u_cg``). ``SE`` and ``SI`` stay tied low, so the flop runs in functional mode and stays",
-        "   off the scan chains.",
+        "#. For the flop, also cut ``CLK`` from the tie net and join it to a leaf net of the clock of the",
+        "   logic that you change, in the same region: ``clk_core`` below the clock gate ``u_rim.u_cg`` in the",
+        "   switched rectangle, and ``clk_core`` or ``hclk`` in the always-on L. The table of groups names the",
+        "   nearest leaf buffer of each; its output net is the leaf net. The leaf then drives one more clock",
+        "   pin and its wire, so time it again. ``SE`` and ``SI`` stay tied low, so the flop runs in",
+        "   functional mode and stays off the scan chains.",
         "",
         "The kit has no mux cell. For a 2-input mux, drive ``A1`` of the ``ao22x1`` with the select and ``B1``",
         "with the select through the group's ``invx1``. The input that a high select chooses goes into ``A2``",
@@ -593,7 +630,9 @@ def table(layout, settings, run, command, def_path):
         "     - Centre x",
         "     - Centre y",
         "     - Cells",
+        "     - Nearest clock leaf buffers",
     ]
+    leaves = clock_leaves(layout)
     for key in sorted(groups, key=lambda k: (k[0] != "rim", k[1], k[2])):
         members = groups[key]
         x, y = group_centre(layout, members)
@@ -606,7 +645,8 @@ def table(layout, settings, run, command, def_path):
             f"{len(members)}" + (f", without {', '.join(missing)}" if missing else "") + \
             (f", with {', '.join(extra)}" if extra else "")
         lines += [f"   * - ``{prefix(key)}``", f"     - {key[0]}", f"     - {' and '.join(rails)}",
-                  f"     - {x:.2f}", f"     - {y:.2f}", f"     - {held}"]
+                  f"     - {x:.2f}", f"     - {y:.2f}", f"     - {held}",
+                  f"     - {nearest_leaves(leaves, key[0], x, y)}"]
 
     lines += [
         "",

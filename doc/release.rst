@@ -1,6 +1,298 @@
 Release notes of rid
 ====================
 
+Release 1.1
+-----------
+
+Release 1.1 of ``rid`` is commit a1f6152, tagged ``v1.1``. It is a new layout
+of the netlist of release 1.0: the RTL, the constraints and the UPF are
+unchanged, so synthesis gives the same 44,266 cells and sign-off's
+equivalence proof holds the new layout to the same RTL. A clean checkout of
+that commit, with an empty build folder, ran ``make signoff`` in one go
+(run 25 in Layout runs of rid). Sign-off under the release bars
+(``--release``) ended with the verdict below, ``signoff/pending`` empty, and
+the project's own checks, the view check, the power-intent check and the
+one-library check with ``rid16``'s views passed on the same layout::
+
+  PASS  mutants      2 of 2 items passed, 735 s
+  PASS  ir           3 of 3 items passed, 904 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  faults       11 of 11 items passed, 622 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS rid: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SCAN PASS
+  POWER SEQ PASS
+  clock: SS insertion delay 271.0 ps, skew 35.6 ps over flops and SRAMs
+  clock: FF insertion delay 187.7 ps, skew 32.5 ps over flops and SRAMs
+  vt: SLVT share 7.0%, limit 25%
+    PASS  utilization      16507 of 30330 um2, 54.43% (target 54% +-0.5%)
+  SPARES PASS
+  SURVIVORS PASS
+  views: abstract, netlist and 3 timing views agree
+  power: the layout agrees with the domains, rails and isolation of the power intent
+  LIBRARY PASS: the views of rid, rid16 stand in one library
+  handoff: 15 views in /work/clean-r11/build/rid/handoff
+
+What changed
+~~~~~~~~~~~~
+
+* Spare cells. 42 groups of 12 cells (504 cells, 1% of the placed cells)
+  stand on a grid of each region, so that every register and gate has a
+  group of its own region within 20 um: 32 groups on VDD_RIM and 10 on
+  VDD_AO. A group holds two inverters, two buffers, a NAND2, a NOR2, an
+  AND-OR, an OR-AND, an XOR, an AO22 for a mux, a scan flop of the kind the
+  logic uses and the tie cell that holds every input. The plan derives the
+  grid and the mix (Plan of rid, Spare cells), and the integration notes
+  list every group and how a metal-only change uses it (Integration notes
+  for rid, Spare cells). ``make spare-check`` holds the routed layout to the
+  table, and the power-intent and scan checks count the spares.
+* Bump grid. The grid is laid as ``rid16``'s, with its last column over the
+  always-on east strip, so that VDD_AO has a site there (see Bump sites
+  against release 1.0 below).
+* Switched mesh. The switched grid's M8 and M9 mesh has the always-on pitch
+  (1.7 um straps at 5.4 um), twice the straps of release 1.0, because the new
+  grid has three VDD_RIM sites instead of four. M8 and M9 carry no signal.
+* Views. The hand-off views are those of release 1.0, written from the new
+  layout. The LEF abstract carries the new bump sites, and the netlists
+  carry the spare cells, which no port reaches. ``rid.gds`` keeps the GDS
+  library name ``LIB``. ``make signoff`` now also builds ``rid16``'s views
+  and runs the one-library check with them.
+* Tests. The survivor testbench (``make survivors``) catches the three
+  mutants that survive sign-off's count (14, 18 and 27), on the RTL through
+  checks inside the block, and sign-off plants each as a fault. It runs in
+  CI and in ``make checks``. The faults check also plants a spare on the
+  other region's rail, which the power-intent check and the spare check
+  each catch.
+* Checks. The floorplan check holds the routed layout's utilization to 54%
+  within half a point (``make routed-floorplan``).
+
+Bump sites against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its 50 um pitch and its three rows at y = 9.18, 59.18 and
+109.18 um, and moves 21.328 um east. A package or chip distribution laid for
+release 1.0 must be laid again for this table. Site names are those of the
+integration notes (Integration notes for rid, Supplies and bumps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - Release 1.0, centre (um)
+     - Release 1.0, net
+     - Release 1.1, centre (um)
+     - Release 1.1, net
+   * - A1
+     - (29.328, 9.180)
+     - VDD_AO
+     - (50.656, 9.180)
+     - VSS
+   * - A2
+     - (79.328, 9.180)
+     - VSS
+     - (100.656, 9.180)
+     - VDD_AO
+   * - A3
+     - (129.328, 9.180)
+     - VDD_AO
+     - (150.656, 9.180)
+     - VSS
+   * - A4
+     - (179.328, 9.180)
+     - VSS
+     - (200.656, 9.180)
+     - VDD_AO
+   * - B1
+     - (29.328, 59.180)
+     - VSS
+     - (50.656, 59.180)
+     - VDD_RIM
+   * - B2
+     - (79.328, 59.180)
+     - VDD_RIM
+     - (100.656, 59.180)
+     - VSS
+   * - B3
+     - (129.328, 59.180)
+     - VSS
+     - (150.656, 59.180)
+     - VDD_RIM
+   * - B4
+     - (179.328, 59.180)
+     - VDD_RIM
+     - (200.656, 59.180)
+     - VSS
+   * - C1
+     - (29.328, 109.180)
+     - VDD_RIM
+     - (50.656, 109.180)
+     - VSS
+   * - C2
+     - (79.328, 109.180)
+     - VSS
+     - (100.656, 109.180)
+     - VDD_RIM
+   * - C3
+     - (129.328, 109.180)
+     - VDD_RIM
+     - (150.656, 109.180)
+     - VSS
+   * - C4
+     - (179.328, 109.180)
+     - VSS
+     - (200.656, 109.180)
+     - VDD_AO
+   * - total
+     - 12
+     - VDD_AO 2, VDD_RIM 4, VSS 6
+     - 12
+     - VDD_AO 3, VDD_RIM 3, VSS 6
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's figures are those of its release run (run 14), and release
+1.1's those of its release run (run 25), which equal the record run (run 24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``clk_core`` setup at SS, ``func`` and ``rim_off``
+     - +35.4 ps
+     - +42.6 ps
+   * - ``clk_core`` setup at SS, ``shift``
+     - +7,070.4 ps
+     - +7,072.9 ps
+   * - ``clk_core`` hold at FF (SS, TT)
+     - +8.9 ps (+30.0, +16.7)
+     - +7.8 ps (+28.5, +15.6)
+   * - ``hclk`` setup at SS
+     - +501.5 ps
+     - +491.8 ps
+   * - ``hclk`` hold at FF (SS)
+     - +13.0 ps (+37.1)
+     - +14.3 ps (+39.3)
+   * - paths between the clocks at SS, ``func`` (``rim_off``)
+     - +384.3 ps (+856.5)
+     - +406.9 ps (+886.0)
+   * - ``clk_core`` insertion delay at SS (FF)
+     - 276.7 ps (186.6)
+     - 271.0 ps (187.7)
+   * - ``clk_core`` skew at SS (FF)
+     - 43.2 ps (32.8)
+     - 35.6 ps (32.5)
+   * - SLVT share
+     - 6.4%
+     - 7.0%
+   * - cells synthesized
+     - 44,266
+     - 44,266
+   * - cells placed (spares)
+     - 49,600 (none)
+     - 51,238 (504)
+   * - standard cell area
+     - 7,762.9 um2
+     - 7,911.5 um2
+   * - utilization
+     - 53.94%
+     - 54.43%
+   * - wire length
+     - 329,136 um
+     - 332,145 um
+   * - power at the peak interval
+     - 51.62 mW
+     - 51.59 mW
+   * - static drop VDD_AO, VDD_RIM, VSS
+     - 2.24%, 1.78%, 1.39%
+     - 0.76%, 1.20%, 1.14%
+   * - mutants caught, all and control
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - faults of the own checks
+     - 6 of 6
+     - 10 of 10
+
+Every figure that moved by more than 5 ps or 2% moved because the placement
+and the repairs that follow it changed, and for no other reason: the netlist
+from synthesis, the constraints and the clock tree's structure are those of
+release 1.0. The spares are added after global placement, so legalization
+moves the cells around each group, and the rest of the flow then works on a
+different placement.
+
+* Setup of ``clk_core`` rose by 7.2 ps. The repair after the clock tree started
+  further from closure, at -81.2 ps against -52.1 ps, and went further: it
+  inserted 1,330 buffers and resized 13,353 cells, against 364 and 39 in a
+  rebuild of release 1.0 on the same machine, and ended with more slack on
+  the worst paths. The worst path is now in the first lane of the
+  quadratic-form engine.
+* Setup of ``hclk`` fell by 9.7 ps, on the AHB-Lite read path from the
+  address inputs through the read mux into the read data register. The paths
+  bounded by a maximum delay gained 22.6 ps in ``func``, where the worst now
+  runs from ``pwr_ack`` into the report hold register, and 29.5 ps in
+  ``rim_off``. These are always-on paths in the south strip, whose cells
+  moved with the placement around the always-on spare groups.
+* The ``clk_core`` tree has 254 cells against 284, built on the new sink
+  places, so its insertion delay at SS is 5.7 ps shorter and its skew 7.6 ps
+  lower.
+* The SLVT share rose from 6.4% to 7.0% of cells, because the larger repair
+  after the tree swapped more cells to SLVT.
+* The placed cells rose by 3.3%: 504 are spares and about 1,100 are the
+  repair's buffers. The cell area rose by 1.9%, and utilization from 53.94%
+  to 54.43%.
+* The static drops fell on every rail, by the bump grid and the mesh alone:
+  VDD_AO to a third, VDD_RIM and VSS by a third and a fifth.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` on a clean checkout of the release commit rebuilds every
+result from the committed files, with the layout flow at its pinned 8
+threads. The routed database is the start of the next change, so it must
+rebuild exactly. Two builds agree: the routed DEF of run 24, built in this
+repository's work tree, and that of the release run, built from a clean
+checkout, have the same digest, and so do their routed databases
+(``6_final.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``6_final.def``
+     - ``f6c307581a72317523228cb40e69dca771672208462e0e3a6324613ab4a68b1d``
+   * - ``6_final.odb``
+     - ``451b70fc8c9524bbbf47f9255e50c32acf14eecf99b08ad5a2071ee4be8f4845``
+
+Both runs used 8 threads, the count pinned in the layout make include, and
+the ``rid16`` layout that they rebuilt for the one-library check has the
+routed DEF of ``rid16``'s release 1.0. The hand-off views of the two runs are
+equal byte for byte, except the time stamps inside ``rid.gds``. The release
+run took 39 minutes, of which sign-off took about 25.
+
+The hand-off views, their list and how to use them are those of release 1.0
+below, with the bump sites above.
+
+Open, or resting on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAMs are abstract macros with typical-only views and no layout, so
+  every figure through them, the power and the drops on VDD_RIM and VSS are
+  estimates. They must be replaced by real memories of the same outline and
+  pins before tape-out.
+* DRC ran on a draw of 63 of the die's 315 windows, LVS traced metal and
+  vias to the cells' pins without extracting devices, and 526 of about 31,000
+  compare points of the netlist proof rest on 20,000 random cycles.
+* Sign-off's mutant count still shows survivors 14, 18 and 27, because its
+  testbench may not reach inside the block and no port shows them. The
+  survivor testbench catches them on the RTL, and the integration notes give
+  the reasons (Integration notes for rid, Sign-off status).
+* A metal-only change that uses a spare flop must join its clock pin to a
+  leaf of the tree and time that leaf again, as the integration notes say.
+
 Release 1.0
 -----------
 

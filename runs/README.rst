@@ -1,7 +1,7 @@
 Layout runs of rid and rid16
 ============================
 
-Runs 01 to 14, 18, 21 and from 22 on are of ``rid`` (release 1.0 is run 14), and runs 15 to 17, 19 and 20 of the
+Runs 01 to 14, 18, 21 and from 22 on are of ``rid`` (release 1.0 is run 14 and release 1.1 run 25), and runs 15 to 17, 19 and 20 of the
 derivative ``rid16``, in tables of their own.
 
 rid
@@ -228,6 +228,15 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
    * - `24 <24-rid-record-release-1.1.rst>`_
      - 8 columns, scan, 504 spares
      - GDS, whole sign-off with record passed, own checks and one library passed
+     - +42.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,081
+   * - `25 <25-rid-release-1.1.rst>`_
+     - 8 columns, scan, 504 spares
+     - release 1.1: clean checkout, make signoff under the release bars passed, one library with rid16
      - +42.6
      - 0
      - +7.8

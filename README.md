@@ -18,35 +18,38 @@ edges (VDD_AO).
 
 ## Targets and results
 
-Release 1.0 (commit 4c2b717, tag `v1.0`) is signed off. The figures come from
-its release run, a `make signoff` from a clean checkout of that commit that
-ended SIGNOFF PASS under the release bars (run 14 in
-[runs/](runs/README.rst)), with the project's own checks and the hand-off
-views on the same layout. They equal those of run 13, which renewed
-`runs/signoff.csv`. Every target is the specification's.
+Release 1.1 (commit a1f6152, tag `v1.1`) is signed off. It is a new layout of
+release 1.0's netlist, with spare cells for a metal-only change and a bump
+grid with a VDD_AO site over the east strip. The figures come from its
+release run, a `make signoff` from a clean checkout of that commit that ended
+SIGNOFF PASS under the release bars (run 25 in [runs/](runs/README.rst)), with
+the project's own checks and the hand-off views on the same layout. They
+equal those of run 24, which renewed `runs/signoff.csv`. Every target is the
+specification's.
 
 | Target | Required | Measured | Measured by |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +35.4 ps in `func` and `rim_off`, +7,070 ps in `shift` | sign-off slack |
-| clk_core hold at FF | 8 ps uncertainty | +8.9 ps in every mode (+30.0 ps at SS, +16.7 ps at TT) | sign-off slack |
-| hclk setup at SS | 2.5 ns (400 MHz), 75 ps uncertainty | +501.5 ps in `func` and `rim_off`, +7,258 ps in `shift` | sign-off slack |
-| hclk hold at FF | 8 ps uncertainty | +13.0 ps in every mode (+37.1 ps at SS) | sign-off slack |
-| Paths between the clocks | one clk_core period | +384.3 ps at SS in `func`, +856.5 ps in `rim_off` and `shift` | sign-off slack |
-| Port budgets | samples 500 ps in, reports 470 ps out, AHB-Lite 1,000 ps each way | held by the constraints, port skew 13.6 ps | sign-off sdc and clocks |
-| clk_core insertion delay | at most 350 ps | 276.7 ps at SS, 186.6 ps at FF | `make clock-report` |
-| clk_core skew | at most 80 ps | 43.2 ps at SS, 32.8 ps at FF | `make clock-report` |
-| SLVT cells | at most 25% | 6.4% | `make vt-share` |
-| Utilization | 54% | 53.94% | sign-off placement |
+| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +42.6 ps in `func` and `rim_off`, +7,073 ps in `shift` | sign-off slack |
+| clk_core hold at FF | 8 ps uncertainty | +7.8 ps in every mode (+28.5 ps at SS, +15.6 ps at TT) | sign-off slack |
+| hclk setup at SS | 2.5 ns (400 MHz), 75 ps uncertainty | +491.8 ps in `func` and `rim_off`, +7,249 ps in `shift` | sign-off slack |
+| hclk hold at FF | 8 ps uncertainty | +14.3 ps in every mode (+39.3 ps at SS) | sign-off slack |
+| Paths between the clocks | one clk_core period | +406.9 ps at SS in `func`, +886.0 ps in `rim_off` and `shift` | sign-off slack |
+| Port budgets | samples 500 ps in, reports 470 ps out, AHB-Lite 1,000 ps each way | held by the constraints, port skew at most 16.3 ps | sign-off sdc and clocks |
+| clk_core insertion delay | at most 350 ps | 271.0 ps at SS, 187.7 ps at FF | `make clock-report` |
+| clk_core skew | at most 80 ps | 35.6 ps at SS, 32.5 ps at FF | `make clock-report` |
+| SLVT cells | at most 25% | 7.0% | `make vt-share` |
+| Utilization | 54% | 54.43% (cells, taps and SRAMs over the core) | `make routed-floorplan` |
 | Outline | 1.4:1 rectangle, die area 31,000 to 31,100 um2 | 208.656 x 149.04 um (1.400), 31,098 um2 | sign-off goals, floorplan check |
 | Routing layers | signals on M1 to M7, M8 and M9 for power | no signal wire above M7 | sign-off routing |
-| Static IR drop, each rail | 3% at 1.25 times peak power, so 2.4% at peak | VDD_AO 2.24%, VDD_RIM 1.78%, VSS 1.39% at 51.6 mW (estimate: SRAMs at 1.0 and 0.7 mW) | sign-off ir |
+| Static IR drop, each rail | 3% at 1.25 times peak power, so 2.4% at peak | VDD_AO 0.76%, VDD_RIM 1.20%, VSS 1.14% at 51.6 mW (estimate: SRAMs at 1.0 and 0.7 mW) | sign-off ir |
 | Throughput | at most 264 cycles a pass | 256 cycles a pass, 65,536 cycles a window at 8 columns | sign-off goals, `test=sustained` |
-| Size | about 50,000 placed cells | 49,600 placed, 44,266 synthesized | sign-off placement and size |
+| Size | about 50,000 placed cells | 51,238 placed (504 of them spares), 44,266 synthesized | sign-off placement and size |
 | DRC and LVS | clean | clean, 0 router violations (the kit has no antenna rules) | sign-off drc, lvs, routing |
-| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 90% and 100% | sign-off coverage, mutants |
+| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 90% and 100%; the three survivors caught by `make survivors` | sign-off coverage, mutants |
 | Scan shift | every chain, in one domain and clock | 8 chains intact, `pwr_req` high throughout | `make scan-shift` |
 | Power sequencing | no always-on output or AHB-Lite read unknown | 0 unknown in 25,430 checks | `make power-seq` |
-| Power intent | every switched output clamped in the always-on region | 77 outputs clamped, every cell on its domain's rails | `make handoff-power` |
+| Power intent | every switched output clamped in the always-on region | 77 outputs clamped, every cell and spare on its domain's rails | `make handoff-power` |
+| Spare cells | a group within about 20 um of every cell, about 1% of the cells (release 1.1) | 42 groups, 504 cells (0.98%), farthest cell 19.0 um | `make spare-check` |
 
 The slack of each clock in each mode at SS and FF is tabled in the
 integration notes (Integration notes for rid, Sign-off status).
@@ -55,26 +58,27 @@ integration notes (Integration notes for rid, Sign-off status).
 
 | Design | Release | Closed | Open | Figures from |
 |---|---|---|---|---|
-| `rid` (8 columns) | 1.0, commit 4c2b717, tag `v1.0` | SIGNOFF PASS rid under the release bars, own checks, view, power-intent checks; repeated on 644787d | the estimates and the three survivors listed below | run 14 (commit 4c2b717), equal in runs 18 and 21 (commit 644787d) |
+| `rid` (8 columns) | 1.1, commit a1f6152, tag `v1.1` (1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid under the release bars, own checks, spare check, view, power-intent and one-library checks | the estimates listed below | run 25 (commit a1f6152), equal in run 24 (record, commit 71eca13) |
 | `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks | the estimates and the two survivors listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f) |
 
 `signoff/pending` is empty for both designs. The rest of this section is that
 of `rid`; the derivative `rid16` has its own below.
-Release 1.0 is signed off. A clean checkout of commit 4c2b717 ran
-`make signoff` in about 22 minutes, and `signoff run signoff/rid.toml
+
+Release 1.1 is signed off. A clean checkout of commit a1f6152 ran
+`make signoff` in 39 minutes, and `signoff run signoff/rid.toml
 --release` passed every check in the modes `func`, `rim_off` and `shift` at
-the SS, TT and FF corners, with `signoff/pending` empty and the faults of the
-project's own checks caught. The own checks, the hand-off view check and the
-power-intent check passed on the same layout. The release notes
-(Release notes of rid) name what the release contains. After the flow was made to
-serve both designs, `make signoff` of `rid` on the sources of commit f17a147
-passed again with the same figures, the same routed layout and the same views
-(run 18), and again on commit 644787d, the release commit of `rid16`
-(run 21). Release 1.0 of `rid` is unchanged by `rid16`'s release: its views
-built from that commit equal release 1.0's but for the GDS time stamps, and
-`rid.gds` keeps the GDS library name `LIB`. The CI command (`make ci`), which
-also checks `rid16`, passes in a fresh clone in about 6 minutes (354 s for
-commit 644787d, with no home folder).
+the SS, TT and FF corners, with `signoff/pending` empty and all 10 faults of
+the project's own checks caught. The own checks, the spare check, the
+hand-off view check, the power-intent check and the one-library check with
+`rid16`'s views passed on the same layout. Its routed DEF and database have
+the digests of the record run's, built in another folder, so the layout
+rebuilds exactly from the committed files. The release notes (Release notes
+of rid, Release 1.1) say what changed from release 1.0, set the bump sites
+and figures of the two against each other, and explain each figure that
+moved. Release 1.1 leaves the RTL, the constraints, the UPF and `rid16`
+unchanged: `rid16`'s layout rebuilt at this commit has the routed DEF of its
+release. The CI command (`make ci`), which also checks `rid16`, passes in a
+fresh clone in about 6 minutes (373 s for commit a1f6152, with no home folder).
 
 The RTL was frozen at commit 1d5a565, with 8 columns (the first synthesis gave
 60,853 cells at 16 columns and 44,303 at 8, so 8 comes nearest the planned
@@ -90,11 +94,16 @@ These points are open or rest on estimates:
 - The SRAMs are the PDK's abstract macros. They have a typical-corner timing
   view only and no layout, so every figure through them is an estimate, and
   they must be replaced by real memories of the same outline and pins.
-- Three mutants of the draw survive (a clamp of the window start pulse stuck
-  open, the switched clock gate's test enable stuck at 0 and the last
-  column's move bit stuck at 0). None changes a port once a reset has acted,
-  as the integration notes explain, and sign-off could not prove them
-  equivalent, so they stay listed. The bars of 85% and 70% are met.
+- Three mutants of the draw survive in sign-off's own count (a clamp of the
+  window start pulse stuck open, the switched clock gate's test enable stuck
+  at 0 and the last column's move bit stuck at 0). No port shows them, and
+  sign-off's testbench may not look inside the block, so its count stays at
+  90% and 100% against the bars of 85% and 70%. The survivor testbench
+  (`make survivors`) catches each of them on the RTL through checks inside
+  the block, and sign-off's faults check plants each one to show it.
+- The spare cells are placed and checked but untried: no metal-only change
+  has been made with them yet. Using a spare flop means joining its clock
+  pin to a leaf of the tree and timing that leaf again.
 - The sign-off command does not judge the UPF, which supply a cell is on, or
   behaviour with a domain off. The floorplan check, the power-intent check
   (`make handoff-power`) and the power-sequencing run cover these.
@@ -167,9 +176,10 @@ integration notes (Derivative rid16).
 
 Open for `rid16`:
 
-- Two mutants of the draw survive, the clamp of the window start pulse stuck
-  open and the clock gate's test enable stuck at 0, as in `rid`, for the
-  reasons given there. A third, a bit of one correlator column's port-2 term
+- Two mutants of the draw survive in sign-off's count, the clamp of the
+  window start pulse stuck open and the clock gate's test enable stuck at 0,
+  as in `rid`, for the reasons given there. `make survivors DESIGN=rid16`
+  catches both on the RTL, and its sign-off plants each as a fault. A third, a bit of one correlator column's port-2 term
   that exists only at 16 columns, survived run 16; the testbench run
   `test=rounding` now catches it.
 - The estimates of `rid` apply the same way: abstract SRAMs, DRC on a draw of
@@ -191,13 +201,14 @@ the first run if you want results to survive a new clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, its flow through placement with the constraint and floorplan checks, and its early sign-off (about 7 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff` |
+| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off (about 7 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff` |
 | `make` | every result from the committed files: model, cases, bench, synthesis, equivalence and the layout to GDS |
 | `make signoff` | `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`) |
-| `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, and the SLVT share |
+| `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, the SLVT share, the floorplan check of the routed layout (`make routed-floorplan`), the spare check (`make spare-check`) and the survivor testbench (`make survivors`) |
+| `make spare-table SPARE_RUN=N` | writes the spare table of the integration notes (`doc/spare_groups.inc`) from the routed layout of run N |
 | `make handoff` | GDS, LEF abstract with both rails' bumps, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, UPF and an IR map per rail, in `build/rid/handoff/`, with the view agreement and power-intent checks |
 | `make ir-pictures`, `make bump-table`, `make rail-power` | the small IR maps in `runs/` from the last sign-off run, the bump table of the integration notes, and the power of each rail over the peak interval of the last sign-off run |
-| `make handoff-library DESIGN=rid16` | the one-library check of `rid16`'s and `rid`'s views (built first by `rid`'s own make): names, a timing run of each corner with both and with each alone, and both GDS files in one layout |
+| `make handoff-library` | the one-library check of `rid`'s and `rid16`'s views (the other design's are built first by its own make): names, a timing run of each corner with both and with each alone, and both GDS files in one layout |
 | `make ... DESIGN=rid16` | any of these for the derivative `rid16`, in `build/rid16/` (for example `make signoff DESIGN=rid16`) |
 | `make derived-top` | writes `rtl/rid16.sv` from `rtl/rid.sv`; CI checks that the committed copy is current |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |

@@ -530,7 +530,7 @@ view, and ``runs/`` holds small copies.
    * - mutants caught
      - 90% (27 of 30), and 100% (20 of 20) in the control logic
    * - faults of the project's own checks
-     - all 10 caught
+     - all caught (10 in every run, 1 more at a release)
 
 Three mutants of the draw survive in sign-off's own count, because none of
 them changes a port in any run, and sign-off could not prove them equivalent.

@@ -67,7 +67,7 @@ of `rid`; the derivative `rid16` has its own below.
 Release 1.1 is signed off. A clean checkout of commit a1f6152 ran
 `make signoff` in 39 minutes, and `signoff run signoff/rid.toml
 --release` passed every check in the modes `func`, `rim_off` and `shift` at
-the SS, TT and FF corners, with `signoff/pending` empty and all 10 faults of
+the SS, TT and FF corners, with `signoff/pending` empty and all 11 faults of
 the project's own checks caught. The own checks, the spare check, the
 hand-off view check, the power-intent check and the one-library check with
 `rid16`'s views passed on the same layout. Its routed DEF and database have

@@ -1,8 +1,8 @@
 Layout runs of rid and rid16
 ============================
 
-Runs 01 to 14, 18, 21 and from 22 on are of ``rid`` (release 1.0 is run 14 and release 1.1 run 25), and runs 15 to 17, 19 and 20 of the
-derivative ``rid16``, in tables of their own.
+Runs 01 to 14, 18, 21 and 22 to 25 are of ``rid`` (release 1.0 is run 14 and release 1.1 run 25), and runs
+15 to 17, 19, 20 and 26 of the derivative ``rid16``, in tables of their own.
 
 rid
 ---
@@ -308,6 +308,15 @@ Area is that of the standard cells and taps, without the SRAMs.
    * - `20 <20-rid16-release.rst>`_
      - 16 columns, scan
      - release 1.0: clean checkout, make signoff under the release bars passed, one library with rid
+     - +28.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,715
+   * - `26 <26-rid16-at-rid-1.1.rst>`_
+     - 16 columns, scan
+     - make signoff under the release bars passed on the sources of rid's release 1.1, layout of its release 1.0
      - +28.6
      - 0
      - +7.8

@@ -59,7 +59,7 @@ integration notes (Integration notes for rid, Sign-off status).
 | Design | Release | Closed | Open | Figures from |
 |---|---|---|---|---|
 | `rid` (8 columns) | 1.1, commit a1f6152, tag `v1.1` (1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid under the release bars, own checks, spare check, view, power-intent and one-library checks | the estimates listed below | run 25 (commit a1f6152), equal in run 24 (record, commit 71eca13) |
-| `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks | the estimates and the two survivors listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f) |
+| `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f) and run 26 (sources of 39465cc) |
 
 `signoff/pending` is empty for both designs. The rest of this section is that
 of `rid`; the derivative `rid16` has its own below.
@@ -134,7 +134,10 @@ passing on the same layout. They equal those of run 19 (`--record`, sources
 of commit 30f849f), which renewed the rows of `rid16` in `runs/signoff.csv`
 with the same values, and of run 17. The release notes (Release notes of
 rid16) say what the release holds and how to
-rebuild it. Every target is the specification's, as for `rid`. The record
+rebuild it. After `rid`'s release 1.1 changed the shared flow, `make signoff
+DESIGN=rid16` passed again under the release bars with the record of its rows,
+on the layout of its release 1.0 (the same routed DEF), with 11 faults caught:
+its 9 and the two survivor faults (run 26). Every target is the specification's, as for `rid`. The record
 (`runs/signoff.csv`) holds the figures of both designs, a row for each name
 and figure, and each design's `--record` run renews only its own rows.
 

@@ -945,14 +945,16 @@ What sign-off leaves uncovered
   the outline, pins and pin layers, and the whole sign-off must be run again
   with their views.
 * The DRC deck runs on 63 of the die's 315 windows in each run, and another
-  seed draws other windows. The markers that stock blocks also show (12 rules)
-  are not judged.
+  seed draws other windows. The markers that stock blocks also show (14 rules
+  in release 1.1) are not judged.
 * The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the
   cells' pins and extracts no devices.
 * The proof of the final netlist against the RTL rests on random simulation
-  for 521 of its 31,003 compare points, which lie in the QF lanes' partial
-  products. It holds ``scan_en`` at 0 and leaves the scan outputs out, which
+  for 523 of its 31,003 compare points in the release run of 1.1, which lie
+  in the QF lanes' partial products. It holds ``scan_en`` at 0 and leaves the scan outputs out, which
   the scan shift run covers.
+* The spare cells have not been used by any change yet. The spare check
+  holds their places, rails and ties, not a change made with them.
 * Sign-off does not judge the UPF, which supply a cell is on, or behaviour
   with a domain off. The floorplan check and the power-sequencing run cover
   these. The direct path from ``pwr_ack`` to the clamps is listed in the

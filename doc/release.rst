@@ -284,7 +284,7 @@ Open, or resting on estimates
   estimates. They must be replaced by real memories of the same outline and
   pins before tape-out.
 * DRC ran on a draw of 63 of the die's 315 windows, LVS traced metal and
-  vias to the cells' pins without extracting devices, and 526 of about 31,000
+  vias to the cells' pins without extracting devices, and 523 of about 31,000
   compare points of the netlist proof rest on 20,000 random cycles.
 * Sign-off's mutant count still shows survivors 14, 18 and 27, because its
   testbench may not reach inside the block and no port shows them. The

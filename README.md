@@ -111,7 +111,7 @@ These points are open or rest on estimates:
   the specification's estimates of 1.0 and 0.7 mW each on top (26.3 mW for the
   eight), so the drop figures are on the safe side.
 - The DRC deck ran on a draw of 63 of the die's 315 windows, LVS traced metal
-  and vias to the cells' pins without extracting devices, and 526 of about
+  and vias to the cells' pins without extracting devices, and 523 of about
   31,000 compare points of the netlist proof rest on 20,000 random cycles
   (run 25).
 

@@ -424,7 +424,7 @@ Sign-off status
 ---------------
 
 The block passes sign-off. The whole sign-off run on the layout of release
-1.1 (run 24 in Layout runs of rid) ended with ``SIGNOFF PASS rid: 29 passed``
+1.1 (run 24 in Layout runs of rid and rid16) ended with ``SIGNOFF PASS rid: 29 passed``
 and renewed the record of figures, and the release run repeated it from a
 clean checkout under the release bars, as the release notes state.
 ``signoff/pending`` is empty. The checks of frozen designs, antennas, rebuilt
@@ -842,7 +842,7 @@ changes that record alone), and ``rid``'s released view keeps ``LIB``. The
 sign-off of ``rid16`` plants three faults in this check, a grown box in the
 via ``VIA_VIA12`` of ``rid16.gds``, ``rid16``'s TT library renamed
 ``rid_TT``, and a SPEF whose design is ``rid``, and the check catches each
-(runs 19 and 20 in Layout runs of rid).
+(runs 19 and 20 in Layout runs of rid and rid16).
 
 Choosing between rid and rid16
 ------------------------------

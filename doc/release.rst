@@ -9,7 +9,7 @@ of the netlist of release 1.0: the RTL, the constraints and the UPF are
 unchanged, so synthesis gives the same 44,266 cells and sign-off's
 equivalence proof holds the new layout to the same RTL. A clean checkout of
 that commit, with an empty build folder, ran ``make signoff`` in one go
-(run 25 in Layout runs of rid). Sign-off under the release bars
+(run 25 in Layout runs of rid and rid16). Sign-off under the release bars
 (``--release``) ended with the verdict below, ``signoff/pending`` empty, and
 the project's own checks, the view check, the power-intent check and the
 one-library check with ``rid16``'s views passed on the same layout::
@@ -298,7 +298,7 @@ Release 1.0
 
 Release 1.0 of ``rid`` is commit 4c2b717, tagged ``v1.0``. A clean
 checkout of that commit, with an empty build folder, ran ``make signoff`` in
-one go (run 14 in Layout runs of rid). It rebuilt the model and its cases,
+one go (run 14 in Layout runs of rid and rid16). It rebuilt the model and its cases,
 synthesis and its equivalence proof, and the layout to GDS, and wrote the
 hand-off views. Sign-off under the release bars (``--release``) then ended
 with the verdict below, ``signoff/pending`` empty, and the project's own
@@ -331,7 +331,7 @@ The release contains:
   faults that sign-off plants in the project's own checks;
 * the specification (Plan of rid), the interface document (Interface of rid),
   the design review (Design review of rid), the integration notes
-  (Integration notes for rid) and the run records (Layout runs of rid).
+  (Integration notes for rid) and the run records (Layout runs of rid and rid16).
 
 The hand-off views are not committed. ``make handoff`` writes them into
 ``build/handoff/`` from the routed layout, and ``build/handoff/SHA256SUMS``

@@ -11,7 +11,7 @@ tagged ``v1.0``, and nothing of it changed: the sources of 644787d build
 rid).
 
 A clean checkout of 644787d, with an empty build folder, ran ``make signoff
-DESIGN=rid16`` in one go, in 29 minutes (run 20 in Layout runs of rid). It
+DESIGN=rid16`` in one go, in 29 minutes (run 20 in Layout runs of rid and rid16). It
 rebuilt the model and its cases, the bench check, synthesis and its
 equivalence proof, the layout to GDS and the hand-off views of ``rid16``, and,
 for the one-library step, the layout and views of ``rid`` by ``rid``'s own
@@ -57,7 +57,7 @@ What the release holds
   interface document (Interface of rid), the design review (Design review of
   rid), the integration notes (Integration notes for rid, sections Derivative
   rid16, One library and Choosing between rid and rid16) and the run records
-  (Layout runs of rid).
+  (Layout runs of rid and rid16).
 
 The hand-off views are not committed. ``make handoff DESIGN=rid16`` writes
 them into ``build/rid16/handoff/`` from the routed layout, and

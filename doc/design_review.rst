@@ -8,7 +8,10 @@ the first review and S1 to S5 from the second. Rows L1 to L5 were found later,
 on the built design, by sign-off, by runs from a random start state and by the
 power-intent check of the hand-off. Rows M1 to M8 come from a review of the
 plan's sections Power grid and bumps and Spare cells as changed for release
-1.1, by a reviewer who had only the requirements and the plan. High
+1.1, by a reviewer who had only the requirements and the plan. Rows E1 to E5
+come from a review of the functional change of release 1.2 as the plan first
+described it (Engineering change of release 1.2), by a reviewer who had only
+the requirements and the plan. High
 marks a fault that gives wrong results, a hang or a missed limit in normal
 use, medium one that shows only in a particular case or corner, and low one
 that no result of the block can show.
@@ -316,6 +319,68 @@ that no result of the block can show.
        base layers, which needs them placed before the base layers are
        final. They are the block's only such cells, and the plan says so.
      - ``make spare-check`` (the share of spares, 0.5% to 1.5%)
+
+   * - E1
+     - The plan said that DROPPED counts the reports that LOST marks. DROPPED
+       counts every drop since the last CLEAR or core reset, saturates, and
+       reaches the register only with the next snapshot. A CLEAR while LOST
+       is set reads 0 with LOST still 1, and a second overflow adds to the
+       count of the first.
+     - medium
+     - The interface states what DROPPED counts. The count of one gap is the
+       difference of two DROPPED reads with no CLEAR between them.
+     - testbench run ``test=lost`` (a CLEAR while LOST is set, and a second
+       overflow with DROPPED read before and after)
+   * - E2
+     - The plan added seven testbench runs for the change. The bench had
+       11, and sign-off's design check fails above 12, so CI and the release
+       run would fail.
+     - high
+     - One new run, ``test=lost``, covers the drops, a drop at the edge of a
+       transfer, CLEAR, an hclk reset, a core reset and a power-down with
+       reports queued. The ID read joins ``test=regs``.
+     - sign-off's design and bench checks of ``rid_eco1``
+   * - E3
+     - ``[frozen] layers`` named the layers that the change touches. The
+       frozen check holds the layers listed, so every rewired net would fail
+       it and the untouched layers would go unchecked.
+     - high
+     - ``layers`` lists every routing and cut layer that the change must
+       leave as in release 1.1, M8, M9 and their vias included. The release
+       notes name the touched layers with the reason for each.
+     - sign-off's frozen check of ``rid_eco1``
+   * - E4
+     - ``rid_eco1.toml`` cannot include ``rid.toml``. Its port budgets,
+       exceptions, crossings, inserted logic, modes, macros and power
+       settings would be lost unless carried over, and the new path from
+       ``rpt_ready`` into the LOST flop would have no budget.
+     - medium
+     - The change's configuration holds every entry of ``rid.toml`` that is
+       not a file of the layout, none laxer, and the release notes say so.
+     - the comparison of the two configurations among the change's own
+       checks (``scripts/compare_configs.py``), with a dropped entry
+       planted as a sign-off fault that it must catch
+   * - E5
+     - The start was named by the routed DEF's digest, not the database's.
+       ``SDFHx1`` has only ``QN``, and a renamed spare counts as a cell
+       removed and another added. The plan did not say that a core reset
+       wins over a drop at the same edge, or that a core reset must follow
+       ``test_mode`` because shift loads the FIFO and can set LOST. The
+       four-state run could end before any report dropped, software had no
+       stated way to tell release 1.2 apart, and sign-off's DRC draws only a
+       sample of windows, which need not hold the change's wires.
+     - low
+     - Both digests name the start. The flop stores LOST itself and uses
+       ``QN`` as its inverse, and every spare keeps its instance name. The
+       interface gives the reset and ``test_mode`` rules. The four-state run
+       holds ``rpt_ready`` low until reports drop, and reads ID. The
+       interface and the integration notes give ID's low byte for each
+       design and release, and the release notes say which of the change's
+       windows DRC drew.
+     - testbench run ``test=lost`` (a core reset at a drop) and the
+       power-sequencing run of the changed final netlist for the function,
+       and the ECO stage's change list and sign-off of ``rid_eco1`` (its
+       frozen check and goals) for the layout
 
 The skew between the clamp outputs in S5 and between the reset flops in S2 is
 not visible in a zero-delay simulation. The tests show that the discard and the

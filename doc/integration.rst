@@ -919,7 +919,8 @@ What differs in bring-up:
 
 * Software tells the blocks apart by CONFIG's column field and needs nothing
   else of its own: the registers, the power handshake, the resets and the
-  report format are the same.
+  report format are the same, except for LOST in release 1.2 of ``rid``
+  (see Releases and ID below).
 * ``rid16`` takes a window in half the time, so at the same sample rate it
   holds ``smp_ready`` high for longer and reports come twice as often when
   windows follow without a gap.
@@ -933,6 +934,45 @@ What differs in bring-up:
   ``rid16`` holds none.
 * Each block's ``clk_core`` latency is its own, so a baseband that takes both
   balances each to its own figure.
+
+Releases and ID
+---------------
+
+Release 1.2 of ``rid`` adds LOST to the report, in bit 47 of the head report
+after a report has been dropped at a full FIFO, and sets the low byte of ID,
+the revision of the logic, to 0x02. Software tells ``rid`` 1.2 apart by that
+byte, and the interface document gives the rules of LOST (Interface of rid,
+Reports). The designs before it keep bit 47 at zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 18 32
+
+   * - Design and release
+     - ID
+     - Revision (ID[7:0])
+     - Bit 47 of a report
+   * - ``rid`` 1.0
+     - 0x5249_4401
+     - 0x01
+     - zero
+   * - ``rid`` 1.1
+     - 0x5249_4401
+     - 0x01
+     - zero
+   * - ``rid16`` 1.0
+     - 0x5249_4401
+     - 0x01
+     - zero
+   * - ``rid`` 1.2
+     - 0x5249_4402
+     - 0x02
+     - LOST
+
+``rid16`` shares the register slave with ``rid``, so its ID is that of
+``rid`` 1.0 and 1.1. It lacks LOST until a layout of its own takes the
+change. A baseband that takes both blocks reads CONFIG for the design and ID
+for the release, and treats bit 47 as LOST only where ID reads 0x5249_4402.
 
 What sign-off leaves uncovered
 ------------------------------

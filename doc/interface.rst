@@ -13,7 +13,9 @@ block's request. The registers, the configuration, the report queue and the
 power sequencer run on VDD_AO, so they keep working while VDD_RIM is off.
 
 The arithmetic and the schedule are specified in the plan (Plan of rid). This
-document covers what you see at the ports and registers.
+document covers what you see at the ports and registers of release 1.2 of
+``rid``. Where release 1.0 or 1.1 of ``rid``, or release 1.0 of ``rid16``,
+differs, the sections Reports and Releases say how.
 
 Ports
 -----
@@ -140,7 +142,7 @@ clock at the block's registers. Input budgets have a minimum of 0 ps.
      - 1
      - static
      -
-     - must be 0 in functional use
+     - must be 0 in functional use, and a core reset must follow a scan test
    * - ``scan_en``
      - in
      - 1
@@ -222,7 +224,10 @@ A report is one 64-bit word.
      - Content
    * - ``[63:48]``
      - window index
-   * - ``[47:43]``
+   * - ``[47]``
+     - LOST in release 1.2 of ``rid``, zero in earlier releases and in
+       ``rid16``
+   * - ``[46:43]``
      - zero
    * - ``[42:40]``
      - sequence q (0 to 7)
@@ -244,6 +249,34 @@ taken. ``rpt_data`` is zero while ``rpt_valid`` is low.
 The FIFO holds 8 reports in the always-on domain. A report that finds it full
 is dropped and counted in DROPPED. Queued reports survive a power-down of
 VDD_RIM and an hclk reset. A core reset empties the FIFO.
+
+LOST tells you that reports were dropped behind the report that carries it.
+It is a flag on ``clk_core`` in the always-on domain. Every report leaves the
+detector with bit 47 at zero, and the flag shows as bit 47 of the report at
+the head of the FIFO only, so ``rpt_data`` stays zero while ``rpt_valid`` is
+low. The flag follows these rules at each rising edge of ``clk_core``:
+
+* A core reset clears it. This wins over a drop at the same edge.
+* Otherwise a drop sets it, also at an edge where a report is transferred.
+  The report that takes the head at that edge then carries LOST.
+* Otherwise the transfer of the head report clears it.
+* A power-down and power-up of VDD_RIM, an hclk reset and a write to CLEAR
+  leave it as it is.
+
+Reports are dropped only while the FIFO is full, so the report that carries
+LOST was queued ahead of every lost report, and every lost report came after
+the last report that the FIFO held at its drop. One LOST can stand for any
+number of drops until its report is transferred.
+
+DROPPED counts every drop since the last CLEAR or core reset and saturates at
+2^32 - 1. A drop shows in it once a status snapshot taken after the drop has
+completed (see Status snapshot and CLEAR). To count the reports of one gap, read DROPPED
+before and after the gap, with no CLEAR between the reads, and take the
+difference. A CLEAR while LOST is set makes DROPPED read 0 with LOST still
+set, and a second overflow adds to the count of the first.
+
+Scan shift loads the FIFO and can set LOST, so a core reset must follow every
+use of ``test_mode`` before you take reports, as it must for the FIFO.
 
 A report reaches the FIFO 3 ``clk_core`` cycles after the detector makes it.
 It is written only if the sequencer is still in RUN and the synchronized
@@ -294,8 +327,9 @@ Offsets are from the block's base address. Reset values are those after
    * - 0x000
      - ID
      - RO
-     - 0x5249_4401
-     - [31:0] block identifier
+     - 0x5249_4402
+     - [31:8] block code 0x524944, [7:0] revision of the logic (see
+       Releases)
    * - 0x004
      - CONFIG
      - RO
@@ -337,7 +371,7 @@ Offsets are from the block's base address. Reset values are those after
      - DROPPED
      - RO
      - 0
-     - [31:0] reports dropped at a full FIFO
+     - [31:0] reports dropped at a full FIFO (see Reports)
    * - 0x024
      - DRIFT
      - RW, staging
@@ -601,8 +635,9 @@ reset after power-on.
      - 16 ``clk_core`` cycles
      - Assertion and release are both synchronized to ``clk_core``. The
        sequencer goes to OFF at once, so ``pwr_req`` falls and the clamps
-       close. The report FIFO is emptied, the shadow, the window copies and
-       CFG_VALID are cleared, and the counters and PWR_ERROR are set to 0.
+       close. The report FIFO is emptied and LOST cleared, the shadow, the
+       window copies and CFG_VALID are cleared, and the counters and
+       PWR_ERROR are set to 0.
        The hclk side sees STATUS.CORE_RESET rise and clears CTRL.ENABLE. The
        AHB-Lite slave keeps working.
    * - ``hresetn``
@@ -610,8 +645,8 @@ reset after power-on.
      - Released synchronously to ``hclk`` by the bus system. Every hclk
        register takes its reset value (CTRL, the staging registers and the
        snapshot copies). The core side sees ENABLE fall, so a running
-       domain powers down, and CFG_VALID is cleared. Queued reports, the
-       counters and the shadow stay as they are.
+       domain powers down, and CFG_VALID is cleared. Queued reports, LOST,
+       the counters and the shadow stay as they are.
 
 The lengths cover the synchronizers, the registered copies of each reset and
 the indication to the other clock. Sixteen ``clk_core`` cycles are 18.8 ns,
@@ -634,7 +669,8 @@ in a read once the next snapshot after it has completed.
 
 A write of 1 to CLEAR starts its own handshake, shown by STATUS.CLEAR_BUSY.
 The core side clears WINDOWS, MISSED, DROPPED and PWR_ERROR in one cycle.
-CLEAR does not touch CUSUM states, windows in flight or the report FIFO.
+CLEAR does not touch CUSUM states, windows in flight, the report FIFO or
+LOST.
 
 COMMIT_BUSY and CLEAR_BUSY fall only when a snapshot taken after the core has
 acted has reached the hclk side. A read after the busy bit has fallen therefore
@@ -691,7 +727,12 @@ Requests that meet
    * - Report with the FIFO full
      - Dropped and counted in DROPPED. Queued reports are kept.
    * - Report reaching a full FIFO in the cycle in which one is taken
-     - Dropped and counted, because the FIFO was full at that edge.
+     - Dropped and counted, because the FIFO was full at that edge. LOST is
+       set and shows on the next report, which takes the head.
+   * - Report dropped at the edge at which the core side takes its reset
+       values (the fourth edge of a core reset)
+     - The reset wins. LOST is clear, the FIFO is empty and the drop is not
+       counted.
    * - ``pwr_ack`` falls while the domain is in use
      - Clamps close at once, the window in flight is abandoned, PWR_ERROR is
        set and the domain powers down. Queued reports are kept. WINDOWS or
@@ -744,3 +785,39 @@ but they hold inside it and can be checked there.
      - Once the last vector of a pass has left the correlator's result chain,
        every column of the chain holds 0 until the next pass captures its
        results, because the last column takes 0 at every shift.
+
+Releases
+--------
+
+The low byte of ID is the revision of the logic, and the upper three bytes
+read "RID" in ASCII in every release. Release 1.2 of ``rid`` is the first to
+change the revision, and it differs from release 1.1 only in LOST and in
+ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 18 32
+
+   * - Design and release
+     - ID
+     - Revision
+     - Bit 47 of a report
+   * - ``rid`` 1.0
+     - 0x5249_4401
+     - 0x01
+     - zero
+   * - ``rid`` 1.1
+     - 0x5249_4401
+     - 0x01
+     - zero
+   * - ``rid16`` 1.0
+     - 0x5249_4401
+     - 0x01
+     - zero
+   * - ``rid`` 1.2
+     - 0x5249_4402
+     - 0x02
+     - LOST
+
+``rid16`` reads 16 in CONFIG's column field and ``rid`` reads 8, so CONFIG
+tells the designs apart and the revision tells the releases apart.

@@ -120,8 +120,10 @@ For each window::
 DRIFT and THRESH are unsigned 32-bit. If S_new >= THRESH, a report is made
 with S = S_new and the stored state becomes 0. Otherwise S_new is stored. The
 report carries S_new, q, l and the window index in the format given in the
-interface document (Reports). The window index counts the windows started
-since the switched domain's last reset, modulo 2^16.
+interface document (Reports), and from release 1.2 the report port adds the
+LOST flag in bit 47 (see Engineering change of release 1.2). The window index
+counts the windows started since the switched domain's last reset, modulo
+2^16.
 
 Units and hierarchy
 -------------------
@@ -975,6 +977,83 @@ placed layout to 54% within 2 points, because the tree and the hold buffers
 come later, and the routed layout to 54% within half a point
 (``make routed-floorplan``).
 
+Engineering change of release 1.2
+---------------------------------
+
+Release 1.2 of ``rid`` changes its function in the metal layers alone, on
+the spare cells of release 1.1. The report port gains LOST, a flag in bit 47
+of the head report that tells software that reports were dropped behind it,
+and ID reads 0x5249_4402, whose low byte is the revision of the logic (0x01
+in release 1.0 and 1.1 of ``rid`` and in release 1.0 of ``rid16``). The
+interface document gives the rules of LOST, what DROPPED counts and the ID of
+each design and release (Interface of rid, Reports and Releases). Every other
+port and register behaves as in release 1.1.
+
+In the RTL, LOST is one register of the report port on ``clk_core``. The core
+reset clears it, a drop at a full FIFO sets it, and otherwise the transfer of
+the head report clears it. Bit 47 of every stored report is zero, so
+``rpt_data[47]`` is bit 47 of the head entry ORed with the register. The
+register slave's ID value changes in its low byte only.
+
+The frozen design stays as it is. The RTL, model, testbench and scripts of
+release 1.1 are unchanged, so ``make`` still rebuilds release 1.1's routed
+database, whose DEF and database digests the release notes give (Release
+notes of rid, Release 1.1), and ``rid16`` keeps its release 1.0 layout and
+function. The changes to the RTL, the model and the testbench are patches in
+``eco/``, which make applies to a copy of the frozen sources in
+``build/rid_eco1/``.
+
+The change is made by a scripted stage of the layout flow, whose start is
+release 1.1's routed database. It uses spare cells of the always-on region
+only: one ``SDFHx1`` flop of the group nearest the report FIFO and port, whose
+``CLK`` is cut from its tie and joined to the nearest ``clk_core`` leaf of the
+always-on region that the spare table names, and spare gates of the nearest
+groups for the flop's next state and for the ID's read data. The stage taps
+the existing nets of the drop and transfer conditions and of the register
+slave's read decode rather than build that logic again. ``SDFHx1`` has only ``QN``, so the flop
+stores LOST itself and its ``QN`` serves as the inverse that the hold gate and
+bit 47 need. No cell is added,
+removed, moved or resized, and every spare keeps its instance name, because a
+rename counts as a cell removed and another added. The wiring of every net
+whose pins do not change is kept, so only the changed nets are routed again.
+``SE`` and ``SI`` of the flop stay tied low, so it is a functional flop on no
+scan chain, and scan does not test the LOST logic.
+
+The stage writes a change list: each spare used (group, cell and instance),
+each pin cut from a tie or joined, each net made or changed, and the port
+touched. The list is committed, and the release notes of release 1.2 give it
+with the metal and via layers that the change touches and the reason for
+each.
+
+The change has its own sign-off configuration, ``signoff/rid_eco1.toml``
+(level ``rid_eco1``, built in ``build/rid_eco1/``). It includes the same
+locked limits as ``rid`` and holds every entry of ``rid.toml`` that is not a
+file of the layout (modes, macros, power, port budgets, exceptions, crossings
+and inserted logic), none of them laxer. A script of the change's own checks
+(``scripts/compare_configs.py``) compares the two configurations. The
+configuration adds:
+
+* a ``[frozen]`` table. Its start is release 1.1's routed database. It keeps
+  the ports, pins, pin order, outline, placement, base layers and clock tree,
+  except for the used spare flop, whose clock pin joins the tree, and it
+  holds every routing and cut layer that the change does not touch, M8, M9
+  and their vias included;
+* goals of its own on the frozen figures: no cell added, removed, moved or
+  resized, and no more nets routed again than the change list names;
+* the resynthesized patched RTL as the synthesized netlist, so that the
+  equivalence check proves the changed netlist against it, while the RTL
+  check compares the changed netlist with the patched RTL.
+
+The testbench keeps to sign-off's limit of twelve runs. One new run,
+``test=lost``, covers the rules of LOST and DROPPED in sequence, and the ID
+read joins ``test=regs``. The power-sequencing run of the changed final
+netlist holds ``rpt_ready`` low long enough for reports to drop and reads ID.
+The new timing paths are the drop and transfer conditions into the LOST
+flop, the flop to ``rpt_data[47]`` under the 470 ps output budget, and ID's
+read data under AHB-Lite's 1,000 ps. ``rid16`` keeps bit 47 at zero until a
+layout of its own takes the change. The design is signed off when one
+``make signoff`` gives SIGNOFF PASS for both ``rid`` and ``rid_eco1``.
+
 Budgets
 -------
 
@@ -1017,7 +1096,9 @@ The port budgets are given in the interface document (Ports). At 1,176 ps and
 
 ``pwr_req`` comes from a flop through one OR gate with ``test_mode``, and
 ``rpt_valid`` and ``rpt_data`` come straight from flops (the FIFO shifts
-towards its head entry).
+towards its head entry). In release 1.2, ``rpt_data[47]`` comes from the LOST
+flop through the spare gates of the change, and these must fit the same
+671 ps.
 
 The static IR limit is 3% of each rail at 1.25 times the power of the peak
 workload. Static drop is proportional to current, so the limit is 3% / 1.25 =

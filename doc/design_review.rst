@@ -11,7 +11,9 @@ plan's sections Power grid and bumps and Spare cells as changed for release
 1.1, by a reviewer who had only the requirements and the plan. Rows E1 to E5
 come from a review of the functional change of release 1.2 as the plan first
 described it (Engineering change of release 1.2), by a reviewer who had only
-the requirements and the plan. High
+the requirements and the plan. Rows E6 to E13 come from a review of the
+changed sections of the plan and the interface document by another reviewer
+who had only the requirements, the plan and those sections. High
 marks a fault that gives wrong results, a hang or a missed limit in normal
 use, medium one that shows only in a particular case or corner, and low one
 that no result of the block can show.
@@ -381,6 +383,79 @@ that no result of the block can show.
        power-sequencing run of the changed final netlist for the function,
        and the ECO stage's change list and sign-off of ``rid_eco1`` (its
        frozen check and goals) for the layout
+   * - E6
+     - After overflow A drops 5, a CLEAR while LOST is set and overflow B
+       dropping 3, the interface's "a second overflow adds to the first"
+       gave 8 and "every drop since the last CLEAR" gave 3.
+     - medium
+     - The interface says that drops after a CLEAR count from 0, and that
+       a second overflow adds to the first only without a CLEAR between.
+     - testbench run ``test=lost`` (a CLEAR while LOST is set, then a second
+       overflow with DROPPED read before and after)
+   * - E7
+     - A read of DROPPED in the first cycles after ``hresetn`` returns the
+       snapshot copy's reset value 0, while the core side's count stays, so a
+       difference taken across an hclk reset came out wrong.
+     - medium
+     - The interface says that DROPPED reads 0 after an hclk reset until the
+       first snapshot has completed, and that no difference may span an hclk
+       reset with a read in between.
+     - testbench run ``test=lost`` (an hclk reset with LOST set)
+   * - E8
+     - DROPPED saturates at 2^32 - 1. At one drop per 32 cycles that takes
+       about 1.4e11 ``clk_core`` cycles, which no simulation reaches, and the
+       bench may not load the counter inside the block.
+     - medium
+     - None in the bench. The counter is the frozen RTL of release 1.0,
+       and the equivalence and RTL checks of sign-off compare its netlist
+       with it. The saturation stays untested by simulation and is listed
+       as such.
+     - sign-off's equiv and rtl checks of ``rid_eco1``; not simulated
+   * - E9
+     - The resynthesized RTL names the LOST register after the RTL, while
+       the layout keeps the spare flop's name, so an equivalence check that
+       matched registers by name would leave both unmatched.
+     - medium
+     - None needed. Sign-off's equivalence check pairs registers by their
+       function, and the stage keeps the flop's polarity (it stores LOST,
+       as the RTL register does).
+     - sign-off's equiv check of ``rid_eco1`` (every register's next state
+       proved, the spare flop among them)
+   * - E10
+     - A ``make signoff`` in which ``rid16`` failed while ``rid`` and
+       ``rid_eco1`` passed met the plan's rule, although ``rid16`` is a level
+       of the release too.
+     - medium
+     - The plan requires SIGNOFF PASS of ``rid16`` at the same commit as
+       well.
+     - ``make signoff DESIGN=rid16`` at the release commit
+   * - E11
+     - The register table gave ID as 0x5249_4402 with no qualifier, while
+       ``rid`` 1.1 and ``rid16`` 1.0, which ``make`` still builds, read
+       0x5249_4401. The Releases section said that the revision tells
+       releases apart, but ``rid`` 1.0 and 1.1 read the same ID.
+     - low
+     - The table's reset value names release 1.2, and the Releases section
+       says that the revision tells the logic apart, which 1.0 and 1.1 share.
+     - testbench run ``test=regs`` of ``rid`` (0x5249_4401) and of
+       ``rid_eco1`` (0x5249_4402)
+   * - E12
+     - The spare check holds every spare's inputs to its tie and its outputs
+       open, so on the change's layout it either failed on the used spares or
+       passed without telling them apart.
+     - low
+     - The spare table marks the used spares, and the spare, power-intent
+       and scan checks count them as used.
+     - ``make eco-checks`` (the spare check on the change's layout)
+   * - E13
+     - A rebuild of release 1.1 that differed, for example from another
+       thread count, could give the stage another leaf or other layers, and
+       the change list would then not match the committed one.
+     - low
+     - The stage checks the start's digests first and stops on a mismatch,
+       and the regenerated change list must equal the committed one.
+     - ``make eco-start`` and ``make eco-change-list``, each seen failing on
+       a changed input
 
 The skew between the clamp outputs in S5 and between the reset flops in S2 is
 not visible in a zero-delay simulation. The tests show that the discard and the

@@ -273,7 +273,10 @@ DROPPED counts every drop since the last CLEAR or core reset and saturates at
 completed (see Status snapshot and CLEAR). To count the reports of one gap, read DROPPED
 before and after the gap, with no CLEAR between the reads, and take the
 difference. A CLEAR while LOST is set makes DROPPED read 0 with LOST still
-set, and a second overflow adds to the count of the first.
+set, and drops after the CLEAR count from 0. Without a CLEAR, a second
+overflow adds to the count of the first. After an hclk reset DROPPED reads 0
+until the first snapshot has completed, and then the count again, so take no
+difference across an hclk reset with a read in between.
 
 Scan shift loads the FIFO and can set LOST, so a core reset must follow every
 use of ``test_mode`` before you take reports, as it must for the FIFO.
@@ -327,9 +330,8 @@ Offsets are from the block's base address. Reset values are those after
    * - 0x000
      - ID
      - RO
-     - 0x5249_4402
-     - [31:8] block code 0x524944, [7:0] revision of the logic (see
-       Releases)
+     - 0x5249_4402 in release 1.2 of ``rid`` (see Releases)
+     - [31:8] block code 0x524944, [7:0] revision of the logic
    * - 0x004
      - CONFIG
      - RO
@@ -820,4 +822,5 @@ ID.
      - LOST
 
 ``rid16`` reads 16 in CONFIG's column field and ``rid`` reads 8, so CONFIG
-tells the designs apart and the revision tells the releases apart.
+tells the designs apart and the revision tells the logic apart. Releases 1.0
+and 1.1 of ``rid`` have the same logic and read the same ID.

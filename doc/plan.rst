@@ -1051,8 +1051,18 @@ netlist holds ``rpt_ready`` low long enough for reports to drop and reads ID.
 The new timing paths are the drop and transfer conditions into the LOST
 flop, the flop to ``rpt_data[47]`` under the 470 ps output budget, and ID's
 read data under AHB-Lite's 1,000 ps. ``rid16`` keeps bit 47 at zero until a
-layout of its own takes the change. The design is signed off when one
-``make signoff`` gives SIGNOFF PASS for both ``rid`` and ``rid_eco1``.
+layout of its own takes the change. The release is signed off when one
+``make signoff`` gives SIGNOFF PASS for both ``rid`` and ``rid_eco1``, and
+``make signoff DESIGN=rid16`` at the same commit gives SIGNOFF PASS for
+``rid16``.
+
+The spares that the change uses count as used. The spare table marks them,
+and the spare check holds the other 497 spares to their ties and open outputs,
+while the power-intent and scan checks count the LOST flop as a functional
+flop of the always-on region on no scan chain. The stage checks the start's
+DEF and database digests before it edits, and the change list that it writes
+must equal the committed one, so a start that differs from release 1.1 stops
+the stage rather than giving another change.
 
 Budgets
 -------

@@ -90,9 +90,10 @@ ci-bench:
 early: place-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# The two designs' steps run side by side, each in order.
+# The two designs' steps and the change's run side by side, each in order.
 CI_STEPS := rid: model cases-unchanged ci-bench survivors place-ci check-floorplan equiv-placed early \
-	-- rid16: derived-unchanged rid16-ci-bench rid16-survivors rid16-place-ci rid16-early
+	-- rid16: derived-unchanged rid16-ci-bench rid16-survivors rid16-place-ci rid16-early \
+	-- $(ECO): eco-sources eco-ci eco-config
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -116,11 +117,18 @@ cases-unchanged:
 # Every level and the hand-off views, then sign-off under the release bars, the own checks and the IR maps, each
 # run even when one before fails. The views come first because a fault of sign-off damages a copy of them; a
 # design whose views stand in one library with another's (LIBRARY_WITH) builds the other's views first too.
+# rid's sign-off also takes its engineering change, after rid's own.
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_CHANGES := $(if $(filter rid,$(DESIGN)),$(ECO))
 
-signoff: all handoff-views library-views
+signoff: all handoff-views library-views $(if $(SIGNOFF_CHANGES),eco-sources eco-synth eco-layout)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	for change in $(SIGNOFF_CHANGES); do \
+		signoff run signoff/$$change.toml $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) eco-start || status=1; \
+		$(MAKE) eco-config || status=1; \
+	done; \
 	exit $$status

@@ -400,7 +400,9 @@ that no result of the block can show.
      - The interface says that DROPPED reads 0 after an hclk reset until the
        first snapshot has completed, and that no difference may span an hclk
        reset with a read in between.
-     - testbench run ``test=lost`` (an hclk reset with LOST set)
+     - testbench run ``test=lost`` (LOST and DROPPED after an hclk reset,
+       read from a completed snapshot); the read of 0 before that snapshot
+       is not simulated
    * - E8
      - DROPPED saturates at 2^32 - 1. At one drop per 32 cycles that takes
        about 1.4e11 ``clk_core`` cycles, which no simulation reaches, and the

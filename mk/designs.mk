@@ -28,3 +28,22 @@ LIBRARY_WITH := $(LIBRARY_WITH.$(DESIGN))
 GDS_LIBNAME.rid :=
 GDS_LIBNAME.rid16 := rid16
 GDS_LIBNAME := $(GDS_LIBNAME.$(DESIGN))
+
+# Engineering change
+# rid_eco1 is release 1.2 of rid: a metal-only change on release 1.1's routed database, built in a folder of its
+# own whatever DESIGN is
+ECO := rid_eco1
+ECO_BUILD := $(abspath build)/$(ECO)
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FROZEN := rtl tb model constraints design.json
+ECO_CONFIG := signoff/$(ECO).toml
+ECO_START := $(abspath build)/rid/flow/results/asap7/rid/base
+ECO_DIGESTS := eco/start.sha256
+
+# The change's routing keeps to M2 to M4, the lowest layers that reach every pin it joins without a detour, so
+# that M5 to M9 and their vias stay exactly as in release 1.1
+ECO_LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef
+ECO_BOTTOM_LAYER := M2
+ECO_TOP_LAYER := M4

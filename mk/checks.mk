@@ -10,6 +10,11 @@ FINAL_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 SCAN_CHAINS ?= $(CHECKS_REPORTS)/scan_chains.txt
 CHECKS_THREADS ?= 4
 
+# A metal-only change runs the checks with the testbenches and constraints of its patched copy, and names the spares
+# that it uses in its change list
+CHECKS_SOURCES ?= .
+CHANGE_LIST ?=
+
 # The simulator and the timer come from the tool includes as SIMULATE and OPENROAD_EXE.
 export SIMULATE
 
@@ -19,11 +24,13 @@ checks: scan-shift power-seq clock-report vt-share routed-floorplan spare-check 
 
 # Shift a pattern through every chain
 scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
-	python3 tests/scan/run_scan.py --top $(DESIGN) --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_BUILD)/scan
+	python3 tests/scan/run_scan.py --top $(DESIGN) --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+		--work $(CHECKS_BUILD)/scan $(if $(CHANGE_LIST),--changes $(CHANGE_LIST))
 
 # Power the switched domain off, on and off with its outputs unknown
 power-seq: $(FINAL_NETLIST)
-	python3 tests/power_seq/run_power_seq.py --top $(DESIGN) --netlist $(FINAL_NETLIST) --work $(CHECKS_BUILD)/power_seq
+	python3 $(CHECKS_SOURCES)/tests/power_seq/run_power_seq.py --top $(DESIGN) --netlist $(FINAL_NETLIST) \
+		--work $(CHECKS_BUILD)/power_seq
 
 # Measure clk_core insertion delay and skew at both corners
 clock-report: $(FINAL_DEF) $(FINAL_SPEF)
@@ -31,7 +38,8 @@ clock-report: $(FINAL_DEF) $(FINAL_SPEF)
 	mkdir -p $(CHECKS_BUILD)/clock
 	status=0; \
 	for corner in SS FF; do \
-		CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_SDC=$(abspath constraints/func.sdc) \
+		CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
+		CLOCK_SDC=$(abspath $(CHECKS_SOURCES)/constraints/func.sdc) \
 		CLOCK_TABLE=$(CHECKS_BUILD)/clock/$$corner.tsv \
 		$(OPENROAD_EXE) -threads $(CHECKS_THREADS) -exit scripts/clock_report.tcl || status=1; \
 	done; \
@@ -40,7 +48,7 @@ clock-report: $(FINAL_DEF) $(FINAL_SPEF)
 # Hold the routed layout to the floorplan targets, utilization within half a point
 routed-floorplan: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --limits signoff/$(DESIGN).limits.toml \
-		--lef $(FLOW_HOME)/platforms/asap7/lef --routed --def $(FINAL_DEF)
+		--lef $(FLOW_HOME)/platforms/asap7/lef --routed --def $(FINAL_DEF) $(if $(CHANGE_LIST),--changes $(CHANGE_LIST))
 
 # Count the SLVT share
 vt-share: $(FINAL_NETLIST)
@@ -58,15 +66,17 @@ rail-power:
 SPARE_RUN ?=
 SPARE_FLOORPLAN ?= $(BUILD)/floorplan/floorplan.tcl
 SPARE_LEF ?= $(FLOW_HOME)/platforms/asap7/lef
+SPARE_TABLE ?= doc/spare_groups.inc
+SPARE_COMMAND ?= make spare-table
 SPARE_ARGS = --def $(FINAL_DEF) --lef $(SPARE_LEF) --floorplan $(SPARE_FLOORPLAN) --config flow/config.mk \
-	--design $(DESIGN)
+	--design $(DESIGN) $(if $(CHANGE_LIST),--changes $(CHANGE_LIST))
 
 .PHONY: spare-table spare-check
 
 # Write the table of the spare groups
 spare-table: $(FINAL_DEF)
 	@test -n "$(SPARE_RUN)" || { echo "spares: name the run of the layout with SPARE_RUN"; exit 1; }
-	$(PYTHON) scripts/spare_table.py $(SPARE_ARGS) --run "$(SPARE_RUN)" --out doc/spare_groups.inc
+	$(PYTHON) scripts/spare_table.py $(SPARE_ARGS) --run "$(SPARE_RUN)" --command "$(SPARE_COMMAND)" --out $(SPARE_TABLE)
 
 # Check the spare groups
 spare-check: $(FINAL_DEF)

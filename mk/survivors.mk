@@ -4,4 +4,5 @@
 
 # Randomize the switched outputs while VDD_RIM is off, and check clamps, test-mode clock and result chain
 survivors:
-	SIMULATE="$(SIMULATE)" $(PYTHON) tests/survivors/run_survivors.py --top $(DESIGN) --work $(BUILD)/checks/survivors
+	SIMULATE="$(SIMULATE)" $(PYTHON) $(CHECKS_SOURCES)/tests/survivors/run_survivors.py --top $(DESIGN) \
+		--work $(CHECKS_BUILD)/survivors

@@ -195,6 +195,8 @@ def main():
     parser.add_argument("--config", required=True, help="the layout flow's config.mk")
     parser.add_argument("--limits", required=True, type=Path, help="the design's locked limits")
     parser.add_argument("--routed", action="store_true", help="hold utilization to the routed layout's tolerance")
+    parser.add_argument("--changes", type=Path, help="change list of a metal-only change, whose spare flops are "
+                        "functional flops")
     args = parser.parse_args()
 
     lef_dir = Path(args.lef)
@@ -465,13 +467,28 @@ def main():
 
     # Scan chains
     print("Scan")
-    check_chains(check, design, components, macros, pin_direction, rim, centre)
+    functional = changed_flops(args.changes) if args.changes else None
+    check_chains(check, design, components, macros, pin_direction, rim, centre, functional)
 
     print(f"check_floorplan: {check.failures} failed")
     sys.exit(1 if check.failures else 0)
 
 
-def check_chains(check, design, components, macros, pin_direction, rim, centre):
+# Spares that a metal-only change put to use, from its change list
+def changed_flops(path):
+    if not path.is_file():
+        print(f"check_floorplan: {path} does not exist")
+        sys.exit(1)
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    rows = [line.split("\t") for line in lines[1:]]
+    if not lines or lines[0].split("\t") != ["instance", "cell", "pin", "from", "to"] or \
+            any(len(row) != 5 for row in rows):
+        print(f"check_floorplan: {path} is not a change list with the columns instance, cell, pin, from and to")
+        sys.exit(1)
+    return {row[0] for row in rows if SPARE.match(row[0])}
+
+
+def check_chains(check, design, components, macros, pin_direction, rim, centre, functional=None):
     net_of = {}
     for net, terminals in design["nets"].items():
         for terminal in terminals:
@@ -516,7 +533,8 @@ def check_chains(check, design, components, macros, pin_direction, rim, centre):
     if not scan_flops:
         check.item("chains", False, f"no scan flop in the design ({len(plain_flops)} plain flops)")
         return
-    spares = {n for n in scan_flops if SPARE.match(n)}
+    used = scan_flops & functional if functional else set()
+    spares = {n for n in scan_flops if SPARE.match(n)} - used
     lengths = {}
     problems = []
     seen = set()
@@ -541,19 +559,27 @@ def check_chains(check, design, components, macros, pin_direction, rim, centre):
             length += 1
             if flop in spares:
                 problems.append(f"spare flop {flop} is on chain {index}")
+            if flop in used:
+                problems.append(f"functional flop {flop} of the change is on chain {index}")
             flop_domain = "RIM" if inside(centre(flop), rim) else "AO"
             if flop_domain != domain or clock_of(flop) != clock:
                 problems.append(f"chain {index} holds {flop} ({flop_domain}, {clock_of(flop)})")
             net = net_of.get((flop, "QN"))
         lengths[index] = length
     # Set the spare flops apart, which stay off the chains
-    unchained = scan_flops - spares - seen
+    unchained = scan_flops - spares - used - seen
+    for flop in sorted(used - seen):
+        if clock_of(flop) not in {clock for _domain, clock in CHAINS.values()}:
+            problems.append(f"no clock reaches the functional flop {flop} of the change")
     if unchained or plain_flops:
         problems.append(f"{len(unchained)} scan flops on no chain, {len(plain_flops)} plain flops")
     switched = [lengths[k] for k in range(6)]
     if switched and max(switched) - min(switched) > max(1, 0.1 * max(switched)):
         problems.append(f"switched chains unbalanced ({min(switched)} to {max(switched)})")
     print(f"  note  {len(spares)} spare flops set apart, {len(spares & seen)} of them on a chain")
+    if functional is not None:
+        print(f"  note  {len(used)} spare flops used by the change, set apart as functional flops on no chain: "
+              + (", ".join(f"{flop} ({clock_of(flop)})" for flop in sorted(used)) or "none"))
     check.item("chains", not problems, "; ".join(problems[:3]) or
                "lengths " + ", ".join(f"{k}: {v}" for k, v in lengths.items()) +
                f", {len(spares)} spare flops on none")

@@ -280,6 +280,72 @@ def inside(box, regions):
                for x, y in corners)
 
 
+# Spares that a metal-only change put to use
+# The change list has one line per pin: instance, cell, pin, the net it was cut from (or -) and the net it joined
+# (or - where an output was left open). Lines that begin with # are comments, and lines of cells other than spares
+# are read but not judged here.
+def read_changes(path):
+    if not path.is_file():
+        fail(f"{path} does not exist")
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    rows = [line.split("\t") for line in lines[1:]]
+    if not lines or lines[0].split("\t") != ["instance", "cell", "pin", "from", "to"] or \
+            any(len(row) != 5 for row in rows):
+        fail(f"{path} is not a change list with the columns instance, cell, pin, from and to")
+    used = {}
+    for instance, master, pin, _old, net in rows:
+        if not instance.startswith("spare_"):
+            continue
+        spare = used.setdefault(instance, {"cell": master, "pins": {}})
+        if spare["cell"] != master:
+            fail(f"{path} gives {instance} as both {spare['cell']} and {master}")
+        spare["pins"][pin] = net
+    print(f"spares: {path} uses {len(used)} spares: {', '.join(sorted(used)) or 'none'}")
+    return used
+
+
+def pin_nets(nets):
+    found = {}
+    for net, terminals in nets.items():
+        for terminal in terminals:
+            found[terminal] = net
+    return found
+
+
+def used_faults(layout, groups, used):
+    """Hold every used spare to the change list: the pins it names on their nets, the rest on the tie or open."""
+    components = layout.design["components"]
+    nets = layout.design["nets"]
+    pin_net = pin_nets(nets)
+    members = {name: key for key, group in groups.items() for name in group.values()}
+    faults = []
+    for name, spare in sorted(used.items()):
+        if name not in members:
+            faults.append(f"{name} of the change list is no spare of the layout")
+            continue
+        if components[name][0] != spare["cell"]:
+            faults.append(f"{name} is a {components[name][0]}, not the {spare['cell']} of the change list")
+            continue
+        tie_net = f"{prefix(members[name])}_tie"
+        for pin in layout.pins(name, "INPUT"):
+            net = pin_net.get((name, pin))
+            wanted = spare["pins"].get(pin, tie_net)
+            if net != wanted:
+                faults.append(f"{name}/{pin} is on {net or 'no net'}, not on {wanted}")
+        for pin in layout.pins(name, "OUTPUT"):
+            net = pin_net.get((name, pin))
+            wanted = spare["pins"].get(pin, "-")
+            loads = [terminal for terminal in nets.get(net, []) if terminal != (name, pin)]
+            if wanted == "-" and loads:
+                faults.append(f"{name}/{pin} drives {net}, which the change list leaves open")
+            elif wanted != "-" and (net != wanted or not loads):
+                faults.append(f"{name}/{pin} drives {net or 'no net'} with {len(loads)} loads, not {wanted}")
+        unknown = sorted(set(spare["pins"]) - set(layout.pins(name, "INPUT")) - set(layout.pins(name, "OUTPUT")))
+        if unknown:
+            faults.append(f"{name} has no signal pin {', '.join(unknown)}")
+    return faults
+
+
 # Group the spares by name
 def find_groups(layout, faults):
     groups = defaultdict(dict)
@@ -341,7 +407,7 @@ def count_placed(layout):
 
 
 # Check mode
-def check(layout, settings):
+def check(layout, settings, used=None):
     components = layout.design["components"]
     nets = layout.design["nets"]
     supplies = layout.design["supplies"]
@@ -417,10 +483,7 @@ def check(layout, settings):
     report("rails", faults, "switched spares on VDD_RIM, always-on spares on VDD_AO, all on VSS")
 
     # Inputs on the group's tie, outputs open
-    pin_net = {}
-    for net, terminals in nets.items():
-        for terminal in terminals:
-            pin_net[terminal] = net
+    pin_net = pin_nets(nets)
     inputs = []
     outputs = []
     for key, members in sorted(groups.items()):
@@ -432,6 +495,8 @@ def check(layout, settings):
         if strangers:
             inputs.append(f"{tie_net} also reaches {', '.join(strangers[:4])}")
         for name in members.values():
+            if used and name in used:
+                continue
             for pin in layout.pins(name, "INPUT"):
                 net = pin_net.get((name, pin))
                 if net != tie_net:
@@ -443,8 +508,15 @@ def check(layout, settings):
                 loads = [f"{inst}/{other}" for inst, other in nets.get(net, []) if (inst, other) != (name, pin)]
                 if loads:
                     outputs.append(f"{name}/{pin} drives {', '.join(loads[:4])} on {net}")
-    report("inputs", inputs, "every input on its group's tie net, which reaches nothing else")
-    report("outputs", outputs, "every output open")
+    if used is None:
+        report("inputs", inputs, "every input on its group's tie net, which reaches nothing else")
+        report("outputs", outputs, "every output open")
+    else:
+        report("inputs", inputs, "every input of an unused spare on its group's tie net, which reaches nothing else")
+        report("outputs", outputs, "every output of an unused spare open")
+        report("used", used_faults(layout, groups, used),
+               f"{len(used)} spares joined as the change list says, their other inputs tied and outputs open")
+        print(f"spares: {len(used)} used and {spare_cells - len(used)} unused of {spare_cells} spare cells")
 
     # Reach of every logic cell
     faults = []
@@ -541,11 +613,45 @@ def nearest_leaves(leaves, region, x, y):
     return "; ".join(text)
 
 
+# Spares in use, from the change list and the layout
+def used_section(layout, groups, used):
+    pin_net = pin_nets(layout.design["nets"])
+    keys = {prefix(key) for key, members in groups.items() if set(members.values()) & set(used)}
+    lines = [
+        "",
+        "Spares in use",
+        "~~~~~~~~~~~~~",
+        "",
+        f"The change of this layout uses {len(used)} spares of {len(keys)} groups. Each row gives the pins that",
+        "the change joined, with their nets in the routed layout. The inputs that it leaves out stay on the",
+        "group's tie net. A used flop is a functional flop, clocked from the leaf net that its row names, and",
+        "stays off the scan chains.",
+        "",
+        ".. list-table:: Spares used by the change",
+        "   :header-rows: 1",
+        "",
+        "   * - Spare",
+        "     - Cell",
+        "     - Pins joined",
+    ]
+    for name, spare in sorted(used.items()):
+        joined = [f"``{pin}`` to ``{pin_net.get((name, pin))}``" for pin in sorted(spare["pins"])]
+        lines += [f"   * - ``{name}``", f"     - ``{spare['cell']}``", f"     - {', '.join(joined)}"]
+    return lines
+
+
 # Table mode
-def table(layout, settings, run, command, def_path):
+def table(layout, settings, run, command, def_path, used=None):
     groups = find_groups(layout, [])
     if not groups:
         fail("the layout holds no spare group, so no table is written")
+    if used is not None:
+        faults = used_faults(layout, groups, used)
+        for text in faults[:20]:
+            print(f"spares: FAIL {text}")
+        if faults:
+            fail(f"the layout does not join {len(faults)} pins of spares as the change list says, so no table "
+                 "is written")
     components = layout.design["components"]
     supplies = layout.design["supplies"]
     fence = layout.design["groups"].get(FENCE, set())
@@ -631,7 +737,7 @@ def table(layout, settings, run, command, def_path):
         "     - Centre y",
         "     - Cells",
         "     - Nearest clock leaf buffers",
-    ]
+    ] + (["     - Used"] if used is not None else [])
     leaves = clock_leaves(layout)
     for key in sorted(groups, key=lambda k: (k[0] != "rim", k[1], k[2])):
         members = groups[key]
@@ -647,6 +753,12 @@ def table(layout, settings, run, command, def_path):
         lines += [f"   * - ``{prefix(key)}``", f"     - {key[0]}", f"     - {' and '.join(rails)}",
                   f"     - {x:.2f}", f"     - {y:.2f}", f"     - {held}",
                   f"     - {nearest_leaves(leaves, key[0], x, y)}"]
+        if used is not None:
+            taken = [kind for kind, name in sorted(members.items()) if name in used]
+            lines += [f"     - {', '.join(f'``{kind}``' for kind in taken) or 'none'}"]
+
+    if used is not None:
+        lines += used_section(layout, groups, used)
 
     lines += [
         "",
@@ -667,7 +779,7 @@ def table(layout, settings, run, command, def_path):
         "     - Cells",
         "     - Share of placed cells",
         "     - Farthest logic cell from its nearest group",
-    ]
+    ] + (["     - Used", "     - Unused"] if used is not None else [])
     for region in ("rim", "ao"):
         keys = [key for key in groups if key[0] == region]
         cells = sum(len(groups[key]) for key in keys)
@@ -678,9 +790,14 @@ def table(layout, settings, run, command, def_path):
             far = "no group"
         lines += [f"   * - {region}, {REGION_NAMES[region]}", f"     - {RAILS[region]}", f"     - {len(keys)}",
                   f"     - {cells}", f"     - {cells / placed:.2%}", f"     - {far}"]
+        if used is not None:
+            taken = sum(name in used for key in keys for name in groups[key].values())
+            lines += [f"     - {taken}", f"     - {cells - taken}"]
     total = sum(len(members) for members in groups.values())
     lines += ["   * - both", "     - ", f"     - {len(groups)}", f"     - {total}", f"     - {total / placed:.2%}",
               "     - "]
+    if used is not None:
+        lines += [f"     - {len(used)}", f"     - {total - len(used)}"]
     lines += [
         "",
         "``make spare-check`` holds the routed layout to these rules:",
@@ -689,7 +806,16 @@ def table(layout, settings, run, command, def_path):
         f"* every switched spare stands in the switched rectangle and in the fence {FENCE}, and every always-on",
         "  spare in the always-on L and in no fence",
         "* every spare is on its region's rail and on VSS",
-        "* every input is on its group's tie net, which reaches nothing else, and every output is open",
+    ]
+    if used is None:
+        lines += ["* every input is on its group's tie net, which reaches nothing else, and every output is open"]
+    else:
+        lines += [
+            "* every input of an unused spare is on its group's tie net, which reaches nothing else, and every",
+            "  output of an unused spare is open",
+            "* every used spare is joined as the change list says, and its other inputs stay on the tie net",
+        ]
+    lines += [
         f"* no logic cell is farther than {reach} um from the nearest group of its region, with",
         f"  {REACH_TOLERANCE:g} um more for the legalizer, which spreads each group over a few rows",
         f"* the spares are {SHARE_RANGE[0]:.1%} to {SHARE_RANGE[1]:.1%} of the placed cells",
@@ -709,6 +835,7 @@ def main():
     parser.add_argument("--run", help="run whose DEF this is, named in the document")
     parser.add_argument("--out", type=Path, help="document to write")
     parser.add_argument("--command", default="make spare-table", help="command named in the document")
+    parser.add_argument("--changes", type=Path, help="change list of a metal-only change that uses spares")
     args = parser.parse_args()
 
     for path in (args.def_path, args.config):
@@ -726,13 +853,14 @@ def main():
     print(f"spares: {args.design} from {args.config}: reach {settings['reach']:g} um, groups of "
           f"{len(settings['mix'])} cells")
     layout = Layout(args.def_path, args.lef, args.floorplan)
+    used = read_changes(args.changes) if args.changes else None
 
     if args.check:
-        check(layout, settings)
+        check(layout, settings, used)
         return
     if not args.run or not args.out:
         fail("the table needs --run, naming the run of the DEF, and --out")
-    args.out.write_text(table(layout, settings, args.run, args.command, args.def_path))
+    args.out.write_text(table(layout, settings, args.run, args.command, args.def_path, used))
     print(f"spares: wrote {args.out}")
 
 

@@ -121,8 +121,56 @@ dict for {name elements} $switched {
   }
 }
 
+# Read the spares that a metal-only change uses from its change list, if one is given
+set changes [expr {[info exists ::env(HANDOFF_CHANGES)] ? $::env(HANDOFF_CHANGES) : ""}]
+set listed {}
+if {$changes ne ""} {
+  if {![file isfile $changes]} {
+    puts "power: FAIL the change list $changes does not exist"
+    exit 1
+  }
+  set file [open $changes r]
+  set lines {}
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] ne "" && ![string match #* $line]} {
+      lappend lines $line
+    }
+  }
+  close $file
+  if {[lindex $lines 0] ne "instance\tcell\tpin\tfrom\tto"} {
+    puts "power: FAIL $changes is not a change list with the columns instance, cell, pin, from and to"
+    exit 1
+  }
+  foreach line [lrange $lines 1 end] {
+    set instance [lindex [split $line \t] 0]
+    if {[string match spare_* $instance] && $instance ni $listed} {
+      lappend listed $instance
+    }
+  }
+  puts "power: $changes uses [llength $listed] spares"
+}
+
+# Tell a used spare by its pins: an input off its group's tie net, or an output with a load
+proc spare_used {inst tie} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK} || $net eq "NULL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT" && [$net getName] ne $tie} {
+      return 1
+    }
+    if {[$mterm getIoType] eq "OUTPUT" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set counts [dict create]
 set spares [dict create]
+set joined {}
 set added 0
 foreach inst [$block getInsts] {
   set domain $scope
@@ -179,10 +227,19 @@ foreach inst [$block getInsts] {
     }
     set kind [expr {[string match TIE* [[$inst getMaster] getName]] ? "ties" : "cells"}]
     if {![dict exists $spares "$domain on $have_power"]} {
-      dict set spares "$domain on $have_power" [dict create cells 0 ties 0]
+      dict set spares "$domain on $have_power" [dict create cells 0 ties 0 used 0]
     }
     dict with spares "$domain on $have_power" {
       incr $kind
+    }
+    if {$changes ne "" && $kind eq "cells" && [spare_used $inst [regsub {_[a-z0-9]+$} $name _tie]]} {
+      lappend joined $name
+      dict with spares "$domain on $have_power" {
+        incr used
+      }
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        puts "power: $name is a functional flop of the change in $domain on $have_power, not a spare"
+      }
     }
   }
 }
@@ -193,9 +250,28 @@ dict for {domain count} $counts {
 # Count the spares by domain and rail
 set line {}
 foreach key [lsort [dict keys $spares]] {
-  lappend line "$key [dict get $spares $key cells] cells and [dict get $spares $key ties] ties"
+  set figure "[dict get $spares $key cells] cells"
+  if {$changes ne ""} {
+    set figure "$figure ([dict get $spares $key used] used)"
+  }
+  lappend line "$key $figure and [dict get $spares $key ties] ties"
 }
 puts "power: spares by domain and rail: [expr {[llength $line] ? [join $line {, }] : {none}}]"
+
+# Hold the used spares to the change list
+if {$changes ne ""} {
+  foreach name [lsort $joined] {
+    if {$name ni $listed} {
+      fault "$name is wired as a used spare, but the change list does not name it"
+    }
+  }
+  foreach name [lsort $listed] {
+    if {$name ni $joined} {
+      fault "$name of the change list is not wired as a used spare"
+    }
+  }
+  puts "power: [llength $joined] spares wired as used, [llength $listed] named by the change list"
+}
 puts "power: $added cells that the layout added joined a switched domain"
 
 # Find the net of an isolation signal, named as a net or as a cell's pin

@@ -48,16 +48,23 @@ def count_flops(netlist):
     return scan, sorted(plain)
 
 
-def chained_spares(netlist, spares):
-    """Spare flops whose scan input or output is wired to anything but their group's tie net."""
+def read_flops(netlist, names):
+    """Pins of the named flops, and the number of pins on each net."""
     uses = defaultdict(int)
     found = {}
     for match in INSTANCE.finditer(netlist):
         pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
         for net in pins.values():
             uses[net] += 1
-        if match.group(2) in spares:
+        if match.group(2) in names:
             found[match.group(2)] = pins
+    if len(found) != len(names):
+        fail(f"{len(names) - len(found)} spare flops of the netlist could not be read")
+    return found, uses
+
+
+def chained_spares(found, uses):
+    """Spare flops whose scan input or output is wired to anything but their group's tie net."""
     wired = []
     for name, pins in sorted(found.items()):
         tie = re.sub(r"_[a-z0-9]+$", "_tie", name)
@@ -66,9 +73,34 @@ def chained_spares(netlist, spares):
         for output in ("Q", "QN"):
             if pins.get(output) and uses[pins[output]] > 1:
                 wired.append(f"{name} ({output} drives {pins[output]})")
-    if len(found) != len(spares):
-        fail(f"{len(spares) - len(found)} spare flops of the netlist could not be read")
     return wired
+
+
+def functional_faults(found, uses):
+    """Used spare flops must be clocked and loaded, with their scan pins still on the tie net."""
+    faults = []
+    for name, pins in sorted(found.items()):
+        tie = re.sub(r"_[a-z0-9]+$", "_tie", name)
+        if pins.get("SI") != tie or pins.get("SE") != tie:
+            faults.append(f"{name} has SI on {pins.get('SI') or 'nothing'} and SE on {pins.get('SE') or 'nothing'}, "
+                          f"not on {tie}")
+        if pins.get("CLK") in (None, tie):
+            faults.append(f"{name} has CLK on {pins.get('CLK') or 'nothing'}, so the change does not clock it")
+        if not any(pins.get(output) and uses[pins[output]] > 1 for output in ("Q", "QN")):
+            faults.append(f"{name} drives nothing, so the change does not use it")
+    return faults
+
+
+# Spare flops that a metal-only change put to use, from its change list
+def changed_flops(path, scan_flops):
+    if not path.is_file():
+        fail(f"{path} does not exist")
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    rows = [line.split("\t") for line in lines[1:]]
+    if not lines or lines[0].split("\t") != ["instance", "cell", "pin", "from", "to"] or \
+            any(len(row) != 5 for row in rows):
+        fail(f"{path} is not a change list with the columns instance, cell, pin, from and to")
+    return {row[0] for row in rows if SPARE.match(row[0]) and row[0] in scan_flops}
 
 
 def kit_models():
@@ -85,6 +117,8 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--chains", type=Path, required=True)
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/scan")
+    parser.add_argument("--changes", type=Path,
+                        help="change list of a metal-only change, whose spare flops are functional flops")
     args = parser.parse_args()
 
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
@@ -99,21 +133,34 @@ def main():
     print(f"scan: chains from {args.chains}: " + ", ".join(f"{k}:{lengths[k]}" for k in range(CHAINS)))
     netlist = args.netlist.read_text()
     scan_flops, plain = count_flops(netlist)
-    spares = {name for name in scan_flops if SPARE.match(name)}
+    functional = changed_flops(args.changes, set(scan_flops)) if args.changes else set()
+    spares = {name for name in scan_flops if SPARE.match(name)} - functional
     print(f"scan: {args.netlist} holds {len(scan_flops)} scan flops, {len(spares)} of them spares set apart")
+    if args.changes:
+        print(f"scan: spare flops that {args.changes} uses, set apart as functional flops: "
+              f"{', '.join(sorted(functional)) or 'none'}")
     if plain:
         fail(f"flops without scan remain: {', '.join(plain)}")
-    listed = [f"{name} at an end of chain {k}" for k in range(CHAINS) for name in ends[k] if SPARE.match(name)]
+    listed = [f"{name} at an end of chain {k}" for k in range(CHAINS) for name in ends[k]
+              if SPARE.match(name) or name in functional]
     if listed:
         fail(f"spare flop {listed[0]} in {args.chains}")
-    wired = chained_spares(netlist, spares)
+    found, uses = read_flops(netlist, spares | functional)
+    wired = chained_spares({name: found[name] for name in spares}, uses)
     if wired:
         fail(f"spare flop {wired[0]} is on a chain in {args.netlist}" +
              (f", and {len(wired) - 1} more" if len(wired) > 1 else ""))
-    if len(scan_flops) - len(spares) != sum(lengths.values()):
-        fail(f"the chains hold {sum(lengths.values())} flops, the netlist {len(scan_flops) - len(spares)} "
-             "beside the spares")
+    faults = functional_faults({name: found[name] for name in functional}, uses)
+    if faults:
+        fail(faults[0] + (f" ({len(faults)} faults in all)" if len(faults) > 1 else ""))
+    beside = len(scan_flops) - len(spares) - len(functional)
+    if beside != sum(lengths.values()):
+        fail(f"the chains hold {sum(lengths.values())} flops, the netlist {beside} beside the spares"
+             + (" and the functional flops of the change" if args.changes else ""))
     print(f"scan: {len(spares)} spare flops on no chain, their scan pins on their groups' tie nets")
+    for name in sorted(functional):
+        print(f"scan: {name} is a functional flop on no chain, clocked from {found[name]['CLK']}, "
+              f"its scan pins on its group's tie net")
 
     # Map every threshold voltage onto the kit's RVT models
     # The kit ships behavioural models for RVT only, and the flavours differ in timing alone.

@@ -1,17 +1,21 @@
 # Hand-off views of the design that DESIGN names, written by laypnr from the routed database
 
 HANDOFF_THREADS ?= 4
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LOGS := $(BUILD)/handoff-logs
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_DIR := $(HANDOFF_BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF_BUILD)/handoff-logs
 HANDOFF_RUN = laypnr -threads $(HANDOFF_THREADS) -exit
 
 # The routed database of the layout flow, and the floorplan that placed its bumps
-HANDOFF_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/base
+# A metal-only change points these at its own results and at the floorplan that it keeps, and its views go to its
+# own folder (HANDOFF_BUILD), with the constraints of its patched copy.
+HANDOFF_RESULTS ?= $(BUILD)/flow/results/asap7/$(DESIGN)/base
 HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DEF := $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_GDS := $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_SPEF := $(HANDOFF_RESULTS)/6_final.spef
-HANDOFF_FLOORPLAN := $(BUILD)/floorplan/floorplan.tcl
+HANDOFF_FLOORPLAN ?= $(BUILD)/floorplan/floorplan.tcl
+HANDOFF_CONSTRAINTS ?= constraints
 
 # Liberty of each corner, for the threshold voltages that the layout flow uses
 # The SRAMs have one typical view, which serves every corner. The kit gives the FF file of the RVT simple cells
@@ -73,21 +77,22 @@ $(HANDOFF_DIR)/$(DESIGN).upf: $(STAMPS)/handoff-upf.sha
 	cp upf/rid.upf $@
 
 # Derive the domains and isolation that the layout reads
-HANDOFF_LAYOUT_UPF := $(BUILD)/upf/rid_layout.upf
+HANDOFF_LAYOUT_UPF := $(HANDOFF_BUILD)/upf/rid_layout.upf
 $(eval $(call content_stamp,handoff-layout-upf,upf/rid.upf scripts/upf_layout.py))
 
 $(HANDOFF_LAYOUT_UPF): $(STAMPS)/handoff-layout-upf.sha
 	mkdir -p $(@D)
 	$(PYTHON) scripts/upf_layout.py upf/rid.upf $@
 
-# Hold the routed layout to the power intent
+# Hold the routed layout to the power intent, and its used spares to the change list (CHANGE_LIST, mk/checks.mk)
 $(eval $(call content_stamp,handoff-power,$(STAMPS)/handoff-layout.sha $(STAMPS)/handoff-layout-upf.sha \
-	flow/handoff/power_intent.tcl,$(STAMPS)/handoff-layout.sha $(HANDOFF_LAYOUT_UPF)))
+	flow/handoff/power_intent.tcl $(CHANGE_LIST),$(STAMPS)/handoff-layout.sha $(HANDOFF_LAYOUT_UPF)))
 
 $(STAMPS)/handoff-power.pass: $(STAMPS)/handoff-power.sha
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_UPF=upf/rid.upf HANDOFF_LAYOUT_UPF=$(HANDOFF_LAYOUT_UPF) \
-		$(HANDOFF_RUN) flow/handoff/power_intent.tcl 2>&1 | tee $(HANDOFF_LOGS)/power_intent.log
+		HANDOFF_CHANGES=$(CHANGE_LIST) $(HANDOFF_RUN) flow/handoff/power_intent.tcl 2>&1 \
+		| tee $(HANDOFF_LOGS)/power_intent.log
 	touch $@
 
 # Hold a given database to the power intent, with no prerequisites
@@ -123,12 +128,12 @@ $(HANDOFF_ABSTRACT) &: $(STAMPS)/handoff-abstract.sha
 # Write one timing view a session, each with its own corner alone
 define handoff_liberty
 $(call content_stamp,handoff-liberty-$(1),$(STAMPS)/handoff-layout.sha flow/handoff/timing_model.tcl \
-	$(wildcard constraints/*.sdc) $(HANDOFF_SDC_HELPER) $(call handoff_libs,$(1)),$(STAMPS)/handoff-layout.sha)
+	$(wildcard $(HANDOFF_CONSTRAINTS)/*.sdc) $(HANDOFF_SDC_HELPER) $(call handoff_libs,$(1)),$(STAMPS)/handoff-layout.sha)
 
 $(HANDOFF_DIR)/$(DESIGN)_$(1).lib: $(STAMPS)/handoff-liberty-$(1).sha
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(strip $(call handoff_libs,$(1)))" HANDOFF_ODB=$(HANDOFF_ODB) \
-		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(abspath constraints/func.sdc) HANDOFF_LIBERTY=$$@ \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(abspath $(HANDOFF_CONSTRAINTS)/func.sdc) HANDOFF_LIBERTY=$$@ \
 		$(HANDOFF_RUN) flow/handoff/timing_model.tcl 2>&1 | tee $(HANDOFF_LOGS)/liberty_$(1).log
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
@@ -140,12 +145,12 @@ HANDOFF_CORNER_LIBS := $(foreach corner,$(HANDOFF_CORNERS), \
 
 define handoff_constraints
 $(call content_stamp,handoff-sdc-$(1),$(STAMPS)/handoff-layout.sha flow/handoff/constraints.tcl \
-	$(wildcard constraints/*.sdc) $(HANDOFF_SDC_HELPER) $(HANDOFF_ALL_LIBS),$(STAMPS)/handoff-layout.sha)
+	$(wildcard $(HANDOFF_CONSTRAINTS)/*.sdc) $(HANDOFF_SDC_HELPER) $(HANDOFF_ALL_LIBS),$(STAMPS)/handoff-layout.sha)
 
 $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc: $(STAMPS)/handoff-sdc-$(1).sha
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	HANDOFF_MODE=$(1) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_CORNER_LIBS) HANDOFF_ODB=$(HANDOFF_ODB) \
-		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(abspath constraints/$(1).sdc) HANDOFF_OUT=$$@ \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(abspath $(HANDOFF_CONSTRAINTS)/$(1).sdc) HANDOFF_OUT=$$@ \
 		$(HANDOFF_RUN) flow/handoff/constraints.tcl 2>&1 | tee $(HANDOFF_LOGS)/sdc_$(1).log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(mode))))
@@ -196,9 +201,9 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS) $(HANDOFF_MAPS) $(STAMPS)/handoff-ch
 # of each corner reads both abstracts and both designs' timing views of that corner, once together and once each
 # alone, and the layout step reads both GDS files into one layout.
 LIBRARY_DESIGNS := $(DESIGN) $(LIBRARY_WITH)
-LIBRARY_DIR := $(BUILD)/library
+LIBRARY_DIR := $(HANDOFF_BUILD)/library
 LIBRARY_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-library_folder = $(abspath build)/$(1)/handoff
+library_folder = $(if $(filter $(1),$(DESIGN)),$(HANDOFF_DIR),$(abspath build)/$(1)/handoff)
 library_views = $(foreach suffix,.gds .lef .v .pg.v .spef .upf _SS.lib _TT.lib _FF.lib _func.sdc _rim_off.sdc \
 	_shift.sdc,$(call library_folder,$(1))/$(1)$(suffix))
 LIBRARY_BLOCKS := $(foreach design,$(LIBRARY_DESIGNS),$(design)=$(call library_folder,$(design)))

@@ -130,5 +130,7 @@ signoff: all handoff-views library-views $(if $(SIGNOFF_CHANGES),eco-sources eco
 		signoff run signoff/$$change.toml $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) eco-start || status=1; \
 		$(MAKE) eco-config || status=1; \
+		$(MAKE) eco-change-list || status=1; \
+		$(MAKE) eco-checks || status=1; \
 	done; \
 	exit $$status

@@ -75,6 +75,10 @@ eco-checks: eco-sources
 	cat $(ECO_BUILD)/checks/results.txt; \
 	exit $$status
 
+# One step of eco-checks alone, such as eco-check-spare-check, for the faults of sign-off
+eco-check-%: eco-sources
+	$(ECO_CHECK) SPARE_RUN=$(ECO) SPARE_TABLE=$(ECO_BUILD)/checks/spare_groups.inc SPARE_COMMAND="make eco-spare-table" $*
+
 # Write the spare table of the change's layout, with the spares that it uses
 eco-spare-table:
 	@test -n "$(SPARE_RUN)" || { echo "spares: name the run of the layout with SPARE_RUN"; exit 1; }
@@ -94,10 +98,17 @@ ECO_LIST_RUN = $(PYTHON) scripts/change_list.py --changes $(ECO_CHANGES) --start
 eco-change-list:
 	mkdir -p $(ECO_BUILD)/list
 	$(ECO_LIST_RUN) --out $(ECO_BUILD)/list/changes.inc
-	diff -u $(ECO_LIST) $(ECO_CHANGES) || { echo "change list: the stage joined other pins than $(ECO_LIST)"; exit 1; }
-	diff -u $(ECO_LIST_DOC) $(ECO_BUILD)/list/changes.inc || { echo "change list: differs from $(ECO_LIST_DOC)"; exit 1; }
+	@diff -u $(ECO_LIST) $(ECO_CHANGES) || { echo "change list: the stage joined other pins than $(ECO_LIST)"; exit 1; }
+	@diff -u $(ECO_LIST_DOC) $(ECO_BUILD)/list/changes.inc || { echo "change list: differs from $(ECO_LIST_DOC)"; exit 1; }
 	@echo "change list: equal to the committed one"
 
 eco-change-list-update:
 	cp $(ECO_CHANGES) $(ECO_LIST)
 	$(ECO_LIST_RUN) --out $(ECO_LIST_DOC)
+
+# Picture of the change's nets and spares, drawn with OpenROAD's viewer and kept small
+eco-picture:
+	grep -v '^#' $(ECO_STAGE)/changed_nets.txt > $(ECO_BUILD)/picture_nets.txt
+	QT_QPA_PLATFORM=offscreen ECO_PICTURE_DEF=$(ECO_RESULTS)/6_final.def ECO_PICTURE_NETS=$(ECO_BUILD)/picture_nets.txt \
+		ECO_PICTURE_PNG=$(ECO_BUILD)/change_full.png openroad -no_init -threads 4 -gui flow/eco/picture.tcl
+	convert $(ECO_BUILD)/change_full.png -colors 32 PNG8:$(ECO_BUILD)/change.png

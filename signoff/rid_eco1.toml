@@ -204,3 +204,18 @@ command = "make eco-change-list"
 says = "change list: the stage joined other pins"
 needs = ["build/rid_eco1/stage/changes.tsv", "build/rid/flow/results/asap7/rid/base/6_final.def",
          "build/rid_eco1/flow/results/asap7/rid/eco1/6_final.def"]
+
+[[fault]]
+name = "used_spare_named_wrong"
+build = "python3 tests/faults/swap_used_spare.py build/rid_eco1/stage/changes.tsv --out build/rid_eco1/stage/changes.tsv"
+command = "make eco-check-spare-check"
+says = "spares: FAIL spare_ao_1_6_sdfhx1/CLK is on clknet_leaf_0_u_ao_clk_ao_tap_east3323"
+needs = ["build/rid_eco1/stage/changes.tsv", "build/rid_eco1/flow/results/asap7/rid/eco1/6_final.def",
+         "build/rid/floorplan/floorplan.tcl"]
+
+[[fault]]
+name = "lost_flop_input_tied"
+build = "python3 tests/faults/tie_flop_input.py build/rid_eco1/flow/results/asap7/rid/eco1/6_final.v --out build/rid_eco1/flow/results/asap7/rid/eco1/6_final.v"
+command = "make eco-check-power-seq"
+says = "LOST not set on the head report"
+needs = ["build/rid_eco1/flow/results/asap7/rid/eco1/6_final.v", "build/rid_eco1/stage/changes.tsv"]

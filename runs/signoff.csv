@@ -36,3 +36,21 @@ rid16,setup_slack_ns,0.028648
 rid16,synth_cells,60493
 rid16,timed_endpoints,82568
 rid16,wire_length_um,402111
+rid_eco1,bench_columns,8
+rid_eco1,bench_peak_from_ns,118204
+rid_eco1,bench_peak_to_ns,118286
+rid_eco1,bench_window_cycles,65536
+rid_eco1,cell_area_um2,7911.46
+rid_eco1,core_area_um2,30330.1
+rid_eco1,die_area_um2,31098.1
+rid_eco1,excepted_endpoints,5892
+rid_eco1,exceptions,13
+rid_eco1,hold_slack_ns,0.007789
+rid_eco1,max_delays_ns,1.176
+rid_eco1,pass_cycles,256
+rid_eco1,period_ns,1.176
+rid_eco1,power_mw,51.5935
+rid_eco1,setup_slack_ns,0.042608
+rid_eco1,synth_cells,44050
+rid_eco1,timed_endpoints,62951
+rid_eco1,wire_length_um,332320

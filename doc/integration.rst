@@ -124,6 +124,29 @@ designed for release 1.0 must follow the new table; the release notes set the
 two against each other (Release notes of rid, Bump sites against release
 1.0).
 
+The grid stage's log shows the warnings PSM-0038 and PSM-0039 up to their
+limit of 1,000 each, in ``rid`` and in ``rid16``. They list VSS pieces that
+are not yet joined, because the stage checks VSS right after it draws the two
+regions' grids and before it joins their VSS straps on M9. At that point the
+whole VSS grid of the switched region stands apart from the always-on one. In
+``rid`` that part holds 13,561 shapes and the VSS pins of 4,457 instances
+(3,580 endcaps, 869 taps and the eight SRAMs), and in ``rid16`` 16,910 shapes
+and 4,710 pins. The rails in the SRAM channels that the log shows first (x
+93.0 to 100.0 um in ``rid16``) are only the first entries of that list. The
+same stage then draws the M9 joints (36 in ``rid``, 40 in ``rid16``), and its
+last check reports PSM-0040 for VDD_AO, VDD_RIM and VSS, as do the checks
+after detailed placement, in the final report and in sign-off's grid check of
+the routed layout. In the final databases every M1 rail piece has its via to
+M2 and every M2 piece a via stack to M5, the channel pieces included, and the
+channel rails carry 1.2 to 7.0 mA of VSS current each at the final report's
+power estimate at SS. With the joints taken out, the grid analysis finds VSS
+in two parts, each fed only by its own bumps, so the joints are the step that
+makes VSS one net. These figures come from the grid stage run again from the
+tap-cell database, a count of the vias on each rail piece, and the grid
+analysis of both final databases with the final report's settings. The
+warnings are therefore harmless where the stage's last check reports PSM-0040
+for VSS, and any such warning after that line is a fault.
+
 The static IR drop is signed off at 2.4% of each rail at the power of the peak
 workload, which is the specification's 3% at 1.25 times that power. It is
 measured from the block's own bumps, so the drop in the package and in the
@@ -316,6 +339,18 @@ so a bit is inverted at every flop it passes. The final netlist gives the
 order of each chain, and the layout flow writes it to
 ``scan_chains.txt`` among its reports.
 
+In release 1.2 the flop that holds LOST (``spare_ao_1_6_sdfhx1``) is a
+functional ``clk_core`` flop of the always-on region on no chain, because it
+was a spare with ``SE`` and ``SI`` tied low and a metal-only change cannot
+stitch it. Scan therefore does not test the flop, its next-state gates
+(``spare_ao_1_6_nor2x1`` and ``spare_ao_1_6_ao21x1``), the branches of the
+drop and transfer nets into them, or the LOST input of the NAND2 that drives
+the port buffer of ``rpt_data[47]``. Only functional tests reach that logic,
+and a stuck-at fault there goes unseen in a scan test. The gates that move
+ID's bit feed the ``ahb_hrdata`` flops of chain 7 and are captured by scan.
+Scan shift can set LOST, so a core reset must follow every use of
+``test_mode``, as it must for the report FIFO.
+
 Hand-off views
 --------------
 
@@ -414,11 +449,15 @@ Spare cells
 
 From release 1.1, ``rid`` holds 42 groups of spare cells, 32 in the switched
 region and 10 in the always-on L, for a logic change in the metal layers
-alone. The plan derives their grid and mix (Plan of rid, Spare cells). The
-rest of this section is written by ``make spare-table`` from the routed
-layout, and ``make spare-check`` holds the layout to it.
+alone. The plan derives their grid and mix (Plan of rid, Spare cells).
+Release 1.2 uses seven of them, all in the always-on L: the flop, NOR2, AO21
+and NAND2 of ``spare_ao_1_6`` for LOST, and the AO21, OA21 and first inverter
+of ``spare_ao_0_3`` for ID. The other 497 stay tied and open for a later
+change. The rest of this section is written by ``make eco-spare-table`` from
+the routed layout of release 1.2, whose table marks the used cells, and
+``make eco-checks`` holds the layout to it.
 
-.. include:: spare_groups.inc
+.. include:: spare_groups_eco1.inc
 
 Sign-off status
 ---------------

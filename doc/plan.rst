@@ -1019,6 +1019,26 @@ whose pins do not change is kept, so only the changed nets are routed again.
 ``SE`` and ``SI`` of the flop stay tied low, so it is a functional flop on no
 scan chain, and scan does not test the LOST logic.
 
+The stage uses the flop, NOR2, AO21 and NAND2 of ``spare_ao_1_6``, the group
+nearest the report port, and the AO21, OA21 and first inverter of
+``spare_ao_0_3``, the group nearest the read-data registers. LOST's next state
+is the existing drop condition, already gated by the core reset (the input of
+the DROPPED counter's stage), ORed with LOST held while neither a core reset
+nor a transfer comes (a NOR2 of ``QN`` with the existing net that is high on
+either). A NAND2 of ``QN`` with the FIFO's inverted bit 47 gives bit 47 and
+takes over the input of its port buffer. The inverter that drove that input
+before stays in place with its output open, because no cell may be removed.
+For ID, bit 1's next state ORs in bit 0's next state ANDed with the slave's
+decode of word 0, and bit 0's next state is ANDed with the inverse of that
+decode. The block has that inverse already, but its wiring runs on M5 and
+M6, so the stage builds it again with a spare inverter to keep those layers
+as they are.
+
+The changed nets are routed on M2 to M4. A tapped net whose wiring ran higher
+is routed again whole, because the router routes anew any net with wire above
+its top layer, so M5 and V4 lose the old wiring of four nets and gain none.
+M6 to M9 and V5 to V8 stay exactly as in release 1.1.
+
 The stage writes a change list: each spare used (group, cell and instance),
 each pin cut from a tie or joined, each net made or changed, and the port
 touched. The list is committed, and the release notes of release 1.2 give it

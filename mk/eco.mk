@@ -112,3 +112,8 @@ eco-picture:
 	QT_QPA_PLATFORM=offscreen ECO_PICTURE_DEF=$(ECO_RESULTS)/6_final.def ECO_PICTURE_NETS=$(ECO_BUILD)/picture_nets.txt \
 		ECO_PICTURE_PNG=$(ECO_BUILD)/change_full.png openroad -no_init -threads 4 -gui flow/eco/picture.tcl
 	convert $(ECO_BUILD)/change_full.png -colors 32 PNG8:$(ECO_BUILD)/change.png
+
+# Which of sign-off's DRC windows held the change's wiring, in the last whole run of the change
+eco-drc-windows:
+	$(PYTHON) scripts/eco_drc_windows.py --drc $(abspath build)/signoff/$(ECO)/drc \
+		--final $(ECO_RESULTS)/6_final.def --changes $(ECO_LIST)

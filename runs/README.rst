@@ -1,8 +1,9 @@
 Layout runs of rid and rid16
 ============================
 
-Runs 01 to 14, 18, 21 and 22 to 25 are of ``rid`` (release 1.0 is run 14 and release 1.1 run 25), and runs
-15 to 17, 19, 20 and 26 of the derivative ``rid16``, in tables of their own.
+Runs 01 to 14, 18, 21 and 22 to 25 are of ``rid`` (release 1.0 is run 14 and release 1.1 run 25), runs
+15 to 17, 19, 20, 26 and 28 of the derivative ``rid16``, and runs 27 and 29 of ``rid_eco1``, the
+metal-only change that is release 1.2 of ``rid``, in tables of their own.
 
 rid
 ---
@@ -328,3 +329,35 @@ The picture shows run 16 after routing, in the colours of the picture of ``rid``
 and M9 has the always-on pitch.
 
 .. image:: rid16_layout.png
+
+rid_eco1
+--------
+
+The change of release 1.2 is a layout stage on release 1.1's routed database, so its runs start from that
+layout and route only the changed nets. The columns are those of ``rid``, from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+   * - `27 <27-rid-eco1-record.rst>`_
+     - 8 columns, scan, 7 spares joined
+     - whole sign-off with record, every check passed but a fault of the own change-list comparison, mended
+     - +42.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,911
+
+The picture shows the change: its 16 nets and the two spare groups that it uses, in the south-east of the die.
+
+.. image:: eco1_change.png

@@ -356,7 +356,7 @@ layout and route only the changed nets. The columns are those of ``rid``, from s
      - +7.8
      - 0
      - 0
-     - 7,911
+     - 8,081
 
 The picture shows the change: its 16 nets and the two spare groups that it uses, in the south-east of the die.
 

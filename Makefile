@@ -93,7 +93,7 @@ early: place-ci
 # The two designs' steps and the change's run side by side, each in order.
 CI_STEPS := rid: model cases-unchanged ci-bench survivors place-ci check-floorplan equiv-placed early \
 	-- rid16: derived-unchanged rid16-ci-bench rid16-survivors rid16-place-ci rid16-early \
-	-- $(ECO): eco-sources eco-ci eco-config
+	-- $(ECO): eco-sources eco-ci eco-check-survivors eco-config
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -219,3 +219,22 @@ build = "python3 tests/faults/tie_flop_input.py build/rid_eco1/flow/results/asap
 command = "make eco-check-power-seq"
 says = "LOST not set on the head report"
 needs = ["build/rid_eco1/flow/results/asap7/rid/eco1/6_final.v", "build/rid_eco1/stage/changes.tsv"]
+
+# Surviving mutants of the draw, planted in the survivor testbench of the patched copy
+[[fault]]
+name = "window_start_clamp_open"
+build = "python3 tests/faults/plant_survivor.py 14"
+command = "make eco-check-survivors"
+says = "clamp: win_start is"
+
+[[fault]]
+name = "rim_clock_gate_test_enable_low"
+build = "python3 tests/faults/plant_survivor.py 18"
+command = "make eco-check-survivors"
+says = "clock: the switched clock gave"
+
+[[fault]]
+name = "last_column_move_stuck"
+build = "python3 tests/faults/plant_survivor.py 27"
+command = "make eco-check-survivors"
+says = "chain: column"

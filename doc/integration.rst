@@ -462,20 +462,22 @@ the routed layout of release 1.2, whose table marks the used cells, and
 Sign-off status
 ---------------
 
-The block passes sign-off. The whole sign-off run on the layout of release
-1.1 (run 24 in Layout runs of rid and rid16) ended with ``SIGNOFF PASS rid: 29 passed``
-and renewed the record of figures, and the release run repeated it from a
-clean checkout under the release bars, as the release notes state.
-``signoff/pending`` is empty. The checks of frozen designs, antennas, rebuilt
-views and hierarchy levels do not apply to this block, and the kit has no
-antenna rules.
+The block passes sign-off. Release 1.2 is signed off as the level
+``rid_eco1``, on the layout that its change stage makes from release 1.1's,
+and release 1.1's layout, the change's start, is signed off as ``rid``. The
+whole sign-off run of the change (run 27 in Layout runs of rid and rid16)
+passed every check and wrote its record of figures, and the release run
+repeated both levels from a clean checkout under the release bars, as the
+release notes state. ``signoff/pending`` is empty. The checks of antennas,
+rebuilt views and hierarchy levels do not apply to this block, and the kit
+has no antenna rules. The frozen check applies to ``rid_eco1`` alone.
 
 Every mode passes setup and hold at every corner, on the extracted parasitics
 with 5% OCV. The table gives the worst slack of each clock in each mode at SS
-and FF, and of the paths between the clocks and from the asynchronous inputs,
-which are bounded by a maximum delay of one ``clk_core`` period and have no
-hold check. ``scripts/clock_slack.py`` prints it from the sign-off run's
-timing reports. The TT corner also passes, at +15.6 ps of hold.
+and FF for release 1.2, and of the paths between the clocks and from the
+asynchronous inputs, which are bounded by a maximum delay of one ``clk_core``
+period and have no hold check. ``scripts/clock_slack.py`` prints it from the
+sign-off run's timing reports. The TT corner also passes, at +15.6 ps of hold.
 
 .. list-table::
    :header-rows: 1
@@ -491,44 +493,51 @@ timing reports. The TT corner also passes, at +15.6 ps of hold.
      - SS
      - +42.6 ps
      - +28.5 ps
-     - +491.8 ps
+     - +468.6 ps
      - +39.3 ps
-     - +406.9 ps
+     - +407.0 ps
    * - func
      - FF
      - +382.6 ps
      - +7.8 ps
      - +969.9 ps
      - +14.3 ps
-     - +529.7 ps
+     - +529.8 ps
    * - rim_off
      - SS
      - +42.6 ps
      - +28.5 ps
-     - +491.8 ps
+     - +468.6 ps
      - +39.3 ps
-     - +886.0 ps
+     - +849.7 ps
    * - rim_off
      - FF
      - +382.6 ps
      - +7.8 ps
      - +969.9 ps
      - +14.3 ps
-     - +1029.6 ps
+     - +1012.8 ps
    * - shift
      - SS
-     - +7072.9 ps
+     - +7072.8 ps
      - +28.5 ps
-     - +7248.5 ps
+     - +7248.3 ps
      - +39.3 ps
-     - +886.0 ps
+     - +849.7 ps
    * - shift
      - FF
-     - +7266.7 ps
+     - +7266.6 ps
      - +7.8 ps
      - +7339.3 ps
      - +14.3 ps
-     - +1029.6 ps
+     - +1012.8 ps
+
+Against release 1.1, hclk's setup slack at SS fell from +491.8 ps to
++468.6 ps, and the paths between the clocks in ``rim_off`` and ``shift`` from
++886.0 ps to +849.7 ps at SS and from +1029.6 ps to +1012.8 ps at FF. Both
+are paths into ``ahb_hrdata[1]``, whose next state now takes bit 0's through
+the spare AO21 and about 13 um of new wire, from ``ahb_haddr`` and from the
+status snapshot. Every other figure of the table moved by 0.2 ps at most.
 
 The worst setup path runs in the first lane of the quadratic-form engine,
 from an operand register into a partial product, and the worst hold at FF is
@@ -556,7 +565,9 @@ view, and ``runs/`` holds small copies.
    * - utilization
      - 54.43% (cells, taps and SRAMs over the core)
    * - standard cells
-     - 44,266 synthesized, 51,238 placed, of which 504 are spares
+     - 44,266 synthesized, 51,238 placed, of which 504 are spares and 7 of
+       those serve release 1.2's change; the patched RTL synthesizes to
+       44,050 cells for the equivalence check
    * - router violations
      - 0
    * - DRC
@@ -565,11 +576,16 @@ view, and ``runs/`` holds small copies.
    * - window of the sustained run
      - 65,536 cycles at 8 columns, 256 cycles a pass
    * - testbench coverage
-     - 100% of lines and branches
+     - 100% of lines and branches (699 and 306 of the patched RTL)
    * - mutants caught
      - 90% (27 of 30), and 100% (20 of 20) in the control logic
    * - faults of the project's own checks
-     - all caught (10 in every run, 1 more at a release)
+     - all caught: 10 of ``rid`` in every run and 1 more at a release, and 8
+       of ``rid_eco1``
+   * - the change (``rid_eco1``)
+     - 0 cells added, removed, moved or resized, 16 nets routed again, M6
+       to M9 and V5 to V8 as in release 1.1, every register proved equal to
+       the resynthesized patched RTL
 
 Three mutants of the draw survive in sign-off's own count, because none of
 them changes a port in any run, and sign-off could not prove them equivalent.
@@ -614,7 +630,8 @@ The faults check of sign-off plants each mutant into a copy of the project
 (``tests/faults/plant_survivor.py``) and sees ``make survivors`` fail with
 its message. The survivor testbench runs in under a second for either design.
 
-The project's own checks pass on the same netlist and layout.
+The project's own checks pass on the same netlist and layout of release 1.2
+(``make eco-checks``), and on release 1.1's (``make checks``).
 
 .. list-table::
    :header-rows: 1
@@ -622,25 +639,29 @@ The project's own checks pass on the same netlist and layout.
 
    * - Check
      - Result
-   * - scan shift (``make scan-shift``)
-     - all 8 chains shift intact, and ``pwr_req`` is never low
-   * - power sequencing (``make power-seq``)
-     - 25,430 checks, 0 unknown
-   * - clock report (``make clock-report``)
-     - 271.0 ps insertion and 35.6 ps skew at SS, 187.7 ps and 32.5 ps at FF
+   * - scan shift
+     - all 8 chains shift intact, and ``pwr_req`` is never low; the LOST
+       flop is on no chain
+   * - power sequencing
+     - 26,916 checks, 0 unknown; ID reads 0x5249_4402, and LOST is set on
+       the head report after 2 drops and cleared by its transfer
+   * - clock report
+     - 271.2 ps insertion and 35.9 ps skew at SS, 187.9 ps and 32.6 ps at FF
+       (release 1.1: 271.0 and 35.6 ps, 187.7 and 32.5 ps)
    * - SLVT share (``make vt-share``)
      - 7.0% of cells
    * - floorplan check of the routed layout (``make routed-floorplan``)
      - every item passes, utilization 54.43% within half a point of 54%
-   * - spare check (``make spare-check``)
-     - 42 groups of all 12 cells on their own rails and ties, every logic
-       cell within 19.0 um of a group of its region
+   * - spare check
+     - 42 groups of all 12 cells on their own rails, every logic cell within
+       19.0 um of a group of its region; the 7 used spares joined as the
+       change list says, and the other 497 on their ties with open outputs
    * - survivor testbench (``make survivors``)
      - passes, 0 errors
-   * - hand-off views (``make handoff``)
+   * - hand-off views
      - 15 views written, they agree, the layout agrees with the power intent
-       (spares counted), and the views stand in one library with those of
-       ``rid16``
+       (spares counted, the used ones as used), and the views stand in one
+       library with those of ``rid16``
 
 Derivative rid16
 ----------------
@@ -1029,11 +1050,20 @@ What sign-off leaves uncovered
 * The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the
   cells' pins and extracts no devices.
 * The proof of the final netlist against the RTL rests on random simulation
-  for 523 of its 31,003 compare points in the release run of 1.1, which lie
+  for 527 of its 31,006 compare points in the record run of release 1.2
+  (523 of 31,003 in release 1.1), which lie
   in the QF lanes' partial products. It holds ``scan_en`` at 0 and leaves the scan outputs out, which
   the scan shift run covers.
-* The spare cells have not been used by any change yet. The spare check
-  holds their places, rails and ties, not a change made with them.
+* Release 1.2 used seven spares of the always-on L. The spare check holds
+  the places, rails and ties of the other 497, and no change has tried a
+  spare of the switched region yet.
+* Sign-off's DRC draws a sample of windows. In the record run of release 1.2
+  the drawn windows held 126.4 of the 319.2 um of the changed nets' wire;
+  the wiring around ``spare_ao_1_6`` and the drop net was not drawn, and
+  only the router's checks and sign-off's routing check read it
+  (``make eco-drc-windows`` names the windows of the last run).
+* The LOST logic is on no scan chain (see Test mode and scan), and DROPPED's
+  saturation is reached in no simulation.
 * Sign-off does not judge the UPF, which supply a cell is on, or behaviour
   with a domain off. The floorplan check and the power-sequencing run cover
   these. The direct path from ``pwr_ack`` to the clamps is listed in the

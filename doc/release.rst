@@ -1,6 +1,114 @@
 Release notes of rid
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``rid`` is commit RELEASE_COMMIT, tagged ``v1.2``. It changes the
+function of release 1.1 in the metal layers alone: the report gains LOST in
+``rpt_data[47]``, and ID reads 0x5249_4402, whose low byte is the revision
+of the logic. The interface gives both (Interface of rid, Reports and
+Releases), and the plan gives how the change is made (Plan of rid, Engineering
+change of release 1.2). The change is signed off as its own level,
+``rid_eco1``, on a layout made by a scripted stage on release 1.1's routed
+database, which ``make`` still rebuilds from the unchanged RTL, testbench and
+scripts of release 1.1.
+
+RELEASE_RUN_TEXT
+
+What changed
+~~~~~~~~~~~~
+
+* Function. LOST is a register of the report port on ``clk_core``, set at
+  an edge where a report is dropped at a full FIFO and shown in bit 47 of the
+  head report. ID's low byte is 0x02. Every other port and register behaves
+  as in release 1.1, and software tells release 1.2 apart by ID.
+* Sources. The RTL, model and testbench changes are patches in ``eco/``
+  (the RTL, the testbench, and the testbenches of the power-sequencing run
+  and the survivor run), which ``make eco-sources`` applies to a copy in
+  ``build/rid_eco1/src``. The testbench keeps twelve runs, with the new run
+  ``test=lost`` and the ID read in ``test=regs``.
+* Layout. ``make eco-layout`` joins 25 pins of seven always-on spares, routes
+  the 16 nets whose pins change on M2 to M4 around every other net's wiring,
+  and runs the flow's final stage. No cell is added, removed, moved or
+  resized, and every spare keeps its name.
+* Sign-off. ``signoff/rid_eco1.toml`` includes the same locked limits and
+  holds every entry of ``rid.toml`` that is not a file of the layout, which
+  ``make eco-config`` compares. It adds a ``[frozen]`` table on release 1.1's
+  routed DEF, goals on the frozen figures, and five faults of the change's own
+  checks. ``make signoff`` runs it after ``rid``'s, with the start's digests
+  (``make eco-start``), the change list (``make eco-change-list``) and the own
+  checks and hand-off of the changed layout (``make eco-checks``).
+* Views. The hand-off views of release 1.2 are written from the changed
+  layout into ``build/rid_eco1/handoff/`` under the names of ``rid``, and
+  stand in one library with ``rid16``'s. Only the netlists, the SPEF, the
+  timing views and the GDS differ from release 1.1's; the LEF abstract and
+  the bump sites are the same.
+
+Change list
+~~~~~~~~~~~
+
+The stage writes the pins that it joins, and ``make eco-change-list-update``
+turns them and the two routed DEF files into the tables below. ``make
+eco-change-list`` holds every rebuild to them.
+
+.. include:: eco1_changes.inc
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layers
+     - Why the change touches them
+   * - M2, M3, M4 and V2, V3
+     - The new wiring of the 16 nets. The routing session keeps to these
+       layers, the lowest that reach every pin without a detour.
+   * - M1 and V1
+     - The vias onto the joined pins, which lie on M1. No new wire runs on
+       M1.
+   * - M5 and V4
+     - Four tapped nets ran partly on M5: the clock leaf, the drop net, the
+       reset-or-transfer net and the FIFO's inverted bit 47. The router routes
+       anew every net with wire above its top layer, so these four were routed
+       again whole on M2 to M4, and their M5 wire and V4 vias went. Nothing new
+       lies on M5 or V4.
+
+M6, M7, M8 and M9, and V5 to V8, are exactly as in release 1.1, which
+sign-off's frozen check holds.
+
+FIGURES_TEXT
+
+Rebuilding 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make`` rebuilds release 1.1's layout in ``build/rid/`` from the committed
+files, and ``make eco-layout`` then builds release 1.2's in
+``build/rid_eco1/``, after ``make eco-start`` has held 1.1's routed DEF and
+database to these digests:
+
+DIGESTS_TEXT
+
+Open, or resting on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``rid16`` lacks LOST and reads ID 0x5249_4401 until a layout of its own
+  takes the change.
+* The LOST flop is on no scan chain, so scan tests neither it nor its
+  next-state gates nor the LOST input of the NAND2 at ``rpt_data[47]``
+  (Integration notes for rid, Test mode and scan).
+* Sign-off's DRC drew 63 of 315 windows. In the release run they held
+  DRC_WINDOWS_TEXT
+* DROPPED's saturation is the RTL of release 1.0 and is not reached in any
+  simulation (design review row E8).
+* The inverter that drove the input of ``rpt_data[47]``'s port buffer stays
+  in place with its output open, because a metal-only change removes no
+  cell.
+* The estimates of release 1.1 stand: abstract SRAMs, LVS without devices,
+  and the compare points of the RTL check that rest on random cycles.
+
 Release 1.1
 -----------
 

@@ -18,14 +18,15 @@ edges (VDD_AO).
 
 ## Targets and results
 
-Release 1.1 (commit a1f6152, tag `v1.1`) is signed off. It is a new layout of
-release 1.0's netlist, with spare cells for a metal-only change and a bump
-grid with a VDD_AO site over the east strip. The figures come from its
-release run, a `make signoff` from a clean checkout of that commit that ended
-SIGNOFF PASS under the release bars (run 25 in [runs/](runs/README.rst)), with
-the project's own checks and the hand-off views on the same layout. They
-equal those of run 24, which renewed `runs/signoff.csv`. Every target is the
-specification's.
+Release 1.2 (commit RELEASE_COMMIT, tag `v1.2`) is signed off. It is a metal-only change of
+release 1.1, made on its spare cells and signed off as its own level `rid_eco1`: the report
+gains LOST in `rpt_data[47]` and ID reads 0x5249_4402. The figures come from its release run, a
+`make signoff` from a clean checkout of that commit that ended SIGNOFF PASS for `rid` (release
+1.1's layout, which the change starts from) and for `rid_eco1` under the release bars (run 29 in
+[runs/](runs/README.rst)), with the project's own checks and the hand-off views on the same
+layouts. They equal those of run 27, which wrote `rid_eco1`'s rows of `runs/signoff.csv`. Every
+target is the specification's. Where release 1.2 differs from 1.1, the release notes (Release
+notes of rid, Release 1.2) give both.
 
 | Target | Required | Measured | Measured by |
 |---|---|---|---|
@@ -35,21 +36,23 @@ specification's.
 | hclk hold at FF | 8 ps uncertainty | +14.3 ps in every mode (+39.3 ps at SS) | sign-off slack |
 | Paths between the clocks | one clk_core period | +406.9 ps at SS in `func`, +886.0 ps in `rim_off` and `shift` | sign-off slack |
 | Port budgets | samples 500 ps in, reports 470 ps out, AHB-Lite 1,000 ps each way | held by the constraints, port skew at most 16.3 ps | sign-off sdc and clocks |
-| clk_core insertion delay | at most 350 ps | 271.0 ps at SS, 187.7 ps at FF | `make clock-report` |
-| clk_core skew | at most 80 ps | 35.6 ps at SS, 32.5 ps at FF | `make clock-report` |
+| clk_core insertion delay | at most 350 ps | 271.2 ps at SS, 187.9 ps at FF (1.1: 271.0 and 187.7) | `make eco-checks` (clock report) |
+| clk_core skew | at most 80 ps | 35.9 ps at SS, 32.6 ps at FF (1.1: 35.6 and 32.5) | `make eco-checks` (clock report) |
 | SLVT cells | at most 25% | 7.0% | `make vt-share` |
 | Utilization | 54% | 54.43% (cells, taps and SRAMs over the core) | `make routed-floorplan` |
 | Outline | 1.4:1 rectangle, die area 31,000 to 31,100 um2 | 208.656 x 149.04 um (1.400), 31,098 um2 | sign-off goals, floorplan check |
 | Routing layers | signals on M1 to M7, M8 and M9 for power | no signal wire above M7 | sign-off routing |
 | Static IR drop, each rail | 3% at 1.25 times peak power, so 2.4% at peak | VDD_AO 0.76%, VDD_RIM 1.20%, VSS 1.14% at 51.6 mW (estimate: SRAMs at 1.0 and 0.7 mW) | sign-off ir |
 | Throughput | at most 264 cycles a pass | 256 cycles a pass, 65,536 cycles a window at 8 columns | sign-off goals, `test=sustained` |
-| Size | about 50,000 placed cells | 51,238 placed (504 of them spares), 44,266 synthesized | sign-off placement and size |
+| Size | about 50,000 placed cells | 51,238 placed (504 spares, 7 of them used by the change), 44,266 synthesized (44,050 for the patched RTL) | sign-off placement and size |
 | DRC and LVS | clean | clean, 0 router violations (the kit has no antenna rules) | sign-off drc, lvs, routing |
-| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 90% and 100%; the three survivors caught by `make survivors` | sign-off coverage, mutants |
-| Scan shift | every chain, in one domain and clock | 8 chains intact, `pwr_req` high throughout | `make scan-shift` |
-| Power sequencing | no always-on output or AHB-Lite read unknown | 0 unknown in 25,430 checks | `make power-seq` |
-| Power intent | every switched output clamped in the always-on region | 77 outputs clamped, every cell and spare on its domain's rails | `make handoff-power` |
-| Spare cells | a group within about 20 um of every cell, about 1% of the cells (release 1.1) | 42 groups, 504 cells (0.98%), farthest cell 19.0 um | `make spare-check` |
+| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100% (699 lines, 306 branches of the patched RTL), 90% and 100%; the three survivors caught by `make survivors` | sign-off coverage, mutants |
+| Scan shift | every chain, in one domain and clock | 8 chains intact, `pwr_req` high throughout; the LOST flop on no chain | `make eco-checks` (scan shift) |
+| Power sequencing | no always-on output or AHB-Lite read unknown | 0 unknown in 26,916 checks, ID 0x5249_4402, LOST set by 2 drops and cleared by its transfer | `make eco-checks` (power sequencing) |
+| Power intent | every switched output clamped in the always-on region | 77 outputs clamped, every cell and spare on its domain's rails, the 7 used spares on VDD_AO | `make eco-checks` (power intent) |
+| Spare cells | a group within about 20 um of every cell, about 1% of the cells (release 1.1) | 42 groups, 504 cells (0.98%), farthest cell 19.0 um; 7 used, 497 still tied | `make eco-checks` (spare check) |
+| Metal-only change (release 1.2) | no cell added, removed, moved or resized; only the changed nets routed again; untouched layers as in 1.1 | 0 cells added, removed, moved or resized, 16 nets routed again, M6 to M9 and V5 to V8 unchanged | sign-off frozen and goals of `rid_eco1` |
+| Paths of the change | those of the specification | into the LOST flop +366.2 ps (SS) and +44.4 ps hold (FF); `rpt_data[47]` +447.6 ps of its 470 ps budget; `ahb_hrdata[1:0]` +468.6 ps | sign-off slack of `rid_eco1` |
 
 The slack of each clock in each mode at SS and FF is tabled in the
 integration notes (Integration notes for rid, Sign-off status).
@@ -58,11 +61,13 @@ integration notes (Integration notes for rid, Sign-off status).
 
 | Design | Release | Closed | Open | Figures from |
 |---|---|---|---|---|
-| `rid` (8 columns) | 1.1, commit a1f6152, tag `v1.1` (1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid under the release bars, own checks, spare check, view, power-intent and one-library checks | the estimates listed below | run 25 (commit a1f6152), equal in run 24 (record, commit 71eca13) |
+| `rid` (8 columns) | 1.2, commit RELEASE_COMMIT, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit RELEASE_COMMIT), equal in run 27 (record of `rid_eco1`, commit afde2b0) and, for `rid`, run 24 |
 | `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f) and run 26 (sources of 39465cc) |
 
-`signoff/pending` is empty for both designs. The rest of this section is that
+`signoff/pending` is empty for every level. The rest of this section is that
 of `rid`; the derivative `rid16` has its own below.
+
+RELEASE_STATUS_TEXT
 
 Release 1.1 is signed off. A clean checkout of commit a1f6152 ran
 `make signoff` in 39 minutes, and `signoff run signoff/rid.toml
@@ -208,14 +213,16 @@ the first run if you want results to survive a new clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off (about 7 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff` |
+| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off and, in a third lane, the patched sources of release 1.2 with sign-off's lock, design, bench, coverage and mutants checks of `rid_eco1`, its survivor testbench and the configuration comparison (CI_MINUTES minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff` |
 | `make` | every result from the committed files: model, cases, bench, synthesis, equivalence and the layout to GDS |
-| `make signoff` | `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`) |
+| `make signoff` | `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`); for `rid` it then builds release 1.2 and runs `rid_eco1`'s whole sign-off, its start, configuration and change-list checks and `make eco-checks` |
 | `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, the SLVT share, the floorplan check of the routed layout (`make routed-floorplan`), the spare check (`make spare-check`) and the survivor testbench (`make survivors`) |
 | `make spare-table SPARE_RUN=N` | writes the spare table of the integration notes (`doc/spare_groups.inc`) from the routed layout of run N |
 | `make handoff` | GDS, LEF abstract with both rails' bumps, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, UPF and an IR map per rail, in `build/rid/handoff/`, with the view agreement and power-intent checks |
 | `make ir-pictures`, `make bump-table`, `make rail-power` | the small IR maps in `runs/` from the last sign-off run, the bump table of the integration notes, and the power of each rail over the peak interval of the last sign-off run |
 | `make handoff-library` | the one-library check of `rid`'s and `rid16`'s views (the other design's are built first by its own make): names, a timing run of each corner with both and with each alone, and both GDS files in one layout |
+| `make eco-layout` | release 1.2: applies the patches of `eco/` to a copy of the sources (`make eco-sources`), synthesizes the patched RTL (`make eco-synth`), checks that release 1.1's routed database has its digests (`make eco-start`), and runs the change's layout stage on it into `build/rid_eco1/` |
+| `make eco-checks` | the own checks, the spare table and the hand-off views and checks of release 1.2's layout; `make eco-change-list` holds the change list to the committed one, `make eco-config` holds the change's sign-off configuration to `rid`'s, and `make eco-drc-windows` and `make eco-picture` report the DRC windows and draw the change |
 | `make ... DESIGN=rid16` | any of these for the derivative `rid16`, in `build/rid16/` (for example `make signoff DESIGN=rid16`) |
 | `make derived-top` | writes `rtl/rid16.sv` from `rtl/rid.sv`; CI checks that the committed copy is current |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |
@@ -229,8 +236,9 @@ the first run if you want results to survive a new clone.
 | `model/` | the bit-exact reference model, which writes `tests/cases/` |
 | `tb/` | the self-checking testbench and the project's own SRAM models |
 | `constraints/`, `upf/` | the SDC of the modes `func`, `rim_off` and `shift`, and the power intent |
-| `flow/` | the floorplan generator, the layout hooks and the hand-off scripts |
-| `signoff/`, `designs/` | the sign-off configurations of `rid` and `rid16`, the locked limits, the open items, and the design file of `rid16` (that of `rid` is `design.json`) |
+| `flow/` | the floorplan generator, the layout hooks, the hand-off scripts and the layout stage of release 1.2 (`flow/eco/`) |
+| `signoff/`, `designs/` | the sign-off configurations of `rid`, `rid16` and `rid_eco1`, the locked limits, the open items, and the design files of `rid16` and `rid_eco1` (that of `rid` is `design.json`) |
+| `eco/` | release 1.2: the patches of the RTL and the testbenches, the digests of its start and its committed change list |
 | `runs/` | the table and records of the layout and sign-off runs, the layout picture and the IR map of each rail |
 | `tests/`, `scripts/`, `mk/` | the project's own checks and their make targets |
 | `tools/` | everything that names the team's four tools |

@@ -4,7 +4,7 @@ Release notes of rid
 Release 1.2
 -----------
 
-Release 1.2 of ``rid`` is commit RELEASE_COMMIT, tagged ``v1.2``. It changes the
+Release 1.2 of ``rid`` is tagged ``v1.2``. It changes the
 function of release 1.1 in the metal layers alone: the report gains LOST in
 ``rpt_data[47]``, and ID reads 0x5249_4402, whose low byte is the revision
 of the logic. The interface gives both (Interface of rid, Reports and
@@ -13,8 +13,6 @@ change of release 1.2). The change is signed off as its own level,
 ``rid_eco1``, on a layout made by a scripted stage on release 1.1's routed
 database, which ``make`` still rebuilds from the unchanged RTL, testbench and
 scripts of release 1.1.
-
-RELEASE_RUN_TEXT
 
 What changed
 ~~~~~~~~~~~~
@@ -79,7 +77,93 @@ Layers
 M6, M7, M8 and M9, and V5 to V8, are exactly as in release 1.1, which
 sign-off's frozen check holds.
 
-FIGURES_TEXT
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.2 come from the record run of the change (run 27 in
+Layout runs of rid and rid16) and those of release 1.1 from its record run
+(run 24). Only the change's paths moved by more than 5 ps or 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - clk_core setup, SS
+     - +42.6 ps
+     - +42.6 ps
+   * - clk_core hold, FF (SS, TT)
+     - +7.8 ps (+28.5, +15.6)
+     - +7.8 ps (+28.5, +15.6)
+   * - hclk setup SS, hold FF
+     - +491.8, +14.3 ps
+     - +468.6, +14.3 ps
+   * - between clocks, SS, ``func`` (``rim_off``)
+     - +406.9 (+886.0) ps
+     - +407.0 (+849.7) ps
+   * - clk_core insertion and skew, SS
+     - 271.0, 35.6 ps
+     - 271.2, 35.9 ps
+   * - clk_core insertion and skew, FF
+     - 187.7, 32.5 ps
+     - 187.9, 32.6 ps
+   * - SLVT share, utilization
+     - 7.0%, 54.43%
+     - 7.0%, 54.43%
+   * - cells placed, spares used
+     - 51,238, none
+     - 51,238, 7
+   * - peak power, drops on VDD_AO, VDD_RIM, VSS
+     - 51.59 mW, 0.76, 1.20, 1.14%
+     - 51.59 mW, 0.76, 1.20, 1.14%
+
+hclk's setup at SS and the paths between the clocks in ``rim_off`` and
+``shift`` (+1029.6 to +1012.8 ps at FF) end at ``ahb_hrdata[1]``, whose next
+state now takes bit 0's through the spare AO21 and about 13 um of new wire,
+from ``ahb_haddr`` and from the status snapshot. The clock figures moved by
+0.3 ps at most, because the leaf that took the LOST flop gained a sink and was
+routed again on M2 to M4.
+
+The change's own paths, from sign-off's timing in ``func`` (``rim_off``
+gives the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - the drop and transfer conditions into the LOST flop (worst from
+       ``rpt_ready``)
+     - +366.2 ps
+     - +519.1 ps
+     - +100.6 ps
+     - +44.4 ps
+   * - ``rpt_data[47]`` under its 470 ps output budget (1.1: +498.9 ps at SS)
+     - +447.6 ps
+     - +551.8 ps
+     - +132.1 ps
+     - +71.2 ps
+   * - ID's read data, ``ahb_hrdata[1]`` under AHB-Lite's 1,000 ps (1.1:
+       +646.5 ps)
+     - +468.6 ps
+     - +977.9 ps
+     - +153.2 ps
+     - +68.2 ps
+   * - ``ahb_hrdata[0]`` (1.1: +621.8 ps)
+     - +478.1 ps
+     - +977.5 ps
+     - +182.1 ps
+     - +81.4 ps
+
+Sign-off's DRC drew 63 of the die's 315 windows. In run 27 windows 1, 2, 3,
+10 and 26 held 126.4 of the 319.2 um of the changed nets' wire: the ID gates'
+nets, and parts of the clock leaf, the FIFO's bit 47 net and the
+reset-or-transfer net. The wiring around ``spare_ao_1_6`` and the drop net
+lay in no drawn window (``make eco-drc-windows``).
 
 Rebuilding 1.1 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -89,7 +173,23 @@ files, and ``make eco-layout`` then builds release 1.2's in
 ``build/rid_eco1/``, after ``make eco-start`` has held 1.1's routed DEF and
 database to these digests:
 
-DIGESTS_TEXT
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - 1.1 ``6_final.def`` (the start)
+     - ``f6c307581a72317523228cb40e69dca771672208462e0e3a6324613ab4a68b1d``
+   * - 1.1 ``6_final.odb`` (the start)
+     - ``451b70fc8c9524bbbf47f9255e50c32acf14eecf99b08ad5a2071ee4be8f4845``
+   * - 1.2 ``6_final.def``
+     - ``c7923daff721ec6759234b366204e927fb3e0d7607623c401b2954a2fce7c414``
+   * - 1.2 ``6_final.odb``
+     - ``fc9545f1ab92e271d348bd135f9be6a318153652ce9d2e17cb9e91eda2605f10``
+
+``make signoff`` does both and signs off both levels. The layout flow and the
+change's stage run at 8 threads, the count pinned in their make includes. The
+1.2 digests are those of run 27, built in this repository's work tree.
 
 Open, or resting on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -99,8 +199,8 @@ Open, or resting on estimates
 * The LOST flop is on no scan chain, so scan tests neither it nor its
   next-state gates nor the LOST input of the NAND2 at ``rpt_data[47]``
   (Integration notes for rid, Test mode and scan).
-* Sign-off's DRC drew 63 of 315 windows. In the release run they held
-  DRC_WINDOWS_TEXT
+* Sign-off's DRC draws 63 of 315 windows, and in run 27 none of them held
+  the wiring around ``spare_ao_1_6`` or the drop net.
 * DROPPED's saturation is the RTL of release 1.0 and is not reached in any
   simulation (design review row E8).
 * The inverter that drove the input of ``rpt_data[47]``'s port buffer stays

@@ -18,7 +18,7 @@ edges (VDD_AO).
 
 ## Targets and results
 
-Release 1.2 (commit RELEASE_COMMIT, tag `v1.2`) is signed off. It is a metal-only change of
+Release 1.2 (tag `v1.2`) is signed off. It is a metal-only change of
 release 1.1, made on its spare cells and signed off as its own level `rid_eco1`: the report
 gains LOST in `rpt_data[47]` and ID reads 0x5249_4402. The figures come from its release run, a
 `make signoff` from a clean checkout of that commit that ended SIGNOFF PASS for `rid` (release
@@ -61,13 +61,28 @@ integration notes (Integration notes for rid, Sign-off status).
 
 | Design | Release | Closed | Open | Figures from |
 |---|---|---|---|---|
-| `rid` (8 columns) | 1.2, commit RELEASE_COMMIT, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit RELEASE_COMMIT), equal in run 27 (record of `rid_eco1`, commit afde2b0) and, for `rid`, run 24 |
+| `rid` (8 columns) | 1.2, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (the release commit), equal in run 27 (record of `rid_eco1`, commit afde2b0) and, for `rid`, run 24 |
 | `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f) and run 26 (sources of 39465cc) |
 
 `signoff/pending` is empty for every level. The rest of this section is that
 of `rid`; the derivative `rid16` has its own below.
 
-RELEASE_STATUS_TEXT
+Release 1.2 is signed off as the level `rid_eco1`. Its layout is release
+1.1's routed database with seven always-on spares joined and 16 nets routed
+again on M2 to M4, made by a scripted stage (`make eco-layout`); no cell was
+added, removed, moved or resized, and M6 to M9 with their vias are those of
+release 1.1. Sign-off's frozen check holds that, its equivalence check proves
+every register of the changed netlist against the resynthesized patched RTL,
+and the own checks, the spare check, the view check, the power-intent check
+and the one-library check with `rid16`'s views passed on the changed layout.
+The release notes (Release notes of rid, Release 1.2) give the change list,
+the layers touched and why, the figures against release 1.1 and how to
+rebuild both. The frozen RTL, testbench and scripts of release 1.1 are
+unchanged, so `make` rebuilds 1.1's routed database, the change's start, with
+the digests of its release, and `rid16` keeps its release 1.0 layout and
+function (run 28).
+
+Release 1.1 is signed off in its own right, as the next paragraphs say.
 
 Release 1.1 is signed off. A clean checkout of commit a1f6152 ran
 `make signoff` in 39 minutes, and `signoff run signoff/rid.toml

@@ -324,6 +324,15 @@ Area is that of the standard cells and taps, without the SRAMs.
      - 0
      - 0
      - 10,715
+   * - `28 <28-rid16-at-rid-1.2.rst>`_
+     - 16 columns, scan
+     - make signoff under the release bars passed on the sources of rid's release 1.2, layout of its release 1.0
+     - +28.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,715
 
 The picture shows run 16 after routing, in the colours of the picture of ``rid``. The switched mesh on M8
 and M9 has the always-on pitch.

@@ -80,7 +80,9 @@ the layers touched and why, the figures against release 1.1 and how to
 rebuild both. The frozen RTL, testbench and scripts of release 1.1 are
 unchanged, so `make` rebuilds 1.1's routed database, the change's start, with
 the digests of its release, and `rid16` keeps its release 1.0 layout and
-function (run 28).
+function (run 28). The CI command (`make ci`), which now runs `rid_eco1`'s
+function checks in a third lane, passes in a fresh clone with no home folder
+in 421 s (17 passed, 0 failed, commit 2f29003).
 
 Release 1.1 is signed off in its own right, as the next paragraphs say.
 
@@ -228,7 +230,7 @@ the first run if you want results to survive a new clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off and, in a third lane, the patched sources of release 1.2 with sign-off's lock, design, bench, coverage and mutants checks of `rid_eco1`, its survivor testbench and the configuration comparison (CI_MINUTES minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff` |
+| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off and, in a third lane, the patched sources of release 1.2 with sign-off's lock, design, bench, coverage and mutants checks of `rid_eco1`, its survivor testbench and the configuration comparison (about 7 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff` |
 | `make` | every result from the committed files: model, cases, bench, synthesis, equivalence and the layout to GDS |
 | `make signoff` | `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`); for `rid` it then builds release 1.2 and runs `rid_eco1`'s whole sign-off, its start, configuration and change-list checks and `make eco-checks` |
 | `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, the SLVT share, the floorplan check of the routed layout (`make routed-floorplan`), the spare check (`make spare-check`) and the survivor testbench (`make survivors`) |

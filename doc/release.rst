@@ -159,11 +159,16 @@ gives the same):
      - +182.1 ps
      - +81.4 ps
 
-Sign-off's DRC drew 63 of the die's 315 windows. In run 27 windows 1, 2, 3,
-10 and 26 held 126.4 of the 319.2 um of the changed nets' wire: the ID gates'
-nets, and parts of the clock leaf, the FIFO's bit 47 net and the
-reset-or-transfer net. The wiring around ``spare_ao_1_6`` and the drop net
-lay in no drawn window (``make eco-drc-windows``).
+Sign-off's DRC draws 63 of the die's 315 windows of about 10 um. In run 27
+windows 1, 2, 3, 10 and 26 held 126.4 of the 319.2 um of the changed nets'
+wire: the ID gates' nets, and parts of the clock leaf, the FIFO's bit 47 net
+and the reset-or-transfer net. Three more runs of the drc check alone on the
+same layout, with seeds 1, 2 and 3, passed, and the four draws together held
+175.2 um, every wire of the ID side among them (``make eco-drc-windows
+ECO_DRC_RUNS=...``). The window of ``spare_ao_1_6`` (x 198 to 208 um, y 29 to
+40 um) was in none of the four draws, so the deck has not read the LOST
+gates' own wiring, nor most of the drop net; the router's check and
+sign-off's routing check found no violation there.
 
 Rebuilding 1.1 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -199,8 +204,9 @@ Open, or resting on estimates
 * The LOST flop is on no scan chain, so scan tests neither it nor its
   next-state gates nor the LOST input of the NAND2 at ``rpt_data[47]``
   (Integration notes for rid, Test mode and scan).
-* Sign-off's DRC draws 63 of 315 windows, and in run 27 none of them held
-  the wiring around ``spare_ao_1_6`` or the drop net.
+* Sign-off's DRC draws 63 of 315 windows, and in four draws none held the
+  wiring around ``spare_ao_1_6``: the deck has not read the LOST gates' own
+  wiring.
 * DROPPED's saturation is the RTL of release 1.0 and is not reached in any
   simulation (design review row E8).
 * The inverter that drove the input of ``rpt_data[47]``'s port buffer stays

@@ -113,7 +113,9 @@ eco-picture:
 		ECO_PICTURE_PNG=$(ECO_BUILD)/change_full.png openroad -no_init -threads 4 -gui flow/eco/picture.tcl
 	convert $(ECO_BUILD)/change_full.png -colors 32 PNG8:$(ECO_BUILD)/change.png
 
-# Which of sign-off's DRC windows held the change's wiring, in the last whole run of the change
+# Which of sign-off's DRC windows held the change's wiring, in the last whole run of the change or, with
+# ECO_DRC_RUNS, in every run named there (such as runs of the drc check alone with other seeds)
+ECO_DRC_RUNS ?= $(abspath build)/signoff/$(ECO)
 eco-drc-windows:
-	$(PYTHON) scripts/eco_drc_windows.py --drc $(abspath build)/signoff/$(ECO)/drc \
+	$(PYTHON) scripts/eco_drc_windows.py $(foreach run,$(ECO_DRC_RUNS),--drc $(run)/drc) \
 		--final $(ECO_RESULTS)/6_final.def --changes $(ECO_LIST)

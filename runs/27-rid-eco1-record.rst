@@ -112,7 +112,10 @@ The drop condition's own paths into the flop have more slack than the transfer's
 315 windows. ``make eco-drc-windows`` found 126.4 of the 319.2 um of the changed nets' wire in windows 1, 2, 3,
 10 and 26: the ID gates' nets and part of the clock leaf, the FIFO's bit 47 net and the reset-or-transfer
 net. The wiring around ``spare_ao_1_6`` and the drop net (``u_ao/_09632_``) lay in no drawn window, so the
-deck did not read it. The router's own check and sign-off's routing check found no violation there.
+deck did not read it. The router's own check and sign-off's routing check found no violation there. Three
+runs of the drc check alone on the same layout (``signoff run signoff/rid_eco1.toml --only drc --seed N`` for
+N = 1, 2 and 3) passed, each on 63 other windows, and the four draws together held 175.2 um, every wire of the
+ID side among them. None drew the window of ``spare_ao_1_6`` (x 198 to 208 um, y 29 to 40 um).
 
 The picture shows the south-east of the die with the cells alone: the 16 changed nets in yellow and the two
 spare groups in green, ``spare_ao_1_6`` in the east strip and ``spare_ao_0_3`` in the south strip.

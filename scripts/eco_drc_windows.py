@@ -14,7 +14,8 @@ from change_list import read_def, shapes  # noqa: E402
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--drc", required=True, help="sign-off's drc folder of the run")
+    parser.add_argument("--drc", required=True, action="append",
+                        help="sign-off's drc folder of a run; given more than once, the windows of every run count")
     parser.add_argument("--final", required=True, help="routed DEF of the change")
     parser.add_argument("--changes", required=True, help="pins joined by the edit (changes.tsv)")
     args = parser.parse_args()
@@ -23,7 +24,8 @@ def main():
     # A window's file keeps every wire that reaches into it whole, and its top cell spans the die, so the vias,
     # which are small, mark the part that the deck reads. The kit's GDS numbers the cut layers V1 to V8 21 to 85.
     windows = {}
-    for path in glob.glob(os.path.join(args.drc, "window*.gds")):
+    paths = [(run, path) for run, folder in enumerate(args.drc) for path in glob.glob(os.path.join(folder, "window*.gds"))]
+    for run, path in paths:
         layout = db.Layout()
         layout.read(path)
         top = layout.top_cell()
@@ -36,10 +38,11 @@ def main():
                 cuts += db.Region(top.begin_shapes_rec(index))
         if cuts.is_empty():
             sys.exit(f"drc windows: {path} has no via")
-        windows[int(re.search(r"window(\d+)\.gds$", path).group(1))] = cuts.bbox().to_dtype(layout.dbu)
+        number = int(re.search(r"window(\d+)\.gds$", path).group(1))
+        windows[f"{run}.{number}" if len(args.drc) > 1 else str(number)] = cuts.bbox().to_dtype(layout.dbu)
     if not windows:
-        sys.exit(f"drc windows: no window in {args.drc}")
-    print(f"drc windows: {len(windows)} windows drawn")
+        sys.exit(f"drc windows: no window in {' '.join(args.drc)}")
+    print(f"drc windows: {len(windows)} windows drawn in {len(args.drc)} runs")
 
     # Measure each changed net's wire inside the drawn windows
     with open(args.changes) as handle:
@@ -68,7 +71,7 @@ def main():
                     hits.add(number)
         total += length
         inside += covered
-        listed = " ".join(str(number) for number in sorted(hits)) or "none"
+        listed = " ".join(sorted(hits, key=lambda name: [int(part) for part in name.split(".")])) or "none"
         print(f"drc windows: {name}: {covered:.1f} of {length:.1f} um of wire drawn, windows {listed}")
     print(f"drc windows: {inside:.1f} of {total:.1f} um of the changed nets' wire lies in drawn windows")
 

@@ -4,7 +4,7 @@ Release notes of rid
 Release 1.2
 -----------
 
-Release 1.2 of ``rid`` is tagged ``v1.2``. It changes the
+Release 1.2 of ``rid`` is commit 11f803a, tagged ``v1.2``. It changes the
 function of release 1.1 in the metal layers alone: the report gains LOST in
 ``rpt_data[47]``, and ID reads 0x5249_4402, whose low byte is the revision
 of the logic. The interface gives both (Interface of rid, Reports and
@@ -13,6 +13,31 @@ change of release 1.2). The change is signed off as its own level,
 ``rid_eco1``, on a layout made by a scripted stage on release 1.1's routed
 database, which ``make`` still rebuilds from the unchanged RTL, testbench and
 scripts of release 1.1.
+
+A clean checkout of that commit, with an empty build folder, ran ``make
+signoff`` in one go in 57 minutes (run 29 in Layout runs of rid and rid16).
+Sign-off under the release bars ended with the verdicts below for the change
+and for its start, with ``signoff/pending`` empty, and the start, configuration
+and change-list checks, the own checks, the spare check, the view check, the
+power-intent check and the one-library check with ``rid16``'s views passed on
+the changed layout::
+
+  PASS  frozen       16 of 16 items passed, 156 s
+  PASS  equiv        6 of 6 items passed, 168 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 301 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS rid_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS rid: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  START PASS: 2 files equal their digests
+  CONFIG PASS: 29 entries of rid carried over
+  change list: equal to the committed one
+  power_seq: 26916 checks, 1046 register reads, 14 reports, 1 with LOST, 0 unknown
+  power: spares by domain and rail: PD_AO on VDD_AO 110 cells (7 used) and 10 ties, PD_RIM on VDD_RIM 352 cells (0 used) and 32 ties
+  LIBRARY PASS: the views of rid, rid16 stand in one library
+
+The commits after it change only documents and the report of DRC windows
+(``scripts/eco_drc_windows.py``), not the layout or any check.
 
 What changed
 ~~~~~~~~~~~~
@@ -81,8 +106,8 @@ Figures against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.2 come from the record run of the change (run 27 in
-Layout runs of rid and rid16) and those of release 1.1 from its record run
-(run 24). Only the change's paths moved by more than 5 ps or 2%.
+Layout runs of rid and rid16), which the release run repeated, and those of
+release 1.1 from its record run (run 24). Only the change's paths moved by more than 5 ps or 2%.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +218,13 @@ database to these digests:
      - ``fc9545f1ab92e271d348bd135f9be6a318153652ce9d2e17cb9e91eda2605f10``
 
 ``make signoff`` does both and signs off both levels. The layout flow and the
-change's stage run at 8 threads, the count pinned in their make includes. The
-1.2 digests are those of run 27, built in this repository's work tree.
+change's stage run at 8 threads, the count pinned in their make includes. Two
+builds agree: the layouts of runs 27 and 28, built in this repository's work
+tree, and those of the release run, built from a clean checkout, have these
+digests, and ``rid16``'s routed DEF is its release's
+(``d9827b865515058ce47921377e31d689ad6008ac265a6ab6e7e48ebe825beb46``).
+``make eco-checks`` writes the hand-off views of release 1.2 into
+``build/rid_eco1/handoff/``.
 
 Open, or resting on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

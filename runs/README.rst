@@ -366,6 +366,15 @@ layout and route only the changed nets. The columns are those of ``rid``, from s
      - 0
      - 0
      - 8,081
+   * - `29 <29-rid-release-1.2.rst>`_
+     - 8 columns, scan, 7 spares joined
+     - release run from a clean checkout: make signoff passed for rid and rid_eco1 under the release bars
+     - +42.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,081
 
 The picture shows the change: its 16 nets and the two spare groups that it uses, in the south-east of the die.
 

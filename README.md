@@ -18,7 +18,7 @@ edges (VDD_AO).
 
 ## Targets and results
 
-Release 1.2 (tag `v1.2`) is signed off. It is a metal-only change of
+Release 1.2 (commit 11f803a, tag `v1.2`) is signed off. It is a metal-only change of
 release 1.1, made on its spare cells and signed off as its own level `rid_eco1`: the report
 gains LOST in `rpt_data[47]` and ID reads 0x5249_4402. The figures come from its release run, a
 `make signoff` from a clean checkout of that commit that ended SIGNOFF PASS for `rid` (release
@@ -61,7 +61,7 @@ integration notes (Integration notes for rid, Sign-off status).
 
 | Design | Release | Closed | Open | Figures from |
 |---|---|---|---|---|
-| `rid` (8 columns) | 1.2, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (the release commit), equal in run 27 (record of `rid_eco1`, commit afde2b0) and, for `rid`, run 24 |
+| `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0) and, for `rid`, run 24 |
 | `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f) and run 26 (sources of 39465cc) |
 
 `signoff/pending` is empty for every level. The rest of this section is that
@@ -123,19 +123,28 @@ These points are open or rest on estimates:
   90% and 100% against the bars of 85% and 70%. The survivor testbench
   (`make survivors`) catches each of them on the RTL through checks inside
   the block, and sign-off's faults check plants each one to show it.
-- The spare cells are placed and checked but untried: no metal-only change
-  has been made with them yet. Using a spare flop means joining its clock
-  pin to a leaf of the tree and timing that leaf again.
+- `rid16` lacks LOST and reads ID 0x5249_4401 until a layout of its own
+  takes the change.
+- The LOST flop of release 1.2 is a spare on no scan chain, so scan tests
+  neither it nor its next-state gates nor the LOST input of the NAND2 at
+  `rpt_data[47]`; only functional tests reach them.
+- Sign-off's DRC draws 63 of 315 windows. Four draws on release 1.2's layout
+  (run 27 and the drc check with seeds 1 to 3) held 175.2 of the 319.2 um of
+  the changed wire, the ID side whole, but never the window of the LOST
+  gates, whose wiring only the router's and sign-off's routing checks read.
+- The change touched M5 and V4 by taking out the old wiring of four tapped
+  nets that the router routed again on M2 to M4; nothing new lies there. The
+  inverter that drove `rpt_data[47]`'s port buffer stays in place with its
+  output open. DROPPED's saturation is reached in no simulation.
 - The sign-off command does not judge the UPF, which supply a cell is on, or
   behaviour with a domain off. The floorplan check, the power-intent check
   (`make handoff-power`) and the power-sequencing run cover these.
 - Sign-off counts the SRAMs' power from their abstract Liberty views and adds
   the specification's estimates of 1.0 and 0.7 mW each on top (26.3 mW for the
   eight), so the drop figures are on the safe side.
-- The DRC deck ran on a draw of 63 of the die's 315 windows, LVS traced metal
-  and vias to the cells' pins without extracting devices, and 523 of about
-  31,000 compare points of the netlist proof rest on 20,000 random cycles
-  (run 25).
+- LVS traced metal and vias to the cells' pins without extracting devices,
+  and 527 of 31,006 compare points of the netlist proof of release 1.2 rest
+  on 20,000 random cycles (523 of 31,003 for release 1.1; run 29).
 
 ## Derivative rid16
 

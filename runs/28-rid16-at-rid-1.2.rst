@@ -30,3 +30,8 @@ with ID 0x5249_4401 and bit 47 of a report at zero, because ``rid16``'s bench an
 power-intent check ran again because its script changed (it reads a change list, and ``rid16`` has none); the
 one-library check's inputs were unchanged since its last pass, so make did not run it again. Every figure equals
 run 26.
+
+The same ``make signoff DESIGN=rid16`` ran again in the work tree on commit 16833f3, after release 1.2's
+release run, and ended the same way: ``SIGNOFF PASS rid16: 30 passed`` with faults 11 of 11 and record 21 of
+21, the same routed DEF and the same clock figures. ``rid16``'s inputs are the same at 11f803a, the release
+commit, as at both commits.

@@ -7,9 +7,10 @@ SHELL := /bin/bash
 
 # Design
 # rid is the released block with 8 columns; rid16 is its derivative with the planned 16, whose top is rid's
-# with another column count (scripts/derive_top.py). One flow and one set of scripts serve both, chosen by
-# DESIGN, and each design builds in a folder of its own.
-DESIGNS := rid rid16
+# with another column count (scripts/derive_top.py). rid_950mhz is the speed grade of release 1.2 at 950 MHz,
+# whose top is the change's patched rid.sv under its own name. One flow and one set of scripts serve them all,
+# chosen by DESIGN, and each design builds in a folder of its own.
+DESIGNS := rid rid16 rid_950mhz
 DESIGN ?= rid
 ifeq ($(filter $(DESIGN),$(DESIGNS)),)
 $(error DESIGN is $(DESIGN), not one of $(DESIGNS))
@@ -71,7 +72,7 @@ $(BUILD)/model/cases: $(STAMPS)/model.sha
 cases: $(BUILD)/model/cases
 
 # Testbench on the RTL, by sign-off
-$(eval $(call content_stamp,bench,$(RTL) $(BENCH) $(CASES) $(DESIGN_JSON) $(wildcard signoff/*.toml),$(BUILD)/model/cases))
+$(eval $(call content_stamp,bench,$(SOURCE_INPUTS) $(BENCH) $(CASES) $(DESIGN_JSON) $(wildcard signoff/*.toml),$(BUILD)/model/cases $(SOURCE_COPY)))
 
 $(BUILD)/bench/pass: $(STAMPS)/bench.sha
 	mkdir -p $(@D)
@@ -84,7 +85,7 @@ bench: $(BUILD)/bench/pass
 # and its constraints
 CI_CHECKS ?= $(CI_CHECKS.$(DESIGN))
 
-ci-bench:
+ci-bench: $(SOURCE_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
 early: place-ci
@@ -101,6 +102,9 @@ ci:
 # A derivative's goal, such as rid16-place, with DESIGN set to it
 rid16-%:
 	$(MAKE) --no-print-directory DESIGN=rid16 $*
+
+rid_950mhz-%:
+	$(MAKE) --no-print-directory DESIGN=rid_950mhz $*
 
 # The derivative's top, written from rid's
 derived-top:

@@ -12,7 +12,12 @@ if {$::rid_mode ni {func rim_off shift layout}} {
 set at_speed [expr {$::rid_mode ne "shift"}]
 
 # clk_core
-set core_period [expr {$at_speed ? 1176 : 10000}]
+# A speed grade names its functional period in ps before it reads this file, and every bound below that
+# follows the clk_core period takes it from here.
+if {![info exists ::rid_core_period]} {
+    set ::rid_core_period 1176
+}
+set core_period [expr {$at_speed ? $::rid_core_period : 10000}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -98,13 +103,13 @@ set_output_delay {*}$core_edge -min 0 [get_ports pwr_req]
 
 # pwr_ack is asynchronous. It must reach its synchronizer and, through the clamp control, every clamp within one
 # clk_core period, so that a rail dropped by the board is isolated before the next edge.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports pwr_ack]
+set_max_delay $::rid_core_period -ignore_clock_latency -from [get_ports pwr_ack]
 set_false_path -hold -from [get_ports pwr_ack]
 
 # Core reset
 # rst_core_n is asynchronous and reaches only the first stage of its synchronizer. The bound of one clk_core
 # period keeps its wire from the pin short.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $::rid_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # Scan
@@ -132,7 +137,7 @@ if {$::rid_mode eq "layout"} {
 # Clock domain crossings
 # clk_core and hclk are asynchronous. Every crossing is a synchronizer or a handshake whose data is held while its
 # request is up, so each path is bounded by the shorter period, and hold is not checked.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay $::rid_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay $::rid_core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]

@@ -1,7 +1,7 @@
 # Layout flow settings of rid and its derivatives
 
 # Design
-# RID_DESIGN names the design (rid or rid16); its outline and regions come from the floorplan that the
+# RID_DESIGN names the design (rid, rid16 or rid_950mhz); its outline and regions come from the floorplan that the
 # design's own netlist gives.
 RID_DESIGN ?= rid
 export DESIGN_NAME = $(RID_DESIGN)
@@ -59,6 +59,7 @@ export POST_GLOBAL_PLACE_TCL = $(RID_FLOW_DIR)/global_place.tcl
 # its release, which has none.
 RID_SPARES.rid = 1
 RID_SPARES.rid16 = 0
+RID_SPARES.rid_950mhz = 1
 export RID_SPARES = $(RID_SPARES.$(RID_DESIGN))
 export RID_SPARE_REACH = 20
 export RID_SPARE_CELLS = INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R \
@@ -99,3 +100,6 @@ export POST_GLOBAL_ROUTE_TCL = $(RID_FLOW_DIR)/route_repair.tcl
 export PRE_FINAL_REPORT_TCL = $(RID_FLOW_DIR)/final_report.tcl
 export PWR_NETS_VOLTAGES = VDD_AO $(VOLTAGE) VDD_RIM $(VOLTAGE)
 export GND_NETS_VOLTAGES = VSS 0.0
+
+# Settings of one design alone, such as a speed grade's
+-include $(RID_FLOW_DIR)/designs/$(RID_DESIGN).mk

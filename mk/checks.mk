@@ -12,7 +12,8 @@ CHECKS_THREADS ?= 4
 
 # A metal-only change runs the checks with the testbenches and constraints of its patched copy, and names the spares
 # that it uses in its change list
-CHECKS_SOURCES ?= .
+CHECKS_SOURCES ?= $(SOURCES)
+CHECKS_CONSTRAINTS ?= $(CHECKS_SOURCES)/$(CONSTRAINTS)
 CHANGE_LIST ?=
 
 # The simulator and the timer come from the tool includes as SIMULATE and OPENROAD_EXE.
@@ -23,12 +24,12 @@ export SIMULATE
 checks: scan-shift power-seq clock-report vt-share routed-floorplan spare-check survivors
 
 # Shift a pattern through every chain
-scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
+scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SOURCE_COPY)
 	python3 tests/scan/run_scan.py --top $(DESIGN) --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
 		--work $(CHECKS_BUILD)/scan $(if $(CHANGE_LIST),--changes $(CHANGE_LIST))
 
 # Power the switched domain off, on and off with its outputs unknown
-power-seq: $(FINAL_NETLIST)
+power-seq: $(FINAL_NETLIST) $(SOURCE_COPY)
 	python3 $(CHECKS_SOURCES)/tests/power_seq/run_power_seq.py --top $(DESIGN) --netlist $(FINAL_NETLIST) \
 		--work $(CHECKS_BUILD)/power_seq
 
@@ -39,7 +40,7 @@ clock-report: $(FINAL_DEF) $(FINAL_SPEF)
 	status=0; \
 	for corner in SS FF; do \
 		CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
-		CLOCK_SDC=$(abspath $(CHECKS_SOURCES)/constraints/func.sdc) \
+		CLOCK_SDC=$(abspath $(CHECKS_CONSTRAINTS)/func.sdc) \
 		CLOCK_TABLE=$(CHECKS_BUILD)/clock/$$corner.tsv \
 		$(OPENROAD_EXE) -threads $(CHECKS_THREADS) -exit scripts/clock_report.tcl || status=1; \
 	done; \

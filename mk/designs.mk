@@ -6,17 +6,20 @@
 # release 1.1, where it took the VDD_AO drop from 2.24% to a third of that (the plan, Power grid and bumps).
 FLOORPLAN_ARGS.rid := --east-bump-column
 FLOORPLAN_ARGS.rid16 := --east-bump-column
+FLOORPLAN_ARGS.rid_950mhz := --east-bump-column
 FLOORPLAN_ARGS := $(FLOORPLAN_ARGS.$(DESIGN))
 
 # Pictures in runs/: rid's keep their names, a derivative's start with its own
 RUNS_PREFIX.rid :=
 RUNS_PREFIX.rid16 := rid16_
+RUNS_PREFIX.rid_950mhz := rid_950mhz_
 RUNS_PREFIX := $(RUNS_PREFIX.$(DESIGN))
 
 # Sign-off checks in CI: every function check of rid, and the design and bench checks of rid16, whose coverage
 # and mutants run in its whole sign-off
 CI_CHECKS.rid := lock,design,bench,coverage,mutants
 CI_CHECKS.rid16 := lock,design,bench
+CI_CHECKS.rid_950mhz := lock,design,bench
 
 # One library
 # rid16's hand-off views stand beside rid's in one library, and each design's check reads both
@@ -24,9 +27,11 @@ CI_CHECKS.rid16 := lock,design,bench
 # its own name; rid's view keeps LIB, as in its release 1.0.
 LIBRARY_WITH.rid := rid16
 LIBRARY_WITH.rid16 := rid
+LIBRARY_WITH.rid_950mhz := rid rid16
 LIBRARY_WITH := $(LIBRARY_WITH.$(DESIGN))
 GDS_LIBNAME.rid :=
 GDS_LIBNAME.rid16 := rid16
+GDS_LIBNAME.rid_950mhz := rid_950mhz
 GDS_LIBNAME := $(GDS_LIBNAME.$(DESIGN))
 
 # Engineering change
@@ -47,3 +52,23 @@ ECO_LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef
 ECO_BOTTOM_LAYER := M2
 ECO_TOP_LAYER := M4
+
+# Speed grade
+# rid_950mhz is release 1.2's function with clk_core at 950 MHz, in a layout of its own. Its sources are the change's
+# patched copy with the top under the grade's name (scripts/derive_top.py), so the inputs of that copy are those of
+# its synthesis and bench. Its constraints set the period and read rid's.
+GRADE := rid_950mhz
+GRADE_SOURCES := $(abspath build)/$(GRADE)/src
+SOURCES.rid := .
+SOURCES.rid16 := .
+SOURCES.rid_950mhz := $(GRADE_SOURCES)
+SOURCES := $(SOURCES.$(DESIGN))
+SOURCE_COPY := $(if $(filter $(GRADE),$(DESIGN)),$(GRADE_SOURCES)/applied)
+SOURCE_INPUTS := $(RTL) $(if $(filter $(GRADE),$(DESIGN)),$(ECO_PATCHES) scripts/derive_top.py)
+CONSTRAINTS.rid := constraints
+CONSTRAINTS.rid16 := constraints
+CONSTRAINTS.rid_950mhz := constraints/rid_950mhz
+CONSTRAINTS := $(CONSTRAINTS.$(DESIGN))
+LAYOUT_SDC.rid := constraints/rid.sdc
+LAYOUT_SDC.rid16 := constraints/rid.sdc
+LAYOUT_SDC.rid_950mhz := constraints/rid_950mhz/rid_950mhz.sdc

@@ -8,8 +8,9 @@
 # Copy the frozen sources and apply the patches
 # The testbenches of the own checks that read the changed logic (ID, LOST) come along, with patches of their own.
 ECO_FROZEN += tests/power_seq tests/survivors
-$(eval $(call content_stamp,eco-sources,$(RTL) $(BENCH) $(MODEL) $(wildcard constraints/*.sdc) design.json \
-	$(sort $(wildcard $(addsuffix /*,$(filter tests/%,$(ECO_FROZEN))))) $(ECO_PATCHES)))
+ECO_SOURCE_INPUTS = $(RTL) $(BENCH) $(MODEL) $(wildcard constraints/*.sdc constraints/*/*.sdc) design.json \
+	$(sort $(wildcard $(addsuffix /*,$(filter tests/%,$(ECO_FROZEN))))) $(ECO_PATCHES)
+$(eval $(call content_stamp,eco-sources,$(ECO_SOURCE_INPUTS)))
 
 $(ECO_SOURCES)/applied: $(STAMPS)/eco-sources.sha
 	rm -rf $(ECO_SOURCES)

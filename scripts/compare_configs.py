@@ -90,20 +90,33 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", type=Path, default=Path("signoff/rid.toml"), help="the design's configuration")
     parser.add_argument("--config", type=Path, default=Path("signoff/rid_eco1.toml"), help="the configuration checked")
+    parser.add_argument("--exempt", nargs="*", default=[], metavar="KEY",
+                        help="more top-level entries of the reference that the checked design replaces")
+    parser.add_argument("--own", nargs="*", default=[], metavar="ARRAY.KEY",
+                        help="keys of array elements that each design sets for itself, such as mode.sdc")
     args = parser.parse_args()
+    exempt = EXEMPT + args.exempt
 
     # Read both
     print(f"config: reading {args.reference} and {args.config}")
     reference = load(args.reference)
     checked = load(args.config)
-    print(f"config: the layout's own entries are left out: {', '.join(EXEMPT)}")
+    print(f"config: the layout's own entries are left out: {', '.join(exempt)}")
+
+    # Drop the keys that each design sets for itself
+    for own in args.own:
+        array, _, key = own.partition(".")
+        print(f"config: {key} of each {array} is the design's own")
+        for config in (reference, checked):
+            for item in config.get(array, []):
+                item.pop(key, None)
 
     # Compare entry by entry
-    checked_entries = dict(entries({key: value for key, value in checked.items() if key not in EXEMPT}))
+    checked_entries = dict(entries({key: value for key, value in checked.items() if key not in exempt}))
     total = 0
     carried = 0
     problems = []
-    for path, value in entries({key: value for key, value in reference.items() if key not in EXEMPT}):
+    for path, value in entries({key: value for key, value in reference.items() if key not in exempt}):
         other = checked_entries.pop(path, None)
         if is_table_array(value):
             total += len(value)

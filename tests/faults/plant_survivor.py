@@ -6,7 +6,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 PLANTED = ROOT / "tests/survivors/planted.svh"
-COLUMNS = {"rid": 8, "rid16": 16}
+COLUMNS = {"rid": 8, "rid16": 16, "rid_950mhz": 8}
 
 # Forces that repeat each mutant of the sign-off draw, by its number
 # A force on the clock gate's SE pin reaches the whole test_mode net in the simulator, so mutant 18 is forced on

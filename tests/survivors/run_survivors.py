@@ -20,14 +20,17 @@ def fail(message):
     sys.exit(1)
 
 
-def design_sources(top):
-    description = ROOT / ("design.json" if top == "rid" else f"designs/{top}.json")
+def design_sources(top, description=None):
+    # A design file named on the command line lists its sources from the current folder, and the default one
+    # from the folder above tests/.
+    base = Path.cwd() if description else ROOT
+    description = description or ROOT / ("design.json" if top == "rid" else f"designs/{top}.json")
     if not description.is_file():
         fail(f"{description} does not exist")
     design = json.loads(description.read_text())
     if design.get("top") != top:
         fail(f"{description} describes {design.get('top')}, not {top}")
-    sources = [ROOT / name for name in design["files"]]
+    sources = [base / name for name in design["files"]]
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         fail(f"missing sources: {' '.join(missing)}")
@@ -44,7 +47,8 @@ def kit_models():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", default="rid", help="the design's top module, rid or rid16")
+    parser.add_argument("--top", default="rid", help="the design's top module, such as rid or rid16")
+    parser.add_argument("--design", type=Path, help="the design file, when it lies outside this copy of the sources")
     parser.add_argument("--work", type=Path)
     args = parser.parse_args()
     work = args.work or ROOT / "build" / args.top / "checks/survivors"
@@ -55,7 +59,7 @@ def main():
         fail("the project's SRAM models are missing in tb/models")
 
     # List the RTL, the cell and SRAM models, the checks and the testbench
-    sources = [*design_sources(args.top), *sram_models, *kit_models(), HERE / "survivor_checks.sv",
+    sources = [*design_sources(args.top, args.design), *sram_models, *kit_models(), HERE / "survivor_checks.sv",
                HERE / "survivors_tb.sv"]
     work.mkdir(parents=True, exist_ok=True)
     file_list = work / "files.f"

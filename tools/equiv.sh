@@ -45,7 +45,7 @@ PYTHON
 cp -r "$synth_dir/stages" "$work/in/stages"
 
 listed=$(printf "'%s', " "${libraries[@]}")
-sed -e "s|@LIBERTY@|${listed%, }|" -e "s|@TOP@|$top|" tools/equiv.yaml > "$work/job.yaml"
+sed -e "s|@LIBERTY@|${listed%, }|" -e "s|@TOP@|$top|" "$(dirname "$0")/equiv.yaml" > "$work/job.yaml"
 
 echo "equiv: proving the netlist against the reference"
 status=0

@@ -15,7 +15,7 @@ HANDOFF_DEF := $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_GDS := $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_SPEF := $(HANDOFF_RESULTS)/6_final.spef
 HANDOFF_FLOORPLAN ?= $(BUILD)/floorplan/floorplan.tcl
-HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_CONSTRAINTS ?= $(CONSTRAINTS)
 
 # Liberty of each corner, for the threshold voltages that the layout flow uses
 # The SRAMs have one typical view, which serves every corner. The kit gives the FF file of the RVT simple cells

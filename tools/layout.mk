@@ -6,14 +6,14 @@ LAYOUT_BUILD ?= $(BUILD)
 LAYOUT_WORK := $(LAYOUT_BUILD)/flow
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(DESIGN)/base
 LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/$(DESIGN).v
-LAYOUT_SDC ?= $(abspath constraints/rid.sdc)
+LAYOUT_SDC ?= $(abspath $(LAYOUT_SDC.$(DESIGN)))
 LAYOUT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_REPORTS := flow/picture.tcl flow/timing.tcl flow/constraints.tcl
 LAYOUT_CTS_SOURCES := flow/clock_tree.tcl flow/clock_repair.tcl flow/hold_pins.tcl
 LAYOUT_ROUTE_SOURCES := flow/route_layers.tcl flow/route_repair.tcl
 LAYOUT_FINAL_SOURCES := flow/final_report.tcl
 LAYOUT_SOURCES := $(filter-out $(LAYOUT_REPORTS) $(LAYOUT_CTS_SOURCES) $(LAYOUT_ROUTE_SOURCES) \
-	$(LAYOUT_FINAL_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk
+	$(LAYOUT_FINAL_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk $(wildcard flow/designs/$(DESIGN).mk)
 LAYOUT_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --limits signoff/$(DESIGN).limits.toml \
 	--lef $(LAYOUT_LEF) --def
 
@@ -109,14 +109,14 @@ check-floorplan:
 layout-constraints: $(LAYOUT_RESULTS)/3_5_place_dp.def
 	for mode in func rim_off shift; do \
 		$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/constraints.tcl) RUN_LOG_NAME_STEM=3_constraints_$$mode \
-			RID_MODE_SDC=$(abspath constraints)/$$mode.sdc OR_ARGS="$(LAYOUT_NO_GUESS)" || exit 1; \
+			RID_MODE_SDC=$(abspath $(CONSTRAINTS))/$$mode.sdc OR_ARGS="$(LAYOUT_NO_GUESS)" || exit 1; \
 	done
 
 # Report placed timing in the functional modes
 layout-timing: $(LAYOUT_RESULTS)/3_5_place_dp.def
 	for mode in func rim_off; do \
 		$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing.tcl) RUN_LOG_NAME_STEM=3_timing_$$mode \
-			RID_MODE_SDC=$(abspath constraints)/$$mode.sdc || exit 1; \
+			RID_MODE_SDC=$(abspath $(CONSTRAINTS))/$$mode.sdc || exit 1; \
 	done
 
 # Draw the placed layout with OpenROAD, since laypnr draws no pictures, and keep the file small

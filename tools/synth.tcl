@@ -6,6 +6,10 @@ set top [lindex $argv 2]
 if {$top eq ""} {
     error "synth: no top named"
 }
+set sdc [lindex $argv 3]
+if {$sdc eq ""} {
+    set sdc constraints/func.sdc
+}
 file mkdir $out
 
 # Libraries
@@ -50,7 +54,8 @@ set_design_rules -same_polarity
 set_thread_count $threads
 
 # Constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# A speed grade's constraints read rid's from the folder above their own.
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname [file normalize $sdc]]] $sdc
 
 # The clamps, the clamp control and the clock gate are kit cells that the RTL places. Constants reach some of
 # them before scan is stitched, and they must stay as placed.

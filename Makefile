@@ -91,10 +91,12 @@ ci-bench: $(SOURCE_COPY)
 early: place-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# The two designs' steps and the change's run side by side, each in order.
+# The designs' steps and the change's run side by side, each in order. The grade's RTL and bench are the change's,
+# so its coverage, mutants and survivors run in the change's lane alone; its lane runs the bench at its own period.
 CI_STEPS := rid: model cases-unchanged ci-bench survivors place-ci check-floorplan equiv-placed early \
 	-- rid16: derived-unchanged rid16-ci-bench rid16-survivors rid16-place-ci rid16-early \
-	-- $(ECO): eco-sources eco-ci eco-check-survivors eco-config
+	-- $(ECO): eco-sources eco-ci eco-check-survivors eco-config \
+	-- $(GRADE): grade-config rid_950mhz-ci-bench rid_950mhz-place-ci rid_950mhz-equiv-placed rid_950mhz-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

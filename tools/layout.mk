@@ -47,9 +47,10 @@ $(LAYOUT_RESULTS)/inputs.sha: $(LAYOUT_BUILD)/floorplan/floorplan.tcl FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Hand the netlist and constraints to the flow and start it over
+# The flow gets a line that reads the constraints where they stand, since a speed grade's read rid's beside them.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_RESULTS)/inputs.sha
 	cp $(LAYOUT_NETLIST) $@
-	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	echo "source $(LAYOUT_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) clean_floorplan clean_place
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc
 

@@ -678,8 +678,10 @@ COMMIT_BUSY and CLEAR_BUSY fall only when a snapshot taken after the core has
 acted has reached the hclk side. A read after the busy bit has fallen therefore
 shows CFG_VALID set or the counters cleared. At the nominal clocks each busy
 bit stays 1 for 13 to 21 ``hclk`` cycles, and longer while the core side is in
-reset. A cycle counts when a read of STATUS whose address phase falls in it
-returns the bit at 1, starting with the data phase of the write.
+reset. With ``clk_core`` at 950 MHz, as in the speed grade ``rid_950mhz``, each
+busy bit stays 1 for 12 to 21 ``hclk`` cycles. A cycle counts when a read of
+STATUS whose address phase falls in it returns the bit at 1, starting with the
+data phase of the write.
 
 Requests that meet
 ------------------

@@ -463,3 +463,79 @@ The skew between the clamp outputs in S5 and between the reset flops in S2 is
 not visible in a zero-delay simulation. The tests show that the discard and the
 synchronized reset work as specified, and sign-off's crossings check confirms
 the synchronizer structure on the netlist.
+
+Speed grade rid_950mhz
+----------------------
+
+Rows G1 to G4 come from a review of the plan's section Speed grade
+rid_950mhz and the grade's draft limits against the requirements, in which
+the timing, power and outline budgets were worked through at 1.052 ns. The
+timing figures held, and so did the insertion delay, skew, SLVT and cell
+limits. Row G5 was found by running the grade's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Sign-off's power check needs the workload at the constraints'
+       ``clk_core`` period within 1%, and the testbench is locked. Had the
+       bench run the sustained workload at 1.176 ns, the grade's power
+       check would have failed or taken its activity at the wrong rate.
+     - raised as high, no fault
+     - None needed. The bench reads the ``clk_core`` period from
+       ``+period_ns``, which sign-off sets from the design file's first
+       clock, and prints the peak interval in ns of that period. The plan
+       now says so.
+     - the grade's sustained run at 1.052 ns (peak interval 105,560.310 to
+       105,633.950 ns, 70 cycles) and sign-off's power check of
+       ``rid_950mhz``
+   * - G2
+     - The draft limits held the budgets of the ``smp_*`` inputs, the
+       ``rpt_*`` outputs and ``ahb_*`` only. An SDC that gave ``rpt_ready``
+       an input delay of 200 ps would have passed sign-off and let the path
+       behind it take 270 ps of the 470 ps that the baseband needs.
+     - medium
+     - The grade's limits hold ``smp_*`` and ``rpt_*`` in both directions,
+       ``hresetn`` at 1,000 ps and ``pwr_req`` at 500 ps, in ``func`` and
+       ``rim_off``, and its configuration carries every entry of
+       ``rid_eco1``'s that is not a file of the layout.
+     - sign-off's sdc check of ``rid_950mhz``, and ``make grade-config``
+       (28 entries of ``rid_eco1``'s configuration carried over), which
+       must catch the fault ``report_ready_budget_dropped`` planted in
+       ``signoff/rid_950mhz.toml``
+   * - G3
+     - The grade's RTL is frozen before its layout work starts, yet its
+       limits held no goal on the die area, so a larger die or another
+       aspect would have passed sign-off.
+     - medium
+     - The outline follows from the first synthesis at 1.052 ns and is
+       confirmed by the first placement. A goal on ``die_area_um2`` joins
+       the grade's limits before its closure and release.
+     - the die-area goal in the grade's limits, and the floorplan check of
+       the 1.4:1 aspect (``scripts/check_floorplan.py``, ``make
+       check-floorplan``)
+   * - G4
+     - The draft limits counted the SRAMs at 1.12 and 0.79 mW with no rule
+       behind the figures.
+     - low
+     - The specification's 1.0 and 0.7 mW at 850 MHz are scaled by
+       1.176/1.052 and rounded up, as the limits' comment and the plan
+       say. That is tighter than the unscaled figures.
+     - sign-off's power check and its ir check for each rail of
+       ``rid_950mhz``, with the scaled estimates
+   * - G5
+     - The locked bench's ``test=regs`` holds STATUS.COMMIT_BUSY and
+       CLEAR_BUSY to ``rid``'s 13 to 21 ``hclk`` cycles. With ``clk_core``
+       at 950 MHz the handshake ends sooner, and the grade's first bench
+       run saw 12 cycles.
+     - the bench fails ``test=regs``
+     - None in the locked bench. The miss is listed in ``signoff/pending``,
+       and the grade's range is stated in the interface document (Interface
+       of rid, Configuration).
+     - testbench run ``test=regs`` of ``rid_950mhz``, listed as a miss

@@ -1034,6 +1034,80 @@ Reports). The designs before it keep bit 47 at zero.
 change. A baseband that takes both blocks reads CONFIG for the design and ID
 for the release, and treats bit 47 as LOST only where ID reads 0x5249_4402.
 
+Speed grade rid_950mhz
+----------------------
+
+``rid_950mhz`` is ``rid`` release 1.2 with ``clk_core`` at 950 MHz, in a
+layout of its own. Its ports, registers, reset rules, power sequence, modes
+and power intent are those of ``rid``, and this document holds for it except
+where this section says otherwise. Its views are named ``rid_950mhz`` and
+its GDS library too. The grade is not yet laid out or signed off, so the
+outline, pins and bumps below come from its floorplan derivation and the
+power is an estimate (Plan of rid, Speed grade rid_950mhz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - 
+     - ``rid`` 1.2
+     - ``rid_950mhz``
+   * - ``clk_core``
+     - 1.176 ns (850 MHz)
+     - 1.052 ns (950 MHz)
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - the same
+   * - Window of 512 samples
+     - 65,536 cycles, 77.1 us
+     - 65,536 cycles, 68.9 us
+   * - Outline
+     - 208.656 x 149.04 um, 31,098 um2
+     - 209.412 x 149.58 um, 31,324 um2, derived from the synthesized
+       netlist of 43,514 cells, to be confirmed by the first placement
+   * - Pins
+     - see Choosing between rid and rid16
+     - the same edges and order, at positions that follow the outline:
+       samples from 57.6 to 146.6 um of the north edge, the other south pins
+       from 10 to 196.3 um, the report port from 17.3 to 47.3 um of the east
+       edge
+   * - Bump sites
+     - 12, first column at x = 50.656 um
+     - 12 with the same nets, first column at x = 51.412 um, rows at
+       y = 9.18, 59.18 and 109.18 um
+   * - Power at the peak interval
+     - 51.59 mW (VDD_AO 3.87 mW, VDD_RIM 47.73 mW)
+     - about 58 mW (VDD_AO 4.3 mW, VDD_RIM 53.3 mW), an estimate until its
+       sign-off
+   * - ID and CONFIG
+     - 0x5249_4402, 8 columns
+     - the same
+   * - Port budgets
+     - as in Port timing
+     - the same values in ps
+   * - COMMIT_BUSY and CLEAR_BUSY
+     - 13 to 21 ``hclk`` cycles
+     - the grade's own range, given in the interface document (Interface of
+       rid, Configuration)
+
+What changes for you:
+
+* Drive ``clk_core`` at 1.052 ns. ``hclk`` and the shift clocks stay as
+  they are.
+* The port budgets keep their values in ps, so your side of each port gets
+  the same time as with ``rid``, while the block keeps 124 ps less inside
+  (547 ps behind ``rpt_ready``, for example).
+* The block is 0.76 um wider and 0.54 um taller. Pin sides and order, and
+  the net of every bump site, follow the same rule as ``rid``'s, so a
+  package or a chip distribution for ``rid`` must move its sites with the
+  outline. ``make bump-table DESIGN=rid_950mhz`` prints the table from the
+  floorplan.
+* Size the switched supply for about 12% more power than ``rid`` at the
+  peak interval.
+* Software cannot tell the grade from ``rid`` 1.2 by ID or CONFIG. It
+  reads LOST as in ``rid`` 1.2, and when it times the busy bits it must
+  allow for the grade's range.
+
 What sign-off leaves uncovered
 ------------------------------
 

@@ -1407,6 +1407,392 @@ insertion delay is 285.9 ps with 40.3 ps skew over flops and SRAMs, and at FF
 192.1 ps and 28.1 ps (run 16). Setup passes with +28.6 ps at SS and hold with
 +7.8 ps at FF, in every mode.
 
+Speed grade rid_950mhz
+----------------------
+
+``rid_950mhz`` is the 8-column block with the function of release 1.2 of
+``rid`` (LOST in ``rpt_data[47]``, ID 0x5249_4402), closed with ``clk_core``
+at 950 MHz (1.052 ns) in a layout of its own. A window of 65,536 cycles then
+takes 68.9 us instead of 77.1 us.
+
+Every other target of ``rid`` stands as it is: ``hclk`` at 400 MHz, the
+clock uncertainties, the port budgets in ps, an insertion delay of at most
+350 ps and a skew of at most 80 ps over every ``clk_core`` sink, at most 25%
+SLVT cells, 54% utilization in a 1.4:1 outline, M1 to M7 for signals, a static
+IR drop within 2.4% of each rail at the peak interval's power, the three modes
+with shift at 100 MHz, the power-sequencing run, scan chains within one domain
+and at most 264 cycles a pass. The grade keeps every name of ``rid`` below its
+top (clocks, modes, port prefixes, rails, regions and instances), so the power
+intent and the layout hooks serve it unchanged. Its level, layout cell and
+views are named ``rid_950mhz``. It builds in ``build/rid_950mhz/`` from its
+design file (``designs/rid_950mhz.json``, ``make DESIGN=rid_950mhz``) and is
+signed off by ``signoff/rid_950mhz.toml`` under the specification's limits of
+the grade (``signoff/rid_950mhz.limits.toml``).
+
+The sources are the frozen RTL with release 1.2's patch applied to a copy, as
+for ``rid_eco1``, and the top is that copy's ``rid.sv`` under the grade's
+module name, written by ``scripts/derive_top.py`` as for ``rid16``. No RTL is
+changed for speed, so the grade is reached by implementation alone. The
+constraints in ``constraints/rid_950mhz/`` set ``::rid_core_period`` to
+1,052 ps and read ``constraints/rid.sdc``, so every bound that follows the
+``clk_core`` period moves with it and nothing else changes. The testbench is
+that of release 1.2 (``tb/`` with ``eco/tb.patch``) with its twelve runs, and
+it stays unchanged. The frozen design (release 1.1), ``rid_eco1`` (release
+1.2) and ``rid16`` still rebuild with the digests of their releases.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At 1.052 ns every ``clk_core`` path has 124 ps less than at 1.176 ns. The
+port budgets keep their values in ps, so the part left inside the block
+shrinks by the same 124 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 13 21 22
+
+   * - Ports
+     - Budget
+     - Uncertainty
+     - Left inside at 1,176 ps
+     - Left inside at 1,052 ps
+   * - ``smp_valid``, ``smp_data``, ``smp_strobe``
+     - 500 ps
+     - 35 ps
+     - 641 ps
+     - 517 ps to the first register
+   * - ``smp_ready``
+     - 500 ps
+     - 35 ps
+     - 641 ps
+     - 517 ps from the clock
+   * - ``rpt_valid``, ``rpt_data``
+     - 470 ps
+     - 35 ps
+     - 671 ps
+     - 547 ps from the clock
+   * - ``rpt_ready``
+     - 470 ps
+     - 35 ps
+     - 671 ps
+     - 547 ps to the first register
+   * - ``pwr_req``
+     - 500 ps
+     - 35 ps
+     - 641 ps
+     - 517 ps from the clock
+   * - AHB-Lite, ``hresetn``
+     - 1,000 ps
+     - 75 ps
+     - 1,425 ps
+     - 1,425 ps on ``hclk``
+
+To find the paths that must change, the routed layout of release 1.1 (DEF
+digest ``f6c30758...``, rebuilt from the current checkout) was timed at SS with OpenSTA
+under the grade's constraints (``constraints/rid_950mhz/func.sdc``, clock tree
+built, propagated clocks). The session reads the slow Liberty of the LVT, RVT
+and SLVT cells (groups AO, INVBUF, OA, SEQ and SIMPLE) and the SRAM views, as
+the layout flow does, and the SS parasitics that sign-off extracted from the
+same layout in run 29, which reproduce the release's worst slack of +42.6 ps
+at 1.176 ns. Of the 22,671 setup paths at SS (the worst path to each endpoint
+in each path group, over 20,988 endpoints), 462 have less than 124 ps of slack
+at 1.176 ns. Exactly these 462 fail at 1.052 ns, with a worst slack of
+-81.4 ps and a total of -13,225 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Endpoints failing at 1.052 ns
+     - Count
+     - Worst at 1.176 ns
+     - Worst at 1.052 ns
+   * - correlator accumulators (``u_column.acc``)
+     - 332
+     - +48.9 ps
+     - -75.1 ps
+   * - lane partial products (``part_low``, ``part_mid``, ``part_high``)
+     - 92
+     - +42.6 ps
+     - -81.4 ps
+   * - lane products (``product``)
+     - 25
+     - +56.2 ps
+     - -67.8 ps
+   * - lane accumulators and sums (``acc_re``, ``acc_im``, ``sum_im``)
+     - 8
+     - +86.4 ps
+     - -37.6 ps
+   * - the engine's statistic (``u_qf/stat_value``)
+     - 2
+     - +104.3 ps
+     - -19.7 ps
+   * - the detector's CUSUM excess (``u_det/excess_*``)
+     - 3
+     - +122.6 ps
+     - -1.4 ps
+   * - total
+     - 462
+     - +42.6 ps
+     - -81.4 ps
+
+The worst path is lane 0's partial product, from ``u_lane0.op_b[20]`` to
+``u_lane0.part_low[47]``. Its data path takes 1.068 ns through the launching
+flop and 29 gates, 17 of which are the full-adder and majority cells of a
+ripple carry in the final sum. It has +42.6 ps at 1.176 ns, so 81.4 ps must
+come off it. Each correlator accumulator is a 26-bit three-input add with a
+restart mux. The flow's own extraction (``6_final.spef``) is a little more
+pessimistic, with +36.4 ps on the same path and 531 endpoints below 124 ps
+(388 of them accumulators), in the same classes.
+
+The other paths keep their margin at 1.052 ns. The table gives the least slack
+of each group on the same layout and session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Paths at SS
+     - Slack at 1.052 ns
+   * - SRAM read into the ingest's read register (clock-to-output 218 ps,
+       240 ps with the 10% derate)
+     - +575.9 ps
+   * - SRAM write data (setup 50 ps)
+     - +599.6 ps
+   * - ``rpt_ready`` into the report FIFO
+     - +17.1 ps
+   * - core reset register to ``smp_ready``
+     - +124.3 ps
+   * - sample inputs to the ingest's input registers
+     - +261.5 ps
+   * - ``pwr_ack`` through the clamp control to ``smp_ready`` (bound of one
+       period)
+     - +282.9 ps
+   * - report FIFO to ``rpt_data``
+     - +306.3 ps
+   * - sequencer to ``pwr_req``
+     - +324.2 ps
+   * - ``rst_core_n`` to its synchronizer (bound of one period)
+     - +993.1 ps
+   * - ``clk_core`` to ``hclk`` crossings (bound of one ``clk_core`` period)
+     - +762.0 ps
+   * - ``hclk`` to ``clk_core`` crossings (the same bound)
+     - +778.7 ps
+
+The SRAM paths rest on the typical-only abstract views and are estimates. The
+bounds of ``pwr_ack``, ``rst_core_n`` and the crossings take the period from
+the one variable of ``constraints/rid.sdc``, so they follow it without an edit.
+Hold is checked at one clock edge, so the period does not change it at FF, and
+the grade's hold is repaired as ``rid``'s (see Hold repair).
+
+Closure plan
+~~~~~~~~~~~~
+
+The grade is closed in the order of the flow, one class of path at a time.
+Every step keeps to ``rid``'s scripts and the specification's limits, and no
+RTL is changed.
+
+#. Lane partial-product sums and products. Synthesis runs against 1.052 ns and
+   chooses the form of each adder and multiplier, so the ripple in the final
+   sum of the partial products gives way to a faster carry where the path
+   needs it. Each lane's accumulate still closes in one cycle, as the
+   architecture fixes. Repair in the layout then sizes cells and moves the
+   remaining cells of these paths to SLVT, within the cap of 25% (the grade's
+   synthesized netlist has 6.7% SLVT, release 1.1 had 7.0% after routing).
+   The engine stays in the south between the correlator array and the
+   detector, next to the W copies.
+#. Correlator accumulators. Synthesis and repair work on them as on the
+   lanes. The broadcast is registered once for every group of four columns,
+   so each accumulator path is local to its column, and the columns are
+   placed so that each one's accumulators, adders and restart mux stand
+   together beside its group's broadcast register.
+#. The engine's statistic and the detector's excess registers are within
+   20 ps and are left to synthesis and repair.
+#. SRAM and port paths keep their margin, with the SRAMs in ``rid``'s
+   arrangement. ``rpt_ready`` into the report FIFO keeps only 17 ps on
+   release 1.1's layout, so the report port's registers stay at the south end
+   of the east strip beside their pins, and repair must not lengthen that
+   path.
+#. The clock tree keeps ``rid``'s structure: the switched clock gate at the
+   centre of its sinks, four taps, the trunk, the matched always-on branch and
+   a skew bound of 30 ps below the taps. The period changes neither insertion
+   delay nor skew. Release 1.1 measured 271.0 ps and 35.6 ps at SS
+   (run 24) against 350 ps and 80 ps, and every ps of skew on a critical
+   path counts against the 124 ps that the period takes.
+
+A class that is still failing after three well-founded attempts is listed in
+``signoff/pending`` with its best figure and cause.
+
+Outline
+~~~~~~~
+
+``flow/floorplan.py`` derives the outline of the grade from its own
+synthesized netlist, as it does for ``rid`` (see RTL freeze): the cells, the
+extra area of the scan flops, 5% of the logic for repair and 2% for the clock
+tree, the tap cells and the SRAMs at 54% utilization, in a 1.4:1 die with a
+margin of 20 sites and 4 rows, rounded up to the row and site grid. The
+figures below come from the grade's synthesis against 1.052 ns that gave
+43,514 cells. They will be derived again from each synthesis until the first
+placement confirms them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Item
+     - Area
+   * - standard cells, synthesized (43,514 cells, 10,016 flops)
+     - 6,600.7 um2
+   * - scan flops, 0.0729 um2 more for each flop
+     - 730.2 um2
+   * - repair (5%) and clock tree (2%) of the cells with scan
+     - 513.2 um2
+   * - tap and end cells, estimated
+     - 163.3 um2
+   * - eight SRAMs
+     - 8,426.9 um2
+   * - sum
+     - 16,434.2 um2
+   * - core at 54% (sum / 0.54)
+     - 30,433.8 um2
+
+That gives a core of 207.252 x 147.42 um (30,553.1 um2) in a die of
+209.412 x 149.58 um (31,323.8 um2), 1.400:1, which is 0.7% more area than the
+208.656 x 149.04 um (31,098.1 um2) of ``rid``. The outline follows from the
+first synthesis at 1.052 ns and is confirmed by the first placement. A goal on
+``die_area_um2`` then joins the grade's limits before its closure and
+release, and the floorplan check holds the 1.4:1 aspect as for ``rid``.
+
+Regions, pins, bumps and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan scripts of ``rid`` lay out the grade by the same rules, with
+positions that follow its outline. On this die the south strip is
+16.2 um high (the always-on cells alone need 9.1 um), the east strip 10.044 um
+wide, and the switched rectangle runs from (1.08, 18.36) to (197.208, 148.5)
+um, at 56.8% with the SRAMs. The sample row stands under the north edge at
+x 57.6 to 146.6 um and the CUSUM block at x 157.6 to 197.2 um and y 18.4 to
+103.4 um, each with the channels of ``rid``.
+
+The pins stand on the edges of ``rid`` in the same order: ``clk_core`` and
+``rst_core_n`` in the first 8 um of the south edge, the other south pins from
+10 to 196.3 um, the samples on the north edge from 57.6 to 146.6 um,
+``smp_ready`` over the east strip and the report port on the east edge from
+17.3 to 47.3 um.
+
+The bump grid is ``rid``'s, with its last column over the east strip as far
+east as keeps the pad on the die. That gives the same twelve sites in three
+rows of four, with the same net at each site (VDD_AO 3, VDD_RIM 3, VSS 6), on
+a grid whose first column stands at x = 51.412 um instead of 50.656 um. The
+VDD_AO site over the east strip is C4, at (201.4, 109.2) um. The grids are
+those of ``rid`` from release 1.1, the switched mesh included.
+
+The grade carries spare cells as ``rid`` does from release 1.1, placed by
+``flow/spares.tcl`` after global placement: groups of the same twelve cells
+on each region's rail, about 1% of the placed cells, with every register and
+gate within about 20 um of a group of its region. The number of groups follows
+from the grade's own regions and placement.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power at the peak interval is estimated from release 1.2's sign-off power
+(``rid_eco1`` in run 29, 51.59 mW at 1.176 ns). Every part of it but leakage
+scales with the clock, by 1.176/1.052 = 1.118. The
+specification's SRAM estimates of 1.0 and 0.7 mW at 850 MHz are scaled by the
+same factor and rounded up, to 1.12 and 0.79 mW, as the grade's limits hold
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Release 1.2, run 29
+     - Grade, estimate
+   * - standard cells, internal and switching
+     - 25.25 mW
+     - 28.23 mW
+   * - SRAMs, internal and switching of their abstract views
+     - 18.42 mW
+     - 20.60 mW
+   * - SRAMs, the specification's estimates
+     - 6.80 mW
+     - 7.64 mW
+   * - leakage of cells and SRAMs
+     - 1.12 mW
+     - 1.12 mW
+   * - total, returned on VSS
+     - 51.59 mW
+     - 57.58 mW
+   * - VDD_AO
+     - 3.87 mW
+     - 4.32 mW
+   * - VDD_RIM
+     - 47.73 mW
+     - 53.26 mW
+
+Static drop is proportional to current, so the drops of run 29 scale with
+each rail's power. These are estimates, because the grade's grid and bump
+sites follow ``rid``'s on a die 0.4% wider and taller, and because the SRAM
+power is counted as for ``rid`` (see Power grid and bumps). Sign-off measures
+the grade's own layout against 2.4%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rail
+     - ``rid_eco1``, run 29
+     - Grade, estimate
+   * - VDD_AO
+     - 0.76% (5.29 mV)
+     - 0.85% (5.9 mV)
+   * - VDD_RIM
+     - 1.20% (8.40 mV)
+     - 1.34% (9.4 mV)
+   * - VSS
+     - 1.14% (7.95 mV)
+     - 1.27% (8.9 mV)
+
+Testbench and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench reads the ``clk_core`` period from ``+period_ns``, which
+sign-off sets from the design file's first clock, and prints the peak interval
+in ns of that period. The grade's design file gives 1.052 ns, so the sustained
+run gives sign-off's power check its activity at the period of the
+constraints. The first run of ``make DESIGN=rid_950mhz bench`` printed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure of ``test=sustained``
+     - ``rid_950mhz`` at 1.052 ns
+     - ``rid_eco1`` at 1.176 ns, run 29
+   * - ``window_cycles``, ``columns``
+     - 65,536 and 8
+     - 65,536 and 8
+   * - ``peak_from_ns``
+     - 105,560.310
+     - 118,203.876
+   * - ``peak_to_ns``
+     - 105,633.950
+     - 118,286.196
+   * - peak interval
+     - 73.64 ns, 70 cycles
+     - 82.32 ns, 70 cycles
+
+A window of 65,536 cycles with 8 columns gives 256 cycles a pass, against the
+limit of 264.
+
+The bench's ``test=regs`` holds STATUS.COMMIT_BUSY and CLEAR_BUSY to
+``rid``'s range of 13 to 21 ``hclk`` cycles. At 950 MHz the handshake ends
+sooner (12 cycles in that run), so the run fails. The bench is locked, so the
+miss stands in ``signoff/pending``, and the grade's range is given in the
+interface document (Interface of rid, Configuration).
+
 Verification
 ------------
 

@@ -471,7 +471,9 @@ Rows G1 to G4 come from a review of the plan's section Speed grade
 rid_950mhz and the grade's draft limits against the requirements, in which
 the timing, power and outline budgets were worked through at 1.052 ns. The
 timing figures held, and so did the insertion delay, skew, SLVT and cell
-limits. Row G5 was found by running the grade's testbench.
+limits. The review numbered its findings S1 to S4; they stand here as G1 to
+G4, since S1 to S5 above are the second review's. Row G5 was found by running
+the grade's testbench.
 
 .. list-table::
    :header-rows: 1

@@ -66,8 +66,20 @@ foreach cell {AND2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R ICGx1_ASAP7_75t_R} {
 puts "kit cells kept as placed: [llength $placed_cells]"
 set_dont_touch $placed_cells
 
+# Speed grade
+# At 1.052 ns the default build met its own layout estimate, yet the correlator accumulators and the lane partial
+# products missed by up to 82 ps under ideal clocks and by 78 ps after placement, so rid_950mhz is built with
+# margin for what placed timing adds.
+set build_options {}
+if {$top eq "rid_950mhz"} {
+    # Count the 5% OCV derate of placed timing on paths between registers, and aim at 95% of the period
+    set_layout_estimate -figures {derate 0.05 aim 0.95}
+    # Build at high effort, which also builds at medium and keeps the better, for 2,200 fewer cells
+    lappend build_options -effort high
+}
+
 # Build
-synthesize -stages $out/stages
+synthesize {*}$build_options -stages $out/stages
 
 # Reports
 report_results

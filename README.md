@@ -32,10 +32,10 @@ notes of rid, Release 1.2) give both.
 |---|---|---|---|
 | clk_core setup at SS, 0.63 V, 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +42.6 ps in `func` and `rim_off`, +7,073 ps in `shift` | sign-off slack |
 | clk_core hold at FF | 8 ps uncertainty | +7.8 ps in every mode (+28.5 ps at SS, +15.6 ps at TT) | sign-off slack |
-| hclk setup at SS | 2.5 ns (400 MHz), 75 ps uncertainty | +491.8 ps in `func` and `rim_off`, +7,249 ps in `shift` | sign-off slack |
+| hclk setup at SS | 2.5 ns (400 MHz), 75 ps uncertainty | +468.6 ps in `func` and `rim_off`, +7,248 ps in `shift` | sign-off slack |
 | hclk hold at FF | 8 ps uncertainty | +14.3 ps in every mode (+39.3 ps at SS) | sign-off slack |
-| Paths between the clocks | one clk_core period | +406.9 ps at SS in `func`, +886.0 ps in `rim_off` and `shift` | sign-off slack |
-| Port budgets | samples 500 ps in, reports 470 ps out, AHB-Lite 1,000 ps each way | held by the constraints, port skew at most 16.3 ps | sign-off sdc and clocks |
+| Paths between the clocks | one clk_core period | +407.0 ps at SS in `func`, +849.7 ps in `rim_off` and `shift` | sign-off slack |
+| Port budgets | samples 500 ps in, reports 470 ps out, AHB-Lite 1,000 ps each way | held by the constraints, port skew at most 16.2 ps | sign-off sdc and clocks |
 | clk_core insertion delay | at most 350 ps | 271.2 ps at SS, 187.9 ps at FF (1.1: 271.0 and 187.7) | `make eco-checks` (clock report) |
 | clk_core skew | at most 80 ps | 35.9 ps at SS, 32.6 ps at FF (1.1: 35.6 and 32.5) | `make eco-checks` (clock report) |
 | SLVT cells | at most 25% | 7.0% | `make vt-share` |

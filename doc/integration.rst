@@ -1131,12 +1131,12 @@ What sign-off leaves uncovered
 * Release 1.2 used seven spares of the always-on L. The spare check holds
   the places, rails and ties of the other 497, and no change has tried a
   spare of the switched region yet.
-* Sign-off's DRC draws a sample of windows. Four draws on the layout of
-  release 1.2 (the record run and the drc check with seeds 1 to 3) held
-  175.2 of the 319.2 um of the changed nets' wire, all of the ID side, but
-  none drew the window of ``spare_ao_1_6``, so only the router's checks and
-  sign-off's routing check read the LOST gates' wiring (``make
-  eco-drc-windows`` names the windows of a run).
+* Sign-off's DRC draws a sample of windows. Eleven draws on the layout of
+  release 1.2 (the record run and the drc check with seeds 1 to 10, the last
+  seven in run 30) held 177.2 of the 319.2 um of the changed nets' wire, all
+  of the ID side, but none drew the window of ``spare_ao_1_6``, so only the
+  router's checks and sign-off's routing check read the LOST gates' wiring
+  (``make eco-drc-windows`` names the windows of a run).
 * The LOST logic is on no scan chain (see Test mode and scan), and DROPPED's
   saturation is reached in no simulation.
 * Sign-off does not judge the UPF, which supply a cell is on, or behaviour

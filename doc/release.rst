@@ -191,7 +191,9 @@ and the reset-or-transfer net. Three more runs of the drc check alone on the
 same layout, with seeds 1, 2 and 3, passed, and the four draws together held
 175.2 um, every wire of the ID side among them (``make eco-drc-windows
 ECO_DRC_RUNS=...``). The window of ``spare_ao_1_6`` (x 198 to 208 um, y 29 to
-40 um) was in none of the four draws, so the deck has not read the LOST
+40 um) was in none of the four draws. Seven more runs of the drc check alone,
+with seeds 4 to 10 (run 30), passed and drew it in none either, and the
+eleven draws together held 177.2 um. The deck has therefore not read the LOST
 gates' own wiring, nor most of the drop net; the router's check and
 sign-off's routing check found no violation there.
 
@@ -234,9 +236,9 @@ Open, or resting on estimates
 * The LOST flop is on no scan chain, so scan tests neither it nor its
   next-state gates nor the LOST input of the NAND2 at ``rpt_data[47]``
   (Integration notes for rid, Test mode and scan).
-* Sign-off's DRC draws 63 of 315 windows, and in four draws none held the
-  wiring around ``spare_ao_1_6``: the deck has not read the LOST gates' own
-  wiring.
+* Sign-off's DRC draws 63 of 315 windows, and in eleven draws (run 27 and
+  seeds 1 to 10, run 30) none held the wiring around ``spare_ao_1_6``: the
+  deck has not read the LOST gates' own wiring.
 * DROPPED's saturation is the RTL of release 1.0 and is not reached in any
   simulation (design review row E8).
 * The inverter that drove the input of ``rpt_data[47]``'s port buffer stays

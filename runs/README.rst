@@ -3,7 +3,8 @@ Layout runs of rid and rid16
 
 Runs 01 to 14, 18, 21 and 22 to 25 are of ``rid`` (release 1.0 is run 14 and release 1.1 run 25), runs
 15 to 17, 19, 20, 26 and 28 of the derivative ``rid16``, and runs 27 and 29 of ``rid_eco1``, the
-metal-only change that is release 1.2 of ``rid``, in tables of their own.
+metal-only change that is release 1.2 of ``rid``, in tables of their own. Run 30 ran only the drc
+check of ``rid_eco1``, with other seeds, so it has a record and no row.
 
 rid
 ---

@@ -128,10 +128,11 @@ These points are open or rest on estimates:
 - The LOST flop of release 1.2 is a spare on no scan chain, so scan tests
   neither it nor its next-state gates nor the LOST input of the NAND2 at
   `rpt_data[47]`; only functional tests reach them.
-- Sign-off's DRC draws 63 of 315 windows. Four draws on release 1.2's layout
-  (run 27 and the drc check with seeds 1 to 3) held 175.2 of the 319.2 um of
-  the changed wire, the ID side whole, but never the window of the LOST
-  gates, whose wiring only the router's and sign-off's routing checks read.
+- Sign-off's DRC draws 63 of 315 windows. Eleven draws on release 1.2's
+  layout (run 27 and the drc check with seeds 1 to 10, the last seven in
+  run 30) held 177.2 of the 319.2 um of the changed wire, the ID side whole,
+  but never the window of the LOST gates, whose wiring only the router's and
+  sign-off's routing checks read.
 - The change touched M5 and V4 by taking out the old wiring of four tapped
   nets that the router routed again on M2 to M4; nothing new lies there. The
   inverter that drove `rpt_data[47]`'s port buffer stays in place with its

@@ -454,38 +454,44 @@ def write_sector(blocks, path):
 
 TIMING_LINE = re.compile(r"^library-timing: (\w+) clock (\S+) (setup|hold) slack (\S+) endpoints (\d+)$")
 INSTANCE_LINE = re.compile(r"^library-timing: (\w+) instance (\S+) master (\S+) liberty (\S+)$")
+PERIOD_LINE = re.compile(r"^library-timing: (\w+) (\S+) clk_core (\S+) ps hclk (\S+) ps$")
 
 
 def read_timing(path, misses):
     figures = {}
     instances = {}
+    periods = {}
     corner = None
     try:
         text = read_text(path)
     except OSError as error:
         misses.add(f"can't read the timing log {path}: {error}")
-        return None, {}, {}
+        return None, {}, {}, {}
     for line in text.split("\n"):
         if line.startswith("library-timing:"):
             match = TIMING_LINE.match(line)
             found = INSTANCE_LINE.match(line)
+            period = PERIOD_LINE.match(line)
             if match:
                 corner = match.group(1)
                 figures[(match.group(2), match.group(3))] = (match.group(4), int(match.group(5)))
             elif found:
                 corner = found.group(1)
                 instances[found.group(2)] = (found.group(3), found.group(4))
+            elif period:
+                corner = period.group(1)
+                periods[period.group(2)] = (period.group(3), period.group(4))
             elif line.strip() != "library-timing: done":
                 misses.add(f"{path}: unparsed line '{line}'")
     if "library-timing: done" not in text:
         misses.add(f"{path}: the timing run did not finish")
-    return corner, figures, instances
+    return corner, figures, instances, periods
 
 
 def check_timing(designs, joint_logs, alone_logs, misses):
     """Each block's figures in the joint run equal its figures alone, per corner, clock and check."""
     for corner, joint in joint_logs.items():
-        found_corner, figures, instances = read_timing(joint, misses)
+        found_corner, figures, instances, periods = read_timing(joint, misses)
         if found_corner not in (None, corner):
             misses.add(f"{joint} reports the corner {found_corner}, not {corner}")
         for design in designs:
@@ -493,8 +499,16 @@ def check_timing(designs, joint_logs, alone_logs, misses):
             if instances.get(f"u_{design}") != expected:
                 misses.add(f"at {corner} the instance u_{design} binds to {instances.get(f'u_{design}')}, "
                            f"not the cell {design} of the library {design}_{corner}")
-            _, alone, _ = read_timing(alone_logs[(corner, design)], misses)
-            own = {key: value for key, value in figures.items() if key[0].startswith(f"{design}_")}
+            _, alone, _, alone_periods = read_timing(alone_logs[(corner, design)], misses)
+            if design not in periods or periods.get(design) != alone_periods.get(design):
+                misses.add(f"at {corner} the clock periods of {design} are {periods.get(design)} beside the other "
+                           f"blocks and {alone_periods.get(design)} alone")
+            else:
+                print(f"library: {corner} {design} clocked at clk_core {periods[design][0]} ps and hclk "
+                      f"{periods[design][1]} ps")
+            # One design's name can begin another's (rid, rid_950mhz), so the clocks are matched whole.
+            clocks = {f"{design}_clk_core", f"{design}_hclk"}
+            own = {key: value for key, value in figures.items() if key[0] in clocks}
             if not alone:
                 misses.add(f"at {corner} {design} alone reports no clock")
             for key in sorted(set(own) | set(alone)):

@@ -1,8 +1,9 @@
 # Timing run of one corner over the hand-off views of one or more blocks, read together as one library
 #
 # The sector netlist (scripts/check_library.py --sector) brings each block's ports out under the block's name,
-# such as rid16__smp_data. Each block gets its own clocks at the specification's periods (clk_core at 850 MHz,
-# hclk at 400 MHz) and every other port is timed against the clock of its interface with no external delay,
+# such as rid16__smp_data. Each block gets its own clocks at the periods of its functional constraints (clk_core
+# at 850 MHz, or 950 MHz for rid_950mhz, and hclk at 400 MHz) and every other port is timed against the clock of
+# its interface with no external delay,
 # so each clock's figures come from the block's timing view alone. A port that the view times against the other
 # clock, such as the scan output of hclk's chain, is left unconstrained, as the clocks are asynchronous. scripts/check_library.py compares the
 # figures of the joint run with those of each block alone.
@@ -37,9 +38,20 @@ foreach instance [get_cells *] {
 }
 
 # Clocks and port delays of each block
-foreach design $designs {
-  create_clock -name ${design}_clk_core -period 1176 [get_ports ${design}__clk_core]
-  create_clock -name ${design}_hclk -period 2500 [get_ports ${design}__hclk]
+# Each clock's period comes from the functional constraints beside the block's abstract.
+foreach design $designs abstract $::env(LIBRARY_LEFS) {
+  set sdc [file join [file dirname $abstract] ${design}_func.sdc]
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  foreach clock {clk_core hclk} {
+    if {![regexp "create_clock -name $clock -period (\[0-9.\]+)" $text -> period($clock)]} {
+      error "library: $sdc gives no period of $clock"
+    }
+  }
+  puts "library-timing: $corner $design clk_core $period(clk_core) ps hclk $period(hclk) ps"
+  create_clock -name ${design}_clk_core -period $period(clk_core) [get_ports ${design}__clk_core]
+  create_clock -name ${design}_hclk -period $period(hclk) [get_ports ${design}__hclk]
   # The block's two clocks are asynchronous: their crossings pass synchronizers inside it
   set_clock_groups -asynchronous -group ${design}_clk_core -group ${design}_hclk
   foreach port [get_ports ${design}__*] {

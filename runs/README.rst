@@ -1,10 +1,11 @@
-Layout runs of rid and rid16
-============================
+Layout runs of rid, rid16 and rid_950mhz
+========================================
 
 Runs 01 to 14, 18, 21 and 22 to 25 are of ``rid`` (release 1.0 is run 14 and release 1.1 run 25), runs
-15 to 17, 19, 20, 26 and 28 of the derivative ``rid16``, and runs 27 and 29 of ``rid_eco1``, the
-metal-only change that is release 1.2 of ``rid``, in tables of their own. Run 30 ran only the drc
-check of ``rid_eco1``, with other seeds, so it has a record and no row.
+15 to 17, 19, 20, 26 and 28 of the derivative ``rid16``, runs 27 and 29 of ``rid_eco1``, the
+metal-only change that is release 1.2 of ``rid``, and runs 31 and 32 of the speed grade ``rid_950mhz``,
+in tables of their own. Run 30 ran only the drc check of ``rid_eco1``, with other seeds, so it has a
+record and no row.
 
 rid
 ---
@@ -380,3 +381,44 @@ layout and route only the changed nets. The columns are those of ``rid``, from s
 The picture shows the change: its 16 nets and the two spare groups that it uses, in the south-east of the die.
 
 .. image:: eco1_change.png
+
+rid_950mhz
+----------
+
+The speed grade runs the flow of ``rid`` on its own netlist with ``clk_core`` at 1.052 ns, at 8 threads, with
+the columns as for ``rid``. Run 31's figures are those of the placement, with ideal clocks, and run 32's are
+sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+   * - `31 <31-rid-950mhz-synthesis.rst>`_
+     - 8 columns, scan, release 1.2's function, synthesized against 1.052 ns with the OCV derate and a 95% aim
+     - detailed placement
+     - +11.0
+     - 0
+     - -1.6
+     - not routed
+     - not routed
+     - 7,779
+   * - `32 <32-rid-950mhz-first-pass.rst>`_
+     - the same
+     - GDS, whole sign-off: every check of the layout passed, the locked bench's busy range and the record row
+       failed
+     - +19.3
+     - 0
+     - +5.8
+     - 29
+     - 0
+     - 8,138
+
+.. image:: rid_950mhz_layout.png

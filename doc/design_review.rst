@@ -473,7 +473,9 @@ the timing, power and outline budgets were worked through at 1.052 ns. The
 timing figures held, and so did the insertion delay, skew, SLVT and cell
 limits. The review numbered its findings S1 to S4; they stand here as G1 to
 G4, since S1 to S5 above are the second review's. Row G5 was found by running
-the grade's testbench.
+the grade's testbench. Rows G6 to G10 come from the project's own review of
+the section, by a reviewer who had only the requirements, the plan, the
+grade's limits and the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -539,5 +541,74 @@ the grade's testbench.
      - the bench fails ``test=regs``
      - None in the locked bench. The miss is listed in ``signoff/pending``,
        and the grade's range is stated in the interface document (Interface
-       of rid, Configuration).
+       of rid, Status snapshot and CLEAR).
      - testbench run ``test=regs`` of ``rid_950mhz``, listed as a miss
+   * - G6
+     - At 1.052 ns the busy bits stay 1 for 12 to 21 ``hclk`` cycles, and
+       the locked bench's ``test=regs`` allows 13 to 21. The run fails in
+       the bench and in gate-level simulation of the synthesized and routed
+       netlists, and coverage and mutants, which need every bench run to
+       pass, cannot run. Every sign-off run of the grade fails these items.
+     - high
+     - None in the testbench. It is locked and stays unchanged through this
+       work, as the grade's specification says. Each item stands in
+       ``signoff/pending`` under the locked list's entry that lets any item
+       of the grade stand open, and the plan states that the grade cannot
+       reach SIGNOFF PASS until the locked bench holds the busy bits to the
+       range of its period.
+     - run 32 (bench open on ``test=regs``, gatesim failing ``test=regs``
+       on both netlists, coverage and mutants not run), and ``make
+       busy-range`` (12 to 21 at 1.052 ns, 13 to 21 at 1.176 ns)
+   * - G7
+     - The grade's peak interval starts 100,342.5 cycles into the sustained
+       run and ``rid_eco1``'s 100,513.5 cycles in, 171 cycles apart. Waits
+       of fixed length before the first window can only add cycles at a
+       shorter period, so the interval might miss the peak, and sign-off
+       would then understate power and IR drop.
+     - raised as medium, no fault
+     - None needed. The bench places the interval a fixed number of cycles
+       after the capture of window 0 and holds every report to that
+       schedule. Window 0 came 171 cycles earlier because the bench's board
+       drew 24 cycles before acknowledging ``pwr_req`` instead of 213, less
+       18 cycles that the waits counted in ``hclk`` add. The plan now says
+       so.
+     - sign-off's power and ir checks of run 32, on activity from 105,560 to
+       105,634 ns (58.15 mW against the estimate of 57.58 mW, drops of
+       1.49% on VDD_RIM and 1.27% on VSS)
+   * - G8
+     - The timing survey used release 1.1's layout, which lacks release
+       1.2's LOST flop, LOST in ``rpt_data[47]`` and the ID read data, so the
+       margins of these paths at 1.052 ns were not given. The parasitics were
+       named only as sign-off's of the same layout.
+     - medium
+     - The plan gives release 1.2's figures at 1.176 ns (run 27) and what the
+       124 ps leave of them, puts the path from ``rpt_ready`` into the LOST
+       flop beside the FIFO path in the closure plan, and names the
+       extraction as sign-off's of ``rid`` in run 29.
+     - sign-off's slack check of ``rid_950mhz`` on its own layout (run 32:
+       +269.3 ps into the LOST flop, +382.4 ps on ``rpt_data[47]``, +527.6 ps
+       into ``ahb_hrdata[1]``)
+   * - G9
+     - The interface gave ``clk_core`` as 1.176 ns and the ``pwr_req``
+       holdoff as 1.2 us, both of which bind the board. At 1.052 ns the
+       1,024 cycles last 1.077 us, so a board built to notice a fall within
+       1.2 us could miss it.
+     - medium
+     - The interface document and the grade's section of the integration
+       notes give the grade's period and holdoff beside ``rid``'s.
+     - the testbench's holdoff check in every run of ``rid_950mhz`` at
+       1.052 ns, ``test=power`` among them (run 32). The power-sequencing
+       run drives ``clk_core`` at 1.176 ns, so it does not cover the grade's
+       period.
+   * - G10
+     - The outline has 546 rows where 545 rows hold the core area, and the
+       plan gave no rule for the extra row. The die-area goal was not yet
+       in the grade's limits.
+     - low
+     - The plan states the rule that the core height is rounded up to a pair
+       of rows, as for ``rid``, and why. The die-area goal joins the grade's
+       limits, which belong to the specification, before its closure and
+       release, at the die that the first placement confirmed (209.412 x
+       149.58 um, 31,323.8 um2, 546 rows).
+     - run 32 (sign-off's ``die_area_um2`` of 31,324 and a core of
+       30,553 um2), and the floorplan check (``make check-floorplan``)

@@ -1041,9 +1041,10 @@ Speed grade rid_950mhz
 layout of its own. Its ports, registers, reset rules, power sequence, modes
 and power intent are those of ``rid``, and this document holds for it except
 where this section says otherwise. Its views are named ``rid_950mhz`` and
-its GDS library too. The grade is not yet laid out or signed off, so the
-outline, pins and bumps below come from its floorplan derivation and the
-power is an estimate (Plan of rid, Speed grade rid_950mhz).
+its GDS library too. The grade has been laid out once (run 32) and is not
+signed off. Its outline, pins and bumps below come from its floorplan
+derivation, which that layout used, and its power per rail is an estimate
+(Plan of rid, Speed grade rid_950mhz).
 
 .. list-table::
    :header-rows: 1
@@ -1058,13 +1059,16 @@ power is an estimate (Plan of rid, Speed grade rid_950mhz).
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - the same
+   * - ``pwr_req`` low after a fall, at least
+     - 1,024 ``clk_core`` cycles, 1.2 us
+     - 1,024 ``clk_core`` cycles, 1.077 us
    * - Window of 512 samples
      - 65,536 cycles, 77.1 us
      - 65,536 cycles, 68.9 us
    * - Outline
      - 208.656 x 149.04 um, 31,098 um2
      - 209.412 x 149.58 um, 31,324 um2, derived from the synthesized
-       netlist of 43,514 cells, to be confirmed by the first placement
+       netlist of 43,506 cells and confirmed by the first layout (run 32)
    * - Pins
      - see Choosing between rid and rid16
      - the same edges and order, at positions that follow the outline:
@@ -1077,8 +1081,8 @@ power is an estimate (Plan of rid, Speed grade rid_950mhz).
        y = 9.18, 59.18 and 109.18 um
    * - Power at the peak interval
      - 51.59 mW (VDD_AO 3.87 mW, VDD_RIM 47.73 mW)
-     - about 58 mW (VDD_AO 4.3 mW, VDD_RIM 53.3 mW), an estimate until its
-       sign-off
+     - 58.15 mW in run 32, with an estimated 4.3 mW on VDD_AO and 53.3 mW
+       on VDD_RIM
    * - ID and CONFIG
      - 0x5249_4402, 8 columns
      - the same
@@ -1088,12 +1092,14 @@ power is an estimate (Plan of rid, Speed grade rid_950mhz).
    * - COMMIT_BUSY and CLEAR_BUSY
      - 13 to 21 ``hclk`` cycles
      - the grade's own range, given in the interface document (Interface of
-       rid, Configuration)
+       rid, Status snapshot and CLEAR)
 
 What changes for you:
 
 * Drive ``clk_core`` at 1.052 ns. ``hclk`` and the shift clocks stay as
   they are.
+* Notice a fall of ``pwr_req`` within 1.077 us. The holdoff is the same
+  1,024 ``clk_core`` cycles, which are shorter than with ``rid``.
 * The port budgets keep their values in ps, so your side of each port gets
   the same time as with ``rid``, while the block keeps 124 ps less inside
   (547 ps behind ``rpt_ready``, for example).
@@ -1102,7 +1108,7 @@ What changes for you:
   package or a chip distribution for ``rid`` must move its sites with the
   outline. ``make bump-table DESIGN=rid_950mhz`` prints the table from the
   floorplan.
-* Size the switched supply for about 12% more power than ``rid`` at the
+* Size the switched supply for about 13% more power than ``rid`` at the
   peak interval.
 * Software cannot tell the grade from ``rid`` 1.2 by ID or CONFIG. It
   reads LOST as in ``rid`` 1.2, and when it times the busy bits it must

@@ -163,6 +163,8 @@ clock at the block's registers. Input budgets have a minimum of 0 ps.
      - not defined in functional use
 
 ``clk_core`` runs at 850 MHz and ``hclk`` at 400 MHz. The two are asynchronous.
+In the speed grade ``rid_950mhz``, ``clk_core`` runs at 950 MHz (1.052 ns),
+and the rest of the table holds as it stands.
 Bits 0 to 6 of the scan ports shift on ``clk_core`` and bit 7 on ``hclk``, so
 their budgets count from that clock. The scan chains are described in the
 integration notes (Integration notes for
@@ -207,9 +209,10 @@ last sample of a window (sample 511) is also a missed slot. The earliest
 transfer that can start the next capture is the one after sample 511.
 
 The window buffers take one window every window time (Plan of rid,
-Schedule and throughput), which is 65,536 ``clk_core`` cycles (77.1 us) at the
-8 columns built. Slot strobes that arrive more often than that will, after the
-second buffer has filled, find no free buffer.
+Schedule and throughput), which is 65,536 ``clk_core`` cycles (77.1 us, or
+68.9 us in ``rid_950mhz``) at the 8 columns built. Slot strobes that arrive
+more often than that will, after the second buffer has filled, find no free
+buffer.
 
 Reports
 -------
@@ -579,7 +582,8 @@ its specified range. The board must keep to these rules:
 After every fall of ``pwr_req``, including one caused by a core reset,
 ``pwr_req`` stays low for at least 1,024 ``clk_core`` cycles (1.2 us) and
 until the synchronized ``pwr_ack`` is low. The board must notice a fall within
-that time. The holdoff also runs from the end of every core reset.
+that time. The holdoff also runs from the end of every core reset. In
+``rid_950mhz`` the 1,024 cycles last 1.077 us.
 
 A request can be withdrawn before it is acknowledged, when ENABLE is cleared
 in WAIT_ON. ``pwr_req`` can then fall after a single ``clk_core`` cycle.

@@ -1492,8 +1492,9 @@ digest ``f6c30758...``, rebuilt from the current checkout) was timed at SS with 
 under the grade's constraints (``constraints/rid_950mhz/func.sdc``, clock tree
 built, propagated clocks). The session reads the slow Liberty of the LVT, RVT
 and SLVT cells (groups AO, INVBUF, OA, SEQ and SIMPLE) and the SRAM views, as
-the layout flow does, and the SS parasitics that sign-off extracted from the
-same layout in run 29, which reproduce the release's worst slack of +42.6 ps
+the layout flow does. The SS parasitics are those that sign-off extracted
+for ``rid`` from this layout in run 29, the run that signed off ``rid`` and
+``rid_eco1`` together, and they reproduce the release's worst slack of 42.6 ps
 at 1.176 ns. Of the 22,671 setup paths at SS (the worst path to each endpoint
 in each path group, over 20,988 endpoints), 462 have less than 124 ps of slack
 at 1.176 ns. Exactly these 462 fail at 1.052 ns, with a worst slack of
@@ -1585,6 +1586,39 @@ the one variable of ``constraints/rid.sdc``, so they follow it without an edit.
 Hold is checked at one clock edge, so the period does not change it at FF, and
 the grade's hold is repaired as ``rid``'s (see Hold repair).
 
+Release 1.1's layout lacks the paths that release 1.2 added: the LOST flop,
+LOST in ``rpt_data[47]`` and the ID read data. Release 1.2 timed them on its
+own layout at 1.176 ns (run 27, whose layout run 29 signed off with the same
+digest). The ``clk_core`` paths lose the same 124 ps at 1.052 ns, while the ID
+read data is an ``hclk`` path and keeps its slack. The grade's own layout times these
+paths directly, and the last column gives what sign-off found there in run 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Release 1.2 at 1.176 ns, run 27
+     - Left at 1.052 ns
+     - Grade, run 32
+   * - ``rpt_ready`` into the LOST flop, setup at SS
+     - +366.2 ps
+     - +242.2 ps
+     - +269.3 ps
+   * - ``rpt_ready`` into the LOST flop, hold at FF
+     - +44.4 ps
+     - +44.4 ps
+     - +42.6 ps
+   * - LOST in ``rpt_data[47]``, 470 ps output budget, setup at SS
+     - +447.6 ps
+     - +323.6 ps
+     - +382.4 ps
+   * - ``ahb_haddr`` into ``ahb_hrdata[1]``, 1,000 ps input budget, setup
+       at SS
+     - +468.6 ps
+     - +468.6 ps
+     - +527.6 ps
+
 Closure plan
 ~~~~~~~~~~~~
 
@@ -1610,9 +1644,11 @@ RTL is changed.
    20 ps and are left to synthesis and repair.
 #. SRAM and port paths keep their margin, with the SRAMs in ``rid``'s
    arrangement. ``rpt_ready`` into the report FIFO keeps only 17 ps on
-   release 1.1's layout, so the report port's registers stay at the south end
-   of the east strip beside their pins, and repair must not lengthen that
-   path.
+   release 1.1's layout. ``rpt_ready`` also drives the LOST flop through the
+   transfer condition, with about 242 ps left at 1.052 ns from release 1.2's
+   figures. The report port's registers, the LOST flop among them, therefore
+   stay at the south end of the east strip beside their pins, and repair must
+   not lengthen either path.
 #. The clock tree keeps ``rid``'s structure: the switched clock gate at the
    centre of its sinks, four taps, the trunk, the matched always-on branch and
    a skew bound of 30 ps below the taps. The period changes neither insertion
@@ -1630,10 +1666,10 @@ Outline
 synthesized netlist, as it does for ``rid`` (see RTL freeze): the cells, the
 extra area of the scan flops, 5% of the logic for repair and 2% for the clock
 tree, the tap cells and the SRAMs at 54% utilization, in a 1.4:1 die with a
-margin of 20 sites and 4 rows, rounded up to the row and site grid. The
-figures below come from the grade's synthesis against 1.052 ns that gave
-43,514 cells. They will be derived again from each synthesis until the first
-placement confirms them.
+margin of 20 sites and 4 rows. The core height is rounded up to a pair of
+rows and the core width to the site grid. The figures below come from the
+grade's synthesis of run 31 (43,506 cells and the eight SRAMs), the netlist
+that run 32 laid out.
 
 .. list-table::
    :header-rows: 1
@@ -1641,7 +1677,7 @@ placement confirms them.
 
    * - Item
      - Area
-   * - standard cells, synthesized (43,514 cells, 10,016 flops)
+   * - standard cells, synthesized (43,506 cells, 10,016 flops)
      - 6,600.7 um2
    * - scan flops, 0.0729 um2 more for each flop
      - 730.2 um2
@@ -1656,12 +1692,25 @@ placement confirms them.
    * - core at 54% (sum / 0.54)
      - 30,433.8 um2
 
+Within the margins, that core needs a height of 147.131 um, which 545 rows
+(147.15 um) would hold. The script takes 546 rows (147.42 um), because it
+rounds the core height up to a pair of rows, for ``rid`` as for the grade.
+The rows alternate between N and FS from an N row at the south edge, and
+the kit's cells carry VSS on their lower edge. With whole pairs, every VDD
+rail lies between the two rows of a pair, and the rails on the south and
+north edges of the core are VSS, which both domains share. The south strip is
+rounded to a pair of rows as well and the gap above it is 4 rows, so the
+switched region also begins with an N row and holds whole pairs. The width
+then follows from the 1.4:1 die.
+
 That gives a core of 207.252 x 147.42 um (30,553.1 um2) in a die of
 209.412 x 149.58 um (31,323.8 um2), 1.400:1, which is 0.7% more area than the
-208.656 x 149.04 um (31,098.1 um2) of ``rid``. The outline follows from the
-first synthesis at 1.052 ns and is confirmed by the first placement. A goal on
-``die_area_um2`` then joins the grade's limits before its closure and
-release, and the floorplan check holds the 1.4:1 aspect as for ``rid``.
+208.656 x 149.04 um (31,098.1 um2) of ``rid``. The first placement confirmed
+this outline. Run 32 laid the grade out on it, with 546 rows, and sign-off
+measured a die area of 31,324 um2 and a core of 30,553 um2. A goal on
+``die_area_um2`` at that figure joins the grade's limits, which belong to the
+specification, before the grade's closure and release. The floorplan check
+holds the 1.4:1 aspect as for ``rid``.
 
 Regions, pins, bumps and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1735,25 +1784,30 @@ them.
 Static drop is proportional to current, so the drops of run 29 scale with
 each rail's power. These are estimates, because the grade's grid and bump
 sites follow ``rid``'s on a die 0.4% wider and taller, and because the SRAM
-power is counted as for ``rid`` (see Power grid and bumps). Sign-off measures
-the grade's own layout against 2.4%.
+power is counted as for ``rid`` (see Power grid and bumps). Sign-off measured
+the grade's own layout against 2.4% in run 32, as the last column shows. Its
+power at the peak interval was 58.15 mW, 1% above the estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - Rail
      - ``rid_eco1``, run 29
      - Grade, estimate
+     - Grade, run 32
    * - VDD_AO
      - 0.76% (5.29 mV)
      - 0.85% (5.9 mV)
+     - 0.72% (5.07 mV)
    * - VDD_RIM
      - 1.20% (8.40 mV)
      - 1.34% (9.4 mV)
+     - 1.49% (10.4 mV)
    * - VSS
      - 1.14% (7.95 mV)
      - 1.27% (8.9 mV)
+     - 1.27% (8.91 mV)
 
 Testbench and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1787,11 +1841,44 @@ constraints. The first run of ``make DESIGN=rid_950mhz bench`` printed:
 A window of 65,536 cycles with 8 columns gives 256 cycles a pass, against the
 limit of 264.
 
+The bench counts the peak interval from the capture of window 0, a fixed
+number of ``clk_core`` cycles into the middle pass of window 1, and it checks
+that every report leaves in the cycle that this schedule gives. The interval
+therefore stands at the same place in the workload at either period. The
+grade's interval starts 100,342.5 cycles after the start of the run and
+``rid_eco1``'s after 100,513.5, because window 0 is captured 171 cycles
+earlier. The bench's board model acknowledges ``pwr_req`` after a random
+number of ``clk_core`` cycles, and the draw depends on how many random values
+the bus model has drawn before it. A simulation of the sustained test at both
+periods with sign-off's seed, with a monitor on the handshake, shows the
+request rising in cycle 1,044 at either period, at the end of the holdoff,
+but after 439 ``hclk`` cycles at 1.052 ns and 491 at 1.176 ns. The board
+then took 24 cycles to acknowledge instead of 213, and the switched domain
+ran from cycle 1,345 instead of 1,534. The bench's wait of 64 ``hclk``
+cycles for a fresh status snapshot and its read of WINDOWS before the first
+window take 18 cycles more at 1.052 ns, which leaves 171. Sign-off's power
+check of run 32 took its activity from 105,560 to 105,634 ns, and the power
+that it measured lies 1% above the estimate (see Power and IR drop), so the
+interval holds the peak.
+
 The bench's ``test=regs`` holds STATUS.COMMIT_BUSY and CLEAR_BUSY to
-``rid``'s range of 13 to 21 ``hclk`` cycles. At 950 MHz the handshake ends
-sooner (12 cycles in that run), so the run fails. The bench is locked, so the
-miss stands in ``signoff/pending``, and the grade's range is given in the
-interface document (Interface of rid, Configuration).
+``rid``'s range of 13 to 21 ``hclk`` cycles. At 950 MHz the handshake can end
+sooner, and the interface document gives the grade's range of 12 to 21 cycles
+(Interface of rid, Status snapshot and CLEAR), which ``make busy-range``
+measures at both periods. ``test=regs`` therefore fails in the bench and in
+the gate-level runs of the synthesized and routed netlists, and coverage and
+mutants, which need every run of the bench to pass, cannot run. These items
+fail in every sign-off run of the grade, as in run 32. The testbench is
+locked and stays unchanged through this work, so each item stands in
+``signoff/pending`` under the locked list's entry that lets any item of the
+grade stand open. The grade cannot reach SIGNOFF PASS until the locked bench
+holds the busy bits to the range of the period that it runs at.
+
+This bench checks in every run that ``pwr_req`` stays low for 1,024
+``clk_core`` cycles after each fall and after each core reset, so the grade's
+holdoff is checked at 1.052 ns. The power-sequencing testbench sets its own
+clocks and drives ``clk_core`` at 1.176 ns for every level, so it runs the
+grade's netlist at ``rid``'s period.
 
 Verification
 ------------

@@ -36,6 +36,25 @@ rid16,setup_slack_ns,0.028648
 rid16,synth_cells,60493
 rid16,timed_endpoints,82568
 rid16,wire_length_um,402111
+rid_950mhz,bench_columns,8
+rid_950mhz,bench_peak_from_ns,105560
+rid_950mhz,bench_peak_to_ns,105634
+rid_950mhz,bench_window_cycles,65536
+rid_950mhz,cell_area_um2,7968.52
+rid_950mhz,columns,8
+rid_950mhz,core_area_um2,30553.1
+rid_950mhz,die_area_um2,31323.8
+rid_950mhz,excepted_endpoints,5892
+rid_950mhz,exceptions,13
+rid_950mhz,hold_slack_ns,0.005791
+rid_950mhz,max_delays_ns,1.052
+rid_950mhz,pass_cycles,256
+rid_950mhz,period_ns,1.052
+rid_950mhz,power_mw,58.1504
+rid_950mhz,setup_slack_ns,0.019334
+rid_950mhz,synth_cells,43506
+rid_950mhz,timed_endpoints,62954
+rid_950mhz,wire_length_um,331669
 rid_eco1,bench_columns,8
 rid_eco1,bench_peak_from_ns,118204
 rid_eco1,bench_peak_to_ns,118286

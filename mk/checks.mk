@@ -31,7 +31,7 @@ scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SOURCE_COPY)
 # Power the switched domain off, on and off with its outputs unknown
 power-seq: $(FINAL_NETLIST) $(SOURCE_COPY)
 	python3 $(CHECKS_SOURCES)/tests/power_seq/run_power_seq.py --top $(DESIGN) --netlist $(FINAL_NETLIST) \
-		--work $(CHECKS_BUILD)/power_seq
+		--design $(DESIGN_JSON) --work $(CHECKS_BUILD)/power_seq
 
 # Measure clk_core insertion delay and skew at both corners
 clock-report: $(FINAL_DEF) $(FINAL_SPEF)

@@ -5,11 +5,16 @@
 `define RID_TOP rid
 `endif
 
+// Half the clk_core period in ns: rid's 850 MHz unless the design runs faster (-D RID_CORE_HALF_NS=0.526)
+`ifndef RID_CORE_HALF_NS
+`define RID_CORE_HALF_NS 0.588
+`endif
+
 `timescale 1ns/1ps
 
 module power_seq_tb;
 
-  localparam real CORE_HALF_NS = 0.588;
+  localparam real CORE_HALF_NS = `RID_CORE_HALF_NS;
   localparam real HCLK_HALF_NS = 1.25;
   localparam real RAIL_RAMP_NS = 200.0;
   localparam real ACK_DELAY_NS = 40.0;

@@ -2,6 +2,7 @@
 """Power sequencing run"""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -65,7 +66,19 @@ def main():
     parser.add_argument("--top", default="rid", help="the design's top module, rid or rid16")
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/power_seq")
+    parser.add_argument("--design", type=Path, help="the design file, whose first clock gives the clk_core period")
     args = parser.parse_args()
+
+    # Run clk_core at the design's own period
+    period = 1.176
+    if args.design:
+        if not args.design.is_file():
+            fail(f"{args.design} does not exist")
+        clock = json.loads(args.design.read_text())["clocks"][0]
+        if clock.get("port") != "clk_core":
+            fail(f"the first clock of {args.design} is {clock.get('port')}, not clk_core")
+        period = float(clock["period_ns"])
+    print(f"power_seq: clk_core at {period} ns")
 
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
     if not simulate:
@@ -106,7 +119,8 @@ def main():
     print(f"power_seq: simulating {len(sources)} files in {args.work}")
     log = args.work / "power_seq.log"
     with open(log, "w") as record:
-        process = subprocess.Popen([*simulate, "power_seq_tb", str(file_list), "-D", f"RID_TOP={args.top}"],
+        process = subprocess.Popen([*simulate, "power_seq_tb", str(file_list), "-D", f"RID_TOP={args.top}",
+                                    "-D", f"RID_CORE_HALF_NS={period / 2:.4f}"],
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=args.work)
         output = []
         for line in process.stdout:

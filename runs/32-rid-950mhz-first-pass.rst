@@ -24,7 +24,7 @@ bits to ``rid``'s range, and on the missing record row:
 
 Testbench run ``test=regs`` reports ``COMMIT_BUSY stayed 1 for 12 hclk cycles, outside 13 to 21`` on the
 RTL and on both netlists. With ``clk_core`` at 950 MHz the busy bits stay set for 12 to 21 ``hclk`` cycles
-(the interface, Configuration, measured by ``make busy-range``), so the locked bench misstates the grade's
+(the interface, Status snapshot and CLEAR, measured by ``make busy-range``), so the locked bench misstates the grade's
 specification. Coverage and the mutant draw need every run to pass first, so they did not run. These items
 and the record row stand in ``signoff/pending``. The bench stays as locked.
 
@@ -155,13 +155,20 @@ The own checks passed on the routed layout, each run by its make target with ``D
 
 - ``scan-shift``: 8 chains, longest 2,108 flops, 2,364 shift cycles.
 - ``power-seq``: 26,916 checks, 0 unknown, ID 0x52494402, DROPPED 2, LOST set on the head report and cleared
-  by its transfer.
+  by its transfer. This run drove ``clk_core`` at 1.176 ns, since the testbench fixed that period. The runner
+  now takes the period from the design file, and the same netlist at 1.052 ns gave 26,507 checks, 0 unknown,
+  the same ID, DROPPED 2, and LOST set and cleared (commit 63ed57e).
 - ``clock-report``: the figures above, within 350 ps and 80 ps.
 - ``vt-share``, ``routed-floorplan``, ``spare-check`` and ``survivors``.
 - ``handoff``: 15 views, the view check, the power-intent check (77 outputs clamped), and the one-library
   check beside ``rid`` and ``rid16``, whose first run failed on the check itself. It matched clocks by the
   start of their names, and ``rid``'s name begins ``rid_950mhz``'s. Clocks are now matched whole, and each
   block is clocked at the periods of its own constraints.
+
+A second sign-off on the same layout, ``signoff run signoff/rid_950mhz.toml --record``, wrote the grade's 19
+rows of ``runs/signoff.csv`` with the same figures. With the items of the locked bench listed in
+``signoff/pending`` it left the bench, gate-level simulation, coverage and mutants open, and failed only on the
+pending row of the record itself, which was then removed, so the next run ends SIGNOFF OPEN.
 
 What was not run: a sign-off with ``--release``, which the open items would fail.
 

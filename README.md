@@ -63,9 +63,11 @@ integration notes (Integration notes for rid, Sign-off status).
 |---|---|---|---|---|
 | `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0) and, for `rid`, run 24 |
 | `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc) and run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2) |
+| `rid_950mhz` (8 columns, 950 MHz) | none yet: first full pass | every check of the routed layout in sign-off (slack in every mode at SS, TT and FF, clocks, power, IR, DRC, LVS, equivalence, faults), the own checks and the hand-off views with the one-library check beside `rid` and `rid16` | the locked bench's busy-bit range at 950 MHz (bench, gate-level simulation, coverage and mutants, in `signoff/pending`); the die-area goal, which must join its limits before its closure and release | run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16) and run 31 (synthesis and placement) |
 
-`signoff/pending` is empty for every level. The rest of this section is that
-of `rid`; the derivative `rid16` has its own below.
+`signoff/pending` is empty for `rid`, `rid_eco1` and `rid16`, and lists the
+open items of the speed grade `rid_950mhz`. The rest of this section is that
+of `rid`; the derivative `rid16` and the speed grade have their own below.
 
 Release 1.2 is signed off as the level `rid_eco1`. Its layout is release
 1.1's routed database with seven always-on spares joined and 16 nets routed
@@ -227,6 +229,48 @@ Open for `rid16`:
 - The one-library check shows that the two blocks' views load and time
   together as they do alone; it judges no chip-level timing, power or
   layout rule, which the chip's own sign-off must do with both blocks placed.
+
+## Speed grade rid_950mhz
+
+`rid_950mhz` is release 1.2's function (LOST in `rpt_data[47]`, ID
+0x5249_4402) with `clk_core` at 950 MHz (1.052 ns), in a layout of its own.
+Every other target of `rid` stands. Its top is release 1.2's patched `rid.sv`
+under the grade's name, in a copy of the patched sources (`make
+grade-sources`), so every instance keeps its name in `rid`. Its constraints
+(`constraints/rid_950mhz/`) set the period and read `rid`'s. `make ...
+DESIGN=rid_950mhz` builds it in `build/rid_950mhz/` and signs it off against
+`signoff/rid_950mhz.toml`, which `make grade-config` holds to `rid_eco1`'s
+configuration. The plan's section Speed grade rid_950mhz derives its timing
+budget, closure plan, power and outline.
+
+![Routed layout of rid_950mhz](runs/rid_950mhz_layout.png)
+
+No RTL changed. Synthesis against 1.052 ns that counts the 5% OCV derate,
+aims at 95% of the period and builds at high effort gave 43,506 cells, placed
+at +11.0 ps at SS (run 31). The first full pass (run 32) ran `rid`'s flow
+unchanged to the GDS and signed off in every mode at SS, TT and FF: every
+check of the layout passed. It is not signed off. The locked testbench holds
+STATUS.COMMIT_BUSY and CLEAR_BUSY to `rid`'s 13 to 21 `hclk` cycles, while at
+950 MHz they stay set for 12 to 21 (the interface, Status snapshot and CLEAR,
+measured by `make busy-range`), so `test=regs` fails on the RTL and both
+netlists, and coverage and mutants, which need every run to pass, cannot run.
+These items stand in `signoff/pending`, and the bench stays as locked. The
+grade's release also waits for its die-area goal.
+
+| Target | Required | Measured (run 32) | Measured by |
+|---|---|---|---|
+| clk_core setup at SS | 1.052 ns (950 MHz), 35 ps uncertainty, 5% OCV | +19.3 ps in `func` and `rim_off` (lane 1's partial product), +6,945 ps in `shift` | sign-off slack |
+| clk_core hold at FF | 8 ps uncertainty | +5.8 ps in every mode (+29.6 ps at SS) | sign-off slack |
+| hclk setup and hold | 2.5 ns, 75 ps and 8 ps uncertainty | +421.6 ps setup at SS, +11.2 ps hold at FF | sign-off slack |
+| Paths between the clocks | one clk_core period | +295.7 ps at SS in `func`, +680.0 ps in `rim_off` and `shift` | sign-off slack |
+| Placed timing at SS | within 5% of the period (-53 ps) | +11.0 ps, no failing endpoint | `make layout-timing` (run 31) |
+| clk_core insertion delay and skew | at most 350 ps and 80 ps | 282.2 and 46.7 ps at SS, 189.7 and 34.6 ps at FF | `make clock-report` |
+| SLVT cells | at most 25% | 5.2% | `make vt-share` |
+| Utilization and outline | 54%, 1.4:1 | 54.22%; 209.412 x 149.58 um (1.400), 31,324 um2 | `make routed-floorplan`, sign-off figures |
+| Static IR drop, each rail | 2.4% at peak | VDD_AO 0.72%, VDD_RIM 1.49%, VSS 1.27% at 58.15 mW (estimate: SRAMs at 1.12 and 0.79 mW) | sign-off ir |
+| Throughput | at most 264 cycles a pass, 8 columns | 256 cycles a pass | sign-off goals |
+| DRC and LVS | clean | clean, 0 router violations | sign-off drc, lvs, routing |
+| Scan, power sequencing, power intent | as `rid` | 8 chains intact; 0 unknown in 26,507 checks at 1.052 ns with LOST and the ID read; 77 outputs clamped | `make scan-shift`, `make power-seq`, `make handoff-power` |
 
 ## Build and test
 

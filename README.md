@@ -255,7 +255,9 @@ STATUS.COMMIT_BUSY and CLEAR_BUSY to `rid`'s 13 to 21 `hclk` cycles, while at
 measured by `make busy-range`), so `test=regs` fails on the RTL and both
 netlists, and coverage and mutants, which need every run to pass, cannot run.
 These items stand in `signoff/pending`, and the bench stays as locked. The
-grade's release also waits for its die-area goal.
+grade's release also waits for its die-area goal. The CI command, with the
+grade's lane, passes in a fresh clone with no home folder in 417 s (22
+passed, 0 failed, commit 63ed57e).
 
 | Target | Required | Measured (run 32) | Measured by |
 |---|---|---|---|
@@ -284,7 +286,7 @@ the first run if you want results to survive a new clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off and, in a third lane, the patched sources of release 1.2 with sign-off's lock, design, bench, coverage and mutants checks of `rid_eco1`, its survivor testbench and the configuration comparison (about 7 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff` |
+| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off and, in a third lane, the patched sources of release 1.2 with sign-off's lock, design, bench, coverage and mutants checks of `rid_eco1`, its survivor testbench and the configuration comparison; and in a fourth lane, for `rid_950mhz`, the comparison of its configuration with `rid_eco1`'s, sign-off's lock, design and bench checks at 1.052 ns (with `test=regs` open), its flow through placement with the constraint and floorplan checks, the equivalence of its placed netlist and its early sign-off (about 7 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff`, and the grade's coverage, mutants and survivor testbench are those of `rid_eco1`'s lane, which runs the same RTL and bench |
 | `make` | every result from the committed files: model, cases, bench, synthesis, equivalence and the layout to GDS |
 | `make signoff` | `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`); for `rid` it then builds release 1.2 and runs `rid_eco1`'s whole sign-off, its start, configuration and change-list checks and `make eco-checks` |
 | `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, the SLVT share, the floorplan check of the routed layout (`make routed-floorplan`), the spare check (`make spare-check`) and the survivor testbench (`make survivors`) |
@@ -295,6 +297,7 @@ the first run if you want results to survive a new clone.
 | `make eco-layout` | release 1.2: applies the patches of `eco/` to a copy of the sources (`make eco-sources`), synthesizes the patched RTL (`make eco-synth`), checks that release 1.1's routed database has its digests (`make eco-start`), and runs the change's layout stage on it into `build/rid_eco1/` |
 | `make eco-checks` | the own checks, the spare table and the hand-off views and checks of release 1.2's layout; `make eco-change-list` holds the change list to the committed one, `make eco-config` holds the change's sign-off configuration to `rid`'s, and `make eco-drc-windows` and `make eco-picture` report the DRC windows and draw the change |
 | `make ... DESIGN=rid16` | any of these for the derivative `rid16`, in `build/rid16/` (for example `make signoff DESIGN=rid16`) |
+| `make ... DESIGN=rid_950mhz` | any of these for the speed grade, in `build/rid_950mhz/`; `make grade-config` compares its configuration with `rid_eco1`'s, and `make busy-range` measures the busy bits over the clock phase at 850 and 950 MHz |
 | `make derived-top` | writes `rtl/rid16.sv` from `rtl/rid.sv`; CI checks that the committed copy is current |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |
 
@@ -306,9 +309,9 @@ the first run if you want results to survive a new clone.
 | `rtl/` | the SystemVerilog RTL, one module a file |
 | `model/` | the bit-exact reference model, which writes `tests/cases/` |
 | `tb/` | the self-checking testbench and the project's own SRAM models |
-| `constraints/`, `upf/` | the SDC of the modes `func`, `rim_off` and `shift`, and the power intent |
+| `constraints/`, `upf/` | the SDC of the modes `func`, `rim_off` and `shift` (the speed grade's in `constraints/rid_950mhz/`, which set the period and read `rid`'s), and the power intent |
 | `flow/` | the floorplan generator, the layout hooks, the hand-off scripts and the layout stage of release 1.2 (`flow/eco/`) |
-| `signoff/`, `designs/` | the sign-off configurations of `rid`, `rid16` and `rid_eco1`, the locked limits, the open items, and the design files of `rid16` and `rid_eco1` (that of `rid` is `design.json`) |
+| `signoff/`, `designs/` | the sign-off configurations of `rid`, `rid16`, `rid_eco1` and `rid_950mhz`, the locked limits, the open items, and the design files of `rid16`, `rid_eco1` and `rid_950mhz` (that of `rid` is `design.json`) |
 | `eco/` | release 1.2: the patches of the RTL and the testbenches, the digests of its start and its committed change list |
 | `runs/` | the table and records of the layout and sign-off runs, the layout picture and the IR map of each rail |
 | `tests/`, `scripts/`, `mk/` | the project's own checks and their make targets |

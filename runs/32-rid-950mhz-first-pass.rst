@@ -52,9 +52,9 @@ layout timed at 1.176 ns (run 29) and the same layout at 1.052 ns, which the pla
      - -75.1 ps
      - +27.5 ps
      - 60
-   * - Lane products (25 endpoints below 124 ps in release 1.1)
-     - below +124 ps
-     - below 0
+   * - Lane products
+     - +56.2 ps
+     - -67.8 ps
      - +57.6 ps
      - 0
    * - Report FIFO from ``rpt_ready``

@@ -1,5 +1,5 @@
 Run 33: every level rebuilt from a clean checkout at the head
-============================================================
+=============================================================
 
 A clean checkout of commit e448af6, with an empty build folder, ran ``make signoff`` for ``rid``, then
 ``make DESIGN=rid16 signoff`` and ``make DESIGN=rid_950mhz signoff SIGNOFF_FLAGS=`` one after another, at

@@ -61,9 +61,9 @@ integration notes (Integration notes for rid, Sign-off status).
 
 | Design | Release | Closed | Open | Figures from |
 |---|---|---|---|---|
-| `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0) and, for `rid`, run 24 |
-| `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc) and run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2) |
-| `rid_950mhz` (8 columns, 950 MHz) | none yet: first full pass | every check of the routed layout in sign-off (slack in every mode at SS, TT and FF, clocks, power, IR, DRC, LVS, equivalence, faults), the own checks and the hand-off views with the one-library check beside `rid` and `rid16` | the locked bench's busy-bit range at 950 MHz (bench, gate-level simulation, coverage and mutants, in `signoff/pending`); the die-area goal, which must join its limits before its closure and release | run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16) and run 31 (synthesis and placement) |
+| `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 33 (clean checkout of e448af6: both pass again with the release digests) |
+| `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc) and run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2) and run 33 (clean checkout of e448af6, same digest) |
+| `rid_950mhz` (8 columns, 950 MHz) | none yet: first full pass | every check of the routed layout in sign-off (slack in every mode at SS, TT and FF, clocks, power, IR, DRC, LVS, equivalence, faults), the own checks and the hand-off views with the one-library check beside `rid` and `rid16` | the locked bench's busy-bit range at 950 MHz (bench, gate-level simulation, coverage and mutants, in `signoff/pending`); the die-area goal, which must join its limits before its closure and release | run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16), rebuilt exactly from a clean checkout of e448af6 in run 33 (SIGNOFF OPEN, 26 passed), and run 31 (synthesis and placement) |
 
 `signoff/pending` is empty for `rid`, `rid_eco1` and `rid16`, and lists the
 open items of the speed grade `rid_950mhz`. The rest of this section is that

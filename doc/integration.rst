@@ -1041,7 +1041,8 @@ Speed grade rid_950mhz
 layout of its own. Its ports, registers, reset rules, power sequence, modes
 and power intent are those of ``rid``, and this document holds for it except
 where this section says otherwise. Its views are named ``rid_950mhz`` and
-its GDS library too. The grade has been laid out once (run 32) and is not
+its GDS library too. The grade has been laid out once (run 32, rebuilt
+exactly from a clean checkout in run 33) and is not
 signed off. Its outline, pins and bumps below come from its floorplan
 derivation, which that layout used, and its power per rail is an estimate
 (Plan of rid, Speed grade rid_950mhz).

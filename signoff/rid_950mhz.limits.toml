@@ -86,3 +86,9 @@ figure = "columns"
 value = "bench_columns"
 min = 8
 max = 8
+
+# Outline of the speed grade, from 54% utilization of its first synthesis: 209.412 x 149.58 um, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+min = 31250
+max = 31400

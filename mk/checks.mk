@@ -84,18 +84,16 @@ spare-check: $(FINAL_DEF)
 	$(PYTHON) scripts/spare_table.py $(SPARE_ARGS) --check
 
 # Busy bit lengths of COMMIT and CLEAR
-# The testbench sweeps the phase of clk_core against hclk at each period (ps) and at two neighbours on each side,
-# and checks the lengths against that period's bounds in hclk cycles. The nominal period must reach both bounds.
+# The testbench sweeps the phase of clk_core against hclk at each period (ps), and the shortest and longest lengths
+# must equal the bounds that scripts/busy_bounds.py derives for that period. 950 and 1400 ps were not used to write
+# the derivation.
 BUSY_BUILD ?= $(abspath build)/busy
 BUSY_RTL ?= rtl
 BUSY_UNITS := rid_ao rid_reset_sync rid_sync rid_ahb_regs rid_req_source rid_cfg_bridge rid_status_bridge \
 	rid_pwr_seq rid_rpt_port
-BUSY_PERIODS ?= 1176 1052
-BUSY_MIN_1176 ?= 13
-BUSY_MAX_1176 ?= 21
-BUSY_MIN_1052 ?= 12
-BUSY_MAX_1052 ?= 21
-BUSY_SWEEP ?= +hclk_ps=2500 +phases=200 +writes=64 +step_ps=10 +neighbours=2
+BUSY_HCLK_PS ?= 2500
+BUSY_PERIODS ?= 1176 1052 950 1400
+BUSY_SWEEP ?= +phases=200 +writes=64 +neighbours=0
 
 .PHONY: busy-range
 
@@ -103,9 +101,10 @@ busy-range:
 	mkdir -p $(BUSY_BUILD)
 	printf '%s\n' $(foreach unit,$(BUSY_UNITS),$(abspath $(BUSY_RTL)/$(unit).sv)) \
 		$(abspath tests/busy/busy_range_tb.sv) > $(BUSY_BUILD)/files.f
-	cd $(BUSY_BUILD); \
 	status=0; \
-	$(foreach period,$(BUSY_PERIODS),$(SIMULATE) busy_range_tb files.f $(BUSY_SWEEP) +core_ps=$(period) \
-		+busy_min=$(BUSY_MIN_$(period)) +busy_max=$(BUSY_MAX_$(period)) | tee $(period).log || status=1; \
-		grep -q "^BUSY RANGE PASS" $(period).log || status=1;) \
+	$(foreach period,$(BUSY_PERIODS),bounds=$$($(PYTHON) scripts/busy_bounds.py --hclk-ps $(BUSY_HCLK_PS) \
+		--core-ps $(period) --plusargs) || status=1; \
+		(cd $(BUSY_BUILD) && $(SIMULATE) busy_range_tb files.f $(BUSY_SWEEP) +hclk_ps=$(BUSY_HCLK_PS) \
+		+core_ps=$(period) $$bounds) | tee $(BUSY_BUILD)/$(period).log || status=1; \
+		grep -q "^BUSY RANGE PASS" $(BUSY_BUILD)/$(period).log || status=1;) \
 	exit $$status

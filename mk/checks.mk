@@ -86,9 +86,9 @@ spare-check: $(FINAL_DEF)
 # Busy bit lengths of COMMIT and CLEAR
 # The testbench sweeps the phase of clk_core against hclk at each period (ps), and the shortest and longest lengths
 # must equal the bounds that scripts/busy_bounds.py derives for that period. 950 and 1400 ps were not used to write
-# the derivation.
+# the derivation. Each design sweeps its own register slave.
 BUSY_BUILD ?= $(abspath build)/busy
-BUSY_RTL ?= rtl
+BUSY_RTL ?= $(SOURCES)/rtl
 BUSY_UNITS := rid_ao rid_reset_sync rid_sync rid_ahb_regs rid_req_source rid_cfg_bridge rid_status_bridge \
 	rid_pwr_seq rid_rpt_port
 BUSY_HCLK_PS ?= 2500
@@ -97,7 +97,7 @@ BUSY_SWEEP ?= +phases=200 +writes=64 +neighbours=0
 
 .PHONY: busy-range
 
-busy-range:
+busy-range: $(SOURCE_COPY)
 	mkdir -p $(BUSY_BUILD)
 	printf '%s\n' $(foreach unit,$(BUSY_UNITS),$(abspath $(BUSY_RTL)/$(unit).sv)) \
 		$(abspath tests/busy/busy_range_tb.sv) > $(BUSY_BUILD)/files.f

@@ -197,6 +197,18 @@ command = "make DESIGN=rid_950mhz spare-check CHECKS_FLOW=build/rid_950mhz/flow"
 says = "of the always-on L is on VDD_RIM"
 needs = ["build/rid_950mhz/flow/results/asap7/rid_950mhz/base/6_final.def", "build/rid_950mhz/floorplan/floorplan.tcl"]
 
+# The busy bits of COMMIT and CLEAR against the bound derived from both periods
+[[fault]]
+patch = "tests/faults/ack_sync_extra_stage.patch"
+build = "make DESIGN=rid_950mhz grade-sources"
+fails = "bench:run/test=regs"
+
+[[fault]]
+name = "busy_bounds_independent_legs"
+patch = "tests/faults/busy_bounds_independent_legs.patch"
+command = "make DESIGN=rid_950mhz busy-range"
+says = "without reaching both"
+
 # The grade's configuration against release 1.2's
 [[fault]]
 name = "report_ready_budget_dropped"

@@ -96,7 +96,7 @@ early: place-ci
 CI_STEPS := rid: model cases-unchanged ci-bench survivors place-ci check-floorplan equiv-placed early \
 	-- rid16: derived-unchanged rid16-ci-bench rid16-survivors rid16-place-ci rid16-early \
 	-- $(ECO): eco-sources eco-ci eco-check-survivors eco-config \
-	-- $(GRADE): grade-config rid_950mhz-ci-bench rid_950mhz-place-ci rid_950mhz-equiv-placed rid_950mhz-early
+	-- $(GRADE): grade-config rid_950mhz-busy-range rid_950mhz-ci-bench rid_950mhz-place-ci rid_950mhz-equiv-placed rid_950mhz-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

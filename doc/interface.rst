@@ -680,12 +680,119 @@ LOST.
 
 COMMIT_BUSY and CLEAR_BUSY fall only when a snapshot taken after the core has
 acted has reached the hclk side. A read after the busy bit has fallen therefore
-shows CFG_VALID set or the counters cleared. At the nominal clocks each busy
-bit stays 1 for 13 to 21 ``hclk`` cycles, and longer while the core side is in
-reset. With ``clk_core`` at 950 MHz, as in the speed grade ``rid_950mhz``, each
-busy bit stays 1 for 12 to 21 ``hclk`` cycles. A cycle counts when a read of
-STATUS whose address phase falls in it returns the bit at 1, starting with the
-data phase of the write.
+shows CFG_VALID set or the counters cleared. How long a busy bit stays 1
+follows from the two clock periods, as derived below. At the nominal clocks it
+is 13 to 21 ``hclk`` cycles, and with ``clk_core`` at 950 MHz, as in the speed
+grade ``rid_950mhz``, 12 to 21. It is longer while the core side is in reset.
+
+Busy time
+~~~~~~~~~
+
+A cycle counts when a read of STATUS whose address phase falls in it returns
+the bit at 1, starting with the read in the data phase of the write. The read
+data are registered from the handshake's next state, so the busy time *N* is
+the number of ``hclk`` cycles from the edge that ends the write's data phase
+to the edge at which the handshake is idle again.
+
+Write *H* and *C* for the ``hclk`` and ``clk_core`` periods, with *C* < *H*.
+Every step happens at a rising edge, and a flop that samples a signal on the
+edge at which it changes sees the old value.
+
+Every handshake on this path is a four-phase request and acknowledge, and each
+direction of one (a leg) passes the same stages. A flop on the ``hclk`` side
+changes at an ``hclk`` edge. The first ``clk_core`` edge after it, *φ* later
+with 0 < *φ* ≤ *C*, loads the first stage of the core side's two-stage
+synchronizer. The second stage and the core side's acknowledge (or snapshot)
+flop follow at the next two ``clk_core`` edges, *φ* + 2\ *C* after the start.
+The first ``hclk`` edge after that loads the first stage of the ``hclk`` side's
+two-stage synchronizer, the second stage follows, and the state machine acts
+at the next edge. A leg therefore takes
+
+.. math::
+
+   L(\varphi) = 3 + \left\lfloor \frac{\varphi + 2C}{H} \right\rfloor
+
+``hclk`` cycles, and a leg that starts where it ends sees the phase
+(*φ* − *L*\ *H*) mod *C*, taken in (0, *C*]. Because *C* < *H*, *L* takes one
+of two neighbouring values, so a leg that starts one ``hclk`` cycle later
+never ends earlier. Write *f*\ (*t*) for the edge at which a leg that starts at
+edge *t* ends.
+
+The write's data phase ends at edge *t*\ :sub:`0`, where the request rises.
+The acknowledge comes back over one leg, and the request falls at
+*t*\ :sub:`1` = *f*\ (*t*\ :sub:`0`). The acknowledge falls over a second leg,
+and from *t*\ :sub:`2` = *f*\ (*t*\ :sub:`1`) the handshake waits for the
+first snapshot request that rises at *t*\ :sub:`2` + 1 or later, at edge *S*.
+That snapshot reaches the ``hclk`` side one leg later, at *f*\ (*S*), where
+the handshake checks it, and the bit falls one edge after that:
+
+.. math::
+
+   N = f(S) + 1 - t_0
+
+The ``hclk`` side raises the snapshot request again as soon as the previous
+acknowledge has fallen, so the snapshot loop is a chain of the same legs, and a
+rise at *r* is followed by the next at *f*\ (*f*\ (*r*)). Since *f* never
+decreases, the request's chain and the loop's never overtake each other.
+
+The longest time comes when the request rises on the same edge as a snapshot
+request. Both chains then move in step, the loop rises again exactly at
+*t*\ :sub:`2`, one cycle before it could be marked, and the marked rise is a
+whole round later. That is five legs in a row, and no start gives more:
+
+.. math::
+
+   N_{max} = 1 + \max_{\varphi} \left( f^5(t_0) - t_0 \right)
+
+The shortest time comes when the request rises as late as possible before a
+snapshot rise *w*, while its wait still begins before the loop's next rise
+*f*\ :sup:`2`\ (*w*), which it then marks. The loop reaches *w* by a round from
+an earlier rise *v*, so *w* = *f*\ :sup:`2`\ (*v*), and this rules out some
+phases at *w*:
+
+.. math::
+
+   N_{min} = 1 + \min_{\varphi} \left( f^3(w) - t^* \right), \quad
+   w = f^2(v), \quad t^* = \max \{ t < w : f^2(t) < f^2(w) \}
+
+Each extreme is taken over the ``clk_core`` phase *φ* at one edge
+(*t*\ :sub:`0` or *v*), since every later phase follows from it. With the
+periods in whole picoseconds the legs change only at whole-picosecond phases,
+so evaluating each open interval once, at the half-picosecond phases, gives
+the exact extremes. The testbench computes both bounds this way from the
+periods it runs at, and ``scripts/busy_bounds.py`` does the same for
+``make busy-range``, which sweeps the phase and requires the measured extremes
+to equal the bounds. The figures below at an ``hclk`` period of 2.5 ns are
+derived and, in run 34, measured over 200 phases of 64 writes each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` period
+     - Shortest
+     - Longest
+   * - 1.176 ns (850 MHz, ``rid``)
+     - 13
+     - 21
+   * - 1.052 ns (950 MHz, ``rid_950mhz``)
+     - 12
+     - 21
+   * - 0.95 ns
+     - 11
+     - 18
+   * - 1.40 ns
+     - 14
+     - 21
+
+Note that the two bounds do not move together with the period. At 0.95 ns no
+two legs in a row can take the longer time, so the longest falls to 18 cycles.
+
+The bounds hold from the first write after ``hresetn`` rises, because the loop
+then starts at an ``hclk`` edge like any leg. After a core reset the loop
+starts again from the reset's end instead, so a write whose data phase ends
+within 8 ``hclk`` cycles after STATUS.CORE_RESET falls can see a shorter busy
+time than *N*\ :sub:`min`. Both statements follow from the derivation, and the
+sweep does not cover resets.
 
 Requests that meet
 ------------------

@@ -71,12 +71,14 @@ $(BUILD)/model/cases: $(STAMPS)/model.sha
 
 cases: $(BUILD)/model/cases
 
-# Testbench on the RTL, by sign-off
+# Testbench on the RTL, by sign-off, ahead of the layout
+# The lock is left to the sign-off run and CI, so that a bench that differs from its locked copy still lets the
+# layout build.
 $(eval $(call content_stamp,bench,$(SOURCE_INPUTS) $(BENCH) $(CASES) $(DESIGN_JSON) $(wildcard signoff/*.toml),$(BUILD)/model/cases $(SOURCE_COPY)))
 
 $(BUILD)/bench/pass: $(STAMPS)/bench.sha
 	mkdir -p $(@D)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff/bench
 	touch $@
 
 bench: $(BUILD)/bench/pass

@@ -40,7 +40,7 @@ $(STAMPS)/$(1).sha: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all model cases cases-unchanged bench signoff ci ci-bench early derived-top derived-unchanged FORCE
+.PHONY: all model cases cases-unchanged bench signoff signoff-level ci ci-bench early derived-top derived-unchanged FORCE
 FORCE:
 
 # The layout flow starts from the synthesized netlist, and CI checks the last design that its placement gives
@@ -122,14 +122,14 @@ cases-unchanged:
 	$(PYTHON) -m model.make_cases
 	git diff --exit-code --stat -- tests/cases
 
-# Every level and the hand-off views, then sign-off under the release bars, the own checks and the IR maps, each
+# One level and its hand-off views, then sign-off under the release bars, the own checks and the IR maps, each
 # run even when one before fails. The views come first because a fault of sign-off damages a copy of them; a
 # design whose views stand in one library with another's (LIBRARY_WITH) builds the other's views first too.
 # rid's sign-off also takes its engineering change, after rid's own.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CHANGES := $(if $(filter rid,$(DESIGN)),$(ECO))
 
-signoff: all handoff-views library-views $(if $(SIGNOFF_CHANGES),eco-sources eco-synth eco-layout)
+signoff-level: all handoff-views library-views $(if $(SIGNOFF_CHANGES),eco-sources eco-synth eco-layout)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
@@ -142,3 +142,16 @@ signoff: all handoff-views library-views $(if $(SIGNOFF_CHANGES),eco-sources eco
 		$(MAKE) eco-checks || status=1; \
 	done; \
 	exit $$status
+
+# make signoff takes every level in turn, rid with its change, rid16 and the speed grade, each even when one
+# before fails. With DESIGN on the command line it takes that level alone.
+ifeq ($(origin DESIGN),command line)
+signoff: signoff-level
+else
+signoff:
+	status=0; \
+	for design in $(DESIGNS); do \
+		$(MAKE) --no-print-directory DESIGN=$$design signoff || status=1; \
+	done; \
+	exit $$status
+endif

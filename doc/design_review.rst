@@ -473,7 +473,8 @@ the timing, power and outline budgets were worked through at 1.052 ns. The
 timing figures held, and so did the insertion delay, skew, SLVT and cell
 limits. The review numbered its findings S1 to S4; they stand here as G1 to
 G4, since S1 to S5 above are the second review's. Row G5 was found by running
-the grade's testbench. Rows G6 to G10 come from the project's own review of
+the grade's testbench, and the review later took it as its S5 and added the
+die-area goal of G3 as its S6. Rows G6 to G10 come from the project's own review of
 the section, by a reviewer who had only the requirements, the plan, the
 grade's limits and the interface document.
 
@@ -521,9 +522,9 @@ grade's limits and the interface document.
      - The outline follows from the first synthesis at 1.052 ns and is
        confirmed by the first placement. A goal on ``die_area_um2`` joins
        the grade's limits before its closure and release.
-     - the die-area goal in the grade's limits, and the floorplan check of
-       the 1.4:1 aspect (``scripts/check_floorplan.py``, ``make
-       check-floorplan``)
+     - the die-area goal of 31,250 to 31,400 um2 in the grade's limits,
+       met at 31,324 um2 in run 34, and the floorplan check of the 1.4:1
+       aspect (``scripts/check_floorplan.py``, ``make check-floorplan``)
    * - G4
      - The draft limits counted the SRAMs at 1.12 and 0.79 mW with no rule
        behind the figures.
@@ -534,15 +535,25 @@ grade's limits and the interface document.
      - sign-off's power check and its ir check for each rail of
        ``rid_950mhz``, with the scaled estimates
    * - G5
-     - The locked bench's ``test=regs`` holds STATUS.COMMIT_BUSY and
-       CLEAR_BUSY to ``rid``'s 13 to 21 ``hclk`` cycles. With ``clk_core``
-       at 950 MHz the handshake ends sooner, and the grade's first bench
+     - The locked bench's ``test=regs`` held STATUS.COMMIT_BUSY and
+       CLEAR_BUSY to ``rid``'s 13 to 21 ``hclk`` cycles as constants. The
+       bits clear through a handshake to ``clk_core`` and back, so their
+       length follows the ratio of the clocks, and the grade's first bench
        run saw 12 cycles.
-     - the bench fails ``test=regs``
-     - None in the locked bench. The miss is listed in ``signoff/pending``,
-       and the grade's range is stated in the interface document (Interface
-       of rid, Status snapshot and CLEAR).
-     - testbench run ``test=regs`` of ``rid_950mhz``, listed as a miss
+     - high
+     - The interface document derives both bounds from the two periods
+       (Interface of rid, Status snapshot and CLEAR): 13 to 21 at 1.176 ns
+       and 12 to 21 at 1.052 ns. The bench computes them from the periods
+       that it runs at (commit 2c09939), and ``scripts/busy_bounds.py``
+       computes them outside the bench. The lock is to take the bench from
+       main; until then every level's lock item fails.
+     - ``test=regs`` of every level (run 34 for the grade, run 35 for
+       ``rid``, ``rid_eco1`` and ``rid16``), ``make busy-range`` at 1.176,
+       1.052, 0.95 and 1.40 ns with the measured extremes equal to the
+       bounds, and the faults ``ack_sync_extra_stage`` (one more
+       acknowledge stage, caught by ``test=regs``) and
+       ``busy_bounds_independent_legs`` (a derivation wrong at 0.95 ns,
+       caught by the sweep)
    * - G6
      - At 1.052 ns the busy bits stay 1 for 12 to 21 ``hclk`` cycles, and
        the locked bench's ``test=regs`` allows 13 to 21. The run fails in
@@ -550,15 +561,12 @@ grade's limits and the interface document.
        netlists, and coverage and mutants, which need every bench run to
        pass, cannot run. Every sign-off run of the grade fails these items.
      - high
-     - None in the testbench. It is locked and stays unchanged through this
-       work, as the grade's specification says. Each item stands in
-       ``signoff/pending`` under the locked list's entry that lets any item
-       of the grade stand open, and the plan states that the grade cannot
-       reach SIGNOFF PASS until the locked bench holds the busy bits to the
-       range of its period.
+     - At first none, since the testbench was locked, and each item stood
+       in ``signoff/pending``. Closed by the fix of G5.
      - run 32 (bench open on ``test=regs``, gatesim failing ``test=regs``
-       on both netlists, coverage and mutants not run), and ``make
-       busy-range`` (12 to 21 at 1.052 ns, 13 to 21 at 1.176 ns)
+       on both netlists, coverage and mutants not run), and run 34 (bench
+       16 of 16, gatesim 24 of 24, coverage 100% of lines and branches,
+       mutants 90% and 100%)
    * - G7
      - The grade's peak interval starts 100,342.5 cycles into the sustained
        run and ``rid_eco1``'s 100,513.5 cycles in, 171 cycles apart. Waits
@@ -597,9 +605,9 @@ grade's limits and the interface document.
      - The interface document and the grade's section of the integration
        notes give the grade's period and holdoff beside ``rid``'s.
      - the testbench's holdoff check in every run of ``rid_950mhz`` at
-       1.052 ns, ``test=power`` among them (run 32). The power-sequencing
-       run drives ``clk_core`` at 1.176 ns, so it does not cover the grade's
-       period.
+       1.052 ns, ``test=power`` among them (runs 32 and 34), and the
+       power-sequencing run of the grade's routed netlist, which takes the
+       period from the design file (26,507 checks at 1.052 ns, 0 unknown)
    * - G10
      - The outline has 546 rows where 545 rows hold the core area, and the
        plan gave no rule for the extra row. The die-area goal was not yet
@@ -611,4 +619,5 @@ grade's limits and the interface document.
        release, at the die that the first placement confirmed (209.412 x
        149.58 um, 31,323.8 um2, 546 rows).
      - run 32 (sign-off's ``die_area_um2`` of 31,324 and a core of
-       30,553 um2), and the floorplan check (``make check-floorplan``)
+       30,553 um2), the die-area goal that run 34 judged, and the floorplan
+       check (``make check-floorplan``)

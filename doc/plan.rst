@@ -1436,8 +1436,10 @@ changed for speed, so the grade is reached by implementation alone. The
 constraints in ``constraints/rid_950mhz/`` set ``::rid_core_period`` to
 1,052 ps and read ``constraints/rid.sdc``, so every bound that follows the
 ``clk_core`` period moves with it and nothing else changes. The testbench is
-that of release 1.2 (``tb/`` with ``eco/tb.patch``) with its twelve runs, and
-it stays unchanged. The frozen design (release 1.1), ``rid_eco1`` (release
+that of release 1.2 (``tb/`` with ``eco/tb.patch``) with its twelve runs. Its
+only change during this work is that ``test=regs`` derives the bounds of the
+busy bits from the two clock periods (see Testbench and throughput). The
+frozen design (release 1.1), ``rid_eco1`` (release
 1.2) and ``rid16`` still rebuild with the digests of their releases.
 
 Timing budget
@@ -1707,10 +1709,10 @@ That gives a core of 207.252 x 147.42 um (30,553.1 um2) in a die of
 209.412 x 149.58 um (31,323.8 um2), 1.400:1, which is 0.7% more area than the
 208.656 x 149.04 um (31,098.1 um2) of ``rid``. The first placement confirmed
 this outline. Run 32 laid the grade out on it, with 546 rows, and sign-off
-measured a die area of 31,324 um2 and a core of 30,553 um2. A goal on
-``die_area_um2`` at that figure joins the grade's limits, which belong to the
-specification, before the grade's closure and release. The floorplan check
-holds the 1.4:1 aspect as for ``rid``.
+measured a die area of 31,324 um2 and a core of 30,553 um2. The grade's
+limits, which belong to the specification, now hold this outline as a goal of
+31,250 to 31,400 um2 on ``die_area_um2``, and the floorplan check holds the
+1.4:1 aspect as for ``rid``.
 
 Regions, pins, bumps and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1861,24 +1863,25 @@ check of run 32 took its activity from 105,560 to 105,634 ns, and the power
 that it measured lies 1% above the estimate (see Power and IR drop), so the
 interval holds the peak.
 
-The bench's ``test=regs`` holds STATUS.COMMIT_BUSY and CLEAR_BUSY to
-``rid``'s range of 13 to 21 ``hclk`` cycles. At 950 MHz the handshake can end
-sooner, and the interface document gives the grade's range of 12 to 21 cycles
-(Interface of rid, Status snapshot and CLEAR), which ``make busy-range``
-measures at both periods. ``test=regs`` therefore fails in the bench and in
-the gate-level runs of the synthesized and routed netlists, and coverage and
-mutants, which need every run of the bench to pass, cannot run. These items
-fail in every sign-off run of the grade, as in run 32. The testbench is
-locked and stays unchanged through this work, so each item stands in
-``signoff/pending`` under the locked list's entry that lets any item of the
-grade stand open. The grade cannot reach SIGNOFF PASS until the locked bench
-holds the busy bits to the range of the period that it runs at.
+STATUS.COMMIT_BUSY and CLEAR_BUSY clear through a handshake to ``clk_core``
+and back, so the number of ``hclk`` cycles for which they stay set follows the
+ratio of the two clocks. The bench's ``test=regs`` once held them to
+``rid``'s 13 to 21 cycles as constants, and at 950 MHz the RTL gave 12, so the
+run failed in the bench and on both netlists in run 32, and coverage and
+mutants could not run. The bench now computes both bounds from the periods
+that it runs at (``+period_ns`` and ``+hclk_ns``), by the derivation in the
+interface document (Interface of rid, Status snapshot and CLEAR): 13 to 21 at
+1.176 ns and 12 to 21 at 1.052 ns. ``make busy-range`` computes the same
+bounds outside the bench and sweeps the clock phase at 1.176, 1.052, 0.95 and
+1.40 ns, where the measured extremes must equal them. The bench in ``tb/``
+differs from its locked copy until the lock takes it, and sign-off does not
+let the lock stand open, so until then the lock item of every level fails.
 
 This bench checks in every run that ``pwr_req`` stays low for 1,024
 ``clk_core`` cycles after each fall and after each core reset, so the grade's
-holdoff is checked at 1.052 ns. The power-sequencing testbench sets its own
-clocks and drives ``clk_core`` at 1.176 ns for every level, so it runs the
-grade's netlist at ``rid``'s period.
+holdoff is checked at 1.052 ns. The power-sequencing testbench takes the
+``clk_core`` period from the design file, so it runs the grade's netlist at
+1.052 ns.
 
 Verification
 ------------

@@ -1042,8 +1042,9 @@ layout of its own. Its ports, registers, reset rules, power sequence, modes
 and power intent are those of ``rid``, and this document holds for it except
 where this section says otherwise. Its views are named ``rid_950mhz`` and
 its GDS library too. The grade has been laid out once (run 32, rebuilt
-exactly from a clean checkout in run 33) and is not
-signed off. Its outline, pins and bumps below come from its floorplan
+exactly from a clean checkout in run 33), and run 34 signed that layout off
+with every item but the lock passing. It is a release candidate, not
+signed off (Release notes of rid_950mhz). Its outline, pins and bumps below come from its floorplan
 derivation, which that layout used, and its power per rail is an estimate
 (Plan of rid, Speed grade rid_950mhz).
 
@@ -1087,13 +1088,16 @@ derivation, which that layout used, and its power per rail is an estimate
    * - ID and CONFIG
      - 0x5249_4402, 8 columns
      - the same
+   * - LOST flop and scan
+     - a spare on no chain, chain 6 of 2,107 flops
+     - synthesized on chain 6, which holds 2,108 flops (run 32)
    * - Port budgets
      - as in Port timing
      - the same values in ps
    * - COMMIT_BUSY and CLEAR_BUSY
      - 13 to 21 ``hclk`` cycles
-     - the grade's own range, given in the interface document (Interface of
-       rid, Status snapshot and CLEAR)
+     - 12 to 21 ``hclk`` cycles, by the derivation from both periods in the
+       interface document (Interface of rid, Status snapshot and CLEAR)
 
 What changes for you:
 
@@ -1109,11 +1113,12 @@ What changes for you:
   package or a chip distribution for ``rid`` must move its sites with the
   outline. ``make bump-table DESIGN=rid_950mhz`` prints the table from the
   floorplan.
-* Size the switched supply for about 13% more power than ``rid`` at the
-  peak interval.
+* Size the supplies for about 13% more power than ``rid`` at the peak
+  interval.
 * Software cannot tell the grade from ``rid`` 1.2 by ID or CONFIG. It
   reads LOST as in ``rid`` 1.2, and when it times the busy bits it must
-  allow for the grade's range.
+  allow for 12 ``hclk`` cycles. Software that polls the bits needs no
+  change.
 
 What sign-off leaves uncovered
 ------------------------------

@@ -1,0 +1,509 @@
+Release notes of rid_950mhz
+===========================
+
+Release candidate of 1.0
+------------------------
+
+``rid_950mhz`` is the 950 MHz speed grade of ``rid``. It is release 1.2 of
+``rid`` (the change ``rid_eco1``, with LOST in ``rpt_data[47]`` and ID
+0x5249_4402) closed with ``clk_core`` at 1.052 ns in a layout of its own. No
+RTL changed for the speed. The grade's own synthesis settings, ``rid``'s layout
+flow unchanged and an outline derived from the grade's netlist make up the
+difference. The plan derives its budgets (Plan of rid, Speed grade
+rid_950mhz), and the integration notes say what changes at the chip
+(Integration notes for rid, Speed grade rid_950mhz).
+
+The candidate is the head of main that the README names, and it is not
+tagged. It is not signed off: its release run, ``make signoff`` from a clean
+checkout under the release bars, follows once the lock holds the testbench
+whose busy bounds follow the clock periods (see Open items).
+
+Its figures come from the grade's first full pass (run 32 in Layout runs of
+rid, rid16 and rid_950mhz), whose layout a clean checkout rebuilt with the
+same digests in run 33, from its synthesis (run 31), and from run 34, which
+signed off the same layout again with the mended testbench. Each figure names
+the run that made it. In run 34 every item of sign-off passed in the modes
+``func``, ``rim_off`` and ``shift`` at SS, TT and FF except the lock, as did
+the own checks. The layout's figures of run 34 equal those of run 32.
+
+What differs from rid 1.2
+-------------------------
+
+Ports, registers, reset rules, the power sequence, the modes and the power
+intent are those of ``rid`` 1.2. Every instance below the top keeps its name in
+``rid``. These are the differences that you see at the block's boundary:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 30 12
+
+   * - Item
+     - ``rid`` 1.2
+     - ``rid_950mhz``
+     - Source
+   * - ``clk_core``
+     - 1.176 ns (850 MHz)
+     - 1.052 ns (950 MHz)
+     - limits
+   * - window of 512 samples
+     - 65,536 cycles, 77.1 us
+     - 65,536 cycles, 68.9 us
+     - run 32
+   * - ``pwr_req`` low after a fall, at least
+     - 1,024 ``clk_core`` cycles, 1.204 us
+     - 1,024 ``clk_core`` cycles, 1.077 us
+     - interface
+   * - COMMIT_BUSY and CLEAR_BUSY
+     - 13 to 21 ``hclk`` cycles
+     - 12 to 21 ``hclk`` cycles
+     - interface
+   * - die
+     - 208.656 x 149.04 um, 31,098.1 um2
+     - 209.412 x 149.58 um, 31,323.8 um2
+     - run 32
+   * - bump grid, first column
+     - x = 50.656 um
+     - x = 51.412 um, the same net at every site
+     - plan
+   * - power at the peak interval
+     - 51.59 mW (run 29)
+     - 58.15 mW
+     - run 32
+   * - ID and CONFIG
+     - 0x5249_4402, 8 columns
+     - the same
+     - integration notes
+   * - LOST flop
+     - a spare on no scan chain
+     - synthesized, on scan chain 6
+     - run 32
+   * - names of the views and GDS library
+     - ``rid``
+     - ``rid_950mhz``
+     - run 32
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Drive ``clk_core`` at 1.052 ns. Everything else in the clocking is as in
+``rid``: ``hclk`` at 2.5 ns (400 MHz), the shift clocks at 10 ns, 35 ps of
+setup and 8 ps of hold uncertainty on ``clk_core``, 75 ps and 8 ps on
+``hclk``, and a 5% OCV derate. The port budgets keep their values in ps, so your
+side of each port has the time that it had with ``rid``, while the block keeps
+124 ps less inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Budget
+     - Left inside at 1.176 ns
+     - Left inside at 1.052 ns
+   * - ``smp_valid``, ``smp_data``, ``smp_strobe``, ``smp_ready``,
+       ``pwr_req``
+     - 500 ps
+     - 641 ps
+     - 517 ps
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
+     - 470 ps
+     - 671 ps
+     - 547 ps
+   * - AHB-Lite, ``hresetn`` (on ``hclk``)
+     - 1,000 ps
+     - 1,425 ps
+     - 1,425 ps
+
+The bounds of ``pwr_ack``, ``rst_core_n`` and the paths between the clocks
+are one ``clk_core`` period, so they are 1.052 ns in the grade.
+
+Power handshake, status and ID
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``pwr_req`` holdoff is still 1,024 ``clk_core`` cycles after every fall
+and after every core reset. At 950 MHz these last 1.077 us against 1.204 us at
+850 MHz, so your board must notice a fall of ``pwr_req`` within 1.077 us.
+Every testbench run of the grade checks the holdoff at 1.052 ns, and the
+power-sequencing run of the routed netlist at 1.052 ns found 0 unknown values
+in 26,507 checks (run 32, repeated in run 33).
+
+STATUS.COMMIT_BUSY and CLEAR_BUSY stay 1 for 12 to 21 ``hclk`` cycles,
+against 13 to 21 at 850 MHz, because their handshake to ``clk_core`` and back
+ends sooner. The interface document derives the range from the two clock
+periods (Interface of rid, Status snapshot and CLEAR), and ``make busy-range``
+sweeps the clock phase to measure it. Software that times the busy bits must
+allow for 12 cycles. As in ``rid``, they stay longer while the core side is in
+reset, and a write within 8 ``hclk`` cycles after STATUS.CORE_RESET falls can
+see a shorter time.
+
+ID reads 0x5249_4402 and CONFIG reads 8 columns, as in ``rid`` 1.2. Software
+cannot tell the grade from ``rid`` 1.2 by ID or CONFIG. LOST follows the rules
+of ``rid`` 1.2 (Interface of rid, Reports).
+
+Outline, pins and bumps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script derives the outline from the grade's synthesized netlist
+by ``rid``'s rule, 54% utilization in a 1.4:1 die with the core height rounded
+up to a pair of rows. The die is 209.412 x 149.58 um (31,323.8 um2), with a
+core of 207.252 x 147.42 um (546 rows, 30,553.1 um2) and a routed utilization
+of 54.22% (run 32). That is 0.756 um wider and 0.54 um taller than ``rid``.
+The grade's limits (``signoff/rid_950mhz.limits.toml``) now hold the die area
+as a goal of 31,250 to 31,400 um2. Run 34 judged the goal
+first and found 31,324 um2.
+
+The regions, macros and pins follow ``rid``'s rules at positions that follow
+the outline. The always-on L is a south strip 16.2 um high and an east strip
+10.044 um wide, and the switched rectangle runs from (1.08, 18.36) to
+(197.208, 148.5) um. The four sample SRAMs stand in a row under the north
+edge (x 57.6 to 146.6 um) and the four CUSUM SRAMs in a 2 x 2 block (x 157.6 to
+197.2 um, y 18.4 to 103.4 um), each with ``rid``'s channels. The pins stand on
+the same edges in the same order: ``clk_core`` and ``rst_core_n`` in the
+first 8 um of the south edge, the other south pins from 10 to 196.3 um, the
+samples on the north edge from 57.6 to 146.6 um, ``smp_ready`` over the east
+strip, and the report port on the east edge from 17.3 to 47.3 um. The LEF
+abstract gives the exact pin places.
+
+The bump grid keeps ``rid``'s 50 um pitch, its rows and the net of every site,
+with the last column over the east strip, and moves 0.756 um east with the
+outline. A package or chip distribution laid for ``rid`` must move its sites
+by that much. ``make bump-table DESIGN=rid_950mhz`` prints the table from the
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - Net
+     - ``rid`` 1.2, centre (um)
+     - ``rid_950mhz``, centre (um)
+   * - A1
+     - VSS
+     - (50.656, 9.180)
+     - (51.412, 9.180)
+   * - A2
+     - VDD_AO
+     - (100.656, 9.180)
+     - (101.412, 9.180)
+   * - A3
+     - VSS
+     - (150.656, 9.180)
+     - (151.412, 9.180)
+   * - A4
+     - VDD_AO
+     - (200.656, 9.180)
+     - (201.412, 9.180)
+   * - B1
+     - VDD_RIM
+     - (50.656, 59.180)
+     - (51.412, 59.180)
+   * - B2
+     - VSS
+     - (100.656, 59.180)
+     - (101.412, 59.180)
+   * - B3
+     - VDD_RIM
+     - (150.656, 59.180)
+     - (151.412, 59.180)
+   * - B4
+     - VSS
+     - (200.656, 59.180)
+     - (201.412, 59.180)
+   * - C1
+     - VSS
+     - (50.656, 109.180)
+     - (51.412, 109.180)
+   * - C2
+     - VDD_RIM
+     - (100.656, 109.180)
+     - (101.412, 109.180)
+   * - C3
+     - VSS
+     - (150.656, 109.180)
+     - (151.412, 109.180)
+   * - C4
+     - VDD_AO
+     - (200.656, 109.180)
+     - (201.412, 109.180)
+   * - total
+     - VDD_AO 3, VDD_RIM 3, VSS 6
+     - 12
+     - 12
+
+The power grids, the switched mesh included, are those of ``rid`` from
+release 1.1.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Sign-off measured the power over the peak interval of the sustained run at
+1.052 ns (105,560 to 105,634 ns, 70 cycles). The specification's SRAM
+estimates of 1.0 and 0.7 mW each at 850 MHz are scaled by 1.176/1.052 and
+rounded up to 1.12 and 0.79 mW, as the grade's limits hold them. The plan
+estimated the power by scaling every part but leakage by the same factor, and
+the split between the rails below is that estimate, since run 32 did not
+measure each rail's power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``rid`` 1.2 (run 29)
+     - ``rid_950mhz``
+   * - power at the peak interval
+     - 51.59 mW
+     - 58.15 mW (run 32), 1% above the estimate of 57.58 mW
+   * - VDD_AO and VDD_RIM
+     - 3.87 and 47.73 mW
+     - 4.32 and 53.26 mW (estimate)
+   * - SRAM estimate, each 256x128 and 256x64
+     - 1.0 and 0.7 mW
+     - 1.12 and 0.79 mW
+   * - static drop VDD_AO
+     - 0.76% (5.29 mV)
+     - 0.72% (5.07 mV) (run 32)
+   * - static drop VDD_RIM
+     - 1.20% (8.40 mV)
+     - 1.49% (10.4 mV), at a switched clock leaf (run 32)
+   * - static drop VSS
+     - 1.14% (7.95 mV)
+     - 1.27% (8.91 mV), at CUSUM SRAM 2 (run 32)
+
+The limit is 2.4% of each rail at the peak interval's power. Size the supplies
+for about 13% more power than ``rid`` draws at the peak interval.
+
+LOST and scan
+~~~~~~~~~~~~~
+
+In ``rid`` 1.2 the LOST flop is an always-on spare that the metal-only change
+wired in, with its scan input and enable tied low, so it stands on no chain. In
+the grade, synthesis builds LOST (``u_ao/u_rpt.lost``) from the patched RTL
+as an ordinary register, and the scan insertion puts it on chain 6, the
+always-on ``clk_core`` chain. The chain grows from 2,107 flops to 2,108, and
+the scan shift run passed all 8 chains intact (run 32). Scan therefore reaches
+the LOST flop, which release 1.2 leaves to functional tests. Scan shift can
+set LOST, so a core reset must follow every use of ``test_mode``, as for
+``rid``.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Synthesis of the grade counts a 5% derate on the paths between registers, as
+placed timing and sign-off do, aims at 95% of the period and builds at high
+effort. These settings apply only to the grade's top, so ``rid`` and ``rid16``
+keep the netlists of their releases. Placed at SS before the clock tree, the
+grade's netlist met ``clk_core`` with +11.0 ps (run 31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``rid`` 1.2
+     - ``rid_950mhz``
+   * - cells synthesized
+     - 44,050 (patched RTL, run 27)
+     - 43,506 (run 31)
+   * - cells placed, spares
+     - 51,238, 504 in 42 groups (run 29)
+     - 50,436, 504 in 42 groups, farthest cell 19.3 um (run 32)
+   * - standard cell area, utilization
+     - 7,911.5 um2, 54.43% (run 29)
+     - 7,968.5 um2, 54.22% (run 32)
+   * - SLVT share
+     - 7.0% (run 29)
+     - 5.2% (run 32), 6.7% synthesized (run 31)
+   * - ``clk_core`` insertion delay and skew, SS
+     - 271.2 and 35.9 ps (run 29)
+     - 282.2 and 46.7 ps (run 32)
+   * - ``clk_core`` insertion delay and skew, FF
+     - 187.9 and 32.6 ps (run 29)
+     - 189.7 and 34.6 ps (run 32)
+   * - port skew
+     - 16.2 ps (run 29)
+     - 13.6 ps (run 32)
+   * - wire length
+     - 332,320 um (run 27)
+     - 331,669 um (run 32)
+
+The layout ran ``rid``'s flow unchanged at 8 threads. Global routing ended
+with 29 tracks of overflow and detailed routing with 0 violations (run 32).
+The clock tree keeps ``rid``'s structure, within the limits of 350 ps and
+80 ps.
+
+The worst slack of each clock at SS and FF, from sign-off's timing of run 32
+with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slack
+     - ``rid`` 1.2 (run 29)
+     - ``rid_950mhz`` (run 32)
+   * - ``clk_core`` setup at SS, ``func`` and ``rim_off`` (FF)
+     - +42.6 ps (+382.6)
+     - +19.3 ps (+277.6)
+   * - ``clk_core`` setup at SS, ``shift``
+     - +7,072.8 ps
+     - +6,944.8 ps
+   * - ``clk_core`` hold at FF (SS), every mode
+     - +7.8 ps (+28.5)
+     - +5.8 ps (+29.6)
+   * - ``hclk`` setup at SS, ``func`` and ``rim_off`` (FF)
+     - +468.6 ps (+969.9)
+     - +421.6 ps (+935.0)
+   * - ``hclk`` hold at FF (SS), every mode
+     - +14.3 ps (+39.3)
+     - +11.2 ps (+34.9)
+   * - between the clocks at SS, ``func`` (``rim_off`` and ``shift``)
+     - +407.0 ps (+849.7)
+     - +295.7 ps (+680.0)
+   * - between the clocks at FF, ``func`` (``rim_off`` and ``shift``)
+     - +529.8 ps (+1,012.8)
+     - +422.3 ps (+872.5)
+
+The worst setup path runs in lane 1 of the quadratic-form engine, from
+``u_rim/u_qf/u_lane1.op_b[9]`` to ``part_mid[16]``. The worst hold is the
+scan path from ``u_ao/u_cfg.bank0[39]`` to ``bank1[39]``. The classes that the
+plan found failing at 1.052 ns on release 1.1's layout, and the paths of
+release 1.2's change, stand as follows at SS in ``func`` (run 32):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Paths
+     - Worst slack
+     - Endpoints below 50 ps
+   * - lane partial products
+     - +19.3 ps
+     - 50
+   * - correlator accumulators
+     - +27.5 ps
+     - 60
+   * - lane products
+     - +57.6 ps
+     - 0
+   * - report FIFO from ``rpt_ready``
+     - +72.5 ps
+     - 0
+   * - detector
+     - +103.9 ps
+     - 0
+   * - LOST flop from ``rpt_ready`` (1.2: +366.2 ps), hold at FF +42.6 ps
+       (1.2: +44.4 ps)
+     - +269.3 ps
+     - 0
+   * - ``rpt_data[47]`` in its 470 ps budget (1.2: +447.6 ps)
+     - +382.4 ps
+     - 0
+   * - ``ahb_haddr`` into ``ahb_hrdata[1]`` (1.2: +468.6 ps)
+     - +527.6 ps
+     - 0
+
+Sign-off configuration and views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/rid_950mhz.toml`` includes the grade's limits and carries every entry
+of ``rid_eco1``'s configuration that is not a file of the layout, which
+``make grade-config`` checks. Its faults plant errors in the own checks, the
+configuration comparison, the survivor testbench and the busy bits (one more
+acknowledge stage, caught by ``test=regs``, and a busy derivation that is
+wrong at 0.95 ns, caught by ``make busy-range``). Run 34 caught all 12 of
+them. ``make handoff DESIGN=rid_950mhz``
+writes the 15 hand-off views into ``build/rid_950mhz/handoff/`` under the name
+``rid_950mhz``. The view check, the power-intent check (77 outputs clamped)
+and the one-library check with the views of ``rid`` and ``rid16`` passed in
+run 32.
+
+Verification
+------------
+
+The grade runs release 1.2's RTL and its testbench of twelve runs, with
+``clk_core`` at 1.052 ns. The testbench now derives the busy range of
+``test=regs`` from both clock periods (Interface of rid, Status snapshot and
+CLEAR). In run 32 it still held the bits to ``rid``'s 13 to 21 cycles, so
+``test=regs`` failed on the RTL and on both netlists, and coverage and
+mutants, which need every run to pass, did not run. With the derived bounds
+every run passed at 1.052 ns in run 34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - ``rid_eco1`` at 850 MHz
+     - ``rid_950mhz`` at 950 MHz
+   * - testbench
+     - 16 of 16 items (run 27)
+     - TODO-LEAD
+   * - gate-level simulation of the synthesized and routed netlists
+     - passed (run 29)
+     - TODO-LEAD
+   * - coverage of lines and branches
+     - 100% and 100%, 699 lines and 306 branches of the patched RTL
+       (run 29)
+     - TODO-LEAD
+   * - mutants caught, all and control logic
+     - 27 of 30 (90%) and 20 of 20 (100%) (run 29)
+     - TODO-LEAD
+
+The equivalence check proved every register and output of the routed netlist
+equal to the synthesized one. The check against the RTL proved the outputs,
+clocks and resets, and left 534 of 31,006 compare points to 20,000 random
+cycles, in the lanes' partial products (run 32). The survivor testbench passed
+on the grade's sources (run 32), and sign-off plants the three survivors of
+``rid``'s mutant draw as faults.
+
+Open items
+----------
+
+* The candidate is not signed off, and no run of it under the release bars
+  has been made. The testbench now differs from its locked copy, which still
+  holds the busy bits to ``rid``'s range, so the lock item fails at every level
+  (``rid``, ``rid_eco1``, ``rid16`` and the grade) until the lock takes the
+  mended testbench. Sign-off does not let the lock stand open in
+  ``signoff/pending``, so each level's verdict is SIGNOFF FAIL on the lock
+  alone until then (runs 34 and 35).
+* In ``rid_eco1``, eleven DRC draws (run 27 and seeds 1 to 10, the last seven
+  in run 30) held 177.2 of the 319.2 um of the changed wire, the ID side whole,
+  but never the window of the LOST gates around ``spare_ao_1_6``. That point
+  belongs to release 1.2's layout. In the grade the LOST logic is placed and
+  routed by the flow, and the deck ran on 63 of the die's 315 windows (run 32).
+* The SRAMs are the PDK's abstract macros, with typical-only timing views and
+  no layout. Every figure through them is an estimate: the timing of their
+  paths, their power (the scaled estimates of 1.12 and 0.79 mW each on top of
+  their Liberty power) and the drops on VDD_RIM and VSS. They must be replaced
+  by real memories of the same outline and pins before tape-out, and the
+  sign-off run again.
+* LVS traced metal and vias to the cells' pins without extracting devices.
+* 534 of 31,006 compare points of the netlist proof rest on 20,000 random
+  cycles (run 32, 527 of 31,006 in ``rid_eco1``, run 29).
+* DROPPED's saturation is reached in no simulation (Design review of rid,
+  row E8).
+* The activity for power comes from a simulation without cell delays, so
+  glitch power is left out.
+
+Rebuilding
+----------
+
+``make signoff DESIGN=rid_950mhz`` builds the grade in ``build/rid_950mhz/``
+from the committed files and signs it off under the release bars, which the
+open lock item fails. Run 33 left the release bars out (``make
+DESIGN=rid_950mhz signoff SIGNOFF_FLAGS=``) and rebuilt from a clean checkout,
+at 8 threads, a layout with the digests of run 32's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``6_final.def``
+     - ``e77f934b0dc73b2c24e6e828edeff3a4f5a890ffb4df9bef8e12ec4df242d4be``
+   * - ``6_final.odb``
+     - ``ade110411101c136c0b7ee5397cb5d29164af728764971ee7386287b57e4c609``
+
+The released levels ``rid`` 1.1, ``rid_eco1`` and ``rid16`` rebuilt in the
+same run with the digests of their releases.

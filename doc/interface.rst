@@ -787,12 +787,12 @@ derived and, in run 34, measured over 200 phases of 64 writes each:
 Note that the two bounds do not move together with the period. At 0.95 ns no
 two legs in a row can take the longer time, so the longest falls to 18 cycles.
 
-The bounds hold from the first write after ``hresetn`` rises, because the loop
-then starts at an ``hclk`` edge like any leg. After a core reset the loop
-starts again from the reset's end instead, so a write whose data phase ends
-within 8 ``hclk`` cycles after STATUS.CORE_RESET falls can see a shorter busy
-time than *N*\ :sub:`min`. Both statements follow from the derivation, and the
-sweep does not cover resets.
+The bounds also hold from the first write after ``hresetn`` rises, because the
+loop then starts at an ``hclk`` edge like any leg. This follows from the
+derivation and is not swept. After a core reset, ``make busy-range`` also
+writes 0 to 13 ``hclk`` cycles after ``rst_core_n`` rises, which covers the
+time in which STATUS.CORE_RESET falls, and every length lies within the
+bounds at each of the four periods.
 
 Requests that meet
 ------------------

@@ -86,7 +86,8 @@ spare-check: $(FINAL_DEF)
 # Busy bit lengths of COMMIT and CLEAR
 # The testbench sweeps the phase of clk_core against hclk at each period (ps), and the shortest and longest lengths
 # must equal the bounds that scripts/busy_bounds.py derives for that period. 950 and 1400 ps were not used to write
-# the derivation. Each design sweeps its own register slave.
+# the derivation. A second run writes 0 to 13 hclk cycles after each of a series of core resets, where every
+# length must lie within the bounds. Each design sweeps its own register slave.
 BUSY_BUILD ?= $(abspath build)/busy
 BUSY_RTL ?= $(SOURCES)/rtl
 BUSY_UNITS := rid_ao rid_reset_sync rid_sync rid_ahb_regs rid_req_source rid_cfg_bridge rid_status_bridge \
@@ -104,7 +105,9 @@ busy-range: $(SOURCE_COPY)
 	status=0; \
 	$(foreach period,$(BUSY_PERIODS),bounds=$$($(PYTHON) scripts/busy_bounds.py --hclk-ps $(BUSY_HCLK_PS) \
 		--core-ps $(period) --plusargs) || status=1; \
-		(cd $(BUSY_BUILD) && $(SIMULATE) busy_range_tb files.f $(BUSY_SWEEP) +hclk_ps=$(BUSY_HCLK_PS) \
-		+core_ps=$(period) $$bounds) | tee $(BUSY_BUILD)/$(period).log || status=1; \
-		grep -q "^BUSY RANGE PASS" $(BUSY_BUILD)/$(period).log || status=1;) \
+		for mode in sweep core_reset; do \
+			(cd $(BUSY_BUILD) && $(SIMULATE) busy_range_tb files.f $(BUSY_SWEEP) +hclk_ps=$(BUSY_HCLK_PS) \
+			+core_ps=$(period) $$bounds +$$mode) | tee $(BUSY_BUILD)/$(period)_$$mode.log || status=1; \
+			grep -q "^BUSY RANGE PASS" $(BUSY_BUILD)/$(period)_$$mode.log || status=1; \
+		done;) \
 	exit $$status

@@ -19,6 +19,7 @@ module busy_range_tb;
   int writes = 64;
   int busy_min = -1;
   int busy_max = -1;
+  bit core_reset = 1'b0;
 
   // Clocks
   logic   hclk = 1'b0;
@@ -203,10 +204,18 @@ module busy_range_tb;
       realign = 1'b1;
       wait (!realign);
 
-      // vary the start against the snapshot loop
+      // vary the start against the snapshot loop, or against the end of a core reset of 12 hclk cycles
       for (int write = 0; write < writes; write++) begin
         for (int kind = 0; kind < 2; kind++) begin
-          gap = (3 * write + 5 * kind + phase) % 9;
+          if (core_reset) begin
+            @(negedge hclk);
+            rst_core_n = 1'b0;
+            repeat (12) @(negedge hclk);
+            rst_core_n = 1'b1;
+            gap = (write + 7 * kind) % 14;
+          end else begin
+            gap = (3 * write + 5 * kind + phase) % 9;
+          end
           repeat (gap) @(negedge hclk);
           busy_length(kind, cycles, delta, segments);
           if (segments[1] + segments[2] + segments[3] + segments[4] != cycles)
@@ -265,6 +274,7 @@ module busy_range_tb;
     void'($value$plusargs("writes=%d", writes));
     void'($value$plusargs("busy_min=%d", busy_min));
     void'($value$plusargs("busy_max=%d", busy_max));
+    core_reset = $test$plusargs("core_reset");
     period_ps = core_ps;
     theta_ps = 0;
     fork
@@ -278,8 +288,9 @@ module busy_range_tb;
       $display("BUSY RANGE FAIL");
       $fatal(1, "no bounds");
     end
-    $display("busy: hclk %0d ps, clk_core %0d ps and %0d neighbours %0d ps apart, %0d phases, bounds %0d to %0d",
-             hclk_ps, core_ps, 2 * neighbours, step_ps, phases, busy_min, busy_max);
+    $display("busy: hclk %0d ps, clk_core %0d ps and %0d neighbours %0d ps apart, %0d phases, bounds %0d to %0d%s",
+             hclk_ps, core_ps, 2 * neighbours, step_ps, phases, busy_min, busy_max,
+             core_reset ? ", each write after a core reset" : "");
 
     // reset both sides
     repeat (8) @(negedge hclk);
@@ -295,7 +306,7 @@ module busy_range_tb;
         if (shortest[kind] < busy_min || longest[kind] > busy_max)
           fail($sformatf("clk_core %0d ps: %s stayed 1 for %0d to %0d hclk cycles, outside %0d to %0d", period,
                          names[kind], shortest[kind], longest[kind], busy_min, busy_max));
-        else if (period == core_ps && (shortest[kind] != busy_min || longest[kind] != busy_max))
+        else if (!core_reset && period == core_ps && (shortest[kind] != busy_min || longest[kind] != busy_max))
           fail($sformatf("clk_core %0d ps: %s stayed 1 for %0d to %0d hclk cycles, inside %0d to %0d without reaching both",
                          period, names[kind], shortest[kind], longest[kind], busy_min, busy_max));
       end

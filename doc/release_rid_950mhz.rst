@@ -131,10 +131,9 @@ STATUS.COMMIT_BUSY and CLEAR_BUSY stay 1 for 12 to 21 ``hclk`` cycles,
 against 13 to 21 at 850 MHz, because their handshake to ``clk_core`` and back
 ends sooner. The interface document derives the range from the two clock
 periods (Interface of rid, Status snapshot and CLEAR), and ``make busy-range``
-sweeps the clock phase to measure it. Software that times the busy bits must
-allow for 12 cycles. As in ``rid``, they stay longer while the core side is in
-reset, and a write within 8 ``hclk`` cycles after STATUS.CORE_RESET falls can
-see a shorter time.
+sweeps the clock phase to measure it, also with writes right after a core
+reset (run 34 and run 35). Software that times the busy bits must allow for
+12 cycles. As in ``rid``, they stay longer while the core side is in reset.
 
 ID reads 0x5249_4402 and CONFIG reads 8 columns, as in ``rid`` 1.2. Software
 cannot tell the grade from ``rid`` 1.2 by ID or CONFIG. LOST follows the rules
@@ -434,28 +433,32 @@ every run passed at 1.052 ns in run 34.
    :widths: 30 35 35
 
    * - Check
-     - ``rid_eco1`` at 850 MHz
-     - ``rid_950mhz`` at 950 MHz
-   * - testbench
-     - 16 of 16 items (run 27)
-     - TODO-LEAD
+     - ``rid_eco1`` at 850 MHz (run 35)
+     - ``rid_950mhz`` at 950 MHz (run 34)
+   * - testbench, twelve runs
+     - 16 of 16 items
+     - 16 of 16 items
    * - gate-level simulation of the synthesized and routed netlists
-     - passed (run 29)
-     - TODO-LEAD
-   * - coverage of lines and branches
-     - 100% and 100%, 699 lines and 306 branches of the patched RTL
-       (run 29)
-     - TODO-LEAD
+     - 24 of 24 items
+     - 24 of 24 items
+   * - coverage of lines and branches of the patched RTL
+     - 100% and 100% (699 lines, 306 branches)
+     - 100% and 100% (699 lines, 306 branches)
    * - mutants caught, all and control logic
-     - 27 of 30 (90%) and 20 of 20 (100%) (run 29)
-     - TODO-LEAD
+     - 27 of 30 (90%) and 20 of 20 (100%)
+     - 27 of 30 (90%) and 20 of 20 (100%)
+
+The three survivors are the same at both periods: the clamp of the window
+start pulse held open, the switched clock gate's test enable held low and a
+bit of one column's ``move`` held low. No port shows them. The survivor
+testbench (``make survivors DESIGN=rid_950mhz``) catches each through checks
+inside the block, and sign-off plants each as a fault.
 
 The equivalence check proved every register and output of the routed netlist
 equal to the synthesized one. The check against the RTL proved the outputs,
 clocks and resets, and left 534 of 31,006 compare points to 20,000 random
 cycles, in the lanes' partial products (run 32). The survivor testbench passed
-on the grade's sources (run 32), and sign-off plants the three survivors of
-``rid``'s mutant draw as faults.
+on the grade's sources (runs 32 and 34).
 
 Open items
 ----------

@@ -6,7 +6,9 @@ Runs 01 to 14, 18, 21 and 22 to 25 are of ``rid`` (release 1.0 is run 14 and rel
 metal-only change that is release 1.2 of ``rid``, and runs 31 to 34 of the speed grade ``rid_950mhz``,
 in tables of their own. Run 30 ran only the drc check of ``rid_eco1``, with other seeds, so it has a
 record and no row. Run 33 rebuilt and signed off every level from a clean checkout at the head; its row
-stands in the grade's table, and the other levels gave the digests and figures of their releases.
+stands in the grade's table, and the other levels gave the digests and figures of their releases. Run 35
+signed off ``rid``, ``rid_eco1`` and ``rid16`` again with the testbench whose busy bounds follow the clock
+periods, and has a row in each of their tables.
 
 rid
 ---
@@ -247,6 +249,16 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 0
      - 8,081
+   * - `35 <35-levels-busy-bounds.rst>`_
+     - 8 columns, scan, 504 spares
+     - make signoff under the release bars with the busy bounds derived from both periods: every item but the
+       lock passed, with the digests of release 1.1
+     - +42.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,081
 
 The picture shows run 24 after routing. The always-on cells are green, the correlator bank yellow, the QF
 engine cyan, the detector magenta, the ingest red and the Gold generators dark green. The straps are the M8
@@ -336,6 +348,16 @@ Area is that of the standard cells and taps, without the SRAMs.
      - 0
      - 0
      - 10,715
+   * - `35 <35-levels-busy-bounds.rst>`_
+     - 16 columns, scan
+     - make signoff under the release bars with the busy bounds derived from both periods: every item but the
+       lock passed, layout of its release 1.0
+     - +28.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,715
 
 The picture shows run 16 after routing, in the colours of the picture of ``rid``. The switched mesh on M8
 and M9 has the always-on pitch.
@@ -372,6 +394,16 @@ layout and route only the changed nets. The columns are those of ``rid``, from s
    * - `29 <29-rid-release-1.2.rst>`_
      - 8 columns, scan, 7 spares joined
      - release run from a clean checkout: make signoff passed for rid and rid_eco1 under the release bars
+     - +42.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,081
+   * - `35 <35-levels-busy-bounds.rst>`_
+     - 8 columns, scan, 7 spares joined
+     - make signoff under the release bars with the busy bounds derived from both periods: every item but the
+       lock passed, with the digests of release 1.2
      - +42.6
      - 0
      - +7.8

@@ -61,13 +61,19 @@ integration notes (Integration notes for rid, Sign-off status).
 
 | Design | Release | Closed | Open | Figures from |
 |---|---|---|---|---|
-| `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 33 (clean checkout of e448af6: both pass again with the release digests) |
-| `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc) and run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2) and run 33 (clean checkout of e448af6, same digest) |
-| `rid_950mhz` (8 columns, 950 MHz) | none yet: first full pass | every check of the routed layout in sign-off (slack in every mode at SS, TT and FF, clocks, power, IR, DRC, LVS, equivalence, faults), the own checks and the hand-off views with the one-library check beside `rid` and `rid16` | the locked bench's busy-bit range at 950 MHz (bench, gate-level simulation, coverage and mutants, in `signoff/pending`); the die-area goal, which must join its limits before its closure and release | run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16), rebuilt exactly from a clean checkout of e448af6 in run 33 (SIGNOFF OPEN, 26 passed), and run 31 (synthesis and placement) |
+| `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | at the head, the lock item, which fails on the mended testbench until the lock takes it (run 35: every other item passes with the release digests); the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 33 (clean checkout of e448af6: both pass again with the release digests) |
+| `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 | at the head, the lock item, as for `rid` (run 35); the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc) and run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2) and run 33 (clean checkout of e448af6, same digest) |
+| `rid_950mhz` (8 columns, 950 MHz) | release candidate 1.0 at the head of main, not tagged | every item of sign-off but the lock (slack in every mode at SS, TT and FF, clocks, power, IR, DRC, LVS, equivalence; the bench, gate-level simulation, coverage and mutants at 950 MHz; the goals with the die area; 12 faults), the own checks, the busy-bit sweep at four periods and the hand-off views with the one-library check beside `rid` and `rid16` | the lock item, which fails on the mended testbench until the lock takes it, and then the release run under the release bars; the estimates listed for `rid` | run 34 (sign-off of run 32's layout with the mended testbench, commit aa1af30), run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16), rebuilt exactly from a clean checkout of e448af6 in run 33, and run 31 (synthesis and placement) |
 
-`signoff/pending` is empty for `rid`, `rid_eco1` and `rid16`, and lists the
-open items of the speed grade `rid_950mhz`. The rest of this section is that
-of `rid`; the derivative `rid16` and the speed grade have their own below.
+`signoff/pending` is empty. The testbench's busy bounds of COMMIT and CLEAR
+now follow the two clock periods (commit 2c09939, `tb/rid_tb.sv` lines 1264
+to 1311), so the bench differs from its locked copy until the lock takes it,
+and the lock item fails at every level. Sign-off does not let the lock stand
+open (`the lock can't be left open`), so each level's verdict at the head is
+SIGNOFF FAIL on the lock alone (runs 34 and 35), and CI fails the steps that
+run sign-off, on the lock alone, as the table under Build and test says. The
+rest of this section is that of `rid`; the derivative `rid16` and the speed
+grade have their own below.
 
 Release 1.2 is signed off as the level `rid_eco1`. Its layout is release
 1.1's routed database with seven always-on spares joined and 16 nets routed
@@ -248,18 +254,28 @@ budget, closure plan, power and outline.
 No RTL changed. Synthesis against 1.052 ns that counts the 5% OCV derate,
 aims at 95% of the period and builds at high effort gave 43,506 cells, placed
 at +11.0 ps at SS (run 31). The first full pass (run 32) ran `rid`'s flow
-unchanged to the GDS and signed off in every mode at SS, TT and FF: every
-check of the layout passed. It is not signed off. The locked testbench holds
-STATUS.COMMIT_BUSY and CLEAR_BUSY to `rid`'s 13 to 21 `hclk` cycles, while at
-950 MHz they stay set for 12 to 21 (the interface, Status snapshot and CLEAR,
-measured by `make busy-range`), so `test=regs` fails on the RTL and both
-netlists, and coverage and mutants, which need every run to pass, cannot run.
-These items stand in `signoff/pending`, and the bench stays as locked. The
-grade's release also waits for its die-area goal. The CI command, with the
-grade's lane, passes in a fresh clone with no home folder in 417 s (22
-passed, 0 failed, commit 63ed57e).
+unchanged to the GDS, and every check of the layout passed in every mode at
+SS, TT and FF. The release notes (Release notes of rid_950mhz) set the
+grade's figures against release 1.2's.
 
-| Target | Required | Measured (run 32) | Measured by |
+The head of main is the grade's release candidate 1.0, not tagged and not
+signed off. STATUS.COMMIT_BUSY and CLEAR_BUSY clear through a handshake to
+`clk_core` and back, so their length follows the ratio of the clocks: 13 to
+21 `hclk` cycles at 850 MHz and 12 to 21 at 950 MHz. The interface document
+derives both bounds from the two periods (Interface of rid, Status snapshot
+and CLEAR), the testbench computes them from the periods it runs at (commit
+2c09939), and `make busy-range` measures them over the clock phase at 1.176,
+1.052, 0.95 and 1.40 ns. With that bench, run 34 (`make DESIGN=rid_950mhz
+signoff` with `--record`, on run 32's layout) passed every item of sign-off
+but the lock: the bench, gate-level simulation of both netlists, coverage
+(100% of lines and branches), mutants (90% and 100%), the goals with the
+die area of 31,324 um2 against 31,250 to 31,400 um2, and 12 faults. The lock
+fails because the bench now differs from its locked copy, and sign-off does
+not let the lock stand open in `signoff/pending`. The release run, `make
+signoff` from a clean checkout under the release bars, follows once the lock
+holds the mended bench.
+
+| Target | Required | Measured (runs 32 and 34) | Measured by |
 |---|---|---|---|
 | clk_core setup at SS | 1.052 ns (950 MHz), 35 ps uncertainty, 5% OCV | +19.3 ps in `func` and `rim_off` (lane 1's partial product), +6,945 ps in `shift` | sign-off slack |
 | clk_core hold at FF | 8 ps uncertainty | +5.8 ps in every mode (+29.6 ps at SS) | sign-off slack |
@@ -268,11 +284,13 @@ passed, 0 failed, commit 63ed57e).
 | Placed timing at SS | within 5% of the period (-53 ps) | +11.0 ps, no failing endpoint | `make layout-timing` (run 31) |
 | clk_core insertion delay and skew | at most 350 ps and 80 ps | 282.2 and 46.7 ps at SS, 189.7 and 34.6 ps at FF | `make clock-report` |
 | SLVT cells | at most 25% | 5.2% | `make vt-share` |
-| Utilization and outline | 54%, 1.4:1 | 54.22%; 209.412 x 149.58 um (1.400), 31,324 um2 | `make routed-floorplan`, sign-off figures |
+| Utilization and outline | 54%, 1.4:1, die area 31,250 to 31,400 um2 | 54.22%; 209.412 x 149.58 um (1.400), 31,324 um2 | `make routed-floorplan`, sign-off goals (run 34) |
 | Static IR drop, each rail | 2.4% at peak | VDD_AO 0.72%, VDD_RIM 1.49%, VSS 1.27% at 58.15 mW (estimate: SRAMs at 1.12 and 0.79 mW) | sign-off ir |
 | Throughput | at most 264 cycles a pass, 8 columns | 256 cycles a pass | sign-off goals |
 | DRC and LVS | clean | clean, 0 router violations | sign-off drc, lvs, routing |
 | Scan, power sequencing, power intent | as `rid` | 8 chains intact; 0 unknown in 26,507 checks at 1.052 ns with LOST and the ID read; 77 outputs clamped | `make scan-shift`, `make power-seq`, `make handoff-power` |
+| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100% (699 lines, 306 branches), 90% and 100%; the three survivors caught by `make survivors` | sign-off coverage, mutants (run 34) |
+| Busy bits of COMMIT and CLEAR | the derived bounds, 12 to 21 `hclk` cycles at 1.052 ns | 12 to 21 over 200 phases of 64 writes each | `test=regs`, `make busy-range` (run 34) |
 
 ## Build and test
 
@@ -286,9 +304,9 @@ the first run if you want results to survive a new clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off and, in a third lane, the patched sources of release 1.2 with sign-off's lock, design, bench, coverage and mutants checks of `rid_eco1`, its survivor testbench and the configuration comparison; and in a fourth lane, for `rid_950mhz`, the comparison of its configuration with `rid_eco1`'s, sign-off's lock, design and bench checks at 1.052 ns (with `test=regs` open), its flow through placement with the constraint and floorplan checks, the equivalence of its placed netlist and its early sign-off (about 7 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff`, and the grade's coverage, mutants and survivor testbench are those of `rid_eco1`'s lane, which runs the same RTL and bench |
+| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off and, in a third lane, the patched sources of release 1.2 with sign-off's lock, design, bench, coverage and mutants checks of `rid_eco1`, its survivor testbench and the configuration comparison; and in a fourth lane, for `rid_950mhz`, the comparison of its configuration with `rid_eco1`'s, the busy-bit sweep at four periods (`make busy-range`), sign-off's lock, design and bench checks at 1.052 ns, its flow through placement with the constraint and floorplan checks, the equivalence of its placed netlist and its early sign-off (about 13 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff`, and the grade's coverage, mutants and survivor testbench are those of `rid_eco1`'s lane, which runs the same RTL and bench |
 | `make` | every result from the committed files: model, cases, bench, synthesis, equivalence and the layout to GDS |
-| `make signoff` | `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`); for `rid` it then builds release 1.2 and runs `rid_eco1`'s whole sign-off, its start, configuration and change-list checks and `make eco-checks` |
+| `make signoff` | every level in turn (`rid` with its change, `rid16`, `rid_950mhz`), each even when one before fails; for each, `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`); for `rid` it then builds release 1.2 and runs `rid_eco1`'s whole sign-off, its start, configuration and change-list checks and `make eco-checks`. With `DESIGN=` on the command line it takes that level alone |
 | `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, the SLVT share, the floorplan check of the routed layout (`make routed-floorplan`), the spare check (`make spare-check`) and the survivor testbench (`make survivors`) |
 | `make spare-table SPARE_RUN=N` | writes the spare table of the integration notes (`doc/spare_groups.inc`) from the routed layout of run N |
 | `make handoff` | GDS, LEF abstract with both rails' bumps, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, UPF and an IR map per rail, in `build/rid/handoff/`, with the view agreement and power-intent checks |
@@ -297,15 +315,27 @@ the first run if you want results to survive a new clone.
 | `make eco-layout` | release 1.2: applies the patches of `eco/` to a copy of the sources (`make eco-sources`), synthesizes the patched RTL (`make eco-synth`), checks that release 1.1's routed database has its digests (`make eco-start`), and runs the change's layout stage on it into `build/rid_eco1/` |
 | `make eco-checks` | the own checks, the spare table and the hand-off views and checks of release 1.2's layout; `make eco-change-list` holds the change list to the committed one, `make eco-config` holds the change's sign-off configuration to `rid`'s, and `make eco-drc-windows` and `make eco-picture` report the DRC windows and draw the change |
 | `make ... DESIGN=rid16` | any of these for the derivative `rid16`, in `build/rid16/` (for example `make signoff DESIGN=rid16`) |
-| `make ... DESIGN=rid_950mhz` | any of these for the speed grade, in `build/rid_950mhz/`; `make grade-config` compares its configuration with `rid_eco1`'s, and `make busy-range` measures the busy bits over the clock phase at 850 and 950 MHz |
+| `make ... DESIGN=rid_950mhz` | any of these for the speed grade, in `build/rid_950mhz/`; `make grade-config` compares its configuration with `rid_eco1`'s, and `make busy-range` measures the busy bits over the clock phase at 1.176, 1.052, 0.95 and 1.40 ns against the bounds of `scripts/busy_bounds.py`, and after core resets |
 | `make derived-top` | writes `rtl/rid16.sv` from `rtl/rid.sv`; CI checks that the committed copy is current |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |
+
+While the lock holds the earlier testbench, `make ci` ends with 7 of its 23
+steps failed, each on sign-off's lock item alone (`files: 1 of 7 locked files
+are missing or changed: tb/rid_tb.sv`), and every other item of those steps
+passing. These are the steps that run sign-off: in `rid`'s lane `ci-bench`
+and `early`, in `rid16`'s lane `rid16-ci-bench` and `rid16-early`, in the
+third lane `eco-ci`, and in the grade's lane `rid_950mhz-ci-bench` and
+`rid_950mhz-early`. The other 16 steps pass. The verdicts are SIGNOFF FAIL
+for `rid`, `rid16`, `rid_eco1` and `rid_950mhz`, with `failed: lock` and
+nothing else. Once the lock takes the mended testbench, the same steps
+pass. The figures are those of a fresh clone of commit 5819329 with no home
+folder (767 s, beside a sign-off run).
 
 ## Where things are
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the ports and registers (`interface.rst`), the review findings (`design_review.rst`), the integration notes (`integration.rst`) and the release notes of each design (`release.rst`, `release_rid16.rst`) |
+| `doc/` | the specification (`plan.rst`), the ports and registers (`interface.rst`), the review findings (`design_review.rst`), the integration notes (`integration.rst`) and the release notes of each design (`release.rst`, `release_rid16.rst`, `release_rid_950mhz.rst`) |
 | `rtl/` | the SystemVerilog RTL, one module a file |
 | `model/` | the bit-exact reference model, which writes `tests/cases/` |
 | `tb/` | the self-checking testbench and the project's own SRAM models |

@@ -493,8 +493,11 @@ Rebuilding
 ----------
 
 ``make signoff DESIGN=rid_950mhz`` builds the grade in ``build/rid_950mhz/``
-from the committed files and signs it off under the release bars, which the
-open lock item fails. Run 33 left the release bars out (``make
+from the committed files and signs it off under the release bars, and
+``make signoff`` without ``DESIGN`` does the same for every level in turn,
+the grade last. This is the release run, from a clean checkout once the lock
+holds the mended testbench; until then the lock item fails. Run 33 left the
+release bars out (``make
 DESIGN=rid_950mhz signoff SIGNOFF_FLAGS=``) and rebuilt from a clean checkout,
 at 8 threads, a layout with the digests of run 32's:
 
@@ -509,4 +512,5 @@ at 8 threads, a layout with the digests of run 32's:
      - ``ade110411101c136c0b7ee5397cb5d29164af728764971ee7386287b57e4c609``
 
 The released levels ``rid`` 1.1, ``rid_eco1`` and ``rid16`` rebuilt in the
-same run with the digests of their releases.
+same run with the digests of their releases, and again in run 35 with the
+mended testbench.

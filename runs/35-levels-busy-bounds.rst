@@ -94,9 +94,10 @@ this out, so the interface document states what was measured.
 CI
 --
 
-A fresh clone of commit 5819329 with no home folder ran ``.ci/run`` in 767 s beside this run's sign-off: 16 steps passed and 7 failed,
+A fresh clone of commit 10730f9 with no home folder ran ``.ci/run`` in 470 s, after this run: 16 steps passed and 7 failed,
 each of the 7 on the lock item alone. They are the steps that run sign-off (``ci-bench``, ``early``,
 ``rid16-ci-bench``, ``rid16-early``, ``eco-ci``, ``rid_950mhz-ci-bench``, ``rid_950mhz-early``). The grade's
-lane ran ``make busy-range`` in 5 s.
+lane ran ``make busy-range`` in 6 s. An earlier clone of commit 5819329, beside the sign-off runs, gave the same
+steps in 767 s.
 
 Not run here: the release run from a clean checkout, which waits for the lock.

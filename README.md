@@ -304,7 +304,7 @@ the first run if you want results to survive a new clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off and, in a third lane, the patched sources of release 1.2 with sign-off's lock, design, bench, coverage and mutants checks of `rid_eco1`, its survivor testbench and the configuration comparison; and in a fourth lane, for `rid_950mhz`, the comparison of its configuration with `rid_eco1`'s, the busy-bit sweep at four periods (`make busy-range`), sign-off's lock, design and bench checks at 1.052 ns, its flow through placement with the constraint and floorplan checks, the equivalence of its placed netlist and its early sign-off (about 13 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff`, and the grade's coverage, mutants and survivor testbench are those of `rid_eco1`'s lane, which runs the same RTL and bench |
+| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off and, in a third lane, the patched sources of release 1.2 with sign-off's lock, design, bench, coverage and mutants checks of `rid_eco1`, its survivor testbench and the configuration comparison; and in a fourth lane, for `rid_950mhz`, the comparison of its configuration with `rid_eco1`'s, the busy-bit sweep at four periods (`make busy-range`), sign-off's lock, design and bench checks at 1.052 ns, its flow through placement with the constraint and floorplan checks, the equivalence of its placed netlist and its early sign-off (about 8 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff`, and the grade's coverage, mutants and survivor testbench are those of `rid_eco1`'s lane, which runs the same RTL and bench |
 | `make` | every result from the committed files: model, cases, bench, synthesis, equivalence and the layout to GDS |
 | `make signoff` | every level in turn (`rid` with its change, `rid16`, `rid_950mhz`), each even when one before fails; for each, `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`); for `rid` it then builds release 1.2 and runs `rid_eco1`'s whole sign-off, its start, configuration and change-list checks and `make eco-checks`. With `DESIGN=` on the command line it takes that level alone |
 | `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, the SLVT share, the floorplan check of the routed layout (`make routed-floorplan`), the spare check (`make spare-check`) and the survivor testbench (`make survivors`) |
@@ -328,8 +328,8 @@ third lane `eco-ci`, and in the grade's lane `rid_950mhz-ci-bench` and
 `rid_950mhz-early`. The other 16 steps pass. The verdicts are SIGNOFF FAIL
 for `rid`, `rid16`, `rid_eco1` and `rid_950mhz`, with `failed: lock` and
 nothing else. Once the lock takes the mended testbench, the same steps
-pass. The figures are those of a fresh clone of commit 5819329 with no home
-folder (767 s, beside a sign-off run).
+pass. The figures are those of a fresh clone of commit 10730f9 with no home
+folder (470 s).
 
 ## Where things are
 

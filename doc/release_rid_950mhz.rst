@@ -415,7 +415,8 @@ them. ``make handoff DESIGN=rid_950mhz``
 writes the 15 hand-off views into ``build/rid_950mhz/handoff/`` under the name
 ``rid_950mhz``. The view check, the power-intent check (77 outputs clamped)
 and the one-library check with the views of ``rid`` and ``rid16`` passed in
-run 32.
+run 32 and again at the head in run 35 (623 shared names compared, 36 views
+searched, each corner timed with the three blocks together and alone).
 
 Verification
 ------------

@@ -60,6 +60,12 @@ run also passed the change's start (``START PASS: 2 files equal their digests``)
 PASS: 29 entries of rid carried over``) and change-list checks (``equal to the committed one``), and every
 step of ``make eco-checks``, the view, power-intent and one-library checks among them.
 
+The grade's hand-off checks, whose inputs had not changed since run 33, were run again by hand at commit
+c920080 (``make DESIGN=rid_950mhz handoff-check handoff-power handoff-library`` with their stamps removed, two
+minutes): the abstract, netlist and three timing views agree (307 ports, 109 clocked outputs), the layout agrees
+with the power intent (77 outputs clamped), and ``LIBRARY PASS: the views of rid_950mhz, rid, rid16 stand in one
+library`` (623 shared names compared, 36 views searched).
+
 Busy bounds after a core reset
 ------------------------------
 

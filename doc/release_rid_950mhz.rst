@@ -497,7 +497,10 @@ Rebuilding
 from the committed files and signs it off under the release bars, and
 ``make signoff`` without ``DESIGN`` does the same for every level in turn,
 the grade last. This is the release run, from a clean checkout once the lock
-holds the mended testbench; until then the lock item fails. Run 33 left the
+holds the mended testbench; until then the lock item fails. Run 36 made it
+from a clean checkout of commit e68d070 under the release bars in 118
+minutes: every level rebuilt with the digests of its release, the grade with
+those below, and every item passed at each level but the lock. Run 33 left the
 release bars out (``make
 DESIGN=rid_950mhz signoff SIGNOFF_FLAGS=``) and rebuilt from a clean checkout,
 at 8 threads, a layout with the digests of run 32's:

@@ -3,12 +3,14 @@ Layout runs of rid, rid16 and rid_950mhz
 
 Runs 01 to 14, 18, 21 and 22 to 25 are of ``rid`` (release 1.0 is run 14 and release 1.1 run 25), runs
 15 to 17, 19, 20, 26 and 28 of the derivative ``rid16``, runs 27 and 29 of ``rid_eco1``, the
-metal-only change that is release 1.2 of ``rid``, and runs 31 to 34 of the speed grade ``rid_950mhz``,
+metal-only change that is release 1.2 of ``rid``, and runs 31 to 34 and 36 of the speed grade ``rid_950mhz``,
 in tables of their own. Run 30 ran only the drc check of ``rid_eco1``, with other seeds, so it has a
 record and no row. Run 33 rebuilt and signed off every level from a clean checkout at the head; its row
 stands in the grade's table, and the other levels gave the digests and figures of their releases. Run 35
 signed off ``rid``, ``rid_eco1`` and ``rid16`` again with the testbench whose busy bounds follow the clock
-periods, and has a row in each of their tables.
+periods, and has a row in each of their tables. Run 36 ran ``make signoff`` for every level from a clean
+checkout under the release bars; its row stands in the grade's table, and the other levels gave the digests
+of their releases.
 
 rid
 ---
@@ -465,6 +467,16 @@ sign-off's.
    * - `34 <34-rid-950mhz-busy-bounds.rst>`_
      - the same, with the bench's busy bounds derived from both periods
      - whole sign-off on run 32's layout: every item passed but the lock, which fails on the mended bench
+     - +19.3
+     - 0
+     - +5.8
+     - 29
+     - 0
+     - 8,138
+   * - `36 <36-head-clean-all-levels.rst>`_
+     - the same, from a clean checkout
+     - make signoff of every level under the release bars: every item but the lock passed at each level, and
+       the grade's layout rebuilt with the digests of run 32
      - +19.3
      - 0
      - +5.8

@@ -63,7 +63,7 @@ integration notes (Integration notes for rid, Sign-off status).
 |---|---|---|---|---|
 | `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | at the head, the lock item, which fails on the mended testbench until the lock takes it (run 35: every other item passes with the release digests); the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 33 (clean checkout of e448af6: both pass again with the release digests) |
 | `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 | at the head, the lock item, as for `rid` (run 35); the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc) and run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2) and run 33 (clean checkout of e448af6, same digest) |
-| `rid_950mhz` (8 columns, 950 MHz) | release candidate 1.0 at the head of main, not tagged | every item of sign-off but the lock (slack in every mode at SS, TT and FF, clocks, power, IR, DRC, LVS, equivalence; the bench, gate-level simulation, coverage and mutants at 950 MHz; the goals with the die area; 12 faults), the own checks, the busy-bit sweep at four periods and the hand-off views with the one-library check beside `rid` and `rid16` | the lock item, which fails on the mended testbench until the lock takes it, and then the release run under the release bars; the estimates listed for `rid` | run 34 (sign-off of run 32's layout with the mended testbench, commit aa1af30), run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16), rebuilt exactly from a clean checkout of e448af6 in run 33, and run 31 (synthesis and placement) |
+| `rid_950mhz` (8 columns, 950 MHz) | release candidate 1.0 at the head of main, not tagged | every item of sign-off but the lock (slack in every mode at SS, TT and FF, clocks, power, IR, DRC, LVS, equivalence; the bench, gate-level simulation, coverage and mutants at 950 MHz; the goals with the die area; 12 faults), the own checks, the busy-bit sweep at four periods and the hand-off views with the one-library check beside `rid` and `rid16` | the lock item, which fails on the mended testbench until the lock takes it, and then the release run under the release bars; the estimates listed for `rid` | run 34 (sign-off of run 32's layout with the mended testbench, commit aa1af30), run 36 (`make signoff` of every level from a clean checkout of e68d070 under the release bars, the same digests), run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16), rebuilt exactly from a clean checkout of e448af6 in run 33, and run 31 (synthesis and placement) |
 
 `signoff/pending` is empty. The testbench's busy bounds of COMMIT and CLEAR
 now follow the two clock periods (commit 2c09939, `tb/rid_tb.sv` lines 1264
@@ -273,7 +273,10 @@ die area of 31,324 um2 against 31,250 to 31,400 um2, and 12 faults. The lock
 fails because the bench now differs from its locked copy, and sign-off does
 not let the lock stand open in `signoff/pending`. The release run, `make
 signoff` from a clean checkout under the release bars, follows once the lock
-holds the mended bench.
+holds the mended bench. That command already ran from a clean checkout of
+commit e68d070 (run 36, 118 minutes): every level rebuilt with the digests
+of its release, the grade with those of run 32, and every item passed at
+each level but the lock.
 
 | Target | Required | Measured (runs 32 and 34) | Measured by |
 |---|---|---|---|

@@ -1,5 +1,5 @@
 Run 36: make signoff of every level from a clean checkout, under the release bars
-================================================================================
+=================================================================================
 
 A clean checkout of commit e68d070, with an empty build folder, ran ``make signoff`` with no ``DESIGN``, which
 now takes every level in turn under the release bars: ``rid`` with its change ``rid_eco1``, then ``rid16``,

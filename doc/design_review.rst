@@ -543,12 +543,16 @@ grade's limits and the interface document.
      - high
      - The interface document derives both bounds from the two periods
        (Interface of rid, Status snapshot and CLEAR): 13 to 21 at 1.176 ns
-       and 12 to 21 at 1.052 ns. The bench computes them from the periods
-       that it runs at (commit 2c09939), and ``scripts/busy_bounds.py``
-       computes them outside the bench. The lock is to take the bench from
-       main; until then every level's lock item fails.
-     - ``test=regs`` of every level (run 34 for the grade, run 35 for
-       ``rid``, ``rid_eco1`` and ``rid16``), ``make busy-range`` at 1.176,
+       and 12 to 21 at 1.052 ns. The mended bench of commit 2c09939
+       computes them from the periods that it runs at, and
+       ``scripts/busy_bounds.py`` computes them outside the bench. Sign-off
+       does not let the lock item stand open, so the project holds the
+       locked bench again (commit 3b9a80d) until the lock takes the mend
+       from commit 2c09939. The locked constants equal the derived bounds
+       at 1.176 ns, not at 1.052 ns.
+     - ``test=regs`` of every level with the mended bench (run 34 for the
+       grade, run 35 for ``rid``, ``rid_eco1`` and ``rid16``) and with the
+       locked bench again (run 37), ``make busy-range`` at 1.176,
        1.052, 0.95 and 1.40 ns with the measured extremes equal to the
        bounds, and the faults ``ack_sync_extra_stage`` (one more
        acknowledge stage, caught by ``test=regs``) and
@@ -561,12 +565,17 @@ grade's limits and the interface document.
        netlists, and coverage and mutants, which need every bench run to
        pass, cannot run. Every sign-off run of the grade fails these items.
      - high
-     - At first none, since the testbench was locked, and each item stood
-       in ``signoff/pending``. Closed by the fix of G5.
+     - None in the design, since the bench misstates the specification.
+       With the mended bench of G5 every item passed (run 34). The project
+       holds the locked bench again until the lock takes the mend, so the
+       five items stand open in ``tb/pending`` with the fault
+       ``ack_sync_extra_stage`` of G5 (run 37), and the row stays
+       open until then.
      - run 32 (bench open on ``test=regs``, gatesim failing ``test=regs``
-       on both netlists, coverage and mutants not run), and run 34 (bench
-       16 of 16, gatesim 24 of 24, coverage 100% of lines and branches,
-       mutants 90% and 100%)
+       on both netlists, coverage and mutants not run), run 34 with the
+       mended bench (bench 16 of 16, gatesim 24 of 24, coverage 100% of
+       lines and branches, mutants 90% and 100%), and run 37 with the locked
+       bench (the five items open as in run 32)
    * - G7
      - The grade's peak interval starts 100,342.5 cycles into the sustained
        run and ``rid_eco1``'s 100,513.5 cycles in, 171 cycles apart. Waits

@@ -468,7 +468,8 @@ and release 1.1's layout, the change's start, is signed off as ``rid``. The
 whole sign-off run of the change (run 27 in Layout runs of rid and rid16)
 passed every check and wrote its record of figures, and the release run
 repeated both levels from a clean checkout under the release bars, as the
-release notes state. ``signoff/pending`` is empty. The checks of antennas,
+release notes state. The project's list of open items (``tb/pending``) holds
+no row of ``rid`` or ``rid_eco1``. The checks of antennas,
 rebuilt views and hierarchy levels do not apply to this block, and the kit
 has no antenna rules. The frozen check applies to ``rid_eco1`` alone.
 
@@ -1043,8 +1044,11 @@ and power intent are those of ``rid``, and this document holds for it except
 where this section says otherwise. Its views are named ``rid_950mhz`` and
 its GDS library too. The grade has been laid out once (run 32, rebuilt
 exactly from a clean checkout in run 33), and run 34 signed that layout off
-with every item but the lock passing. It is a release candidate, not
-signed off (Release notes of rid_950mhz). Its outline, pins and bumps below come from its floorplan
+with every item but the lock passing, with the testbench whose busy bounds
+follow the clocks. The project holds the locked testbench again until the
+lock takes that one, and with it the grade's ``test=regs`` fails on 12
+``hclk`` cycles, so six items stand open (run 37). It is a release
+candidate, not signed off (Release notes of rid_950mhz). Its outline, pins and bumps below come from its floorplan
 derivation, which that layout used, and its power per rail is an estimate
 (Plan of rid, Speed grade rid_950mhz).
 

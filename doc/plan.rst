@@ -1868,14 +1868,19 @@ and back, so the number of ``hclk`` cycles for which they stay set follows the
 ratio of the two clocks. The bench's ``test=regs`` once held them to
 ``rid``'s 13 to 21 cycles as constants, and at 950 MHz the RTL gave 12, so the
 run failed in the bench and on both netlists in run 32, and coverage and
-mutants could not run. The bench now computes both bounds from the periods
-that it runs at (``+period_ns`` and ``+hclk_ns``), by the derivation in the
-interface document (Interface of rid, Status snapshot and CLEAR): 13 to 21 at
-1.176 ns and 12 to 21 at 1.052 ns. ``make busy-range`` computes the same
+mutants could not run. The mended bench of commit 2c09939 computes both
+bounds from the periods that it runs at (``+period_ns`` and ``+hclk_ns``), by
+the derivation in the interface document (Interface of rid, Status snapshot
+and CLEAR): 13 to 21 at 1.176 ns and 12 to 21 at 1.052 ns, and with it every
+item of the grade passed (run 34). ``make busy-range`` computes the same
 bounds outside the bench and sweeps the clock phase at 1.176, 1.052, 0.95 and
-1.40 ns, where the measured extremes must equal them. The bench in ``tb/``
-differs from its locked copy until the lock takes it, and sign-off does not
-let the lock stand open, so until then the lock item of every level fails.
+1.40 ns, where the measured extremes must equal them. Sign-off does not let
+the lock item stand open, so ``tb/`` holds the locked bench again (commit
+3b9a80d) until the lock takes the mend. Until then the grade's ``test=regs``
+fails at 1.052 ns in the bench and on both netlists, coverage and mutants
+cannot run, and the fault ``ack_sync_extra_stage`` of ``test=regs`` can
+catch nothing. These six items stand in ``tb/pending``, the project's copy
+of the locked list of open items.
 
 This bench checks in every run that ``pwr_req`` stays low for 1,024
 ``clk_core`` cycles after each fall and after each core reset, so the grade's

@@ -16,7 +16,9 @@ rid_950mhz), and the integration notes say what changes at the chip
 The candidate is the head of main that the README names, and it is not
 tagged. It is not signed off: its release run, ``make signoff`` from a clean
 checkout under the release bars, follows once the lock holds the testbench
-whose busy bounds follow the clock periods (see Open items).
+whose busy bounds follow the clock periods, the mend of commit 2c09939 (see
+Open items). Until then the project holds the locked testbench, and the
+grade's sign-off ends SIGNOFF OPEN with six items open (run 37).
 
 Its figures come from the grade's first full pass (run 32 in Layout runs of
 rid, rid16 and rid_950mhz), whose layout a clean checkout rebuilt with the
@@ -411,7 +413,9 @@ of ``rid_eco1``'s configuration that is not a file of the layout, which
 configuration comparison, the survivor testbench and the busy bits (one more
 acknowledge stage, caught by ``test=regs``, and a busy derivation that is
 wrong at 0.95 ns, caught by ``make busy-range``). Run 34 caught all 12 of
-them. ``make handoff DESIGN=rid_950mhz``
+them with the mended testbench; with the locked one, ``test=regs`` fails
+without the first of these too, so it can catch nothing and stands open, and
+run 37 caught the other 11. ``make handoff DESIGN=rid_950mhz``
 writes the 15 hand-off views into ``build/rid_950mhz/handoff/`` under the name
 ``rid_950mhz``. The view check, the power-intent check (77 outputs clamped)
 and the one-library check with the views of ``rid`` and ``rid16`` passed in
@@ -422,12 +426,13 @@ Verification
 ------------
 
 The grade runs release 1.2's RTL and its testbench of twelve runs, with
-``clk_core`` at 1.052 ns. The testbench now derives the busy range of
-``test=regs`` from both clock periods (Interface of rid, Status snapshot and
-CLEAR). In run 32 it still held the bits to ``rid``'s 13 to 21 cycles, so
-``test=regs`` failed on the RTL and on both netlists, and coverage and
-mutants, which need every run to pass, did not run. With the derived bounds
-every run passed at 1.052 ns in run 34.
+``clk_core`` at 1.052 ns. The mended testbench of commit 2c09939 derives
+the busy range of ``test=regs`` from both clock periods (Interface of rid,
+Status snapshot and CLEAR), and with it every run passed at 1.052 ns in run
+34; the figures below are that run's. The locked testbench holds the bits to
+``rid``'s 13 to 21 cycles, so with it ``test=regs`` fails on the RTL and on
+both netlists, and coverage and mutants, which need every run to pass, do not
+run (run 32, and run 37 with the locked testbench taken back).
 
 .. list-table::
    :header-rows: 1
@@ -464,13 +469,17 @@ on the grade's sources (runs 32 and 34).
 Open items
 ----------
 
-* The candidate is not signed off, and no run of it under the release bars
-  has been made. The testbench now differs from its locked copy, which still
-  holds the busy bits to ``rid``'s range, so the lock item fails at every level
-  (``rid``, ``rid_eco1``, ``rid16`` and the grade) until the lock takes the
-  mended testbench. Sign-off does not let the lock stand open in
-  ``signoff/pending``, so each level's verdict is SIGNOFF FAIL on the lock
-  alone until then (runs 34 and 35).
+* The candidate is not signed off. The locked testbench still holds the
+  busy bits to ``rid``'s 13 to 21 ``hclk`` cycles, and the grade's RTL and
+  netlists give 12 at 1.052 ns. The mended testbench (commit 2c09939, lines
+  1264 to 1311 of ``tb/rid_tb.sv``) passed every item of the grade (run 34),
+  but with it the lock item failed at every level, and sign-off does not let
+  the lock stand open. The project therefore holds the locked testbench again
+  (commit 3b9a80d): ``rid``, ``rid_eco1`` and ``rid16`` pass, and the grade's
+  ``test=regs`` in the bench and on both netlists, its coverage, its
+  mutants and the fault ``ack_sync_extra_stage`` stand in ``tb/pending``
+  (run 37). The release run follows once the
+  lock holds the mend, which the project then takes back.
 * In ``rid_eco1``, eleven DRC draws (run 27 and seeds 1 to 10, the last seven
   in run 30) held 177.2 of the 319.2 um of the changed wire, the ID side whole,
   but never the window of the LOST gates around ``spare_ao_1_6``. That point
@@ -497,7 +506,8 @@ Rebuilding
 from the committed files and signs it off under the release bars, and
 ``make signoff`` without ``DESIGN`` does the same for every level in turn,
 the grade last. This is the release run, from a clean checkout once the lock
-holds the mended testbench; until then the lock item fails. Run 36 made it
+holds the mended testbench; until then the grade's six open items fail the
+release bars. Run 36 made it
 from a clean checkout of commit e68d070 under the release bars in 118
 minutes: every level rebuilt with the digests of its release, the grade with
 those below, and every item passed at each level but the lock. Run 33 left the
@@ -516,5 +526,5 @@ at 8 threads, a layout with the digests of run 32's:
      - ``ade110411101c136c0b7ee5397cb5d29164af728764971ee7386287b57e4c609``
 
 The released levels ``rid`` 1.1, ``rid_eco1`` and ``rid16`` rebuilt in the
-same run with the digests of their releases, and again in run 35 with the
-mended testbench.
+same run with the digests of their releases, again in run 35 with the
+mended testbench, and in run 37 with the locked one.

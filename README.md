@@ -61,17 +61,24 @@ integration notes (Integration notes for rid, Sign-off status).
 
 | Design | Release | Closed | Open | Figures from |
 |---|---|---|---|---|
-| `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout | at the head, the lock item, which fails on the mended testbench until the lock takes it (run 35: every other item passes with the release digests); the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 33 (clean checkout of e448af6: both pass again with the release digests) |
-| `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 | at the head, the lock item, as for `rid` (run 35); the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc) and run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2) and run 33 (clean checkout of e448af6, same digest) |
-| `rid_950mhz` (8 columns, 950 MHz) | release candidate 1.0 at the head of main, not tagged | every item of sign-off but the lock (slack in every mode at SS, TT and FF, clocks, power, IR, DRC, LVS, equivalence; the bench, gate-level simulation, coverage and mutants at 950 MHz; the goals with the die area; 12 faults), the own checks, the busy-bit sweep at four periods and the hand-off views with the one-library check beside `rid` and `rid16` | the lock item, which fails on the mended testbench until the lock takes it, and then the release run under the release bars; the estimates listed for `rid` | run 34 (sign-off of run 32's layout with the mended testbench, commit aa1af30), run 36 (`make signoff` of every level from a clean checkout of e68d070 under the release bars, the same digests), run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16), rebuilt exactly from a clean checkout of e448af6 in run 33, and run 31 (synthesis and placement) |
+| `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout; again at the head of main with the release digests (run 37) | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 37 (`make signoff` at commit c1a7525: both pass with the release digests) |
+| `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 and at the head of main (run 37) | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc), run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2), run 33 (clean checkout of e448af6) and run 37 (commit c1a7525, same digest) |
+| `rid_950mhz` (8 columns, 950 MHz) | release candidate 1.0 at the head of main, not tagged | every item of the layout (slack in every mode at SS, TT and FF, clocks, power, IR, DRC, LVS, equivalence, the goals with the die area), the own checks, the busy-bit sweep at four periods and the hand-off views with the one-library check beside `rid` and `rid16`; with the mended testbench of commit 2c09939 also the bench, gate-level simulation, coverage and mutants at 950 MHz (run 34) | with the locked testbench, which the head holds, `test=regs` in the bench and on both netlists, coverage, mutants and the fault that `test=regs` is to catch (six rows of `tb/pending`, run 37); then the release run under the release bars; the estimates listed for `rid` | run 37 (`make signoff` at commit c1a7525, with the locked testbench), run 34 (sign-off of run 32's layout with the mended testbench, commit aa1af30), run 36 (clean checkout of e68d070 under the release bars, the same digests), run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16), and run 31 (synthesis and placement) |
 
-`signoff/pending` is empty. The testbench's busy bounds of COMMIT and CLEAR
-now follow the two clock periods (commit 2c09939, `tb/rid_tb.sv` lines 1264
-to 1311), so the bench differs from its locked copy until the lock takes it,
-and the lock item fails at every level. Sign-off does not let the lock stand
-open (`the lock can't be left open`), so each level's verdict at the head is
-SIGNOFF FAIL on the lock alone (runs 34 and 35), and CI fails the steps that
-run sign-off, on the lock alone, as the table under Build and test says. The
+The project's list of open items is `tb/pending`, its copy of the locked
+list, which lets any item stand open while the speed grade is implemented
+and closed. It holds six rows, all of `rid_950mhz`, and none of the other
+levels. The testbench's busy bounds of COMMIT and CLEAR were mended to follow
+the two clock periods in commit 2c09939 (`tb/rid_tb.sv` lines 1264 to 1311),
+and with that bench every item of every level passed but the lock (runs 34
+to 36). Sign-off does not let the lock item stand open (`the lock can't be
+left open`), so those verdicts were SIGNOFF FAIL and CI failed. The head
+holds the locked testbench again (commit 3b9a80d); commit 2c09939 stays the
+mend that the lock is to take. With the locked testbench `rid`, `rid_eco1`
+and `rid16` pass under the release bars (run 37), and the grade's `test=regs`
+fails at 1.052 ns on 12 `hclk` cycles against the locked 13 to 21, in the
+bench and on both netlists; coverage and mutants, which need every run to
+pass, do not run, and the fault that `test=regs` catches cannot show. The
 rest of this section is that of `rid`; the derivative `rid16` and the speed
 grade have their own below.
 
@@ -263,20 +270,24 @@ signed off. STATUS.COMMIT_BUSY and CLEAR_BUSY clear through a handshake to
 `clk_core` and back, so their length follows the ratio of the clocks: 13 to
 21 `hclk` cycles at 850 MHz and 12 to 21 at 950 MHz. The interface document
 derives both bounds from the two periods (Interface of rid, Status snapshot
-and CLEAR), the testbench computes them from the periods it runs at (commit
-2c09939), and `make busy-range` measures them over the clock phase at 1.176,
-1.052, 0.95 and 1.40 ns. With that bench, run 34 (`make DESIGN=rid_950mhz
-signoff` with `--record`, on run 32's layout) passed every item of sign-off
-but the lock: the bench, gate-level simulation of both netlists, coverage
-(100% of lines and branches), mutants (90% and 100%), the goals with the
-die area of 31,324 um2 against 31,250 to 31,400 um2, and 12 faults. The lock
-fails because the bench now differs from its locked copy, and sign-off does
-not let the lock stand open in `signoff/pending`. The release run, `make
+and CLEAR), the mended testbench of commit 2c09939 computes them from the
+periods it runs at, and `make busy-range` measures them over the clock phase
+at 1.176, 1.052, 0.95 and 1.40 ns. With that bench, run 34 (`make
+DESIGN=rid_950mhz signoff` with `--record`, on run 32's layout) passed every
+item of sign-off but the lock: the bench, gate-level simulation of both
+netlists, coverage (100% of lines and branches), mutants (90% and 100%), the
+goals with the die area of 31,324 um2 against 31,250 to 31,400 um2, and 12
+faults. The lock failed because the bench differed from its locked copy, and
+sign-off does not let the lock stand open, so the head holds the locked bench
+again until the lock takes the mend. With it the grade's `test=regs` fails on
+12 cycles in the bench and on both netlists, and coverage and mutants do not
+run, and the fault `ack_sync_extra_stage`, which `test=regs` catches, can
+catch nothing; these six items stand in `tb/pending` (run 37). The release run, `make
 signoff` from a clean checkout under the release bars, follows once the lock
-holds the mended bench. That command already ran from a clean checkout of
-commit e68d070 (run 36, 118 minutes): every level rebuilt with the digests
-of its release, the grade with those of run 32, and every item passed at
-each level but the lock.
+holds the mended bench and the project has taken it back. That command
+already ran from a clean checkout of commit e68d070 (run 36, 118 minutes):
+every level rebuilt with the digests of its release, the grade with those of
+run 32.
 
 | Target | Required | Measured (runs 32 and 34) | Measured by |
 |---|---|---|---|
@@ -292,8 +303,8 @@ each level but the lock.
 | Throughput | at most 264 cycles a pass, 8 columns | 256 cycles a pass | sign-off goals |
 | DRC and LVS | clean | clean, 0 router violations | sign-off drc, lvs, routing |
 | Scan, power sequencing, power intent | as `rid` | 8 chains intact; 0 unknown in 26,507 checks at 1.052 ns with LOST and the ID read; 77 outputs clamped | `make scan-shift`, `make power-seq`, `make handoff-power` |
-| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100% (699 lines, 306 branches), 90% and 100%; the three survivors caught by `make survivors` | sign-off coverage, mutants (run 34) |
-| Busy bits of COMMIT and CLEAR | the derived bounds, 12 to 21 `hclk` cycles at 1.052 ns | 12 to 21 over 200 phases of 64 writes each | `test=regs`, `make busy-range` (run 34) |
+| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100% (699 lines, 306 branches), 90% and 100% with the mended testbench; the three survivors caught by `make survivors`; not run with the locked testbench (run 37) | sign-off coverage, mutants (run 34) |
+| Busy bits of COMMIT and CLEAR | the derived bounds, 12 to 21 `hclk` cycles at 1.052 ns | 12 to 21 over 200 phases of 64 writes each; the locked testbench's `test=regs` allows 13 to 21 and fails on 12 (run 37) | `test=regs`, `make busy-range` (run 34) |
 
 ## Build and test
 

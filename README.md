@@ -333,17 +333,14 @@ the first run if you want results to survive a new clone.
 | `make derived-top` | writes `rtl/rid16.sv` from `rtl/rid.sv`; CI checks that the committed copy is current |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |
 
-While the lock holds the earlier testbench, `make ci` ends with 7 of its 23
-steps failed, each on sign-off's lock item alone (`files: 1 of 7 locked files
-are missing or changed: tb/rid_tb.sv`), and every other item of those steps
-passing. These are the steps that run sign-off: in `rid`'s lane `ci-bench`
-and `early`, in `rid16`'s lane `rid16-ci-bench` and `rid16-early`, in the
-third lane `eco-ci`, and in the grade's lane `rid_950mhz-ci-bench` and
-`rid_950mhz-early`. The other 16 steps pass. The verdicts are SIGNOFF FAIL
-for `rid`, `rid16`, `rid_eco1` and `rid_950mhz`, with `failed: lock` and
-nothing else. Once the lock takes the mended testbench, the same steps
-pass. The figures are those of a fresh clone of commit 10730f9 with no home
-folder (470 s).
+`make ci` passes in a fresh clone of commit 94953c1 with no home folder: 23
+passed, 0 failed, in 438 s for the steps, with sign-off's lock item passing
+in every lane. The grade's `rid_950mhz-ci-bench` ends SIGNOFF
+PARTIAL with its bench open on `test=regs` under its row of `tb/pending`;
+every other sign-off step ends SIGNOFF PARTIAL with nothing open. With the
+mended testbench of commit 2c09939, 7 of the 23 steps failed on the lock
+alone (fresh clone of commit 10730f9); they pass again once the lock takes
+that testbench and the project takes it back.
 
 ## Where things are
 

@@ -1261,9 +1261,54 @@ module rid_tb;
   endtask
 
   // Busy times of COMMIT and CLEAR
-  localparam int BUSY_MIN_HCLK = 13;
-  localparam int BUSY_MAX_HCLK = 21;
+  int BUSY_MIN_HCLK;
+  int BUSY_MAX_HCLK;
   localparam int BUSY_READS    = 40;
+
+  // One leg of a handshake in hclk cycles, from the time to the next clk_core edge
+  function automatic longint busy_leg_end(longint from, longint theta, longint core, longint hclk);
+    longint phase;
+    phase = (theta - from * hclk) % core;
+    if (phase < 0)
+      phase += core;
+    return from + 3 + (phase + 2 * core) / hclk;
+  endfunction
+
+  // Derives both bounds from the two periods, as the interface document does, over every phase of clk_core.
+  // Times are in half ps, so that the odd phases stand for the open intervals between breakpoints.
+  task automatic busy_bounds(real core_ns, real hclk_ns, output int shortest, output int longest);
+    longint core;
+    longint hclk;
+    longint last;
+    longint rise;
+    longint start;
+    longint loop_next;
+    core = 2 * longint'($rtoi(core_ns * 1000.0 + 0.5));
+    hclk = 2 * longint'($rtoi(hclk_ns * 1000.0 + 0.5));
+    shortest = BUSY_READS;
+    longest = 0;
+    for (longint theta = 1; theta < core; theta += 2) begin
+      last = 0;
+      repeat (5)
+        last = busy_leg_end(last, theta, core, hclk);
+      longest = int'(1 + last) > longest ? int'(1 + last) : longest;
+
+      rise = busy_leg_end(busy_leg_end(0, theta, core, hclk), theta, core, hclk);
+      loop_next = busy_leg_end(busy_leg_end(rise, theta, core, hclk), theta, core, hclk);
+      start = rise - 1;
+      while (busy_leg_end(busy_leg_end(start, theta, core, hclk), theta, core, hclk) >= loop_next)
+        start--;
+      last = busy_leg_end(loop_next, theta, core, hclk);
+      shortest = int'(1 + last - start) < shortest ? int'(1 + last - start) : shortest;
+    end
+  endtask
+
+  initial begin
+    @(posedge hclk);
+    busy_bounds(core_period, hclk_period, BUSY_MIN_HCLK, BUSY_MAX_HCLK);
+    $display("bench: COMMIT_BUSY and CLEAR_BUSY bounds %0d to %0d hclk cycles at clk_core %.3f ns and hclk %.3f ns",
+             BUSY_MIN_HCLK, BUSY_MAX_HCLK, core_period, hclk_period);
+  end
 
   // Writes 1 to COMMIT or CLEAR with a STATUS read in every cycle behind it, and counts the cycles from the data
   // phase of the write in which the busy bit still reads 1

@@ -3,7 +3,7 @@ Layout runs of rid, rid16 and rid_950mhz
 
 Runs 01 to 14, 18, 21 and 22 to 25 are of ``rid`` (release 1.0 is run 14 and release 1.1 run 25), runs
 15 to 17, 19, 20, 26 and 28 of the derivative ``rid16``, runs 27 and 29 of ``rid_eco1``, the
-metal-only change that is release 1.2 of ``rid``, and runs 31 to 34, 36 and 37 of the speed grade ``rid_950mhz``,
+metal-only change that is release 1.2 of ``rid``, and runs 31 to 34 and 36 to 38 of the speed grade ``rid_950mhz``,
 in tables of their own. Run 30 ran only the drc check of ``rid_eco1``, with other seeds, so it has a
 record and no row. Run 33 rebuilt and signed off every level from a clean checkout at the head; its row
 stands in the grade's table, and the other levels gave the digests and figures of their releases. Run 35
@@ -11,7 +11,7 @@ signed off ``rid``, ``rid_eco1`` and ``rid16`` again with the testbench whose bu
 periods, and has a row in each of their tables. Run 36 ran ``make signoff`` for every level from a clean
 checkout under the release bars; its row stands in the grade's table, and the other levels gave the digests
 of their releases. Run 37 took the locked testbench back and signed off every level with it; it has a row
-in each table.
+in each table. Run 38 signed off the grade with the mended testbench once the lock held it.
 
 rid
 ---
@@ -518,6 +518,16 @@ sign-off's.
      - the same, with the locked testbench again
      - whole sign-off on run 32's layout: SIGNOFF OPEN, the six items of the locked bench's busy range open,
        every other item passed
+     - +19.3
+     - 0
+     - +5.8
+     - 29
+     - 0
+     - 8,138
+   * - `38 <38-rid-950mhz-mended-bench.rst>`_
+     - the same, with the mended testbench that the lock now holds
+     - whole sign-off on run 32's layout under the release bars: SIGNOFF PASS, 30 passed, the list of open
+       items empty
      - +19.3
      - 0
      - +5.8

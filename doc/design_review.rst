@@ -535,8 +535,8 @@ grade's limits and the interface document.
      - sign-off's power check and its ir check for each rail of
        ``rid_950mhz``, with the scaled estimates
    * - G5
-     - The locked bench's ``test=regs`` held STATUS.COMMIT_BUSY and
-       CLEAR_BUSY to ``rid``'s 13 to 21 ``hclk`` cycles as constants. The
+     - The bench that the lock held first, in its ``test=regs``, held
+       STATUS.COMMIT_BUSY and CLEAR_BUSY to ``rid``'s 13 to 21 ``hclk`` cycles as constants. The
        bits clear through a handshake to ``clk_core`` and back, so their
        length follows the ratio of the clocks, and the grade's first bench
        run saw 12 cycles.
@@ -545,14 +545,16 @@ grade's limits and the interface document.
        (Interface of rid, Status snapshot and CLEAR): 13 to 21 at 1.176 ns
        and 12 to 21 at 1.052 ns. The mended bench of commit 2c09939
        computes them from the periods that it runs at, and
-       ``scripts/busy_bounds.py`` computes them outside the bench. Sign-off
-       does not let the lock item stand open, so the project holds the
-       locked bench again (commit 3b9a80d) until the lock takes the mend
-       from commit 2c09939. The locked constants equal the derived bounds
-       at 1.176 ns, not at 1.052 ns.
-     - ``test=regs`` of every level with the mended bench (run 34 for the
-       grade, run 35 for ``rid``, ``rid_eco1`` and ``rid16``) and with the
-       locked bench again (run 37), ``make busy-range`` at 1.176,
+       ``scripts/busy_bounds.py`` computes them outside the bench. The lock
+       now holds the mended bench, and the project took it in commit
+       0c290db. Between runs 37 and 38 the project held the locked bench
+       with the constants 13 and 21 (commit 3b9a80d), because sign-off does
+       not let the lock item stand open; those constants equal the derived
+       bounds at 1.176 ns, not at 1.052 ns.
+     - ``test=regs`` of every level with the mended bench (run 34 and run
+       38 for the grade, run 35 for ``rid``, ``rid_eco1`` and ``rid16``,
+       and the release run of the grade, run 39, for all four levels), and
+       with the earlier bench (run 37), ``make busy-range`` at 1.176,
        1.052, 0.95 and 1.40 ns with the measured extremes equal to the
        bounds, and the faults ``ack_sync_extra_stage`` (one more
        acknowledge stage, caught by ``test=regs``) and
@@ -560,22 +562,26 @@ grade's limits and the interface document.
        caught by the sweep)
    * - G6
      - At 1.052 ns the busy bits stay 1 for 12 to 21 ``hclk`` cycles, and
-       the locked bench's ``test=regs`` allows 13 to 21. The run fails in
+       the earlier locked bench's ``test=regs`` allowed 13 to 21. The run fails in
        the bench and in gate-level simulation of the synthesized and routed
        netlists, and coverage and mutants, which need every bench run to
-       pass, cannot run. Every sign-off run of the grade fails these items.
+       pass, cannot run. Every sign-off run of the grade with that bench
+       fails these items.
      - high
-     - None in the design, since the bench misstates the specification.
-       With the mended bench of G5 every item passed (run 34). The project
-       holds the locked bench again until the lock takes the mend, so the
-       five items stand open in ``tb/pending`` with the fault
-       ``ack_sync_extra_stage`` of G5 (run 37), and the row stays
-       open until then.
+     - None in the design, since the bench misstated the specification.
+       With the mended bench of G5 every item passed (run 34). While the
+       project held the earlier bench, the five items and the fault
+       ``ack_sync_extra_stage`` of G5 stood open in ``tb/pending`` (run
+       37). With the mended bench taken from the lock they passed (run 38),
+       the rows left the list, and the release run of the grade passed
+       with it empty (run 39). The row is closed.
      - run 32 (bench open on ``test=regs``, gatesim failing ``test=regs``
        on both netlists, coverage and mutants not run), run 34 with the
        mended bench (bench 16 of 16, gatesim 24 of 24, coverage 100% of
-       lines and branches, mutants 90% and 100%), and run 37 with the locked
-       bench (the five items open as in run 32)
+       lines and branches, mutants 90% and 100%), run 37 with the earlier
+       bench (the five items open as in run 32), and runs 38 and 39 with
+       the bench that the lock now holds (the same figures as run 34, 12
+       of 12 faults caught)
    * - G7
      - The grade's peak interval starts 100,342.5 cycles into the sustained
        run and ``rid_eco1``'s 100,513.5 cycles in, 171 cycles apart. Waits

@@ -468,8 +468,7 @@ and release 1.1's layout, the change's start, is signed off as ``rid``. The
 whole sign-off run of the change (run 27 in Layout runs of rid and rid16)
 passed every check and wrote its record of figures, and the release run
 repeated both levels from a clean checkout under the release bars, as the
-release notes state. The project's list of open items (``tb/pending``) holds
-no row of ``rid`` or ``rid_eco1``. The checks of antennas,
+release notes state. The project's list of open items is empty. The checks of antennas,
 rebuilt views and hierarchy levels do not apply to this block, and the kit
 has no antenna rules. The frozen check applies to ``rid_eco1`` alone.
 
@@ -905,6 +904,16 @@ via ``VIA_VIA12`` of ``rid16.gds``, ``rid16``'s TT library renamed
 ``rid_TT``, and a SPEF whose design is ``rid``, and the check catches each
 (runs 19 and 20 in Layout runs of rid and rid16).
 
+The speed grade's hand-off runs the same check with three blocks: ``make
+handoff-library DESIGN=rid_950mhz`` reads the views of ``rid_950mhz``,
+``rid`` and ``rid16``, times each corner with the three together and each
+alone, and writes one layout of the three into
+``build/rid_950mhz/library/library.gds``. In the grade's release run it
+compared 623 shared names, searched 36 views for another block's name and
+found every one of the GDS structures that two blocks share by name equal
+(run 39). The grade's libraries are ``rid_950mhz_SS``, ``rid_950mhz_TT`` and
+``rid_950mhz_FF``, and its GDS library is ``rid_950mhz``.
+
 Choosing between rid and rid16
 ------------------------------
 
@@ -1042,15 +1051,14 @@ Speed grade rid_950mhz
 layout of its own. Its ports, registers, reset rules, power sequence, modes
 and power intent are those of ``rid``, and this document holds for it except
 where this section says otherwise. Its views are named ``rid_950mhz`` and
-its GDS library too. The grade has been laid out once (run 32, rebuilt
-exactly from a clean checkout in run 33), and run 34 signed that layout off
-with every item but the lock passing, with the testbench whose busy bounds
-follow the clocks. The project holds the locked testbench again until the
-lock takes that one, and with it the grade's ``test=regs`` fails on 12
-``hclk`` cycles, so six items stand open (run 37). It is a release
-candidate, not signed off (Release notes of rid_950mhz). Its outline, pins and bumps below come from its floorplan
-derivation, which that layout used, and its power per rail is an estimate
-(Plan of rid, Speed grade rid_950mhz).
+its GDS library too. Release 1.0 of the grade is signed off: its release run,
+``make signoff`` from a clean checkout under the release bars, ended SIGNOFF
+PASS rid_950mhz with the layout of run 32 rebuilt to the same digests, and
+with the own checks and the hand-off views on it (run 39 in Layout runs of
+rid, rid16 and rid_950mhz; Release notes of rid_950mhz, Release 1.0). Its
+outline, pins and bumps below come from its floorplan derivation, which that
+layout used, and its power per rail is an estimate (Plan of rid, Speed grade
+rid_950mhz).
 
 .. list-table::
    :header-rows: 1
@@ -1123,6 +1131,57 @@ What changes for you:
   reads LOST as in ``rid`` 1.2, and when it times the busy bits it must
   allow for 12 ``hclk`` cycles. Software that polls the bits needs no
   change.
+
+Choosing between rid and rid_950mhz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both are signed off, ``rid`` 1.2 as the level ``rid_eco1`` and the grade as
+``rid_950mhz``, with the same function and ID. The figures are those of
+their release runs (run 29 for ``rid`` 1.2, run 39 for the grade, whose
+figures equal run 32's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - 
+     - ``rid`` 1.2
+     - ``rid_950mhz`` 1.0
+   * - Clocks
+     - ``clk_core`` 1.176 ns, ``hclk`` 2.5 ns
+     - ``clk_core`` 1.052 ns, ``hclk`` 2.5 ns
+   * - A window of 512 samples
+     - 77.1 us
+     - 68.9 us, 11% shorter
+   * - COMMIT_BUSY and CLEAR_BUSY
+     - 13 to 21 ``hclk`` cycles
+     - 12 to 21 ``hclk`` cycles
+   * - Die area
+     - 31,098 um2
+     - 31,324 um2, 0.7% more, with the bump grid 0.756 um further east
+   * - Power at the peak interval (estimate for the SRAMs)
+     - 51.59 mW
+     - 58.15 mW, 12.7% more; about 4.0 uJ a window for both
+   * - Worst internal slack, setup at SS and hold at FF
+     - +42.6 ps and +7.8 ps
+     - +19.3 ps and +5.8 ps
+   * - LOST flop
+     - a spare on no scan chain
+     - on scan chain 6
+
+Take the grade where a window must end sooner than 77.1 us after its last
+sample, or where the baseband's ``clk_core`` runs at 950 MHz anyway; take
+``rid`` where power and supply sizing weigh more, since the energy of a
+window is about the same and the grade draws it in less time. The grade
+leaves less slack for the chip's own variation of the clock: 19.3 ps of
+setup against 42.6 ps.
+
+Software needs no change between the two. The registers, reports, the
+power handshake and ID read the same, so software cannot tell them apart by
+reading the block; the board or the chip's own ID must say which is fitted,
+where it matters. Software that waits a fixed time for COMMIT_BUSY or
+CLEAR_BUSY instead of polling them must allow 21 ``hclk`` cycles in both, and
+must not take fewer than 12 as an error with the grade.
 
 What sign-off leaves uncovered
 ------------------------------

@@ -760,8 +760,7 @@ Each extreme is taken over the ``clk_core`` phase *φ* at one edge
 periods in whole picoseconds the legs change only at whole-picosecond phases,
 so evaluating each open interval once, at the half-picosecond phases, gives
 the exact extremes. The mended testbench of commit 2c09939 computes both
-bounds this way from the periods it runs at; the project holds the locked
-testbench, with the constants 13 and 21, until the lock takes that mend.
+bounds this way from the periods it runs at, and the lock holds it.
 ``scripts/busy_bounds.py`` computes the bounds for ``make busy-range``, which sweeps the phase and requires the measured extremes
 to equal the bounds. The figures below at an ``hclk`` period of 2.5 ns are
 derived and, in run 34, measured over 200 phases of 64 writes each:

@@ -1875,12 +1875,12 @@ and CLEAR): 13 to 21 at 1.176 ns and 12 to 21 at 1.052 ns, and with it every
 item of the grade passed (run 34). ``make busy-range`` computes the same
 bounds outside the bench and sweeps the clock phase at 1.176, 1.052, 0.95 and
 1.40 ns, where the measured extremes must equal them. Sign-off does not let
-the lock item stand open, so ``tb/`` holds the locked bench again (commit
-3b9a80d) until the lock takes the mend. Until then the grade's ``test=regs``
-fails at 1.052 ns in the bench and on both netlists, coverage and mutants
-cannot run, and the fault ``ack_sync_extra_stage`` of ``test=regs`` can
-catch nothing. These six items stand in ``tb/pending``, the project's copy
-of the locked list of open items.
+the lock item stand open, so from run 37 to run 38 ``tb/`` held the locked
+bench with the constants (commit 3b9a80d), and the grade's ``test=regs``,
+coverage, mutants and the fault ``ack_sync_extra_stage`` stood in
+``tb/pending``. The lock now holds the mended bench, the project took it
+(commit 0c290db), every item of the grade passed (run 38) and the list of
+open items is empty.
 
 This bench checks in every run that ``pwr_req`` stays low for 1,024
 ``clk_core`` cycles after each fall and after each core reset, so the grade's

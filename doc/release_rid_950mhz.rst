@@ -1,8 +1,8 @@
 Release notes of rid_950mhz
 ===========================
 
-Release candidate of 1.0
-------------------------
+Release 1.0
+-----------
 
 ``rid_950mhz`` is the 950 MHz speed grade of ``rid``. It is release 1.2 of
 ``rid`` (the change ``rid_eco1``, with LOST in ``rpt_data[47]`` and ID
@@ -10,23 +10,25 @@ Release candidate of 1.0
 RTL changed for the speed. The grade's own synthesis settings, ``rid``'s layout
 flow unchanged and an outline derived from the grade's netlist make up the
 difference. The plan derives its budgets (Plan of rid, Speed grade
-rid_950mhz), and the integration notes say what changes at the chip
-(Integration notes for rid, Speed grade rid_950mhz).
+rid_950mhz), and the integration notes say what changes at the chip and how
+to choose between the grade and ``rid`` (Integration notes for rid, Speed
+grade rid_950mhz).
 
-The candidate is the head of main that the README names, and it is not
-tagged. It is not signed off: its release run, ``make signoff`` from a clean
-checkout under the release bars, follows once the lock holds the testbench
-whose busy bounds follow the clock periods, the mend of commit 2c09939 (see
-Open items). Until then the project holds the locked testbench, and the
-grade's sign-off ends SIGNOFF OPEN with six items open (run 37).
+Release 1.0 is tagged ``rid_950mhz-v1.0`` and is signed off. Its release run
+(run 39 in Layout runs of rid, rid16 and rid_950mhz) was ``make signoff``
+from a clean checkout of commit 93624d1 with an empty build folder, under the
+release bars. It rebuilt every level and ended SIGNOFF PASS for ``rid``,
+``rid_eco1``, ``rid16`` and ``rid_950mhz``, each with the layout digests of its
+release (the grade's those of runs 32 to 34), and the own checks and the
+hand-off views of each passed on the same layouts. The list of open items was
+empty. Only documents changed between commit 93624d1 and the tagged commit.
 
-Its figures come from the grade's first full pass (run 32 in Layout runs of
-rid, rid16 and rid_950mhz), whose layout a clean checkout rebuilt with the
-same digests in run 33, from its synthesis (run 31), and from run 34, which
-signed off the same layout again with the mended testbench. Each figure names
-the run that made it. In run 34 every item of sign-off passed in the modes
-``func``, ``rim_off`` and ``shift`` at SS, TT and FF except the lock, as did
-the own checks. The layout's figures of run 34 equal those of run 32.
+The grade's figures come from its first full pass (run 32), whose layout the
+release run rebuilt with the same digests, from its synthesis (run 31), and
+from runs 34 and 38, which signed off the same layout with the testbench
+whose busy bounds follow both clock periods. Sign-off's record check compared
+the grade's 21 figures with those of ``runs/signoff.csv`` in runs 38 and 39,
+and none moved. Each figure below names the run that made it.
 
 What differs from rid 1.2
 -------------------------
@@ -40,7 +42,7 @@ intent are those of ``rid`` 1.2. Every instance below the top keeps its name in
    :widths: 28 30 30 12
 
    * - Item
-     - ``rid`` 1.2
+     - ``rid`` 1.2 (run 29)
      - ``rid_950mhz``
      - Source
    * - ``clk_core``
@@ -82,6 +84,26 @@ intent are those of ``rid`` 1.2. Every instance below the top keeps its name in
    * - names of the views and GDS library
      - ``rid``
      - ``rid_950mhz``
+     - run 32
+   * - worst setup at SS, ``func`` and ``rim_off`` (``shift``)
+     - +42.6 ps (+7,072.8 ps)
+     - +19.3 ps (+6,944.8 ps)
+     - run 32
+   * - worst hold at FF, every mode
+     - +7.8 ps
+     - +5.8 ps
+     - run 32
+   * - ``clk_core`` insertion delay and skew at SS
+     - 271.2 and 35.9 ps
+     - 282.2 and 46.7 ps
+     - run 32
+   * - SLVT share of the cells
+     - 7.0%
+     - 5.2%
+     - run 32
+   * - static drop, VDD_AO, VDD_RIM and VSS
+     - 0.76%, 1.20%, 1.14%
+     - 0.72%, 1.49%, 1.27%
      - run 32
 
 Clocks and port budgets
@@ -412,35 +434,35 @@ of ``rid_eco1``'s configuration that is not a file of the layout, which
 ``make grade-config`` checks. Its faults plant errors in the own checks, the
 configuration comparison, the survivor testbench and the busy bits (one more
 acknowledge stage, caught by ``test=regs``, and a busy derivation that is
-wrong at 0.95 ns, caught by ``make busy-range``). Run 34 caught all 12 of
-them with the mended testbench; with the locked one, ``test=regs`` fails
-without the first of these too, so it can catch nothing and stands open, and
-run 37 caught the other 11. ``make handoff DESIGN=rid_950mhz``
-writes the 15 hand-off views into ``build/rid_950mhz/handoff/`` under the name
-``rid_950mhz``. The view check, the power-intent check (77 outputs clamped)
-and the one-library check with the views of ``rid`` and ``rid16`` passed in
-run 32 and again at the head in run 35 (623 shared names compared, 36 views
+wrong at 0.95 ns, caught by ``make busy-range``). Runs 34, 38 and 39
+caught all 12 of them; with the earlier testbench (run 37) ``test=regs``
+failed without the first of these too, so it could catch nothing. ``make
+handoff DESIGN=rid_950mhz`` writes the 15 hand-off views into
+``build/rid_950mhz/handoff/`` under the name ``rid_950mhz``. The view check,
+the power-intent check (77 outputs clamped) and the one-library check with
+the views of ``rid`` and ``rid16`` passed in run 32 and again in the release
+run, run 39 (623 shared names compared, 36 views
 searched, each corner timed with the three blocks together and alone).
 
 Verification
 ------------
 
 The grade runs release 1.2's RTL and its testbench of twelve runs, with
-``clk_core`` at 1.052 ns. The mended testbench of commit 2c09939 derives
-the busy range of ``test=regs`` from both clock periods (Interface of rid,
-Status snapshot and CLEAR), and with it every run passed at 1.052 ns in run
-34; the figures below are that run's. The locked testbench holds the bits to
-``rid``'s 13 to 21 cycles, so with it ``test=regs`` fails on the RTL and on
-both netlists, and coverage and mutants, which need every run to pass, do not
-run (run 32, and run 37 with the locked testbench taken back).
+``clk_core`` at 1.052 ns. The testbench, which the lock holds, derives the
+busy range of ``test=regs`` from both clock periods (Interface of rid, Status
+snapshot and CLEAR), and with it every run passed at 1.052 ns in runs 34, 38
+and 39; the figures below are run 39's for ``rid_eco1`` and the grade. The
+testbench that the lock held before release 1.0 had ``rid``'s 13 to 21 cycles
+as constants, and with it ``test=regs`` failed at 1.052 ns on the RTL and on
+both netlists, so coverage and mutants could not run (runs 32 and 37).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Check
-     - ``rid_eco1`` at 850 MHz (run 35)
-     - ``rid_950mhz`` at 950 MHz (run 34)
+     - ``rid_eco1`` at 850 MHz (run 39)
+     - ``rid_950mhz`` at 950 MHz (run 39)
    * - testbench, twelve runs
      - 16 of 16 items
      - 16 of 16 items
@@ -464,22 +486,14 @@ The equivalence check proved every register and output of the routed netlist
 equal to the synthesized one. The check against the RTL proved the outputs,
 clocks and resets, and left 534 of 31,006 compare points to 20,000 random
 cycles, in the lanes' partial products (run 32). The survivor testbench passed
-on the grade's sources (runs 32 and 34).
+on the grade's sources (runs 32, 34, 38 and 39).
 
 Open items
 ----------
 
-* The candidate is not signed off. The locked testbench still holds the
-  busy bits to ``rid``'s 13 to 21 ``hclk`` cycles, and the grade's RTL and
-  netlists give 12 at 1.052 ns. The mended testbench (commit 2c09939, lines
-  1264 to 1311 of ``tb/rid_tb.sv``) passed every item of the grade (run 34),
-  but with it the lock item failed at every level, and sign-off does not let
-  the lock stand open. The project therefore holds the locked testbench again
-  (commit 3b9a80d): ``rid``, ``rid_eco1`` and ``rid16`` pass, and the grade's
-  ``test=regs`` in the bench and on both netlists, its coverage, its
-  mutants and the fault ``ack_sync_extra_stage`` stand in ``tb/pending``
-  (run 37). The release run follows once the
-  lock holds the mend, which the project then takes back.
+The project's list of open items is empty, and no item of sign-off stands
+open. What follows is open or rests on estimates:
+
 * In ``rid_eco1``, eleven DRC draws (run 27 and seeds 1 to 10, the last seven
   in run 30) held 177.2 of the 319.2 um of the changed wire, the ID side whole,
   but never the window of the LOST gates around ``spare_ao_1_6``. That point
@@ -494,6 +508,8 @@ Open items
 * LVS traced metal and vias to the cells' pins without extracting devices.
 * 534 of 31,006 compare points of the netlist proof rest on 20,000 random
   cycles (run 32, 527 of 31,006 in ``rid_eco1``, run 29).
+* ``rid16`` lacks LOST and reads ID 0x5249_4401 until a layout of its own
+  takes the change; the grade and ``rid`` 1.2 have it.
 * DROPPED's saturation is reached in no simulation (Design review of rid,
   row E8).
 * The activity for power comes from a simulation without cell delays, so
@@ -505,15 +521,9 @@ Rebuilding
 ``make signoff DESIGN=rid_950mhz`` builds the grade in ``build/rid_950mhz/``
 from the committed files and signs it off under the release bars, and
 ``make signoff`` without ``DESIGN`` does the same for every level in turn,
-the grade last. This is the release run, from a clean checkout once the lock
-holds the mended testbench; until then the grade's six open items fail the
-release bars. Run 36 made it
-from a clean checkout of commit e68d070 under the release bars in 118
-minutes: every level rebuilt with the digests of its release, the grade with
-those below, and every item passed at each level but the lock. Run 33 left the
-release bars out (``make
-DESIGN=rid_950mhz signoff SIGNOFF_FLAGS=``) and rebuilt from a clean checkout,
-at 8 threads, a layout with the digests of run 32's:
+the grade last. The release run (run 39) was that command from a clean
+checkout of commit 93624d1 with an empty build folder, at 8 threads. It
+rebuilt the grade's layout with the digests of run 32's:
 
 .. list-table::
    :header-rows: 1
@@ -526,5 +536,6 @@ at 8 threads, a layout with the digests of run 32's:
      - ``ade110411101c136c0b7ee5397cb5d29164af728764971ee7386287b57e4c609``
 
 The released levels ``rid`` 1.1, ``rid_eco1`` and ``rid16`` rebuilt in the
-same run with the digests of their releases, again in run 35 with the
-mended testbench, and in run 37 with the locked one.
+same run with the digests of their releases and passed with the same
+testbench (run 39). Runs 33 and 36 had rebuilt the same layouts from clean
+checkouts before.

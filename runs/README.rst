@@ -3,7 +3,7 @@ Layout runs of rid, rid16 and rid_950mhz
 
 Runs 01 to 14, 18, 21 and 22 to 25 are of ``rid`` (release 1.0 is run 14 and release 1.1 run 25), runs
 15 to 17, 19, 20, 26 and 28 of the derivative ``rid16``, runs 27 and 29 of ``rid_eco1``, the
-metal-only change that is release 1.2 of ``rid``, and runs 31 to 34 and 36 to 38 of the speed grade ``rid_950mhz``,
+metal-only change that is release 1.2 of ``rid``, and runs 31 to 34 and 36 to 39 of the speed grade ``rid_950mhz``,
 in tables of their own. Run 30 ran only the drc check of ``rid_eco1``, with other seeds, so it has a
 record and no row. Run 33 rebuilt and signed off every level from a clean checkout at the head; its row
 stands in the grade's table, and the other levels gave the digests and figures of their releases. Run 35
@@ -11,7 +11,8 @@ signed off ``rid``, ``rid_eco1`` and ``rid16`` again with the testbench whose bu
 periods, and has a row in each of their tables. Run 36 ran ``make signoff`` for every level from a clean
 checkout under the release bars; its row stands in the grade's table, and the other levels gave the digests
 of their releases. Run 37 took the locked testbench back and signed off every level with it; it has a row
-in each table. Run 38 signed off the grade with the mended testbench once the lock held it.
+in each table. Run 38 signed off the grade with the mended testbench once the lock held it. Run 39, the grade's release run,
+ran ``make signoff`` for every level from a clean checkout under the release bars and has a row in each table.
 
 rid
 ---
@@ -272,6 +273,16 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 0
      - 8,081
+   * - `39 <39-rid-950mhz-release.rst>`_
+     - 8 columns, scan, 504 spares
+     - make signoff from a clean checkout under the release bars, the grade's release run: passed with the
+       testbench that the lock now holds and the digests of release 1.1
+     - +42.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,081
 
 The picture shows run 24 after routing. The always-on cells are green, the correlator bank yellow, the QF
 engine cyan, the detector magenta, the ingest red and the Gold generators dark green. The straps are the M8
@@ -381,6 +392,16 @@ Area is that of the standard cells and taps, without the SRAMs.
      - 0
      - 0
      - 10,715
+   * - `39 <39-rid-950mhz-release.rst>`_
+     - 16 columns, scan
+     - make signoff from a clean checkout under the release bars, the grade's release run: passed with the
+       testbench that the lock now holds, layout of its release
+     - +28.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,715
 
 The picture shows run 16 after routing, in the colours of the picture of ``rid``. The switched mesh on M8
 and M9 has the always-on pitch.
@@ -437,6 +458,16 @@ layout and route only the changed nets. The columns are those of ``rid``, from s
      - 8 columns, scan, 7 spares joined
      - make signoff under the release bars with the locked testbench again: passed, with the digests of
        release 1.2
+     - +42.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,081
+   * - `39 <39-rid-950mhz-release.rst>`_
+     - 8 columns, scan, 7 spares joined
+     - make signoff from a clean checkout under the release bars, the grade's release run: passed with the
+       testbench that the lock now holds and the digests of release 1.2
      - +42.6
      - 0
      - +7.8
@@ -528,6 +559,16 @@ sign-off's.
      - the same, with the mended testbench that the lock now holds
      - whole sign-off on run 32's layout under the release bars: SIGNOFF PASS, 30 passed, the list of open
        items empty
+     - +19.3
+     - 0
+     - +5.8
+     - 29
+     - 0
+     - 8,138
+   * - `39 <39-rid-950mhz-release.rst>`_
+     - the same, from a clean checkout
+     - make signoff of every level from a clean checkout under the release bars, the grade's release run:
+       SIGNOFF PASS at every level, the grade's layout with the digests of run 32
      - +19.3
      - 0
      - +5.8

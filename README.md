@@ -61,26 +61,21 @@ integration notes (Integration notes for rid, Sign-off status).
 
 | Design | Release | Closed | Open | Figures from |
 |---|---|---|---|---|
-| `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout; again at the head of main with the release digests (run 37) | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 37 (`make signoff` at commit c1a7525: both pass with the release digests) |
-| `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 and at the head of main (run 37) | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc), run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2), run 33 (clean checkout of e448af6) and run 37 (commit c1a7525, same digest) |
-| `rid_950mhz` (8 columns, 950 MHz) | release candidate 1.0 at the head of main, not tagged | every item of the layout (slack in every mode at SS, TT and FF, clocks, power, IR, DRC, LVS, equivalence, the goals with the die area), the own checks, the busy-bit sweep at four periods and the hand-off views with the one-library check beside `rid` and `rid16`; with the mended testbench of commit 2c09939 also the bench, gate-level simulation, coverage and mutants at 950 MHz (run 34) | with the locked testbench, which the head holds, `test=regs` in the bench and on both netlists, coverage, mutants and the fault that `test=regs` is to catch (six rows of `tb/pending`, run 37); then the release run under the release bars; the estimates listed for `rid` | run 37 (`make signoff` at commit c1a7525, with the locked testbench), run 34 (sign-off of run 32's layout with the mended testbench, commit aa1af30), run 36 (clean checkout of e68d070 under the release bars, the same digests), run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16), and run 31 (synthesis and placement) |
+| `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout; again with the release digests and the testbench that the lock now holds in the grade's release run (run 39) | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 39 (`make signoff` from a clean checkout of commit 93624d1: both pass with the release digests) |
+| `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 and in the grade's release run (run 39) | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc), run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2), run 33 (clean checkout of e448af6) and run 39 (clean checkout of 93624d1, same digest) |
+| `rid_950mhz` (8 columns, 950 MHz) | 1.0, tag `rid_950mhz-v1.0`, signed off from a clean checkout of commit 93624d1 (only documents changed after it) | SIGNOFF PASS rid_950mhz under the release bars in the modes `func`, `rim_off` and `shift` at SS, TT and FF: slack, clocks, power, IR, DRC, LVS, equivalence, the goals with the die area, the bench, gate-level simulation of both netlists, coverage, mutants and all 12 faults; the own checks, the busy-bit sweep at four periods, and the hand-off views with the view, power-intent and one-library checks beside `rid` and `rid16` (run 39) | the estimates listed for `rid`; the LOST group's DRC window of `rid` 1.2 never drawn | run 39 (release run, commit 93624d1, layout digests of run 32), run 38 (commit 0c290db, the bench that the lock now holds, record compared), run 34 (the same bench at aa1af30), run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16) and run 31 (synthesis and placement) |
 
-The project's list of open items is `tb/pending`, its copy of the locked
-list, which lets any item stand open while the speed grade is implemented
-and closed. It holds six rows, all of `rid_950mhz`, and none of the other
-levels. The testbench's busy bounds of COMMIT and CLEAR were mended to follow
-the two clock periods in commit 2c09939 (`tb/rid_tb.sv` lines 1264 to 1311),
-and with that bench every item of every level passed but the lock (runs 34
-to 36). Sign-off does not let the lock item stand open (`the lock can't be
-left open`), so those verdicts were SIGNOFF FAIL and CI failed. The head
-holds the locked testbench again (commit 3b9a80d); commit 2c09939 stays the
-mend that the lock is to take. With the locked testbench `rid`, `rid_eco1`
-and `rid16` pass under the release bars (run 37), and the grade's `test=regs`
-fails at 1.052 ns on 12 `hclk` cycles against the locked 13 to 21, in the
-bench and on both netlists; coverage and mutants, which need every run to
-pass, do not run, and the fault that `test=regs` catches cannot show. The
-rest of this section is that of `rid`; the derivative `rid16` and the speed
-grade have their own below.
+The project's list of open items is empty: no item of sign-off stands open
+at any level. The testbench's busy bounds of COMMIT and CLEAR follow the two
+clock periods since the lock took the mend of commit 2c09939 (`tb/rid_tb.sv`
+lines 1264 to 1311), which the project copied in commit 0c290db. Before
+that, from commit 3b9a80d, the project held the earlier locked testbench,
+whose constants fail the grade's `test=regs` at 1.052 ns, and the grade's
+six items stood in `tb/pending` (run 37). With the mended testbench the
+grade passed every item (run 38), its rows left the list, and the release
+run (run 39) signed off every level from a clean checkout. The rest of this
+section is that of `rid`; the derivative `rid16` and the speed grade have
+their own below.
 
 Release 1.2 is signed off as the level `rid_eco1`. Its layout is release
 1.1's routed database with seven always-on spares joined and 16 nets routed
@@ -265,31 +260,25 @@ unchanged to the GDS, and every check of the layout passed in every mode at
 SS, TT and FF. The release notes (Release notes of rid_950mhz) set the
 grade's figures against release 1.2's.
 
-The head of main is the grade's release candidate 1.0, not tagged and not
-signed off. STATUS.COMMIT_BUSY and CLEAR_BUSY clear through a handshake to
-`clk_core` and back, so their length follows the ratio of the clocks: 13 to
-21 `hclk` cycles at 850 MHz and 12 to 21 at 950 MHz. The interface document
-derives both bounds from the two periods (Interface of rid, Status snapshot
-and CLEAR), the mended testbench of commit 2c09939 computes them from the
-periods it runs at, and `make busy-range` measures them over the clock phase
-at 1.176, 1.052, 0.95 and 1.40 ns. With that bench, run 34 (`make
-DESIGN=rid_950mhz signoff` with `--record`, on run 32's layout) passed every
-item of sign-off but the lock: the bench, gate-level simulation of both
-netlists, coverage (100% of lines and branches), mutants (90% and 100%), the
-goals with the die area of 31,324 um2 against 31,250 to 31,400 um2, and 12
-faults. The lock failed because the bench differed from its locked copy, and
-sign-off does not let the lock stand open, so the head holds the locked bench
-again until the lock takes the mend. With it the grade's `test=regs` fails on
-12 cycles in the bench and on both netlists, and coverage and mutants do not
-run, and the fault `ack_sync_extra_stage`, which `test=regs` catches, can
-catch nothing; these six items stand in `tb/pending` (run 37). The release run, `make
-signoff` from a clean checkout under the release bars, follows once the lock
-holds the mended bench and the project has taken it back. That command
-already ran from a clean checkout of commit e68d070 (run 36, 118 minutes):
-every level rebuilt with the digests of its release, the grade with those of
-run 32.
+Release 1.0 of the grade (tag `rid_950mhz-v1.0`) is signed off. Its
+release run, `make signoff` from a clean checkout of commit 93624d1 with an
+empty build folder under the release bars, rebuilt every level and ended
+SIGNOFF PASS rid_950mhz with 30 items, the layout digests of run 32 and the
+list of open items empty, and SIGNOFF PASS for `rid`, `rid_eco1` and
+`rid16` with the digests of their releases (run 39). The own checks and the
+hand-off views with their checks passed at each level. Only documents
+changed between commit 93624d1 and the tag.
 
-| Target | Required | Measured (runs 32 and 34) | Measured by |
+STATUS.COMMIT_BUSY and CLEAR_BUSY clear through a handshake to `clk_core`
+and back, so their length follows the ratio of the clocks: 13 to 21 `hclk`
+cycles at 850 MHz and 12 to 21 at 950 MHz. The interface document derives
+both bounds from the two periods (Interface of rid, Status snapshot and
+CLEAR), the testbench computes them from the periods it runs at, and `make
+busy-range` measures them over the clock phase at 1.176, 1.052, 0.95 and
+1.40 ns. The testbench that the lock held before had the constants 13 and
+21, which failed the grade's `test=regs`; runs 32 to 37 tell that story.
+
+| Target | Required | Measured (runs 32, 38 and 39) | Measured by |
 |---|---|---|---|
 | clk_core setup at SS | 1.052 ns (950 MHz), 35 ps uncertainty, 5% OCV | +19.3 ps in `func` and `rim_off` (lane 1's partial product), +6,945 ps in `shift` | sign-off slack |
 | clk_core hold at FF | 8 ps uncertainty | +5.8 ps in every mode (+29.6 ps at SS) | sign-off slack |
@@ -303,8 +292,22 @@ run 32.
 | Throughput | at most 264 cycles a pass, 8 columns | 256 cycles a pass | sign-off goals |
 | DRC and LVS | clean | clean, 0 router violations | sign-off drc, lvs, routing |
 | Scan, power sequencing, power intent | as `rid` | 8 chains intact; 0 unknown in 26,507 checks at 1.052 ns with LOST and the ID read; 77 outputs clamped | `make scan-shift`, `make power-seq`, `make handoff-power` |
-| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100% (699 lines, 306 branches), 90% and 100% with the mended testbench; the three survivors caught by `make survivors`; not run with the locked testbench (run 37) | sign-off coverage, mutants (run 34) |
-| Busy bits of COMMIT and CLEAR | the derived bounds, 12 to 21 `hclk` cycles at 1.052 ns | 12 to 21 over 200 phases of 64 writes each; the locked testbench's `test=regs` allows 13 to 21 and fails on 12 (run 37) | `test=regs`, `make busy-range` (run 34) |
+| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 100% (699 lines, 306 branches), 90% and 100%; the three survivors caught by `make survivors` | sign-off coverage, mutants (runs 38 and 39) |
+| Busy bits of COMMIT and CLEAR | the derived bounds, 12 to 21 `hclk` cycles at 1.052 ns | 12 to 21 over 200 phases of 64 writes each; `test=regs` in the bench and on both netlists | `make busy-range` (run 34, again at commit 0c290db), sign-off bench and gatesim (runs 38 and 39) |
+
+Open for `rid_950mhz`:
+
+- No item of sign-off stands open, and the list of open items is empty.
+- The estimates of `rid` apply the same way: the SRAMs are abstract macros
+  with typical-only timing views (their power the scaled estimates of 1.12
+  and 0.79 mW each), DRC runs on a draw of windows (63 of 315), LVS traces
+  metal and vias without extracting devices, and 534 of 31,006 compare
+  points of the netlist proof rest on 20,000 random cycles (run 32).
+- The LOST group's DRC window in `rid` 1.2's layout was never drawn; in the
+  grade the flow places and routes the LOST logic like any other.
+- `rid16` lacks LOST and reads ID 0x5249_4401 until a layout of its own
+  takes the change.
+- Software cannot tell the grade from `rid` 1.2 by ID or CONFIG.
 
 ## Build and test
 
@@ -349,10 +352,10 @@ that testbench and the project takes it back.
 | `doc/` | the specification (`plan.rst`), the ports and registers (`interface.rst`), the review findings (`design_review.rst`), the integration notes (`integration.rst`) and the release notes of each design (`release.rst`, `release_rid16.rst`, `release_rid_950mhz.rst`) |
 | `rtl/` | the SystemVerilog RTL, one module a file |
 | `model/` | the bit-exact reference model, which writes `tests/cases/` |
-| `tb/` | the self-checking testbench and the project's own SRAM models |
+| `tb/` | the self-checking testbench (equal to its locked copy), the project's own SRAM models and, while an item stands open, the list of open items `tb/pending` (none now) |
 | `constraints/`, `upf/` | the SDC of the modes `func`, `rim_off` and `shift` (the speed grade's in `constraints/rid_950mhz/`, which set the period and read `rid`'s), and the power intent |
 | `flow/` | the floorplan generator, the layout hooks, the hand-off scripts and the layout stage of release 1.2 (`flow/eco/`) |
-| `signoff/`, `designs/` | the sign-off configurations of `rid`, `rid16`, `rid_eco1` and `rid_950mhz`, the locked limits, the open items, and the design files of `rid16`, `rid_eco1` and `rid_950mhz` (that of `rid` is `design.json`) |
+| `signoff/`, `designs/` | the sign-off configurations of `rid`, `rid16`, `rid_eco1` and `rid_950mhz`, the locked limits, and the design files of `rid16`, `rid_eco1` and `rid_950mhz` (that of `rid` is `design.json`) |
 | `eco/` | release 1.2: the patches of the RTL and the testbenches, the digests of its start and its committed change list |
 | `runs/` | the table and records of the layout and sign-off runs, the layout picture and the IR map of each rail |
 | `tests/`, `scripts/`, `mk/` | the project's own checks and their make targets |

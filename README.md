@@ -336,14 +336,19 @@ the first run if you want results to survive a new clone.
 | `make derived-top` | writes `rtl/rid16.sv` from `rtl/rid.sv`; CI checks that the committed copy is current |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |
 
-`make ci` passes in a fresh clone of commit 94953c1 with no home folder: 23
-passed, 0 failed, in 438 s for the steps, with sign-off's lock item passing
-in every lane. The grade's `rid_950mhz-ci-bench` ends SIGNOFF
-PARTIAL with its bench open on `test=regs` under its row of `tb/pending`;
-every other sign-off step ends SIGNOFF PARTIAL with nothing open. With the
-mended testbench of commit 2c09939, 7 of the 23 steps failed on the lock
-alone (fresh clone of commit 10730f9); they pass again once the lock takes
-that testbench and the project takes it back.
+`make ci` passes in a fresh clone of commit a948c4d with no home folder: 23
+passed, 0 failed, in 435 s for the steps (436 s with the installs). Sign-off's
+lock item passes in every lane, and every sign-off step ends SIGNOFF PARTIAL
+with nothing open, the grade's `rid_950mhz-ci-bench` among them. The grade's
+lane runs `make busy-range` at 1.176, 1.052, 0.95 and 1.40 ns, which passed
+in 7 s. Each lane's verdict in that run:
+
+| Lane | Steps | Verdict |
+|---|---|---|
+| `rid` | model, cases, ci-bench, survivors, place-ci, check-floorplan, equiv-placed, early | 8 passed |
+| `rid16` | derived top, ci-bench, survivors, place-ci, early | 5 passed |
+| `rid_eco1` | eco-sources, eco-ci, survivors, eco-config | 4 passed |
+| `rid_950mhz` | grade-config, busy-range, ci-bench, place-ci, equiv-placed, early | 6 passed |
 
 ## Where things are
 

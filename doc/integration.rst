@@ -1209,8 +1209,12 @@ What sign-off leaves uncovered
 * Sign-off's DRC draws a sample of windows. Eleven draws on the layout of
   release 1.2 (the record run and the drc check with seeds 1 to 10, the last
   seven in run 30) held 177.2 of the 319.2 um of the changed nets' wire, all
-  of the ID side, but none drew the window of ``spare_ao_1_6``, so only the
-  router's checks and sign-off's routing check read the LOST gates' wiring
+  of the ID side, but none drew the window of ``spare_ao_1_6``. The drc
+  check alone with seeds 11 to 30 passed each draw, and seed 27 drew that
+  window with the LOST gates' wiring whole, with no judged marker (run 40 in
+  Layout runs of rid, rid16 and rid_950mhz). Seeds 4 to 30 together held
+  303.9 um; 15.3 um of the drop net ``u_ao/_09632_`` lie in no drawn window,
+  so only the router's checks and sign-off's routing check read them
   (``make eco-drc-windows`` names the windows of a run).
 * The LOST logic is on no scan chain (see Test mode and scan), and DROPPED's
   saturation is reached in no simulation.

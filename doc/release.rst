@@ -195,7 +195,12 @@ ECO_DRC_RUNS=...``). The window of ``spare_ao_1_6`` (x 198 to 208 um, y 29 to
 with seeds 4 to 10 (run 30), passed and drew it in none either, and the
 eleven draws together held 177.2 um. The deck has therefore not read the LOST
 gates' own wiring, nor most of the drop net; the router's check and
-sign-off's routing check found no violation there.
+sign-off's routing check found no violation there. After the release, the drc
+check alone with seeds 11 to 30 (run 40) passed every draw, and seed 27 drew
+the window of ``spare_ao_1_6`` with the five nets of the LOST gates whole, on
+the work tree's GDS and on that of a clean rebuild (run 39), with no judged
+marker. Seeds 4 to 30 together held 303.9 um, all but 15.3 um of the drop
+net.
 
 Rebuilding 1.1 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -237,8 +242,9 @@ Open, or resting on estimates
   next-state gates nor the LOST input of the NAND2 at ``rpt_data[47]``
   (Integration notes for rid, Test mode and scan).
 * Sign-off's DRC draws 63 of 315 windows, and in eleven draws (run 27 and
-  seeds 1 to 10, run 30) none held the wiring around ``spare_ao_1_6``: the
-  deck has not read the LOST gates' own wiring.
+  seeds 1 to 10, run 30) none held the wiring around ``spare_ao_1_6``. Seed
+  27 drew it later and passed (run 40); 15.3 um of the drop net
+  ``u_ao/_09632_`` still lie in no drawn window.
 * DROPPED's saturation is the RTL of release 1.0 and is not reached in any
   simulation (design review row E8).
 * The inverter that drove the input of ``rpt_data[47]``'s port buffer stays

@@ -14,7 +14,7 @@ rid_950mhz), and the integration notes say what changes at the chip and how
 to choose between the grade and ``rid`` (Integration notes for rid, Speed
 grade rid_950mhz).
 
-Release 1.0 is tagged ``rid_950mhz-v1.0`` and is signed off. Its release run
+Release 1.0 is commit eddd06f, tagged ``rid_950mhz-v1.0``, and is signed off. Its release run
 (run 39 in Layout runs of rid, rid16 and rid_950mhz) was ``make signoff``
 from a clean checkout of commit 93624d1 with an empty build folder, under the
 release bars. It rebuilt every level and ended SIGNOFF PASS for ``rid``,
@@ -495,9 +495,11 @@ The project's list of open items is empty, and no item of sign-off stands
 open. What follows is open or rests on estimates:
 
 * In ``rid_eco1``, eleven DRC draws (run 27 and seeds 1 to 10, the last seven
-  in run 30) held 177.2 of the 319.2 um of the changed wire, the ID side whole,
-  but never the window of the LOST gates around ``spare_ao_1_6``. That point
-  belongs to release 1.2's layout. In the grade the LOST logic is placed and
+  in run 30) never drew the window of the LOST gates around
+  ``spare_ao_1_6``. Seed 27 of the drc check alone drew it after this
+  release's run and passed (run 40), and seeds 4 to 30 together held 303.9 of
+  the 319.2 um of the changed wire; 15.3 um of the drop net ``u_ao/_09632_``
+  lie in no drawn window. That point belongs to release 1.2's layout. In the grade the LOST logic is placed and
   routed by the flow, and the deck ran on 63 of the die's 315 windows (run 32).
 * The SRAMs are the PDK's abstract macros, with typical-only timing views and
   no layout. Every figure through them is an estimate: the timing of their

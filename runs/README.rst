@@ -13,6 +13,8 @@ checkout under the release bars; its row stands in the grade's table, and the ot
 of their releases. Run 37 took the locked testbench back and signed off every level with it; it has a row
 in each table. Run 38 signed off the grade with the mended testbench once the lock held it. Run 39, the grade's release run,
 ran ``make signoff`` for every level from a clean checkout under the release bars and has a row in each table.
+Run 40, like run 30, ran only the drc check of ``rid_eco1``, with seeds 11 to 30, so it has a record and no
+row; its seed 27 drew the window of the LOST gates.
 
 rid
 ---

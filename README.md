@@ -63,7 +63,7 @@ integration notes (Integration notes for rid, Sign-off status).
 |---|---|---|---|---|
 | `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout; again with the release digests and the testbench that the lock now holds in the grade's release run (run 39) | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 39 (`make signoff` from a clean checkout of commit 93624d1: both pass with the release digests) |
 | `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 and in the grade's release run (run 39) | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc), run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2), run 33 (clean checkout of e448af6) and run 39 (clean checkout of 93624d1, same digest) |
-| `rid_950mhz` (8 columns, 950 MHz) | 1.0, tag `rid_950mhz-v1.0`, signed off from a clean checkout of commit 93624d1 (only documents changed after it) | SIGNOFF PASS rid_950mhz under the release bars in the modes `func`, `rim_off` and `shift` at SS, TT and FF: slack, clocks, power, IR, DRC, LVS, equivalence, the goals with the die area, the bench, gate-level simulation of both netlists, coverage, mutants and all 12 faults; the own checks, the busy-bit sweep at four periods, and the hand-off views with the view, power-intent and one-library checks beside `rid` and `rid16` (run 39) | the estimates listed for `rid`; the LOST group's DRC window of `rid` 1.2 never drawn | run 39 (release run, commit 93624d1, layout digests of run 32), run 38 (commit 0c290db, the bench that the lock now holds, record compared), run 34 (the same bench at aa1af30), run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16) and run 31 (synthesis and placement) |
+| `rid_950mhz` (8 columns, 950 MHz) | 1.0, commit eddd06f, tag `rid_950mhz-v1.0`, signed off from a clean checkout of commit 93624d1 (only documents changed after it) | SIGNOFF PASS rid_950mhz under the release bars in the modes `func`, `rim_off` and `shift` at SS, TT and FF: slack, clocks, power, IR, DRC, LVS, equivalence, the goals with the die area, the bench, gate-level simulation of both netlists, coverage, mutants and all 12 faults; the own checks, the busy-bit sweep at four periods, and the hand-off views with the view, power-intent and one-library checks beside `rid` and `rid16` (run 39) | the estimates listed for `rid` | run 39 (release run, commit 93624d1, layout digests of run 32), run 38 (commit 0c290db, the bench that the lock now holds, record compared), run 34 (the same bench at aa1af30), run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16) and run 31 (synthesis and placement) |
 
 The project's list of open items is empty: no item of sign-off stands open
 at any level. The testbench's busy bounds of COMMIT and CLEAR follow the two
@@ -141,8 +141,13 @@ These points are open or rest on estimates:
 - Sign-off's DRC draws 63 of 315 windows. Eleven draws on release 1.2's
   layout (run 27 and the drc check with seeds 1 to 10, the last seven in
   run 30) held 177.2 of the 319.2 um of the changed wire, the ID side whole,
-  but never the window of the LOST gates, whose wiring only the router's and
-  sign-off's routing checks read.
+  but never the window of the LOST gates. The drc check alone with seeds 11
+  to 30 (run 40) passed every draw, and seed 27 drew that window (x 198.4 to
+  207.6 um, y 29.2 to 40.4 um) with the five nets of the LOST gates whole, on
+  the work tree's GDS and on the release run's: no judged marker. Seeds 4 to
+  30 together held 303.9 um; 15.3 um of the drop net `u_ao/_09632_` lie in
+  no drawn window, and only the router's and sign-off's routing checks read
+  them.
 - The change touched M5 and V4 by taking out the old wiring of four tapped
   nets that the router routed again on M2 to M4; nothing new lies there. The
   inverter that drove `rpt_data[47]`'s port buffer stays in place with its
@@ -260,7 +265,7 @@ unchanged to the GDS, and every check of the layout passed in every mode at
 SS, TT and FF. The release notes (Release notes of rid_950mhz) set the
 grade's figures against release 1.2's.
 
-Release 1.0 of the grade (tag `rid_950mhz-v1.0`) is signed off. Its
+Release 1.0 of the grade (commit eddd06f, tag `rid_950mhz-v1.0`) is signed off. Its
 release run, `make signoff` from a clean checkout of commit 93624d1 with an
 empty build folder under the release bars, rebuilt every level and ended
 SIGNOFF PASS rid_950mhz with 30 items, the layout digests of run 32 and the
@@ -303,8 +308,10 @@ Open for `rid_950mhz`:
   and 0.79 mW each), DRC runs on a draw of windows (63 of 315), LVS traces
   metal and vias without extracting devices, and 534 of 31,006 compare
   points of the netlist proof rest on 20,000 random cycles (run 32).
-- The LOST group's DRC window in `rid` 1.2's layout was never drawn; in the
-  grade the flow places and routes the LOST logic like any other.
+- In `rid` 1.2's layout, 15.3 um of the drop net `u_ao/_09632_` lie in no
+  DRC window drawn so far; the LOST group's window was drawn by seed 27 and
+  passed (run 40). In the grade the flow places and routes the LOST logic
+  like any other.
 - `rid16` lacks LOST and reads ID 0x5249_4401 until a layout of its own
   takes the change.
 - Software cannot tell the grade from `rid` 1.2 by ID or CONFIG.

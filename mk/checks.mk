@@ -29,8 +29,9 @@ scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SOURCE_COPY)
 		--work $(CHECKS_BUILD)/scan $(if $(CHANGE_LIST),--changes $(CHANGE_LIST))
 
 # Power the switched domain off, on and off with its outputs unknown
+# The run takes the simulator on one thread, so that a faulted netlist gives the same outcome on every machine.
 power-seq: $(FINAL_NETLIST) $(SOURCE_COPY)
-	python3 $(CHECKS_SOURCES)/tests/power_seq/run_power_seq.py --top $(DESIGN) --netlist $(FINAL_NETLIST) \
+	SIMULATE="$(SIMULATE_STEADY)" python3 $(CHECKS_SOURCES)/tests/power_seq/run_power_seq.py --top $(DESIGN) --netlist $(FINAL_NETLIST) \
 		--design $(DESIGN_JSON) --work $(CHECKS_BUILD)/power_seq
 
 # Measure clk_core insertion delay and skew at both corners

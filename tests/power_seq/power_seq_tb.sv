@@ -34,6 +34,13 @@ module power_seq_tb;
   localparam logic [11:0] SEED0 = 12'h040;
   localparam logic [11:0] W00 = 12'h080;
 
+  // Every wait ends after a bounded number of cycles, with a message that names its phase. A clean run takes about
+  // 6 us of simulated time, and the time limit stops any run that outlives every bound.
+  localparam int READY_CYCLES = 2000;
+  localparam int RAIL_CYCLES = 2000;
+  localparam int COMMIT_READS = 200;
+  localparam int WAIT_STATES = 64;
+
   logic         clk_core = 1'b0;
   logic         rst_core_n = 1'b0;
   logic         hclk = 1'b0;
@@ -85,9 +92,35 @@ module power_seq_tb;
     checks++;
     if ($isunknown(value)) begin
       unknowns++;
-      if (unknowns <= 10) begin
-        $display("power_seq: %0.1f ns, %s: %s is unknown (%h)", $realtime, phase, name, value);
-      end
+      $display("power_seq: %0.1f ns, %s: %s is unknown (%h)", $realtime, phase, name, value);
+      $display("power_seq: %0d checks, %0d register reads, %0d reports, %0d unknown", checks, reads, reports,
+               unknowns);
+      $display("POWER SEQ FAIL");
+      $fatal(1, "unknown value reached an always-on output in %s", phase);
+    end
+  endtask
+
+  // Wait for smp_ready high, at most a number of clk_core cycles
+  task automatic wait_ready(input int limit);
+    fork
+      wait (smp_ready === 1'b1);
+      repeat (limit) @(negedge clk_core);
+    join_any
+    disable fork;
+    if (smp_ready !== 1'b1) begin
+      $fatal(1, "POWER SEQ FAIL: smp_ready not high within %0d cycles in %s (smp_ready %b)", limit, phase, smp_ready);
+    end
+  endtask
+
+  // Wait for the board's rail to go down, at most a number of clk_core cycles
+  task automatic wait_rail_down(input int limit);
+    fork
+      wait (rail_good == 1'b0);
+      repeat (limit) @(negedge clk_core);
+    join_any
+    disable fork;
+    if (rail_good != 1'b0) begin
+      $fatal(1, "POWER SEQ FAIL: VDD_RIM still good after %0d cycles in %s", limit, phase);
     end
   endtask
 
@@ -169,7 +202,11 @@ module power_seq_tb;
     ahb_hwrite = 1'b0;
     ahb_hwdata = write_data;
     error = 1'b0;
-    while (ahb_hreadyout !== 1'b1) begin
+    for (int i = 0; ahb_hreadyout !== 1'b1; i++) begin
+      if (i == WAIT_STATES) begin
+        $fatal(1, "POWER SEQ FAIL: %s at 0x%03h not done after %0d wait states in %s (HREADYOUT %b)",
+               write ? "write" : "read", address, WAIT_STATES, phase, ahb_hreadyout);
+      end
       error = error | (ahb_hresp !== 1'b0);
       @(negedge hclk);
     end
@@ -254,16 +291,22 @@ module power_seq_tb;
     write_register(DRIFT, 32'd0);
     write_register(THRESH, 32'd0);
     write_register(COMMIT, 32'd1);
-    do begin
+    for (int i = 0; ; i++) begin
+      if (i == COMMIT_READS) begin
+        $fatal(1, "POWER SEQ FAIL: the commit not done after %0d reads in %s (STATUS %h)", i, phase, value);
+      end
       read_register(STATUS, value);
-    end while (value[0] !== 1'b0 || value[3] !== 1'b1);
+      if (value[0] === 1'b0 && value[3] === 1'b1) begin
+        break;
+      end
+    end
     $display("power_seq: %0.1f ns, configuration committed", $realtime);
 
     // First power-up and reports
     phase = "first power-up";
     write_register(CTRL, 32'd1);
     wait_state(STATE_RUN, 2000);
-    wait (smp_ready === 1'b1);
+    wait_ready(READY_CYCLES);
     traffic = 1'b1;
     phase = "first run";
     wait_reports(3, 600);
@@ -274,20 +317,20 @@ module power_seq_tb;
     traffic = 1'b0;
     write_register(CTRL, 32'd0);
     wait_state(STATE_OFF, 2000);
-    wait (rail_good == 1'b0);
+    wait_rail_down(RAIL_CYCLES);
     read_counters();
 
     // Second power-up, then a rail drop without warning
     phase = "second power-up";
     write_register(CTRL, 32'd1);
     wait_state(STATE_RUN, 4000);
-    wait (smp_ready === 1'b1);
+    wait_ready(READY_CYCLES);
     traffic = 1'b1;
     phase = "second run";
     wait_reports(1, 600);
     phase = "rail drop";
     drop_rail = 1'b1;
-    wait (rail_good == 1'b0);
+    wait_rail_down(RAIL_CYCLES);
     traffic = 1'b0;
     wait_state(STATE_OFF, 2000);
     read_register(STATUS, value);
@@ -310,10 +353,10 @@ module power_seq_tb;
     $finish;
   end
 
-  // Stop a run that hangs
+  // Stop a run that outlives every bound
   initial begin
-    #200us;
-    $fatal(1, "POWER SEQ FAIL: time limit in %s", phase);
+    #20us;
+    $fatal(1, "POWER SEQ FAIL: time limit of 20 us in %s", phase);
   end
 
 endmodule

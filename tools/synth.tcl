@@ -46,6 +46,9 @@ set_keep_hierarchy {
     rid_ao rid_iso rid_rim rid_ingest rid_seqgen rid_corr_bank rid_qf_engine rid_detector
     rid_clamp rid_clamp_ctrl rid_clock_gate rid_sync rid_reset_sync rid_sram_256x128 rid_sram_256x64
 }
+if {$top eq "rid_lp"} {
+    set_keep_hierarchy rid_sram_clock_gate
+}
 
 # Registers stay as written, because sign-off compares the netlist with the RTL register by register.
 set_register_policy keep
@@ -60,7 +63,7 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname [file norm
 # The clamps, the clamp control and the clock gate are kit cells that the RTL places. Constants reach some of
 # them before scan is stitched, and they must stay as placed.
 set placed_cells {}
-foreach cell {AND2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R ICGx1_ASAP7_75t_R} {
+foreach cell {AND2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R ICGx1_ASAP7_75t_R ICGx5_ASAP7_75t_SL} {
     lappend placed_cells {*}[get_cells -hierarchical -filter "ref_name == $cell" *]
 }
 puts "kit cells kept as placed: [llength $placed_cells]"
@@ -76,6 +79,13 @@ if {$top eq "rid_950mhz"} {
     set_layout_estimate -figures {derate 0.05 aim 0.95}
     # Build at high effort, which also builds at medium and keeps the better, for 2,200 fewer cells
     lappend build_options -effort high
+}
+
+# Low-power derivative
+# Registers that share a load enable of four bits or more get a clock gate, up to 32 bits behind one gate, so that
+# the layout can drive each group from its gate. The gates are SLVT, as the clock tree's cells are.
+if {$top eq "rid_lp"} {
+    set_clock_gating -cells ICGx2_ASAP7_75t_SL -min_bits 4 -max_bits 32
 }
 
 # Build

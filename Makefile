@@ -8,9 +8,10 @@ SHELL := /bin/bash
 # Design
 # rid is the released block with 8 columns; rid16 is its derivative with the planned 16, whose top is rid's
 # with another column count (scripts/derive_top.py). rid_950mhz is the speed grade of release 1.2 at 950 MHz,
-# whose top is the change's patched rid.sv under its own name. One flow and one set of scripts serve them all,
-# chosen by DESIGN, and each design builds in a folder of its own.
-DESIGNS := rid rid16 rid_950mhz
+# whose top is the change's patched rid.sv under its own name. rid_lp is release 1.2's function at 850 MHz with
+# clock gating, whose sources are the change's with the power patches of lp/. One flow and one set of scripts serve
+# them all, chosen by DESIGN, and each design builds in a folder of its own.
+DESIGNS := rid rid16 rid_950mhz rid_lp
 DESIGN ?= rid
 ifeq ($(filter $(DESIGN),$(DESIGNS)),)
 $(error DESIGN is $(DESIGN), not one of $(DESIGNS))
@@ -98,7 +99,8 @@ early: place-ci
 CI_STEPS := rid: model cases-unchanged ci-bench survivors place-ci check-floorplan equiv-placed early \
 	-- rid16: derived-unchanged rid16-ci-bench rid16-survivors rid16-place-ci rid16-early \
 	-- $(ECO): eco-sources eco-ci eco-check-survivors eco-config \
-	-- $(GRADE): grade-config rid_950mhz-busy-range rid_950mhz-ci-bench rid_950mhz-place-ci rid_950mhz-equiv-placed rid_950mhz-early
+	-- $(GRADE): grade-config rid_950mhz-busy-range rid_950mhz-ci-bench rid_950mhz-place-ci rid_950mhz-equiv-placed rid_950mhz-early \
+	-- $(LP): lp-config rid_lp-ci-bench rid_lp-place-ci rid_lp-equiv-placed rid_lp-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -109,6 +111,9 @@ rid16-%:
 
 rid_950mhz-%:
 	$(MAKE) --no-print-directory DESIGN=rid_950mhz $*
+
+rid_lp-%:
+	$(MAKE) --no-print-directory DESIGN=rid_lp $*
 
 # The derivative's top, written from rid's
 derived-top:

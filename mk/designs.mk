@@ -7,12 +7,14 @@
 FLOORPLAN_ARGS.rid := --east-bump-column
 FLOORPLAN_ARGS.rid16 := --east-bump-column
 FLOORPLAN_ARGS.rid_950mhz := --east-bump-column
+FLOORPLAN_ARGS.rid_lp := --east-bump-column
 FLOORPLAN_ARGS := $(FLOORPLAN_ARGS.$(DESIGN))
 
 # Pictures in runs/: rid's keep their names, a derivative's start with its own
 RUNS_PREFIX.rid :=
 RUNS_PREFIX.rid16 := rid16_
 RUNS_PREFIX.rid_950mhz := rid_950mhz_
+RUNS_PREFIX.rid_lp := rid_lp_
 RUNS_PREFIX := $(RUNS_PREFIX.$(DESIGN))
 
 # Sign-off checks in CI: every function check of rid, and the design and bench checks of rid16, whose coverage
@@ -20,6 +22,7 @@ RUNS_PREFIX := $(RUNS_PREFIX.$(DESIGN))
 CI_CHECKS.rid := lock,design,bench,coverage,mutants
 CI_CHECKS.rid16 := lock,design,bench
 CI_CHECKS.rid_950mhz := lock,design,bench
+CI_CHECKS.rid_lp := lock,design,bench
 
 # One library
 # rid16's hand-off views stand beside rid's in one library, and each design's check reads both
@@ -32,6 +35,7 @@ LIBRARY_WITH := $(LIBRARY_WITH.$(DESIGN))
 GDS_LIBNAME.rid :=
 GDS_LIBNAME.rid16 := rid16
 GDS_LIBNAME.rid_950mhz := rid_950mhz
+GDS_LIBNAME.rid_lp := rid_lp
 GDS_LIBNAME := $(GDS_LIBNAME.$(DESIGN))
 
 # Engineering change
@@ -62,13 +66,25 @@ GRADE_SOURCES := $(abspath build)/$(GRADE)/src
 SOURCES.rid := .
 SOURCES.rid16 := .
 SOURCES.rid_950mhz := $(GRADE_SOURCES)
+
+# Low-power derivative
+# rid_lp is release 1.2's function at 850 MHz with its SRAMs and idle registers clock-gated. Its sources are the
+# change's patched copy with the power patches of lp/ applied on top and the top under its own name.
+LP := rid_lp
+LP_SOURCES := $(abspath build)/$(LP)/src
+LP_PATCHES := $(sort $(wildcard lp/*.patch))
+SOURCES.rid_lp := $(LP_SOURCES)
+
 SOURCES := $(SOURCES.$(DESIGN))
-SOURCE_COPY := $(if $(filter $(GRADE),$(DESIGN)),$(GRADE_SOURCES)/applied)
-SOURCE_INPUTS := $(RTL) $(if $(filter $(GRADE),$(DESIGN)),$(ECO_PATCHES) scripts/derive_top.py)
+SOURCE_COPY := $(if $(filter $(GRADE),$(DESIGN)),$(GRADE_SOURCES)/applied,$(if $(filter $(LP),$(DESIGN)),$(LP_SOURCES)/applied))
+SOURCE_INPUTS := $(RTL) $(if $(filter $(GRADE) $(LP),$(DESIGN)),$(ECO_PATCHES) scripts/derive_top.py) \
+	$(if $(filter $(LP),$(DESIGN)),$(LP_PATCHES))
 CONSTRAINTS.rid := constraints
 CONSTRAINTS.rid16 := constraints
 CONSTRAINTS.rid_950mhz := constraints/rid_950mhz
+CONSTRAINTS.rid_lp := constraints
 CONSTRAINTS := $(CONSTRAINTS.$(DESIGN))
 LAYOUT_SDC.rid := constraints/rid.sdc
 LAYOUT_SDC.rid16 := constraints/rid.sdc
 LAYOUT_SDC.rid_950mhz := constraints/rid_950mhz/rid_950mhz.sdc
+LAYOUT_SDC.rid_lp := constraints/rid.sdc

@@ -138,6 +138,21 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::rid_dbu}]
 # Collect the sinks of both branches
 # The clock gate and the clamps are kept from repair, so the mark is lifted while the tree is built.
 rid_keep_cells 0
+
+# Gated designs: the SRAM gates beside their macros, and every register behind a gate
+# A register group then sits one gate stage below its tap, whether its gate is functional or stays open.
+if {[info exists ::env(RID_GATE_CELL)]} {
+  source $::env(RID_FLOW_DIR)/gated_tree.tcl
+  rid_place_sram_gates
+  set rim_enable [rid_open_enable u_rim/clk_open_enable]
+  set ao_enable [rid_open_enable u_ao/clk_open_enable]
+  rid_open_gates $gated_net $rim_enable
+  rid_open_gates $root_net $ao_enable
+  rid_open_gates [$::rid_block findNet hclk] $ao_enable
+  rid_place_at_loads [$::rid_block findInst u_rim/clk_open_enable]
+  rid_place_at_loads [$::rid_block findInst u_ao/clk_open_enable]
+}
+
 set switched_sinks [rid_loads $gated_net]
 set always_on_sinks {}
 foreach iterm [rid_loads $root_net] {
@@ -220,8 +235,15 @@ set root [rid_buffer clk_core_root [rid_loads $root_net] $pin_x [expr {$core_y0 
 
 # Build the trees below the taps, and hclk's own tree
 set tap_nets [lmap tap $taps {[[$tap findITerm Y] getNet] getName}]
-clock_tree_synthesis -clk_nets [concat $tap_nets hclk] -buf_list $::env(RID_CLOCK_CELLS) \
-  -max_skew $::env(RID_CLOCK_SKEW)
+# A gated design builds the trees below its taps by structure, and the tree builder takes hclk alone
+if {[info exists ::env(RID_GATE_CELL)]} {
+  rid_branch_taps $taps
+  rid_build_gated_nets
+  clock_tree_synthesis -clk_nets hclk -buf_list $::env(RID_CLOCK_CELLS) -max_skew $::env(RID_CLOCK_SKEW)
+} else {
+  clock_tree_synthesis -clk_nets [concat $tap_nets hclk] -buf_list $::env(RID_CLOCK_CELLS) \
+    -max_skew $::env(RID_CLOCK_SKEW)
+}
 estimate_parasitics -placement
 
 # Even out the two branches

@@ -17,11 +17,49 @@ foreach port {scan_en test_mode} {
   set port_net($port) $net
 }
 
-# Check that test_mode opens every clock gate
-# A gate whose test enable is not test_mode would stop the shift clock of its flops.
+# Give the register clock gates of synthesis scan_en as test enable
+# Synthesis ties their test enable low. On scan_en, shift clocks every flop behind them and capture follows the
+# functional enables. A tie cell left without loads goes.
+set tied 0
+set ties {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $port_net(test_mode)} {
-    utl::error FLW 802 "Clock gate [$inst getName] has a test enable other than test_mode."
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net in [list $port_net(test_mode) $port_net(scan_en)] || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $test_enable disconnect
+  $test_enable connect $port_net(scan_en)
+  $inst setDoNotTouch $kept
+  dict set ties [[$driver getInst] getName] [$driver getInst]
+  incr tied
+}
+foreach tie [dict values $ties] {
+  set net [[$tie findITerm L] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+utl::info FLW 806 "Connected the test enables of $tied clock gates to scan_en."
+
+# Check that every clock gate opens in shift
+# A gate whose test enable is neither test_mode nor scan_en would stop the shift clock of its flops.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] &&
+      [[$inst findITerm SE] getNet] ni [list $port_net(test_mode) $port_net(scan_en)]} {
+    utl::error FLW 802 "Clock gate [$inst getName] has a test enable other than test_mode and scan_en."
   }
 }
 

@@ -1,0 +1,12 @@
+# Layout settings of rid_lp
+
+# Every register sits behind a clock gate: synthesis gates groups of up to 32 bits that share a load enable, and
+# the clock tree hook puts the rest behind gates of the same cell and size that stay open.
+export RID_GATE_CELL = ICGx2_ASAP7_75t_SL
+export RID_GATE_BITS = 32
+
+# Spare groups by rid's rules
+RID_SPARES.rid_lp = 1
+
+# Each tap drives its gates through a level of branch buffers, each at the centre of up to 12 gates
+export RID_BRANCH_GATES = 12

@@ -1,0 +1,182 @@
+# Clock gates in the tree of rid_lp
+
+set ::rid_gate_cell $::env(RID_GATE_CELL)
+set ::rid_gate_bits $::env(RID_GATE_BITS)
+set ::rid_branch_gates $::env(RID_BRANCH_GATES)
+set ::rid_open_count 0
+
+# Unit of a cell, the module path below the top or below u_rim
+proc rid_unit {name} {
+  if {[regexp {^(u_rim/[^/]+)/} $name -> unit] || [regexp {^(u_[^/]+)/} $name -> unit]} {
+    return $unit
+  }
+  return ""
+}
+
+# Tell a register from a clock gate or a macro
+proc rid_is_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]}]
+}
+
+# Split located pins in halves across the longer side until no part holds more than the limit
+proc rid_split {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lsort -real [lmap item $items {lindex $item 0}]]
+  set ys [lsort -real [lmap item $items {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [rid_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [rid_split [lrange $sorted $half end] $limit]]
+}
+
+# Net of a port, by name
+proc rid_port_net {name} {
+  set bterm [$::rid_block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "rid: no net on port $name"
+  }
+  return [$bterm getNet]
+}
+
+# Move a clock gate of an SRAM next to the macro's clock pin, outside the halo
+proc rid_place_sram_gates {} {
+  set count 0
+  foreach inst [$::rid_block getInsts] {
+    if {![regexp {^(.*)/u_cg/u_icg$} [$inst getName] -> wrapper]} {
+      continue
+    }
+    set macro [$::rid_block findInst $wrapper/u_macro]
+    if {$macro eq "NULL"} {
+      continue
+    }
+    lassign [rid_clear {*}[rid_point [$macro findITerm clk]]] x y
+    place_inst -name [$inst getName] -location [list $x $y]
+    puts [format "rid: SRAM clock gate %s at %.1f %.1f" [$inst getName] $x $y]
+    incr count
+  }
+  if {$count != 8} {
+    error "rid: $count SRAM clock gates found, 8 expected"
+  }
+}
+
+# Put the registers that no gate holds behind gates that stay open
+# Each unit's registers on the net are split by place into groups of up to the gate bits. The gate's enable is
+# the inverse of scan_en and its test enable scan_en, so it is open in every mode while no timer sees a constant
+# on it: a gate held open by a tie cell would leave its registers untimed in the layout's timer.
+proc rid_open_gates {net enable} {
+  set scan_en [rid_port_net scan_en]
+  set master [[ord::get_db] findMaster $::rid_gate_cell]
+  set units [dict create]
+  foreach iterm [rid_loads $net] {
+    set inst [$iterm getInst]
+    if {[rid_is_flop $inst]} {
+      lassign [rid_point $iterm] x y
+      dict lappend units [rid_unit [$inst getName]] [list $x $y $iterm]
+    }
+  }
+  set gates {}
+  dict for {unit items} $units {
+    foreach group [rid_split $items $::rid_gate_bits] {
+      set name [string trimleft $unit/clk_open_$::rid_open_count /]
+      incr ::rid_open_count
+      set gate [odb::dbInst_create $::rid_block $master $name]
+      set output [odb::dbNet_create $::rid_block $name]
+      $output setSigType CLOCK
+      [$gate findITerm CLK] connect $net
+      [$gate findITerm ENA] connect $enable
+      [$gate findITerm SE] connect $scan_en
+      [$gate findITerm GCLK] connect $output
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lassign [rid_clear {*}[rid_centre [lmap item $group {lindex $item 2}]]] x y
+      place_inst -name $name -location [list $x $y]
+      lappend gates $gate
+    }
+  }
+  puts "rid: [llength $gates] open clock gates on [$net getName]"
+  return $gates
+}
+
+# Drive the enable of the open gates from scan_en through an inverter of the gates' domain
+proc rid_open_enable {name} {
+  set inverter [odb::dbInst_create $::rid_block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $::rid_block $name]
+  [$inverter findITerm A] connect [rid_port_net scan_en]
+  [$inverter findITerm Y] connect $net
+  return $net
+}
+
+# Place an inverter at the centre of its loads
+proc rid_place_at_loads {inst} {
+  set loads [rid_loads [[$inst findITerm Y] getNet]]
+  lassign [rid_clear {*}[rid_centre $loads]] x y
+  place_inst -name [$inst getName] -location [list $x $y]
+}
+
+# Output nets of every clock gate but the switched domain's own
+proc rid_gated_nets {} {
+  set nets {}
+  foreach inst [$::rid_block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ne "u_rim/u_cg/u_icg"} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  return $nets
+}
+
+# Build every gated net as one buffer below its gate
+# A group holds up to the gate bits, close together, so one buffer sized for its registers drives it, and every
+# register then sits the same two stages below its tap. The tree builder is not run on these nets, since it gave
+# groups of the same size one to four levels. The SRAM gates drive their macro's clock pin alone.
+proc rid_build_gated_nets {} {
+  set built 0
+  foreach net [rid_gated_nets] {
+    set gate [[$net getFirstOutput] getInst]
+    if {[regexp {/u_cg/u_icg$} [$gate getName]]} {
+      continue
+    }
+    set loads [rid_loads $net]
+    set count [llength $loads]
+    set cell [expr {$count <= 8 ? "BUFx4_ASAP7_75t_SL" : ($count <= 20 ? "BUFx8_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL")}]
+    set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set name [$net getName]_buffer
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [rid_clear {*}[rid_centre $loads]] \
+      -buffer_name $name -net_name $name
+    incr built
+  }
+  puts "rid: $built gated nets built as one buffer each"
+}
+
+# Drive the gates of each tap through branch buffers
+# The gates of a tap are split by place into groups of up to the branch size, and a buffer at the centre of each
+# group drives it, so every gate sits the same two stages below its tap's net. The tree builder gave taps of a
+# hundred gates spread over a quadrant up to 55 ps of skew.
+proc rid_branch_taps {taps} {
+  set branches 0
+  foreach tap $taps {
+    set net [[$tap findITerm Y] getNet]
+    set items {}
+    foreach iterm [rid_loads $net] {
+      lassign [rid_point $iterm] x y
+      lappend items [list $x $y $iterm]
+    }
+    set index 0
+    foreach group [rid_split $items $::rid_branch_gates] {
+      set loads [lmap item $group {lindex $item 2}]
+      set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+      set name [$net getName]_branch_$index
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [rid_clear {*}[rid_centre $loads]] \
+        -buffer_name $name -net_name $name
+      incr index
+      incr branches
+    }
+  }
+  puts "rid: $branches branch buffers below [llength $taps] taps"
+}

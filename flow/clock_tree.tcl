@@ -151,6 +151,7 @@ if {[info exists ::env(RID_GATE_CELL)]} {
   rid_open_gates [$::rid_block findNet hclk] $ao_enable
   rid_place_at_loads [$::rid_block findInst u_rim/clk_open_enable]
   rid_place_at_loads [$::rid_block findInst u_ao/clk_open_enable]
+  rid_split_gates
 }
 
 set switched_sinks [rid_loads $gated_net]

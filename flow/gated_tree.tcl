@@ -3,6 +3,8 @@
 set ::rid_gate_cell $::env(RID_GATE_CELL)
 set ::rid_gate_bits $::env(RID_GATE_BITS)
 set ::rid_branch_gates $::env(RID_BRANCH_GATES)
+set ::rid_leaf_flops $::env(RID_LEAF_FLOPS)
+set ::rid_leaf_span $::env(RID_LEAF_SPAN)
 set ::rid_open_count 0
 
 # Unit of a cell, the module path below the top or below u_rim
@@ -19,18 +21,20 @@ proc rid_is_flop {inst} {
   return [expr {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]}]
 }
 
-# Split located pins in halves across the longer side until no part holds more than the limit
-proc rid_split {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
+# Split located pins in halves across the longer side until no part holds more than the limit or spans more
+# than the given width and height together, in um
+proc rid_split {items limit {span 1e9}} {
   set xs [lsort -real [lmap item $items {lindex $item 0}]]
   set ys [lsort -real [lmap item $items {lindex $item 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lsort -real -index $axis $items]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= 1 || ([llength $items] <= $limit && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [rid_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [rid_split [lrange $sorted $half end] $limit]]
+  return [concat [rid_split [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [rid_split [lrange $sorted $half end] $limit $span]]
 }
 
 # Net of a port, by name
@@ -131,10 +135,52 @@ proc rid_gated_nets {} {
   return $nets
 }
 
+# Split every register gate by place
+# The registers of a gate are split into groups of up to the leaf size and span. The first group keeps the gate,
+# and each other group gets a copy of it with the same enables, so that a bank spread over a unit does not hang
+# long wires on one gate. Each gate then stands at the centre of its group.
+proc rid_split_gates {} {
+  set copies 0
+  foreach net [rid_gated_nets] {
+    set gate [[$net getFirstOutput] getInst]
+    if {[regexp {/u_cg/u_icg$} [$gate getName]]} {
+      continue
+    }
+    set items {}
+    foreach iterm [rid_loads $net] {
+      lassign [rid_point $iterm] x y
+      lappend items [list $x $y $iterm]
+    }
+    set index 0
+    foreach group [rid_split $items $::rid_leaf_flops $::rid_leaf_span] {
+      set loads [lmap item $group {lindex $item 2}]
+      set target $gate
+      if {$index > 0} {
+        set name [$gate getName]_copy_$index
+        set target [odb::dbInst_create $::rid_block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+          [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set output [odb::dbNet_create $::rid_block $name]
+        $output setSigType CLOCK
+        [$target findITerm GCLK] connect $output
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        incr copies
+      }
+      lassign [rid_clear {*}[rid_centre $loads]] x y
+      place_inst -name [$target getName] -location [list $x $y]
+      incr index
+    }
+  }
+  puts "rid: [llength [rid_gated_nets]] register gates after $copies copies, each at the centre of its registers"
+}
+
 # Build every gated net as one buffer below its gate
-# A group holds up to the gate bits, close together, so one buffer sized for its registers drives it, and every
-# register then sits the same two stages below its tap. The tree builder is not run on these nets, since it gave
-# groups of the same size one to four levels. The SRAM gates drive their macro's clock pin alone.
+# Every register then sits the same two stages below its tap. The tree builder is not run on these nets, since it
+# gave groups of the same size one to four levels. The SRAM gates drive their macro's clock pin alone.
 proc rid_build_gated_nets {} {
   set built 0
   foreach net [rid_gated_nets] {
@@ -143,20 +189,19 @@ proc rid_build_gated_nets {} {
       continue
     }
     set loads [rid_loads $net]
-    set count [llength $loads]
-    set cell [expr {$count <= 8 ? "BUFx4_ASAP7_75t_SL" : ($count <= 20 ? "BUFx8_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL")}]
+    set cell [expr {[llength $loads] <= 8 ? "BUFx4_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
     set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    set name [$net getName]_buffer
+    set name [$net getName]_leaf
     insert_buffer -buffer_cell $cell -load_pins $pins -location [rid_clear {*}[rid_centre $loads]] \
       -buffer_name $name -net_name $name
     incr built
   }
-  puts "rid: $built gated nets built as one buffer each"
+  puts "rid: $built gated nets built as one leaf buffer each"
 }
 
 # Drive the gates of each tap through branch buffers
-# The gates of a tap are split by place into groups of up to the branch size, and a buffer at the centre of each
-# group drives it, so every gate sits the same two stages below its tap's net. The tree builder gave taps of a
+# The gates of a tap are split by place into groups of up to the branch size, or into eight groups where the tap
+# has more gates, and a buffer at the centre of each group drives it, so every gate sits the same two stages below its tap's net. The tree builder gave taps of a
 # hundred gates spread over a quadrant up to 55 ps of skew.
 proc rid_branch_taps {taps} {
   set branches 0
@@ -167,8 +212,9 @@ proc rid_branch_taps {taps} {
       lassign [rid_point $iterm] x y
       lappend items [list $x $y $iterm]
     }
+    set limit [expr {max($::rid_branch_gates, int(ceil([llength $items] / 8.0)))}]
     set index 0
-    foreach group [rid_split $items $::rid_branch_gates] {
+    foreach group [rid_split $items $limit] {
       set loads [lmap item $group {lindex $item 2}]
       set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
       set name [$net getName]_branch_$index

@@ -215,3 +215,17 @@ name = "last_column_move_stuck"
 build = "python3 tests/faults/plant_survivor.py 27"
 command = "make DESIGN=rid_lp survivors"
 says = "chain: column"
+
+# The project's RTL proof against release 1.2
+[[fault]]
+name = "threshold_bank_load_enable"
+build = "python3 tests/faults/plant_enable.py"
+command = "make DESIGN=rid_lp lp-proof"
+says = "register u_rim.u_det.thresh_bank"
+
+# The survivor bench's SRAM clock check
+[[fault]]
+name = "sram_clock_gate_held_open"
+build = "python3 tests/faults/hold_sram_gate_open.py"
+command = "make DESIGN=rid_lp survivors"
+says = "sram clock: u_rim.u_ingest.u_ram0 clocked with ce"

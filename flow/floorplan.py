@@ -158,6 +158,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--tree-growth", type=float, default=TREE_GROWTH,
+                        help="share of the logic area that the clock tree adds, where it differs from rid's")
     parser.add_argument("--east-bump-column", action="store_true",
                         help="align the bump grid so that its last column stands over the always-on east strip")
     args = parser.parse_args()
@@ -204,10 +206,10 @@ def main():
     grown = {}
     for domain in ("AO", "RIM"):
         scan = flops[domain] * scan_delta
-        grown[domain] = (cell_area[domain] + scan) * (1 + REPAIR_GROWTH + TREE_GROWTH)
+        grown[domain] = (cell_area[domain] + scan) * (1 + REPAIR_GROWTH + args.tree_growth)
     say()
     say(f"Scan flops add {scan_delta:.4f} um2 each, repair {REPAIR_GROWTH:.0%} and the clock tree "
-        f"{TREE_GROWTH:.0%} of the logic")
+        f"{args.tree_growth:.1%} of the logic")
     say(f"  AO {grown['AO']:.1f} um2, RIM {grown['RIM']:.1f} um2 of cells expected after the tree")
 
     # Size the core, taps included

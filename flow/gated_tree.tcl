@@ -88,7 +88,7 @@ proc rid_open_gates {net enable} {
       set name [string trimleft $unit/clk_open_$::rid_open_count /]
       incr ::rid_open_count
       set gate [odb::dbInst_create $::rid_block $master $name]
-      set output [odb::dbNet_create $::rid_block $name]
+      set output [odb::dbNet_create $::rid_block ${name}_gclk]
       $output setSigType CLOCK
       [$gate findITerm CLK] connect $net
       [$gate findITerm ENA] connect $enable
@@ -161,7 +161,7 @@ proc rid_split_gates {} {
         foreach pin {CLK ENA SE} {
           [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set output [odb::dbNet_create $::rid_block $name]
+        set output [odb::dbNet_create $::rid_block ${name}_gclk]
         $output setSigType CLOCK
         [$target findITerm GCLK] connect $output
         foreach iterm $loads {

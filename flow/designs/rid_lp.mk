@@ -5,9 +5,6 @@
 export RID_GATE_CELL = ICGx2_ASAP7_75t_SL
 export RID_GATE_BITS = 32
 
-# Spare groups by rid's rules
-RID_SPARES.rid_lp = 1
-
 # Each tap drives its gates through a level of branch buffers, each at the centre of up to 12 gates. Each gate
 # drives up to 16 registers within 30 um of width and height together through one buffer; a larger group is split
 # over copies of its gate.

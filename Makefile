@@ -148,14 +148,17 @@ signoff-level: all handoff-views library-views $(if $(SIGNOFF_CHANGES),eco-sourc
 	done; \
 	exit $$status
 
-# make signoff takes every level in turn, rid with its change, rid16 and the speed grade, each even when one
-# before fails. With DESIGN on the command line it takes that level alone.
+# make signoff takes every released level in turn, rid with its change, rid16 and the speed grade, each even when
+# one before fails. The candidate rid_lp signs off alone (make DESIGN=rid_lp signoff) until its release. With
+# DESIGN on the command line it takes that level alone.
+RELEASED := rid rid16 rid_950mhz
+
 ifeq ($(origin DESIGN),command line)
 signoff: signoff-level
 else
 signoff:
 	status=0; \
-	for design in $(DESIGNS); do \
+	for design in $(RELEASED); do \
 		$(MAKE) --no-print-directory DESIGN=$$design signoff || status=1; \
 	done; \
 	exit $$status

@@ -389,6 +389,8 @@ def main():
                f"signals on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}, mesh of each supply on M8 and M9")
 
     # Regions by module and grids by region
+    # Repair names a buffer after its load's module, so a hold buffer between a switched driver and its clamp is
+    # called u_iso/... although it joined the switched group: the group decides for such a cell.
     print("Domains")
     group = design["groups"].get("RIM", set())
     problems = []
@@ -399,7 +401,7 @@ def main():
         in_rim = inside(point, rim)
         if SWITCHED.match(name) and not in_rim:
             problems.append(f"{name} of u_rim lies outside the switched region")
-        elif ALWAYS_ON.match(name) and in_rim:
+        elif ALWAYS_ON.match(name) and in_rim and name not in group:
             problems.append(f"{name} of the always-on logic lies in the switched region")
         elif name in group and not in_rim:
             problems.append(f"{name} of the switched group lies outside its region")

@@ -110,7 +110,7 @@ proc rid_open_gates {net enable} {
 
 # Drive the enable of the open gates from scan_en through an inverter of the gates' domain
 proc rid_open_enable {name} {
-  set inverter [odb::dbInst_create $::rid_block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] $name]
+  set inverter [odb::dbInst_create $::rid_block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] ${name}_inverter]
   set net [odb::dbNet_create $::rid_block $name]
   [$inverter findITerm A] connect [rid_port_net scan_en]
   [$inverter findITerm Y] connect $net

@@ -11,3 +11,7 @@ export RID_GATE_BITS = 32
 export RID_BRANCH_GATES = 12
 export RID_LEAF_FLOPS = 16
 export RID_LEAF_SPAN = 30
+
+# Repair leaves 10% of slew in hand. Routing raised the slew of test_mode's branch into the detector's SRAM enables
+# to 0.328 ns at SS, over the 0.32 ns limit, in the first full pass.
+export SLEW_MARGIN = 10

@@ -239,7 +239,7 @@ set tap_nets [lmap tap $taps {[[$tap findITerm Y] getNet] getName}]
 # A gated design builds the trees below its taps by structure, and the tree builder takes hclk alone
 if {[info exists ::env(RID_GATE_CELL)]} {
   rid_branch_taps $taps
-  rid_build_gated_nets
+  rid_size_gates
   clock_tree_synthesis -clk_nets hclk -buf_list $::env(RID_CLOCK_CELLS) -max_skew $::env(RID_CLOCK_SKEW)
 } else {
   clock_tree_synthesis -clk_nets [concat $tap_nets hclk] -buf_list $::env(RID_CLOCK_CELLS) \

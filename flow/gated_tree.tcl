@@ -3,8 +3,8 @@
 set ::rid_gate_cell $::env(RID_GATE_CELL)
 set ::rid_gate_bits $::env(RID_GATE_BITS)
 set ::rid_branch_gates $::env(RID_BRANCH_GATES)
-set ::rid_leaf_flops $::env(RID_LEAF_FLOPS)
-set ::rid_leaf_span $::env(RID_LEAF_SPAN)
+set ::rid_group_flops $::env(RID_GROUP_FLOPS)
+set ::rid_group_span $::env(RID_GROUP_SPAN)
 set ::rid_open_count 0
 
 # Unit of a cell, the module path below the top or below u_rim
@@ -136,7 +136,7 @@ proc rid_gated_nets {} {
 }
 
 # Split every register gate by place
-# The registers of a gate are split into groups of up to the leaf size and span. The first group keeps the gate,
+# The registers of a gate are split into groups of up to the group size and span. The first group keeps the gate,
 # and each other group gets a copy of it with the same enables, so that a bank spread over a unit does not hang
 # long wires on one gate. Each gate then stands at the centre of its group.
 proc rid_split_gates {} {
@@ -152,7 +152,7 @@ proc rid_split_gates {} {
       lappend items [list $x $y $iterm]
     }
     set index 0
-    foreach group [rid_split $items $::rid_leaf_flops $::rid_leaf_span] {
+    foreach group [rid_split $items $::rid_group_flops $::rid_group_span] {
       set loads [lmap item $group {lindex $item 2}]
       set target $gate
       if {$index > 0} {
@@ -178,51 +178,79 @@ proc rid_split_gates {} {
   puts "rid: [llength [rid_gated_nets]] register gates after $copies copies, each at the centre of its registers"
 }
 
-# Build every gated net as one buffer below its gate
-# Every register then sits the same two stages below its tap. The tree builder is not run on these nets, since it
-# gave groups of the same size one to four levels. The SRAM gates drive their macro's clock pin alone.
-proc rid_build_gated_nets {} {
-  set built 0
+# Size every register gate for its registers
+# A gate drives its group of registers directly, in the size that keeps its delay and slew
+# about the same for every group, so every register sits the same two stages below its tap. A leaf buffer below
+# each gate, as in the first pass, drew 4.3 mW of the peak interval's power. The tree builder is not run on these
+# nets, since it gave groups of the same size one to four levels. The SRAM gates drive their macro's clock pin
+# alone.
+proc rid_size_gates {} {
+  set sizes [dict create]
   foreach net [rid_gated_nets] {
     set gate [[$net getFirstOutput] getInst]
     if {[regexp {/u_cg/u_icg$} [$gate getName]]} {
       continue
     }
-    set loads [rid_loads $net]
-    set cell [expr {[llength $loads] <= 8 ? "BUFx4_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
-    set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    set name [$net getName]_leaf
-    insert_buffer -buffer_cell $cell -load_pins $pins -location [rid_clear {*}[rid_centre $loads]] \
-      -buffer_name $name -net_name $name
-    incr built
+    set count [llength [rid_loads $net]]
+    set drive [expr {$count <= 4 ? 2 : ($count <= 8 ? 3 : ($count <= 12 ? 4 : 5))}]
+    set cell [regsub {ICGx[0-9]+_} $::rid_gate_cell "ICGx${drive}_"]
+    if {[[$gate getMaster] getName] ne $cell} {
+      $gate swapMaster [[ord::get_db] findMaster $cell]
+    }
+    dict incr sizes $cell
   }
-  puts "rid: $built gated nets built as one leaf buffer each"
+  puts "rid: register gates by size: $sizes"
 }
 
-# Drive the gates of each tap through branch buffers
-# The gates of a tap are split by place into groups of up to the branch size, or into eight groups where the tap
-# has more gates, and a buffer at the centre of each group drives it, so every gate sits the same two stages below its tap's net. The tree builder gave taps of a
-# hundred gates spread over a quadrant up to 55 ps of skew.
+# Drive a set of located pins through buffers, one at the centre of each group of up to the limit
+# A branch of more than six gates takes the stronger buffer, which kept the slew at twelve gates under 60 ps.
+proc rid_buffer_groups {net items limit cell suffix} {
+  set index 0
+  foreach group [rid_split $items $limit] {
+    set loads [lmap item $group {lindex $item 2}]
+    if {$suffix eq "branch" && [llength $loads] > 6} {
+      set cell BUFx12f_ASAP7_75t_SL
+    }
+    set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set name [$net getName]_${suffix}_$index
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [rid_clear {*}[rid_centre $loads]] \
+      -buffer_name $name -net_name $name
+    incr index
+  }
+  return $index
+}
+
+# Drive the gates of each tap through two levels of buffers
+# The gates of a tap are split by place into groups of up to the branch size, each driven by a branch buffer at
+# its centre, and each SRAM gate, which stands at its macro's pin away from the others, gets a branch of its own.
+# The branches are split the same way into groups of up to six, each driven by a stem buffer. Every gate then sits
+# the same three stages below its tap's net. The tree builder gave taps of a hundred gates spread over a quadrant
+# up to 55 ps of skew, and one level of branches of 24 gates each gave 122 ps of slew at the gates.
 proc rid_branch_taps {taps} {
   set branches 0
+  set stems 0
   foreach tap $taps {
     set net [[$tap findITerm Y] getNet]
+    set items {}
+    set srams {}
+    foreach iterm [rid_loads $net] {
+      lassign [rid_point $iterm] x y
+      if {[regexp {/u_cg/u_icg$} [[$iterm getInst] getName]]} {
+        lappend srams [list $x $y $iterm]
+      } else {
+        lappend items [list $x $y $iterm]
+      }
+    }
+    incr branches [rid_buffer_groups $net $items $::rid_branch_gates BUFx8_ASAP7_75t_SL branch]
+    if {[llength $srams] > 0} {
+      incr branches [rid_buffer_groups $net $srams 1 BUFx8_ASAP7_75t_SL sram_branch]
+    }
     set items {}
     foreach iterm [rid_loads $net] {
       lassign [rid_point $iterm] x y
       lappend items [list $x $y $iterm]
     }
-    set limit [expr {max($::rid_branch_gates, int(ceil([llength $items] / 8.0)))}]
-    set index 0
-    foreach group [rid_split $items $limit] {
-      set loads [lmap item $group {lindex $item 2}]
-      set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-      set name [$net getName]_branch_$index
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [rid_clear {*}[rid_centre $loads]] \
-        -buffer_name $name -net_name $name
-      incr index
-      incr branches
-    }
+    incr stems [rid_buffer_groups $net $items 6 BUFx12f_ASAP7_75t_SL stem]
   }
-  puts "rid: $branches branch buffers below [llength $taps] taps"
+  puts "rid: $stems stem and $branches branch buffers below [llength $taps] taps"
 }

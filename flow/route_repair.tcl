@@ -8,6 +8,15 @@ set ::clock_tree_built 1
 source $::env(RID_SDC_FILE)
 estimate_parasitics -global_routing
 
+# Repair the slew of test_mode's nets on the global routes where a design asks for it
+# The constraints hold test_mode at 0, which hides its long nets from repair. In rid_lp routing took its branch into
+# the detector's SRAM enables to 0.334 ns at SS, over the 0.32 ns limit.
+if {[info exists ::env(RID_ROUTE_SLEW_REPAIR)]} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design_helper
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # Repair hold at both corners with the same margins as after the tree
 source $::env(RID_FLOW_DIR)/hold_pins.tcl
 set hold_pins [rid_hold_pins]

@@ -7,9 +7,9 @@
 FLOORPLAN_ARGS.rid := --east-bump-column
 FLOORPLAN_ARGS.rid16 := --east-bump-column
 FLOORPLAN_ARGS.rid_950mhz := --east-bump-column
-# rid_lp's clock tree puts every register behind a gate and a leaf buffer. In its first full pass (run 42) the
-# gates, their copies and the leaf and branch buffers, with the hold buffers that they brought, took 10.6% of the
-# logic area against the 2% of rid's tree, and the routed layout reached 56.1% utilization.
+# rid_lp's clock tree puts every register behind a gate. In the passes of run 42 the gates, their copies and the
+# tree's buffers, with the hold buffers that they brought, took 10.6% to 11.0% of the logic area against the 2% of
+# rid's tree, and 8.2% left the routed layout at 54.56% utilization.
 FLOORPLAN_ARGS.rid_lp := --east-bump-column --tree-growth 0.106
 FLOORPLAN_ARGS := $(FLOORPLAN_ARGS.$(DESIGN))
 

@@ -1,6 +1,42 @@
 Release notes of rid_950mhz
 ===========================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 changes only a check and documents. Its layout is that of release
+1.0, with the same digests, and every figure of release 1.0 below stands.
+
+The release run of 1.0 (run 39) did not repeat from a clean checkout on another
+machine. There, ``make signoff`` from a fresh clone of commit 46ba28d signed off
+``rid``, ``rid_eco1`` and ``rid16`` with their release digests, but the grade's
+faults check failed: the fault ``smp_ready_unclamped`` ran into sign-off's
+time-out of 60 minutes. The power-sequencing testbench waited for ``smp_ready``
+after the second power-up without a bound, and its only stop was 200 us of
+simulated time, about an hour at this netlist's speed. Whether the unclamped
+``smp_ready`` came back after the rail returned depended on the order of
+events at the release of the switched domain's forced nets, which the simulator
+keeps only as far as it can on several threads. On this project's machine every
+run ended within two minutes, as in run 39.
+
+The check is fixed at its cause (run 41 in Layout runs of rid, rid16 and
+rid_950mhz): every wait of the power-sequencing testbench ends after a bounded
+number of cycles with a message that names its phase, the first unknown value
+on an always-on output ends the run, the time limit is 20 us, and the run takes
+the simulator on one thread with its repeat option. The clean runs keep every
+count (26,507 checks for the grade), and each level's planted fault now fails
+within a minute.
+
+Release 1.0.1 is tagged ``rid_950mhz-v1.0.1``. Its release run (run 41) was ``make
+signoff`` from a fresh clone of commit 8d7bab0 with an empty build folder under
+the release bars. It ended SIGNOFF PASS for ``rid``, ``rid_eco1``, ``rid16`` and
+``rid_950mhz`` with the layout digests of their releases (the grade's
+``e77f934b...`` and ``ade11041...``), and the fault ``smp_ready_unclamped`` took
+3 s at the grade. Between commit 8d7bab0 and the tag, documents and the
+scripts of the derivative ``rid_lp`` changed, and the floorplan check now lets a
+cell of the switched group that repair named after a clamp stand in the switched
+region, which no layout of the grade holds.
+
 Release 1.0
 -----------
 

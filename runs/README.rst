@@ -14,7 +14,10 @@ of their releases. Run 37 took the locked testbench back and signed off every le
 in each table. Run 38 signed off the grade with the mended testbench once the lock held it. Run 39, the grade's release run,
 ran ``make signoff`` for every level from a clean checkout under the release bars and has a row in each table.
 Run 40, like run 30, ran only the drc check of ``rid_eco1``, with seeds 11 to 30, so it has a record and no
-row; its seed 27 drew the window of the LOST gates.
+row; its seed 27 drew the window of the LOST gates. Run 41, the release run of the grade's 1.0.1, ran ``make signoff`` for every
+released level from a clean checkout under the release bars after the power-sequencing bench gained bounds on
+every wait, and has a row in each table. Run 42 is the first full pass of the low-power derivative ``rid_lp``
+and run 43 its first whole sign-off run, in a table of their own.
 
 rid
 ---
@@ -285,6 +288,17 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 0
      - 8,081
+   * - `41 <41-power-seq-bounds-release-1.0.1.rst>`_
+     - the same, from a clean checkout of commit 8d7bab0
+     - make signoff of every released level from a clean checkout under the release bars, the grade's release run
+       of 1.0.1 with the bounded power-sequencing bench: SIGNOFF PASS at every level, each layout with the
+       digests of its release
+     - +42.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,081
 
 The picture shows run 24 after routing. The always-on cells are green, the correlator bank yellow, the QF
 engine cyan, the detector magenta, the ingest red and the Gold generators dark green. The straps are the M8
@@ -404,6 +418,17 @@ Area is that of the standard cells and taps, without the SRAMs.
      - 0
      - 0
      - 10,715
+   * - `41 <41-power-seq-bounds-release-1.0.1.rst>`_
+     - the same, from a clean checkout of commit 8d7bab0
+     - make signoff of every released level from a clean checkout under the release bars, the grade's release run
+       of 1.0.1 with the bounded power-sequencing bench: SIGNOFF PASS at every level, each layout with the
+       digests of its release
+     - +28.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,715
 
 The picture shows run 16 after routing, in the colours of the picture of ``rid``. The switched mesh on M8
 and M9 has the always-on pitch.
@@ -470,6 +495,17 @@ layout and route only the changed nets. The columns are those of ``rid``, from s
      - 8 columns, scan, 7 spares joined
      - make signoff from a clean checkout under the release bars, the grade's release run: passed with the
        testbench that the lock now holds and the digests of release 1.2
+     - +42.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,081
+   * - `41 <41-power-seq-bounds-release-1.0.1.rst>`_
+     - the same, from a clean checkout of commit 8d7bab0
+     - make signoff of every released level from a clean checkout under the release bars, the grade's release run
+       of 1.0.1 with the bounded power-sequencing bench: SIGNOFF PASS at every level, each layout with the
+       digests of its release
      - +42.6
      - 0
      - +7.8
@@ -571,6 +607,17 @@ sign-off's.
      - the same, from a clean checkout
      - make signoff of every level from a clean checkout under the release bars, the grade's release run:
        SIGNOFF PASS at every level, the grade's layout with the digests of run 32
+     - +19.3
+     - 0
+     - +5.8
+     - 29
+     - 0
+     - 8,138
+   * - `41 <41-power-seq-bounds-release-1.0.1.rst>`_
+     - the same, from a clean checkout of commit 8d7bab0
+     - make signoff of every released level from a clean checkout under the release bars, the grade's release run
+       of 1.0.1 with the bounded power-sequencing bench: SIGNOFF PASS at every level, each layout with the
+       digests of its release
      - +19.3
      - 0
      - +5.8

@@ -63,7 +63,7 @@ integration notes (Integration notes for rid, Sign-off status).
 |---|---|---|---|---|
 | `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout; again with the release digests and the testbench that the lock now holds in the grade's release run (run 39) | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 39 (`make signoff` from a clean checkout of commit 93624d1: both pass with the release digests) |
 | `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 and in the grade's release run (run 39) | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc), run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2), run 33 (clean checkout of e448af6) and run 39 (clean checkout of 93624d1, same digest) |
-| `rid_950mhz` (8 columns, 950 MHz) | 1.0, commit eddd06f, tag `rid_950mhz-v1.0`, signed off from a clean checkout of commit 93624d1 (only documents changed after it) | SIGNOFF PASS rid_950mhz under the release bars in the modes `func`, `rim_off` and `shift` at SS, TT and FF: slack, clocks, power, IR, DRC, LVS, equivalence, the goals with the die area, the bench, gate-level simulation of both netlists, coverage, mutants and all 12 faults; the own checks, the busy-bit sweep at four periods, and the hand-off views with the view, power-intent and one-library checks beside `rid` and `rid16` (run 39) | the estimates listed for `rid` | run 39 (release run, commit 93624d1, layout digests of run 32), run 38 (commit 0c290db, the bench that the lock now holds, record compared), run 34 (the same bench at aa1af30), run 32 (layout from the sources of commit 07a8fe8, record in commit c8efd16) and run 31 (synthesis and placement) |
+| `rid_950mhz` (8 columns, 950 MHz) | 1.0.1, tag `rid_950mhz-v1.0.1`, signed off from a clean checkout of commit 8d7bab0; the layout and its digests are those of 1.0 (commit eddd06f, tag `rid_950mhz-v1.0`) | SIGNOFF PASS rid_950mhz under the release bars in the modes `func`, `rim_off` and `shift` at SS, TT and FF: slack, clocks, power, IR, DRC, LVS, equivalence, the goals with the die area, the bench, gate-level simulation of both netlists, coverage, mutants and all 12 faults; the own checks, the busy-bit sweep at four periods, and the hand-off views with the view, power-intent and one-library checks beside `rid` and `rid16` (runs 39 and 41) | the estimates listed for `rid` | run 41 (release run of 1.0.1, commit 8d7bab0, the digests of run 32), run 39 (release run of 1.0, commit 93624d1), run 38 (commit 0c290db), run 34, run 32 (layout from the sources of commit 07a8fe8) and run 31 (synthesis and placement) |
 
 The project's list of open items is empty: no item of sign-off stands open
 at any level. The testbench's busy bounds of COMMIT and CLEAR follow the two
@@ -271,8 +271,22 @@ empty build folder under the release bars, rebuilt every level and ended
 SIGNOFF PASS rid_950mhz with 30 items, the layout digests of run 32 and the
 list of open items empty, and SIGNOFF PASS for `rid`, `rid_eco1` and
 `rid16` with the digests of their releases (run 39). The own checks and the
-hand-off views with their checks passed at each level. Only documents
-changed between commit 93624d1 and the tag.
+hand-off views with their checks passed at each level.
+
+That release run did not repeat from a clean checkout on another machine: a
+fresh clone of commit 46ba28d signed off `rid`, `rid_eco1` and `rid16`, but the
+grade's fault `smp_ready_unclamped` ran into sign-off's time-out of 60 minutes.
+The power-sequencing testbench waited for `smp_ready` after the second
+power-up without a bound, with 200 us of simulated time as its only stop, and
+whether the unclamped `smp_ready` came back there depended on the order of
+events that the simulator takes on several threads. Release 1.0.1 (tag
+`rid_950mhz-v1.0.1`) changes only that check and documents: every wait now has
+a bound and names its phase, the first unknown value ends the run, the time
+limit is 20 us and the run takes the simulator on one thread with its repeat
+option. Its release run, `make signoff` from a fresh clone of commit 8d7bab0
+with an empty build folder, ended SIGNOFF PASS for all four levels with the
+release digests of each, and the fault took 3 s (run 41). The layout and its
+digests are those of 1.0.
 
 STATUS.COMMIT_BUSY and CLEAR_BUSY clear through a handshake to `clk_core`
 and back, so their length follows the ratio of the clocks: 13 to 21 `hclk`

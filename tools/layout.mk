@@ -15,7 +15,7 @@ LAYOUT_FINAL_SOURCES := flow/final_report.tcl
 LAYOUT_SOURCES := $(filter-out $(LAYOUT_REPORTS) $(LAYOUT_CTS_SOURCES) $(LAYOUT_ROUTE_SOURCES) \
 	$(LAYOUT_FINAL_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk $(wildcard flow/designs/$(DESIGN).mk)
 LAYOUT_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --limits signoff/$(DESIGN).limits.toml \
-	--lef $(LAYOUT_LEF) --def
+	--lef $(LAYOUT_LEF) $(if $(TREE_GROWTH),--tree-growth $(TREE_GROWTH)) --def
 
 # OpenROAD-flow-scripts on laypnr. The netlist comes from synthesis, so the flow's own synthesis
 # targets are marked as made (-o).

@@ -10,8 +10,10 @@ FLOORPLAN_ARGS.rid_950mhz := --east-bump-column
 # rid_lp's clock tree puts every register behind a gate. In the passes of run 42 the gates, their copies and the
 # tree's buffers, with the hold buffers that they brought, took 10.6% to 11.0% of the logic area against the 2% of
 # rid's tree, and 8.2% left the routed layout at 54.56% utilization.
-FLOORPLAN_ARGS.rid_lp := --east-bump-column --tree-growth 0.106
+TREE_GROWTH.rid_lp := 0.106
+FLOORPLAN_ARGS.rid_lp := --east-bump-column --tree-growth $(TREE_GROWTH.rid_lp)
 FLOORPLAN_ARGS := $(FLOORPLAN_ARGS.$(DESIGN))
+TREE_GROWTH := $(TREE_GROWTH.$(DESIGN))
 
 # Pictures in runs/: rid's keep their names, a derivative's start with its own
 RUNS_PREFIX.rid :=

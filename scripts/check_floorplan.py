@@ -10,7 +10,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from floorplan import ASPECT, HALO, UTILIZATION  # noqa: E402
+from floorplan import ASPECT, HALO, TREE_GROWTH, UTILIZATION  # noqa: E402
 
 # Placement leaves room for the tree and the hold buffers, so a placed layout is held to 2 points and a routed one
 # to half a point.
@@ -195,6 +195,8 @@ def main():
     parser.add_argument("--config", required=True, help="the layout flow's config.mk")
     parser.add_argument("--limits", required=True, type=Path, help="the design's locked limits")
     parser.add_argument("--routed", action="store_true", help="hold utilization to the routed layout's tolerance")
+    parser.add_argument("--tree-growth", type=float, default=TREE_GROWTH,
+                        help="share of the logic area that the clock tree adds, as the outline took it")
     parser.add_argument("--changes", type=Path, help="change list of a metal-only change, whose spare flops are "
                         "functional flops")
     args = parser.parse_args()
@@ -263,8 +265,16 @@ def main():
             used += macros[master]["size"][0] * macros[master]["size"][1]
     share = used / core_area
     tolerance = ROUTED_TOLERANCE if args.routed else PLACED_TOLERANCE
-    check.item("utilization", abs(share - UTILIZATION) <= tolerance,
-               f"{used:.0f} of {core_area:.0f} um2, {share:.2%} (target {UTILIZATION:.0%} "
+
+    # A placed layout of a design whose outline counts a larger tree is held to a target that much lower
+    target = UTILIZATION
+    if not args.routed and args.tree_growth > TREE_GROWTH:
+        logic = sum(macros[master]["size"][0] * macros[master]["size"][1] for name, (master, *_rest) in components.items()
+                    if macros[master]["class"].startswith("CORE") and "SPACER" not in macros[master]["class"]
+                    and not master.startswith(("FILLER", "DECAP", "TAPCELL")))
+        target -= (args.tree_growth - TREE_GROWTH) * logic / core_area
+    check.item("utilization", abs(share - target) <= tolerance,
+               f"{used:.0f} of {core_area:.0f} um2, {share:.2%} (target {target:.1%} "
                f"+-{tolerance:.1%})")
 
     # Macros

@@ -162,9 +162,11 @@ command = "make DESIGN=rid_lp power-seq CHECKS_FLOW=build/rid_lp/flow"
 says = "smp_ready is unknown"
 needs = ["build/rid_lp/flow/results/asap7/rid_lp/base/6_final.v"]
 
+# The gates drive the registers of rid_lp, so its leaf nets are the gated nets; their wiring is stretched 40
+# times, since 12 times took one net of 16 registers only 1.8 ps over the skew limit
 [[fault]]
 name = "clock_leaf_stretched"
-build = "python3 tests/faults/stretch_clock_leaf.py build/rid_lp/flow/results/asap7/rid_lp/base/6_final.spef --factor 12"
+build = "python3 tests/faults/stretch_clock_leaf.py build/rid_lp/flow/results/asap7/rid_lp/base/6_final.spef --factor 40 --leaf 'u_rim/.*_gclk$'"
 command = "make DESIGN=rid_lp clock-report CHECKS_FLOW=build/rid_lp/flow"
 says = "CLOCK FAIL"
 needs = ["build/rid_lp/flow/results/asap7/rid_lp/base/6_final.def", "build/rid_lp/flow/results/asap7/rid_lp/base/6_final.spef"]

@@ -6,14 +6,16 @@ import re
 import sys
 from pathlib import Path
 
-LEAF = re.compile(r"clknet_leaf_\d+_u_rim_clk_rim_")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("spef", type=Path)
     parser.add_argument("--factor", type=float, default=12.0)
+    parser.add_argument("--leaf", default=r"clknet_leaf_\d+_u_rim_clk_rim_",
+                        help="pattern of the switched tree's leaf nets, such as rid_lp's gated nets")
     args = parser.parse_args()
+    leaf = re.compile(args.leaf)
     lines = args.spef.read_text().splitlines(keepends=True)
 
     # Find the leaf nets of the switched tree in the name map
@@ -22,7 +24,7 @@ def main():
         if line.startswith("*D_NET"):
             break
         words = line.split()
-        if len(words) == 2 and LEAF.match(words[1]):
+        if len(words) == 2 and leaf.match(words[1]):
             leaves[words[0]] = words[1]
     if not leaves:
         sys.exit(f"stretch: no leaf net of the switched clock tree in {args.spef}")

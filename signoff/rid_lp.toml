@@ -213,6 +213,12 @@ command = "make DESIGN=rid_lp survivors"
 says = "clock: the switched clock gave"
 
 [[fault]]
+name = "sram_gate_test_enable_high"
+build = "python3 tests/faults/plant_survivor.py 17 --top rid_lp"
+command = "make DESIGN=rid_lp survivors"
+says = "sram clock: u_rim.u_ingest.u_ram2"
+
+[[fault]]
 name = "last_column_move_stuck"
 build = "python3 tests/faults/plant_survivor.py 27"
 command = "make DESIGN=rid_lp survivors"

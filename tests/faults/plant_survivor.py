@@ -6,7 +6,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 PLANTED = ROOT / "tests/survivors/planted.svh"
-COLUMNS = {"rid": 8, "rid16": 16, "rid_950mhz": 8}
+COLUMNS = {"rid": 8, "rid16": 16, "rid_950mhz": 8, "rid_lp": 8}
 
 # Forces that repeat each mutant of the sign-off draw, by its number
 # A force on the clock gate's SE pin reaches the whole test_mode net in the simulator, so mutant 18 is forced on
@@ -18,6 +18,9 @@ MUTANTS = {
          ["dut.u_rim.u_cg.u_icg.delayed_SE = 1'b0"]),
     27: ("the last column's move bit stuck at 0",
          ["dut.u_rim.u_corr.g_group[{group}].g_column[3].u_column.move[0] = 1'b0"]),
+    # rid_lp's draw: an SRAM clock gate's test enable stuck at 1, forced on the cell model's own copy of the pin
+    17: ("the test enable of sample SRAM 2's clock gate stuck at 1",
+         ["dut.u_rim.u_ingest.u_ram2.u_cg.u_icg.delayed_SE = 1'b1"]),
 }
 
 

@@ -73,3 +73,22 @@ rid_eco1,setup_slack_ns,0.042608
 rid_eco1,synth_cells,44050
 rid_eco1,timed_endpoints,62951
 rid_eco1,wire_length_um,332320
+rid_lp,bench_columns,8
+rid_lp,bench_peak_from_ns,118204
+rid_lp,bench_peak_to_ns,118286
+rid_lp,bench_window_cycles,65536
+rid_lp,cell_area_um2,7690.7
+rid_lp,columns,8
+rid_lp,core_area_um2,30330.1
+rid_lp,die_area_um2,31098.1
+rid_lp,excepted_endpoints,5806
+rid_lp,exceptions,13
+rid_lp,hold_slack_ns,0.007194
+rid_lp,max_delays_ns,1.176
+rid_lp,pass_cycles,256
+rid_lp,period_ns,1.176
+rid_lp,power_mw,32.6755
+rid_lp,setup_slack_ns,0.038704
+rid_lp,synth_cells,36636
+rid_lp,timed_endpoints,53898
+rid_lp,wire_length_um,334363

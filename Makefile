@@ -100,7 +100,7 @@ CI_STEPS := rid: model cases-unchanged ci-bench survivors place-ci check-floorpl
 	-- rid16: derived-unchanged rid16-ci-bench rid16-survivors rid16-place-ci rid16-early \
 	-- $(ECO): eco-sources eco-ci eco-check-survivors eco-config \
 	-- $(GRADE): grade-config rid_950mhz-busy-range rid_950mhz-ci-bench rid_950mhz-place-ci rid_950mhz-equiv-placed rid_950mhz-early \
-	-- $(LP): lp-config lp-proof rid_lp-survivors rid_lp-ci-bench rid_lp-place-ci rid_lp-equiv-placed rid_lp-early
+	-- $(LP): lp-config rid_lp-lp-proof rid_lp-survivors rid_lp-ci-bench rid_lp-place-ci rid_lp-equiv-placed rid_lp-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -8,6 +8,7 @@ $(eval $(call content_stamp,lp-sources,$(ECO_SOURCE_INPUTS) $(LP_PATCHES) script
 
 $(LP_SOURCES)/applied: $(STAMPS)/lp-sources.sha $(ECO_SOURCES)/applied
 	rm -rf $(LP_SOURCES)
+	mkdir -p $(dir $(LP_SOURCES))
 	cp -r $(ECO_SOURCES) $(LP_SOURCES)
 	rm $(LP_SOURCES)/applied
 	for patch in $(LP_PATCHES); do \

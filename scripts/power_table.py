@@ -463,7 +463,7 @@ def main():
     parser.add_argument("--capture", type=int, default=2, help="the window whose capture starts the whole window")
     args = parser.parse_args()
 
-    signoff = args.signoff
+    signoff = args.signoff.resolve()
     say(f"reading {signoff}")
     report = json.loads(need(signoff / "report.json").read_text())
     figures = report.get("figures", {})

@@ -102,7 +102,12 @@ CI_STEPS := rid: model cases-unchanged ci-bench survivors place-ci check-floorpl
 	-- $(GRADE): grade-config rid_950mhz-busy-range rid_950mhz-ci-bench rid_950mhz-place-ci rid_950mhz-equiv-placed rid_950mhz-early \
 	-- $(LP): lp-config rid_lp-lp-proof rid_lp-survivors rid_lp-ci-bench rid_lp-place-ci rid_lp-equiv-placed rid_lp-early
 
+# The lanes of the change, the grade and rid_lp share the change's source copy, and each design keeps its own
+# stamp of it, so every copy is made before the lanes start and no two lanes make one at once.
 ci:
+	$(MAKE) --no-print-directory DESIGN=rid eco-sources
+	$(MAKE) --no-print-directory DESIGN=$(GRADE) grade-sources
+	$(MAKE) --no-print-directory DESIGN=$(LP) lp-sources lp-test-sources
 	scripts/run_steps.sh $(CI_STEPS)
 
 # A derivative's goal, such as rid16-place, with DESIGN set to it

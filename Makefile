@@ -136,7 +136,8 @@ cases-unchanged:
 # run even when one before fails. The views come first because a fault of sign-off damages a copy of them; a
 # design whose views stand in one library with another's (LIBRARY_WITH) builds the other's views first too.
 # rid's sign-off also takes its engineering change, after rid's own.
-SIGNOFF_FLAGS ?= --release
+# The candidate rid_lp signs off without the release bars, so that an item of its work may stand open in tb/pending.
+SIGNOFF_FLAGS ?= $(if $(filter $(LP),$(DESIGN)),,--release)
 SIGNOFF_CHANGES := $(if $(filter rid,$(DESIGN)),$(ECO))
 
 signoff-level: all handoff-views library-views $(if $(SIGNOFF_CHANGES),eco-sources eco-synth eco-layout)

@@ -636,3 +636,78 @@ grade's limits and the interface document.
      - run 32 (sign-off's ``die_area_um2`` of 31,324 and a core of
        30,553 um2), the die-area goal that run 34 judged, and the floorplan
        check (``make check-floorplan``)
+
+Low-power derivative rid_lp
+---------------------------
+
+Rows P1 to P4 come from a review of the plan's section Low-power derivative
+rid_lp and the derivative's draft limits against the requirements. Run 42 is
+the derivative's first full pass and run 43 its first whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An ICGx1 in each SRAM wrapper, kept from optimization and left out of
+       the tree, would drive the macro's 25 fF clock pin alone: about 200 ps
+       of transition at TT against the 60 ps limit, about 167 ps of delay at
+       SS, and some 70 ps more hold at FF for the macro's 848 input pins.
+     - high
+     - The wrapper's gate is an ``ICGx5_ASAP7_75t_SL`` (50 ps of falling
+       transition at SS into 30 fF, 37.5 ps at TT), which the clock hook
+       places beside the macro's clock pin and drives from a branch buffer
+       of its own. Its stage counts in the latency sum of the plan (Clock
+       tree of rid_lp).
+     - the project's clock report over every ``clk_core`` sink, the SRAM
+       clock pins included (run 42), and sign-off's clocks, electrical and
+       slack checks of ``rid_lp`` with hold at FF (run 43)
+   * - P2
+     - The flow's own trunk and taps pass only the tap nets to the tree
+       builder, so a gated net gets no tree and gated branches are not
+       balanced: slew breaks on large groups, and skew or insertion delay
+       breaks its limit.
+     - high
+     - Every register sits behind a gate: the gates of synthesis (groups of
+       4 to 32 bits), copies of them split by place to at most 16 registers
+       within 30 um, and gates that stay open for the registers without a
+       load enable. Each gate drives its registers directly and is sized for
+       them, and each tap drives its gates through one level of stems and one
+       of branches, so every register sits three stages below its tap. The
+       clock hook finds the gates by query (``flow/gated_tree.tcl``). The
+       tree builder, which gave groups of the same size one to four levels
+       and 131 ps of skew, builds ``hclk`` alone. The plan gives the latency
+       sum (Plan of rid, Clock tree of rid_lp).
+     - the project's clock report at SS and FF after routing (run 42: 305.4
+       and 207.2 ps of insertion delay, 62.2 and 47.7 ps of skew), and
+       sign-off's clocks and slack checks (run 43: 45.8 ps of skew, hold
+       +7.2 ps at FF)
+   * - P3
+     - The draft limits held the power goal but left the interval's mode and
+       bounds to the project's configuration, which could average over the
+       whole sustained run, where the lanes are idle 176 of every 256
+       cycles.
+     - medium
+     - The locked limits hold the interval's mode and bounds and a goal of
+       81.5 to 83.2 ns on its length, and ``signoff/rid_lp.toml`` names
+       none of them; ``make lp-config`` exempts ``[power]`` from its
+       comparison with ``rid_eco1`` for that reason.
+     - sign-off's power, IR and goals checks of ``rid_lp`` (run 43)
+   * - P4
+     - An added load enable that skips a needed reload would pass every
+       netlist proof, which compares the netlist with the edited RTL.
+     - medium
+     - The RTL adds no load enable: synthesis gates only existing enables.
+       The project's own proof (``make lp-proof``) shows ``rid_lp``'s RTL
+       equal to release 1.2's patched RTL at 532 registers paired by name
+       (10,032 bits), 8 output ports and 32 macro input pins, the clock pins
+       aside, and each SRAM gate's enable equal to its macro's chip enable.
+     - ``make lp-proof``, which fails on the planted enable of the threshold
+       bank (``LP PROOF FAIL ... register u_rim.u_det.thresh_bank[0] differs
+       in its next state``) and is sign-off's fault
+       ``threshold_bank_load_enable``, and the locked testbench (run 43)

@@ -1888,6 +1888,197 @@ holdoff is checked at 1.052 ns. The power-sequencing testbench takes the
 ``clk_core`` period from the design file, so it runs the grade's netlist at
 1.052 ns.
 
+Low-power derivative rid_lp
+---------------------------
+
+``rid_lp`` is the 8-column block with the function of release 1.2 of ``rid``
+(LOST in ``rpt_data[47]``, ID 0x5249_4402), bit for bit at the ports, at
+850 MHz, with its SRAMs and idle registers clock-gated. It meets every target
+of ``rid`` as it stands, and its power at the peak interval of the sustained
+run, as sign-off counts it with the SRAM estimates of the specification, is
+to be at most 33 mW against 51.59 mW for release 1.2. It keeps every name of
+``rid`` below its top but the gates that it adds. Its level, layout cell and
+views are named ``rid_lp``; it builds in ``build/rid_lp/`` from its design file
+(``designs/rid_lp.json``, ``make DESIGN=rid_lp``) and is signed off by
+``signoff/rid_lp.toml`` under the specification's limits of the derivative
+(``signoff/rid_lp.limits.toml``), which hold the power goal and the interval.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The power table (``make power-table``, ``scripts/power_table.py``) splits
+sign-off's power at the peak interval by class and unit, lists the registers
+whose output never changes in the interval, and gives the energy of one whole
+steady-state window from a simulation of the same final netlist. For release
+1.2 (run 29's layout, read from the release run of run 39) it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Class
+     - Cells
+     - mW
+   * - SRAM abstracts
+     - 8
+     - 19.455
+   * - SRAM estimates (1.0 and 0.7 mW)
+     - 8
+     - 6.800
+   * - flops
+     - 10,057
+     - 13.291
+   * - clock buffers, inverters and gates
+     - 282
+     - 4.896
+   * - other logic
+     - 129,233
+     - 7.153
+   * - total
+     -
+     - 51.593
+
+The abstracts charge 1.345 pJ on every edge of a macro's clock pin whether the
+macro is enabled or not, so each draws about 2.42 mW. 4,399 flops (44%)
+never change their output in the interval and draw 4.32 mW: the report FIFO
+(512 flops, 0.55 mW), the two configuration banks and the W shadow (320 each,
+0.34 mW each), the seed copies, the staged seeds and W words, the status
+snapshot, the ingest write path, the detector's threshold and window
+pipelines, and 277 of the correlator's 1,088 result flops and 139 of its
+1,664 accumulator flops. One window of 65,536 cycles takes 3,727 nJ
+(48.36 mW on average), 524 nJ of it the SRAM estimates.
+
+The changes
+~~~~~~~~~~~
+
+* Each SRAM wrapper gates its macro's clock with an ``ICGx5_ASAP7_75t_SL``
+  enabled by the macro's chip enable, which is raised only for the macro that
+  the access addresses (``lp/sram_clock_gate.patch``). The gate's test enable
+  is ``scan_en``, and in test mode the chip enable is low. The macro then
+  sees an edge only in a cycle that reads or writes it.
+* Synthesis turns the existing load enables into clock gates
+  (``ICGx2_ASAP7_75t_SL``): four bits or more that share an enable get a
+  gate, and no gate takes more than 32 bits. Its first run gated 5,663 of
+  the 10,016 registers behind 236 gates, each in its registers' module. The
+  layout connects their test enables to ``scan_en``. The RTL's registers are
+  those of release 1.2, which the project's own proof (``make lp-proof``)
+  shows register by register.
+* Every other register sits behind a gate of the same cell that stays open:
+  its enable is the inverse of ``scan_en`` and its test enable ``scan_en``,
+  so it passes every edge in every mode while no timer sees a constant on it.
+
+Nothing else changes: no voltage, no power switch, no change of
+threshold-voltage rules, and the grid and bump rules of ``rid``.
+
+Outline
+~~~~~~~
+
+``flow/floorplan.py`` derives the outline from the derivative's own
+synthesized netlist by ``rid``'s rule, with one change: the clock tree takes
+10.6% of the logic area instead of 2%. The gated tree adds a gate or a gate
+copy for every ten registers or so, and stem and branch buffers above them,
+and hold repair adds buffers behind the gates. In the passes of run 42 these
+took 10.6% to 11.0% of the logic area. The first pass, on the outline of the
+2% share (204.876 x 146.34 um), reached 56.1% utilization after routing
+against 54% +- 0.5%, and a share of 8.2% left 54.56%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Item
+     - Area
+   * - standard cells, synthesized (36,644 cells, 10,016 flops)
+     - 5,925.1 um2
+   * - scan flops, 0.0729 um2 more for each flop
+     - 730.2 um2
+   * - repair (5%) and clock tree (10.6%) of the cells with scan
+     - 1,038.2 um2
+   * - tap and end cells, estimated
+     - 162.0 um2
+   * - eight SRAMs
+     - 8,426.9 um2
+   * - core at 54%
+     - 30,152.5 um2
+
+That core needs 544 rows, a whole number of pairs, and gives a core of
+206.496 x 146.88 um in a die of 208.656 x 149.04 um (31,098.1 um2),
+1.400:1: the outline of ``rid``. The routed layout reached 53.70% (run 42).
+The limits hold no goal on the die area yet; this figure is to join them.
+
+Clock tree of rid_lp
+~~~~~~~~~~~~~~~~~~~~
+
+The trunk, the switched domain's gate, the seven taps and the match of the two
+branches are those of ``rid``. Below the taps the clock hook
+(``flow/gated_tree.tcl``) builds the tree by structure instead of the tree
+builder, and every gate is found by query:
+
+#. Each SRAM gate is placed beside its macro's clock pin.
+#. The registers without a gate are split by unit and place into groups of
+   up to 32 behind gates that stay open.
+#. Each gate's registers are split by place into groups of at most 16 within
+   30 um of width and height together; the first keeps the gate and each
+   other gets a copy of it with the same enables. Each gate stands at the
+   centre of its group and is sized for it (``ICGx2`` up to 4 registers,
+   ``ICGx3`` up to 8, ``ICGx4`` up to 12, ``ICGx5`` above). Run 42 had 1,057
+   register gates after 626 copies.
+#. Each tap drives its gates through stems (``BUFx12f``, each at the centre
+   of up to six branches) and branches (``BUFx8``, or ``BUFx12f`` above six
+   gates, each at the centre of up to 12 gates). Each SRAM gate has a branch
+   of its own.
+
+Every register then sits the same stages below its tap: a stem, a branch and
+a gate; an SRAM's clock pin sits below a stem, its branch and its gate. The
+tree builder builds ``hclk`` alone. It had given groups of the same size one
+to four levels when it built the gated nets, and 131 ps of skew. Run 42's
+latest SRAM clock pin at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Arrival at its input
+     - Stage delay
+   * - root and two trunk buffers
+     - 5.5 ps
+     - 78.4 ps
+   * - the switched domain's gate and its buffer
+     - 83.9 ps
+     - 84.0 ps
+   * - tap (``BUFx16f``)
+     - 167.9 ps
+     - 36.4 ps
+   * - stem (``BUFx12f``)
+     - 204.3 ps
+     - 28.5 ps
+   * - branch (``BUFx8``)
+     - 232.8 ps
+     - 25.3 ps
+   * - SRAM gate (``ICGx5``) and its wire to the pin
+     - 258.1 ps
+     - 42.0 ps
+   * - macro clock pin
+     - 300.1 ps
+     -
+
+For a register the gate takes about 35 ps instead of the SRAM gate's 42 ps.
+The latest register (305.4 ps) lies in the report FIFO of the east strip,
+and the earliest (260.6 ps) behind a correlator gate copy that drives one
+register. Over every ``clk_core`` sink the insertion delay was 305.4 ps and
+the skew 62.2 ps at SS, and 207.2 ps and 47.7 ps at FF.
+
+Power of rid_lp
+~~~~~~~~~~~~~~~
+
+Run 43 signed off 32.675 mW at the peak interval, the SRAM estimates of 6.8 mW included: 3.782 mW of SRAM
+abstracts, 9.576 mW of flops, 3.268 mW of gates, 2.593 mW of clock buffers and 6.657 mW of other logic. The
+macros' saving (15.67 mW) counts in the abstracts' model, which charges a disabled edge at the full access
+energy, and is smaller with real memories; the registers and the tree save 2.75 mW. A first tree with a leaf
+buffer below every gate drew 4.29 mW in those buffers and took the peak to 34.82 mW (run 42, pass B), which is
+why the gates drive their registers directly. One window takes 2,262.4 nJ against 3,726.9 nJ for release 1.2.
+
 Verification
 ------------
 

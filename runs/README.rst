@@ -626,3 +626,70 @@ sign-off's.
      - 8,138
 
 .. image:: rid_950mhz_layout.png
+
+rid_lp
+------
+
+The low-power derivative runs the flow of ``rid`` with its gated clock tree at 6 threads. Run 42 holds the
+passes of the tree, each judged by the project's clock report on the routed layout, and the figures of its
+last pass, G, are sign-off's of run 43. Power is sign-off's at the peak interval, with the SRAM estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Insertion and skew at SS (ps)
+     - Power (mW)
+     - DRC
+     - Area (um2)
+   * - `42 <42-rid-lp-first-pass.rst>`_ (A5)
+     - 36,644 cells, 236 gates, scan
+     - GDS on the first outline (56.09% utilization)
+     -
+     -
+     - 312.2 and 52.5
+     -
+     - 0
+     -
+   * - `42 <42-rid-lp-first-pass.rst>`_ (B)
+     - the same
+     - GDS on rid's outline, partial sign-off
+     -
+     -
+     - 319.1 and 57.3
+     - 34.82
+     - 0
+     -
+   * - `42 <42-rid-lp-first-pass.rst>`_ (C)
+     - the same
+     - GDS, gates without leaf buffers, partial sign-off
+     -
+     -
+     - 337.3 and 91.6
+     - 32.68
+     - 0
+     -
+   * - `42 <42-rid-lp-first-pass.rst>`_ (E)
+     - the same
+     - GDS, stems above the branches, partial sign-off
+     -
+     -
+     - 331.2 and 79.5
+     - 32.59
+     - 0
+     -
+   * - `43 <43-rid-lp-signoff.rst>`_ (G)
+     - the same
+     - whole sign-off: SIGNOFF PASS, 30 passed; 13 faults caught
+     - +38.7
+     - +7.2
+     - 305.4 and 62.2
+     - 32.675
+     - 0
+     - 7,691
+
+.. image:: rid_lp_layout.png

@@ -64,6 +64,7 @@ integration notes (Integration notes for rid, Sign-off status).
 | `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout; again with the release digests and the testbench that the lock now holds in the grade's release run (run 39) | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 39 (`make signoff` from a clean checkout of commit 93624d1: both pass with the release digests) |
 | `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 and in the grade's release run (run 39) | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc), run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2), run 33 (clean checkout of e448af6) and run 39 (clean checkout of 93624d1, same digest) |
 | `rid_950mhz` (8 columns, 950 MHz) | 1.0.1, tag `rid_950mhz-v1.0.1`, signed off from a clean checkout of commit 8d7bab0; the layout and its digests are those of 1.0 (commit eddd06f, tag `rid_950mhz-v1.0`) | SIGNOFF PASS rid_950mhz under the release bars in the modes `func`, `rim_off` and `shift` at SS, TT and FF: slack, clocks, power, IR, DRC, LVS, equivalence, the goals with the die area, the bench, gate-level simulation of both netlists, coverage, mutants and all 12 faults; the own checks, the busy-bit sweep at four periods, and the hand-off views with the view, power-intent and one-library checks beside `rid` and `rid16` (runs 39 and 41) | the estimates listed for `rid` | run 41 (release run of 1.0.1, commit 8d7bab0, the digests of run 32), run 39 (release run of 1.0, commit 93624d1), run 38 (commit 0c290db), run 34, run 32 (layout from the sources of commit 07a8fe8) and run 31 (synthesis and placement) |
+| `rid_lp` (8 columns, 850 MHz, clock-gated) | candidate, no release; layout of commit 709e069, signed off at commit 2534885 | SIGNOFF PASS rid_lp (30 items) in the modes `func`, `rim_off` and `shift` at SS, TT and FF, with 32.675 mW at the peak interval against the goal of 33 mW; the own checks, the RTL proof against release 1.2, 13 faults, the hand-off views with the view and power-intent checks (runs 42 and 43) | the die-area goal, the one-library check, the shift timing of the registers behind open gates, and the estimates of `rid` (see Low-power derivative rid_lp below) | run 43 (sign-off, commit 2534885), run 42 (power table of release 1.2, synthesis, outline and the passes of the tree, layout of commit 709e069) |
 
 The project's list of open items is empty: no item of sign-off stands open
 at any level. The testbench's busy bounds of COMMIT and CLEAR follow the two
@@ -330,6 +331,60 @@ Open for `rid_950mhz`:
   takes the change.
 - Software cannot tell the grade from `rid` 1.2 by ID or CONFIG.
 
+## Low-power derivative rid_lp
+
+`rid_lp` is release 1.2's function (LOST in `rpt_data[47]`, ID 0x5249_4402),
+bit for bit at the ports, at 850 MHz with its SRAMs and idle registers
+clock-gated, on `rid`'s outline. Its sources are release 1.2's patched copy
+with `lp/sram_clock_gate.patch`, which gates each macro's clock with its chip
+enable (`make DESIGN=rid_lp lp-sources`); synthesis gates the registers'
+existing load enables, and the clock hook (`flow/gated_tree.tcl`) puts every
+other register behind a gate that stays open and builds the tree below the
+taps by structure. `make lp-proof` proves its RTL equal to release 1.2's at
+every register and port. It is a candidate: `make DESIGN=rid_lp signoff`
+signs it off without the release bars, and `make signoff` leaves it out. The
+plan's section Low-power derivative rid_lp derives it, and its release notes
+(Release notes of rid_lp) set its figures against release 1.2's.
+
+![Routed layout of rid_lp](runs/rid_lp_layout.png)
+
+| Target | Required | Measured (runs 42 and 43) | Measured by |
+|---|---|---|---|
+| Power at the peak interval | at most 33 mW, SRAM estimates included | 32.675 mW (release 1.2: 51.593 mW) | sign-off power and goals |
+| Power by class | | SRAM abstracts 3.782, estimates 6.800, flops 9.576, gates 3.268, clock buffers 2.593, other 6.657 mW | `make power-table POWER_LEVEL=rid_lp` |
+| Energy of one window | | 2,262.4 nJ, 29.35 mW mean (release 1.2: 3,726.9 nJ) | `make power-table` |
+| clk_core setup at SS | 1.176 ns, 35 ps uncertainty, 5% OCV | +38.7 ps in `func` and `rim_off`, +858.8 ps in `shift` | sign-off slack |
+| clk_core hold at FF | 8 ps uncertainty | +7.2 ps in `func` and `rim_off`, +7.8 ps in `shift` | sign-off slack |
+| Clock-gating checks | | +106.6 ps setup at SS, +46.9 ps hold at FF over 1,058 gate enables | the project's run of the routed netlist (run 43) |
+| clk_core insertion delay and skew | at most 350 ps and 80 ps | 305.4 and 62.2 ps at SS, 207.2 and 47.7 ps at FF | `make clock-report DESIGN=rid_lp` |
+| SLVT cells | at most 25% | 10.9% | `make vt-share DESIGN=rid_lp` |
+| Utilization and outline | 54%, 1.4:1 | 53.70%; 208.656 x 149.04 um, 31,098.1 um2 | `make routed-floorplan DESIGN=rid_lp` |
+| Static IR drop, each rail | 2.4% at peak | VDD_AO 0.52%, VDD_RIM 0.92%, VSS 0.67% at 32.7 mW | sign-off ir |
+| Throughput | at most 264 cycles a pass, 8 columns | 256 cycles a pass | sign-off goals |
+| DRC and LVS | clean | clean, 0 router violations | sign-off drc, lvs, routing |
+| Coverage and mutants | 90% lines and branches, 85% and 70% | 100% and 100%, 86.7% and 100%; the four survivors caught by `make survivors DESIGN=rid_lp` | sign-off coverage, mutants |
+| Equality with release 1.2 | every register and port | 532 registers (10,032 bits), 8 outputs, 32 macro pins; each SRAM gate on its macro's chip enable | `make lp-proof` |
+| Scan, power sequencing, power intent | as `rid` | 8 chains intact through the gated flops; 0 unknown in the power-sequencing run; 77 outputs clamped | `make scan-shift`, `make power-seq`, `make handoff-power` |
+
+Open for `rid_lp`:
+
+- The die-area goal is not yet in the limits; the outline is 208.656 x
+  149.04 um (31,098.1 um2).
+- The one-library check of its views beside those of the released levels did
+  not run.
+- In `shift` sign-off times the 5,663 registers behind synthesis's gates and
+  not the 4,353 behind open gates, whose enable is a constant 0 there; their
+  scan inputs are timed in `func`, and the scan-shift check shifts through
+  them.
+- The SRAM abstracts charge a disabled macro's clock edge at the full access
+  energy, so the macros' saving (15.67 of the 18.92 mW) is larger in the model
+  than with real memories; the registers and the tree save 2.75 mW.
+- 800 configuration flops and the registers without an enable stay clocked in
+  the peak interval (2.13 mW of idle flops).
+- The estimates of `rid` apply: abstract SRAMs, DRC on a draw of windows, LVS
+  without devices, 529 of 31,014 compare points of the netlist proof on
+  random cycles.
+
 ## Build and test
 
 You need the installed tools of this machine: the `signoff` command, which is
@@ -342,9 +397,9 @@ the first run if you want results to survive a new clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off and, in a third lane, the patched sources of release 1.2 with sign-off's lock, design, bench, coverage and mutants checks of `rid_eco1`, its survivor testbench and the configuration comparison; and in a fourth lane, for `rid_950mhz`, the comparison of its configuration with `rid_eco1`'s, the busy-bit sweep at four periods (`make busy-range`), sign-off's lock, design and bench checks at 1.052 ns, its flow through placement with the constraint and floorplan checks, the equivalence of its placed netlist and its early sign-off (about 8 minutes in all); `rid16`'s coverage, mutants and everything after placement run in its `make signoff`, and the grade's coverage, mutants and survivor testbench are those of `rid_eco1`'s lane, which runs the same RTL and bench |
+| `make ci` | the test command: for `rid`, model tests, case check, sign-off's lock, design, bench, coverage and mutants checks, the survivor testbench, the flow through placement with its constraint and floorplan checks, equivalence of the placed netlist and the early sign-off; side by side, for `rid16`, the check of its derived top, sign-off's lock, design and bench checks, the survivor testbench, its flow through placement with the constraint and floorplan checks, and its early sign-off and, in a third lane, the patched sources of release 1.2 with sign-off's lock, design, bench, coverage and mutants checks of `rid_eco1`, its survivor testbench and the configuration comparison; and in a fourth lane, for `rid_950mhz`, the comparison of its configuration with `rid_eco1`'s, the busy-bit sweep at four periods (`make busy-range`), sign-off's lock, design and bench checks at 1.052 ns, its flow through placement with the constraint and floorplan checks, the equivalence of its placed netlist and its early sign-off; and in a fifth lane, for `rid_lp`, the comparison of its configuration with `rid_eco1`'s, the RTL proof against release 1.2, its survivor testbench, sign-off's lock, design and bench checks, its flow through placement with the constraint and floorplan checks, the equivalence of its placed netlist and its early sign-off (about 10 minutes in all); the source copies that lanes share are made before the lanes start; `rid16`'s coverage, mutants and everything after placement run in its `make signoff`, and the grade's coverage, mutants and survivor testbench are those of `rid_eco1`'s lane, which runs the same RTL and bench |
 | `make` | every result from the committed files: model, cases, bench, synthesis, equivalence and the layout to GDS |
-| `make signoff` | every level in turn (`rid` with its change, `rid16`, `rid_950mhz`), each even when one before fails; for each, `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`); for `rid` it then builds release 1.2 and runs `rid_eco1`'s whole sign-off, its start, configuration and change-list checks and `make eco-checks`. With `DESIGN=` on the command line it takes that level alone |
+| `make signoff` | every released level in turn (`rid` with its change, `rid16`, `rid_950mhz`), each even when one before fails; for each, `make` and the hand-off views, then the whole sign-off under the release bars (`--release`), the project's own checks (`make checks`) and the IR maps and power-intent check (`make handoff`); for `rid` it then builds release 1.2 and runs `rid_eco1`'s whole sign-off, its start, configuration and change-list checks and `make eco-checks`. With `DESIGN=` on the command line it takes that level alone |
 | `make checks` | scan shift through every chain, the four-state power-sequencing run of the final netlist, clk_core insertion delay and skew, the SLVT share, the floorplan check of the routed layout (`make routed-floorplan`), the spare check (`make spare-check`) and the survivor testbench (`make survivors`) |
 | `make spare-table SPARE_RUN=N` | writes the spare table of the integration notes (`doc/spare_groups.inc`) from the routed layout of run N |
 | `make handoff` | GDS, LEF abstract with both rails' bumps, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, UPF and an IR map per rail, in `build/rid/handoff/`, with the view agreement and power-intent checks |
@@ -354,15 +409,15 @@ the first run if you want results to survive a new clone.
 | `make eco-checks` | the own checks, the spare table and the hand-off views and checks of release 1.2's layout; `make eco-change-list` holds the change list to the committed one, `make eco-config` holds the change's sign-off configuration to `rid`'s, and `make eco-drc-windows` and `make eco-picture` report the DRC windows and draw the change |
 | `make ... DESIGN=rid16` | any of these for the derivative `rid16`, in `build/rid16/` (for example `make signoff DESIGN=rid16`) |
 | `make ... DESIGN=rid_950mhz` | any of these for the speed grade, in `build/rid_950mhz/`; `make grade-config` compares its configuration with `rid_eco1`'s, and `make busy-range` measures the busy bits over the clock phase at 1.176, 1.052, 0.95 and 1.40 ns against the bounds of `scripts/busy_bounds.py`, and after core resets |
+| `make ... DESIGN=rid_lp` | any of these for the low-power derivative, in `build/rid_lp/`; `make DESIGN=rid_lp signoff` signs it off without the release bars, `make lp-config` compares its configuration with `rid_eco1`'s, and `make lp-proof` proves its RTL equal to release 1.2's |
+| `make power-table POWER_LEVEL=L` | the power of level L at the peak interval by class and unit, its idle flops and the energy of one window, from its last sign-off output |
 | `make derived-top` | writes `rtl/rid16.sv` from `rtl/rid.sv`; CI checks that the committed copy is current |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |
 
-`make ci` passes in a fresh clone of commit a948c4d with no home folder: 23
-passed, 0 failed, in 435 s for the steps (436 s with the installs). Sign-off's
-lock item passes in every lane, and every sign-off step ends SIGNOFF PARTIAL
-with nothing open, the grade's `rid_950mhz-ci-bench` among them. The grade's
-lane runs `make busy-range` at 1.176, 1.052, 0.95 and 1.40 ns, which passed
-in 7 s. Each lane's verdict in that run:
+`make ci` passes in a fresh clone of commit 03c6971 with no home folder: 30
+passed, 0 failed, in 588 s for the steps (589 s with the installs).
+Sign-off's lock item passes in every lane, and every sign-off step ends
+SIGNOFF PARTIAL with nothing open. Each lane's verdict in that run:
 
 | Lane | Steps | Verdict |
 |---|---|---|
@@ -370,19 +425,21 @@ in 7 s. Each lane's verdict in that run:
 | `rid16` | derived top, ci-bench, survivors, place-ci, early | 5 passed |
 | `rid_eco1` | eco-sources, eco-ci, survivors, eco-config | 4 passed |
 | `rid_950mhz` | grade-config, busy-range, ci-bench, place-ci, equiv-placed, early | 6 passed |
+| `rid_lp` | lp-config, lp-proof, survivors, ci-bench, place-ci, equiv-placed, early | 7 passed |
 
 ## Where things are
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the ports and registers (`interface.rst`), the review findings (`design_review.rst`), the integration notes (`integration.rst`) and the release notes of each design (`release.rst`, `release_rid16.rst`, `release_rid_950mhz.rst`) |
+| `doc/` | the specification (`plan.rst`), the ports and registers (`interface.rst`), the review findings (`design_review.rst`), the integration notes (`integration.rst`) and the release notes of each design (`release.rst`, `release_rid16.rst`, `release_rid_950mhz.rst`, `release_rid_lp.rst`) |
 | `rtl/` | the SystemVerilog RTL, one module a file |
 | `model/` | the bit-exact reference model, which writes `tests/cases/` |
 | `tb/` | the self-checking testbench (equal to its locked copy), the project's own SRAM models and, while an item stands open, the list of open items `tb/pending` (none now) |
 | `constraints/`, `upf/` | the SDC of the modes `func`, `rim_off` and `shift` (the speed grade's in `constraints/rid_950mhz/`, which set the period and read `rid`'s), and the power intent |
 | `flow/` | the floorplan generator, the layout hooks, the hand-off scripts and the layout stage of release 1.2 (`flow/eco/`) |
-| `signoff/`, `designs/` | the sign-off configurations of `rid`, `rid16`, `rid_eco1` and `rid_950mhz`, the locked limits, and the design files of `rid16`, `rid_eco1` and `rid_950mhz` (that of `rid` is `design.json`) |
+| `signoff/`, `designs/` | the sign-off configurations of `rid`, `rid16`, `rid_eco1`, `rid_950mhz` and `rid_lp`, the locked limits, and the design files of `rid16`, `rid_eco1`, `rid_950mhz` and `rid_lp` (that of `rid` is `design.json`) |
 | `eco/` | release 1.2: the patches of the RTL and the testbenches, the digests of its start and its committed change list |
+| `lp/` | `rid_lp`: the patch of the SRAM wrappers and, in `lp/tests/`, of the survivor testbench |
 | `runs/` | the table and records of the layout and sign-off runs, the layout picture and the IR map of each rail |
 | `tests/`, `scripts/`, `mk/` | the project's own checks and their make targets |
 | `tools/` | everything that names the team's four tools |

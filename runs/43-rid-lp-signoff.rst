@@ -21,7 +21,9 @@ every item passing in the modes ``func``, ``rim_off`` and ``shift`` at SS, TT an
 on power and on the interval's length, and the record of 21 figures among them. A third fault joined after it,
 ``sram_gate_test_enable_high``, which plants the one survivor of the mutant draw that ``rid`` does not have;
 ``signoff run signoff/rid_lp.toml --only faults`` then caught all 13. The own checks, the hand-off views and the
-view and power-intent checks passed on the same layout. ``tb/pending`` needed no row.
+view and power-intent checks passed on the same layout. ``tb/pending`` needed no row, and no violation was
+left for an ECO stage on the routed database: the flow's last repair (slew on the global routes, run 42)
+already closed the one electrical miss.
 
 Power
 -----

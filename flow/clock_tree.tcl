@@ -149,8 +149,8 @@ if {[info exists ::env(RID_GATE_CELL)]} {
   rid_open_gates $gated_net $rim_enable
   rid_open_gates $root_net $ao_enable
   rid_open_gates [$::rid_block findNet hclk] $ao_enable
-  rid_place_at_loads [$::rid_block findInst u_rim/clk_open_enable_inverter]
-  rid_place_at_loads [$::rid_block findInst u_ao/clk_open_enable_inverter]
+  rid_place_enable u_rim/clk_open_enable
+  rid_place_enable u_ao/clk_open_enable
   rid_split_gates
 }
 

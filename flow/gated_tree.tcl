@@ -69,8 +69,9 @@ proc rid_place_sram_gates {} {
 
 # Put the registers that no gate holds behind gates that stay open
 # Each unit's registers on the net are split by place into groups of up to the gate bits. The gate's enable is
-# the inverse of scan_en and its test enable scan_en, so it is open in every mode while no timer sees a constant
-# on it: a gate held open by a tie cell would leave its registers untimed in the layout's timer.
+# scan_en or its inverse and its test enable scan_en, so it is open in every mode while no timer sees a constant
+# on it in the layout: a gate held open by a tie cell would leave its registers untimed in the layout's timer.
+# With the inverse alone the enable was a constant 0 in shift, where sign-off's timer then stopped the clock.
 proc rid_open_gates {net enable} {
   set scan_en [rid_port_net scan_en]
   set master [[ord::get_db] findMaster $::rid_gate_cell]
@@ -108,20 +109,28 @@ proc rid_open_gates {net enable} {
   return $gates
 }
 
-# Drive the enable of the open gates from scan_en through an inverter of the gates' domain
+# Drive the enable of the open gates with scan_en or its inverse, by cells of the gates' domain
 proc rid_open_enable {name} {
-  set inverter [odb::dbInst_create $::rid_block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] ${name}_inverter]
+  set scan_en [rid_port_net scan_en]
+  set inverter [odb::dbInst_create $::rid_block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] ${name}_inverter]
+  set inverse [odb::dbNet_create $::rid_block ${name}_inverse]
+  [$inverter findITerm A] connect $scan_en
+  [$inverter findITerm Y] connect $inverse
+  set gate [odb::dbInst_create $::rid_block [[ord::get_db] findMaster OR2x2_ASAP7_75t_R] ${name}_or]
   set net [odb::dbNet_create $::rid_block $name]
-  [$inverter findITerm A] connect [rid_port_net scan_en]
-  [$inverter findITerm Y] connect $net
+  [$gate findITerm A] connect $scan_en
+  [$gate findITerm B] connect $inverse
+  [$gate findITerm Y] connect $net
   return $net
 }
 
-# Place an inverter at the centre of its loads
-proc rid_place_at_loads {inst} {
-  set loads [rid_loads [[$inst findITerm Y] getNet]]
+# Place the enable's cells at the centre of its loads
+proc rid_place_enable {name} {
+  set gate [$::rid_block findInst ${name}_or]
+  set loads [rid_loads [[$gate findITerm Y] getNet]]
   lassign [rid_clear {*}[rid_centre $loads]] x y
-  place_inst -name [$inst getName] -location [list $x $y]
+  place_inst -name ${name}_or -location [list $x $y]
+  place_inst -name ${name}_inverter -location [list [expr {$x + 1.0}] $y]
 }
 
 # Output nets of every clock gate but the switched domain's own

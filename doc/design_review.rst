@@ -642,7 +642,8 @@ Low-power derivative rid_lp
 
 Rows P1 to P4 come from a review of the plan's section Low-power derivative
 rid_lp and the derivative's draft limits against the requirements. Run 42 is
-the derivative's first full pass and run 43 its first whole sign-off run.
+the derivative's first full pass, run 43 its first whole sign-off run and run
+44 its sign-off after the open gates' enable changed.
 
 .. list-table::
    :header-rows: 1
@@ -683,10 +684,11 @@ the derivative's first full pass and run 43 its first whole sign-off run.
        tree builder, which gave groups of the same size one to four levels
        and 131 ps of skew, builds ``hclk`` alone. The plan gives the latency
        sum (Plan of rid, Clock tree of rid_lp).
-     - the project's clock report at SS and FF after routing (run 42: 305.4
-       and 207.2 ps of insertion delay, 62.2 and 47.7 ps of skew), and
-       sign-off's clocks and slack checks (run 43: 45.8 ps of skew, hold
-       +7.2 ps at FF)
+     - the project's clock report at SS and FF after routing (run 44: 304.9
+       and 207.5 ps of insertion delay, 59.4 and 45.7 ps of skew), and
+       sign-off's clocks and slack checks (run 44: 42.0 ps of skew, hold
+       +7.3 ps at FF, the clock traced to all 10,016 registers in every
+       mode)
    * - P3
      - The draft limits held the power goal but left the interval's mode and
        bounds to the project's configuration, which could average over the

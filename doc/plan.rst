@@ -1964,8 +1964,12 @@ The changes
   those of release 1.2, which the project's own proof (``make lp-proof``)
   shows register by register.
 * Every other register sits behind a gate of the same cell that stays open:
-  its enable is the inverse of ``scan_en`` and its test enable ``scan_en``,
-  so it passes every edge in every mode while no timer sees a constant on it.
+  its enable is ``scan_en`` or its inverse and its test enable ``scan_en``,
+  so it passes every edge in every mode. The layout's timer, whose
+  constraints leave ``scan_en`` free, sees no constant on it, and sign-off
+  sees a constant 1 in every mode. With the inverse alone the enable was a
+  constant 0 in ``shift``, where sign-off's timer then stopped the clock at
+  the gate (run 43).
 
 Nothing else changes: no voltage, no power switch, no change of
 threshold-voltage rules, and the grid and bump rules of ``rid``.
@@ -2003,7 +2007,7 @@ against 54% +- 0.5%, and a share of 8.2% left 54.56%.
 
 That core needs 544 rows, a whole number of pairs, and gives a core of
 206.496 x 146.88 um in a die of 208.656 x 149.04 um (31,098.1 um2),
-1.400:1: the outline of ``rid``. The routed layout reached 53.70% (run 42).
+1.400:1: the outline of ``rid``. The routed layout reached 53.70% (run 42) and 53.78% (run 44).
 The limits hold no goal on the die area yet; this figure is to join them.
 
 Clock tree of rid_lp
@@ -2067,17 +2071,18 @@ For a register the gate takes about 35 ps instead of the SRAM gate's 42 ps.
 The latest register (305.4 ps) lies in the report FIFO of the east strip,
 and the earliest (260.6 ps) behind a correlator gate copy that drives one
 register. Over every ``clk_core`` sink the insertion delay was 305.4 ps and
-the skew 62.2 ps at SS, and 207.2 ps and 47.7 ps at FF.
+the skew 62.2 ps at SS, and 207.2 ps and 47.7 ps at FF (run 42, pass G). With the open gates'
+enable of run 44 the figures are 304.9 ps and 59.4 ps at SS, 207.5 ps and 45.7 ps at FF.
 
 Power of rid_lp
 ~~~~~~~~~~~~~~~
 
-Run 43 signed off 32.675 mW at the peak interval, the SRAM estimates of 6.8 mW included: 3.782 mW of SRAM
-abstracts, 9.576 mW of flops, 3.268 mW of gates, 2.593 mW of clock buffers and 6.657 mW of other logic. The
+Run 44 signed off 32.672 mW at the peak interval, the SRAM estimates of 6.8 mW included: 3.782 mW of SRAM
+abstracts, 9.559 mW of flops, 3.270 mW of gates, 2.594 mW of clock buffers and 6.667 mW of other logic. The
 macros' saving (15.67 mW) counts in the abstracts' model, which charges a disabled edge at the full access
 energy, and is smaller with real memories; the registers and the tree save 2.75 mW. A first tree with a leaf
 buffer below every gate drew 4.29 mW in those buffers and took the peak to 34.82 mW (run 42, pass B), which is
-why the gates drive their registers directly. One window takes 2,262.4 nJ against 3,726.9 nJ for release 1.2.
+why the gates drive their registers directly. One window takes 2,262.2 nJ against 3,726.9 nJ for release 1.2.
 
 Verification
 ------------

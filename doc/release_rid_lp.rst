@@ -8,7 +8,8 @@ Candidate
 0x5249_4402), bit for bit at the ports, at 850 MHz, with its SRAM clocks gated by their chip enables and its
 registers clock-gated from their existing load enables. It is a candidate, not a release: its first whole
 sign-off run (run 43 in Layout runs of rid, rid16 and rid_950mhz) ended SIGNOFF PASS rid_lp with 30 items, and
-the die-area goal has yet to join its limits. The plan derives its changes, outline and clock tree (Plan of
+so did its sign-off after the open gates' enable changed (run 44, 29 items with the record rewritten). The
+die-area goal has yet to join its limits. The plan derives its changes, outline and clock tree (Plan of
 rid, Low-power derivative rid_lp).
 
 Every target of ``rid`` stands, and the power at the peak interval of the sustained run is to be at most 33 mW.
@@ -31,59 +32,59 @@ Ports, registers, reset rules, the power sequence, the modes, the power intent a
      - Run
    * - power at the peak interval, SRAM estimates included
      - 51.593 mW
-     - 32.675 mW (goal at most 33)
-     - 43
+     - 32.672 mW (goal at most 33)
+     - 44
    * - energy of one window of 65,536 cycles
      - 3,726.9 nJ (48.36 mW mean)
-     - 2,262.4 nJ (29.35 mW mean)
-     - 42, 43
+     - 2,262.2 nJ (29.35 mW mean)
+     - 42, 44
    * - SRAM abstracts at the peak interval
      - 19.455 mW
      - 3.782 mW
-     - 43
+     - 44
    * - flops, gates and clock buffers at the peak interval
      - 13.291, 0.002 and 4.894 mW
-     - 9.576, 3.268 and 2.593 mW
-     - 43
+     - 9.559, 3.270 and 2.594 mW
+     - 44
    * - clock gates
      - 1 (the switched domain's)
      - 1, 8 at the SRAMs, 236 of synthesis, 187 open, 626 copies
      - 42
    * - cells, synthesized and placed
      - 44,050 and 51,238
-     - 36,636 and 45,458
-     - 42, 43
+     - 36,636 and 45,724
+     - 42, 44
    * - setup at SS and hold at FF, ``func``
      - +42.6 ps and +7.8 ps
-     - +38.7 ps and +7.2 ps
-     - 29, 43
+     - +42.7 ps and +7.3 ps
+     - 29, 44
    * - ``clk_core`` insertion delay and skew at SS
      - 271.2 ps and 35.9 ps
-     - 305.4 ps and 62.2 ps
-     - 29, 42
+     - 304.9 ps and 59.4 ps
+     - 29, 44
    * - the same at FF
      - 187.9 ps and 32.6 ps
-     - 207.2 ps and 47.7 ps
-     - 29, 42
+     - 207.5 ps and 45.7 ps
+     - 29, 44
    * - SLVT share
      - 7.0%
-     - 10.9%
-     - 29, 42
+     - 11.0%
+     - 29, 44
    * - static IR drop, VDD_AO, VDD_RIM and VSS
      - 0.76%, 1.20% and 1.14% at 51.6 mW
-     - 0.52%, 0.92% and 0.67% at 32.7 mW
-     - 29, 43
+     - 0.52%, 0.92% and 0.69% at 32.7 mW
+     - 29, 44
    * - utilization
      - 54.43%
-     - 53.70%
-     - 29, 42
+     - 53.78%
+     - 29, 44
 
 The SRAM abstracts charge a disabled macro's clock edge at the full access energy. A real memory draws less
 while disabled, so the macros' saving of 15.67 mW at the peak interval is larger in this model than it would be
 with real memories. Apart from it, the registers and the clock tree save 2.75 mW (the flops 3.72 mW,
 against 0.97 mW more in gates and clock buffers), and the other logic 0.50 mW.
 
-The gates add one stage below each tap, and the registers' clock arrives later than in ``rid`` 1.2: 305.4 ps at
+The gates add one stage below each tap, and the registers' clock arrives later than in ``rid`` 1.2: 304.9 ps at
 SS for the latest sink. A chip that balances its own clock against the block's uses the timing views of
 ``rid_lp``, not those of ``rid``.
 
@@ -107,9 +108,6 @@ Open items
 
 * The die-area goal is not yet in the limits. The outline is 208.656 x 149.04 um, 31,098.1 um2.
 * The one-library check of ``rid_lp``'s views beside those of the released levels did not run.
-* In ``shift`` sign-off times the 5,663 registers behind synthesis's gates and not the 4,353 behind open gates,
-  whose constant enable stops the timer's clock (run 43); their scan paths are timed in ``func`` and the
-  scan-shift check shifts through them.
 * 800 configuration flops (``u_cfg.bank0``, ``bank1``, ``active_seed``) and the registers without an enable
   are still clocked every cycle in the peak interval, 2.13 mW of idle flops in all.
 * The estimates of ``rid`` apply: abstract SRAMs, DRC on a draw of windows, LVS without devices, and 529 of

@@ -165,7 +165,7 @@ Not checked or weak
 -------------------
 
 * In ``shift`` sign-off traced ``clk_core`` to 5,663 register clock pins, the registers behind the gates of
-  synthesis: the open gates' enable is the inverse of ``scan_en``, a constant 0 in that mode, and the timer stops
+  synthesis (closed in run 44, which changed the open gates' enable): the open gates' enable is the inverse of ``scan_en``, a constant 0 in that mode, and the timer stops
   the clock there although the test enable passes it. The shift timing of the 4,353 registers behind open gates
   is therefore not judged by sign-off in ``shift``; their scan inputs are timed in ``func`` (hold at the ``SI``
   pins), and the scan-shift check shifted every chain through them.

@@ -17,7 +17,8 @@ Run 40, like run 30, ran only the drc check of ``rid_eco1``, with seeds 11 to 30
 row; its seed 27 drew the window of the LOST gates. Run 41, the release run of the grade's 1.0.1, ran ``make signoff`` for every
 released level from a clean checkout under the release bars after the power-sequencing bench gained bounds on
 every wait, and has a row in each table. Run 42 is the first full pass of the low-power derivative ``rid_lp``
-and run 43 its first whole sign-off run, in a table of their own.
+run 43 its first whole sign-off run and run 44 its sign-off after the open gates'
+enable changed, in a table of their own.
 
 rid
 ---
@@ -691,5 +692,15 @@ last pass, G, are sign-off's of run 43. Power is sign-off's at the peak interval
      - 32.675
      - 0
      - 7,691
+   * - `44 <44-rid-lp-open-gates-in-shift.rst>`_
+     - the same
+     - whole sign-off with the record rewritten: SIGNOFF PASS, 29 passed; 13 faults caught; shift timed at every
+       register
+     - +42.7
+     - +7.3
+     - 304.9 and 59.4
+     - 32.672
+     - 0
+     - 7,714
 
 .. image:: rid_lp_layout.png

@@ -64,7 +64,7 @@ integration notes (Integration notes for rid, Sign-off status).
 | `rid` (8 columns) | 1.2, commit 11f803a, tag `v1.2`, signed off as `rid_eco1` (1.1 is commit a1f6152, tag `v1.1`; 1.0 is commit 4c2b717, tag `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid (its start, release 1.1's layout) under the release bars, own checks, change list, spare check, view, power-intent and one-library checks of the changed layout; again with the release digests and the testbench that the lock now holds in the grade's release run (run 39) | the estimates and weaknesses listed below; `rid16` lacks LOST | run 29 (commit 11f803a), equal in run 27 (record of `rid_eco1`, commit afde2b0), for `rid` run 24, and run 39 (`make signoff` from a clean checkout of commit 93624d1: both pass with the release digests) |
 | `rid16` (16 columns) | 1.0, commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars with the die-area goal, own checks, view, power-intent and one-library checks; repeated with its release layout on the sources of `rid` 1.1 and in the grade's release run (run 39) | the estimates listed under Derivative rid16 | run 20 (commit 644787d), equal in run 19 (record, sources of 30f849f), run 26 (sources of 39465cc), run 28 (sources of ef397b0 and 16833f3, after `rid` 1.2), run 33 (clean checkout of e448af6) and run 39 (clean checkout of 93624d1, same digest) |
 | `rid_950mhz` (8 columns, 950 MHz) | 1.0.1, tag `rid_950mhz-v1.0.1`, signed off from a clean checkout of commit 8d7bab0; the layout and its digests are those of 1.0 (commit eddd06f, tag `rid_950mhz-v1.0`) | SIGNOFF PASS rid_950mhz under the release bars in the modes `func`, `rim_off` and `shift` at SS, TT and FF: slack, clocks, power, IR, DRC, LVS, equivalence, the goals with the die area, the bench, gate-level simulation of both netlists, coverage, mutants and all 12 faults; the own checks, the busy-bit sweep at four periods, and the hand-off views with the view, power-intent and one-library checks beside `rid` and `rid16` (runs 39 and 41) | the estimates listed for `rid` | run 41 (release run of 1.0.1, commit 8d7bab0, the digests of run 32), run 39 (release run of 1.0, commit 93624d1), run 38 (commit 0c290db), run 34, run 32 (layout from the sources of commit 07a8fe8) and run 31 (synthesis and placement) |
-| `rid_lp` (8 columns, 850 MHz, clock-gated) | candidate, no release; layout of commit 709e069, signed off at commit 2534885 | SIGNOFF PASS rid_lp (30 items) in the modes `func`, `rim_off` and `shift` at SS, TT and FF, with 32.675 mW at the peak interval against the goal of 33 mW; the own checks, the RTL proof against release 1.2, 13 faults, the hand-off views with the view and power-intent checks (runs 42 and 43) | the die-area goal, the one-library check, the shift timing of the registers behind open gates, and the estimates of `rid` (see Low-power derivative rid_lp below) | run 43 (sign-off, commit 2534885), run 42 (power table of release 1.2, synthesis, outline and the passes of the tree, layout of commit 709e069) |
+| `rid_lp` (8 columns, 850 MHz, clock-gated) | candidate, no release; layout of commit c282f95 | SIGNOFF PASS rid_lp in the modes `func`, `rim_off` and `shift` at SS, TT and FF, with 32.672 mW at the peak interval against the goal of 33 mW; the own checks, the RTL proof against release 1.2, 13 faults, the hand-off views with the view and power-intent checks (runs 43 and 44) | the die-area goal, the one-library check, and the estimates of `rid` (see Low-power derivative rid_lp below) | run 44 (sign-off of the layout of commit c282f95), run 43 (first whole sign-off), run 42 (power table of release 1.2, synthesis, outline and the passes of the tree) |
 
 The project's list of open items is empty: no item of sign-off stands open
 at any level. The testbench's busy bounds of COMMIT and CLEAR follow the two
@@ -348,18 +348,18 @@ plan's section Low-power derivative rid_lp derives it, and its release notes
 
 ![Routed layout of rid_lp](runs/rid_lp_layout.png)
 
-| Target | Required | Measured (runs 42 and 43) | Measured by |
+| Target | Required | Measured (runs 43 and 44) | Measured by |
 |---|---|---|---|
-| Power at the peak interval | at most 33 mW, SRAM estimates included | 32.675 mW (release 1.2: 51.593 mW) | sign-off power and goals |
-| Power by class | | SRAM abstracts 3.782, estimates 6.800, flops 9.576, gates 3.268, clock buffers 2.593, other 6.657 mW | `make power-table POWER_LEVEL=rid_lp` |
-| Energy of one window | | 2,262.4 nJ, 29.35 mW mean (release 1.2: 3,726.9 nJ) | `make power-table` |
-| clk_core setup at SS | 1.176 ns, 35 ps uncertainty, 5% OCV | +38.7 ps in `func` and `rim_off`, +858.8 ps in `shift` | sign-off slack |
-| clk_core hold at FF | 8 ps uncertainty | +7.2 ps in `func` and `rim_off`, +7.8 ps in `shift` | sign-off slack |
-| Clock-gating checks | | +106.6 ps setup at SS, +46.9 ps hold at FF over 1,058 gate enables | the project's run of the routed netlist (run 43) |
-| clk_core insertion delay and skew | at most 350 ps and 80 ps | 305.4 and 62.2 ps at SS, 207.2 and 47.7 ps at FF | `make clock-report DESIGN=rid_lp` |
-| SLVT cells | at most 25% | 10.9% | `make vt-share DESIGN=rid_lp` |
-| Utilization and outline | 54%, 1.4:1 | 53.70%; 208.656 x 149.04 um, 31,098.1 um2 | `make routed-floorplan DESIGN=rid_lp` |
-| Static IR drop, each rail | 2.4% at peak | VDD_AO 0.52%, VDD_RIM 0.92%, VSS 0.67% at 32.7 mW | sign-off ir |
+| Power at the peak interval | at most 33 mW, SRAM estimates included | 32.672 mW (release 1.2: 51.593 mW) | sign-off power and goals |
+| Power by class | | SRAM abstracts 3.782, estimates 6.800, flops 9.559, gates 3.270, clock buffers 2.594, other 6.667 mW | `make power-table POWER_LEVEL=rid_lp` |
+| Energy of one window | | 2,262.2 nJ, 29.35 mW mean (release 1.2: 3,726.9 nJ) | `make power-table` |
+| clk_core setup at SS | 1.176 ns, 35 ps uncertainty, 5% OCV | +42.7 ps in `func` and `rim_off`, +800.8 ps in `shift` | sign-off slack |
+| clk_core hold at FF | 8 ps uncertainty | +7.3 ps in every mode | sign-off slack |
+| Clock-gating checks | | +219.2 ps setup at SS, +48.6 ps hold at FF over 1,058 gate enables | the project's run of the routed netlist (run 44) |
+| clk_core insertion delay and skew | at most 350 ps and 80 ps | 304.9 and 59.4 ps at SS, 207.5 and 45.7 ps at FF | `make clock-report DESIGN=rid_lp` |
+| SLVT cells | at most 25% | 11.0% | `make vt-share DESIGN=rid_lp` |
+| Utilization and outline | 54%, 1.4:1 | 53.78%; 208.656 x 149.04 um, 31,098.1 um2 | `make routed-floorplan DESIGN=rid_lp` |
+| Static IR drop, each rail | 2.4% at peak | VDD_AO 0.52%, VDD_RIM 0.92%, VSS 0.69% at 32.7 mW | sign-off ir |
 | Throughput | at most 264 cycles a pass, 8 columns | 256 cycles a pass | sign-off goals |
 | DRC and LVS | clean | clean, 0 router violations | sign-off drc, lvs, routing |
 | Coverage and mutants | 90% lines and branches, 85% and 70% | 100% and 100%, 86.7% and 100%; the four survivors caught by `make survivors DESIGN=rid_lp` | sign-off coverage, mutants |
@@ -372,10 +372,6 @@ Open for `rid_lp`:
   149.04 um (31,098.1 um2).
 - The one-library check of its views beside those of the released levels did
   not run.
-- In `shift` sign-off times the 5,663 registers behind synthesis's gates and
-  not the 4,353 behind open gates, whose enable is a constant 0 there; their
-  scan inputs are timed in `func`, and the scan-shift check shifts through
-  them.
 - The SRAM abstracts charge a disabled macro's clock edge at the full access
   energy, so the macros' saving (15.67 of the 18.92 mW) is larger in the model
   than with real memories; the registers and the tree save 2.75 mW.

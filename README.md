@@ -410,8 +410,9 @@ the first run if you want results to survive a new clone.
 | `make derived-top` | writes `rtl/rid16.sv` from `rtl/rid.sv`; CI checks that the committed copy is current |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |
 
-`make ci` passes in a fresh clone of commit 03c6971 with no home folder: 30
-passed, 0 failed, in 588 s for the steps (589 s with the installs).
+`make ci` passes in a fresh clone of commit 67c43f6 with no home folder: 30
+passed, 0 failed, in 491 s for the steps (492 s with the installs; 589 s at
+commit 03c6971).
 Sign-off's lock item passes in every lane, and every sign-off step ends
 SIGNOFF PARTIAL with nothing open. Each lane's verdict in that run:
 

@@ -8,9 +8,9 @@ set half [expr {$::rid_bump_pad / 2.0}]
 
 # Join the two VSS grids across the gap between the regions
 # Each region has a grid of its own, so without these M9 joints VSS would be two nets on the die,
-# joined only in the package. Both grids start their vertical straps from the same x, and the always-on
-# pitch is half the switched one, so each switched VSS strap overlaps one in the south strip, and the
-# joint takes the width that both share.
+# joined only in the package. Both grids start their vertical straps from the same x at the same pitch of
+# 5.4 um, so each switched VSS strap overlaps one in the south strip, and the joint takes the width that
+# both share.
 set vss [$block findNet VSS]
 set m9 [[ord::get_db] getTech]
 set m9 [$m9 findLayer M9]

@@ -14,9 +14,9 @@ set_voltage_domain -name RIM -region RIM -power VDD_RIM -ground VSS
 # Grids, one a domain
 # Vias between M6 and M7 and between M8 and M9 get wider cut pitches than pdngen picks, because
 # its default arrays break the kit's cut spacing there.
-# The always-on mesh has twice the straps on M8 and M9, because the east strip draws its current from the
-# south strip's bumps over about 130 um of M9, which dropped 3.4% at the peak workload with the switched
-# region's mesh. The switched mesh is the design's setting (RID_RIM_MESH in config.mk).
+# The always-on mesh has a 5.4 um pitch on M8 and M9, because the east strip draws its current from the
+# south strip's bumps over about 130 um of M9, which dropped 3.4% at the peak workload at twice that pitch.
+# The switched mesh is the design's setting (RID_RIM_MESH in config.mk), at the same pitch.
 set mesh [dict create \
   ao_grid {-width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0} \
   rim_grid $::env(RID_RIM_MESH)]

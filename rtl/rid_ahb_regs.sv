@@ -67,6 +67,7 @@ module rid_ahb_regs #(
   logic         wr_thresh;
 
   logic         commit_busy_next;
+  logic         commit_confirmed;
   logic         clear_busy_next;
 
   logic         snap_ack_sync;
@@ -188,6 +189,11 @@ module rid_ahb_regs #(
   end
 
   // commit and clear handshakes
+  // A commit is confirmed by CFG_VALID in the snapshot as it reads in this
+  // cycle: in a cycle in which the reset view is 1 the snapshot reads as reset
+  // values, so a commit that a core reset has overtaken is requested again.
+  assign commit_confirmed = snapshot[96] && !core_in_reset;
+
   rid_req_source u_commit (
     .hclk(hclk),
     .hresetn(hresetn),
@@ -195,7 +201,7 @@ module rid_ahb_regs #(
     .ack(commit_ack),
     .snap_start(snap_start),
     .snap_copy(snap_copy),
-    .confirmed(snapshot[96]),
+    .confirmed(commit_confirmed),
     .req(commit_req),
     .busy_next(commit_busy_next)
   );

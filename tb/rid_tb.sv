@@ -1883,6 +1883,11 @@ module rid_tb;
     $display("[%0t ps] power: running again", $time);
   endtask
 
+  // Late core resets in a commit: STATUS reads per commit, and commits busy or complete when the reset showed
+  localparam int LATE_READS = 48;
+  int late_pending = 0;
+  int late_complete = 0;
+
   // Resets in each cycle of the clock-crossing handshakes
   task automatic test_handshakes();
     logic [31:0] status;
@@ -1907,6 +1912,15 @@ module rid_tb;
     $display("handshakes: resets across a CLEAR");
     for (int step = 0; step < 24; step++)
       reset_in_clear(step % 3, step * 1.1);
+
+    $display("handshakes: core reset late in a commit, STATUS read in every cycle");
+    late_pending = 0;
+    late_complete = 0;
+    for (int step = 0; step < 64; step++)
+      core_reset_late_in_commit(8.0 + step * 0.2);
+    $display("handshakes: %0d commits still busy when CORE_RESET rose, %0d complete before it", late_pending, late_complete);
+    if (late_pending == 0 || late_complete == 0)
+      fail("handshakes: the late core resets did not reach both sides of the commit's end");
 
     $display("handshakes: core reset in a commit, then window 0");
     poll_on = 1'b1;
@@ -1970,6 +1984,63 @@ module rid_tb;
     wait_status_bit(COMMIT_BUSY, 1'b0, 200, "commit after a reset");
     settle();
     expect_status(32'h8, 32'h0000_01FF, "commit after a reset");
+  endtask
+
+  // Starts a core reset offset hclk cycles after the COMMIT write and reads STATUS in every cycle from the write on.
+  // COMMIT_BUSY falls only in a read that shows CFG_VALID set, and a commit whose busy bit is still 1 in the last
+  // read before CORE_RESET reads 1 completes after the reset.
+  task automatic core_reset_late_in_commit(real offset);
+    logic [31:0] status;
+    int          first_reset;
+    int          first_low;
+    bit          busy_at_reset;
+    ahb_acquire();
+    ahb_add(1'b1, ADDR_COMMIT, 32'h1);
+    for (int index = 0; index < LATE_READS; index++)
+      ahb_add(1'b0, ADDR_STATUS);
+    fork
+      ahb_run();
+      begin
+        #(hclk_period * offset);
+        pulse_core_reset(CORE_RESET_CYCLES);
+      end
+    join
+    if (op_error[0])
+      fail("COMMIT got ERROR with no commit pending");
+
+    // find the reads at which CORE_RESET rose and COMMIT_BUSY fell
+    first_reset = -1;
+    first_low = -1;
+    for (int index = 1; index <= LATE_READS; index++) begin
+      if (first_reset < 0 && op_rdata[index][CORE_RESET])
+        first_reset = index;
+      if (first_low < 0 && !op_rdata[index][COMMIT_BUSY])
+        first_low = index;
+    end
+    if (first_low > 0 && !op_rdata[first_low][CFG_VALID])
+      fail($sformatf("COMMIT_BUSY fell with CFG_VALID clear (STATUS 0x%03h, read %0d), core reset %0.2f hclk cycles after the COMMIT",
+                     op_rdata[first_low], first_low, offset));
+    if (first_reset < 0)
+      fail($sformatf("CORE_RESET did not read 1 in %0d reads after the COMMIT", LATE_READS));
+    busy_at_reset = first_reset <= 1 || op_rdata[first_reset - 1][COMMIT_BUSY];
+    ahb_release();
+
+    // the commit completes after the reset if it was still busy when the reset showed
+    wait_status_bit(CORE_RESET, 1'b0, 100, "core reset over");
+    wait_status_bit(COMMIT_BUSY, 1'b0, 200, "commit across a core reset");
+    settle();
+    read_status(status);
+    if (busy_at_reset) begin
+      late_pending++;
+      if (!status[CFG_VALID])
+        fail($sformatf("COMMIT still busy when CORE_RESET rose was lost, core reset %0.2f hclk cycles after it", offset));
+    end else begin
+      late_complete++;
+    end
+    if (!status[CFG_VALID]) begin
+      reg_write(ADDR_COMMIT, 32'h1);
+      wait_status_bit(COMMIT_BUSY, 1'b0, 200, "commit after a core reset");
+    end
   endtask
 
   task automatic reset_in_clear(int kind, real offset);

@@ -17,6 +17,13 @@ if {[info exists ::env(RID_ROUTE_SLEW_REPAIR)]} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# Repair setup by threshold swaps alone where a design asks for it
+# In rid_950mhz the repair after the tree can leave late paths in the lane partial products. A swap keeps each
+# cell's footprint and place, so it adds no cell to a domain, and hold is repaired after it.
+if {[info exists ::env(RID_ROUTE_VT_SWAP)]} {
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -verbose
+}
+
 # Repair hold at both corners with the same margins as after the tree
 source $::env(RID_FLOW_DIR)/hold_pins.tcl
 set hold_pins [rid_hold_pins]

@@ -7,8 +7,8 @@ SHELL := /bin/bash
 
 # Design
 # rid is the released block with 8 columns; rid16 is its derivative with the planned 16, whose top is rid's
-# with another column count (scripts/derive_top.py). rid_950mhz is the speed grade of release 1.2 at 950 MHz,
-# whose top is the change's patched rid.sv under its own name. rid_lp is release 1.2's function at 850 MHz with
+# with another column count (scripts/derive_top.py). rid_950mhz is the speed grade of release 1.3 at 950 MHz,
+# whose top is the change's patched rid.sv under its own name. rid_lp is release 1.3's function at 850 MHz with
 # clock gating, whose sources are the change's with the power patches of lp/. One flow and one set of scripts serve
 # them all, chosen by DESIGN, and each design builds in a folder of its own.
 DESIGNS := rid rid16 rid_950mhz rid_lp

@@ -1,2 +1,2 @@
-f6c307581a72317523228cb40e69dca771672208462e0e3a6324613ab4a68b1d  6_final.def
-451b70fc8c9524bbbf47f9255e50c32acf14eecf99b08ad5a2071ee4be8f4845  6_final.odb
+c34328dd6f49820cb120957bc3cf450ee21e2acbc616827177f226b57716b15c  6_final.def
+84c26af22e72a8cfc5d3505cbba8a400d4aeb4726b3f80c7d0f6cf6a86dd3e68  6_final.odb

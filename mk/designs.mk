@@ -44,7 +44,7 @@ GDS_LIBNAME.rid_lp := rid_lp
 GDS_LIBNAME := $(GDS_LIBNAME.$(DESIGN))
 
 # Engineering change
-# rid_eco1 is release 1.2 of rid: a metal-only change on release 1.1's routed database, built in a folder of its
+# rid_eco1 is release 1.3 of rid: a metal-only change on rid's routed database, built in a folder of its
 # own whatever DESIGN is
 ECO := rid_eco1
 ECO_BUILD := $(abspath build)/$(ECO)
@@ -56,14 +56,14 @@ ECO_START := $(abspath build)/rid/flow/results/asap7/rid/base
 ECO_DIGESTS := eco/start.sha256
 
 # The change's routing keeps to M2 to M4, the lowest layers that reach every pin it joins without a detour, so
-# that M5 to M9 and their vias stay exactly as in release 1.1
+# that M6 to M9 and their vias stay exactly as in rid's database
 ECO_LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef
 ECO_BOTTOM_LAYER := M2
 ECO_TOP_LAYER := M4
 
 # Speed grade
-# rid_950mhz is release 1.2's function with clk_core at 950 MHz, in a layout of its own. Its sources are the change's
+# rid_950mhz is release 1.3's function with clk_core at 950 MHz, in a layout of its own. Its sources are the change's
 # patched copy with the top under the grade's name (scripts/derive_top.py), so the inputs of that copy are those of
 # its synthesis and bench. Its constraints set the period and read rid's.
 GRADE := rid_950mhz
@@ -73,7 +73,7 @@ SOURCES.rid16 := .
 SOURCES.rid_950mhz := $(GRADE_SOURCES)
 
 # Low-power derivative
-# rid_lp is release 1.2's function at 850 MHz with its SRAMs and idle registers clock-gated. Its sources are the
+# rid_lp is release 1.3's function at 850 MHz with its SRAMs and idle registers clock-gated. Its sources are the
 # change's patched copy with the power patches of lp/ applied on top and the top under its own name.
 LP := rid_lp
 LP_SOURCES := $(abspath build)/$(LP)/src

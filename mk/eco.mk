@@ -1,4 +1,4 @@
-# Engineering change rid_eco1 on release 1.1 of rid
+# Engineering change rid_eco1 on rid's routed database
 
 # The frozen sources stay as they are. The change's RTL, model and testbench are patches in eco/, applied to a
 # copy in the change's own build folder, and its layout starts from rid's routed database. Its names stand in
@@ -24,7 +24,7 @@ $(ECO_SOURCES)/applied: $(STAMPS)/eco-sources.sha
 
 eco-sources: $(ECO_SOURCES)/applied
 
-# The start must be release 1.1's routed database, byte for byte
+# The start must be rid's routed database of the release, byte for byte
 # The check has no prerequisite, so it never rebuilds the start that it judges, and it fails on a missing file.
 eco-start:
 	$(PYTHON) scripts/check_start.py --digests $(ECO_DIGESTS) --folder $(ECO_START)
@@ -41,9 +41,9 @@ eco-ci: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff/ci
 
 # Own checks and hand-off views of the change's layout
-# They run as rid's, on the change's routed results with release 1.1's floorplan and scan chains, which the change
+# They run as rid's, on the change's routed results with rid's floorplan and scan chains, which the change
 # keeps, and with the testbenches and constraints of the patched copy. Their outputs go to the change's own folder.
-# The layout and 1.1's files are read as built (-o), so no check rebuilds them, and rid16's views are read from its
+# The layout and rid's files are read as built (-o), so no check rebuilds them, and rid16's views are read from its
 # own build (-o library-views), where make DESIGN=rid16 handoff-views writes them.
 ECO_CHANGES = $(ECO_STAGE)/changes.tsv
 ECO_FLOORPLAN := $(abspath build)/rid/floorplan/floorplan.tcl
@@ -87,7 +87,7 @@ eco-spare-table:
 		SPARE_COMMAND="make eco-spare-table" spare-table
 
 # Change list of the layout stage
-# The committed list is the one that the stage writes on release 1.1's database, and a rebuilt list must equal it,
+# The committed list is the one that the stage writes on rid's database, and a rebuilt list must equal it,
 # so a start or a stage that gives another change stops here. eco-change-list-update writes it anew.
 ECO_LIST := eco/changes.tsv
 ECO_LIST_DOC := doc/eco1_changes.inc

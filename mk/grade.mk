@@ -17,7 +17,7 @@ $(GRADE_SOURCES)/applied: $(STAMPS)/grade-sources.sha $(ECO_SOURCES)/applied
 
 grade-sources: $(GRADE_SOURCES)/applied
 
-# Compare the grade's sign-off configuration with release 1.2's
+# Compare the grade's sign-off configuration with release 1.3's
 # The grade has its own limits, layout and faults, and the change's frozen table and goals are the change's alone.
 .PHONY: grade-config
 grade-config:

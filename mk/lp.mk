@@ -21,7 +21,7 @@ $(LP_SOURCES)/applied: $(STAMPS)/lp-sources.sha $(ECO_SOURCES)/applied
 
 lp-sources: $(LP_SOURCES)/applied
 
-# Compare the derivative's sign-off configuration with release 1.2's
+# Compare the derivative's sign-off configuration with release 1.3's
 # The derivative has its own limits, layout and faults. The change's frozen table and goals are the change's alone,
 # and the interval of the power goal stands in the locked limits.
 lp-config:

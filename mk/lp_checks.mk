@@ -2,7 +2,7 @@
 
 .PHONY: lp-proof lp-test-sources
 
-# Prove rid_lp's RTL equal to release 1.2's patched RTL
+# Prove rid_lp's RTL equal to release 1.3's patched RTL
 # Registers are paired by name and the macros compared at their pins, their clock pins aside. Each SRAM clock
 # gate must be enabled by its macro's chip enable, with scan_en as its test enable.
 LP_PROOF := $(abspath build)/$(LP)/proof

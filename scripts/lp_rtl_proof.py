@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""RTL proof of rid_lp against release 1.2"""
+"""RTL proof of rid_lp against release 1.3"""
 
 import argparse
 import json
@@ -223,15 +223,15 @@ def compare_sides(gold, gate):
             fail(f"{side.name} keeps cells that the cut did not open: {side.left}")
         if side.other:
             fail(f"{side.name} has ports that are neither ports, registers nor cell pins: {listed(side.other)}")
-    print(f"lp proof: {len(gold.registers)} registers in release 1.2, {len(gate.registers)} in rid_lp")
+    print(f"lp proof: {len(gold.registers)} registers in release 1.3, {len(gate.registers)} in rid_lp")
 
     # Pair the registers by name
     only_gold = set(gold.registers) - set(gate.registers)
     only_gate = set(gate.registers) - set(gold.registers)
     if only_gold:
-        fail(f"{len(only_gold)} registers of release 1.2 have no partner in rid_lp: {listed(only_gold)}")
+        fail(f"{len(only_gold)} registers of release 1.3 have no partner in rid_lp: {listed(only_gold)}")
     if only_gate:
-        fail(f"{len(only_gate)} registers of rid_lp have no partner in release 1.2: {listed(only_gate)}")
+        fail(f"{len(only_gate)} registers of rid_lp have no partner in release 1.3: {listed(only_gate)}")
     unlike = [name for name in gold.registers if gold.registers[name] != gate.registers[name]]
     if unlike:
         fail(f"registers of another width or clock edge: {listed(unlike)}")
@@ -257,7 +257,7 @@ def miter_script(work, gates):
     lines = [f"read_rtlil {work}/gold.il", f"read_rtlil {work}/gate.il",
              "copy gate gate_pins", "copy gate macro_pins"]
 
-    # Set the macro clock pins aside, and pair each SRAM gate's clock with release 1.2's macro clock
+    # Set the macro clock pins aside, and pair each SRAM gate's clock with release 1.3's macro clock
     # The new names hold a colon, which no name of the RTL can, so that they clash with none.
     for gate in gates:
         wrapper = gate[:-len(SRAM_GATE) - 1]
@@ -341,7 +341,7 @@ def check(work, first, second, what, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reference", type=Path, required=True, help="design file of release 1.2's patched RTL")
+    parser.add_argument("--reference", type=Path, required=True, help="design file of release 1.3's patched RTL")
     parser.add_argument("--design", type=Path, required=True, help="design file of rid_lp's RTL")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each step")

@@ -209,7 +209,7 @@ patch = "tests/faults/busy_bounds_independent_legs.patch"
 command = "make DESIGN=rid_950mhz busy-range"
 says = "without reaching both"
 
-# The grade's configuration against release 1.2's
+# The grade's configuration against release 1.3's
 [[fault]]
 name = "report_ready_budget_dropped"
 build = "python3 tests/faults/drop_config_entry.py signoff/rid_950mhz.toml --port rpt_ready"

@@ -7,7 +7,7 @@ synth = "build/rid_eco1/synth/rid.v"
 def = "build/rid_eco1/flow/results/asap7/rid/eco1/6_final.def"
 gds = "build/rid_eco1/flow/results/asap7/rid/eco1/6_final.gds"
 
-# The change is made in metal alone on release 1.1's routed layout
+# The change is made in metal alone on rid's routed layout
 [frozen]
 start = "build/rid/flow/results/asap7/rid/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
@@ -209,7 +209,7 @@ needs = ["build/rid_eco1/stage/changes.tsv", "build/rid/flow/results/asap7/rid/b
 name = "used_spare_named_wrong"
 build = "python3 tests/faults/swap_used_spare.py build/rid_eco1/stage/changes.tsv --out build/rid_eco1/stage/changes.tsv"
 command = "make eco-check-spare-check"
-says = "spares: FAIL spare_ao_1_6_sdfhx1/CLK is on clknet_leaf_0_u_ao_clk_ao_tap_east3323"
+says = "spares: FAIL spare_ao_1_6_sdfhx1/CLK is on clknet_leaf_0_u_ao_clk_ao_tap_east3229"
 needs = ["build/rid_eco1/stage/changes.tsv", "build/rid_eco1/flow/results/asap7/rid/eco1/6_final.def",
          "build/rid/floorplan/floorplan.tcl"]
 

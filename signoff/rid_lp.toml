@@ -192,7 +192,7 @@ command = "make DESIGN=rid_lp spare-check CHECKS_FLOW=build/rid_lp/flow"
 says = "of the always-on L is on VDD_RIM"
 needs = ["build/rid_lp/flow/results/asap7/rid_lp/base/6_final.def", "build/rid_lp/floorplan/floorplan.tcl"]
 
-# The derivative's configuration against release 1.2's
+# The derivative's configuration against release 1.3's
 [[fault]]
 name = "report_ready_budget_dropped"
 build = "python3 tests/faults/drop_config_entry.py signoff/rid_lp.toml --port rpt_ready"
@@ -224,7 +224,7 @@ build = "python3 tests/faults/plant_survivor.py 27"
 command = "make DESIGN=rid_lp survivors"
 says = "chain: column"
 
-# The project's RTL proof against release 1.2
+# The project's RTL proof against release 1.3
 [[fault]]
 name = "threshold_bank_load_enable"
 build = "python3 tests/faults/plant_enable.py"

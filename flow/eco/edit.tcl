@@ -6,33 +6,35 @@ set out $::env(ECO_OUT)
 
 # Pins to join, each with its new net
 # LOST is kept true in the spare flop, whose QN then feeds its hold gate and the head report's bit 47. A spare
-# NAND2 of the two inverted bits takes over the port buffer's input from the inverter of the FIFO's bit 47,
-# which is always zero; that inverter stays in place with its output open. The ID's read data taps the slave's
-# decode of word 0, whose own wiring stays on M1 and M2, and moves the one bit from 0 to 1.
+# NAND2 of the two inverted bits drives the port in place of the port buffer, which stays in place with its
+# output open. It takes the FIFO's bit 47, which is always zero, from the buffer on its flop's QN beside the
+# flop, whose net keeps to M2 and M3, since the QN's own net and the port buffer's input run up to M7. The
+# ID's read data taps the slave's decode of word 0, whose own wiring stays on M1 and M2, and moves the one bit
+# from 0 to 1.
 set joins {
-    {spare_ao_1_6_sdfhx1 CLK clknet_leaf_0_u_ao_clk_ao_tap_east3323}
+    {spare_ao_1_6_sdfhx1 CLK clknet_leaf_0_u_ao_clk_ao_tap_east3229}
     {spare_ao_1_6_sdfhx1 D eco1_lost_next}
     {spare_ao_1_6_sdfhx1 QN eco1_lost_n}
     {spare_ao_1_6_nor2x1 A eco1_lost_n}
-    {spare_ao_1_6_nor2x1 B u_ao/_02760_}
+    {spare_ao_1_6_nor2x1 B u_ao/_08142_}
     {spare_ao_1_6_nor2x1 Y eco1_lost_kept}
     {spare_ao_1_6_ao21x1 A1 eco1_lost_kept}
     {spare_ao_1_6_ao21x1 A2 eco1_lost_kept}
-    {spare_ao_1_6_ao21x1 B u_ao/_09632_}
+    {spare_ao_1_6_ao21x1 B u_ao/_09690_}
     {spare_ao_1_6_ao21x1 Y eco1_lost_next}
-    {spare_ao_1_6_nand2x1 A u_ao/_01967_}
+    {spare_ao_1_6_nand2x1 A u_ao/net6663}
     {spare_ao_1_6_nand2x1 B eco1_lost_n}
-    {u_ao/_09723_ Y -}
-    {spare_ao_1_6_nand2x1 Y net272}
-    {spare_ao_0_3_ao21x1 A1 u_ao/_03063_}
-    {spare_ao_0_3_ao21x1 A2 u_ao/_02907_}
-    {spare_ao_0_3_ao21x1 B u_ao/_03150_}
+    {output272 Y -}
+    {spare_ao_1_6_nand2x1 Y rpt_data[47]}
+    {spare_ao_0_3_ao21x1 A1 u_ao/_03058_}
+    {spare_ao_0_3_ao21x1 A2 u_ao/_02904_}
+    {spare_ao_0_3_ao21x1 B u_ao/_03147_}
     {spare_ao_0_3_ao21x1 Y eco1_hrdata1_next}
     {u_ao/u_regs.ahb_hrdata[1]$_SDFF_PP0_ D eco1_hrdata1_next}
-    {spare_ao_0_3_invx1 A u_ao/_02907_}
+    {spare_ao_0_3_invx1 A u_ao/_02904_}
     {spare_ao_0_3_invx1 Y eco1_read_not_id}
     {spare_ao_0_3_oa21x2 A1 eco1_read_not_id}
-    {spare_ao_0_3_oa21x2 B u_ao/_03063_}
+    {spare_ao_0_3_oa21x2 B u_ao/_03058_}
     {spare_ao_0_3_oa21x2 Y eco1_hrdata0_next}
     {u_ao/u_regs.ahb_hrdata[0]$_SDFF_PP0_ D eco1_hrdata0_next}
 }

@@ -14,7 +14,7 @@ $(ECO_SYNTH): $(ECO_SOURCES)/applied tools/synth.tcl
 
 eco-synth: $(ECO_SYNTH)
 
-# Layout stage on release 1.1's routed database, with laypnr for the edit, the routing session and the final
+# Layout stage on rid's routed database, with laypnr for the edit, the routing session and the final
 # stage of the flow in a variant of its own
 ECO_STAGE := $(ECO_BUILD)/stage
 ECO_FLOW_WORK := $(ECO_BUILD)/flow

@@ -163,7 +163,9 @@ counts ``clk_core`` cycles of 1.176 ns.
 
 #. With both resets released, write the configuration and COMMIT it. STATUS
    shows CFG_VALID when the core side has taken the copy.
-#. Set CTRL.ENABLE. The sequencer raises ``pwr_req`` 3 to 4 cycles later,
+#. Set CTRL.ENABLE. The sequencer raises ``pwr_req`` at the third
+   ``clk_core`` edge after the ``hclk`` edge at which CTRL.ENABLE changes, or
+   at the fourth when that change meets the synchronizer's setup window,
    unless the holdoff of 1,024 cycles after the last fall of ``pwr_req`` or
    the last core reset is still running.
 #. The board switches VDD_RIM on and raises ``pwr_ack`` when the rail is
@@ -175,10 +177,10 @@ counts ``clk_core`` cycles of 1.176 ns.
    takes 256 cycles, and raises ``smp_ready``. From then on it takes
    samples.
 
-To power the domain down, clear CTRL.ENABLE. Three to four cycles later the
-clamps close, the switched reset is asserted and ``pwr_req`` falls in the same
-cycle, and the switched clock stops 4 cycles after that. The board must then
-lower ``pwr_ack`` and only after that switch the rail off. Reports already
+To power the domain down, clear CTRL.ENABLE. At the edge counted as for the
+rise of ``pwr_req`` above, the clamps close, the switched reset is asserted and
+``pwr_req`` falls, and the switched clock stops 4 cycles after that. The board
+must then lower ``pwr_ack`` and only after that switch the rail off. Reports already
 queued stay in the report FIFO. ``pwr_req`` stays low for at least 1,024
 cycles (1.2 us) and until the block has seen ``pwr_ack`` low, and the board
 must notice a low ``pwr_req`` of that length.
@@ -195,6 +197,7 @@ The board's controller must keep to these rules:
 * Keep the rail good and ``pwr_ack`` high until ``pwr_req`` falls, unless the
   rail is dropped as above.
 * Lower ``pwr_ack`` before the rail leaves its range.
+* Hold ``pwr_ack`` at each level for at least two ``clk_core`` cycles.
 * Notice every low ``pwr_req`` of 1,024 ``clk_core`` cycles.
 
 Resets
@@ -229,8 +232,9 @@ domain keeps running.
 
 After either reset you must COMMIT again before the switched domain powers
 up, and after ``hresetn`` you must first write the staging registers again.
-The interface document (Resets) gives the cycle from which each port is quiet
-and what happens to a COMMIT, CLEAR or snapshot that a reset interrupts.
+The interface document gives the cycle from which each port is quiet and what
+happens to a COMMIT or CLEAR that a reset interrupts (Resets), and what the
+snapshot fields read around a core reset (Registers).
 
 Clocks
 ------
@@ -313,7 +317,9 @@ Test mode and scan
 
 ``test_mode`` is static and must be 0 in functional use. When it is 1, the
 clamps are open, the switched clock gate is on, the SRAMs are disabled and
-``pwr_req`` is held high, so VDD_RIM must be on throughout a scan test.
+``pwr_req`` is held high, so VDD_RIM must be on throughout a scan test. Both
+resets must follow a scan test, because the chains shift the registers of
+both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -348,8 +354,8 @@ drop and transfer nets into them, or the LOST input of the NAND2 that drives
 the port buffer of ``rpt_data[47]``. Only functional tests reach that logic,
 and a stuck-at fault there goes unseen in a scan test. The gates that move
 ID's bit feed the ``ahb_hrdata`` flops of chain 7 and are captured by scan.
-Scan shift can set LOST, so a core reset must follow every use of
-``test_mode``, as it must for the report FIFO.
+Scan shift can set LOST, which the core reset after a scan test clears along
+with the report FIFO.
 
 Hand-off views
 --------------

@@ -38,7 +38,7 @@ clock at the block's registers. Input budgets have a minimum of 0 ps.
      - 1
      - 1.176 ns
      -
-     - must run during ``rst_core_n``
+     - must run during ``rst_core_n``, and continuously while it is released
    * - ``rst_core_n``
      - in
      - 1
@@ -50,7 +50,7 @@ clock at the block's registers. Input budgets have a minimum of 0 ps.
      - 1
      - 2.5 ns
      -
-     - must run during ``hresetn``
+     - must run during ``hresetn``, and continuously while it is released
    * - ``hresetn``
      - in
      - 1
@@ -130,7 +130,8 @@ clock at the block's registers. Input budgets have a minimum of 0 ps.
      - 1
      - clk_core
      - 500 ps output
-     - low
+     - low in core reset while ``test_mode`` is 0, otherwise as in Power
+       states
    * - ``pwr_ack``
      - in
      - 1
@@ -142,7 +143,7 @@ clock at the block's registers. Input budgets have a minimum of 0 ps.
      - 1
      - static
      -
-     - must be 0 in functional use, and a core reset must follow a scan test
+     - must be 0 in functional use, and both resets must follow a scan test
    * - ``scan_en``
      - in
      - 1
@@ -286,8 +287,9 @@ use of ``test_mode`` before you take reports, as it must for the FIFO.
 
 A report reaches the FIFO 3 ``clk_core`` cycles after the detector makes it.
 It is written only if the sequencer is still in RUN and the synchronized
-``pwr_ack`` is still high at that point. Otherwise the report is discarded and
-not counted, because the clamps may have closed on it part way.
+``pwr_ack`` is still high in the cycle before the edge that loads the report
+into the FIFO. Otherwise the report is discarded and not counted, because the
+clamps may have closed on it part way.
 
 AHB-Lite
 --------
@@ -297,8 +299,8 @@ is taken in its address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are all high, so NONSEQ and SEQ are handled alike. IDLE and BUSY
 get an OKAY response with no wait state. Write data is taken from the data
 phase, and read data is driven in the data phase. ``ahb_hrdata`` is 0 in
-every other cycle. A read that follows a write to the same register at once
-returns the new value.
+every other cycle, and in both cycles of an ERROR response. A read that
+follows a write to the same register at once returns the new value.
 
 Only word transfers are supported. These get a two-cycle ERROR response and
 change nothing:
@@ -450,8 +452,9 @@ write non-zero seeds for both generators of every candidate.
 
 STATUS.COMMIT_BUSY, CLEAR_BUSY and CORE_RESET are live hclk views. CORE_RESET
 is 1 while the core side is in reset. The other STATUS fields and the three
-counters come from the status snapshot described below, and read 0 while
-CORE_RESET is 1. The counters are 32-bit
+counters come from the status snapshot described below. They read 0 while
+CORE_RESET is 1, and after CORE_RESET falls until a snapshot taken after the
+reset has completed. The counters are 32-bit
 and saturate at 2^32 - 1. A core reset and CLEAR set them to 0.
 
 .. list-table::
@@ -486,13 +489,13 @@ does not wait for a window.
 Reading a staging register returns what you wrote, not what the core uses.
 CFG_VALID tells you whether the core holds a committed copy.
 
-Each window keeps its own copy. When the correlator starts the first pass of a
-window, the shadow is copied into that window's seeds, W, DRIFT and THRESH,
-and the window uses that copy to its end. A window therefore uses the
-configuration whose copy completed before its first pass started. A COMMIT
-during a window takes effect at the next window. After several COMMITs during
-one window, the next window uses the last one that completed before it
-started. While the domain is off or idle, a COMMIT takes effect at once,
+Each window keeps its own copy. A window takes the shadow as it stands in its
+``win_start`` cycle (Plan of rid, Schedule and throughput) into its seeds, W,
+DRIFT and THRESH, and uses that copy to its end. A copy into the shadow
+made in that cycle therefore applies from the next window. A COMMIT during a
+window takes effect at the next window. After several COMMITs during one
+window, the next window uses the last copy made before its ``win_start``
+cycle. While the domain is off or idle, a COMMIT takes effect at once,
 because the next window takes the shadow when it starts.
 
 CFG_VALID is set by a completed copy and cleared by a core reset and by an
@@ -540,7 +543,7 @@ and ``pwr_ack`` reach it through two-flop synchronizers.
      - 4
      - 0
      - closed
-     - in reset, clock stopped after 4 cycles
+     - in reset, clock stopped after 4 cycles, or not started after WAIT_ON
 
 The transitions are:
 
@@ -553,7 +556,10 @@ The transitions are:
 * RESET or RUN to WAIT_OFF when the synchronized ``pwr_ack`` falls, which also
   sets PWR_ERROR.
 * WAIT_OFF to OFF when the synchronized ``pwr_ack`` is low and the switched
-  clock has stopped.
+  clock has stopped. After a request withdrawn in WAIT_ON the switched clock
+  never ran, so WAIT_OFF goes to OFF at the next edge at which the
+  synchronized ``pwr_ack`` is low, and PWR_STATE can read OFF while a late
+  ``pwr_ack`` is still high.
 
 On entry to WAIT_OFF the clamps close at once, the switched domain's reset is
 asserted and ``pwr_req`` falls. After a fall of ``pwr_ack`` in RESET or RUN,
@@ -578,6 +584,8 @@ its specified range. The board must keep to these rules:
 * Lower ``pwr_ack`` after ``pwr_req`` falls, and only then switch the rail off.
 * To drop the rail without a request, lower ``pwr_ack`` first, while the rail
   is still good.
+* Hold ``pwr_ack`` at each level for at least two ``clk_core`` cycles, so that
+  its two-flop synchronizer sees every change.
 
 After every fall of ``pwr_req``, including one caused by a core reset,
 ``pwr_req`` stays low for at least 1,024 ``clk_core`` cycles (1.2 us) and
@@ -604,9 +612,12 @@ inside the synchronizer's setup window can add one edge). The synchronized
 core reset rises after the third such edge. From that cycle on, the clamps are
 closed and the switched domain's reset is asserted, with its clock running for
 as long as the core reset lasts. The core side's registers take their reset
-values at the fourth edge, and leave reset at the fourth edge after
-``rst_core_n`` rises. The hclk side sees the core reset 2 to 3 ``hclk`` edges
-later.
+values at the fourth edge. Counted in the same way from the rise of
+``rst_core_n``, the synchronized core reset falls after the third edge and the
+core side's registers leave reset at the fourth. STATUS.CORE_RESET changes at
+the second ``hclk`` edge after the synchronized core reset changes, or at the
+third when that change meets the synchronizer's setup window. A read whose
+address phase ends at a later edge shows it.
 
 .. list-table::
    :header-rows: 1
@@ -661,8 +672,14 @@ Four ``hclk`` cycles are 10 ns, about eight ``clk_core`` cycles, which lets the
 core side do the same for ``hresetn``.
 
 A handshake broken by a reset can repeat a commit but never invents one. A
-COMMIT that is pending when the core side is reset completes after the reset
-ends, and COMMIT_BUSY stays 1 until then.
+COMMIT whose COMMIT_BUSY still reads 1 in the last cycle before
+STATUS.CORE_RESET reads 1 completes after the reset ends, and COMMIT_BUSY
+stays 1 until then. COMMIT_BUSY never falls in a read that shows CORE_RESET.
+A core reset can reach the core side's registers in the last cycles before
+COMMIT_BUSY falls, before CORE_RESET can show it. It then clears that
+completed commit like any later reset, so CFG_VALID reads 0 once CORE_RESET
+has read 1, until a later COMMIT completes. A CLEAR cut by ``hresetn`` may or
+may not clear the counters.
 
 Status snapshot and CLEAR
 -------------------------
@@ -671,7 +688,19 @@ The hclk side requests status snapshots continuously, one handshake after the
 other. The core side captures WINDOWS, MISSED, DROPPED, PWR_STATE, CFG_VALID,
 PWR_ERROR and RIM_READY together, and the hclk side copies them in one cycle.
 A read returns the last complete snapshot, never a mix of two. An event shows
-in a read once the next snapshot after it has completed.
+in a read once the next snapshot after it has completed. A change of
+PWR_STATE, CFG_VALID, PWR_ERROR or RIM_READY shows in every read whose address
+phase ends 27.5 ns (11 ``hclk`` cycles) or more after it, with either
+``clk_core`` period. A counted event takes one ``clk_core`` cycle more,
+because it is registered once before its counter moves. Counted from the
+``clk_core`` edge that ends the event's cycle, its limit is 28.676 ns in
+``rid`` and 28.552 ns in ``rid_950mhz``. The longest wait comes when the
+change falls on the edge at which the core side captures a snapshot.
+In the terms of Busy time below, that edge lies *φ* + 2\ *C* after the
+snapshot's request rose, the next request rises two legs after that one, and
+its snapshot is copied one leg later. Three legs of at most 4 ``hclk`` cycles,
+less *φ* + 2\ *C*, which is at least one ``hclk`` cycle in a leg of 4, give
+11 ``hclk`` cycles.
 
 A write of 1 to CLEAR starts its own handshake, shown by STATUS.CLEAR_BUSY.
 The core side clears WINDOWS, MISSED, DROPPED and PWR_ERROR in one cycle.
@@ -811,17 +840,16 @@ Requests that meet
    * - Staging write while COMMIT_BUSY is 1
      - ERROR response. The register keeps its value.
    * - COMMIT completing as a window starts
-     - The window uses the copy that completed at least one ``clk_core``
-       cycle before its first pass. Because the handshake crosses clocks,
-       software cannot tell which side of a window start it lands on. Commit
-       while the domain is off if you need a definite first window.
+     - The window takes the shadow as it stands in its ``win_start`` cycle,
+       so a copy made in that cycle applies from the next window. Because the
+       handshake crosses clocks, software cannot tell which side of a window
+       start it lands on. Commit while the domain is off if you need a
+       definite first window.
    * - COMMIT while the domain is off, or before ENABLE
      - Takes effect at once. The first window after power-up uses it.
    * - COMMIT during a core reset
-     - Completes after the reset ends. This includes a COMMIT that the core
-       copied just before its reset took effect: the snapshot after the
-       acknowledge then shows CFG_VALID cleared, and the request is made
-       again, so COMMIT_BUSY falls only with CFG_VALID set.
+     - Completes after the reset ends, or is cleared by it, as given in
+       Resets.
    * - CLEAR during a window
      - The counters clear at once. The window goes on, and its completion
        counts in WINDOWS afterwards.

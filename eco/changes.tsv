@@ -12,8 +12,10 @@ spare_ao_1_6_ao21x1	AO21x1_ASAP7_75t_R	B	spare_ao_1_6_tie	u_ao/_09690_
 spare_ao_1_6_ao21x1	AO21x1_ASAP7_75t_R	Y	-	eco1_lost_next
 spare_ao_1_6_nand2x1	NAND2x1_ASAP7_75t_R	A	spare_ao_1_6_tie	u_ao/net6663
 spare_ao_1_6_nand2x1	NAND2x1_ASAP7_75t_R	B	spare_ao_1_6_tie	eco1_lost_n
+spare_ao_1_6_nand2x1	NAND2x1_ASAP7_75t_R	Y	-	eco1_bit47
 output272	BUFx2_ASAP7_75t_R	Y	rpt_data[47]	-
-spare_ao_1_6_nand2x1	NAND2x1_ASAP7_75t_R	Y	-	rpt_data[47]
+spare_ao_1_6_bufx2	BUFx2_ASAP7_75t_R	A	spare_ao_1_6_tie	eco1_bit47
+spare_ao_1_6_bufx2	BUFx2_ASAP7_75t_R	Y	-	rpt_data[47]
 spare_ao_0_3_ao21x1	AO21x1_ASAP7_75t_R	A1	spare_ao_0_3_tie	u_ao/_03058_
 spare_ao_0_3_ao21x1	AO21x1_ASAP7_75t_R	A2	spare_ao_0_3_tie	u_ao/_02904_
 spare_ao_0_3_ao21x1	AO21x1_ASAP7_75t_R	B	spare_ao_0_3_tie	u_ao/_03147_

@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 17
 
 # Modes
 [[mode]]

@@ -6,11 +6,11 @@ set out $::env(ECO_OUT)
 
 # Pins to join, each with its new net
 # LOST is kept true in the spare flop, whose QN then feeds its hold gate and the head report's bit 47. A spare
-# NAND2 of the two inverted bits drives the port in place of the port buffer, which stays in place with its
-# output open. It takes the FIFO's bit 47, which is always zero, from the buffer on its flop's QN beside the
-# flop, whose net keeps to M2 and M3, since the QN's own net and the port buffer's input run up to M7. The
-# ID's read data taps the slave's decode of word 0, whose own wiring stays on M1 and M2, and moves the one bit
-# from 0 to 1.
+# NAND2 of the two inverted bits drives the port through a spare buffer, in place of the port buffer, which
+# stays in place with its output open. It takes the FIFO's bit 47, which is always zero, from the buffer on its
+# flop's QN beside the flop, whose net keeps to M2 and M3, since the QN's own net and the port buffer's input
+# run up to M7. The ID's read data taps the slave's decode of word 0, whose own wiring stays on M1 and M2, and
+# moves the one bit from 0 to 1.
 set joins {
     {spare_ao_1_6_sdfhx1 CLK clknet_leaf_0_u_ao_clk_ao_tap_east3229}
     {spare_ao_1_6_sdfhx1 D eco1_lost_next}
@@ -24,8 +24,10 @@ set joins {
     {spare_ao_1_6_ao21x1 Y eco1_lost_next}
     {spare_ao_1_6_nand2x1 A u_ao/net6663}
     {spare_ao_1_6_nand2x1 B eco1_lost_n}
+    {spare_ao_1_6_nand2x1 Y eco1_bit47}
     {output272 Y -}
-    {spare_ao_1_6_nand2x1 Y rpt_data[47]}
+    {spare_ao_1_6_bufx2 A eco1_bit47}
+    {spare_ao_1_6_bufx2 Y rpt_data[47]}
     {spare_ao_0_3_ao21x1 A1 u_ao/_03058_}
     {spare_ao_0_3_ao21x1 A2 u_ao/_02904_}
     {spare_ao_0_3_ao21x1 B u_ao/_03147_}

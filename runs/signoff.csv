@@ -3,39 +3,39 @@ rid,bench_columns,8
 rid,bench_peak_from_ns,118204
 rid,bench_peak_to_ns,118286
 rid,bench_window_cycles,65536
-rid,cell_area_um2,7911.46
+rid,cell_area_um2,7862.41
 rid,core_area_um2,30330.1
 rid,die_area_um2,31098.1
 rid,excepted_endpoints,5892
 rid,exceptions,13
-rid,hold_slack_ns,0.007789
+rid,hold_slack_ns,0.005879
 rid,max_delays_ns,1.176
 rid,pass_cycles,256
 rid,period_ns,1.176
-rid,power_mw,51.5909
-rid,setup_slack_ns,0.042608
-rid,synth_cells,44266
+rid,power_mw,51.7311
+rid,setup_slack_ns,0.045487
+rid,synth_cells,44536
 rid,timed_endpoints,62948
-rid,wire_length_um,332145
+rid,wire_length_um,332813
 rid16,bench_columns,16
 rid16,bench_peak_from_ns,60626.9
 rid16,bench_peak_to_ns,60803.3
 rid16,bench_window_cycles,32896
-rid16,cell_area_um2,10714.9
+rid16,cell_area_um2,10685.2
 rid16,columns,16
 rid16,core_area_um2,35664.7
 rid16,die_area_um2,36497.1
 rid16,excepted_endpoints,5892
 rid16,exceptions,13
-rid16,hold_slack_ns,0.007791
+rid16,hold_slack_ns,0.005487
 rid16,max_delays_ns,1.176
 rid16,pass_cycles,257
 rid16,period_ns,1.176
-rid16,power_mw,61.5786
-rid16,setup_slack_ns,0.028648
-rid16,synth_cells,60493
+rid16,power_mw,61.654
+rid16,setup_slack_ns,0.029738
+rid16,synth_cells,61033
 rid16,timed_endpoints,82568
-rid16,wire_length_um,402111
+rid16,wire_length_um,407677
 rid_950mhz,bench_columns,8
 rid_950mhz,bench_peak_from_ns,105560
 rid_950mhz,bench_peak_to_ns,105634

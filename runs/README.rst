@@ -16,9 +16,13 @@ ran ``make signoff`` for every level from a clean checkout under the release bar
 Run 40, like run 30, ran only the drc check of ``rid_eco1``, with seeds 11 to 30, so it has a record and no
 row; its seed 27 drew the window of the LOST gates. Run 41, the release run of the grade's 1.0.1, ran ``make signoff`` for every
 released level from a clean checkout under the release bars after the power-sequencing bench gained bounds on
-every wait, and has a row in each table. Run 42 is the first full pass of the low-power derivative ``rid_lp``
+every wait, and has a row in each table. Run 42 is the first full pass of the low-power derivative ``rid_lp``,
 run 43 its first whole sign-off run and run 44 its sign-off after the open gates'
-enable changed, in a table of their own.
+enable changed, in a table of their own. Run 45 laid every level out again after the COMMIT mend, signed off
+``rid`` with its record and joined the change again on ``rid``'s new database, and run 46 recorded ``rid16``.
+Run 47, the release run of ``rid`` 1.3, ``rid16`` 1.1 and ``rid_950mhz`` 1.1, ran ``make signoff`` from a clean
+checkout under the release bars and has a row in each of their tables; the grade's first layout of the mended
+sources, whose slack check missed setup, is told there. Run 48 signed off ``rid_lp`` on the mended sources.
 
 rid
 ---
@@ -300,8 +304,28 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
      - 0
      - 0
      - 8,081
+   * - `45 <45-commit-mend-rid.rst>`_
+     - 8 columns, scan, 504 spares, the COMMIT mend
+     - GDS and whole sign-off with the record: SIGNOFF PASS rid, 29 passed; the change joined again on the new
+       databasein three stages
+     - +45.5
+     - 0
+     - +5.9
+     - 1
+     - 0
+     - 7,862
+   * - `47 <47-release-1.3.rst>`_
+     - the same, from a clean checkout of commit 9d2a5fb
+     - make signoff of every released level from a clean checkout under the release bars, the release run of rid
+       1.3:SIGNOFF PASS rid, 30 passed, with run 45's digests
+     - +45.5
+     - 0
+     - +5.9
+     - 1
+     - 0
+     - 7,862
 
-The picture shows run 24 after routing. The always-on cells are green, the correlator bank yellow, the QF
+The picture shows run 45 after routing. The always-on cells are green, the correlator bank yellow, the QF
 engine cyan, the detector magenta, the ingest red and the Gold generators dark green. The straps are the M8
 and M9 meshes of the two grids, at one pitch since release 1.1. The spare groups are too small to show at
 this size.
@@ -430,8 +454,27 @@ Area is that of the standard cells and taps, without the SRAMs.
      - 0
      - 0
      - 10,715
+   * - `46 <46-rid16-commit-mend.rst>`_
+     - 16 columns, scan, the COMMIT mend
+     - GDS and whole sign-off with the record: SIGNOFF PASS rid16, 29 passed
+     - +29.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 10,685
+   * - `47 <47-release-1.3.rst>`_
+     - the same, from a clean checkout of commit 9d2a5fb
+     - make signoff under the release bars, the release run of rid16 1.1: SIGNOFF PASS rid16, 30 passed, with run
+       46'sdigest
+     - +29.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 10,685
 
-The picture shows run 16 after routing, in the colours of the picture of ``rid``. The switched mesh on M8
+The picture shows run 46 after routing, in the colours of the picture of ``rid``. The switched mesh on M8
 and M9 has the always-on pitch.
 
 .. image:: rid16_layout.png
@@ -439,8 +482,8 @@ and M9 has the always-on pitch.
 rid_eco1
 --------
 
-The change of release 1.2 is a layout stage on release 1.1's routed database, so its runs start from that
-layout and route only the changed nets. The columns are those of ``rid``, from sign-off.
+The change is a layout stage on ``rid``'s routed database (release 1.1's up to run 41, release 1.3's from run
+47), so its runs start from that layout and route only the changed nets. The columns are those of ``rid``, from sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +556,19 @@ layout and route only the changed nets. The columns are those of ``rid``, from s
      - 0
      - 0
      - 8,081
+   * - `47 <47-release-1.3.rst>`_
+     - 8 columns, scan, 8 spares joined on rid's database of release 1.3
+     - whole sign-off under the release bars from a clean checkout, the release run of rid 1.3: SIGNOFF PASS
+       rid_eco1,31 passed; 17 nets routed again, M6 to M9 and V5 to V8 as in rid's database
+     - +45.5
+     - 0
+     - +6.0
+     - 1
+     - 0
+     - 7,862
 
-The picture shows the change: its 16 nets and the two spare groups that it uses, in the south-east of the die.
+The picture shows the change of release 1.3: its 17 nets and the two spare groups that it uses, in the south-east
+of the die.
 
 .. image:: eco1_change.png
 
@@ -625,6 +679,17 @@ sign-off's.
      - 29
      - 0
      - 8,138
+   * - `47 <47-release-1.3.rst>`_
+     - the mended sources, synthesized anew; threshold swaps at global route
+     - make signoff from a clean checkout under the release bars: SIGNOFF FAIL rid_950mhz, 28 passed; slew of
+       test_mode's nets over 0.32 ns at the switched clock gate's test enable, and the wire 2.6% over the record
+     - +24.0
+     - 0
+     - +6.9
+     - 1
+     - 0
+     - 7,975
+GRADE49ROW
 
 .. image:: rid_950mhz_layout.png
 
@@ -702,5 +767,14 @@ last pass, G, are sign-off's of run 43. Power is sign-off's at the peak interval
      - 32.672
      - 0
      - 7,714
+   * - `48 <48-rid-lp-commit-mend.rst>`_
+     - the same, with the COMMIT mend
+     - GDS and whole sign-off with the record: SIGNOFF PASS rid_lp, 29 passed; 13 faults caught
+     - +23.0
+     - +6.7
+     - 317.1 and 73.4
+     - 32.846
+     - 0
+     - 7,703
 
 .. image:: rid_lp_layout.png

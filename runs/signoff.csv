@@ -77,18 +77,18 @@ rid_lp,bench_columns,8
 rid_lp,bench_peak_from_ns,118204
 rid_lp,bench_peak_to_ns,118286
 rid_lp,bench_window_cycles,65536
-rid_lp,cell_area_um2,7714.34
+rid_lp,cell_area_um2,7702.66
 rid_lp,columns,8
 rid_lp,core_area_um2,30330.1
 rid_lp,die_area_um2,31098.1
 rid_lp,excepted_endpoints,5892
 rid_lp,exceptions,13
-rid_lp,hold_slack_ns,0.007276
+rid_lp,hold_slack_ns,0.00674
 rid_lp,max_delays_ns,1.176
 rid_lp,pass_cycles,256
 rid_lp,period_ns,1.176
-rid_lp,power_mw,32.6724
-rid_lp,setup_slack_ns,0.042686
-rid_lp,synth_cells,36636
-rid_lp,timed_endpoints,63962
-rid_lp,wire_length_um,335100
+rid_lp,power_mw,32.8464
+rid_lp,setup_slack_ns,0.023007
+rid_lp,synth_cells,36632
+rid_lp,timed_endpoints,63968
+rid_lp,wire_length_um,347356

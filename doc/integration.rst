@@ -16,8 +16,8 @@ the power sequencer, and VDD_RIM feeds the compute and its eight SRAMs. The
 board switches VDD_RIM at the block's request, and the block isolates itself
 with its own clamps. The ports, registers and behaviour are specified in the
 interface document (Interface of rid), and the function, floorplan and clock
-tree in the plan (Plan of rid). The figures below come from the release run
-named in the release notes (Release notes of rid).
+tree in the plan (Plan of rid). Each section below names the run that its
+figures come from.
 
 Supplies and bumps
 ------------------
@@ -250,7 +250,7 @@ insertion delay runs from the ``clk_core`` pin of the block to the clock pins
 of its registers and SRAMs. It is measured by the project's clock report
 (``make clock-report``) on the routed layout with extracted parasitics, with
 the OCV derates taken off and with a ``BUFx4`` driving the pin, as the
-constraints assume.
+constraints assume. The table gives release 1.3 in run 47.
 
 .. list-table::
    :header-rows: 1
@@ -262,16 +262,17 @@ constraints assume.
      - Skew over every sink
    * - SS (0.63 V, 100 C)
      - ``clk_core`` pin
-     - 271.0 ps
-     - 35.6 ps
+     - 273.9 ps
+     - 33.4 ps
    * - FF (0.77 V, 0 C)
      - ``clk_core`` pin
-     - 187.7 ps
-     - 32.5 ps
+     - 186.2 ps
+     - 27.8 ps
 
 The specification allows at most 350 ps of insertion delay at SS and 80 ps of
-skew. The latest sinks are the report FIFO's registers in the east strip and
-the earliest the correlator bank. The SRAMs have a typical view only, so the
+skew. The latest sinks are a sample SRAM and the first correlator column at
+SS and the report FIFO's registers in the east strip at FF, and the earliest
+lie in the correlator bank. The SRAMs have a typical view only, so the
 figures at their clock pins are estimates.
 
 The Liberty views carry the same latency in their arcs, so a chip-level timing
@@ -345,13 +346,14 @@ so a bit is inverted at every flop it passes. The final netlist gives the
 order of each chain, and the layout flow writes it to
 ``scan_chains.txt`` among its reports.
 
-In release 1.2 the flop that holds LOST (``spare_ao_1_6_sdfhx1``) is a
-functional ``clk_core`` flop of the always-on region on no chain, because it
-was a spare with ``SE`` and ``SI`` tied low and a metal-only change cannot
-stitch it. Scan therefore does not test the flop, its next-state gates
-(``spare_ao_1_6_nor2x1`` and ``spare_ao_1_6_ao21x1``), the branches of the
-drop and transfer nets into them, or the LOST input of the NAND2 that drives
-the port buffer of ``rpt_data[47]``. Only functional tests reach that logic,
+In releases 1.2 and 1.3 the flop that holds LOST (``spare_ao_1_6_sdfhx1``)
+is a functional ``clk_core`` flop of the always-on region on no chain,
+because it was a spare with ``SE`` and ``SI`` tied low and a metal-only
+change cannot stitch it. Scan therefore does not test the flop, its
+next-state gates (``spare_ao_1_6_nor2x1`` and ``spare_ao_1_6_ao21x1``), the
+branches of the drop and transfer nets into them, or the LOST input of the
+NAND2 that drives ``rpt_data[47]`` through the spare buffer
+``spare_ao_1_6_bufx2``. Only functional tests reach that logic,
 and a stuck-at fault there goes unseen in a scan test. The gates that move
 ID's bit feed the ``ahb_hrdata`` flops of chain 7 and are captured by scan.
 Scan shift can set LOST, which the core reset after a scan test clears along
@@ -456,34 +458,36 @@ Spare cells
 From release 1.1, ``rid`` holds 42 groups of spare cells, 32 in the switched
 region and 10 in the always-on L, for a logic change in the metal layers
 alone. The plan derives their grid and mix (Plan of rid, Spare cells).
-Release 1.2 uses seven of them, all in the always-on L: the flop, NOR2, AO21
-and NAND2 of ``spare_ao_1_6`` for LOST, and the AO21, OA21 and first inverter
-of ``spare_ao_0_3`` for ID. The other 497 stay tied and open for a later
-change. The rest of this section is written by ``make eco-spare-table`` from
-the routed layout of release 1.2, whose table marks the used cells, and
-``make eco-checks`` holds the layout to it.
+Release 1.3 uses eight of them, all in the always-on L: the flop, NOR2,
+AO21, NAND2 and ``BUFx2`` of ``spare_ao_1_6`` for LOST, and the AO21, OA21
+and first inverter of ``spare_ao_0_3`` for ID. The other 496 stay tied and
+open for a later change, and the spare check of ``make eco-checks`` holds
+them so. The rest of this section is written by ``make eco-spare-table``
+from the change's routed layout of the run that it names, and its table
+marks the used cells.
 
 .. include:: spare_groups_eco1.inc
 
 Sign-off status
 ---------------
 
-The block passes sign-off. Release 1.2 is signed off as the level
-``rid_eco1``, on the layout that its change stage makes from release 1.1's,
-and release 1.1's layout, the change's start, is signed off as ``rid``. The
-whole sign-off run of the change (run 27 in Layout runs of rid and rid16)
-passed every check and wrote its record of figures, and the release run
-repeated both levels from a clean checkout under the release bars, as the
-release notes state. The project's list of open items is empty. The checks of antennas,
+The block passes sign-off. Release 1.3 is signed off as the level
+``rid_eco1``, on the layout that its change stage makes from ``rid``'s routed
+database, and that database, the change's start, is signed off as ``rid``.
+The release run (run 47 in Layout runs of rid, rid16 and rid_950mhz) signed
+off both levels from a clean checkout under the release bars, and ``rid``'s
+figures there equal those of its record run (run 45). The project's list of
+open items is empty. The checks of antennas,
 rebuilt views and hierarchy levels do not apply to this block, and the kit
 has no antenna rules. The frozen check applies to ``rid_eco1`` alone.
 
 Every mode passes setup and hold at every corner, on the extracted parasitics
 with 5% OCV. The table gives the worst slack of each clock in each mode at SS
-and FF for release 1.2, and of the paths between the clocks and from the
-asynchronous inputs, which are bounded by a maximum delay of one ``clk_core``
-period and have no hold check. ``scripts/clock_slack.py`` prints it from the
-sign-off run's timing reports. The TT corner also passes, at +15.6 ps of hold.
+and FF for release 1.3 in run 47, and of the paths between the clocks and
+from the asynchronous inputs, which are bounded by a maximum delay of one
+``clk_core`` period and have no hold check. ``scripts/clock_slack.py`` prints
+it from the sign-off run's timing reports. The TT corner also passes, at
++15.8 ps of hold.
 
 .. list-table::
    :header-rows: 1
@@ -497,83 +501,82 @@ sign-off run's timing reports. The TT corner also passes, at +15.6 ps of hold.
      - Between clocks, max delay
    * - func
      - SS
-     - +42.6 ps
-     - +28.5 ps
-     - +468.6 ps
-     - +39.3 ps
-     - +407.0 ps
+     - +45.5 ps
+     - +26.0 ps
+     - +468.3 ps
+     - +35.2 ps
+     - +338.1 ps
    * - func
      - FF
-     - +382.6 ps
-     - +7.8 ps
-     - +969.9 ps
-     - +14.3 ps
-     - +529.8 ps
+     - +355.6 ps
+     - +6.0 ps
+     - +969.5 ps
+     - +12.4 ps
+     - +496.1 ps
    * - rim_off
      - SS
-     - +42.6 ps
-     - +28.5 ps
-     - +468.6 ps
-     - +39.3 ps
-     - +849.7 ps
+     - +45.5 ps
+     - +26.0 ps
+     - +468.3 ps
+     - +35.2 ps
+     - +835.3 ps
    * - rim_off
      - FF
-     - +382.6 ps
-     - +7.8 ps
-     - +969.9 ps
-     - +14.3 ps
-     - +1012.8 ps
+     - +355.6 ps
+     - +6.0 ps
+     - +969.5 ps
+     - +12.4 ps
+     - +1008.1 ps
    * - shift
      - SS
-     - +7072.8 ps
-     - +28.5 ps
-     - +7248.3 ps
-     - +39.3 ps
-     - +849.7 ps
+     - +7011.8 ps
+     - +26.0 ps
+     - +7263.0 ps
+     - +35.2 ps
+     - +835.3 ps
    * - shift
      - FF
-     - +7266.6 ps
-     - +7.8 ps
-     - +7339.3 ps
-     - +14.3 ps
-     - +1012.8 ps
+     - +7246.6 ps
+     - +6.0 ps
+     - +7346.0 ps
+     - +12.4 ps
+     - +1008.1 ps
 
-Against release 1.1, hclk's setup slack at SS fell from +491.8 ps to
-+468.6 ps, and the paths between the clocks in ``rim_off`` and ``shift`` from
-+886.0 ps to +849.7 ps at SS and from +1029.6 ps to +1012.8 ps at FF. Both
-are paths into ``ahb_hrdata[1]``, whose next state now takes bit 0's through
-the spare AO21 and about 13 um of new wire, from ``ahb_haddr`` and from the
-status snapshot. Every other figure of the table moved by 0.2 ps at most.
+Against release 1.2 (run 27), setup of ``clk_core`` at SS rose from +42.6 ps
+to +45.5 ps and hold at FF fell from +7.8 ps to +6.0 ps, both with ``rid``'s
+new database. The worst path between the clocks in ``func`` now runs from
+``pwr_ack`` to ``smp_ready`` (+338.1 ps against +407.0 ps at SS), and hclk's
+worst setup ends at ``ahb_hrdata[7]`` rather than at an ID bit. The release
+notes give the change's own paths (Release notes of rid, Release 1.3).
 
-The worst setup path runs in the first lane of the quadratic-form engine,
-from an operand register into a partial product, and the worst hold at FF is
-the capture of an accumulator into the result register of the last
-correlator column. Clock trees, port skew, slew and capacitance pass in every
-mode.
+The worst setup path runs in the first lane of the quadratic-form engine, from
+an operand register into a partial product, and the worst hold at FF runs from
+``scan_in[5]`` into the first flop of its chain in the detector. Clock trees,
+port skew, slew and capacitance pass in every mode.
 
-The static IR drop of each rail, at 51.59 mW, the power of the peak interval
-of the sustained run, is 0.76% on VDD_AO, 1.20% on VDD_RIM and 1.14% on VSS,
-against the specification's 2.4% at that power. The eight SRAMs draw 26.3 mW
-of it, from their abstract views and the specification's estimates, so the
-drops on VDD_RIM and VSS are estimates. The activity comes from a simulation
-without cell delays, which leaves glitch power out. The IR map of each rail is a hand-off
-view, and ``runs/`` holds small copies.
+The static IR drop of each rail, at 51.73 mW, the power of the peak interval
+of the sustained run, is 0.69% on VDD_AO, 1.18% on VDD_RIM and 1.14% on VSS in
+run 47, against the specification's 2.4% at that power. The eight SRAMs draw
+26.3 mW of it, from their abstract views and the specification's estimates, so
+the drops on VDD_RIM and VSS are estimates. The activity comes from a
+simulation without cell delays, which leaves glitch power out. The IR map of
+each rail is a hand-off view, and ``runs/`` holds small copies.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Sign-off figure
+   * - Sign-off figure of run 47
      - Result
    * - die
      - 208.656 x 149.04 um (31,098 um2, within the outline goal of 31,000 to
        31,100 um2)
    * - utilization
-     - 54.43% (cells, taps and SRAMs over the core)
+     - 54.26% (cells, taps and SRAMs over the core)
    * - standard cells
-     - 44,266 synthesized, 51,238 placed, of which 504 are spares and 7 of
-       those serve release 1.2's change; the patched RTL synthesizes to
-       44,050 cells for the equivalence check
+     - 44,536 synthesized, 50,749 placed, of which 504 are spares and 8 of
+       those serve the change; the patched RTL synthesizes to 44,302 cells
+       for the equivalence check
    * - router violations
      - 0
    * - DRC
@@ -589,9 +592,9 @@ view, and ``runs/`` holds small copies.
      - all caught: 10 of ``rid`` in every run and 1 more at a release, and 8
        of ``rid_eco1``
    * - the change (``rid_eco1``)
-     - 0 cells added, removed, moved or resized, 16 nets routed again, M6
-       to M9 and V5 to V8 as in release 1.1, every register proved equal to
-       the resynthesized patched RTL
+     - 0 cells added, removed, moved or resized, 17 nets routed again, M6
+       to M9 and V5 to V8 as in ``rid``'s database, every register proved
+       equal to the resynthesized patched RTL
 
 Three mutants of the draw survive in sign-off's own count, because none of
 them changes a port in any run, and sign-off could not prove them equivalent.
@@ -636,8 +639,9 @@ The faults check of sign-off plants each mutant into a copy of the project
 (``tests/faults/plant_survivor.py``) and sees ``make survivors`` fail with
 its message. The survivor testbench runs in under a second for either design.
 
-The project's own checks pass on the same netlist and layout of release 1.2
-(``make eco-checks``), and on release 1.1's (``make checks``).
+The project's own checks pass on the same netlist and layout of release 1.3
+(``make eco-checks``), and on ``rid``'s database (``make checks``), in run
+47.
 
 .. list-table::
    :header-rows: 1
@@ -652,22 +656,23 @@ The project's own checks pass on the same netlist and layout of release 1.2
      - 26,916 checks, 0 unknown; ID reads 0x5249_4402, and LOST is set on
        the head report after 2 drops and cleared by its transfer
    * - clock report
-     - 271.2 ps insertion and 35.9 ps skew at SS, 187.9 ps and 32.6 ps at FF
-       (release 1.1: 271.0 and 35.6 ps, 187.7 and 32.5 ps)
+     - 273.9 ps insertion and 33.4 ps skew at SS, 186.2 ps and 27.8 ps at FF
+       (``rid``'s database: 273.9 and 33.4 ps, 184.5 and 26.1 ps)
    * - SLVT share (``make vt-share``)
-     - 7.0% of cells
+     - 6.2% of cells
    * - floorplan check of the routed layout (``make routed-floorplan``)
-     - every item passes, utilization 54.43% within half a point of 54%
+     - every item passes, utilization 54.26% within half a point of 54%
    * - spare check
      - 42 groups of all 12 cells on their own rails, every logic cell within
-       19.0 um of a group of its region; the 7 used spares joined as the
-       change list says, and the other 497 on their ties with open outputs
+       19.1 um of a group of its region; the 8 used spares joined as the
+       change list says, and the other 496 on their ties with open outputs
    * - survivor testbench (``make survivors``)
      - passes, 0 errors
    * - hand-off views
-     - 15 views written, they agree, the layout agrees with the power intent
-       (spares counted, the used ones as used), and the views stand in one
-       library with those of ``rid16``
+     - 12 views written (the IR maps are written for ``rid``'s level), they
+       agree, the layout agrees with the power intent (spares counted, the
+       used ones as used), and the views stand in one library with those of
+       ``rid16``
 
 Derivative rid16
 ----------------
@@ -771,19 +776,18 @@ table from the floorplan.
      - always-on (VDD_AO)
 
 The ``clk_core`` insertion delay of ``rid16``, measured as for ``rid``, is
-285.9 ps with 40.3 ps of skew at SS and 192.1 ps with 28.1 ps at FF (run 16),
+284.5 ps with 38.2 ps of skew at SS and 197.7 ps with 33.7 ps at FF (run 46),
 within the specification's 350 ps and 80 ps. A baseband that takes both blocks
 balances each to its own figure.
 
-``rid16`` passes sign-off: a clean checkout ran ``make signoff
-DESIGN=rid16`` under the release bars and ended ``SIGNOFF PASS rid16: 30
-passed`` (run 17), with the figures of run 16, which renewed the record.
-Release 1.0 of ``rid16`` repeated it from a clean checkout of its release
-commit, with the die-area goal and the one-library check (run 20, Release
-notes of rid16), with the same figures and the same layout. The
-table gives the worst slack of each clock in each mode at SS and FF, printed
-by ``scripts/clock_slack.py --timing build/signoff/rid16/timing``. The TT
-corner also passes, at +15.4 ps of hold.
+Release 1.1 of ``rid16``, built from the sources with the correction of
+COMMIT, passes sign-off: its record run ended ``SIGNOFF PASS rid16: 29
+passed`` (run 46), and the release run repeated the same layout from a clean
+checkout under the release bars, with the one-library check, and ended
+``SIGNOFF PASS rid16: 30 passed`` (run 47). The table gives the worst slack of
+each clock in each mode at SS and FF in run 46, printed by
+``scripts/clock_slack.py --timing build/signoff/rid16/timing``. The TT corner
+also passes, at +15.2 ps of hold.
 
 .. list-table::
    :header-rows: 1
@@ -797,73 +801,75 @@ corner also passes, at +15.4 ps of hold.
      - Between clocks, max delay
    * - func
      - SS
-     - +28.6 ps
-     - +28.1 ps
-     - +487.2 ps
-     - +34.7 ps
-     - +396.9 ps
+     - +29.7 ps
+     - +29.0 ps
+     - +534.1 ps
+     - +39.2 ps
+     - +292.9 ps
    * - func
      - FF
-     - +351.0 ps
-     - +7.8 ps
-     - +983.9 ps
-     - +12.5 ps
-     - +526.3 ps
+     - +371.5 ps
+     - +5.5 ps
+     - +989.4 ps
+     - +14.4 ps
+     - +463.9 ps
    * - rim_off
      - SS
-     - +28.6 ps
-     - +28.1 ps
-     - +487.2 ps
-     - +34.7 ps
-     - +776.5 ps
+     - +29.7 ps
+     - +29.0 ps
+     - +534.1 ps
+     - +39.2 ps
+     - +824.8 ps
    * - rim_off
      - FF
-     - +351.0 ps
-     - +7.8 ps
-     - +983.9 ps
-     - +12.5 ps
-     - +983.8 ps
+     - +373.8 ps
+     - +5.5 ps
+     - +989.4 ps
+     - +14.4 ps
+     - +1010.2 ps
    * - shift
      - SS
-     - +7040.8 ps
-     - +28.1 ps
-     - +7261.8 ps
-     - +34.7 ps
-     - +776.5 ps
+     - +7072.1 ps
+     - +29.0 ps
+     - +7271.7 ps
+     - +39.2 ps
+     - +824.8 ps
    * - shift
      - FF
-     - +7243.9 ps
-     - +7.8 ps
-     - +7345.5 ps
-     - +12.5 ps
-     - +983.8 ps
+     - +7255.6 ps
+     - +5.5 ps
+     - +7349.7 ps
+     - +14.4 ps
+     - +1010.2 ps
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Figure of run 17
+   * - Figure of run 46
      - Result
    * - standard cells
-     - 60,493 synthesized and 69,291 placed, against the planned 70,000
+     - 61,033 synthesized and 69,412 placed, against the planned 70,000
    * - utilization
-     - 54.17%
-   * - static drop at 61.58 mW
-     - VDD_AO 0.41%, VDD_RIM 1.36%, VSS 1.20% (estimates, as for ``rid``)
+     - 54.09%
+   * - static drop at 61.65 mW
+     - VDD_AO 0.39%, VDD_RIM 1.70%, VSS 1.06% (estimates, as for ``rid``)
    * - window of the sustained run
      - 32,896 cycles, 257 cycles a pass
    * - SLVT share
-     - 6.1% of cells
+     - 5.8% of cells
    * - mutants caught
      - 93% (28 of 30), and 100% (20 of 20) in the control logic
-   * - own checks and views
+   * - own checks
      - scan shift, power sequencing (25,430 checks, 0 unknown), clock report,
-       SLVT share, floorplan check, view agreement and power intent pass
+       SLVT share, floorplan check, spare check (no spares) and survivor
+       testbench pass, and in run 47 also the view agreement, the power
+       intent and one library with ``rid``
 
-Open for ``rid16``: everything listed for ``rid`` below applies to it too
-(its DRC draw is 79 of 391 windows, and 520 of 40,813 compare points of its
-netlist proof rest on random cycles). The specification's limits now hold its
-outline as a goal on the die area, 36,400 to 36,550 um2, which the die of
+Open for ``rid16``: everything listed for ``rid`` below applies to it too (its
+DRC draw is 79 of 391 windows, and 521 of 40,813 compare points of its netlist
+proof rest on random cycles in run 46). The specification's limits now hold
+its outline as a goal on the die area, 36,400 to 36,550 um2, which the die of
 36,497.1 um2 meets. The two mutants of its draw that survive in sign-off's
 count are the clamp and clock-gate mutants of ``rid``. No port shows them, for
 the reasons given under Sign-off status, and ``make survivors DESIGN=rid16``
@@ -899,25 +905,25 @@ shows that this works on the views as built. It builds ``rid``'s views by
 The two designs' libraries are ``rid_SS``, ``rid_TT`` and ``rid_FF`` and
 ``rid16_SS``, ``rid16_TT`` and ``rid16_FF``, each with one cell of the
 block's name, and the abstracts and netlists define only the macro and
-module of that name. The two layouts share 211 GDS structures by name, the
-kit's cells that both use and the vias that the router made, and every one
-of them is equal in both. The only clash found was the GDS library name:
+module of that name. In run 47 the two layouts share 209 GDS structures by
+name, the kit's cells that both use and the vias that the router made, and
+every one of them is equal in both. The only clash found was the GDS library
+name:
 the layout flow writes ``LIB`` into every GDS file, so ``rid16.gds`` takes the
 name ``rid16`` at the hand-off step (``scripts/gds_libname.py``, which
 changes that record alone), and ``rid``'s released view keeps ``LIB``. The
 sign-off of ``rid16`` plants three faults in this check, a grown box in the
 via ``VIA_VIA12`` of ``rid16.gds``, ``rid16``'s TT library renamed
 ``rid_TT``, and a SPEF whose design is ``rid``, and the check catches each
-(runs 19 and 20 in Layout runs of rid and rid16).
+(runs 46 and 47 in Layout runs of rid, rid16 and rid_950mhz).
 
 The speed grade's hand-off runs the same check with three blocks: ``make
-handoff-library DESIGN=rid_950mhz`` reads the views of ``rid_950mhz``,
-``rid`` and ``rid16``, times each corner with the three together and each
-alone, and writes one layout of the three into
-``build/rid_950mhz/library/library.gds``. In the grade's release run it
-compared 623 shared names, searched 36 views for another block's name and
-found every one of the GDS structures that two blocks share by name equal
-(run 39). The grade's libraries are ``rid_950mhz_SS``, ``rid_950mhz_TT`` and
+handoff-library DESIGN=rid_950mhz`` reads the views of ``rid_950mhz``, ``rid``
+and ``rid16``, times each corner with the three together and each alone, and
+writes one layout of the three into ``build/rid_950mhz/library/library.gds``.
+In run 47 it compared 639 shared names, searched 36 views for another block's
+name and found every one of the GDS structures that two blocks share by name
+equal. The grade's libraries are ``rid_950mhz_SS``, ``rid_950mhz_TT`` and
 ``rid_950mhz_FF``, and its GDS library is ``rid_950mhz``.
 
 Choosing between rid and rid16
@@ -925,9 +931,9 @@ Choosing between rid and rid16
 
 Both blocks have the same ports, registers, reset rules, power sequence,
 clocks, constraints and power intent. The table sets them against each other
-for a sector's integrator. ``rid``'s figures are those of its release 1.1
-(record run 24, repeated by the release run); ``rid16``'s are those of its
-release run (run 20), which equal those of its record run (run 19).
+for a sector's integrator. ``rid``'s figures are those of release 1.3 in its
+release run (run 47), and ``rid16``'s those of its release 1.1 in its record
+run (run 46).
 
 .. list-table::
    :header-rows: 1
@@ -944,12 +950,12 @@ release run (run 20), which equal those of its record run (run 19).
      - 226.044 x 161.46 um, 36,497 um2
    * - Pin edges
      - south: ``clk_core`` and ``rst_core_n`` at 7.9 um, the other south
-       pins from 10.1 to 195.2 um (``hclk`` at 159.2 um); north: samples
-       from 75.5 to 145.7 um, ``smp_ready`` at 197.6 um over the east
+       pins from 10.1 to 195.2 um (``hclk`` at 75.9 um); north: samples
+       from 75.2 to 145.7 um, ``smp_ready`` at 197.6 um over the east
        strip; east: the report port from 41.0 to 47.2 um
      - the same edges and order: ``clk_core`` and ``rst_core_n`` at 7.9 um,
-       the other south pins from 10.1 to 212.8 um (``hclk`` at 54.4 um);
-       samples from 93.1 to 163.1 um, ``smp_ready`` at 215.0 um; the report
+       the other south pins from 10.1 to 212.8 um (``hclk`` at 60.3 um);
+       samples from 92.9 to 163.1 um, ``smp_ready`` at 215.0 um; the report
        port from 41.0 to 47.2 um
    * - Bump sites
      - 12 on a 50 um grid whose last column stands over the east strip, first
@@ -961,24 +967,24 @@ release run (run 20), which equal those of its record run (run 19).
      - 32,896 cycles, 38.7 us
    * - Peak power of the sustained run (estimate: SRAMs from their abstract
        views and the specification's 1.0 and 0.7 mW each)
-     - VDD_AO 3.86 mW, VDD_RIM 47.73 mW, 51.59 mW returned on VSS
-     - VDD_AO 3.93 mW, VDD_RIM 57.65 mW, 61.58 mW returned on VSS
+     - VDD_AO 3.88 mW, VDD_RIM 47.9 mW, 51.73 mW returned on VSS
+     - VDD_AO 3.92 mW, VDD_RIM 57.7 mW, 61.65 mW returned on VSS
    * - Static drop at that power
-     - VDD_AO 0.76%, VDD_RIM 1.20%, VSS 1.14% (at most 2.4%)
-     - VDD_AO 0.41%, VDD_RIM 1.36%, VSS 1.20%
+     - VDD_AO 0.69%, VDD_RIM 1.18%, VSS 1.14% (at most 2.4%)
+     - VDD_AO 0.39%, VDD_RIM 1.70%, VSS 1.06%
    * - ``clk_core`` insertion delay and skew
-     - 271.0 ps and 35.6 ps at SS, 187.7 ps and 32.5 ps at FF
-     - 285.9 ps and 40.3 ps at SS, 192.1 ps and 28.1 ps at FF
+     - 273.9 ps and 33.4 ps at SS, 186.2 ps and 27.8 ps at FF
+     - 284.5 ps and 38.2 ps at SS, 197.7 ps and 33.7 ps at FF
    * - Port timing
      - the budgets of Port timing above in every mode, met at SS, TT and FF;
-       port skew at most 16.3 ps
-     - the same budgets, met at SS, TT and FF; port skew 14.1 ps
+       port skew at most 11.0 ps
+     - the same budgets, met at SS, TT and FF; port skew at most 17.3 ps
    * - Worst internal slack
-     - setup +42.6 ps at SS, hold +7.8 ps at FF
-     - setup +28.6 ps at SS, hold +7.8 ps at FF
+     - setup +45.5 ps at SS, hold +6.0 ps at FF
+     - setup +29.7 ps at SS, hold +5.5 ps at FF
    * - Cells and SRAMs
-     - 51,238 placed cells, of which 504 are spares, 8 SRAMs, SLVT 7.0%
-     - 69,291 placed cells, the same 8 SRAMs, SLVT 6.1%
+     - 50,749 placed cells, of which 504 are spares, 8 SRAMs, SLVT 6.2%
+     - 69,412 placed cells, the same 8 SRAMs, SLVT 5.8%
    * - Scan chains
      - 8; the six switched chains hold 1,210 or 1,211 flops, the always-on
        chains 2,107 (``clk_core``) and 644 (``hclk``)
@@ -995,7 +1001,7 @@ What differs in bring-up:
 
 * Software tells the blocks apart by CONFIG's column field and needs nothing
   else of its own: the registers, the power handshake, the resets and the
-  report format are the same, except for LOST in release 1.2 of ``rid``
+  report format are the same, except for LOST in ``rid`` from release 1.2
   (see Releases and ID below).
 * ``rid16`` takes a window in half the time, so at the same sample rate it
   holds ``smp_ready`` high for longer and reports come twice as often when
@@ -1016,9 +1022,13 @@ Releases and ID
 
 Release 1.2 of ``rid`` adds LOST to the report, in bit 47 of the head report
 after a report has been dropped at a full FIFO, and sets the low byte of ID,
-the revision of the logic, to 0x02. Software tells ``rid`` 1.2 apart by that
-byte, and the interface document gives the rules of LOST (Interface of rid,
-Reports). The designs before it keep bit 47 at zero.
+the revision of the logic, to 0x02. Software tells ``rid`` from 1.2 apart by
+that byte, and the interface document gives the rules of LOST (Interface of
+rid, Reports). The designs before it keep bit 47 at zero. Release 1.3 of
+``rid`` and release 1.1 of ``rid16`` keep the ID of the release before them
+and request a COMMIT again when a core reset overtakes it (Interface of rid,
+Releases). Earlier releases can lose such a COMMIT, so with them software
+that sees COMMIT_BUSY fall while CFG_VALID reads 0 must write COMMIT again.
 
 .. list-table::
    :header-rows: 1
@@ -1044,6 +1054,14 @@ Reports). The designs before it keep bit 47 at zero.
      - 0x5249_4402
      - 0x02
      - LOST
+   * - ``rid`` 1.3
+     - 0x5249_4402
+     - 0x02
+     - LOST
+   * - ``rid16`` 1.1
+     - 0x5249_4401
+     - 0x01
+     - zero
 
 ``rid16`` shares the register slave with ``rid``, so its ID is that of
 ``rid`` 1.0 and 1.1. It lacks LOST until a layout of its own takes the
@@ -1053,25 +1071,37 @@ for the release, and treats bit 47 as LOST only where ID reads 0x5249_4402.
 Speed grade rid_950mhz
 ----------------------
 
-``rid_950mhz`` is ``rid`` release 1.2 with ``clk_core`` at 950 MHz, in a
+``rid_950mhz`` is ``rid`` release 1.3 with ``clk_core`` at 950 MHz, in a
 layout of its own. Its ports, registers, reset rules, power sequence, modes
 and power intent are those of ``rid``, and this document holds for it except
 where this section says otherwise. Its views are named ``rid_950mhz`` and
-its GDS library too. Release 1.0 of the grade is signed off: its release run,
-``make signoff`` from a clean checkout under the release bars, ended SIGNOFF
-PASS rid_950mhz with the layout of run 32 rebuilt to the same digests, and
-with the own checks and the hand-off views on it (run 39 in Layout runs of
-rid, rid16 and rid_950mhz; Release notes of rid_950mhz, Release 1.0). Its
-outline, pins and bumps below come from its floorplan derivation, which that
-layout used, and its power per rail is an estimate (Plan of rid, Speed grade
-rid_950mhz).
+its GDS library too. The layout follows ``rid``'s flow with one more step:
+after global routing, setup is repaired once more by threshold swaps alone
+(``RID_ROUTE_VT_SWAP`` in the grade's flow settings), so every cell keeps its
+footprint and place and no cell joins a domain, and hold is repaired after
+it.
+
+Release 1.0 of the grade, with the function of ``rid`` 1.2, is signed off:
+its release run, ``make signoff`` from a clean checkout under the release
+bars, ended SIGNOFF PASS rid_950mhz with the layout of run 32 rebuilt to the
+same digests, and with the own checks and the hand-off views on it (run 39 in
+Layout runs of rid, rid16 and rid_950mhz; Release notes of rid_950mhz,
+Release 1.0), and release 1.0.1 repeated it with the same layout (run 41).
+The grade on the function of ``rid`` 1.3 is not signed off:
+in the release run of ``rid`` 1.3 (run 47) its electrical check found slew
+above 0.32 ns at five pins at SS, the worst 0.366 ns at the switched clock
+gate's test enable (``u_rim/u_cg/u_icg/SE``), and its record check found
+2.6% more wire than run 32. Figures marked STALE below are those of release
+1.0. Its outline, pins and bumps come from its floorplan derivation, which
+both layouts used, and its power per rail is an estimate (Plan of rid, Speed
+grade rid_950mhz).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 39 39
 
    * - 
-     - ``rid`` 1.2
+     - ``rid`` 1.3
      - ``rid_950mhz``
    * - ``clk_core``
      - 1.176 ns (850 MHz)
@@ -1088,7 +1118,8 @@ rid_950mhz).
    * - Outline
      - 208.656 x 149.04 um, 31,098 um2
      - 209.412 x 149.58 um, 31,324 um2, derived from the synthesized
-       netlist of 43,506 cells and confirmed by the first layout (run 32)
+       netlist, which gives the same outline with 43,506 cells (run 32) and
+       with 43,440 (run 47)
    * - Pins
      - see Choosing between rid and rid16
      - the same edges and order, at positions that follow the outline:
@@ -1100,15 +1131,15 @@ rid_950mhz).
      - 12 with the same nets, first column at x = 51.412 um, rows at
        y = 9.18, 59.18 and 109.18 um
    * - Power at the peak interval
-     - 51.59 mW (VDD_AO 3.87 mW, VDD_RIM 47.73 mW)
-     - 58.15 mW in run 32, with an estimated 4.3 mW on VDD_AO and 53.3 mW
-       on VDD_RIM
+     - 51.73 mW (VDD_AO 3.88 mW, VDD_RIM 47.9 mW) in run 47
+     - 58.15 mW in run 32 (STALE), with an estimated 4.3 mW on VDD_AO and
+       53.3 mW on VDD_RIM
    * - ID and CONFIG
      - 0x5249_4402, 8 columns
      - the same
    * - LOST flop and scan
      - a spare on no chain, chain 6 of 2,107 flops
-     - synthesized on chain 6, which holds 2,108 flops (run 32)
+     - synthesized on chain 6, which holds 2,108 flops (run 46)
    * - Port budgets
      - as in Port timing
      - the same values in ps
@@ -1133,25 +1164,25 @@ What changes for you:
   floorplan.
 * Size the supplies for about 13% more power than ``rid`` at the peak
   interval.
-* Software cannot tell the grade from ``rid`` 1.2 by ID or CONFIG. It
-  reads LOST as in ``rid`` 1.2, and when it times the busy bits it must
+* Software cannot tell the grade from ``rid`` 1.3 by ID or CONFIG. It
+  reads LOST as in ``rid``, and when it times the busy bits it must
   allow for 12 ``hclk`` cycles. Software that polls the bits needs no
   change.
 
 Choosing between rid and rid_950mhz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both are signed off, ``rid`` 1.2 as the level ``rid_eco1`` and the grade as
-``rid_950mhz``, with the same function and ID. The figures are those of
-their release runs (run 29 for ``rid`` 1.2, run 39 for the grade, whose
-figures equal run 32's).
+``rid`` 1.3 is signed off as the level ``rid_eco1`` (run 47), and the grade
+in its release 1.0, which reads the same ID but lacks the correction of
+COMMIT (run 39, whose figures equal run 32's). The grade's figures below are
+those of release 1.0 and are marked STALE where the layout sets them.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - 
-     - ``rid`` 1.2
+     - ``rid`` 1.3
      - ``rid_950mhz`` 1.0
    * - Clocks
      - ``clk_core`` 1.176 ns, ``hclk`` 2.5 ns
@@ -1166,11 +1197,11 @@ figures equal run 32's).
      - 31,098 um2
      - 31,324 um2, 0.7% more, with the bump grid 0.756 um further east
    * - Power at the peak interval (estimate for the SRAMs)
-     - 51.59 mW
-     - 58.15 mW, 12.7% more; about 4.0 uJ a window for both
+     - 51.73 mW
+     - 58.15 mW (STALE), 12.4% more; about 4.0 uJ a window for both
    * - Worst internal slack, setup at SS and hold at FF
-     - +42.6 ps and +7.8 ps
-     - +19.3 ps and +5.8 ps
+     - +45.5 ps and +6.0 ps
+     - +19.3 ps and +5.8 ps (STALE)
    * - LOST flop
      - a spare on no scan chain
      - on scan chain 6
@@ -1180,7 +1211,7 @@ sample, or where the baseband's ``clk_core`` runs at 950 MHz anyway; take
 ``rid`` where power and supply sizing weigh more, since the energy of a
 window is about the same and the grade draws it in less time. The grade
 leaves less slack for the chip's own variation of the clock: 19.3 ps of
-setup against 42.6 ps.
+setup (STALE) against 45.5 ps.
 
 Software needs no change between the two. The registers, reports, the
 power handshake and ID read the same, so software cannot tell them apart by
@@ -1201,27 +1232,24 @@ What sign-off leaves uncovered
   with their views.
 * The DRC deck runs on 63 of the die's 315 windows in each run, and another
   seed draws other windows. The markers that stock blocks also show (14 rules
-  in release 1.1) are not judged.
+  in run 47) are not judged.
 * The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the
   cells' pins and extracts no devices.
 * The proof of the final netlist against the RTL rests on random simulation
-  for 527 of its 31,006 compare points in the record run of release 1.2
-  (523 of 31,003 in release 1.1), which lie
-  in the QF lanes' partial products. It holds ``scan_en`` at 0 and leaves the scan outputs out, which
+  for 525 of its 31,006 compare points in release 1.3 (526 of 31,003 for
+  ``rid``'s database), in run 47, which lie in the QF lanes' partial
+  products. It holds ``scan_en`` at 0 and leaves the scan outputs out, which
   the scan shift run covers.
-* Release 1.2 used seven spares of the always-on L. The spare check holds
-  the places, rails and ties of the other 497, and no change has tried a
+* Release 1.3 uses eight spares of the always-on L. The spare check holds
+  the places, rails and ties of the other 496, and no change has tried a
   spare of the switched region yet.
-* Sign-off's DRC draws a sample of windows. Eleven draws on the layout of
-  release 1.2 (the record run and the drc check with seeds 1 to 10, the last
-  seven in run 30) held 177.2 of the 319.2 um of the changed nets' wire, all
-  of the ID side, but none drew the window of ``spare_ao_1_6``. The drc
-  check alone with seeds 11 to 30 passed each draw, and seed 27 drew that
-  window with the LOST gates' wiring whole, with no judged marker (run 40 in
-  Layout runs of rid, rid16 and rid_950mhz). Seeds 4 to 30 together held
-  303.9 um; 15.3 um of the drop net ``u_ao/_09632_`` lie in no drawn window,
-  so only the router's checks and sign-off's routing check read them
-  (``make eco-drc-windows`` names the windows of a run).
+* Sign-off's DRC draws a sample of windows. In run 47 the draw on the layout
+  of release 1.3 held 125.0 of the 318.8 um of the changed nets' wire, but
+  no wire of the LOST gates' nets, of ``rpt_data[47]``, of the drop net
+  ``u_ao/_09690_``, of ``eco1_read_not_id`` or of the spare ties, so only
+  the router's checks and sign-off's routing check read those nets (``make
+  eco-drc-windows`` names the windows of a run). No other seed has been run
+  on this layout, and the extra seeds of runs 30 and 40 ran on release 1.2's.
 * The LOST logic is on no scan chain (see Test mode and scan), and DROPPED's
   saturation is reached in no simulation.
 * Sign-off does not judge the UPF, which supply a cell is on, or behaviour

@@ -13,9 +13,9 @@ block's request. The registers, the configuration, the report queue and the
 power sequencer run on VDD_AO, so they keep working while VDD_RIM is off.
 
 The arithmetic and the schedule are specified in the plan (Plan of rid). This
-document covers what you see at the ports and registers of release 1.2 of
-``rid``. Where release 1.0 or 1.1 of ``rid``, or release 1.0 of ``rid16``,
-differs, the sections Reports and Releases say how.
+document covers what you see at the ports and registers of release 1.3 of
+``rid``. Where an earlier release of ``rid``, or a release of ``rid16``,
+differs, the section Releases says how.
 
 Ports
 -----
@@ -229,8 +229,8 @@ A report is one 64-bit word.
    * - ``[63:48]``
      - window index
    * - ``[47]``
-     - LOST in release 1.2 of ``rid``, zero in earlier releases and in
-       ``rid16``
+     - LOST in releases 1.2 and 1.3 of ``rid``, zero in earlier releases
+       and in ``rid16``
    * - ``[46:43]``
      - zero
    * - ``[42:40]``
@@ -335,7 +335,7 @@ Offsets are from the block's base address. Reset values are those after
    * - 0x000
      - ID
      - RO
-     - 0x5249_4402 in release 1.2 of ``rid`` (see Releases)
+     - 0x5249_4402 in releases 1.2 and 1.3 of ``rid`` (see Releases)
      - [31:8] block code 0x524944, [7:0] revision of the logic
    * - 0x004
      - CONFIG
@@ -935,7 +935,12 @@ Releases
 The low byte of ID is the revision of the logic, and the upper three bytes
 read "RID" in ASCII in every release. Release 1.2 of ``rid`` is the first to
 change the revision, and it differs from release 1.1 only in LOST and in
-ID.
+ID. Release 1.3 of ``rid`` and release 1.1 of ``rid16`` differ from the
+release before them only in a COMMIT that a core reset overtakes, and keep
+its ID. In ``rid`` up to 1.2 and ``rid16`` 1.0, a COMMIT whose COMMIT_BUSY
+still reads 1 in the last cycle before STATUS.CORE_RESET reads 1 can be lost:
+COMMIT_BUSY falls in the read that shows CORE_RESET, with CFG_VALID clear,
+and the request is not made again.
 
 .. list-table::
    :header-rows: 1
@@ -961,7 +966,15 @@ ID.
      - 0x5249_4402
      - 0x02
      - LOST
+   * - ``rid`` 1.3
+     - 0x5249_4402
+     - 0x02
+     - LOST
+   * - ``rid16`` 1.1
+     - 0x5249_4401
+     - 0x01
+     - zero
 
 ``rid16`` reads 16 in CONFIG's column field and ``rid`` reads 8, so CONFIG
-tells the designs apart and the revision tells the logic apart. Releases 1.0
-and 1.1 of ``rid`` have the same logic and read the same ID.
+tells the designs apart and the revision tells LOST and its absence apart.
+Releases 1.0 and 1.1 of ``rid`` have the same logic and read the same ID.

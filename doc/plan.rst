@@ -980,14 +980,14 @@ come later, and the routed layout to 54% within half a point
 Engineering change of release 1.2
 ---------------------------------
 
-Release 1.2 of ``rid`` changes its function in the metal layers alone, on
-the spare cells of release 1.1. The report port gains LOST, a flag in bit 47
-of the head report that tells software that reports were dropped behind it,
-and ID reads 0x5249_4402, whose low byte is the revision of the logic (0x01
-in release 1.0 and 1.1 of ``rid`` and in release 1.0 of ``rid16``). The
-interface document gives the rules of LOST, what DROPPED counts and the ID of
-each design and release (Interface of rid, Reports and Releases). Every other
-port and register behaves as in release 1.1.
+The change of release 1.2 alters the function of ``rid`` in the metal layers
+alone, on its spare cells, and release 1.3 carries it. The report port gains
+LOST, a flag in bit 47 of the head report that tells software that reports
+were dropped behind it, and ID reads 0x5249_4402, whose low byte is the
+revision of the logic (0x01 in ``rid`` without the change and in ``rid16``).
+The interface document gives the rules of LOST, what DROPPED counts and the
+ID of each design and release (Interface of rid, Reports and Releases). Every
+other port and register behaves as in ``rid``'s own sources.
 
 In the RTL, LOST is one register of the report port on ``clk_core``. The core
 reset clears it, a drop at a full FIFO sets it, and otherwise the transfer of
@@ -995,16 +995,16 @@ the head report clears it. Bit 47 of every stored report is zero, so
 ``rpt_data[47]`` is bit 47 of the head entry ORed with the register. The
 register slave's ID value changes in its low byte only.
 
-The frozen design stays as it is. The RTL, model, testbench and scripts of
-release 1.1 are unchanged, so ``make`` still rebuilds release 1.1's routed
-database, whose DEF and database digests the release notes give (Release
-notes of rid, Release 1.1), and ``rid16`` keeps its release 1.0 layout and
-function. The changes to the RTL, the model and the testbench are patches in
-``eco/``, which make applies to a copy of the frozen sources in
-``build/rid_eco1/``.
+The change leaves ``rid``'s own sources as they are. They hold release 1.1's
+function with the correction of COMMIT of release 1.3 (Release notes of rid,
+Release 1.3), and ``make`` builds ``rid``'s routed database from them, whose
+DEF and database digests ``eco/start.sha256`` holds. ``rid16`` is built from
+the same sources without the change. The changes to the RTL, the model and the
+testbench are patches in ``eco/``, which make applies to a copy of ``rid``'s
+sources in ``build/rid_eco1/``.
 
 The change is made by a scripted stage of the layout flow, whose start is
-release 1.1's routed database. It uses spare cells of the always-on region
+``rid``'s routed database. It uses spare cells of the always-on region
 only: one ``SDFHx1`` flop of the group nearest the report FIFO and port, whose
 ``CLK`` is cut from its tie and joined to the nearest ``clk_core`` leaf of the
 always-on region that the spare table names, and spare gates of the nearest
@@ -1019,31 +1019,36 @@ whose pins do not change is kept, so only the changed nets are routed again.
 ``SE`` and ``SI`` of the flop stay tied low, so it is a functional flop on no
 scan chain, and scan does not test the LOST logic.
 
-The stage uses the flop, NOR2, AO21 and NAND2 of ``spare_ao_1_6``, the group
-nearest the report port, and the AO21, OA21 and first inverter of
+The stage uses the flop, NOR2, AO21, NAND2 and ``BUFx2`` of ``spare_ao_1_6``,
+the group nearest the report port, and the AO21, OA21 and first inverter of
 ``spare_ao_0_3``, the group nearest the read-data registers. LOST's next state
 is the existing drop condition, already gated by the core reset (the input of
 the DROPPED counter's stage), ORed with LOST held while neither a core reset
 nor a transfer comes (a NOR2 of ``QN`` with the existing net that is high on
 either). A NAND2 of ``QN`` with the FIFO's inverted bit 47 gives bit 47 and
-takes over the input of its port buffer. The inverter that drove that input
-before stays in place with its output open, because no cell may be removed.
-For ID, bit 1's next state ORs in bit 0's next state ANDed with the slave's
-decode of word 0, and bit 0's next state is ANDed with the inverse of that
-decode. The block has that inverse already, but its wiring runs on M5 and
-M6, so the stage builds it again with a spare inverter to keep those layers
-as they are.
+drives ``rpt_data[47]`` through the spare ``BUFx2``, because sign-off's electrical
+check requires a buffer between every port and its logic. The spare buffer takes the place of
+the port buffer, which stays in place with its output open, because no cell
+may be removed. The NAND2 takes the FIFO's inverted bit from the hold buffer
+that the bit's flop drives beside it (``u_ao/net6663``, on M2 and M3), because
+the flop's ``QN`` net itself and the port buffer's input run up to M7, and a
+net that the stage taps there would lose its wiring on M6 and M7. For ID, bit
+1's next state ORs in bit 0's next state ANDed with the slave's decode of word
+0, and bit 0's next state is ANDed with the inverse of that decode. The block
+has that inverse already, but its wiring runs up to M7, so the stage builds it
+again with a spare inverter to keep those layers as they are.
 
 The changed nets are routed on M2 to M4. A tapped net whose wiring ran higher
 is routed again whole, because the router routes anew any net with wire above
-its top layer, so M5 and V4 lose the old wiring of four nets and gain none.
-M6 to M9 and V5 to V8 stay exactly as in release 1.1.
+its top layer, so M5 and V4 lose the old wiring of one net, the ``clk_core``
+leaf, and gain none. M6 to M9 and V5 to V8 stay exactly as in ``rid``'s
+database.
 
 The stage writes a change list: each spare used (group, cell and instance),
 each pin cut from a tie or joined, each net made or changed, and the port
-touched. The list is committed, and the release notes of release 1.2 give it
-with the metal and via layers that the change touches and the reason for
-each.
+touched. The list is committed, and the release notes give it with the
+metal and via layers that the change touches (Release notes of rid, Release
+1.3).
 
 The change has its own sign-off configuration, ``signoff/rid_eco1.toml``
 (level ``rid_eco1``, built in ``build/rid_eco1/``). It includes the same
@@ -1053,7 +1058,7 @@ and inserted logic), none of them laxer. A script of the change's own checks
 (``scripts/compare_configs.py``) compares the two configurations. The
 configuration adds:
 
-* a ``[frozen]`` table. Its start is release 1.1's routed database. It keeps
+* a ``[frozen]`` table. Its start is ``rid``'s routed database. It keeps
   the ports, pins, pin order, outline, placement, base layers and clock tree,
   except for the used spare flop, whose clock pin joins the tree, and it
   holds every routing and cut layer that the change does not touch, M8, M9
@@ -1077,12 +1082,12 @@ layout of its own takes the change. The release is signed off when one
 ``rid16``.
 
 The spares that the change uses count as used. The spare table marks them,
-and the spare check holds the other 497 spares to their ties and open outputs,
+and the spare check holds the other 496 spares to their ties and open outputs,
 while the power-intent and scan checks count the LOST flop as a functional
 flop of the always-on region on no scan chain. The stage checks the start's
 DEF and database digests before it edits, and the change list that it writes
-must equal the committed one, so a start that differs from release 1.1 stops
-the stage rather than giving another change.
+must equal the committed one, so a start that differs from the committed
+digests stops the stage rather than giving another change.
 
 Budgets
 -------
@@ -1126,9 +1131,9 @@ The port budgets are given in the interface document (Ports). At 1,176 ps and
 
 ``pwr_req`` comes from a flop through one OR gate with ``test_mode``, and
 ``rpt_valid`` and ``rpt_data`` come straight from flops (the FIFO shifts
-towards its head entry). In release 1.2, ``rpt_data[47]`` comes from the LOST
-flop through the spare gates of the change, and these must fit the same
-671 ps.
+towards its head entry). From release 1.2, ``rpt_data[47]`` comes from the
+LOST flop through the spare NAND2 and buffer of the change, and these must
+fit the same 671 ps.
 
 The static IR limit is 3% of each rail at 1.25 times the power of the peak
 workload. Static drop is proportional to current, so the limit is 3% / 1.25 =
@@ -1182,6 +1187,8 @@ RTL freeze
 The RTL is frozen at commit 1d5a565, which numbers the Gold generators'
 stages from 0 and leaves their function unchanged. The frozen design has 8
 columns and makes a COMMIT again when a core reset has undone it (e049d52).
+From release 1.3 it also requests again a COMMIT that a core reset overtakes
+before the commit is confirmed (cb51471).
 After freeze, an RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason.
 
@@ -1410,7 +1417,7 @@ insertion delay is 285.9 ps with 40.3 ps skew over flops and SRAMs, and at FF
 Speed grade rid_950mhz
 ----------------------
 
-``rid_950mhz`` is the 8-column block with the function of release 1.2 of
+``rid_950mhz`` is the 8-column block with the function of release 1.3 of
 ``rid`` (LOST in ``rpt_data[47]``, ID 0x5249_4402), closed with ``clk_core``
 at 950 MHz (1.052 ns) in a layout of its own. A window of 65,536 cycles then
 takes 68.9 us instead of 77.1 us.
@@ -1429,18 +1436,18 @@ design file (``designs/rid_950mhz.json``, ``make DESIGN=rid_950mhz``) and is
 signed off by ``signoff/rid_950mhz.toml`` under the specification's limits of
 the grade (``signoff/rid_950mhz.limits.toml``).
 
-The sources are the frozen RTL with release 1.2's patch applied to a copy, as
+The sources are ``rid``'s RTL with the change's patch applied to a copy, as
 for ``rid_eco1``, and the top is that copy's ``rid.sv`` under the grade's
 module name, written by ``scripts/derive_top.py`` as for ``rid16``. No RTL is
 changed for speed, so the grade is reached by implementation alone. The
 constraints in ``constraints/rid_950mhz/`` set ``::rid_core_period`` to
 1,052 ps and read ``constraints/rid.sdc``, so every bound that follows the
 ``clk_core`` period moves with it and nothing else changes. The testbench is
-that of release 1.2 (``tb/`` with ``eco/tb.patch``) with its twelve runs. Its
-only change during this work is that ``test=regs`` derives the bounds of the
-busy bits from the two clock periods (see Testbench and throughput). The
-frozen design (release 1.1), ``rid_eco1`` (release
-1.2) and ``rid16`` still rebuild with the digests of their releases.
+that of release 1.3 (``tb/`` with ``eco/tb.patch``) with its twelve runs, in
+which ``test=regs`` derives the bounds of the busy bits from the two clock
+periods (see Testbench and throughput). The grade's own layout setting stands
+in its design file (``flow/designs/rid_950mhz.mk``), so it changes the layout
+of no other level.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -1490,17 +1497,18 @@ shrinks by the same 124 ps.
      - 1,425 ps on ``hclk``
 
 To find the paths that must change, the routed layout of release 1.1 (DEF
-digest ``f6c30758...``, rebuilt from the current checkout) was timed at SS with OpenSTA
-under the grade's constraints (``constraints/rid_950mhz/func.sdc``, clock tree
-built, propagated clocks). The session reads the slow Liberty of the LVT, RVT
-and SLVT cells (groups AO, INVBUF, OA, SEQ and SIMPLE) and the SRAM views, as
-the layout flow does. The SS parasitics are those that sign-off extracted
-for ``rid`` from this layout in run 29, the run that signed off ``rid`` and
-``rid_eco1`` together, and they reproduce the release's worst slack of 42.6 ps
-at 1.176 ns. Of the 22,671 setup paths at SS (the worst path to each endpoint
-in each path group, over 20,988 endpoints), 462 have less than 124 ps of slack
-at 1.176 ns. Exactly these 462 fail at 1.052 ns, with a worst slack of
--81.4 ps and a total of -13,225 ps.
+digest ``f6c30758...``, which a checkout of commit 11f803a rebuilds) was timed
+at SS with OpenSTA under the grade's constraints
+(``constraints/rid_950mhz/func.sdc``, clock tree built, propagated clocks).
+The session reads the slow Liberty of the LVT, RVT and SLVT cells (groups AO,
+INVBUF, OA, SEQ and SIMPLE) and the SRAM views, as the layout flow does. The
+SS parasitics are those that sign-off extracted for ``rid`` from this layout
+in run 29, the run that signed off ``rid`` and ``rid_eco1`` together, and they
+reproduce the release's worst slack of 42.6 ps at 1.176 ns. Of the 22,671
+setup paths at SS (the worst path to each endpoint in each path group, over
+20,988 endpoints), 462 have less than 124 ps of slack at 1.176 ns. Exactly
+these 462 fail at 1.052 ns, with a worst slack of -81.4 ps and a total of
+-13,225 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1635,6 +1643,9 @@ RTL is changed.
    architecture fixes. Repair in the layout then sizes cells and moves the
    remaining cells of these paths to SLVT, within the cap of 25% (the grade's
    synthesized netlist has 6.7% SLVT, release 1.1 had 7.0% after routing).
+   After global routing the grade repairs setup once more by threshold swaps
+   alone (``RID_ROUTE_VT_SWAP``), so every cell keeps its footprint and place
+   and none joins a domain, and hold is repaired after it.
    The engine stays in the south between the correlator array and the
    detector, next to the W copies.
 #. Correlator accumulators. Synthesis and repair work on them as on the
@@ -1891,7 +1902,7 @@ holdoff is checked at 1.052 ns. The power-sequencing testbench takes the
 Low-power derivative rid_lp
 ---------------------------
 
-``rid_lp`` is the 8-column block with the function of release 1.2 of ``rid``
+``rid_lp`` is the 8-column block with the function of release 1.3 of ``rid``
 (LOST in ``rpt_data[47]``, ID 0x5249_4402), bit for bit at the ports, at
 850 MHz, with its SRAMs and idle registers clock-gated. It meets every target
 of ``rid`` as it stands, and its power at the peak interval of the sustained
@@ -1961,7 +1972,7 @@ The changes
   gate, and no gate takes more than 32 bits. Its first run gated 5,663 of
   the 10,016 registers behind 236 gates, each in its registers' module. The
   layout connects their test enables to ``scan_en``. The RTL's registers are
-  those of release 1.2, which the project's own proof (``make lp-proof``)
+  those of release 1.3, which the project's own proof (``make lp-proof``)
   shows register by register.
 * Every other register sits behind a gate of the same cell that stays open:
   its enable is ``scan_en`` or its inverse and its test enable ``scan_en``,

@@ -1,6 +1,225 @@
 Release notes of rid
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 of ``rid`` is tagged ``v1.3``. It keeps the function of release
+1.2 (LOST in ``rpt_data[47]``, ID 0x5249_4402) and requests a COMMIT again
+when a core reset overtakes it (Interface of rid, Resets and Releases).
+Software cannot tell it from release 1.2 by ID. As in release 1.2, the
+release is the level ``rid_eco1``, which the change's stage makes in the
+metal layers from ``rid``'s routed database, and that database is signed off
+as the level ``rid``.
+
+A clean checkout of commit 9d2a5fb, with an empty build folder, ran ``make
+signoff`` for the three released levels in one go in 154 minutes (run 47 in
+Layout runs of rid, rid16 and rid_950mhz). Sign-off under the release bars
+ended with the verdicts below for the change and for its start, with
+``signoff/pending`` empty, and the start, configuration and change-list
+checks, the own checks, the spare check, the view check, the power-intent
+check and the one-library check with ``rid16``'s views passed on the changed
+layout::
+
+  SIGNOFF PASS rid: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS  frozen       16 of 16 items passed, 197 s
+  PASS  equiv        6 of 6 items passed, 216 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 284 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS rid_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+  START PASS: 2 files equal their digests
+  CONFIG PASS: 29 entries of rid carried over
+  change list: 17 nets, layers touched M1 M2 M3 M4 M5 V1 V2 V3 V4
+  change list: equal to the committed one
+  power_seq: 26916 checks, 1046 register reads, 14 reports, 1 with LOST, 0 unknown
+  power: spares by domain and rail: PD_AO on VDD_AO 110 cells (8 used) and 10 ties, PD_RIM on VDD_RIM 352 cells (0 used) and 32 ties
+  LIBRARY PASS: the views of rid, rid16 stand in one library
+
+The same run signed off ``rid16`` (``SIGNOFF PASS rid16: 30 passed``) but
+not the speed grade, whose electrical and record checks failed (Release notes
+of rid_950mhz), so ``make signoff`` ended with status 2.
+
+What changed
+~~~~~~~~~~~~
+
+* Function. The request side of COMMIT confirmed a commit on CFG_VALID as
+  the snapshot held it at the ``hclk`` edge before, so in the read that first
+  showed CORE_RESET, COMMIT_BUSY could fall with CFG_VALID clear. The request
+  was then lost, and CTRL.ENABLE could not power the switched domain up until
+  software wrote COMMIT again. The commit is now confirmed only while the
+  core is out of reset (cb51471). The testbench's ``test=handshakes`` holds
+  the case with core resets 8 to 20.6 ``hclk`` cycles after a COMMIT and
+  STATUS read in every cycle. Both of its runs failed on the sources before
+  the correction, and they pass now.
+* Start. ``rid``'s own sources carry the correction, so ``make`` builds a new
+  routed database for ``rid`` (release 1.1's function with the correction),
+  whose digests ``eco/start.sha256`` holds. Synthesis numbers the nets anew,
+  so the stage joins the change of release 1.2 to the nets of the same
+  function in the new netlist.
+* Bit 47. On the new database the FIFO's bit-47 ``QN`` net and the port
+  buffer's input run up to M7, and a stage that tapped them would take out
+  their M6 and M7 wiring, which the frozen layers forbid. The NAND2 therefore
+  takes the bit from the hold buffer on that ``QN`` beside the flop
+  (``u_ao/net6663``, on M2 and M3). It drives ``rpt_data[47]`` through the
+  group's spare ``BUFx2`` (``spare_ao_1_6_bufx2``), because sign-off's
+  electrical check requires a buffer between every port and its logic. The port
+  buffer ``output272`` stays in place with its output open.
+* Extent. The stage uses eight spares (seven in release 1.2), joins or cuts
+  27 pins, changes 17 nets and routes them with 0 violations. It touches M1
+  to M5 and V1 to V4, M5 and V4 only where the old wiring of the ``clk_core``
+  leaf was taken out, so M6 to M9 and V5 to V8 are as in ``rid``'s database.
+  The change's goal on nets routed again is 17 (16 in release 1.2).
+
+Change list
+~~~~~~~~~~~
+
+The stage writes the pins that it joins, and ``make eco-change-list-update``
+turns them and the two routed DEF files into the tables below. ``make
+eco-change-list`` holds every rebuild to them.
+
+.. include:: eco1_changes.inc
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.3 come from the release run (run 47), and those of
+release 1.2 from its record run (run 27), which its release run repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - clk_core setup, SS
+     - +42.6 ps
+     - +45.5 ps
+   * - clk_core hold, FF (SS, TT)
+     - +7.8 ps (+28.5, +15.6)
+     - +6.0 ps (+26.0, +15.8)
+   * - hclk setup SS, hold FF
+     - +468.6, +14.3 ps
+     - +468.3, +12.4 ps
+   * - between clocks, SS, ``func`` (``rim_off``)
+     - +407.0 (+849.7) ps
+     - +338.1 (+835.3) ps
+   * - clk_core insertion and skew, SS
+     - 271.2, 35.9 ps
+     - 273.9, 33.4 ps
+   * - clk_core insertion and skew, FF
+     - 187.9, 32.6 ps
+     - 186.2, 27.8 ps
+   * - SLVT share, utilization
+     - 7.0%, 54.43%
+     - 6.2%, 54.26%
+   * - cells synthesized from the patched RTL, cells placed, spares used
+     - 44,050, 51,238, 7
+     - 44,302, 50,749, 8
+   * - peak power, drops on VDD_AO, VDD_RIM, VSS
+     - 51.59 mW, 0.76, 1.20, 1.14%
+     - 51.73 mW, 0.69, 1.18, 1.14%
+
+These figures moved with ``rid``'s new database, whose own sign-off gives
+the same setup, power and drops and 0.1 ps less hold at FF (run 45, equal in
+run 47). The worst path between the clocks in ``func`` now runs from
+``pwr_ack`` to ``smp_ready``, and hclk's worst setup ends at
+``ahb_hrdata[7]``, not at the ID bits. The change itself moved the clock
+figures at FF by 1.7 ps, because the leaf that took the LOST flop gained a
+sink and was routed again on M2 to M4.
+
+The change's own paths, from sign-off's timing in ``func`` (``rim_off``
+gives the same), with ``rid``'s database of run 47 in parentheses where it
+has the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - the drop and transfer conditions into the LOST flop (worst setup
+       from ``rpt_ready``; 1.2: +366.2 ps at SS)
+     - +379.3 ps
+     - +526.3 ps
+     - +99.7 ps
+     - +43.9 ps
+   * - ``rpt_data[47]`` under its 470 ps output budget, from the FIFO's bit
+       47 through the hold buffer, the NAND2 and the spare buffer (``rid``:
+       +408.1 ps at SS; 1.2: +447.6 ps)
+     - +350.8 ps
+     - +493.0 ps
+     - +114.7 ps
+     - +62.1 ps
+   * - ID's read data, ``ahb_hrdata[1]`` under AHB-Lite's 1,000 ps (``rid``:
+       +611.1 ps; 1.2: +468.6 ps)
+     - +511.5 ps
+     - +983.0 ps
+     - +157.3 ps
+     - +72.7 ps
+   * - ``ahb_hrdata[0]`` (``rid``: +613.0 ps; 1.2: +478.1 ps)
+     - +516.8 ps
+     - +983.5 ps
+     - +179.9 ps
+     - +82.9 ps
+
+Through the hold buffer, the NAND2 and the spare buffer, ``rpt_data[47]``
+has 57.3 ps less setup slack at SS than in ``rid``'s database, where an
+inverter and the port buffer drive it.
+
+Rebuilding
+~~~~~~~~~~
+
+``make`` rebuilds ``rid``'s layout in ``build/rid/`` from the committed
+files, and ``make eco-layout`` then builds release 1.3's in
+``build/rid_eco1/``, after ``make eco-start`` has held ``rid``'s routed DEF
+and database to the digests in ``eco/start.sha256``. ``make signoff`` does
+both, signs off both levels and then ``rid16`` and ``rid_950mhz``, with the
+layout flow and the change's stage at their pinned 8 threads. ``make
+eco-checks`` writes the hand-off views of release 1.3 into
+``build/rid_eco1/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``rid`` ``6_final.def`` (the start)
+     - ``c34328dd6f49820cb120957bc3cf450ee21e2acbc616827177f226b57716b15c``
+   * - ``rid`` ``6_final.odb`` (the start)
+     - ``84c26af22e72a8cfc5d3505cbba8a400d4aeb4726b3f80c7d0f6cf6a86dd3e68``
+   * - 1.3 ``6_final.def``
+     - ``81c352908e592545eb971035418490c49901d6233d4e485c02268c550dff7b56``
+   * - 1.3 ``6_final.odb``
+     - ``3e9885449d47d7090a608ca80a48c0cb696b5b0b5da49828a40ceab68315011e``
+
+Two builds agree: the layouts of ``rid`` and of the change built in this
+repository's work tree for run 45, and those of the release run, built from a
+clean checkout, have these digests. ``rid16``'s routed DEF of run 46 equals
+that of the release run
+(``36695648bb2da140b92316493eba8825319eea0f8dc159bbca804b1558402359``).
+
+Open, or resting on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The LOST flop is on no scan chain, so scan tests neither it nor its
+  next-state gates nor the LOST input of the NAND2 (Integration notes for
+  rid, Test mode and scan).
+* Sign-off's DRC in run 47 drew 63 of 315 windows, which held 125.0 of the
+  318.8 um of the changed nets' wire (``make eco-drc-windows``). None of
+  them held any wire of the LOST gates' nets, of ``rpt_data[47]``, of the
+  drop net ``u_ao/_09690_``, of ``eco1_read_not_id`` or of the spare ties,
+  so only the router's check and sign-off's routing check read those nets.
+* The port buffer ``output272`` stays in place with its output open, still
+  driven by its inverter, because a metal-only change removes no cell.
+* DROPPED's saturation is the RTL of release 1.0 and is not reached in any
+  simulation (design review row E8).
+* The estimates of release 1.1 stand: abstract SRAMs, LVS without devices,
+  and the compare points of the RTL check that rest on random cycles (525 of
+  31,006 in run 47).
+
 Release 1.2
 -----------
 
@@ -11,8 +230,8 @@ of the logic. The interface gives both (Interface of rid, Reports and
 Releases), and the plan gives how the change is made (Plan of rid, Engineering
 change of release 1.2). The change is signed off as its own level,
 ``rid_eco1``, on a layout made by a scripted stage on release 1.1's routed
-database, which ``make`` still rebuilds from the unchanged RTL, testbench and
-scripts of release 1.1.
+database, which ``make`` at that commit rebuilds from the unchanged RTL,
+testbench and scripts of release 1.1.
 
 A clean checkout of that commit, with an empty build folder, ran ``make
 signoff`` in one go in 57 minutes (run 29 in Layout runs of rid and rid16).
@@ -36,8 +255,9 @@ the changed layout::
   power: spares by domain and rail: PD_AO on VDD_AO 110 cells (7 used) and 10 ties, PD_RIM on VDD_RIM 352 cells (0 used) and 32 ties
   LIBRARY PASS: the views of rid, rid16 stand in one library
 
-The commits after it change only documents and the report of DRC windows
-(``scripts/eco_drc_windows.py``), not the layout or any check.
+The commits after it up to 16833f3, which recorded the release run, changed
+only documents and the report of DRC windows (``scripts/eco_drc_windows.py``),
+not the layout or any check.
 
 What changed
 ~~~~~~~~~~~~
@@ -72,10 +292,11 @@ Change list
 ~~~~~~~~~~~
 
 The stage writes the pins that it joins, and ``make eco-change-list-update``
-turns them and the two routed DEF files into the tables below. ``make
-eco-change-list`` holds every rebuild to them.
-
-.. include:: eco1_changes.inc
+turns them and the two routed DEF files into tables. At commit 11f803a these
+release notes give release 1.2's tables, which ``make eco-change-list`` held
+every rebuild of that commit to. They list the seven spares above, 25 pins
+and 16 nets, and the ``NAND2`` drives the input of ``rpt_data[47]``'s port
+buffer.
 
 Layers
 ~~~~~~
@@ -205,10 +426,10 @@ net.
 Rebuilding 1.1 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make`` rebuilds release 1.1's layout in ``build/rid/`` from the committed
-files, and ``make eco-layout`` then builds release 1.2's in
-``build/rid_eco1/``, after ``make eco-start`` has held 1.1's routed DEF and
-database to these digests:
+At commit 11f803a (tag ``v1.2``), ``make`` rebuilds release 1.1's layout in
+``build/rid/`` from the committed files, and ``make eco-layout`` then builds
+release 1.2's in ``build/rid_eco1/``, after ``make eco-start`` has held 1.1's
+routed DEF and database to these digests:
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +445,8 @@ database to these digests:
    * - 1.2 ``6_final.odb``
      - ``fc9545f1ab92e271d348bd135f9be6a318153652ce9d2e17cb9e91eda2605f10``
 
-``make signoff`` does both and signs off both levels. The layout flow and the
-change's stage run at 8 threads, the count pinned in their make includes. Two
+At that commit, ``make signoff`` does both and signs off both levels. The
+layout flow and the change's stage run at 8 threads, the count pinned in their make includes. Two
 builds agree: the layouts of runs 27 and 28, built in this repository's work
 tree, and those of the release run, built from a clean checkout, have these
 digests, and ``rid16``'s routed DEF is its release's

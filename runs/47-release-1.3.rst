@@ -7,7 +7,7 @@ level in turn under the release bars: ``rid`` with its change ``rid_eco1``, then
 the grade's threshold swap at global route and the record of ``rid`` and ``rid16`` (runs 45 and 46).
 ``rid_eco1`` and the grade have no record run of their own: their rows of ``runs/signoff.csv`` are those of their
 earlier releases, and this run's figures had to lie within the record check's 2% of them. The run started at
-17:39 UTC and ``make`` ended with status 1, because the grade failed::
+17:39 UTC and ``make`` ended with status 2, because the grade failed::
 
   SIGNOFF PASS rid: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS rid_eco1: 31 passed; not applicable: antenna, rebuilt, levels

@@ -22,7 +22,8 @@ enable changed, in a table of their own. Run 45 laid every level out again after
 ``rid`` with its record and joined the change again on ``rid``'s new database, and run 46 recorded ``rid16``.
 Run 47, the release run of ``rid`` 1.3, ``rid16`` 1.1 and ``rid_950mhz`` 1.1, ran ``make signoff`` from a clean
 checkout under the release bars and has a row in each of their tables; the grade's first layout of the mended
-sources, whose slack check missed setup, is told there. Run 48 signed off ``rid_lp`` on the mended sources.
+sources failed it on slew and record. Run 48 signed off ``rid_lp`` on the mended sources, and run 49 the grade,
+in the work tree, with its slew repaired; the grade's first layout of the mended sources is told there.
 
 rid
 ---
@@ -689,7 +690,16 @@ sign-off's.
      - 1
      - 0
      - 7,975
-GRADE49ROW
+   * - `49 <49-rid-950mhz-commit-mend.rst>`_
+     - the same, with the slew of test_mode's nets repaired on the global routes
+     - GDS and whole sign-off with the record in the work tree: SIGNOFF PASS rid_950mhz, 29 passed; not a release
+       run
+     - +25.1
+     - 0
+     - +6.6
+     - 1
+     - 0
+     - 7,976
 
 .. image:: rid_950mhz_layout.png
 

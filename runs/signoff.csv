@@ -40,21 +40,21 @@ rid_950mhz,bench_columns,8
 rid_950mhz,bench_peak_from_ns,105560
 rid_950mhz,bench_peak_to_ns,105634
 rid_950mhz,bench_window_cycles,65536
-rid_950mhz,cell_area_um2,7968.52
+rid_950mhz,cell_area_um2,7975.68
 rid_950mhz,columns,8
 rid_950mhz,core_area_um2,30553.1
 rid_950mhz,die_area_um2,31323.8
 rid_950mhz,excepted_endpoints,5892
 rid_950mhz,exceptions,13
-rid_950mhz,hold_slack_ns,0.005791
+rid_950mhz,hold_slack_ns,0.00664
 rid_950mhz,max_delays_ns,1.052
 rid_950mhz,pass_cycles,256
 rid_950mhz,period_ns,1.052
-rid_950mhz,power_mw,58.1504
-rid_950mhz,setup_slack_ns,0.019334
-rid_950mhz,synth_cells,43506
+rid_950mhz,power_mw,58.2424
+rid_950mhz,setup_slack_ns,0.025057
+rid_950mhz,synth_cells,43432
 rid_950mhz,timed_endpoints,62954
-rid_950mhz,wire_length_um,331669
+rid_950mhz,wire_length_um,340435
 rid_eco1,bench_columns,8
 rid_eco1,bench_peak_from_ns,118204
 rid_eco1,bench_peak_to_ns,118286

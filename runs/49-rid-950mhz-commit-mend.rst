@@ -49,6 +49,6 @@ of 0.75%, 1.48% and 1.27% on VDD_AO, VDD_RIM and VSS; 50,597 cells placed, utili
 ``make DESIGN=rid_950mhz checks`` passed on the same layout: scan shift, power sequencing with 26,507 checks and
 0 unknown, clock insertion and skew 270.4 and 35.1 ps at SS and 186.5 and 31.4 ps at FF, SLVT share 7.7%, the
 routed floorplan, spare check and survivors. ``make DESIGN=rid_950mhz handoff`` wrote the hand-off views of this layout
-with the view and power-intent checks and the one-library check beside ``rid`` and ``rid16`` (HANDOFF-49). The
+with the view and power-intent checks and the one-library check beside ``rid`` and ``rid16``; all passed (15 views, ``LIBRARY PASS``). The
 grade's release 1.1 still needs a release run from a clean checkout; none ran in this session after the mend of
 the slew.

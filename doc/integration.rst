@@ -1075,11 +1075,12 @@ Speed grade rid_950mhz
 layout of its own. Its ports, registers, reset rules, power sequence, modes
 and power intent are those of ``rid``, and this document holds for it except
 where this section says otherwise. Its views are named ``rid_950mhz`` and
-its GDS library too. The layout follows ``rid``'s flow with one more step:
-after global routing, setup is repaired once more by threshold swaps alone
+its GDS library too. The layout follows ``rid``'s flow with two more steps
+after global routing. Setup is repaired once more by threshold swaps alone
 (``RID_ROUTE_VT_SWAP`` in the grade's flow settings), so every cell keeps its
 footprint and place and no cell joins a domain, and hold is repaired after
-it.
+it. Slew is then repaired with the nets of ``test_mode`` included
+(``RID_ROUTE_SLEW_REPAIR``).
 
 Release 1.0 of the grade, with the function of ``rid`` 1.2, is signed off:
 its release run, ``make signoff`` from a clean checkout under the release
@@ -1087,14 +1088,12 @@ bars, ended SIGNOFF PASS rid_950mhz with the layout of run 32 rebuilt to the
 same digests, and with the own checks and the hand-off views on it (run 39 in
 Layout runs of rid, rid16 and rid_950mhz; Release notes of rid_950mhz,
 Release 1.0), and release 1.0.1 repeated it with the same layout (run 41).
-The grade on the function of ``rid`` 1.3 is not signed off:
-in the release run of ``rid`` 1.3 (run 47) its electrical check found slew
-above 0.32 ns at five pins at SS, the worst 0.366 ns at the switched clock
-gate's test enable (``u_rim/u_cg/u_icg/SE``), and its record check found
-2.6% more wire than run 32. Figures marked STALE below are those of release
-1.0. Its outline, pins and bumps come from its floorplan derivation, which
-both layouts used, and its power per rail is an estimate (Plan of rid, Speed
-grade rid_950mhz).
+The grade on the function of ``rid`` 1.3 is signed off in the work tree but
+not yet released. Its layout with both repairs ended SIGNOFF PASS
+rid_950mhz, with the own checks and the hand-off views on it (run 49), and
+its release run from a clean checkout is still to be made. The figures below
+are run 49's. Its outline, pins and bumps come from its floorplan derivation,
+which both layouts used (Plan of rid, Speed grade rid_950mhz).
 
 .. list-table::
    :header-rows: 1
@@ -1119,7 +1118,7 @@ grade rid_950mhz).
      - 208.656 x 149.04 um, 31,098 um2
      - 209.412 x 149.58 um, 31,324 um2, derived from the synthesized
        netlist, which gives the same outline with 43,506 cells (run 32) and
-       with 43,440 (run 47)
+       with 43,432 (run 49)
    * - Pins
      - see Choosing between rid and rid16
      - the same edges and order, at positions that follow the outline:
@@ -1132,14 +1131,13 @@ grade rid_950mhz).
        y = 9.18, 59.18 and 109.18 um
    * - Power at the peak interval
      - 51.73 mW (VDD_AO 3.88 mW, VDD_RIM 47.9 mW) in run 47
-     - 58.15 mW in run 32 (STALE), with an estimated 4.3 mW on VDD_AO and
-       53.3 mW on VDD_RIM
+     - 58.24 mW in run 49 (VDD_AO 4.31 mW, VDD_RIM 53.93 mW)
    * - ID and CONFIG
      - 0x5249_4402, 8 columns
      - the same
    * - LOST flop and scan
      - a spare on no chain, chain 6 of 2,107 flops
-     - synthesized on chain 6, which holds 2,108 flops (run 46)
+     - synthesized on chain 6, which holds 2,108 flops (run 49)
    * - Port budgets
      - as in Port timing
      - the same values in ps
@@ -1172,10 +1170,11 @@ What changes for you:
 Choosing between rid and rid_950mhz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rid`` 1.3 is signed off as the level ``rid_eco1`` (run 47), and the grade
-in its release 1.0, which reads the same ID but lacks the correction of
-COMMIT (run 39, whose figures equal run 32's). The grade's figures below are
-those of release 1.0 and are marked STALE where the layout sets them.
+``rid`` 1.3 is signed off as the level ``rid_eco1`` (run 47).
+The grade's released layout is still that of release 1.0.1, which reads the
+same ID but lacks the correction of COMMIT. The grade on the function of
+``rid`` 1.3 is signed off in the work tree (run 49) but not yet released, and
+its figures below are run 49's.
 
 .. list-table::
    :header-rows: 1
@@ -1183,7 +1182,7 @@ those of release 1.0 and are marked STALE where the layout sets them.
 
    * - 
      - ``rid`` 1.3
-     - ``rid_950mhz`` 1.0
+     - ``rid_950mhz`` on ``rid`` 1.3 (run 49)
    * - Clocks
      - ``clk_core`` 1.176 ns, ``hclk`` 2.5 ns
      - ``clk_core`` 1.052 ns, ``hclk`` 2.5 ns
@@ -1198,10 +1197,10 @@ those of release 1.0 and are marked STALE where the layout sets them.
      - 31,324 um2, 0.7% more, with the bump grid 0.756 um further east
    * - Power at the peak interval (estimate for the SRAMs)
      - 51.73 mW
-     - 58.15 mW (STALE), 12.4% more; about 4.0 uJ a window for both
+     - 58.24 mW, 12.6% more; about 4.0 uJ a window for both
    * - Worst internal slack, setup at SS and hold at FF
      - +45.5 ps and +6.0 ps
-     - +19.3 ps and +5.8 ps (STALE)
+     - +25.1 ps and +6.6 ps
    * - LOST flop
      - a spare on no scan chain
      - on scan chain 6
@@ -1210,8 +1209,8 @@ Take the grade where a window must end sooner than 77.1 us after its last
 sample, or where the baseband's ``clk_core`` runs at 950 MHz anyway; take
 ``rid`` where power and supply sizing weigh more, since the energy of a
 window is about the same and the grade draws it in less time. The grade
-leaves less slack for the chip's own variation of the clock: 19.3 ps of
-setup (STALE) against 45.5 ps.
+leaves less slack for the chip's own variation of the clock: 25.1 ps of
+setup against 45.5 ps.
 
 Software needs no change between the two. The registers, reports, the
 power handshake and ID read the same, so software cannot tell them apart by

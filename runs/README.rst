@@ -23,7 +23,9 @@ enable changed, in a table of their own. Run 45 laid every level out again after
 Run 47, the release run of ``rid`` 1.3, ``rid16`` 1.1 and ``rid_950mhz`` 1.1, ran ``make signoff`` from a clean
 checkout under the release bars and has a row in each of their tables; the grade's first layout of the mended
 sources failed it on slew and record. Run 48 signed off ``rid_lp`` on the mended sources, and run 49 the grade,
-in the work tree, with its slew repaired; the grade's first layout of the mended sources is told there.
+in the work tree, with its slew repaired; the grade's first layout of the mended sources is told there. Run 50,
+the release run of ``rid_950mhz`` 1.1, ran ``make signoff`` from a clean checkout of commit 7fa377f under the
+release bars, passed every level with the digests of runs 45 to 49, and has a row in each table.
 
 rid
 ---
@@ -308,7 +310,7 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
    * - `45 <45-commit-mend-rid.rst>`_
      - 8 columns, scan, 504 spares, the COMMIT mend
      - GDS and whole sign-off with the record: SIGNOFF PASS rid, 29 passed; the change joined again on the new
-       databasein three stages
+       database in three stages
      - +45.5
      - 0
      - +5.9
@@ -318,7 +320,17 @@ and DRC counts the router's own markers. Area is that of the standard cells and 
    * - `47 <47-release-1.3.rst>`_
      - the same, from a clean checkout of commit 9d2a5fb
      - make signoff of every released level from a clean checkout under the release bars, the release run of rid
-       1.3:SIGNOFF PASS rid, 30 passed, with run 45's digests
+       1.3: SIGNOFF PASS rid, 30 passed, with run 45's digests
+     - +45.5
+     - 0
+     - +5.9
+     - 1
+     - 0
+     - 7,862
+   * - `50 <50-release-rid-950mhz-1.1.rst>`_
+     - the same, from a clean checkout of commit 7fa377f
+     - make signoff of every released level from a clean checkout under the release bars, the grade's release
+       run of 1.1: SIGNOFF PASS rid, 30 passed, with run 45's digests
      - +45.5
      - 0
      - +5.9
@@ -467,7 +479,17 @@ Area is that of the standard cells and taps, without the SRAMs.
    * - `47 <47-release-1.3.rst>`_
      - the same, from a clean checkout of commit 9d2a5fb
      - make signoff under the release bars, the release run of rid16 1.1: SIGNOFF PASS rid16, 30 passed, with run
-       46'sdigest
+       46's digest
+     - +29.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 10,685
+   * - `50 <50-release-rid-950mhz-1.1.rst>`_
+     - the same, from a clean checkout of commit 7fa377f
+     - make signoff under the release bars, the grade's release run of 1.1: SIGNOFF PASS rid16, 30 passed, with
+       run 46's digest
      - +29.7
      - 0
      - +5.5
@@ -560,7 +582,17 @@ The change is a layout stage on ``rid``'s routed database (release 1.1's up to r
    * - `47 <47-release-1.3.rst>`_
      - 8 columns, scan, 8 spares joined on rid's database of release 1.3
      - whole sign-off under the release bars from a clean checkout, the release run of rid 1.3: SIGNOFF PASS
-       rid_eco1,31 passed; 17 nets routed again, M6 to M9 and V5 to V8 as in rid's database
+       rid_eco1, 31 passed; 17 nets routed again, M6 to M9 and V5 to V8 as in rid's database
+     - +45.5
+     - 0
+     - +6.0
+     - 1
+     - 0
+     - 7,862
+   * - `50 <50-release-rid-950mhz-1.1.rst>`_
+     - the same, from a clean checkout of commit 7fa377f
+     - whole sign-off under the release bars from a clean checkout, the grade's release run of 1.1: SIGNOFF PASS
+       rid_eco1, 31 passed, with run 47's digest
      - +45.5
      - 0
      - +6.0
@@ -694,6 +726,16 @@ sign-off's.
      - the same, with the slew of test_mode's nets repaired on the global routes
      - GDS and whole sign-off with the record in the work tree: SIGNOFF PASS rid_950mhz, 29 passed; not a release
        run
+     - +25.1
+     - 0
+     - +6.6
+     - 1
+     - 0
+     - 7,976
+   * - `50 <50-release-rid-950mhz-1.1.rst>`_
+     - the same, from a clean checkout of commit 7fa377f
+     - make signoff of every released level from a clean checkout under the release bars, the grade's release
+       run of 1.1: SIGNOFF PASS rid_950mhz, 30 passed, with run 49's digests
      - +25.1
      - 0
      - +6.6

@@ -1082,18 +1082,15 @@ footprint and place and no cell joins a domain, and hold is repaired after
 it. Slew is then repaired with the nets of ``test_mode`` included
 (``RID_ROUTE_SLEW_REPAIR``).
 
-Release 1.0 of the grade, with the function of ``rid`` 1.2, is signed off:
+Release 1.1 of the grade, with the function of ``rid`` 1.3, is signed off:
 its release run, ``make signoff`` from a clean checkout under the release
-bars, ended SIGNOFF PASS rid_950mhz with the layout of run 32 rebuilt to the
-same digests, and with the own checks and the hand-off views on it (run 39 in
-Layout runs of rid, rid16 and rid_950mhz; Release notes of rid_950mhz,
-Release 1.0), and release 1.0.1 repeated it with the same layout (run 41).
-The grade on the function of ``rid`` 1.3 is signed off in the work tree but
-not yet released. Its layout with both repairs ended SIGNOFF PASS
-rid_950mhz, with the own checks and the hand-off views on it (run 49), and
-its release run from a clean checkout is still to be made. The figures below
-are run 49's. Its outline, pins and bumps come from its floorplan derivation,
-which both layouts used (Plan of rid, Speed grade rid_950mhz).
+bars, ended SIGNOFF PASS rid_950mhz, with the own checks and the hand-off
+views on the same layout (run 50 in Layout runs of rid, rid16 and
+rid_950mhz; Release notes of rid_950mhz, Release 1.1). It replaces releases
+1.0 and 1.0.1, which have the function of ``rid`` 1.2 and can lose a COMMIT
+that a core reset overtakes. The figures below are run 50's. The outline,
+pins and bumps come from the grade's floorplan derivation, which gives the
+same outline for both releases (Plan of rid, Speed grade rid_950mhz).
 
 .. list-table::
    :header-rows: 1
@@ -1118,7 +1115,7 @@ which both layouts used (Plan of rid, Speed grade rid_950mhz).
      - 208.656 x 149.04 um, 31,098 um2
      - 209.412 x 149.58 um, 31,324 um2, derived from the synthesized
        netlist, which gives the same outline with 43,506 cells (run 32) and
-       with 43,432 (run 49)
+       with 43,432 (run 50)
    * - Pins
      - see Choosing between rid and rid16
      - the same edges and order, at positions that follow the outline:
@@ -1131,13 +1128,13 @@ which both layouts used (Plan of rid, Speed grade rid_950mhz).
        y = 9.18, 59.18 and 109.18 um
    * - Power at the peak interval
      - 51.73 mW (VDD_AO 3.88 mW, VDD_RIM 47.9 mW) in run 47
-     - 58.24 mW in run 49 (VDD_AO 4.31 mW, VDD_RIM 53.93 mW)
+     - 58.24 mW in run 50 (VDD_AO 4.31 mW, VDD_RIM 53.93 mW)
    * - ID and CONFIG
      - 0x5249_4402, 8 columns
      - the same
    * - LOST flop and scan
      - a spare on no chain, chain 6 of 2,107 flops
-     - synthesized on chain 6, which holds 2,108 flops (run 49)
+     - synthesized on chain 6, which holds 2,108 flops (run 50)
    * - Port budgets
      - as in Port timing
      - the same values in ps
@@ -1170,11 +1167,9 @@ What changes for you:
 Choosing between rid and rid_950mhz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rid`` 1.3 is signed off as the level ``rid_eco1`` (run 47).
-The grade's released layout is still that of release 1.0.1, which reads the
-same ID but lacks the correction of COMMIT. The grade on the function of
-``rid`` 1.3 is signed off in the work tree (run 49) but not yet released, and
-its figures below are run 49's.
+``rid`` 1.3 is signed off as the level ``rid_eco1`` (run 47), and the
+grade's release 1.1, on the same function, in run 50. The figures below are
+those runs'.
 
 .. list-table::
    :header-rows: 1
@@ -1182,7 +1177,7 @@ its figures below are run 49's.
 
    * - 
      - ``rid`` 1.3
-     - ``rid_950mhz`` on ``rid`` 1.3 (run 49)
+     - ``rid_950mhz`` 1.1 (run 50)
    * - Clocks
      - ``clk_core`` 1.176 ns, ``hclk`` 2.5 ns
      - ``clk_core`` 1.052 ns, ``hclk`` 2.5 ns
@@ -1247,8 +1242,9 @@ What sign-off leaves uncovered
   no wire of the LOST gates' nets, of ``rpt_data[47]``, of the drop net
   ``u_ao/_09690_``, of ``eco1_read_not_id`` or of the spare ties, so only
   the router's checks and sign-off's routing check read those nets (``make
-  eco-drc-windows`` names the windows of a run). No other seed has been run
-  on this layout, and the extra seeds of runs 30 and 40 ran on release 1.2's.
+  eco-drc-windows`` names the windows of a run). The drc check alone with
+  seed 27 drew the window of the LOST gates on this layout and passed, so
+  244.3 um of the changed wire has been drawn in all (run 47).
 * The LOST logic is on no scan chain (see Test mode and scan), and DROPPED's
   saturation is reached in no simulation.
 * Sign-off does not judge the UPF, which supply a cell is on, or behaviour

@@ -935,9 +935,10 @@ Releases
 The low byte of ID is the revision of the logic, and the upper three bytes
 read "RID" in ASCII in every release. Release 1.2 of ``rid`` is the first to
 change the revision, and it differs from release 1.1 only in LOST and in
-ID. Release 1.3 of ``rid`` and release 1.1 of ``rid16`` differ from the
-release before them only in a COMMIT that a core reset overtakes, and keep
-its ID. In ``rid`` up to 1.2 and ``rid16`` 1.0, a COMMIT whose COMMIT_BUSY
+ID. Release 1.3 of ``rid``, release 1.1 of ``rid16`` and release 1.1 of the
+speed grade ``rid_950mhz`` differ from the release before them only in a
+COMMIT that a core reset overtakes, and keep its ID. In ``rid`` up to 1.2,
+``rid16`` 1.0 and ``rid_950mhz`` 1.0 and 1.0.1, a COMMIT whose COMMIT_BUSY
 still reads 1 in the last cycle before STATUS.CORE_RESET reads 1 can be lost:
 COMMIT_BUSY falls in the read that shows CORE_RESET, with CFG_VALID clear,
 and the request is not made again.
@@ -974,7 +975,17 @@ and the request is not made again.
      - 0x5249_4401
      - 0x01
      - zero
+   * - ``rid_950mhz`` 1.0 and 1.0.1
+     - 0x5249_4402
+     - 0x02
+     - LOST
+   * - ``rid_950mhz`` 1.1
+     - 0x5249_4402
+     - 0x02
+     - LOST
 
 ``rid16`` reads 16 in CONFIG's column field and ``rid`` reads 8, so CONFIG
 tells the designs apart and the revision tells LOST and its absence apart.
 Releases 1.0 and 1.1 of ``rid`` have the same logic and read the same ID.
+``rid_950mhz`` reads as ``rid`` of the same function: neither ID nor CONFIG
+tells the grade from ``rid``.

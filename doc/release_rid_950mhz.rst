@@ -1,18 +1,17 @@
 Release notes of rid_950mhz
 ===========================
 
-Release 1.1 (candidate)
------------------------
+Release 1.1
+-----------
 
-``rid_950mhz`` is the 950 MHz speed grade of ``rid``. Release 1.1 is to be
-release 1.3 of ``rid`` (LOST in ``rpt_data[47]``, ID 0x5249_4402, and a COMMIT
-that a core reset overtakes requested again) with ``clk_core`` at 1.052 ns, in
-a new layout of the grade's flow. It is not released. Its layout is signed off
-in the work tree (run 49), but no release run from a clean checkout has passed
-on it, and no tag of it exists. The grade's current release remains 1.0.1. The
-plan derives the grade's budgets (Plan of rid, Speed grade rid_950mhz), and
-the integration notes say what changes at the chip (Integration notes for rid,
-Speed grade rid_950mhz).
+``rid_950mhz`` is the 950 MHz speed grade of ``rid``. Release 1.1 is release
+1.3 of ``rid`` (LOST in ``rpt_data[47]``, ID 0x5249_4402, and a COMMIT that a
+core reset overtakes requested again) with ``clk_core`` at 1.052 ns, in a new
+layout of the grade's flow. It is tagged ``rid_950mhz-v1.1`` and replaces
+release 1.0.1, which can lose that COMMIT. The plan derives the grade's
+budgets (Plan of rid, Speed grade rid_950mhz), and the integration notes say
+what changes at the chip (Integration notes for rid, Speed grade
+rid_950mhz).
 
 What changed
 ~~~~~~~~~~~~
@@ -29,57 +28,39 @@ at the ports and registers.
 
 Synthesis of the mended RTL at 1.052 ns gives another netlist than release
 1.0's, with a worst slack of -100.0 ps under ideal clocks (run 47) against
-+27.0 ps (run 31). The first layout of it missed setup at sign-off by 65.1 ps
-on 113 of 20,881 endpoints, in the lane partial products (``u_lane0.op_b[20]``
-to ``u_lane0.part_low[47]``). The flow therefore repairs setup once more on
-the global routes, by threshold swaps alone, in the grade only
-(``RID_ROUTE_VT_SWAP`` in ``flow/designs/rid_950mhz.mk``, read by
-``flow/route_repair.tcl``, commit 6699c75). A swap keeps the cell's footprint
-and place, so no cell joins a domain, and hold is repaired after it.
++27.0 ps (run 31). The grade's flow therefore repairs twice more on the global
+routes, in the grade only (``flow/designs/rid_950mhz.mk``, read by
+``flow/route_repair.tcl``):
 
-The release run of that layout failed. Run 47 (in Layout runs of rid, rid16
-and rid_950mhz) was ``make signoff`` from a fresh clone of commit 9d2a5fb with
-an empty build folder under the release bars. It signed off ``rid``,
-``rid_eco1`` and ``rid16``, and ended ``SIGNOFF FAIL rid_950mhz`` with 28
-checks passed and two failed:
-
-* electrical: the slew of ``test_mode``'s nets exceeded 0.32 ns at SS on five
-  pins, the worst 0.3657 ns at the switched clock gate's test enable
-  (``u_rim/u_cg/u_icg/SE``) and 0.345 ns at ``u_rim/u_ingest/_1798_/A``;
-* record: the wire length of 340,338 um lay 2.6% above the 331,669 um
-  recorded for release 1.0, beyond the check's 2%.
-
-The grade now also repairs slew on the global routes, with ``test_mode``'s
-nets included, as ``rid_lp`` does (``RID_ROUTE_SLEW_REPAIR = 1`` in
-``flow/designs/rid_950mhz.mk``, commit bea4db0), on top of the threshold
-swaps.
+* setup by threshold swaps alone (``RID_ROUTE_VT_SWAP``). A swap keeps the
+  cell's footprint and place, so no cell joins a domain, and hold is repaired
+  after it. Without it the layout missed setup at SS by 65.1 ps in the lane
+  partial products (run 49);
+* slew, with the nets of ``test_mode`` included (``RID_ROUTE_SLEW_REPAIR``,
+  as in ``rid_lp``). The constraints hold ``test_mode`` at 0, which hides
+  those nets from the flow's other repairs; without it they reached 0.366 ns
+  at SS at the switched clock gate's test enable, against 0.32 ns (run 47).
 
 Sign-off
 ~~~~~~~~
 
-Run 49 (in Layout runs of rid, rid16 and rid_950mhz) built the layout with
-both repairs and ran ``signoff run signoff/rid_950mhz.toml --record`` in the
-work tree. It ended as follows::
+The release run (run 50 in Layout runs of rid, rid16 and rid_950mhz) was
+``make signoff`` from a fresh clone of commit 7fa377f with an empty build
+folder, under the release bars. It rebuilt every level and ended::
 
-  PASS  electrical   19 of 19 items passed, 190 s
-  PASS  slack        54 of 54 items passed, 197 s
-  PASS  mutants      2 of 2 items passed, 821 s
-  PASS  ir           3 of 3 items passed, 934 s
-  PASS  goals        5 of 5 items passed, 0 s
-  PASS  faults       12 of 12 items passed, 204 s
-  N/A   record       19 figures were written to runs/signoff.csv, not compared
-  SIGNOFF PASS rid_950mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS rid: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS rid_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS rid16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS rid_950mhz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The worst slew is now 0.216 ns at SS. The run wrote the grade's rows of
-``runs/signoff.csv`` from this layout instead of comparing them, so the wire
-length of 340,435 um (2.6% above release 1.0's) is now the recorded figure.
-The own checks passed on the same layout (scan, power sequencing with 0
-unknown values in 26,507 checks, clock tree, SLVT share, spares and
-survivors), and so did the hand-off views with the view, power-intent and
-one-library checks.
-
-Release 1.1 still needs its release run, ``make signoff`` from a clean
-checkout of a commit that holds the slew repair, under the release bars.
+Each layout has the digests of the work tree's build. The record check
+compared the grade's 21 figures with those that run 49 recorded from the same
+layout, and none moved. The locked ``test=handshakes`` passed on the RTL and
+on the synthesized and routed netlists of every level. The own checks passed
+on the same layout (scan, power sequencing with 0 unknown values in 26,507
+checks, clock tree, SLVT share, routed floorplan, spares and survivors), and
+so did the 15 hand-off views with the view, power-intent and one-library
+checks. The worst slew at SS is 0.216 ns.
 
 Figures against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -93,7 +74,7 @@ change.
 
    * - Figure
      - Release 1.0 (runs 31 and 32)
-     - Release 1.1 candidate (run 49)
+     - Release 1.1 (run 50)
    * - cells synthesized
      - 43,506
      - 43,432
@@ -119,9 +100,11 @@ change.
      - 0.72%, 1.49%, 1.27%
      - 0.75%, 1.48%, 1.27%
 
-The sections after the release notes describe the layout that the committed
-flow builds now, that of run 49. Figures of synthesis and of placement before
-the clock tree come from run 47, because the slew repair runs after them.
+The sections after the release notes describe release 1.1's layout. Run 49
+built it in the work tree with the same digests, and the slack of the path
+classes, which only run 49 measured, names that run. Figures of synthesis and
+of placement before the clock tree come from run 47, because the route
+repairs run after them.
 
 Release 1.0.1
 -------------
@@ -182,8 +165,8 @@ the release run rebuilt with the same digests, from its synthesis (run 31),
 and from runs 34 and 38, which signed off the same layout with the testbench
 whose busy bounds follow both clock periods. Sign-off's record check compared
 the grade's 21 figures with those of ``runs/signoff.csv`` in runs 38 and 39,
-and none moved. The release 1.1 candidate sets the main ones against its own
-(Figures against release 1.0).
+and none moved. Release 1.1 sets the main ones against its own (Figures
+against release 1.0).
 
 What differs from rid
 ---------------------
@@ -209,7 +192,7 @@ of ``rid`` give release 1.3's (Release notes of rid, Release 1.3).
    * - window of 512 samples
      - 65,536 cycles, 77.1 us
      - 65,536 cycles, 68.9 us
-     - run 49
+     - run 50
    * - ``pwr_req`` low after a fall, at least
      - 1,024 ``clk_core`` cycles, 1.204 us
      - 1,024 ``clk_core`` cycles, 1.077 us
@@ -225,7 +208,7 @@ of ``rid`` give release 1.3's (Release notes of rid, Release 1.3).
    * - die
      - 208.656 x 149.04 um, 31,098.1 um2
      - 209.412 x 149.58 um, 31,323.8 um2
-     - run 49
+     - run 50
    * - bump grid, first column
      - x = 50.656 um
      - x = 51.412 um, the same net at every site
@@ -233,7 +216,7 @@ of ``rid`` give release 1.3's (Release notes of rid, Release 1.3).
    * - power at the peak interval
      - 51.59 mW (run 29)
      - 58.24 mW
-     - run 49
+     - run 50
    * - ID and CONFIG
      - 0x5249_4402, 8 columns
      - the same
@@ -241,31 +224,31 @@ of ``rid`` give release 1.3's (Release notes of rid, Release 1.3).
    * - LOST flop
      - a spare on no scan chain
      - synthesized, on scan chain 6
-     - run 49
+     - run 50
    * - names of the views and GDS library
      - ``rid``
      - ``rid_950mhz``
-     - run 49
+     - run 50
    * - worst setup at SS, ``func`` and ``rim_off`` (``shift``)
      - +42.6 ps (+7,072.8 ps)
      - +25.1 ps (+7,103.1 ps)
-     - run 49
+     - run 50
    * - worst hold at FF, every mode
      - +7.8 ps
      - +6.6 ps
-     - run 49
+     - run 50
    * - ``clk_core`` insertion delay and skew at SS
      - 271.2 and 35.9 ps
      - 270.4 and 35.1 ps
-     - run 49
+     - run 50
    * - SLVT share of the cells
      - 7.0%
      - 7.7%
-     - run 49
+     - run 50
    * - static drop, VDD_AO, VDD_RIM and VSS
      - 0.76%, 1.20%, 1.14%
      - 0.75%, 1.48%, 1.27%
-     - run 49
+     - run 50
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,7 +293,7 @@ and after every core reset. At 950 MHz these last 1.077 us against 1.204 us at
 850 MHz, so your board must notice a fall of ``pwr_req`` within 1.077 us.
 Every testbench run of the grade checks the holdoff at 1.052 ns, and the
 power-sequencing run of the routed netlist at 1.052 ns found 0 unknown values
-in 26,507 checks (run 49).
+in 26,507 checks (run 50).
 
 STATUS.COMMIT_BUSY and CLEAR_BUSY stay 1 for 12 to 21 ``hclk`` cycles,
 against 13 to 21 at 850 MHz, because their handshake to ``clk_core`` and back
@@ -331,9 +314,9 @@ The floorplan script derives the outline from the grade's synthesized netlist
 by ``rid``'s rule, 54% utilization in a 1.4:1 die with the core height rounded
 up to a pair of rows. The die is 209.412 x 149.58 um (31,323.8 um2), with a
 core of 207.252 x 147.42 um (546 rows, 30,553.1 um2) and a routed utilization
-of 54.24% (run 49). That is 0.756 um wider and 0.54 um taller than ``rid``.
+of 54.24% (run 50). That is 0.756 um wider and 0.54 um taller than ``rid``.
 The grade's limits (``signoff/rid_950mhz.limits.toml``) hold the die area as a
-goal of 31,250 to 31,400 um2, and run 49 found 31,324 um2.
+goal of 31,250 to 31,400 um2, and run 50 found 31,324 um2.
 
 The regions, macros and pins follow ``rid``'s rules at positions that follow
 the outline. The always-on L is a south strip 16.2 um high and an east strip
@@ -436,22 +419,22 @@ rails.
      - ``rid_950mhz``
    * - power at the peak interval
      - 51.59 mW
-     - 58.24 mW (run 49), 1% above the estimate of 57.58 mW
+     - 58.24 mW (run 50), 1% above the estimate of 57.58 mW
    * - VDD_AO and VDD_RIM
      - 3.87 and 47.73 mW
-     - 4.31 and 53.93 mW (run 49)
+     - 4.31 and 53.93 mW (run 50)
    * - SRAM estimate, each 256x128 and 256x64
      - 1.0 and 0.7 mW
      - 1.12 and 0.79 mW
    * - static drop VDD_AO
      - 0.76% (5.29 mV)
-     - 0.75% (5.27 mV) (run 49)
+     - 0.75% (5.27 mV) (run 50)
    * - static drop VDD_RIM
      - 1.20% (8.40 mV)
-     - 1.48% (10.3 mV), at a flop of the ingest unit (run 49)
+     - 1.48% (10.3 mV), at a flop of the ingest unit (run 50)
    * - static drop VSS
      - 1.14% (7.95 mV)
-     - 1.27% (8.88 mV), at CUSUM SRAM 2 (run 49)
+     - 1.27% (8.88 mV), at CUSUM SRAM 2 (run 50)
 
 The limit is 2.4% of each rail at the peak interval's power. Size the supplies
 for about 13% more power than ``rid`` draws at the peak interval.
@@ -464,7 +447,7 @@ change wired in, with its scan input and enable tied low, so it stands on no
 chain. In the grade, synthesis builds LOST (``u_ao/u_rpt.lost``) from the
 patched RTL as an ordinary register, and the scan insertion puts it on chain
 6, the always-on ``clk_core`` chain. The chain grows from 2,107 flops to
-2,108, and the scan shift run passed all 8 chains intact (run 49). Scan
+2,108, and the scan shift run passed all 8 chains intact (run 50). Scan
 therefore reaches the LOST flop, which ``rid`` leaves to functional tests.
 Scan shift can set LOST, so a core reset must follow every use of
 ``test_mode``, as for ``rid``.
@@ -489,38 +472,38 @@ tree and on the global routes close the difference.
      - ``rid_950mhz``
    * - cells synthesized
      - 44,050 (patched RTL, run 27)
-     - 43,432 (run 49)
+     - 43,432 (run 50)
    * - cells placed, spares
      - 51,238, 504 in 42 groups (run 29)
-     - 50,597, 504 in 42 groups, farthest cell 19.2 um (run 49)
+     - 50,597, 504 in 42 groups, farthest cell 19.2 um (run 50)
    * - standard cell area, utilization
      - 7,911.5 um2, 54.43% (run 29)
-     - 7,975.7 um2, 54.24% (run 49)
+     - 7,975.7 um2, 54.24% (run 50)
    * - SLVT share
      - 7.0% (run 29)
-     - 7.7% (run 49), 5.5% synthesized (run 47)
+     - 7.7% (run 50), 5.5% synthesized (run 47)
    * - ``clk_core`` insertion delay and skew, SS
      - 271.2 and 35.9 ps (run 29)
-     - 270.4 and 35.1 ps (run 49)
+     - 270.4 and 35.1 ps (run 50)
    * - ``clk_core`` insertion delay and skew, FF
      - 187.9 and 32.6 ps (run 29)
-     - 186.5 and 31.4 ps (run 49)
+     - 186.5 and 31.4 ps (run 50)
    * - port skew
      - 16.2 ps (run 29)
-     - 13.1 ps (run 49)
+     - 13.1 ps (run 50)
    * - wire length
      - 332,320 um (run 27)
-     - 340,435 um (run 49)
+     - 340,435 um (run 50)
 
 The layout runs ``rid``'s flow at 8 threads with two more steps on the
 global routes. Setup is repaired again by threshold swaps alone
 (``RID_ROUTE_VT_SWAP``), and hold after it. Slew is repaired with the nets of
 ``test_mode`` included (``RID_ROUTE_SLEW_REPAIR``), because the switched clock
 gate's test enable and the ingest unit's inputs on that net otherwise exceed
-0.32 ns at SS. Detailed routing ends with 0 violations (run 49). The clock
+0.32 ns at SS. Detailed routing ends with 0 violations (run 50). The clock
 tree keeps ``rid``'s structure, within the limits of 350 ps and 80 ps.
 
-The worst slack of each clock at SS and FF, from sign-off's timing of run 49
+The worst slack of each clock at SS and FF, from sign-off's timing of run 50
 with extracted parasitics (``scripts/clock_slack.py``):
 
 .. list-table::
@@ -529,7 +512,7 @@ with extracted parasitics (``scripts/clock_slack.py``):
 
    * - Slack
      - ``rid`` 1.2 (run 29)
-     - ``rid_950mhz`` (run 49)
+     - ``rid_950mhz`` (run 50)
    * - ``clk_core`` setup at SS, ``func`` and ``rim_off`` (FF)
      - +42.6 ps (+382.6)
      - +25.1 ps (+267.3)
@@ -605,7 +588,7 @@ wrong at 0.95 ns, caught by ``make busy-range``). Run 49 caught all 12 of
 them. ``make handoff DESIGN=rid_950mhz`` writes the 15 hand-off views into
 ``build/rid_950mhz/handoff/`` under the name ``rid_950mhz``. The view check,
 the power-intent check (77 outputs clamped) and the one-library check with
-the views of ``rid`` and ``rid16`` passed in run 49 (639 shared names
+the views of ``rid`` and ``rid16`` passed in run 50 (639 shared names
 compared, 36 views searched, each corner timed with the three blocks together
 and alone).
 
@@ -615,8 +598,8 @@ Verification
 The grade runs release 1.3's RTL and its testbench of twelve runs, with
 ``clk_core`` at 1.052 ns. The testbench, which the lock holds, derives the
 busy range of ``test=regs`` from both clock periods (Interface of rid, Status
-snapshot and CLEAR), and every run passed at 1.052 ns in run 49. The figures
-below are run 47's for ``rid_eco1`` and run 49's for the grade.
+snapshot and CLEAR), and every run passed at 1.052 ns in run 50. The figures
+below are run 47's for ``rid_eco1`` and run 50's for the grade.
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +607,7 @@ below are run 47's for ``rid_eco1`` and run 49's for the grade.
 
    * - Check
      - ``rid_eco1`` at 850 MHz (run 47)
-     - ``rid_950mhz`` at 950 MHz (run 49)
+     - ``rid_950mhz`` at 950 MHz (run 50)
    * - testbench, twelve runs
      - 16 of 16 items
      - 16 of 16 items
@@ -647,19 +630,15 @@ inside the block, and sign-off plants each as a fault.
 The equivalence check proved every register and output of the routed netlist
 equal to the synthesized one. The check against the RTL proved the outputs,
 clocks and resets, and left 531 of 31,006 compare points to 20,000 random
-cycles, in the lanes' partial products (run 49). The survivor testbench passed
-on the grade's sources (run 49).
+cycles, in the lanes' partial products (run 50). The survivor testbench passed
+on the grade's sources (run 50).
 
 Open items
 ----------
 
-Release 1.1 is not released. Its layout is signed off in the work tree
-(run 49), and its release run, ``make signoff`` from a clean checkout under
-the release bars, has not been made on a commit that holds the slew repair.
-
 What follows rests on estimates or was not checked:
 
-* The DRC deck ran on a draw of 63 of the die's 315 windows (run 49).
+* The DRC deck ran on a draw of 63 of the die's 315 windows (run 50).
 * The SRAMs are the PDK's abstract macros, with typical-only timing views and
   no layout. Every figure through them is an estimate: the timing of their
   paths, their power (the scaled estimates of 1.12 and 0.79 mW each on top of
@@ -668,7 +647,7 @@ What follows rests on estimates or was not checked:
   sign-off run again.
 * LVS traced metal and vias to the cells' pins without extracting devices.
 * 531 of 31,006 compare points of the netlist proof rest on 20,000 random
-  cycles (run 49, and 525 of 31,006 in ``rid_eco1`` in run 47).
+  cycles (run 50, and 525 of 31,006 in ``rid_eco1`` in run 47).
 * ``rid16`` lacks LOST and reads ID 0x5249_4401, in its release 1.1 too. The
   grade and ``rid`` 1.2 and 1.3 have it.
 * DROPPED's saturation is reached in no simulation (Design review of rid,
@@ -682,8 +661,8 @@ Rebuilding
 ``make signoff DESIGN=rid_950mhz`` builds the grade in ``build/rid_950mhz/``
 from the committed files and signs it off under the release bars, and
 ``make signoff`` without ``DESIGN`` does the same for every level in turn,
-the grade last. Release 1.1 has no release run yet. The layout of run 49,
-built in the work tree with both route repairs, has these digests:
+the grade last. Release 1.1's layout, built in the release run (run 50)
+and before it in the work tree (run 49), has these digests:
 
 .. list-table::
    :header-rows: 1

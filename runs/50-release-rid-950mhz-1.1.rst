@@ -70,3 +70,10 @@ time stamps of the GDS library and structures set to zero, the two GDS files of 
 
 ``make eco-drc-windows`` on this run's sign-off of ``rid_eco1``: 125.0 of the change's 318.8 um of wire lies
 in drawn windows, as in run 47.
+
+After the run, on its build of the grade: ``make layout-timing DESIGN=rid_950mhz`` gave -8.7 ps of setup at SS
+on 5 endpoints of the placement under ideal clocks (``rim_off``, as in run 49), ``make rail-power
+DESIGN=rid_950mhz`` split the 58.24 mW into 4.31 mW on VDD_AO and 53.93 mW on VDD_RIM, and
+``scripts/clock_slack.py`` on the sign-off timing gave the clock table of run 49: ``clk_core`` +25.1 ps at SS
+and +6.6 ps at FF, ``hclk`` +556.8 ps and +14.8 ps, and +260.5 ps between the clocks at SS in ``func``
+(+689.9 ps in ``rim_off`` and ``shift``).

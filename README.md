@@ -29,12 +29,14 @@ new ID on that database's spare cells in metal alone, signed off as the
 level `rid_eco1`: no cell added, removed, moved or resized, 17 nets routed
 again on M2 to M4, and M6 to M9 with their vias as in `rid`'s database.
 
-The figures are `rid_eco1`'s in the release run (run 47), with `rid`'s where
+The figures are `rid_eco1`'s in its release run (run 47), with `rid`'s where
 the change leaves a figure alone. That run, `make signoff` from a clean
-checkout of commit 9d2a5fb with an empty build folder, ended SIGNOFF PASS under the release
-bars for `rid` (30 items) and `rid_eco1` (31), and for `rid16` (30), each
-layout with the digests of the work tree's build; it failed the speed grade
-(see Speed grade rid_950mhz). Every target is the specification's.
+checkout of commit 9d2a5fb with an empty build folder, ended SIGNOFF PASS
+under the release bars for `rid` (30 items) and `rid_eco1` (31). The speed
+grade's release run (run 50), `make signoff` from a clean checkout of commit
+7fa377f, rebuilt every level with the same digests and ended SIGNOFF PASS at
+all four: `rid` (30), `rid_eco1` (31), `rid16` (30) and `rid_950mhz` (30),
+with the same figures but for run times. Every target is the specification's.
 
 | Target | Required | Measured | Measured by |
 |---|---|---|---|
@@ -69,9 +71,9 @@ integration notes (Integration notes for rid, Sign-off status).
 
 | Design | Release | Closed | Open | Figures from |
 |---|---|---|---|---|
-| `rid` (8 columns) | 1.3, tag `v1.3`, from the release run of a clean checkout of commit 9d2a5fb; signed off as `rid_eco1` on `rid`'s routed database, which is signed off as `rid` (1.2 is commit 11f803a, tag `v1.2`; 1.1 a1f6152, `v1.1`; 1.0 4c2b717, `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid under the release bars from a clean checkout, with the own checks, the change's start, configuration and change-list checks, the spare check, and the view, power-intent and one-library checks | the estimates and weaknesses listed below | run 47 (release run; `rid_eco1`'s figures lie within 2% of the record of release 1.2), run 45 (record of `rid`; the change's stages) |
-| `rid16` (16 columns) | 1.1, tag `rid16-v1.1`, from the release run of a clean checkout of commit 9d2a5fb; 1.0 is commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars from a clean checkout with the die-area goal, own checks, view, power-intent and one-library checks | lacks LOST; the estimates of `rid` | run 47 (release run), run 46 (record) |
-| `rid_950mhz` (8 columns, 950 MHz) | 1.0.1 (tag `rid_950mhz-v1.0.1`, without the COMMIT mend); 1.1 is a candidate | on the mended sources: SIGNOFF PASS rid_950mhz in the work tree with its record (run 49), and the own checks | the release run of 1.1 from a clean checkout: run 47 failed it on slew and record, which run 49's layout mends; the estimates of `rid` | run 49 (sign-off and record), run 47 (the failing release run) |
+| `rid` (8 columns) | 1.3, tag `v1.3`, from the release run of a clean checkout of commit 9d2a5fb; signed off as `rid_eco1` on `rid`'s routed database, which is signed off as `rid` (1.2 is commit 11f803a, tag `v1.2`; 1.1 a1f6152, `v1.1`; 1.0 4c2b717, `v1.0`) | SIGNOFF PASS rid_eco1 and SIGNOFF PASS rid under the release bars from a clean checkout, with the own checks, the change's start, configuration and change-list checks, the spare check, and the view, power-intent and one-library checks | the estimates and weaknesses listed below | run 47 (release run; `rid_eco1`'s figures lie within 2% of the record of release 1.2), run 45 (record of `rid`; the change's stages), run 50 (the same layouts and figures) |
+| `rid16` (16 columns) | 1.1, tag `rid16-v1.1`, from the release run of a clean checkout of commit 9d2a5fb; 1.0 is commit 644787d, tag `rid16-v1.0` | SIGNOFF PASS rid16 under the release bars from a clean checkout with the die-area goal, own checks, view, power-intent and one-library checks | lacks LOST; the estimates of `rid` | run 47 (release run), run 46 (record), run 50 (the same layout and figures) |
+| `rid_950mhz` (8 columns, 950 MHz) | 1.1, tag `rid_950mhz-v1.1`, from the release run of a clean checkout of commit 7fa377f, with the COMMIT mend (1.0.1 is commit 8a09b8e, tag `rid_950mhz-v1.0.1`; 1.0 eddd06f, `rid_950mhz-v1.0`; both without the mend) | SIGNOFF PASS rid_950mhz under the release bars from a clean checkout with the die-area goal, own checks, view, power-intent and one-library checks | the estimates of `rid` | run 50 (release run), run 49 (record) |
 | `rid_lp` (8 columns, 850 MHz, clock-gated) | candidate, no release | SIGNOFF PASS rid_lp in the modes `func`, `rim_off` and `shift` at SS, TT and FF, with 32.846 mW at the peak interval against the goal of 33 mW; the own checks, the RTL proof against release 1.3 (in CI), 13 faults, the hand-off views with the view and power-intent checks | the die-area goal, the one-library check, and the estimates of `rid` (see Low-power derivative rid_lp) | run 48 |
 
 The project's list of open items is empty: no item of sign-off stands open
@@ -171,23 +173,19 @@ Its constraints (`constraints/rid_950mhz/`) set the period and read `rid`'s.
 off against `signoff/rid_950mhz.toml`, which `make grade-config` holds to
 `rid_eco1`'s configuration. Synthesis counts the 5% OCV derate and aims at
 95% of the period at high effort. The mended RTL synthesized to another
-netlist than release 1.0's, whose first layout missed setup by 65.1 ps on 113
-endpoints in the lane partial products (run 49 tells it), and the release run (run 47)
-then failed its slew of `test_mode`'s nets (0.366 ns against 0.32 ns at the
-switched clock gate's test enable) and its wire length against the record.
-The grade's settings (`flow/designs/rid_950mhz.mk`) now repair, on the
-global routes, setup by threshold swaps alone and the slew of `test_mode`'s
-nets. The layout with both signs off in the work tree (run 49); release 1.1
-of the grade awaits a release run from a clean checkout, so release 1.0.1
-(tag `rid_950mhz-v1.0.1`) stays the grade's release, without the COMMIT
-mend. The plan's section Speed grade rid_950mhz derives its budget, power
+netlist than release 1.0's, so the grade's settings
+(`flow/designs/rid_950mhz.mk`) repair, on the global routes, setup by
+threshold swaps alone and the slew of `test_mode`'s nets, which the
+constraints hold at 0. Release 1.1 (tag `rid_950mhz-v1.1`) carries the
+COMMIT mend of `rid` 1.3 and replaces 1.0.1; its release run (run 50) signed
+it off from a clean checkout. The plan's section Speed grade rid_950mhz derives its budget, power
 and outline, and the release notes (Release notes of rid_950mhz) set the
 figures against 1.0's. STATUS.COMMIT_BUSY and CLEAR_BUSY stay set for 12 to
 21 `hclk` cycles at 950 MHz against 13 to 21 at 850 MHz (`make busy-range`).
 
 ![Routed layout of rid_950mhz](runs/rid_950mhz_layout.png)
 
-| Target | Required | Measured (run 49) | Measured by |
+| Target | Required | Measured (run 50) | Measured by |
 |---|---|---|---|
 | clk_core setup at SS | 1.052 ns (950 MHz), 35 ps uncertainty, 5% OCV | +25.1 ps in `func` and `rim_off`, +7,103 ps in `shift` | sign-off slack |
 | clk_core hold at FF | 8 ps uncertainty | +6.6 ps in every mode (+28.0 ps at SS) | sign-off slack |

@@ -280,9 +280,8 @@ the first run if you want results to survive a new clone.
 | `make derived-top` | writes `rtl/rid16.sv` from `rtl/rid.sv`; CI checks that the committed copy is current |
 | `bash tests/run_columns.sh` | the testbench on the RTL built at 16 and 24 columns |
 
-`make ci` passes in a fresh clone of commit 3abe0f3 with no home folder: 30
-passed, 0 failed, in 440 s in all (at commit 71ac0e2, beside a whole
-sign-off run that shared the cores, 1,159 s for the steps). Sign-off's lock item
+`make ci` passes in a fresh clone of commit 839a2fd with no home folder: 30
+passed, 0 failed, in 525 s in all (523 s for the steps). Sign-off's lock item
 passes in every lane, and every sign-off step ends SIGNOFF PARTIAL with
 nothing open. Each lane's verdict in that run:
 

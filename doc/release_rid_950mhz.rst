@@ -60,7 +60,8 @@ on the synthesized and routed netlists of every level. The own checks passed
 on the same layout (scan, power sequencing with 0 unknown values in 26,507
 checks, clock tree, SLVT share, routed floorplan, spares and survivors), and
 so did the 15 hand-off views with the view, power-intent and one-library
-checks. The worst slew at SS is 0.216 ns.
+checks. The worst slew at SS is 0.216 ns. Between commit 7fa377f and the
+tagged commit only documents and run records changed.
 
 Figures against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
